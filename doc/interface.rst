@@ -1,0 +1,230 @@
+ATI velocity engine: interface
+==============================
+
+The engine has two AXI4-Stream ports on the core clock, a serial configuration ring on its own clock, and scan
+ports. This page gives what can be seen at those ports and in the ring's registers, fully enough to verify the
+engine from. The computation itself is in the design plan (doc/plan.rst).
+
+Ports
+-----
+
+==================  ===  =====  ========  =========================================================
+port                dir  bits   clock     function
+==================  ===  =====  ========  =========================================================
+``clk``             in   1                core clock, 8.51 ns
+``rst_n``           in   1      async     core reset, active low
+``s_axis_tdata``    in   64     clk       tile beats from the DMA
+``s_axis_tvalid``   in   1      clk
+``s_axis_tready``   out  1      clk
+``s_axis_tlast``    in   1      clk       last beat of a tile
+``s_axis_tuser``    in   1      clk       header beat
+``m_axis_tdata``    out  64     clk       one word per look cell
+``m_axis_tvalid``   out  1      clk
+``m_axis_tready``   in   1      clk
+``m_axis_tlast``    out  1      clk       last look cell of a strip
+``ring_clk``        in   1                ring clock, 40 ns, asynchronous to ``clk``
+``ring_rst_n``      in   1      async     ring reset, active low
+``ring_sin``        in   1      ring_clk  serial data in
+``ring_shift``      in   1      ring_clk  shift the ring register by one bit
+``ring_load``       in   1      ring_clk  copy the ring register to the core
+``ring_sout``       out  1      ring_clk  serial data out
+``test_mode``       in   1      static    1 in test, bypasses the reset synchronizers
+``scan_en``         in   1      static    1 while scan shifts
+``scan_in``         in   8      clk       scan chain inputs (chain 7 is the ring's, on ``ring_clk``)
+``scan_out``        out  8      clk       scan chain outputs
+==================  ===  =====  ========  =========================================================
+
+Both streams follow the AXI4-Stream rules: a beat moves in a cycle in which ``tvalid`` and ``tready`` are both high,
+and a source holds ``tvalid`` and its data until the beat moves.
+
+Input stream
+------------
+
+A tile is one packet of 513 beats: a header beat (``s_axis_tuser`` high) and 512 pixel beats in column order,
+azimuth fastest, with ``s_axis_tlast`` on the last.
+
+Pixel beat:
+
+=======  ============  =====================================
+bits     field         format
+=======  ============  =====================================
+15:0     fore I        signed 16 bits
+31:16    fore Q        signed 16 bits
+47:32    aft I         signed 16 bits
+63:48    aft Q         signed 16 bits
+=======  ============  =====================================
+
+Header beat:
+
+=======  ===============  ======================================================================
+bits     field            format
+=======  ===============  ======================================================================
+15:0     offset ``o``     signed, 12 fraction bits, azimuth samples (-8 to +8 less one step)
+31:16    drift ``d``      signed, 16 fraction bits, samples per line (-0.5 to +0.5 less one step)
+32       strip start      1 on the first tile of a strip
+63:33    reserved         ignored
+=======  ===============  ======================================================================
+
+Every value of the offset and drift fields is legal.
+
+Strips and packet errors
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine counts the tiles of each strip against ``N`` of the set that the strip took at its first header. A
+complete tile is a header followed by 512 pixel beats. In normal operation the strip start bit is set exactly on
+every ``N``-th tile. The following cases are handled as shown, and each sets its sticky flag in the status word:
+
+====================================================  ==============  ==============================================
+beat                                                  flag            outcome
+====================================================  ==============  ==============================================
+pixel beat with no tile open                          ``err_header``  dropped
+header while a tile is open (fewer than 512 pixels)   ``err_header``  the open tile is dropped, the header opens a
+                                                                      new one
+``tlast`` on a pixel beat before the 512th            ``err_length``  the open tile is dropped
+no ``tlast`` on the 512th pixel beat                  ``err_length``  the tile is complete and kept
+``tlast`` on a header beat                            ``err_length``  the header is dropped, no tile opens
+strip start set on a tile other than the expected     ``err_strip``   the current strip ends short (no
+first                                                                 ``m_axis_tlast``), a new strip starts here
+                                                                      and has no reference
+strip start clear on the expected first tile          ``err_strip``   the tile is dropped, and tiles are then
+                                                                      dropped until one with strip start set
+====================================================  ==============  ==============================================
+
+After a core reset the engine drops tiles until one with strip start set, without an error. A dropped tile does not
+count towards its strip. Every tile that is not dropped is processed in full.
+
+Output stream
+-------------
+
+One word per look cell, in index order (design plan, Look cells), with ``m_axis_tlast`` on index ``32 N - 1`` of a
+complete strip:
+
+=======  ===============  ====================================================
+bits     field            format
+=======  ===============  ====================================================
+15:0     velocity         signed 16 bits
+31:16    displacement     signed 16 bits
+47:32    phase            ``dphi``, signed, units of pi/32768
+55:48    index            look cell index in its strip
+60:56    drop count       pixels dropped by the CFAR mask, 0 to 16
+61       detect           drop count is not 0
+62       reference        a clutter vector was used
+63       fallback         the strip totals replaced the look cell's reference
+=======  ===============  ====================================================
+
+``m_axis_tready`` may be held low for any time. Words are then held in a 16-word FIFO, the reader stops starting
+columns, and the input stream is held off with ``s_axis_tready`` once both tile bank pairs are full. Nothing is lost
+or reordered.
+
+Configuration ring
+------------------
+
+The ring register is 64 bits in the ``ring_clk`` domain. On a rising edge of ``ring_clk``:
+
+* with ``ring_shift`` high, the register shifts towards bit 0: bit 63 takes ``ring_sin`` and bit 0 leaves on
+  ``ring_sout``, which always shows bit 0;
+* with ``ring_shift`` low, bits 63:48 take the status word; with ``ring_load`` high as well, bits 47:0 are offered to
+  the core as a new set (below).
+
+``ring_shift`` and ``ring_load`` together count as a shift. A host therefore writes a set by shifting 64 bits in, LSB
+first, and pulsing ``ring_load``. The 64 bits that come out meanwhile are the previous contents, with the status
+captured just before the first shift in bits 63:48.
+
+=======  ==================  ================================================================
+bits     field               format
+=======  ==================  ================================================================
+15:0     ``vs``              velocity scale, signed, 12 fraction bits
+31:16    ``ds``              displacement scale, signed, 12 fraction bits
+43:32    ``m``               CFAR multiple, unsigned, 4 fraction bits
+46:44    ``N - 1``           tiles per strip, less one
+47       ``clear``           clears the sticky error flags when the set is taken
+63:48    status              read only (below); what is shifted into these bits is overwritten
+=======  ==================  ================================================================
+
+Status word:
+
+=====  ================  ===========  ============================================================================
+bit    name              domain       meaning
+=====  ================  ===========  ============================================================================
+48     ``cfg_loaded``    core         the core has taken a set from the ring since its last reset
+49     ``overrun``       ring         sticky: a ``ring_load`` was refused (below)
+50     ``busy``          ring         a load has been offered and not yet acknowledged
+51     ``core_reset``    ring         the ring sees the core in reset, or not yet ready after it
+52     ``err_header``    core         sticky packet error
+53     ``err_length``    core         sticky packet error
+54     ``err_strip``     core         sticky packet error
+63:55  zero
+=====  ================  ===========  ============================================================================
+
+Bits from the core domain reach the status word through two-flop synchronizers, so they lag the core by two or three
+``ring_clk`` cycles.
+
+Loading a set
+~~~~~~~~~~~~~
+
+A ``ring_load`` is accepted when the ring is neither ``busy`` nor sees ``core_reset``. On acceptance, bits 47:0 go into
+the holding register, ``busy`` is set, and the request toggle flips. When ``clear`` is set, ``overrun`` is cleared on
+acceptance. The core sees the toggle through a synchronizer, copies the holding register into its staged set a fixed
+number of cycles later, while the ring keeps the holding register still, sets ``cfg_loaded``, clears its sticky error
+flags if ``clear`` is set, and flips its acknowledge toggle. ``busy`` clears when the ring sees the acknowledge. A
+``ring_load`` that comes while ``busy`` or ``core_reset`` is set is refused: nothing is offered, and ``overrun`` is set.
+
+The staged set changes within 10 ``clk`` cycles after the ``ring_clk`` edge that accepted the load, and ``busy``
+clears within 4 ``ring_clk`` cycles of that edge. A strip whose first header is accepted before that edge uses the
+previous set; one whose first header is accepted more than 10 ``clk`` cycles after it uses the new set; in between
+either may be used, but only one of them, for the whole strip.
+
+Resets
+------
+
+Each reset acts on its own domain alone and neither raises nor blocks a transfer in the other.
+
+Core reset (``rst_n`` low):
+
+* ``s_axis_tready`` and ``m_axis_tvalid`` go low at once, and stay low during the reset and for at least the first two
+  ``clk`` rising edges after ``rst_n`` rises; a beat offered in the first cycle after the reset ends waits, and is
+  accepted once ``s_axis_tready`` rises;
+* every tile held or open, every pixel and look cell in flight and every word in the FIFO is dropped;
+* the staged set returns to its reset values, ``cfg_loaded`` and the core's sticky flags clear, and the next strip has
+  no reference; tiles are dropped until one with strip start set;
+* the ring sets ``core_reset`` at once, drops any load that it was waiting on (``busy`` clears without an
+  acknowledge), and refuses loads until the core is ready again, 16 ``clk`` cycles after its reset has been released
+  inside. A load that was in flight when the core reset began is lost, and ``cfg_loaded`` then reads 0.
+
+Ring reset (``ring_rst_n`` low):
+
+* the ring register, ``overrun``, ``busy`` and the request toggle clear, ``ring_sout`` is 0, and the ring ignores
+  ``ring_shift`` and ``ring_load`` during the reset and for the first two ``ring_clk`` rising edges after
+  ``ring_rst_n`` rises; the holding register keeps its contents;
+* the core keeps its staged set, its flags and its traffic; it ignores the request toggle while the ring is in reset,
+  so the ring's reset makes and loses no update.
+
+After either reset, each side's last-seen copy of the other's toggle follows its synchronizer without acting on it,
+so no toggle is ever compared with a reset value.
+
+Collisions and ordering
+-----------------------
+
+==============================================  =======================================================================
+requests that meet                              outcome
+==============================================  =======================================================================
+look bank read and held write in one cycle      the read takes the macro, the write goes out in the next cycle; they
+                                                are never for the same look cell
+tile bank read and write                        never in one cycle: the loader waits for the reader (the reader has
+                                                priority)
+``ring_load`` while an update is outstanding    refused, ``overrun`` set; the outstanding update completes unchanged
+``ring_load`` during or just after core reset   refused, ``overrun`` set
+update against a strip start                    the strip takes the old or the new set whole, by the bound in Loading a
+                                                set
+``m_axis_tready`` low                           words wait in order; the reader and then ``s_axis_tready`` hold off
+two loads between two strip starts              the later strip start takes the last staged set; the earlier set is
+                                                never used
+==============================================  =======================================================================
+
+Scan
+----
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the core's flops and shift on ``clk``;
+chain 7 holds the ring's flops and shifts on ``ring_clk``. In the ``shift`` mode both clocks run at 40 ns with
+``scan_en`` and ``test_mode`` high. In functional use ``scan_en`` and ``test_mode`` are held low, and ``scan_out`` then
+carries no function.

@@ -1,0 +1,384 @@
+ATI velocity engine: design plan
+================================
+
+The engine takes fore and aft single-look complex tiles from the tile DMA, resamples the aft channel onto the fore
+grid along azimuth, forms the interferogram, masks pixels that are brighter than the clutter, sums 4 x 4 looks and turns
+every look cell into a radial velocity and an azimuth displacement. It is one flat hard macro, ``ati_engine``, on IHP
+SG13G2 with six SRAM macros, clocked at 117.5 MHz (8.51 ns) and closed at the slow corner (1.08 V, 125 C). The
+configuration comes in over a slow serial ring in its own clock domain.
+
+This plan is the project's specification. The ports, the packet format, the ring's bit map and the behaviour at
+resets and collisions are in the interface description (doc/interface.rst). Every number the reference model and the
+testbench need is given here or there, once.
+
+Data flow
+---------
+
+A tile is 16 azimuth lines by 32 range columns. The DMA sends it column by column, azimuth fastest, so beat ``k`` of a
+tile carries line ``a = k mod 16`` of column ``c = k / 16``. A strip is a row of ``N`` tiles along range (``N`` = 1 to
+8, from the configuration), so it covers 16 lines and ``32 N`` columns.
+
+.. code-block:: text
+
+   s_axis -> stream_in -> tile banks (2 fore, 2 aft, ping-pong) -> tile_reader -> resampler
+          -> interferogram -> cfar_mask -> multilook (look banks) -> tail -> stream_out -> m_axis
+
+Resampler
+---------
+
+The aft channel is shifted onto the fore grid by a per-tile offset that changes linearly along azimuth. The header
+gives the offset ``o`` (signed, 12 fraction bits, in azimuth samples) and the drift ``d`` (signed, 16 fraction bits,
+in samples per line). The accumulator works in units of 2^-16 samples, and for every column of the tile it starts
+again at line 0:
+
+.. code-block:: text
+
+   pos(0)   = o * 16                      (o as the signed 16-bit header field)
+   pos(a+1) = pos(a) + 65536 + d          (d as the signed 16-bit header field)
+   i(a)     = pos(a) >>> 16               (floor)
+   ph(a)    = (pos(a) >> 11) mod 32       (top five fraction bits)
+
+``pos`` fits in 23 bits signed over the full field ranges. The step lies between 0.5 and 1.5 samples, so the carry
+``i(a) - i(a-1)`` is 0, 1 or 2. A carry of 2 is a double advance.
+
+The interpolator has ``TAPS`` taps (package parameter, 4 to 6; the value in use is set from the first synthesis, see
+Size). Tap ``k`` reads the aft sample at line ``clamp(i(a) + k - B, 0, 15)`` of the same column, where ``B = (TAPS - 1)
+/ 2`` rounded down. Positions outside the tile are thus clamped to its edge lines. For I and for Q separately:
+
+.. code-block:: text
+
+   s = sum over k of h[ph(a)][k] * aft[clamp(i(a) + k - B, 0, 15)]
+   g = sat16(rha(s, 10))
+
+``h`` is the 12-bit signed coefficient table of the chosen tap count (below), scaled so that 1.0 is 1024 and every
+phase sums to 1024. ``rha(v, s)`` divides by 2^s and rounds to nearest with ties away from zero, which in integers is
+``(v + 2^(s-1) - (v < 0 ? 1 : 0)) >>> s``. ``sat16`` clamps to -32768 ... 32767.
+
+The fore sample of line ``a`` is used as it is, ``f = fore[a]``.
+
+.. include:: tables.rst
+
+The tables come from a raised-cosine windowed sinc, normalised per phase (scripts/gen_tables.py writes both this
+table and the RTL package ``ati_tables_pkg``).
+
+Interferogram and intensity
+---------------------------
+
+For each pixel, with ``f = fI + j fQ`` and ``g = gI + j gQ``:
+
+.. code-block:: text
+
+   zI = sat24(rha(fI*gI + fQ*gQ, 7))
+   zQ = sat24(rha(fQ*gI - fI*gQ, 7))
+   p  = min(rha(fI^2 + fQ^2 + gI^2 + gQ^2, 8), 2^24 - 1)
+
+``sat24`` clamps to -2^23 ... 2^23 - 1. So ``z`` is fore times conjugate aft, and ``p`` is the pixel's intensity,
+unsigned 24 bits. Saturation needs amplitudes near full scale (for example all four inputs at -32768).
+
+Look cells
+----------
+
+A look cell is 4 lines by 4 columns. A tile holds 4 rows by 8 blocks of them, and a strip ``32 N`` look cells. The look
+cell of line ``a`` and column ``c`` in tile position ``t`` (0 to ``N - 1``) of its strip has the index
+
+.. code-block:: text
+
+   idx = 32 t + 4 (c / 4) + a / 4
+
+which is also the order in which look cells finish and are sent.
+
+CFAR mask and reference
+-----------------------
+
+Each look cell of a strip takes its reference from the same index in the previous strip, which is held in the look
+banks: the masked intensity sum ``rs`` (28 bits), the masked count ``rn`` (0 to 16) and the masked interferogram sum
+``rz`` (2 x 28 bits). The strip also keeps totals of these over its look cells, leaving out the four look cells of the
+last block of its last tile (indices ``32 N - 4`` to ``32 N - 1``), because those can still be in flight when the next
+strip's first pixels are tested. These totals (``ts``, 36 bits; ``tn``, 12 bits; ``tz``, 2 x 36 bits) are the
+fallback.
+
+A strip has a reference when the previous accepted strip is complete (all ``N`` tiles) and has the same ``N``.
+Otherwise, which is the case for the first strip after a core reset, after a strip that was cut short and after a
+change of ``N``, the strip has no reference.
+
+For each look cell the reference is chosen once:
+
+=====================================  ===============  ===================  ===========
+condition                              intensity, count  clutter vector        flags
+=====================================  ===============  ===================  ===========
+no reference                           none             none                  ref 0, fb 0
+``rn > 0``                             ``rs``, ``rn``   ``rz``                ref 1, fb 0
+``rn = 0`` and ``tn > 0``              ``ts``, ``tn``   ``tz >>> 8``          ref 1, fb 1
+``rn = 0`` and ``tn = 0``              none             none                  ref 0, fb 1
+=====================================  ===============  ===================  ===========
+
+With an intensity reference ``(S, n)``, a pixel is dropped when
+
+.. code-block:: text
+
+   p * n * 16 > m * S
+
+where ``m`` is the CFAR multiple, unsigned with 4 fraction bits (12 bits). Without one, no pixel is dropped. The test
+compares exact integers, so no divider is needed and the rule is the pixel being brighter than ``m`` times the
+clutter mean ``S / n``.
+
+Multilook
+---------
+
+For each look cell the multilook sums exactly, over its 16 pixels:
+
+* the masked sums, over the kept pixels: intensity (28 bits unsigned), count (0 to 16), interferogram (2 x 28 bits
+  signed), which go into the look banks and the strip's totals;
+* the full interferogram sum over all 16 pixels (2 x 28 bits signed), which the tail uses;
+* the drop count, ``16 -`` the masked count.
+
+No sum can overflow, so none saturates.
+
+Tail
+----
+
+The tail works once per look cell. Both phases come from the same CORDIC, in units of pi/32768 (16 bits, two's
+complement, so -32768 is -pi):
+
+.. code-block:: text
+
+   phase(x, y):                          x, y signed 28 bits
+     if x = 0 and y = 0: return 0
+     X, Y = x, y (31 bits signed); Z = 0 (16 bits, wrapping)
+     if X < 0: X, Y, Z = -X, -Y, -32768
+     for s = 0 .. 15:
+       if Y >= 0: X, Y, Z = X + (Y >>> s), Y - (X >>> s), Z + A[s]
+       else:      X, Y, Z = X - (Y >>> s), Y + (X >>> s), Z - A[s]
+     return Z
+
+``A`` is the angle table above. The look cell's phase is ``phase`` of its full interferogram sum. The clutter phase is
+``phase`` of the clutter vector, or 0 without one. Then
+
+.. code-block:: text
+
+   dphi         = (look phase - clutter phase) mod 2^16, signed
+   velocity     = sat16(rha(dphi * vs, 12))
+   displacement = sat16(rha(velocity * ds, 12))
+
+with the velocity scale ``vs`` and displacement scale ``ds`` (signed 16 bits, 12 fraction bits) from the
+configuration. The look cell's output word (doc/interface.rst, Output stream) carries these, the drop count, the
+detect flag (drop count not 0) and the two reference flags.
+
+Configuration
+-------------
+
+The ring carries one configuration set (doc/interface.rst, Configuration ring): ``vs``, ``ds``, ``m`` and ``N - 1``.
+A loaded set becomes the staged set in the core. When the header of a strip's first tile is accepted, the staged set
+is taken for that whole strip: ``N`` counts its tiles, and its CFAR, multilook and tail stages switch to the set
+when its first pixel or look cell reaches them. So no strip is ever processed with two sets, however updates and
+strips interleave. Reset values are ``vs`` = ``ds`` = 1.0 (0x1000), ``m`` = 4.0 (0x040) and ``N`` = 8.
+
+Throughput and latency
+----------------------
+
+A tile takes 513 input cycles (header and 512 pixel beats). The reader reads one fore sample a cycle and loses one
+cycle for each double advance of the accumulator (counted per column from the unclamped carries) and nothing at a
+column or tile change, at any offset and drift. So with ``s_axis_tvalid`` and ``m_axis_tready`` always high, the
+engine accepts 512 pixels every ``max(513, 512 + D)`` cycles, where ``D`` is the tile's number of double advances, at
+most. At zero drift this is 998 pairs in 1000 cycles.
+
+Schedule that the testbench relies on: when the reader waits for a tile, it reads the fore sample of the tile's first
+pixel exactly ``TAPS + 3`` cycles after the tile's last beat was accepted, and the next ones one a cycle, less the
+bubbles. At zero drift with continuous input the reader always waits for the next tile, so the fore read of beat
+``k`` of a tile comes ``TAPS + 3 + k`` cycles after the acceptance of that tile's last beat.
+
+The latency from the fore read of a look cell's last pixel to the first cycle in which its word is valid on
+``m_axis`` is 29 cycles when the output FIFO is empty (the specification allows 34):
+
+=========================================================  ========  =====================
+stage                                                      cycles    unit
+=========================================================  ========  =====================
+tile bank read, capture beside the macro                   1         tile_bank
+prefetch queue, tap register                               2         resampler
+interpolator, round and saturate                           4         resampler
+interferogram, intensity                                   3         interferogram
+CFAR compare                                               2         cfar_mask
+look sums, look bank write                                 2         multilook
+two CORDICs                                                8         tail
+clutter subtraction, velocity                              3         tail
+displacement, word                                         3         tail
+output FIFO                                                1         stream_out
+total                                                      29
+=========================================================  ========  =====================
+
+The engine never stalls below the reader. The output FIFO holds 16 words, and the reader starts a new column only
+while the FIFO and the tail hold at most 8 words between them, which leaves room for every look cell that columns
+already issued can finish.
+
+Units
+-----
+
+One module per file in rtl/. The package ``ati_pkg`` holds ``TAPS``, the configuration type and its reset value.
+
+=================  =========================================================================================
+module             function
+=================  =========================================================================================
+``ati_engine``     top level: reset synchronizers, units, macros, scan ports
+``stream_in``      skid buffer on ``s_axis``, header and packet checks, strip position, tile bank writes
+                   (fore half through a ``TAPS + 1`` cycle delay), hand-off of full tiles to the reader
+``tile_bank``      wrapper of one 512 x 32 SRAM, capture flops on ``A_DOUT``, BIST pins tied off
+``tile_reader``    column walk, accumulator, aft prefetch addresses, fore reads, column issue against
+                   the FIFO room
+``resampler``      prefetch queue, tap register, coefficient select, interpolator
+``interferogram``  fore times conjugate aft, intensity
+``cfar_mask``      reference select and CFAR compare
+``multilook``      look sums, reference reads, strip totals and fallback
+``look_bank``      wrapper of one 256 x 64 SRAM with its one-entry write hold
+``tail``           CORDICs, clutter subtraction, velocity and displacement, output word
+``stream_out``     output FIFO and ``m_axis``, room signal to the reader
+``config_ring``    ring shift register, holding register, request and acknowledge toggles, staged set,
+                   status word and sticky flags
+``clock_gate``     wrapper of ``sg13g2_slgcp_1``, test enable on ``scan_en``
+``sync_2ff``       two-flop synchronizer
+``reset_sync``     asynchronous assert, synchronous release, bypassed by ``test_mode``
+=================  =========================================================================================
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+The units meet at three streams. Each moves on a valid bit and never stalls.
+
+Pixel stream, from ``resampler`` to ``interferogram``, one pixel a cycle at most:
+
+=====================  =====  ===============================================================================
+signal                 bits   meaning
+=====================  =====  ===============================================================================
+``px_valid``           1      the fields below hold a pixel
+``px_fore``            32     fore sample, Q in 31:16, I in 15:0
+``px_aft``             32     resampled aft sample ``g``, Q in 31:16, I in 15:0
+``px_line``            4      line ``a``
+``px_column``          5      column ``c`` in the tile
+``px_tile``            3      tile position ``t`` in the strip
+``px_strip_first``     1      first pixel of a strip (``t``, ``c``, ``a`` all 0)
+``px_strip_last``      1      the pixel's tile is the last of its strip
+``px_reference``       1      the strip has a reference
+``px_cfg``             47     the strip's configuration set (``ati_pkg::cfg_t``); a level that changes only with
+                              a valid ``px_strip_first`` and holds until the next one
+=====================  =====  ===============================================================================
+
+Look cell stream, from ``multilook`` to ``tail``, at most one look cell in four cycles:
+
+=====================  =====  ===============================================================================
+signal                 bits   meaning
+=====================  =====  ===============================================================================
+``lc_valid``           1      the fields below hold a finished look cell
+``lc_sum``             56     full interferogram sum, Q in 55:28, I in 27:0
+``lc_clutter``         56     clutter vector (``rz`` or ``tz >>> 8``), Q in 55:28, I in 27:0
+``lc_ref_valid``       1      a clutter vector was chosen
+``lc_fallback``        1      the strip totals were used
+``lc_drop_count``      5      dropped pixels, 0 to 16
+``lc_index``           8      ``idx``
+``lc_strip_first``     1      first look cell of a strip
+``lc_strip_last``      1      last look cell of a strip (drives ``m_axis_tlast``)
+=====================  =====  ===============================================================================
+
+Word stream, from ``tail`` to ``stream_out``: ``word_valid``, ``word`` (64 bits, the output word) and ``word_last``.
+``stream_out`` returns ``out_room`` to the reader, high while the FIFO and the tail hold at most 8 words.
+
+The configuration reaches ``stream_in`` as the staged set (``cfg_t``); ``stream_in`` reports packet errors to
+``config_ring`` as one-cycle pulses (``err_header``, ``err_length``, ``err_strip``), and ``config_ring`` keeps them
+as sticky flags.
+
+Memories
+--------
+
+=================================  ==========================  ==========================================
+macro                              instances                   use
+=================================  ==========================  ==========================================
+RM_IHPSG13_1P_512x32_c2_bm_bist    u_fore0, u_fore1 (fore)     one tile of one channel each, ping-pong:
+                                   u_aft0, u_aft1 (aft)        word ``k`` is beat ``k``
+RM_IHPSG13_1P_256x64_c2_bm_bist    u_look0                     ``rz``: I in 27:0, Q in 55:28
+                                   u_look1                     ``rs`` in 27:0, ``rn`` in 32:28
+=================================  ==========================  ==========================================
+
+The loader writes tile ``n + 1`` into one fore and one aft bank while the reader walks tile ``n`` in the other pair.
+A bank is read at most 512 times per tile and never in a cycle in which it is written. The aft reads of a column
+lead its fore reads by up to ``TAPS`` samples, so the fore half of each beat is written ``TAPS + 1`` cycles late and
+the fore bank's write and read windows shift together with the aft bank's.
+
+The slow-corner read time (clock to ``A_DOUT``) is 6.4 to 6.7 ns for the tile banks and 5.2 to 5.5 ns for the look
+banks. That leaves about 0.9 ns of the 8.51 ns cycle for the tile banks after 5% derate, uncertainty and setup, so
+every ``A_DOUT`` bit is captured by a flop next to its pin and bank selection comes after that flop. The wrappers tie
+the BIST pins off, tie ``A_DLY`` high and hold ``A_MEN`` low while a bank is idle.
+
+Each look bank is read at the first pixel of a look cell (lines 0, 4, 8 and 12 of the block's first column) and
+written after its last (lines 3, 7, 11 and 15 of the block's last column), so reads come at least four cycles apart,
+and so do writes. A write that meets a read is held in the wrapper for one cycle, while the read takes the macro. The
+held write and that read are never for the same look cell, and the read of a look cell always comes before the write
+of its new sums.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (8.51 ns) clocks everything but the ring. ``ring_clk`` (40 ns, asynchronous) clocks only the ring shift
+register, the holding register, the request toggle and the status capture. Crossings go through ``sync_2ff``, and
+the staged set is copied from the holding register while the ring holds it still (a qualified crossing). The
+handshake and the reset behaviour are given in doc/interface.rst (Resets, Collisions and ordering).
+
+Both resets are asserted asynchronously and released through ``reset_sync`` in their own domain. ``test_mode``
+bypasses the reset synchronizers.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on ``scan_en``. Every pipeline
+register group is gated by its valid bit, the tap register by the accumulator carry or the column start, the look sums
+by their pixel strobes and the tail's operand registers by the look-cell strobe, which also keeps the tail's multiplier
+inputs still between look cells. A unit-level gate above the groups stops an idle unit. At least 92% of flops are
+behind a gate.
+
+The accumulator carry is the critical loop: it advances the aft read address and shifts the tap register in the same
+cycle, and it drives the tap register's gate enable, whose setup is taken at the gate's early clock pin. It is
+computed from registered values in one cycle, and the gate sits next to the accumulator.
+
+Full scan uses eight chains, stitched by location after global placement. The ring's flops form one chain and the
+core's flops the other seven, so no chain crosses a domain and no lockup latch is needed. No chain ends on a
+synchronizer's first stage. In the ``shift`` mode both clocks run at 40 ns from their own pins with ``scan_en`` and
+``test_mode`` high.
+
+Power
+-----
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, and the block's supply pins are on
+TopMetal1. TopMetal2 is left to the chip. Metal5 straps cross every SRAM to reach its Metal4 supply pins. The static
+drop limit is 3% per rail (36 mV of 1.2 V) at the typical corner. In a chip this share is the block's own, and the
+chip's grid above it has its own budget.
+
+Standard-cell power is taken at the typical corner from three testbench runs on the final netlist: full load, quarter
+load (input valid one cycle in four) and idle. Idle must be at most 15% and quarter load at most 40% of full load.
+The tail works one cycle in sixteen, so its operand registers are gated and its multipliers see no toggles in between.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+   north   [ u_fore0 ][ u_fore1 ][ u_aft0 ][ u_aft1 ]       pins face south
+   west    loader, reader          resampler, interpolator
+   pins    interferogram, CFAR     multilook
+   south   [s_axis][m_axis] tail   [ u_look0 ][ u_look1 ]   pins face north
+
+The four tile banks (416.6 x 191.3 um each) stand in one row on the north core edge in orientation R0, pins to the
+south. The two look banks (784.5 x 118.8 um each) stand on the south core edge at the east end, mirrored (MX) so
+that their pins face north. Data runs in one loop: from the south-west pins up through the loader to the tile banks,
+east along the reader and resampler, down through the interferogram and CFAR to the multilook above the look banks,
+and west through the tail to the output pins. Nothing crosses an SRAM north to south, because Metal1 to Metal4 are
+blocked there.
+
+The stream pins sit on the south edge west of the look banks at a 2.4 um pitch (five Metal2 tracks), input stream
+first, from about 10 um off the south-west corner. 135 pins take about 322 um. The clock, reset, ring and test pins
+(26) sit on the west edge.
+
+Size
+----
+
+The outline is a 2:1 rectangle with the long edge south, sized so that standard cells and macros fill 53% of the
+core. The six macros take 0.505 mm2. At the planned 31,000 cells (about 16 um2 each with scan, 0.50 mm2) the core is
+about 1.90 mm2, roughly 1950 x 975 um. The look row then takes 1569 um of the south edge, which leaves about 370 um
+for the 322 um pin window. The floorplan script derives the outline from the synthesized area and stops when the
+window does not fit.
+
+The interpolator's tap count moves the size most, about 2,000 cells per tap. ``TAPS`` is set to the value from 4 to 6
+whose first synthesis comes nearest to 31,000 cells.
