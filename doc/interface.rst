@@ -197,7 +197,8 @@ Ring reset (``ring_rst_n`` low):
   ``ring_shift`` and ``ring_load`` during the reset and for the first two ``ring_clk`` rising edges after
   ``ring_rst_n`` rises; the holding register keeps its contents;
 * the core keeps its staged set, its flags and its traffic; it ignores the request toggle while the ring is in reset,
-  so the ring's reset makes and loses no update.
+  so the ring's reset makes no update. A load accepted less than 4 ``clk`` cycles before ``ring_rst_n`` falls may be
+  lost, because the core has not yet seen its request; ``cfg_loaded`` then keeps its old value.
 
 After either reset, each side's last-seen copy of the other's toggle follows its synchronizer without acting on it,
 so no toggle is ever compared with a reset value.

@@ -206,7 +206,8 @@ output FIFO                                                1         stream_out
 total                                                      29
 =========================================================  ========  =====================
 
-The engine never stalls below the reader. The output FIFO holds 16 words, and the reader starts a new column only
+The engine never stalls below the reader. The output FIFO holds 16 words (15 entries behind the ``m_axis`` output
+register), and the reader starts a new column only
 while the FIFO and the tail hold at most 8 words between them, which leaves room for every look cell that columns
 already issued can finish.
 
@@ -277,8 +278,17 @@ signal                 bits   meaning
 ``lc_strip_last``      1      last look cell of a strip (drives ``m_axis_tlast``)
 =====================  =====  ===============================================================================
 
-Word stream, from ``tail`` to ``stream_out``: ``word_valid``, ``word`` (64 bits, the output word) and ``word_last``.
-``stream_out`` returns ``out_room`` to the reader, high while the FIFO and the tail hold at most 8 words.
+Word stream, from ``tail`` to ``stream_out``: ``word_valid``, ``word`` (64 bits, the output word) and ``word_last``,
+with ``tail_words``, the number of look cells inside the tail. ``stream_out`` returns ``out_room`` to the reader, high
+while the FIFO and the tail hold at most 8 words.
+
+Inside the back end the interferogram passes ``ifg_*`` to the CFAR, and the CFAR passes ``mask_*`` (the pixel with its
+keep bit) to the multilook, each with the pixel's line, column, tile and strip-last tags. The multilook issues a look
+cell's reference read as the cell's first pixel enters the interferogram and hands the entry to the CFAR two cycles
+later (``ref_*``), together with the previous strip's fallback totals (``total_*``). The CFAR takes ``m`` from
+``px_cfg`` as the strip's first pixel enters the interferogram, because the threshold of that pixel's look cell is
+formed before the pixel reaches the compare. The tail takes ``vs`` and ``ds`` when a strip's first look cell enters
+it, and the previous strip's look cells have left the tail by then.
 
 The configuration reaches ``stream_in`` as the staged set (``cfg_t``); ``stream_in`` reports packet errors to
 ``config_ring`` as one-cycle pulses (``err_header``, ``err_length``, ``err_strip``), and ``config_ring`` keeps them
@@ -308,9 +318,12 @@ the BIST pins off, tie ``A_DLY`` high and hold ``A_MEN`` low while a bank is idl
 
 Each look bank is read at the first pixel of a look cell (lines 0, 4, 8 and 12 of the block's first column) and
 written after its last (lines 3, 7, 11 and 15 of the block's last column), so reads come at least four cycles apart,
-and so do writes. A write that meets a read is held in the wrapper for one cycle, while the read takes the macro. The
-held write and that read are never for the same look cell, and the read of a look cell always comes before the write
-of its new sums.
+and so do writes. With no bubble in the stream the writes of a block fall between the next block's reads. A gap of
+``4k + 1`` cycles before a block (a reader hold or a double advance) makes two of them meet. A write that meets a read
+is held in the wrapper for one cycle, while the read takes the macro. The held write and that read are never for the
+same look cell, and the read of a look cell always comes before the write of its new sums. The fallback totals are
+kept as ``ts``, ``tn`` and ``tz >>> 8``, and the look cells they leave out are found by their tags (block 7 of the tile
+that carries ``px_strip_last``).
 
 Clocks, resets and test
 -----------------------

@@ -1,0 +1,104 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work, against the block implementation specification, by
+readers who had no part in it. Each finding below came with a failing case worked through the plan. A second set of
+cases (S1 to S4) was found later by reading the plan and the specification, with nothing run. Every finding that held
+changed the design plan, and each has a bench run that covers it. Run names are those of the testbench
+(``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At zero drift the sums of look cell (row 0, block 0) reach the look banks in the cycle in which the first pixel
+       of (row 0, block 1) issues its reference read; rows 1 to 3 collide likewise at every block boundary, and a
+       single-port macro loses one access.
+     - serious
+     - Each look bank wrapper holds one pending write; the read takes the macro and the held write goes out in the
+       next cycle. Reads and writes each come at least four cycles apart, so one entry is enough.
+     - ``holds`` (reader holds of 1, 2 and 3 cycles at group boundaries, a double advance before a boundary),
+       ``workload``; assertions in ``look_bank``
+   * - R2
+     - With 4 taps, offset 0 and drift -1/64, the carries of a column add up to 14, so a shifting tap register loses
+       a cycle at every column change: 941 pairs per 1000 cycles.
+     - serious
+     - The tap register is loaded whole from a prefetch queue at each column's first line and shifts by the carry
+       on the other lines.
+     - ``drift`` (offset 0, drift -1/64 at 998 pairs per 1000 cycles)
+   * - R3
+     - A ring reset returns the request toggle to 0, and the core sees a change and applies a set, or not,
+       depending on how many loads came before; a core reset alone likewise.
+     - serious
+     - A domain in reset neither raises nor blocks a transfer in the other. Each side keeps a flag set by the other
+       domain's reset; after a reset each last-seen copy follows its synchronizer without acting. A core reset
+       returns the configuration to reset values and clears ``cfg_loaded``; the holding register has no reset.
+     - ``resets`` (each reset alone in mid-traffic after one and after two loads, an access in the first cycle after
+       each reset ends)
+   * - R4
+     - A second load can rewrite the holding register while the core copies it, so the core takes half of each set.
+     - serious
+     - The core copies the holding register a fixed number of cycles after the synchronized request and answers with
+       an acknowledge toggle; the ring refuses loads until then and sets ``overrun``.
+     - ``quarter`` (two loads within one tile), ``idle`` (a load during idle followed by traffic)
+   * - R5
+     - One switching cycle at a tile boundary cannot serve both the CFAR and the tail, so a change of tiles per strip
+       can split a strip.
+     - serious
+     - A strip takes the staged set when its first header is accepted; each stage switches when that strip's first
+       pixel or look cell reaches it. The first strip after a change of ``N`` has no reference.
+     - ``updates`` (an update at each tile position, with and without a change of ``N``)
+   * - R6
+     - A look cell masked completely in one strip gives a zero reference, which turns the CFAR off for that cell in
+       the next strip and makes the ship the clutter reference in the strip after.
+     - moderate
+     - A zero-count reference is replaced by the previous strip's totals; with none, nothing is dropped and the
+       clutter phase is zero.
+     - ``target`` (a bright target filling one look cell over three strips)
+   * - R7
+     - With 4 taps at an offset of 1.5 samples the aft reads must lead the fore reads, so the fore bank is still
+       being read when the loader returns to it: 997 pairs per 1000 cycles.
+     - moderate
+     - The fore half of each beat is written ``TAPS + 1`` cycles late, so each bank's write and read windows shift
+       together.
+     - ``workload`` (offsets 0, 1.5 and 2.5 at 998 pairs per 1000 cycles)
+   * - R8
+     - The planned 390 um stream pin window for 135 pins does not fit west of the look row on a 1944 um wide core.
+     - moderate
+     - 2.4 um pitch (about 322 um) from 10 um off the south-west corner; the pin script derives the window from the
+       core width less the look row and stops if it is too short.
+     - floorplan check in CI, seen to fail on a window that overlaps the look row
+   * - S1
+     - The fallback totals of strip ``n`` lack its last look cells when strip ``n + 1``'s first pixels are tested
+       without a gap, but are complete after a 20-cycle pause, so the mask depends on stream timing.
+     - serious
+     - The fallback totals leave out the last block of the strip's last tile (four look cells), so they are final
+       long before the next strip starts, whatever the timing.
+     - ``target`` (a fully masked early look cell, with and without a 20-cycle pause between strips)
+   * - S2
+     - A core reset while the ring waits for an acknowledge leaves the ring waiting for ever, and every later load
+       only sets ``overrun``.
+     - serious
+     - While the ring sees the core in reset it drops the outstanding load and refuses new ones (``overrun``); it
+       accepts loads again once the core is ready.
+     - ``resets`` (a core reset during an outstanding update, then a load that must be taken)
+   * - S3
+     - A second update can rewrite an armed set after the CFAR has switched to it and before the tail has, so one
+       strip is masked with one set and scaled with another.
+     - serious
+     - The set is taken with the strip's first header and travels with its tiles; ring updates only write the
+       staged set.
+     - ``updates`` (two updates within one strip)
+   * - S4
+     - Nothing marks a strip's first tile, so after a core reset in mid-strip every later strip is misaligned, and
+       so is a change of ``N`` staged at the wrong moment.
+     - serious
+     - The header carries a strip start bit. After a core reset tiles are dropped until one has it; a strip start
+       at an unexpected tile sets ``err_strip`` and starts a new strip there.
+     - ``resets`` (core reset in mid-strip), ``malformed`` (strip start at unexpected tiles)
