@@ -193,9 +193,9 @@ The latency from the fore read of a look cell's last pixel to the first cycle in
 =========================================================  ========  =====================
 stage                                                      cycles    unit
 =========================================================  ========  =====================
-tile bank read, capture beside the macro                   1         tile_bank
+tile bank read, capture beside the macro                   2         tile_bank
 prefetch queue, tap register                               2         resampler
-interpolator, round and saturate                           4         resampler
+interpolator, round and saturate                           3         resampler
 interferogram, intensity                                   3         interferogram
 CFAR compare                                               2         cfar_mask
 look sums, look bank write                                 2         multilook
@@ -306,7 +306,13 @@ RM_IHPSG13_1P_256x64_c2_bm_bist    u_look0                     ``rz``: I in 27:0
                                    u_look1                     ``rs`` in 27:0, ``rn`` in 32:28
 =================================  ==========================  ==========================================
 
-The loader writes tile ``n + 1`` into one fore and one aft bank while the reader walks tile ``n`` in the other pair.
+The loader writes tile ``n + 1`` into one fore and one aft bank while the reader walks tile ``n`` in the other pair,
+and it writes a pair once the reader has issued its last aft read and its last pixel of that pair's previous tile.
+Each column's aft lines ``clamp(i(0) - B)`` to ``clamp(i(15) + TAPS - 1 - B)``, at most 16, are read once each in
+order, one a cycle. A column's first window goes straight into its places of a window register, and the other samples
+go to a queue of ``TAPS + 3`` entries, read against a credit. A column's window reads start only after the fore read
+of the previous column's first pixel, and the reader starts a column when ``out_room`` is high ``TAPS + 1`` cycles
+before the column's first fore read.
 A bank is read at most 512 times per tile and never in a cycle in which it is written. The aft reads of a column
 lead its fore reads by up to ``TAPS`` samples, so the fore half of each beat is written ``TAPS + 1`` cycles late and
 the fore bank's write and read windows shift together with the aft bank's.
@@ -342,9 +348,11 @@ by their pixel strobes and the tail's operand registers by the look-cell strobe,
 inputs still between look cells. A unit-level gate above the groups stops an idle unit. At least 92% of flops are
 behind a gate.
 
-The accumulator carry is the critical loop: it advances the aft read address and shifts the tap register in the same
-cycle, and it drives the tap register's gate enable, whose setup is taken at the gate's early clock pin. It is
-computed from registered values in one cycle, and the gate sits next to the accumulator.
+The accumulator carry is the critical loop: it advances the aft read address and shifts the tap register, and it
+drives the tap register's gate enable, whose setup is taken at the gate's early clock pin. The reader steps the
+accumulator one pixel ahead, ``TAPS + 1`` cycles before the fore reads, so the carry that decides a bubble is a
+register and the loop is one short cycle. The carry and the column start then travel with the pixel, and their
+registered copy at the stage before the tap register enables the tap register's gate.
 
 Full scan uses eight chains, stitched by location after global placement. The ring's flops form one chain and the
 core's flops the other seven, so no chain crosses a domain and no lockup latch is needed. No chain ends on a
