@@ -1,0 +1,28 @@
+# Power grid: Metal1 rails, horizontal Metal5 straps, vertical TopMetal1 straps with the block's supply pins;
+# TopMetal2 is left to the chip
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# The rails reach TopMetal1 through via stacks. Metal5 straps of the other net over them would cut those stacks,
+# so Metal5 carries supply only over the SRAMs.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM grid
+# The SRAMs' supply pins run north to south on Metal4. Straps every 10 um alternate between the nets, so each
+# VDD! pin in the 38.8 um band at the pin edge, each VDDARRAY! pin above it and each VSS! pin gets vias.
+# The grid keeps 1 um round each SRAM, so that the rails just outside its halo still get via stacks.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,0 +1,3 @@
+# DEF copy of a stage's database
+read_db $::env(ODB)
+write_def $::env(DEF)

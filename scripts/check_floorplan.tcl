@@ -1,0 +1,269 @@
+# Holds a placed layout (DEF) and the flow's settings to the floorplan and scan targets; exits 1 on any miss
+set misses {}
+proc miss {text} {
+  lappend ::misses $text
+}
+
+# flow settings, with the make variables that they name
+set settings [dict create FLOW_SCRIPTS [file dirname [file normalize $::env(CONFIG)]]]
+set file [open $::env(CONFIG)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+    foreach {reference inner} [regexp -all -inline {\$\((\w+)\)} $value] {
+      if {[dict exists $settings $inner]} {
+        set value [string map [list $reference [dict get $settings $inner]] $value]
+      }
+    }
+    dict set settings $name [string trim $value]
+  }
+}
+close $file
+foreach name {FLOORPLAN_UTILIZATION MACRO_PLACE_HALO SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER STREAM_PIN_ORDER} {
+  if {![dict exists $settings $name]} {
+    miss "setting $name is missing"
+    dict set settings $name 0
+  }
+}
+
+# layout
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+# outline: 2:1 with the long edge south, and the planned utilization
+set width [um [$core dx]]
+set height [um [$core dy]]
+if {abs($width / $height - 2.0) > 0.01} {
+  miss [format "core is %.1f x %.1f um, not 2:1 with the long edge south" $width $height]
+}
+# Utilization is taken on the floorplan's own cells, from the components of its DEF, before placement adds any.
+# Tie cells are left out: the floorplan gives each tied pin its own, and a later repair merges them again.
+set area 0.0
+set file [open $::env(FLOORPLAN_DEF)]
+set inside 0
+while {[gets $file line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} {
+    set inside 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    break
+  } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name] && ![string match sg13g2_tie* $name]} {
+    set master [[ord::get_db] findMaster $name]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+close $file
+set utilization [expr {100.0 * $area / ($width * $height)}]
+set target [dict get $settings FLOORPLAN_UTILIZATION]
+if {abs($utilization - $target) > 1.0} {
+  miss [format "utilization at the floorplan %.1f%% is not near the planned %s%%" $utilization $target]
+}
+
+# macros: tile banks R0 on the north edge, look banks MX on the south edge, the last flush east, with halos
+lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
+set tiles {}
+set looks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[string match "u_fore*" $name] || [string match "u_aft*" $name]} {
+    lappend tiles $inst
+    if {[$inst getOrient] ne "R0" || [$box yMax] != [$core yMax]} {
+      miss "tile bank $name is not R0 against the north core edge"
+    }
+  } elseif {[string match "u_look*" $name]} {
+    lappend looks $inst
+    if {[$inst getOrient] ne "MX" || [$box yMin] != [$core yMin]} {
+      miss "look bank $name is not MX against the south core edge"
+    }
+  } else {
+    miss "macro $name is not a tile or look bank"
+  }
+  set halo [$inst getHalo]
+  if {$halo eq "NULL" || [um [$halo xMin]] < $halo_x || [um [$halo yMin]] < $halo_y} {
+    miss "macro $name has no halo of $halo_x x $halo_y um"
+  }
+}
+if {[llength $tiles] != 4 || [llength $looks] != 2} {
+  miss "[llength $tiles] tile banks and [llength $looks] look banks in place of 4 and 2"
+}
+set look_x0 [um [$core xMax]]
+set look_x1 0
+foreach inst $looks {
+  set look_x0 [expr {min($look_x0, [um [[$inst getBBox] xMin]])}]
+  set look_x1 [expr {max($look_x1, [[$inst getBBox] xMax])}]
+}
+if {$look_x1 != [$core xMax]} {
+  miss "the look row does not end at the east core edge"
+}
+
+# keep-outs: partial blockages in front of the tile row, the look row and the stream pins
+set bands {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    lappend bands [$blockage getBBox]
+  }
+}
+proc covered {bands x y} {
+  foreach box $bands {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach inst [concat $tiles $looks] {
+  set middle [[$inst getBBox] xCenter]
+  set edge [expr {[$inst getOrient] eq "R0" ? [[$inst getBBox] yMin] - round(($halo_y + 1) * $dbu)
+                                             : [[$inst getBBox] yMax] + round(($halo_y + 1) * $dbu)}]
+  if {![covered $bands $middle $edge]} {
+    miss "no keep-out band in front of the pins of [$inst getName]"
+  }
+}
+
+# pins: streams on the south edge in the pin order, clear of the look row; the rest on the west edge
+set order {}
+set file [open [dict get $settings STREAM_PIN_ORDER]]
+foreach line [split [read $file] "\n"] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend order $line
+  }
+}
+close $file
+set previous ""
+foreach name $order {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    miss "stream port $name is missing"
+    continue
+  }
+  set box [$bterm getBBox]
+  if {[$box yMin] != [$die yMin]} {
+    miss "stream pin $name is not on the south edge"
+  }
+  if {[um [$box xMax]] > $look_x0 - $halo_x} {
+    miss [format "stream pin %s at %.2f um lies in front of the look row, which starts at %.2f um" \
+      $name [um [$box xCenter]] $look_x0]
+  }
+  if {$previous ne "" && [$box xCenter] <= $previous} {
+    miss "stream pin $name is out of the pin order"
+  }
+  set previous [$box xCenter]
+  if {![covered $bands [$box xCenter] [expr {[$core yMin] + $dbu}]]} {
+    miss "no keep-out band in front of stream pin $name"
+  }
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $order} continue
+  if {[[$bterm getBBox] xMin] != [$die xMin]} {
+    miss "pin $name is not on the west edge"
+  }
+}
+
+# routing layers: signals on Metal1 to Metal5, supplies no higher than TopMetal1
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {[dict get $settings $name] ni $signal_layers} {
+    miss "$name is [dict get $settings $name], outside Metal1 to Metal5"
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$bterm getSigType] in {POWER GROUND} ? $layer ne "TopMetal1" : $layer ni $signal_layers} {
+        miss "pin [$bterm getName] on $layer"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"} {
+        miss "supply net [$net getName] has wires on TopMetal2"
+        break
+      }
+    }
+  }
+}
+
+# scan: each chain from scan_in[i] to scan_out[i], every scan flop on a chain
+# The next stop on a chain lies behind at most a few buffers or inverters: a scan flop, the chain's output port,
+# or nothing.
+proc next_stop {net index} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set after {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$index\]"} {
+          return end
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          return $inst
+        }
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend after [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $after
+  }
+  return NULL
+}
+
+set chained 0
+set lengths {}
+for {set index 0} {$index < [dict get $settings SCAN_CHAINS]} {incr index} {
+  set stop [next_stop [[$block findBTerm "scan_in\[$index\]"] getNet] $index]
+  set length 0
+  while {$stop ni {end NULL} && $length <= $chained + [llength [$block getInsts]]} {
+    incr length
+    set stop [next_stop [[$stop findITerm Q] getNet] $index]
+  }
+  if {$stop ne "end"} {
+    miss "scan chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
+  }
+  lappend lengths $length
+  incr chained $length
+}
+set flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    incr flops
+  } elseif {[[$inst getMaster] findMTerm D] ne "NULL" && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    miss "flop [$inst getName] has no scan input"
+  }
+}
+if {$chained != $flops} {
+  miss "the chains hold $chained of $flops scan flops"
+}
+
+puts [format "Floorplan check: core %.1f x %.1f um, utilization %.1f%%, chains %s" $width $height $utilization $lengths]
+if {[llength $misses]} {
+  foreach text $misses {
+    puts "MISS $text"
+  }
+  puts "Floorplan check: [llength $misses] misses"
+  exit 1
+}
+puts "Floorplan check: all targets held"
