@@ -1,0 +1,47 @@
+# ati_engine: RTL to GDS and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+SIGNOFF_CONFIG := signoff/ati_engine.toml
+
+help:
+	@echo "make tables     regenerate the coefficient and angle tables"
+	@echo "make bench      testbench on the RTL, as sign-off runs it"
+	@echo "make ci         the checks that CI runs on every landing"
+	@echo "make signoff    everything from a clean checkout to GDS, then full sign-off"
+
+# generated tables
+tables: rtl/ati_tables_pkg.sv doc/tables.rst
+
+rtl/ati_tables_pkg.sv doc/tables.rst: scripts/gen_tables.py
+	python3 scripts/gen_tables.py rtl/ati_tables_pkg.sv doc/tables.rst
+
+check-tables:
+	python3 scripts/gen_tables.py build/tables_pkg.sv build/tables.rst
+	cmp build/tables_pkg.sv rtl/ati_tables_pkg.sv
+	cmp build/tables.rst doc/tables.rst
+
+# function
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# the project's own checks, each also run on an input that must fail it
+GATING_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+check-scripts:
+	python3 scripts/gating_share.py tests/cases/gating_full.v $(GATING_LIB)
+	if python3 scripts/gating_share.py tests/cases/gating_low.v $(GATING_LIB); then \
+	  echo "The gating-share check passed a netlist below its bound"; exit 1; fi
+
+# constraints and taps on the placed layout
+PLACED_DEF := build/flow/results/ihp-sg13g2/ati_engine/base/3_3_place_gp.def
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+ci: check-tables check-scripts function-ci flow-ci check-floorplan-bad placed-checks-bad early
+
+.PHONY: help tables check-tables bench function-ci check-scripts early ci
+
+-include tools/flow.mk
+-include tools/sim.mk
