@@ -90,7 +90,12 @@ strip start clear on the expected first tile          ``err_strip``   the tile i
                                                                       dropped until one with strip start set
 ====================================================  ==============  ==============================================
 
-After a core reset the engine drops tiles until one with strip start set, without an error. A dropped tile does not
+The strip rules act when a header is accepted. A header with strip start set begins its strip there, even when its
+tile is dropped later for a packet error, and the next complete tile is then the strip's first. A header with strip
+start clear where a first tile is expected sets ``err_strip`` and starts the dropping, whatever becomes of its tile.
+
+After a core reset the engine drops tiles until one with strip start set, without an error. Pixel beats left over from
+a tile that the reset cut off are pixel beats with no tile open, so they raise ``err_header``. A dropped tile does not
 count towards its strip. Every tile that is not dropped is processed in full.
 
 Output stream

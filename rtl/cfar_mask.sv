@@ -234,12 +234,9 @@ module cfar_mask (
   assign mask_fallback = group_fallback[mask_line[3:2]];
 
   // the look cell's first pixel follows its reference by one cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      reference_ahead: assert (!threshold_pending || (ifg_valid && ifg_line[1:0] == 2'd0
-                               && ifg_column[1:0] == 2'd0 && ifg_line[3:2] == threshold_group))
-        else $error("look cell reference out of step with its first pixel");
-    end
-  end
+  reference_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+                                    !threshold_pending || (ifg_valid && ifg_line[1:0] == 2'd0
+                                    && ifg_column[1:0] == 2'd0 && ifg_line[3:2] == threshold_group))
+    else $error("look cell reference out of step with its first pixel");
 
 endmodule

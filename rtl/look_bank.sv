@@ -94,13 +94,12 @@ module look_bank #(
   end
 
   // schedule checks
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      held_write_other_cell: assert (!(read && write) || read_address != write_address)
-        else $error("look bank write held against a read of the same look cell");
-      hold_once: assert (!held || (!read && !write))
-        else $error("look bank hold needed twice in a row");
-    end
-  end
+  held_write_other_cell: assert property (@(posedge clk) disable iff (!rst_n)
+                                          !(read && write) || read_address != write_address)
+    else $error("look bank write held against a read of the same look cell");
+
+  hold_once: assert property (@(posedge clk) disable iff (!rst_n)
+                              !held || (!read && !write))
+    else $error("look bank hold needed twice in a row");
 
 endmodule

@@ -289,11 +289,8 @@ module multilook (
   end
 
   // schedule checks
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      look_cells_apart: assert (!finish || (!finish_pending && !lc_valid))
-        else $error("look cells finish less than three cycles apart");
-    end
-  end
+  look_cells_apart: assert property (@(posedge clk) disable iff (!rst_n)
+                                     !finish || (!finish_pending && !lc_valid))
+    else $error("look cells finish less than three cycles apart");
 
 endmodule
