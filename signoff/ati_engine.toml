@@ -42,3 +42,9 @@ input_ns = [0.0, 3.4]
 output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# activity for power: the steady part of the sustained workload
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
