@@ -1,14 +1,18 @@
-# Synthesis (gatesyn), layout through global placement (laypnr in OpenROAD-flow-scripts), equivalence (eqcheck)
+# Synthesis (gatesyn), layout (laypnr in OpenROAD-flow-scripts), equivalence (eqcheck), hand-off views
 # Each stage runs again only when the hash of its inputs, or of an earlier stage, changes.
 
 DESIGN_JSON ?= design.json
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 FLOW_TOP := ati_engine
 FLOW_PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 FLOW_SLOW_LIBS := $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+FLOW_FAST_LIBS := $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+FLOW_TYP_LIBS := $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 FLOW_LEFS := $(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)
 LAYPNR := $(shell command -v laypnr)
@@ -20,6 +24,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(FLOW_TOP)/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(FLOW_TOP)/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(FLOW_TOP)/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
+HANDOFF := $(CURDIR)/build/handoff
 EQCHECK_DIR := $(realpath $(CURDIR)/build)/flow/eqcheck
 
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -29,6 +34,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 
+# stamps of the stages after global placement, which every earlier stage clears
+FINAL_STAMPS = $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
+ROUTE_STAMPS = $(FLOW_STAMPS)/global-route.* $(FLOW_STAMPS)/route.* $(FINAL_STAMPS)
+LATER_STAMPS = $(FLOW_STAMPS)/detail-place.* $(FLOW_STAMPS)/cts.* $(ROUTE_STAMPS)
+
 # content hashes, each stage also taking the hash of the one before
 input_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 SYNTH_INPUTS = tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(RTL_FILES)
@@ -36,22 +46,40 @@ FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/tracks.tcl flow/layers.t
   flow/pins.tcl flow/dma_pin_order.txt flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/write_def.tcl \
   constraints/flow.sdc
 PLACE_INPUTS = flow/scan_stitch.tcl flow/check_placed.tcl constraints/func.sdc constraints/shift.sdc
+DETAIL_PLACE_INPUTS = flow/write_def.tcl
+CTS_INPUTS = flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/flow.sdc
+GLOBAL_ROUTE_INPUTS = flow/routing.mk flow/layers.tcl
+ROUTE_INPUTS = flow/routing.mk
+FINAL_INPUTS = flow/write_spef.tcl flow/report_ir.tcl constraints/func.sdc
+VIEWS_INPUTS = flow/write_views.tcl flow/write_lef.tcl constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 SYNTH_HASH := $(call input_hash,$(SYNTH_INPUTS),)
 FLOORPLAN_HASH := $(call input_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 PLACE_HASH := $(call input_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
+DETAIL_PLACE_HASH := $(call input_hash,$(DETAIL_PLACE_INPUTS),$(PLACE_HASH))
+CTS_HASH := $(call input_hash,$(CTS_INPUTS),$(DETAIL_PLACE_HASH))
+GLOBAL_ROUTE_HASH := $(call input_hash,$(GLOBAL_ROUTE_INPUTS),$(CTS_HASH))
+ROUTE_HASH := $(call input_hash,$(ROUTE_INPUTS),$(GLOBAL_ROUTE_HASH))
+FINAL_HASH := $(call input_hash,$(FINAL_INPUTS),$(ROUTE_HASH))
+VIEWS_HASH := $(call input_hash,$(VIEWS_INPUTS),$(FINAL_HASH))
 
 .PHONY: synth floorplan place placed-checks-bad placed-timing placed-image check-floorplan check-floorplan-bad eqcheck \
-  flow-ci
+  flow-ci detail-place cts global-route route final views layout-image
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place: $(FLOW_STAMPS)/place.$(PLACE_HASH)
+detail-place: $(FLOW_STAMPS)/detail-place.$(DETAIL_PLACE_HASH)
+cts: $(FLOW_STAMPS)/cts.$(CTS_HASH)
+global-route: $(FLOW_STAMPS)/global-route.$(GLOBAL_ROUTE_HASH)
+route: $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+final: $(FLOW_STAMPS)/final.$(FINAL_HASH)
+views: $(FLOW_STAMPS)/views.$(VIEWS_HASH)
 flow-ci: place check-floorplan eqcheck
 
 # synthesis, from a copy of the sources that the equivalence check reads too
 SYNTH_SOURCES = $(addprefix $(SYNTH_DIR)/sources/,$(RTL_FILES))
 $(FLOW_STAMPS)/synth.$(SYNTH_HASH):
-	rm -rf $(SYNTH_DIR) $(FLOW_STAMPS)/synth.* $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/place.*
+	rm -rf $(SYNTH_DIR) $(FLOW_STAMPS)/synth.* $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/place.* $(LATER_STAMPS)
 	mkdir -p $(SYNTH_DIR)/sources $(FLOW_STAMPS)
 	cp --parents $(RTL_FILES) $(SYNTH_DIR)/sources/
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(FLOW_TOP) SYNTH_FILES="$(SYNTH_SOURCES)" SYNTH_SDC=constraints/func.sdc \
@@ -62,7 +90,7 @@ $(FLOW_STAMPS)/synth.$(SYNTH_HASH):
 
 # floorplan: netlist into the database, outline, pins, scan flops, macros, rows and power grid
 $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH): $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
-	rm -f $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/place.*
+	rm -f $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/place.* $(LATER_STAMPS)
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_DIR)/$(FLOW_TOP).v $(FLOW_RESULTS)/1_2_yosys.v
@@ -73,7 +101,7 @@ $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH): $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 
 # placement through the first global placement, scan chains, global placement, then the CI checks
 $(FLOW_STAMPS)/place.$(PLACE_HASH): $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
-	rm -f $(FLOW_STAMPS)/place.*
+	rm -f $(FLOW_STAMPS)/place.* $(LATER_STAMPS)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	ODB=$(FLOW_RESULTS)/3_3_place_gp.odb DEF=$(FLOW_RESULTS)/3_3_place_gp.def $(LAYPNR) -exit flow/write_def.tcl
 	for sdc in flow func shift; do \
@@ -127,3 +155,69 @@ eqcheck: place
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	cp tools/eqcheck.yaml $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+
+# detailed placement: slew, load and fanout repaired, then the cells legalized in their rows
+$(FLOW_STAMPS)/detail-place.$(DETAIL_PLACE_HASH): $(FLOW_STAMPS)/place.$(PLACE_HASH)
+	rm -f $(LATER_STAMPS)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	ODB=$(FLOW_RESULTS)/3_place.odb DEF=$(FLOW_RESULTS)/3_place.def $(LAYPNR) -exit flow/write_def.tcl
+	touch $@
+
+# clock trees, then timing repair at both corners against the constraints read again
+$(FLOW_STAMPS)/cts.$(CTS_HASH): $(FLOW_STAMPS)/detail-place.$(DETAIL_PLACE_HASH)
+	rm -f $(FLOW_STAMPS)/cts.* $(ROUTE_STAMPS)
+	$(ORFS) do-4_1_cts do-4_cts
+	ODB=$(FLOW_RESULTS)/4_cts.odb DEF=$(FLOW_RESULTS)/4_cts.def $(LAYPNR) -exit flow/write_def.tcl
+	grep -E "Clock tree:" $(FLOW_LOGS)/4_1_cts.log
+	touch $@
+
+# global route with its repair and antenna repair; it stops on overflow
+$(FLOW_STAMPS)/global-route.$(GLOBAL_ROUTE_HASH): $(FLOW_STAMPS)/cts.$(CTS_HASH)
+	rm -f $(ROUTE_STAMPS)
+	$(ORFS) do-5_1_grt
+	ODB=$(FLOW_RESULTS)/5_1_grt.odb DEF=$(FLOW_RESULTS)/5_1_grt.def $(LAYPNR) -exit flow/write_def.tcl
+	touch $@
+
+# detailed route and fill cells
+$(FLOW_STAMPS)/route.$(ROUTE_HASH): $(FLOW_STAMPS)/global-route.$(GLOBAL_ROUTE_HASH)
+	rm -f $(FLOW_STAMPS)/route.* $(FINAL_STAMPS)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB=$(FLOW_RESULTS)/5_route.odb DEF=$(FLOW_RESULTS)/5_route.def $(LAYPNR) -exit flow/write_def.tcl
+	touch $@
+
+# final database, netlist and GDS, the DEF that sign-off reads, parasitics for each corner and the supply drop
+$(FLOW_STAMPS)/final.$(FINAL_HASH): $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(FINAL_STAMPS) $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	ODB=$(FLOW_RESULTS)/6_final.odb DEF=$(FLOW_WORK)/final.def $(LAYPNR) -exit flow/write_def.tcl
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
+	ODB=$(FLOW_RESULTS)/6_final.odb RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules SPEF=$(FLOW_RESULTS)/6_final \
+	  $(LAYPNR) -exit flow/write_spef.tcl
+	ODB=$(FLOW_RESULTS)/6_final.odb LIBS="$(FLOW_TYP_LIBS)" SDC=constraints/func.sdc \
+	  SPEF=$(FLOW_RESULTS)/6_final_typ.spef REPORT=$(FLOW_REPORTS)/6_ir.rpt $(LAYPNR) -exit flow/report_ir.tcl
+	cat $(FLOW_REPORTS)/6_ir.rpt
+	touch $@
+
+# hand-off views: abstract, a timing view for each corner in a session of its own, netlist, parasitics and
+# constraints; the views' constraints leave out the drivers, which would otherwise count in every arc
+$(FLOW_STAMPS)/views.$(VIEWS_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
+	rm -f $(FLOW_STAMPS)/views.*
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	(echo "# Generated from constraints/func.sdc without its set_driving_cell lines, for the timing views"; \
+	  sed '/^set_driving_cell/d' constraints/func.sdc) > $(HANDOFF)/$(FLOW_TOP)_views.sdc
+	ODB=$(FLOW_RESULTS)/6_final.odb LIBS="$(FLOW_SLOW_LIBS)" SPEF=$(FLOW_RESULTS)/6_final_slow.spef \
+	  SDC=$(HANDOFF)/$(FLOW_TOP)_views.sdc LIB=$(HANDOFF)/$(FLOW_TOP)_slow.lib CORNER=slow \
+	  $(LAYPNR) -exit flow/write_views.tcl
+	ODB=$(FLOW_RESULTS)/6_final.odb LIBS="$(FLOW_FAST_LIBS)" SPEF=$(FLOW_RESULTS)/6_final_fast.spef \
+	  SDC=$(HANDOFF)/$(FLOW_TOP)_views.sdc LIB=$(HANDOFF)/$(FLOW_TOP)_fast.lib CORNER=fast \
+	  $(LAYPNR) -exit flow/write_views.tcl
+	ODB=$(FLOW_RESULTS)/6_final.odb LEF=$(HANDOFF)/$(FLOW_TOP).lef $(LAYPNR) -exit flow/write_lef.tcl
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/$(FLOW_TOP).v
+	for corner in slow typ fast; do cp $(FLOW_RESULTS)/6_final_$$corner.spef $(HANDOFF)/$(FLOW_TOP)_$$corner.spef; done
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	touch $@
+
+# picture of the final layout, small enough for a README
+layout-image: final
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_WORK)/final.def IMAGE=$(FLOW_WORK)/final.png IMAGE_WIDTH=1000 \
+	  LEFS="$(FLOW_LEFS)" $(LAYOUT_VIEWER) -exit flow/save_image.tcl
