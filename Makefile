@@ -8,6 +8,7 @@ help:
 	@echo "make bench      testbench on the RTL, as sign-off runs it"
 	@echo "make ci         the checks that CI runs on every landing"
 	@echo "make signoff    everything from a clean checkout to GDS, then full sign-off"
+	@echo "make checks     own checks: four-state reset, scan shift, power at three loads (checks-bad: their failing cases)"
 
 # generated tables
 tables: rtl/ati_tables_pkg.sv doc/tables.rst
@@ -34,14 +35,26 @@ check-scripts:
 	if python3 scripts/gating_share.py tests/cases/gating_low.v $(GATING_LIB); then \
 	  echo "The gating-share check passed a netlist below its bound"; exit 1; fi
 
+# share of flops behind clock gates in the final netlist
+FINAL_NETLIST := build/flow/results/ihp-sg13g2/ati_engine/base/6_final.v
+gating: final
+	python3 scripts/gating_share.py $(FINAL_NETLIST) $(GATING_LIB)
+
 # constraints and taps on the placed layout
 PLACED_DEF := build/flow/results/ihp-sg13g2/ati_engine/base/3_3_place_gp.def
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-ci: check-tables check-scripts function-ci flow-ci check-floorplan-bad placed-checks-bad early
+# everything from a clean checkout: layout to GDS, hand-off views, full sign-off, then the own checks
+signoff: final views layout-image
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ati_engine; \
+	  status=$$?; $(MAKE) --no-print-directory checks gating || status=1; exit $$status
 
-.PHONY: help tables check-tables bench function-ci check-scripts early ci
+ci: check-tables check-scripts function-ci flow-ci check-floorplan-bad placed-checks-bad early \
+  xcheck xcheck-bad power-bad scan-shift-placed
+
+.PHONY: help tables check-tables bench function-ci check-scripts early gating signoff ci
 
 -include tools/flow.mk
 -include tools/sim.mk
+-include tools/checks.mk

@@ -45,3 +45,7 @@ export GPL_TIMING_DRIVEN = 1
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# clock tree, routing and fill, kept apart so that a change there leaves the placement as it is
+include $(FLOW_SCRIPTS)/clock_tree.mk
+include $(FLOW_SCRIPTS)/routing.mk

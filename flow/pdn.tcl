@@ -10,13 +10,25 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid
-# The rails reach TopMetal1 through via stacks. Metal5 straps of the other net over them would cut those stacks,
-# so Metal5 carries supply only over the SRAMs.
+# rails and TopMetal1 straps
+# The rails reach TopMetal1 through via stacks at every crossing of their own net.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 straps
+# Each strap lies right over a rail of its own net (VDD one row above the core's lower edge, VSS on the edge, and
+# both every other row from there), so it crosses no via stack of the other net, and the stacks of its own rail
+# run through it.
+# Placed in the grid of the rails, the straps make the grid builder count the rails beside them as cut off and
+# refuse the grid, so they form a grid of their own that joins only the TopMetal1 straps.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set row [expr {[[[ord::get_db] findMaster sg13g2_inv_1] getHeight] / double($dbu)}]
+define_pdn_grid -name straps -voltage_domains CORE
+add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch [expr {20 * $row}] -offset $row -nets VDD
+add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch [expr {20 * $row}] -offset [expr {10 * $row}] -nets VSS
+add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # SRAM grid
 # The SRAMs' supply pins run north to south on Metal4. Straps every 10 um alternate between the nets, so each

@@ -46,11 +46,11 @@ module scan_shift_tb;
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("len%0d=%%d", chain), length[chain])) begin
-        $display("SCAN FAIL: no +len%0d given", chain);
+        $error("SCAN FAIL: no +len%0d given", chain);
         $finish;
       end
       if (length[chain] < 1) begin
-        $display("SCAN FAIL: chain %0d has length %0d", chain, length[chain]);
+        $error("SCAN FAIL: chain %0d has length %0d", chain, length[chain]);
         $finish;
       end
       if (length[chain] > longest)
@@ -82,10 +82,12 @@ module scan_shift_tb;
       end
     end
 
+    $display("FIGURE scan_longest_chain %0d", longest);
+    $display("FIGURE scan_mismatches %0d", errors);
     if (errors == 0)
       $display("SCAN PASS: %0d chains, longest %0d", CHAINS, longest);
     else
-      $display("SCAN FAIL: %0d mismatches", errors);
+      $error("SCAN FAIL: %0d mismatches", errors);
     $finish;
   end
 

@@ -1,0 +1,19 @@
+# Clock tree and the timing repair behind it
+
+# tree
+# IHP's Liberty allows a fanout of 8, and that binds the clock nets too. CTS_ARGS replaces the flow's own tree
+# options, so the cluster size is given again here. The skew bound keeps the tree from spending skew on timing,
+# which the port budgets, counted from the mean clock arrival, can't follow.
+# No buffer distance is given. The tree builder takes it as the longest way between two of its cells, at least
+# 40 rows (151 um), and with it clk got 34 levels, 2,269 buffers and 2.7 ns of latency, against 12 levels, 1,610
+# buffers and 1.6 ns without it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.25
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+
+# repair
+# The port budgets move with the tree, so the constraints are read again after it and only then is timing
+# repaired. Hold into the SRAMs needs the extra margin.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(DESIGN_ROOT)/constraints/flow.sdc
+export HOLD_SLACK_MARGIN = 0.1
