@@ -48,3 +48,35 @@ load_ff = 10
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# crossings between clk and ring_clk, all inside the configuration ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.acknowledge", "u_config_ring.cfg_loaded", "u_config_ring.core_ready", "u_config_ring.request", "u_config_ring.sticky"]
+reason = "toggles (request, acknowledge) and levels (core ready, configuration loaded, sticky errors) that cross bit by bit through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.holding"]
+to = ["u_config_ring.staged_cfg", "u_config_ring.sticky"]
+reason = "the holding register stands still from the load until the acknowledge; the core copies it, and takes its clear bit, a fixed number of cycles after the synchronized request toggle"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage"]
+reason = "the core reset pin, asserted asynchronously and released through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage"]
+reason = "the ring reset pin, asserted asynchronously and released through the ring's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.stage[1]", "u_ring_reset.stage[1]"]
+reason = "each domain's reset clears the other side's synchronizers of its signals and the ring's acknowledge copy at once, so neither side sees a stale toggle or flag; their inputs hold their reset value when the reset is released"
