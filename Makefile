@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 SIGNOFF_CONFIG := signoff/ati_engine.toml
+SIGNOFF_FLAGS ?=
 
 help:
 	@echo "make tables     regenerate the coefficient and angle tables"
@@ -47,7 +48,7 @@ early: place
 
 # everything from a clean checkout: layout to GDS, hand-off views, full sign-off, then the own checks
 signoff: final views layout-image
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ati_engine; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/ati_engine; \
 	  status=$$?; $(MAKE) --no-print-directory checks gating || status=1; exit $$status
 
 ci: check-tables check-scripts function-ci flow-ci check-floorplan-bad placed-checks-bad early \

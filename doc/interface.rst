@@ -90,9 +90,12 @@ strip start clear on the expected first tile          ``err_strip``   the tile i
                                                                       dropped until one with strip start set
 ====================================================  ==============  ==============================================
 
-The strip rules act when a header is accepted. A header with strip start set begins its strip there, even when its
-tile is dropped later for a packet error, and the next complete tile is then the strip's first. A header with strip
-start clear where a first tile is expected sets ``err_strip`` and starts the dropping, whatever becomes of its tile.
+The strip rules act when a header is accepted, and a strip begins only with a complete tile that carries strip
+start. A header with strip start set ends an open strip that is not complete (``err_strip``) and makes the engine
+expect a first tile. Its own tile is that first tile, unless it is dropped for a packet error, and the engine then
+still expects a first tile. A header with strip start clear where a first tile is expected sets ``err_strip``, and
+tiles are then dropped until one with strip start set, whatever becomes of this header's own tile. A header with
+``tlast`` is dropped before the strip rules act.
 
 After a core reset the engine drops tiles until one with strip start set, without an error. Pixel beats left over from
 a tile that the reset cut off are pixel beats with no tile open, so they raise ``err_header``. A dropped tile does not
