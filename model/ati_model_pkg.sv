@@ -253,6 +253,7 @@ package ati_model_pkg;
         tile_strip_start = data[32];
         tile_cfg = staged;
         tile_cfg_either = staged_either;
+        strip_header(data[32]);
         return;
       end
       if (!tile_open) begin
@@ -271,23 +272,32 @@ package ati_model_pkg;
       if (!last)
         err_length = 1;
       tile_open = 0;
-      complete_tile();
+      if (tile_strip_start)
+        start_strip();
+      if (in_strip)
+        complete_tile();
     endfunction
 
-    // strip rules for a complete tile
-    function void complete_tile();
-      if (tile_strip_start) begin
+    // The strip rules act on an accepted header without tlast. A strip start leaves the engine expecting a first
+    // tile, and the strip itself only begins when that tile completes, so a cut first tile leaves the expectation
+    // standing and the reference still depends on the last strip that began.
+    function void strip_header(bit strip_start);
+      if (strip_start) begin
         if (in_strip) begin
           err_strip = 1;
           previous_complete = 0;
+          in_strip = 0;
         end
-        start_strip();
+        dropping = 0;
       end else if (!in_strip) begin
         if (!dropping)
           err_strip = 1;
         dropping = 1;
-        return;
       end
+    endfunction
+
+    // a complete tile of the open strip
+    function void complete_tile();
       process_tile();
       position++;
       if (position == strip_tiles) begin

@@ -32,6 +32,30 @@ module ati_engine_tb;
     endfunction
   endclass
 
+  // A pixel whose look cell, with all 16 pixels alike, has exactly the given phase. At offset 0 and drift 0 the
+  // interpolator passes the aft sample through, and a fore sample of 16384 + 0j makes z exactly 128 times the
+  // conjugate of the aft sample. The model's CORDIC picks the aft sample. A class keeps the search out of line.
+  class phase_search;
+    static function logic [63:0] pixel(logic [15:0] phase, int tries = 200);
+      real angle;
+      int base_real;
+      int base_imag;
+      angle = 3.14159265358979 * real'($signed(phase)) / 32768.0;
+      base_real = int'(16000.0 * $cos(angle));
+      base_imag = -int'(16000.0 * $sin(angle));
+      for (int step = 0; step < tries; step++) begin
+        int aft_real;
+        int aft_imag;
+        aft_real = base_real + (step / 40 + 1) / 2 * (step / 40 % 2 ? 1 : -1);
+        aft_imag = base_imag + (step % 40 + 1) / 2 * (step % 2 ? 1 : -1);
+        if (phase_of(16 * rha(longint'(16384) * aft_real, 7), 16 * rha(-longint'(16384) * aft_imag, 7)) == phase)
+          return {16'(aft_imag), 16'(aft_real), 16'h0000, 16'h4000};
+      end
+      $error("bench: no aft sample gives phase %0d", $signed(phase));
+      return '0;
+    endfunction
+  endclass
+
   typedef struct {
     logic [63:0] data;
     bit          user;
@@ -178,6 +202,7 @@ module ati_engine_tb;
   // configuration and status
   set_event_t set_events[$];
   logic [63:0] ring_image = '0;
+  logic [47:0] ring_image_care = '1;
   bit core_in_reset = 1;
   realtime core_reset_on_ns = 0.0;
   realtime core_reset_off_ns = 0.0;
@@ -492,6 +517,16 @@ module ati_engine_tb;
       send_tile(offset, drift, t == 0, scene, t == 0 ? first_gap : gap, gap);
   endtask
 
+  // a tile whose look cells have the given phases
+  task automatic send_phase_tile(logic [15:0] phases[32], bit strip_start);
+    logic [63:0] looks[32];
+    foreach (phases[i])
+      looks[i] = phase_search::pixel(phases[i], 200);
+    push_beat(header(16'h0000, 16'h0000, strip_start), 1, 0);
+    for (int k = 0; k < 512; k++)
+      push_beat(looks[4 * (k / 64) + (k % 16) / 4], 0, k == 511);
+  endtask
+
   // pixel beats of a tile from beat first to beat last, tlast where asked
   task automatic send_pixels(int first, int last, int tlast_at, scene_t scene);
     for (int k = first; k <= last; k++)
@@ -556,7 +591,8 @@ module ati_engine_tb;
       care[1] = 1;
       value[1] = exp_overrun;
     end
-    if (capture >= last_load_ns + 1.0 && capture <= last_load_ns + RING_PERIOD + 1.0
+    // the acknowledge needs two ring_clk edges to pass the synchronizer, so busy shows in two captures
+    if (capture >= last_load_ns + 1.0 && capture <= last_load_ns + 2 * RING_PERIOD + 1.0
         && busy_drop_ns < last_load_ns) begin
       care[2] = 1;
       value[2] = 1;
@@ -585,14 +621,16 @@ module ati_engine_tb;
                      status[2], status[3], status[4], status[5], status[6]);
   endfunction
 
-  // shift a value into the ring and check what comes out
-  task automatic ring_shift_in(logic [63:0] value, bit check, string label);
+  // Shift a value into the ring and check what comes out. With now set, the caller stands on a falling edge of
+  // ring_clk and the first shift comes on the next rising edge.
+  task automatic ring_shift_in(logic [63:0] value, bit check, string label, bit now = 0);
     logic [63:0] seen;
     realtime capture;
     logic [15:0] want;
     logic [15:0] care;
     for (int k = 0; k < 64; k++) begin
-      @(negedge ring_clk);
+      if (k > 0 || !now)
+        @(negedge ring_clk);
       if (k == 0)
         capture = $realtime - RING_PERIOD / 2.0;
       seen[k] = ring_sout;
@@ -603,9 +641,11 @@ module ati_engine_tb;
     @(negedge ring_clk);
     ring_shift = 1'b0;
     ring_sin = 1'b0;
-    if (seen[47:0] !== ring_image[47:0])
-      fail($sformatf("%s: ring register read back %h, expected %h", label, seen[47:0], ring_image[47:0]));
+    if (((seen[47:0] ^ ring_image[47:0]) & ring_image_care) !== 48'h0)
+      fail($sformatf("%s: ring register read back %h, expected %h with care %h", label, seen[47:0],
+                     ring_image[47:0], ring_image_care));
     ring_image = value;
+    ring_image_care = '1;
     if (check) begin
       expected_status(capture, want, care);
       status_checks++;
@@ -662,6 +702,44 @@ module ati_engine_tb;
     ring_shift_in(ring_value(cfg, clear), check, "load");
     ring_pulse(cfg, clear);
     repeat (idle) @(negedge ring_clk);
+  endtask
+
+  // An accepted load with clear, then another ring_load that busy must refuse: on the next ring_clk edge (kind 0),
+  // on the edge after with the same bits (1) or with the bits moved by one shift (2), or on both edges (3). The
+  // status is then read from the capture two edges after the load, where busy must still be set.
+  task automatic load_and_retry(cfg_t cfg, int kind, string label);
+    logic [63:0] value;
+    value = ring_value(cfg, 1);
+    ring_shift_in(value, 1, label);
+    @(negedge ring_clk);
+    ring_load = 1'b1;
+    note_load($realtime + RING_PERIOD / 2.0, cfg, 1);
+    @(negedge ring_clk);
+    if (kind == 0 || kind == 3)
+      note_refused($realtime + RING_PERIOD / 2.0);
+    else
+      ring_load = 1'b0;
+
+    // bit 47 takes the status bit 0 captured on the load edge
+    if (kind == 2) begin
+      ring_shift = 1'b1;
+      ring_sin = 1'(rng.range(2));
+      ring_image[46:0] = value[47:1];
+      ring_image_care[47] = 1'b0;
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_sin = 1'b0;
+    if (kind == 0) begin
+      ring_load = 1'b0;
+      ring_shift_in(ring_image, 1, $sformatf("%s, busy", label));
+    end else begin
+      ring_load = 1'b1;
+      note_refused($realtime + RING_PERIOD / 2.0);
+      @(negedge ring_clk);
+      ring_load = 1'b0;
+      ring_shift_in(ring_image, 1, $sformatf("%s, busy", label), 1);
+    end
   endtask
 
   // resets
@@ -999,6 +1077,10 @@ module ati_engine_tb;
     // the reset values take the next strip; a ring reset after one load must not reapply the held set
     send_strip(8, 16'h0000, 16'h0000, scene);
     wait_headers(6);
+
+    // the leftover pixel beats of the cut tile have no tile open, so the status must show err_header
+    if (!model.err_header)
+      fail("bench: no pixel beats of the cut tile came after the core reset");
     ring_reset_pulse(3, 1);
     repeat (8) @(negedge ring_clk);
     read_status("after ring reset with one load");
@@ -1070,6 +1152,23 @@ module ati_engine_tb;
     send_strip(2, 16'h0000, 16'h0000, scene);
     drain("resets");
     read_status("resets end");
+
+    // core reset with words waiting in the output FIFO and m_axis_tready low; nothing of them may come out later
+    ready_hold = 1;
+    send_strip(2, 16'h0000, 16'h0000, scene);
+    wait_sent();
+    wait_cycles(100);
+    if (m_axis_tvalid !== 1'b1)
+      fail("bench: no word waits on m_axis before the reset");
+    core_reset_pulse(3);
+    wait_cycles(40);
+    ready_hold = 0;
+    wait_cycles(400);
+    repeat (16) @(negedge ring_clk);
+    load_set(set_j);
+    send_strip(2, 16'h0000, 16'h0000, scene);
+    drain("reset with a full FIFO");
+    read_status("reset with a full FIFO");
   endtask
 
   task automatic test_updates();
@@ -1134,6 +1233,19 @@ module ati_engine_tb;
     if (model.strips != 13)
       fail($sformatf("bench: %0d strips instead of 13", model.strips));
     read_status("updates end");
+
+    // Loads retried one and two ring_clk edges later are refused and the first set is used. Each kind comes
+    // twice in a row, so once at each parity of the acknowledge toggle.
+    for (int k = 0; k < 8; k++) begin
+      cfg_t retried;
+      retried = make_cfg(16'(16'h0a00 + 16'h0180 * k), 16'(16'h1400 - 16'h0100 * k), 12'(12'h024 + k), 1 + k % 2);
+      load_and_retry(retried, k / 2, $sformatf("retry %0d", k));
+      repeat (6) @(negedge ring_clk);
+      read_status($sformatf("retry %0d refused", k));
+      send_strip(1 + k % 2, 16'h0000, 16'h0000, with_targets(clutter(1500, 0.9), 32'h0000_0101 << k));
+      drain($sformatf("retry %0d", k));
+    end
+    read_status("retries end");
   endtask
 
   task automatic test_target();
@@ -1177,10 +1289,26 @@ module ati_engine_tb;
     drain("target");
   endtask
 
+  // Outcome of one malformed case as the packet table gives it, worked out by hand: the flags (strip, length,
+  // header), the tiles kept since the last case and the reference of the last strip. This guards the model.
+  task automatic case_outcome(string label, inout int mark, input logic [2:0] flags, input int tiles,
+                              input bit reference);
+    if ({model.err_strip, model.err_length, model.err_header} != flags)
+      fail($sformatf("bench: %s sets flags %b, expected %b", label,
+                     {model.err_strip, model.err_length, model.err_header}, flags));
+    if (model.kept_tiles - mark != tiles)
+      fail($sformatf("bench: %s keeps %0d tiles, expected %0d", label, model.kept_tiles - mark, tiles));
+    if (model.strip_reference != reference)
+      fail($sformatf("bench: %s leaves the last strip with reference %b, expected %b", label,
+                     model.strip_reference, reference));
+    mark = model.kept_tiles;
+  endtask
+
   task automatic test_malformed();
     cfg_t cfg;
     cfg_t refused;
     scene_t sea;
+    int mark;
     sea = clutter(1500, -0.8);
     cfg = make_cfg(16'h1900, 16'h0d00, 12'h02a, 2);
     refused = make_cfg(16'h0e00, 16'h0a00, 12'h02b, 2);
@@ -1189,6 +1317,7 @@ module ati_engine_tb;
     idle_garbage = 1;
     send_strip(2, 16'h0000, 16'h0000, sea);
     drain("malformed start");
+    mark = model.kept_tiles;
     read_status("no errors");
 
     // pixel beats with no tile open
@@ -1197,6 +1326,7 @@ module ati_engine_tb;
     push_beat(pixel(sea, 0, 2), 0, 0);
     send_strip(2, 16'h0000, 16'h0000, sea);
     drain("stray pixels");
+    case_outcome("stray pixels", mark, 3'b001, 2, 1);
     read_status("stray pixels");
     load_set(cfg, 1);
     read_status("cleared after stray pixels");
@@ -1206,6 +1336,7 @@ module ati_engine_tb;
     send_pixels(0, 99, -1, sea);
     send_strip(2, 16'h0000, 16'h0000, sea);
     drain("early header");
+    case_outcome("early header", mark, 3'b001, 2, 1);
     read_status("early header");
     load_set(cfg, 1);
     read_status("cleared after early header");
@@ -1216,6 +1347,7 @@ module ati_engine_tb;
     send_pixels(0, 299, 299, sea);
     send_tile(16'h0000, 16'h0000, 0, sea);
     drain("early tlast");
+    case_outcome("early tlast", mark, 3'b010, 2, 1);
     read_status("early tlast");
     load_set(cfg, 1);
     read_status("cleared after early tlast");
@@ -1225,6 +1357,7 @@ module ati_engine_tb;
     send_pixels(0, 511, -1, sea);
     send_tile(16'h0000, 16'h0000, 0, sea);
     drain("missing tlast");
+    case_outcome("missing tlast", mark, 3'b010, 2, 1);
     read_status("missing tlast");
     load_set(cfg, 1);
     read_status("cleared after missing tlast");
@@ -1233,6 +1366,7 @@ module ati_engine_tb;
     push_beat(header(16'h0000, 16'h0000, 1), 1, 1);
     send_strip(2, 16'h0000, 16'h0000, sea);
     drain("header with tlast");
+    case_outcome("header with tlast", mark, 3'b010, 2, 1);
     read_status("header with tlast");
     load_set(cfg, 1);
     read_status("cleared after header with tlast");
@@ -1242,6 +1376,7 @@ module ati_engine_tb;
     send_strip(2, 16'h0000, 16'h0000, sea);
     send_strip(2, 16'h0000, 16'h0000, sea);
     drain("early strip start");
+    case_outcome("early strip start", mark, 3'b100, 5, 1);
     read_status("early strip start");
     load_set(cfg, 1);
     read_status("cleared after early strip start");
@@ -1251,9 +1386,42 @@ module ati_engine_tb;
     send_tile(16'h0000, 16'h0000, 0, sea);
     send_strip(2, 16'h0000, 16'h0000, sea);
     drain("missing strip start");
+    case_outcome("missing strip start", mark, 3'b100, 2, 1);
     read_status("missing strip start");
     load_set(cfg, 1);
     read_status("cleared after missing strip start");
+
+    // strip start clear on an expected first tile that is then cut sets err_strip all the same
+    push_beat(header(16'h0000, 16'h0000, 0), 1, 0);
+    send_pixels(0, 299, 299, sea);
+    send_strip(2, 16'h0000, 16'h0000, sea);
+    drain("cut tile without strip start");
+    case_outcome("cut tile without strip start", mark, 3'b110, 2, 1);
+    read_status("cut tile without strip start");
+    load_set(cfg, 1);
+    read_status("cleared after cut tile without strip start");
+
+    push_beat(header(16'h0000, 16'h0000, 0), 1, 0);
+    send_pixels(0, 99, -1, sea);
+    send_strip(2, 16'h0000, 16'h0000, sea);
+    drain("tile without strip start cut by a header");
+    case_outcome("tile without strip start cut by a header", mark, 3'b101, 2, 1);
+    read_status("tile without strip start cut by a header");
+    load_set(cfg, 1);
+    read_status("cleared after tile without strip start cut by a header");
+
+    // a header with tlast is dropped before the strip rules, whatever its strip start bit
+    push_beat(header(16'h0000, 16'h0000, 0), 1, 1);
+    send_strip(2, 16'h0000, 16'h0000, sea);
+    send_tile(16'h0000, 16'h0000, 1, sea);
+    push_beat(header(16'h0000, 16'h0000, 1), 1, 1);
+    send_tile(16'h0000, 16'h0000, 0, sea);
+    send_strip(2, 16'h0000, 16'h0000, sea);
+    drain("dropped headers");
+    case_outcome("dropped headers", mark, 3'b010, 6, 1);
+    read_status("dropped headers");
+    load_set(cfg, 1);
+    read_status("cleared after dropped headers");
 
     // a load while busy is refused and sets overrun, which a later clear removes
     // the second edge of a two-cycle ring_load pulse comes while busy
@@ -1268,8 +1436,67 @@ module ati_engine_tb;
     read_status("overrun");
     send_strip(2, 16'h0000, 16'h0000, sea);
     drain("after refused load");
+    case_outcome("after refused load", mark, 3'b000, 2, 1);
     load_set(cfg, 1);
     read_status("overrun cleared");
+
+    // A mid-strip strip start whose tile is cut by an early tlast ends the strip short. The next tile, without
+    // strip start, comes where a first tile is expected, so it and the one after are dropped. The strip that
+    // follows has no reference, because the strip before it was cut short.
+    send_tile(16'h0000, 16'h0000, 1, sea);
+    push_beat(header(16'h0000, 16'h0000, 1), 1, 0);
+    send_pixels(0, 299, 299, sea);
+    send_tile(16'h0000, 16'h0000, 0, sea);
+    send_tile(16'h0000, 16'h0000, 0, sea);
+    send_strip(2, 16'h0000, 16'h0000, sea);
+    drain("cut strip start in mid-strip");
+    case_outcome("cut strip start in mid-strip", mark, 3'b110, 3, 0);
+    read_status("cut strip start in mid-strip");
+    load_set(cfg, 1);
+    read_status("cleared after cut strip start in mid-strip");
+
+    // the same with the tile cut by the next header, which is then the expected first tile
+    send_tile(16'h0000, 16'h0000, 1, sea);
+    push_beat(header(16'h0000, 16'h0000, 1), 1, 0);
+    send_pixels(0, 99, -1, sea);
+    send_tile(16'h0000, 16'h0000, 0, sea);
+    send_tile(16'h0000, 16'h0000, 0, sea);
+    send_strip(2, 16'h0000, 16'h0000, sea);
+    drain("strip start cut by a header");
+    case_outcome("strip start cut by a header", mark, 3'b101, 3, 0);
+    read_status("strip start cut by a header");
+    load_set(cfg, 1);
+    read_status("cleared after strip start cut by a header");
+
+    // A strip start at the expected first tile whose tile is cut leaves a first tile expected, so the next two
+    // tiles are dropped. No strip began, so the strip that follows keeps its reference.
+    push_beat(header(16'h0000, 16'h0000, 1), 1, 0);
+    send_pixels(0, 199, 199, sea);
+    send_tile(16'h0000, 16'h0000, 0, sea);
+    send_tile(16'h0000, 16'h0000, 0, sea);
+    send_strip(2, 16'h0000, 16'h0000, sea);
+    drain("cut first tile");
+    case_outcome("cut first tile", mark, 3'b110, 2, 1);
+    read_status("cut first tile");
+    load_set(cfg, 1);
+    read_status("cleared after cut first tile");
+
+    // The same from the dropping that a missing strip start began, with the flags cleared in between. The cut
+    // strip start ends the dropping, so the tile without strip start after it sets err_strip again.
+    send_tile(16'h0000, 16'h0000, 0, sea);
+    drain("dropping before a cut strip start");
+    case_outcome("dropping before a cut strip start", mark, 3'b100, 0, 1);
+    load_set(cfg, 1);
+    read_status("cleared while dropping");
+    push_beat(header(16'h0000, 16'h0000, 1), 1, 0);
+    send_pixels(0, 99, 99, sea);
+    send_tile(16'h0000, 16'h0000, 0, sea);
+    send_strip(2, 16'h0000, 16'h0000, sea);
+    drain("cut strip start while dropping");
+    case_outcome("cut strip start while dropping", mark, 3'b110, 2, 1);
+    read_status("cut strip start while dropping");
+    load_set(cfg, 1);
+    read_status("cleared after cut strip start while dropping");
   endtask
 
   task automatic test_saturate();
@@ -1326,6 +1553,66 @@ module ati_engine_tb;
     for (int t = 1; t < 8; t++)
       send_tile(16'h0000, 16'h0000, 0, t == 3 ? noise : opposite);
     drain("saturate");
+    tie_strips();
+  endtask
+
+  // Phases that put velocity or displacement on a rounding tie. With vs = +-2^(11 - j) and ds = +-2^j, a phase of
+  // 2^j times an odd number ties the velocity, and a phase near an odd multiple of 4096 gives an odd multiple of
+  // 2^(11 - j) as velocity, which ties the displacement. Phases of exactly +-2^j and +-4096 make a single bit of
+  // the phase or the velocity carry the tie. The CORDIC angles add up to an even number, so every phase is even
+  // and j = 0 has no velocity tie.
+  function automatic void tie_phases(int j, output logic [15:0] phases[32]);
+    int unit;
+    int fixed[16];
+    unit = j == 0 ? 2 : 1 << j;
+    fixed = '{unit, -unit, 3 * unit, -3 * unit, 4096, -4096, 12288, -12288, 4096 + unit, -4096 - unit, unit - 2,
+              2 - unit, unit + 2, -unit - 2, 28672, -28672};
+    foreach (fixed[i])
+      phases[i] = 16'(fixed[i]);
+    for (int i = 16; i < 32; i++) begin
+      int value;
+      if (i % 2 == 0)
+        value = (2 * rng.range((32767 / unit + 1) / 2) + 1) * unit;
+      else
+        value = (2 * rng.range(4) + 1) * 4096 + (unit > 4 ? 2 * rng.span(1 - unit / 4, unit / 4 - 1) : 0);
+      phases[i] = 16'(rng.range(2) ? value : -value);
+    end
+  endfunction
+
+  // Rounding ties of the velocity and displacement, in strips that alternate between one and two tiles so that
+  // none has a reference and the clutter phase is 0.
+  task automatic tie_strips();
+    int strip;
+    strip = 0;
+    for (int j = 0; j < 12; j++) begin
+      for (int sign = 0; sign < 2; sign++) begin
+        cfg_t cfg;
+        int tiles;
+        tiles = 1 + strip % 2;
+        cfg = make_cfg(16'(sign ? -(1 << (11 - j)) : 1 << (11 - j)), 16'(sign ? -(1 << j) : 1 << j), 12'h040, tiles);
+        load_set(cfg);
+        for (int t = 0; t < tiles; t++) begin
+          logic [15:0] phases[32];
+          tie_phases(j, phases);
+          send_phase_tile(phases, t == 0);
+        end
+        wait_headers(headers_pushed);
+        strip++;
+      end
+    end
+
+    // velocity exactly 32 and ds = -64, so that the displacement product is -2048
+    begin
+      logic [15:0] phases[32];
+      int fixed[32];
+      fixed = '{504, 512, 518, 520, 502, -504, -512, -518, -520, 8, -8, 24, -24, 1536, -1536, 0, 16, -16, 6, -6, 10,
+                -10, 1024, -1024, 1544, -1544, 1528, -1528, 2048, -2048, 4096, -4096};
+      foreach (fixed[i])
+        phases[i] = 16'(fixed[i]);
+      load_set(make_cfg(16'h0100, 16'hffc0, 12'h040, 1));
+      send_phase_tile(phases, 1);
+    end
+    drain("rounding ties");
   endtask
 
   // constrained-random traffic
