@@ -403,3 +403,11 @@ window does not fit.
 
 The interpolator's tap count moves the size most, about 2,000 cells per tap. ``TAPS`` is set to the value from 4 to 6
 whose first synthesis comes nearest to 31,000 cells.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 217cd95, after the first full sign-off pass (runs/r06_full_signoff.rst) asked for no
+RTL change. From then on an RTL change needs a reason from a report, a review or a failing test, written in its
+commit message. At freeze the design synthesizes to 46,088 cells with ``TAPS`` = 4, the core is 2245.44 x 1122.66 um
+(2.521 mm2) and the die 2260.8 x 1137.78 um (2.572 mm2).
