@@ -57,6 +57,26 @@ specification's uncertainty; before the clock tree the clocks are ideal. Area is
      - 0 (router)
      - 895,699
      - r05_routed.rst
+   * - r06
+     - 73cb591
+     - full sign-off
+     - +0.765
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 895,699
+     - r06_full_signoff.rst
+   * - r07
+     - 4684f37
+     - full sign-off, SIGNOFF PASS
+     - +0.765
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 895,699
+     - r07_release_signoff.rst
 
 Weaknesses found so far
 -----------------------

@@ -9,7 +9,7 @@ tiles (ping-pong) and the previous strip's look statistics. The specification is
 
 ![routed layout](runs/images/r05_final.png)
 
-**Status: RELEASE_STATUS** The figures come from commit 4684f37 (RTL frozen at 217cd95), rebuilt from a clean
+**Status: signed off.** `make signoff` from a clean checkout gave SIGNOFF PASS, and the own checks for clock gating, power, the four-state reset and scan passed in the same run. The figures come from commit 4684f37 (RTL frozen at 217cd95), rebuilt from a clean
 checkout by `make signoff` (run r07); the bench of commit 9eb6f93 adds tests only.
 
 | target | specification | measured | run |
