@@ -18,6 +18,7 @@ rtl/ati_tables_pkg.sv doc/tables.rst: scripts/gen_tables.py
 	python3 scripts/gen_tables.py rtl/ati_tables_pkg.sv doc/tables.rst
 
 check-tables:
+	mkdir -p build
 	python3 scripts/gen_tables.py build/tables_pkg.sv build/tables.rst
 	cmp build/tables_pkg.sv rtl/ati_tables_pkg.sv
 	cmp build/tables.rst doc/tables.rst
