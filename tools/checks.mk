@@ -37,10 +37,10 @@ CHECK_PACKAGES := $(filter %_pkg.sv,$(RTL_FILES))
 CHECK_SIM = timeout $(CHECK_SECONDS) poppy sim +define+FUNCTIONAL -nospecify --threads $(CHECK_THREADS) \
   $(CHECK_CELL_MODELS)/sg13g2_udp.v -v $(CHECK_CELL_MODELS)/sg13g2_stdcell.v $(CHECK_MACROS)
 
-.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad scan-shift-placed power power-bad checks checks-bad
+.PHONY: xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad scan-shift scan-shift-bad scan-shift-placed power power-bad checks checks-bad
 
-checks: xcheck scan-shift power
-checks-bad: xcheck-bad scan-shift-bad power-bad
+checks: xcheck xcheck-netlist scan-shift power
+checks-bad: xcheck-bad xcheck-netlist-bad scan-shift-bad power-bad
 
 # four-state reset check on the RTL: a run passes on exit 0 with the harness's PASS line
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
@@ -52,6 +52,24 @@ xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	@if $(call xcheck_run,$(XCHECK_DIR),$(RTL_FILES)); then echo "xcheck: pass"; \
 	else echo "xcheck: FAIL, see $(XCHECK_DIR)/xcheck.log"; exit 1; fi
+
+# the same on the final (or placed) netlist, with the kit's cell models
+XCHECK_NETLIST_DIR := $(CHECKS_DIR)/xcheck_netlist
+xcheck-netlist: $(CHECK_INPUTS)
+	@rm -rf $(XCHECK_NETLIST_DIR) && mkdir -p $(XCHECK_NETLIST_DIR)
+	@if $(call xcheck_run,$(XCHECK_NETLIST_DIR),$(CHECK_NETLIST)); then echo "xcheck-netlist: pass on $(CHECK_NETLIST)"; \
+	else echo "xcheck-netlist: FAIL on $(CHECK_NETLIST), see $(XCHECK_NETLIST_DIR)/xcheck.log"; exit 1; fi
+
+# the netlist check on a copy of the netlist whose m_axis_tvalid register has lost its reset
+XCHECK_NETLIST_BAD_DIR := $(CHECKS_DIR)/xcheck_netlist_bad
+xcheck-netlist-bad: $(CHECK_INPUTS)
+	@rm -rf $(XCHECK_NETLIST_BAD_DIR) && mkdir -p $(XCHECK_NETLIST_BAD_DIR)
+	@python3 tests/cases/unreset_tvalid.py $(CHECK_NETLIST) $(XCHECK_NETLIST_BAD_DIR)/$(FLOW_TOP).v
+	@if $(call xcheck_run,$(XCHECK_NETLIST_BAD_DIR),$(XCHECK_NETLIST_BAD_DIR)/$(FLOW_TOP).v); then \
+	  echo "xcheck-netlist-bad: the four-state check passed a netlist with an unreset m_axis_tvalid"; exit 1; fi
+	@grep -q 'XCHECK FAIL: [0-9]* of [0-9]* cycles had an unknown control output' $(XCHECK_NETLIST_BAD_DIR)/xcheck.log \
+	  || { echo "xcheck-netlist-bad: the run failed for another reason, see $(XCHECK_NETLIST_BAD_DIR)/xcheck.log"; exit 1; }
+	@echo "xcheck-netlist-bad: failed as it must"
 
 # the same on a copy of the RTL whose m_axis_tvalid flop has lost its reset
 xcheck-bad:
@@ -87,9 +105,9 @@ scan-shift-bad: $(CHECK_INPUTS)
 	  || { echo "scan-shift-bad: the run failed for another reason, see $(SCAN_BAD_DIR)"; exit 1; }
 	@echo "scan-shift-bad: failed as it must"
 
-# both on the placed netlist, for CI
+# the scan and four-state netlist checks on the placed netlist, for CI
 scan-shift-placed:
-	@$(MAKE) --no-print-directory scan-shift scan-shift-bad CHECK_STAGE=place
+	@$(MAKE) --no-print-directory scan-shift scan-shift-bad xcheck-netlist xcheck-netlist-bad CHECK_STAGE=place
 
 # standard-cell power at full, quarter and idle load, typical corner
 # Each load runs twice on the netlist: once whole, which must pass and gives the bench's steady window, and once
