@@ -3,7 +3,7 @@ ATI velocity engine: interface
 
 The engine has two AXI4-Stream ports on the core clock, a serial configuration ring on its own clock, and scan
 ports. This page gives what can be seen at those ports and in the ring's registers, fully enough to verify the
-engine from. The computation itself is in the design plan (doc/plan.rst).
+engine from. The computation itself is in the design plan (ATI velocity engine: design plan).
 
 Ports
 -----

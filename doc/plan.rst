@@ -8,7 +8,7 @@ SG13G2 with six SRAM macros, clocked at 117.5 MHz (8.51 ns) and closed at the sl
 configuration comes in over a slow serial ring in its own clock domain.
 
 This plan is the project's specification. The ports, the packet format, the ring's bit map and the behaviour at
-resets and collisions are in the interface description (doc/interface.rst). Every number the reference model and the
+resets and collisions are in the interface description (ATI velocity engine: interface). Every number the reference model and the
 testbench need is given here or there, once.
 
 Data flow
@@ -161,13 +161,13 @@ complement, so -32768 is -pi):
    displacement = sat16(rha(velocity * ds, 12))
 
 with the velocity scale ``vs`` and displacement scale ``ds`` (signed 16 bits, 12 fraction bits) from the
-configuration. The look cell's output word (doc/interface.rst, Output stream) carries these, the drop count, the
+configuration. The look cell's output word (ATI velocity engine: interface, section Output stream) carries these, the drop count, the
 detect flag (drop count not 0) and the two reference flags.
 
 Configuration
 -------------
 
-The ring carries one configuration set (doc/interface.rst, Configuration ring): ``vs``, ``ds``, ``m`` and ``N - 1``.
+The ring carries one configuration set (ATI velocity engine: interface, section Configuration ring): ``vs``, ``ds``, ``m`` and ``N - 1``.
 A loaded set becomes the staged set in the core. When the header of a strip's first tile is accepted, the staged set
 is taken for that whole strip: ``N`` counts its tiles, and its CFAR, multilook and tail stages switch to the set
 when its first pixel or look cell reaches them. So no strip is ever processed with two sets, however updates and
@@ -337,7 +337,7 @@ Clocks, resets and test
 ``clk`` (8.51 ns) clocks everything but the ring. ``ring_clk`` (40 ns, asynchronous) clocks only the ring shift
 register, the holding register, the request toggle and the status capture. Crossings go through ``sync_2ff``, and
 the staged set is copied from the holding register while the ring holds it still (a qualified crossing). The
-handshake and the reset behaviour are given in doc/interface.rst (Resets, Collisions and ordering).
+handshake and the reset behaviour are given in the interface description (ATI velocity engine: interface, sections Resets and Collisions and ordering).
 
 Both resets are asserted asynchronously and released through ``reset_sync`` in their own domain. ``test_mode``
 bypasses the reset synchronizers.

@@ -77,6 +77,16 @@ specification's uncertainty; before the clock tree the clocks are ideal. Area is
      - 0
      - 895,699
      - r07_release_signoff.rst
+   * - r08
+     - 3b497e8
+     - gate-level bench, netlist four-state check
+     - (layout of r07)
+     -
+     -
+     -
+     -
+     -
+     - r08_gatesim_netlist_xcheck.rst
 
 Weaknesses found so far
 -----------------------
@@ -87,9 +97,13 @@ Weaknesses found so far
 * Power is taken from zero-delay simulation, so glitch power is not counted, and data flops without reset that are
   never written stay unknown and count no toggles (most of the idle window).
 * The scan check shifts only; capture is not simulated.
-* The four-state reset check runs on the RTL, where an unknown condition takes the else branch; one hand run on the
-  final netlist also passed, but has no make target.
+* The four-state reset check runs on the RTL and on the netlists (r08); in the RTL an unknown condition takes the
+  else branch, so the netlist run is the stricter one.
 * The bench cannot place reader holds exactly at interior look-cell group boundaries from the ports (R1); it reaches
   group-boundary gaps through input pauses and double advances instead.
 * The bench keeps configuration loads away from the window in which either set may be taken, so a design that takes
   the set one cycle after the bound would not be caught.
+* Synthesis warns that the resampler's read of its seven-entry queue at the second index can pass the array's end
+  (``rtl/resampler.sv``, ``head_second``). Both queue indices are reset to 0 and wrap at 6, so by reading the RTL the
+  index never reaches 7 outside scan shift; no assertion checks it, and the equivalence proof takes the reference's
+  unknown value there as any value.

@@ -5,12 +5,13 @@ IHP SG13G2 at 117.5 MHz. It takes fore and aft SLC tiles from the tile DMA on a 
 channel onto the fore grid, forms the interferogram, masks pixels brighter than the clutter, sums 4 x 4 looks and
 sends one 64-bit word per look cell with the radial velocity and the azimuth displacement. Six SRAM macros hold the
 tiles (ping-pong) and the previous strip's look statistics. The specification is the design plan
-([doc/plan.rst](doc/plan.rst)) with the interface ([doc/interface.rst](doc/interface.rst)).
+([ATI velocity engine: design plan](doc/plan.rst)) with the interface description ([ATI velocity engine: interface](doc/interface.rst)).
 
 ![routed layout](runs/images/r05_final.png)
 
 **Status: signed off.** `make signoff` from a clean checkout gave SIGNOFF PASS, and the own checks for clock gating, power, the four-state reset and scan passed in the same run. The figures come from commit 4684f37 (RTL frozen at 217cd95), rebuilt from a clean
-checkout by `make signoff` (run r07); the bench of commit 9eb6f93 adds tests only.
+checkout by `make signoff` (run r07). The bench of commit 9eb6f93 adds tests only; its gate-level runs passed on the
+same layout (run r08), as did the four-state reset check on the final netlist.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -63,4 +64,4 @@ synthesis, layout, simulation and equivalence tools described in [tools/README.r
 
 Anything not met stands in [signoff/pending](signoff/pending) with its figure. Weaknesses found so far, including
 checks that rest on estimates (zero-delay activity for power, nominal extraction scaled for the slow and fast
-corners, scan shift without capture), are listed in [runs/index.rst](runs/index.rst).
+corners, scan shift without capture), are listed in [Runs, section Weaknesses found so far](runs/index.rst).
