@@ -71,3 +71,8 @@ min = 998
 [[goal]]
 figure = "bench_latency_cycles"
 max = 34
+
+# outline from 53% starting utilization at RTL freeze: die 2260.8 x 1137.78 um
+[[goal]]
+figure = "die_area_um2"
+max = 2572300
