@@ -40,8 +40,8 @@ set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 
 # clk: test inputs
 # scan_en and test_mode get no case analysis here, so that the flow times and repairs the shift paths and the
-# reset bypass at the functional clocks. The modes of sign-off hold them constant. Their paths into the ring count
-# as crossings from clk.
+# reset bypass at the functional clocks. Sign-off's modes hold test_mode constant, and the functional mode scan_en
+# too. Their paths into the ring count as crossings from clk.
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max 3.4 $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs

@@ -7,8 +7,8 @@ set_clock_uncertainty -setup 0.255 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # mode
-# Scan shift at 25 MHz on both clocks, with the reset synchronizers bypassed.
-set_case_analysis 1 [get_ports scan_en]
+# Scan at 25 MHz on both clocks, with the reset synchronizers bypassed. scan_en stays free, so that the shift paths
+# and the capture paths are both timed, and so is scan_en itself into every SE and SCE pin.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -42,6 +42,20 @@ set_input_delay {*}$core_outside -max 3.4 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 3.4 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+
+# clk and ring_clk: scan enable from the chip's test controller
+# The controller launches scan_en from a register on the chip's test clock. It gets 40% of the shift period outside
+# the block, as the stream ports do, which leaves the tree into the scan flops and clock gates 24 ns. Each clock's
+# chains take it on their own clock with setup and hold. The copy timed on the other clock is the same signal, so
+# it is bounded by the shift period alone and has no hold check.
+set_input_delay {*}$core_outside -max 16.0 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$ring_outside -max 16.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0.0 -add_delay [get_ports scan_en]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # ring_clk: configuration ring and the ring's scan chain
 set ring_inputs [get_ports {ring_sin ring_shift ring_load scan_in[7]}]

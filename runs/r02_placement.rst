@@ -15,6 +15,6 @@ after the floorplan and eight chains stitched after the first placement. The pic
    trial global route: no overflow, busiest edge 78%
 
 Setup is met at placement with 9% of the period to spare, so no RTL change was needed for timing. The hold misses
-into the look banks come from ideal clocks and were left to the repair after the clock tree (r04). The floorplan
+into the look banks come from ideal clocks and were left to the repair after the clock tree (r03). The floorplan
 check and the placement checks were each seen to fail on a layout that breaks them
 (``tests/cases/floorplan_bad.tcl``, ``tests/cases/placed_bad.tcl``).
