@@ -17,6 +17,9 @@ FLOW_LEFS := $(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_PLATFORM_DIR)/lef/s
   $(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)
 LAYPNR := $(shell command -v laypnr)
 LAYOUT_VIEWER := $(shell command -v openroad)
+# OpenROAD extracts and times the final layout from its DEF: laypnr's extraction gave about 12% more capacitance
+# than sign-off's, and its port budgets took other reference registers (run r09).
+SIGNOFF_TIMER := $(shell command -v openroad)
 
 SYNTH_DIR := $(CURDIR)/build/synth
 FLOW_WORK := $(CURDIR)/build/flow
@@ -33,10 +36,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   SYNTH_NETLIST_FILES=$(SYNTH_DIR)/$(FLOW_TOP).v
 
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+stage_setting = $(shell sed -n 's/^export $(1) = //p' flow/clock_tree.mk flow/routing.mk)
+
+# cells that the platform keeps out of repair
+FLOW_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # stamps of the stages after global placement, which every earlier stage clears
 FINAL_STAMPS = $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
-ROUTE_STAMPS = $(FLOW_STAMPS)/global-route.* $(FLOW_STAMPS)/route.* $(FINAL_STAMPS)
+ROUTE_STAMPS = $(FLOW_STAMPS)/global-route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FINAL_STAMPS)
 LATER_STAMPS = $(FLOW_STAMPS)/detail-place.* $(FLOW_STAMPS)/cts.* $(ROUTE_STAMPS)
 
 # content hashes, each stage also taking the hash of the one before
@@ -50,7 +57,8 @@ DETAIL_PLACE_INPUTS = flow/write_def.tcl
 CTS_INPUTS = flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/flow.sdc
 GLOBAL_ROUTE_INPUTS = flow/routing.mk flow/layers.tcl
 ROUTE_INPUTS = flow/routing.mk
-FINAL_INPUTS = flow/write_spef.tcl flow/report_ir.tcl constraints/func.sdc
+ECO_INPUTS = flow/eco.tcl flow/write_spef.tcl flow/clock_tree.mk constraints/flow.sdc
+FINAL_INPUTS = flow/write_spef.tcl flow/report_ir.tcl flow/report_corner.tcl constraints/func.sdc constraints/shift.sdc
 VIEWS_INPUTS = flow/write_views.tcl flow/write_lef.tcl constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 SYNTH_HASH := $(call input_hash,$(SYNTH_INPUTS),)
 FLOORPLAN_HASH := $(call input_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
@@ -59,11 +67,12 @@ DETAIL_PLACE_HASH := $(call input_hash,$(DETAIL_PLACE_INPUTS),$(PLACE_HASH))
 CTS_HASH := $(call input_hash,$(CTS_INPUTS),$(DETAIL_PLACE_HASH))
 GLOBAL_ROUTE_HASH := $(call input_hash,$(GLOBAL_ROUTE_INPUTS),$(CTS_HASH))
 ROUTE_HASH := $(call input_hash,$(ROUTE_INPUTS),$(GLOBAL_ROUTE_HASH))
-FINAL_HASH := $(call input_hash,$(FINAL_INPUTS),$(ROUTE_HASH))
+ECO_HASH := $(call input_hash,$(ECO_INPUTS),$(ROUTE_HASH))
+FINAL_HASH := $(call input_hash,$(FINAL_INPUTS),$(ECO_HASH))
 VIEWS_HASH := $(call input_hash,$(VIEWS_INPUTS),$(FINAL_HASH))
 
 .PHONY: synth floorplan place placed-checks-bad placed-timing placed-image check-floorplan check-floorplan-bad eqcheck \
-  flow-ci detail-place cts global-route route final views layout-image
+  flow-ci detail-place cts global-route route eco final views layout-image
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -72,6 +81,7 @@ detail-place: $(FLOW_STAMPS)/detail-place.$(DETAIL_PLACE_HASH)
 cts: $(FLOW_STAMPS)/cts.$(CTS_HASH)
 global-route: $(FLOW_STAMPS)/global-route.$(GLOBAL_ROUTE_HASH)
 route: $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+eco: $(FLOW_STAMPS)/eco.$(ECO_HASH)
 final: $(FLOW_STAMPS)/final.$(FINAL_HASH)
 views: $(FLOW_STAMPS)/views.$(VIEWS_HASH)
 flow-ci: place check-floorplan eqcheck
@@ -180,22 +190,51 @@ $(FLOW_STAMPS)/global-route.$(GLOBAL_ROUTE_HASH): $(FLOW_STAMPS)/cts.$(CTS_HASH)
 
 # detailed route and fill cells
 $(FLOW_STAMPS)/route.$(ROUTE_HASH): $(FLOW_STAMPS)/global-route.$(GLOBAL_ROUTE_HASH)
-	rm -f $(FLOW_STAMPS)/route.* $(FINAL_STAMPS)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FINAL_STAMPS)
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	ODB=$(FLOW_RESULTS)/5_3_fillcell.odb DEF=$(FLOW_RESULTS)/5_3_fillcell.def $(LAYPNR) -exit flow/write_def.tcl
+	touch $@
+
+# post-route repair against extracted parasitics at both corners; a database that needs none passes unchanged
+ECO_DIR := $(FLOW_WORK)/eco
+$(FLOW_STAMPS)/eco.$(ECO_HASH): $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(FLOW_STAMPS)/eco.* $(FINAL_STAMPS)
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	LEFS="$(FLOW_LEFS)" DEF=$(FLOW_RESULTS)/5_3_fillcell.def RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules \
+	  SPEF=$(ECO_DIR)/route $(SIGNOFF_TIMER) -exit flow/write_spef.tcl > $(ECO_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/extract.log; exit 1; }
+	SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" ODB=$(FLOW_RESULTS)/5_3_fillcell.odb \
+	  SPEF=$(ECO_DIR)/route SDC=constraints/flow.sdc DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  HOLD_MARGIN=$(call stage_setting,HOLD_SLACK_MARGIN) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	  FILL_CELLS="$(call stage_setting,FILL_CELLS)" OUT=$(FLOW_RESULTS)/5_route.odb \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	grep -E "^Repair:" $(FLOW_LOGS)/5_4_eco.log
+	$(ORFS) do-5_route.sdc
 	ODB=$(FLOW_RESULTS)/5_route.odb DEF=$(FLOW_RESULTS)/5_route.def $(LAYPNR) -exit flow/write_def.tcl
 	touch $@
 
 # final database, netlist and GDS, the DEF that sign-off reads, parasitics for each corner and the supply drop
-$(FLOW_STAMPS)/final.$(FINAL_HASH): $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+$(FLOW_STAMPS)/final.$(FINAL_HASH): $(FLOW_STAMPS)/eco.$(ECO_HASH)
 	rm -f $(FINAL_STAMPS) $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	ODB=$(FLOW_RESULTS)/6_final.odb DEF=$(FLOW_WORK)/final.def $(LAYPNR) -exit flow/write_def.tcl
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
-	ODB=$(FLOW_RESULTS)/6_final.odb RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules SPEF=$(FLOW_RESULTS)/6_final \
-	  $(LAYPNR) -exit flow/write_spef.tcl
+	LEFS="$(FLOW_LEFS)" DEF=$(FLOW_WORK)/final.def RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules \
+	  SPEF=$(FLOW_RESULTS)/6_final $(SIGNOFF_TIMER) -exit flow/write_spef.tcl > $(FLOW_LOGS)/6_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/6_extract.log; exit 1; }
 	ODB=$(FLOW_RESULTS)/6_final.odb LIBS="$(FLOW_TYP_LIBS)" SDC=constraints/func.sdc \
 	  SPEF=$(FLOW_RESULTS)/6_final_typ.spef REPORT=$(FLOW_REPORTS)/6_ir.rpt $(LAYPNR) -exit flow/report_ir.tcl
 	cat $(FLOW_REPORTS)/6_ir.rpt
+	for mode in func shift; do for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(FLOW_SLOW_LIBS)"; else libs="$(FLOW_FAST_LIBS)"; fi; \
+	  LEFS="$(FLOW_LEFS)" DEF=$(FLOW_WORK)/final.def LIBS="$$libs" SPEF=$(FLOW_RESULTS)/6_final_$$corner.spef \
+	    SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner FROM_PORTS="$$([ $$mode = shift ] && echo scan_en)" \
+	    REPORT=$(FLOW_REPORTS)/6_timing_$${mode}_$$corner.rpt $(SIGNOFF_TIMER) -exit flow/report_corner.tcl \
+	    > $(FLOW_LOGS)/6_timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	awk 'FNR == 1 {keep = 1} /^max_delay/ {keep = 0} keep && !/^\[/' $(FLOW_REPORTS)/6_timing_*.rpt | tee $(FLOW_REPORTS)/6_timing.rpt
 	touch $@
 
 # hand-off views: abstract, a timing view for each corner in a session of its own, netlist, parasitics and
