@@ -59,7 +59,7 @@
       "+test=drift",
       "+test=holds",
       "+test=resets",
-      "+test=updates",
+      "+test=updates +then=cfg_window",
       "+test=target",
       "+test=malformed",
       "+test=saturate",

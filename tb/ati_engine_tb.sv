@@ -214,6 +214,21 @@ module ati_engine_tb;
   realtime overrun_settle_ns = 0.0;
   realtime flags_settle_ns = 0.0;
 
+  // either-set window sweep
+  bit window_on = 0;
+  cfg_t window_old;
+  cfg_t window_new;
+  ati_model window_model;
+  realtime window_header_ns;
+  cfg_t window_due;
+  bit window_either;
+  logic [63:0] window_words[$];
+  bit window_lasts[$];
+  realtime clk_rise_ns = 0.0;
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
   // reporting
   task automatic fail(string message);
     errors++;
@@ -289,6 +304,19 @@ module ati_engine_tb;
     queued = model.expected.size();
     flags_before = {model.err_strip, model.err_length, model.err_header};
     set_at(edge_ns, cfg, either);
+
+    // In the window sweep the main model takes the old set and window_model the new one, and the strip's words
+    // decide which was used.
+    if (window_on) begin
+      if (s_axis_tuser && s_axis_tdata[32] && !s_axis_tlast && window_header_ns < 0.0) begin
+        window_header_ns = edge_ns;
+        window_due = cfg;
+        window_either = either;
+      end
+      window_model.accept(s_axis_tdata, s_axis_tuser, s_axis_tlast, window_new, 0);
+      cfg = window_old;
+      either = 0;
+    end
     model.accept(s_axis_tdata, s_axis_tuser, s_axis_tlast, cfg, either);
     if ({model.err_strip, model.err_length, model.err_header} != flags_before)
       flags_settle_ns = edge_ns + clk_cycles(24) + 4 * RING_PERIOD;
@@ -380,7 +408,11 @@ module ati_engine_tb;
     m_fire = m_axis_tvalid && m_axis_tready;
     if (m_axis_tvalid && head_valid_cycle < 0)
       head_valid_cycle = cycle;
-    if (m_fire) begin
+    if (m_fire && window_on) begin
+      window_words.push_back(m_axis_tdata);
+      window_lasts.push_back(m_axis_tlast);
+      head_valid_cycle = -1;
+    end else if (m_fire) begin
       check_word();
       last_progress = cycle;
     end
@@ -1248,6 +1280,146 @@ module ati_engine_tb;
     read_status("retries end");
   endtask
 
+  // One strip start placed at a given clk edge around a load edge: offset k is the k-th clk rising edge after the
+  // accepting ring_clk edge, and offsets of 0 and below come at or before it.
+  task automatic window_strip(int offset, cfg_t next, scene_t scene, inout int first_new, inout int last_old);
+    realtime load_edge;
+    realtime first_rise;
+    realtime header_at;
+    real after;
+    longint start;
+    int old_misses;
+    int new_misses;
+    int differing;
+    bit took_new;
+    bit due_new;
+    string used;
+    string strip;
+
+    ring_shift_in(ring_value(next, 0), 1, $sformatf("window offset %0d", offset));
+    set_at($realtime, window_old, window_either);
+    window_new = next;
+    window_model = new model;
+    window_header_ns = -1.0;
+    window_on = 1;
+
+    // ring_shift_in returns on a ring_clk fall, ring_pulse raises ring_load on the next one
+    if (ring_clk !== 1'b0)
+      fail("bench: window sweep not on a ring_clk fall");
+    load_edge = $realtime + 1.5 * RING_PERIOD;
+    first_rise = clk_rise_ns + period_ns * ($floor((load_edge - clk_rise_ns) / period_ns) + 1.0);
+    header_at = first_rise + (offset - 1) * period_ns;
+
+    // the driver takes a beat on the clk fall after it is queued
+    fork
+      ring_pulse(next, 0);
+      begin
+        #(header_at - 0.875 * period_ns - $realtime);
+        send_strip(2, 16'h0000, 16'h0000, scene);
+      end
+    join
+    if (set_events[set_events.size() - 1].at != load_edge)
+      fail($sformatf("bench: window load edge at %0t ns, planned %0t ns", set_events[set_events.size() - 1].at,
+                     load_edge));
+
+    wait_sent();
+    start = cycle;
+    while (window_words.size() < model.expected.size() && cycle - start < 30000)
+      @(posedge clk);
+    wait_cycles(64);
+    after = (window_header_ns - load_edge) / period_ns;
+    if (window_header_ns < header_at - 0.01 || window_header_ns > header_at + 0.01)
+      fail($sformatf("bench: window offset %0d header accepted at %0t ns, planned %0t ns", offset,
+                     window_header_ns, header_at));
+
+    // compare the whole strip with both sets
+    old_misses = 0;
+    new_misses = 0;
+    differing = 0;
+    if (window_words.size() != model.expected.size() || window_model.expected.size() != model.expected.size()) begin
+      fail($sformatf("window offset %0d: %0d words, expected %0d", offset, window_words.size(),
+                     model.expected.size()));
+      old_misses = 1;
+      new_misses = 1;
+    end else begin
+      foreach (window_words[i]) begin
+        if (model.expected[i].word != window_model.expected[i].word)
+          differing++;
+        if (window_words[i] !== model.expected[i].word || window_lasts[i] !== model.expected[i].last)
+          old_misses++;
+        if (window_words[i] !== window_model.expected[i].word || window_lasts[i] !== window_model.expected[i].last)
+          new_misses++;
+      end
+    end
+    words_seen += window_words.size();
+    if (differing < window_words.size() / 2)
+      fail($sformatf("bench: window offset %0d: only %0d of %0d words tell the two sets apart", offset, differing,
+                     window_words.size()));
+    took_new = old_misses != 0 && new_misses == 0;
+    due_new = !window_either && window_due == window_new;
+    strip = $sformatf("cfg_window: strip at offset %0d (%.2f cycles after the load edge)", offset, after);
+    if (old_misses != 0 && new_misses != 0)
+      fail($sformatf("%s matches neither set whole, %0d words differ from the old set and %0d from the new one",
+                     strip, old_misses, new_misses));
+    else if (due_new && !took_new)
+      fail($sformatf("%s used the old set, the new one is due", strip));
+    else if (!window_either && !due_new && took_new)
+      fail($sformatf("%s used the new set, the old one is due", strip));
+    used = took_new ? "new set" : "old set";
+    if (window_either)
+      used = {used, ", either allowed"};
+    $display("cfg_window offset %0d, %.2f cycles after the load edge: %s", offset, after, used);
+    if (took_new && offset < first_new)
+      first_new = offset;
+    if (!took_new && offset > last_old)
+      last_old = offset;
+
+    // go on with the model of the set that was used
+    window_on = 0;
+    if (took_new)
+      model = window_model;
+    model.expected.delete();
+    read_cycle.delete();
+    window_words.delete();
+    window_lasts.delete();
+  endtask
+
+  // Strip starts at every clk edge from 3 before to 13 after a load edge, in two passes that meet the load edge at
+  // other clk phases. The two sets share the strip length, so both models keep the same strips, and differ in
+  // every other field.
+  localparam int WINDOW_FIRST = -3;
+  localparam int WINDOW_LAST = 13;
+
+  task automatic test_cfg_window(bit fresh);
+    cfg_t sets[2];
+    int first_new;
+    int last_old;
+    sets[0] = make_cfg(16'h1400, 16'h0c00, 12'h028, 2);
+    sets[1] = make_cfg(16'hec00, 16'h1a00, 12'h034, 2);
+    if (fresh)
+      start();
+
+    // a first strip, so that every strip of the sweep has a reference
+    load_set(sets[0]);
+    send_strip(2, 16'h0000, 16'h0000, with_targets(clutter(1500, 0.2), 32'h0000_0100));
+    drain("window start");
+
+    first_new = WINDOW_LAST + 1;
+    last_old = WINDOW_FIRST - 1;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = WINDOW_FIRST; offset <= WINDOW_LAST; offset++) begin
+        int step;
+        step = pass * (WINDOW_LAST - WINDOW_FIRST + 1) + offset - WINDOW_FIRST;
+        window_strip(offset, sets[(step + 1) % 2], with_targets(clutter(1500, 0.2 + 0.7 * (step + 1)),
+                     32'h0001_0100 << (step % 16)), first_new, last_old);
+      end
+    end
+    read_status("window end");
+    $display("FIGURE cfg_window_strips %0d", 2 * (WINDOW_LAST - WINDOW_FIRST + 1));
+    $display("FIGURE cfg_window_last_old_offset %0d", last_old);
+    $display("FIGURE cfg_window_first_new_offset %0d", first_new);
+  endtask
+
   task automatic test_target();
     cfg_t two;
     cfg_t one;
@@ -1830,9 +2002,25 @@ module ati_engine_tb;
     read_status("random end");
   endtask
 
+`ifdef RTL_PROBES
+  // The resampler's queue has seven entries behind three-bit indexes, and only scan shift can load the unused
+  // code. This reaches into the RTL, so builds of a netlist leave it out.
+  longint queue_index_checks = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && scan_en === 1'b0) begin
+      queue_index_checks++;
+      if ((dut.u_resampler.read_index < 3'd7) !== 1'b1 || (dut.u_resampler.second_index < 3'd7) !== 1'b1)
+        fail($sformatf("resampler queue index past the last entry at cycle %0d: read_index %0d, second_index %0d",
+                       cycle, dut.u_resampler.read_index, dut.u_resampler.second_index));
+    end
+  end
+`endif
+
   // run
   initial begin
     string name;
+    string next_test;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
@@ -1854,11 +2042,21 @@ module ati_engine_tb;
       "malformed": test_malformed();
       "saturate": test_saturate();
       "random": test_random();
+      "cfg_window": test_cfg_window(1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if ($value$plusargs("then=%s", next_test)) begin
+      if (next_test == "cfg_window")
+        test_cfg_window(0);
+      else
+        fail($sformatf("unknown test %s", next_test));
+    end
     if (pending.size() > 0 || model.expected.size() > 0)
       fail($sformatf("%0d beats unsent and %0d words outstanding at the end", pending.size(), model.expected.size()));
     $display("FIGURE cycles %0d", cycle);
+`ifdef RTL_PROBES
+    $display("FIGURE queue_index_checks %0d", queue_index_checks);
+`endif
     $display("%0d words checked, %0d tiles kept, %0d strips, %0d status reads", words_seen, model.kept_tiles,
              model.strips, status_checks);
     if (words_seen == 0)
