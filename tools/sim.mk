@@ -6,6 +6,11 @@ SIM_DIR := build/tb
 SIM_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_THREADS ?= 4
 
+# RTL builds define RTL_PROBES, which lets the bench look inside the design. Netlist builds, and sign-off's bench,
+# leave it undefined.
+SIM_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRTL_PROBES \
+  -j $(SIM_THREADS) --top-module ati_engine_tb
+
 json_list = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join($(1)))' $(SIM_JSON))
 SIM_RTL = $(call json_list,d["files"])
 SIM_BENCH = $(call json_list,d["bench"]["files"])
@@ -37,8 +42,8 @@ sim-poppy: $(SIM_CELLS)
 	@failed=0; for run in $(SIM_RUNS); do \
 	  args=$${run//,/ }; log=$(SIM_DIR)/poppy/$${run//[=+,]/_}.log; \
 	  start=$$(date +%s.%N); \
-	  poppy sim +define+FUNCTIONAL $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH) --top ati_engine_tb \
-	    $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; code=$$?; \
+	  poppy sim +define+FUNCTIONAL +define+RTL_PROBES $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH) \
+	    --top ati_engine_tb $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if [ $$code -ne 0 ] || $(call sim_verdict,$$log); then echo "FAIL $$args ($$seconds s, $$log)"; failed=1; \
 	  else echo "pass $$args ($$seconds s)"; fi; \
@@ -50,8 +55,7 @@ sim-verilator-build: $(SIM_BINARY)
 
 $(SIM_BINARY): $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) $(SIM_JSON)
 	@mkdir -p $(SIM_DIR)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j $(SIM_THREADS) \
-	  --top-module ati_engine_tb -Mdir $(SIM_DIR)/verilator/obj \
+	$(SIM_VERILATOR) -Mdir $(SIM_DIR)/verilator/obj \
 	  $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/verilator/build.log 2>&1 \
 	  || { tail -30 $(SIM_DIR)/verilator/build.log; exit 1; }
 
@@ -64,3 +68,34 @@ sim-verilator: sim-verilator-build
 	  if [ $$code -ne 0 ] || $(call sim_verdict,$$log); then echo "FAIL $$args ($$seconds s, $$log)"; failed=1; \
 	  else echo "pass $$args ($$seconds s)"; fi; \
 	done; echo "total $$total s"; exit $$failed
+
+# Failing cases: the bench on a patched copy of the RTL, one test. A target passes only if the run fails and its
+# first error is the expected one (Verilator stops at the first $error).
+.PHONY: queue-index-bad cfg-window-bad
+
+sim_bad_build = rm -rf $(1) && mkdir -p $(1) && cp --parents $(SIM_RTL) $(1)/ && patch -s -p1 -d $(1) < $(2) \
+  && $(SIM_VERILATOR) -Mdir $(1)/obj $(SIM_CELLS) $(SIM_MACROS) $(addprefix $(1)/,$(SIM_RTL)) $(SIM_BENCH) \
+  > $(1)/build.log 2>&1
+sim_bad_run = $(1)/obj/Vati_engine_tb $(2) +period_ns=$(SIM_PERIOD) > $(1)/run.log 2>&1; code=$$?; \
+  grep '^FIGURE\|^cfg_window' $(1)/run.log; \
+  if [ $$code -eq 0 ] && ! { $(call sim_verdict,$(1)/run.log); }; then \
+    echo "$(3): the bench passed the patched design, see $(1)/run.log"; exit 1; fi; \
+  grep -m1 '%Error\|^Error' $(1)/run.log | grep -q '$(4)' \
+    || { echo "$(3): the run failed for another reason, see $(1)/run.log"; exit 1; }; \
+  grep -m1 '%Error\|^Error' $(1)/run.log; echo "$(3): failed as it must"
+
+# the resampler queue's read index reaches 7 with scan_en low
+QUEUE_BAD_DIR := build/tb_bad/queue_index
+QUEUE_BAD_SAYS := resampler queue index past the last entry
+queue-index-bad: $(SIM_CELLS)
+	@$(call sim_bad_build,$(QUEUE_BAD_DIR),tests/cases/queue_index_overrun.patch) \
+	  || { echo "queue-index-bad: no build, see $(QUEUE_BAD_DIR)/build.log"; exit 1; }
+	@$(call sim_bad_run,$(QUEUE_BAD_DIR),+test=workload,queue-index-bad,$(QUEUE_BAD_SAYS))
+
+# the core takes the staged set nine cycles late, past the documented bound
+CFG_WINDOW_BAD_DIR := build/tb_bad/cfg_window
+CFG_WINDOW_BAD_SAYS := cfg_window: strip at offset 1[1-3] .* used the old set. the new one is due
+cfg-window-bad: $(SIM_CELLS)
+	@$(call sim_bad_build,$(CFG_WINDOW_BAD_DIR),tests/cases/cfg_window_late.patch) \
+	  || { echo "cfg-window-bad: no build, see $(CFG_WINDOW_BAD_DIR)/build.log"; exit 1; }
+	@$(call sim_bad_run,$(CFG_WINDOW_BAD_DIR),+test=cfg_window,cfg-window-bad,$(CFG_WINDOW_BAD_SAYS))
