@@ -8,7 +8,7 @@ help:
 	@echo "make tables     regenerate the coefficient and angle tables"
 	@echo "make bench      testbench on the RTL, as sign-off runs it"
 	@echo "make ci         the checks that CI runs on every landing"
-	@echo "make signoff    everything from a clean checkout to GDS, then full sign-off"
+	@echo "make signoff    everything from a clean checkout to GDS, full sign-off, own checks, hand-off (RUN=name)"
 	@echo "make checks     own checks: four-state reset, scan shift, power at three loads (checks-bad: their failing cases)"
 
 # generated tables
@@ -47,16 +47,29 @@ PLACED_DEF := build/flow/results/ihp-sg13g2/ati_engine/base/3_3_place_gp.def
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-# everything from a clean checkout: layout to GDS, hand-off views, full sign-off, then the own checks
+# everything from a clean checkout: layout to GDS, hand-off views, full sign-off, then the own checks and the
+# hand-off folder
+# The run's name goes into the hand-off folder's README (make signoff RUN=r10).
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifeq ($(strip $(RUN)),)
+$(error make signoff needs a run name, as in make signoff RUN=r10)
+endif
+endif
+OWN_CHECKS := checks gating sim-verilator handoff handoff-sdc-read-bad lef-antenna-bad
+
 signoff: final views layout-image
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/ati_engine; \
-	  status=$$?; $(MAKE) --no-print-directory checks gating || status=1; exit $$status
+	  status=$$?; $(MAKE) --no-print-directory $(OWN_CHECKS) RUN=$(RUN) || status=1; exit $$status
 
 ci: check-tables check-scripts function-ci flow-ci check-floorplan-bad placed-checks-bad early \
-  xcheck xcheck-bad power-bad scan-shift-placed
+  xcheck xcheck-bad power-bad scan-shift-placed check-unit-sizes check-unit-sizes-bad pin-order-placed pin-order-bad \
+  sim-verilator queue-index-bad cfg-window-bad
 
 .PHONY: help tables check-tables bench function-ci check-scripts early gating signoff ci
 
 -include tools/flow.mk
+-include tools/units.mk
 -include tools/sim.mk
 -include tools/checks.mk
+-include tools/pins.mk
+-include tools/handoff.mk
