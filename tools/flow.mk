@@ -59,7 +59,7 @@ GLOBAL_ROUTE_INPUTS = flow/routing.mk flow/layers.tcl
 ROUTE_INPUTS = flow/routing.mk
 ECO_INPUTS = flow/eco.tcl flow/write_spef.tcl flow/clock_tree.mk constraints/flow.sdc
 FINAL_INPUTS = flow/write_spef.tcl flow/report_ir.tcl flow/report_corner.tcl constraints/func.sdc constraints/shift.sdc
-VIEWS_INPUTS = flow/write_views.tcl flow/write_lef.tcl constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
+VIEWS_INPUTS = flow/write_views.tcl flow/write_lef.tcl flow/write_handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc
 SYNTH_HASH := $(call input_hash,$(SYNTH_INPUTS),)
 FLOORPLAN_HASH := $(call input_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 PLACE_HASH := $(call input_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
@@ -237,23 +237,31 @@ $(FLOW_STAMPS)/final.$(FINAL_HASH): $(FLOW_STAMPS)/eco.$(ECO_HASH)
 	awk 'FNR == 1 {keep = 1} /^max_delay/ {keep = 0} keep && !/^\[/' $(FLOW_REPORTS)/6_timing_*.rpt | tee $(FLOW_REPORTS)/6_timing.rpt
 	touch $@
 
-# hand-off views: abstract, a timing view for each corner in a session of its own, netlist, parasitics and
-# constraints; the views' constraints leave out the drivers, which would otherwise count in every arc
+# hand-off views: constraints of each mode and corner with the port budgets' reference registers written out, as
+# OpenROAD picks them on the final layout; then the abstract, a timing view for each corner in a session of its own,
+# netlist and parasitics. The views' constraints leave out the drivers, which would otherwise count in every arc.
+HANDOFF_SDC_ITEMS := func:slow func:typ func:fast shift:slow shift:typ shift:fast views:slow views:fast
 $(FLOW_STAMPS)/views.$(VIEWS_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
 	rm -f $(FLOW_STAMPS)/views.*
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	(echo "# Generated from constraints/func.sdc without its set_driving_cell lines, for the timing views"; \
-	  sed '/^set_driving_cell/d' constraints/func.sdc) > $(HANDOFF)/$(FLOW_TOP)_views.sdc
+	for item in $(HANDOFF_SDC_ITEMS); do \
+	  mode=$${item%:*}; corner=$${item#*:}; committed=constraints/$$mode.sdc; views=0; \
+	  if [ $$mode = views ]; then committed=constraints/func.sdc; views=1; fi; \
+	  case $$corner in slow) libs="$(FLOW_SLOW_LIBS)";; typ) libs="$(FLOW_TYP_LIBS)";; fast) libs="$(FLOW_FAST_LIBS)";; esac; \
+	  LIBS="$$libs" LEFS="$(FLOW_LEFS)" DEF=$(FLOW_WORK)/final.def SPEF=$(FLOW_RESULTS)/6_final_$$corner.spef \
+	    SDC=$$committed SDC_NAME=$$committed CORNER=$$corner VIEWS=$$views \
+	    OUT=$(HANDOFF)/$(FLOW_TOP)_$${mode}_$$corner.sdc $(SIGNOFF_TIMER) -exit flow/write_handoff_sdc.tcl \
+	    > $(FLOW_LOGS)/7_sdc_$${mode}_$$corner.log 2>&1 || { tail -5 $(FLOW_LOGS)/7_sdc_$${mode}_$$corner.log; exit 1; }; \
+	done
 	ODB=$(FLOW_RESULTS)/6_final.odb LIBS="$(FLOW_SLOW_LIBS)" SPEF=$(FLOW_RESULTS)/6_final_slow.spef \
-	  SDC=$(HANDOFF)/$(FLOW_TOP)_views.sdc LIB=$(HANDOFF)/$(FLOW_TOP)_slow.lib CORNER=slow \
+	  SDC=$(HANDOFF)/$(FLOW_TOP)_views_slow.sdc LIB=$(HANDOFF)/$(FLOW_TOP)_slow.lib CORNER=slow \
 	  $(LAYPNR) -exit flow/write_views.tcl
 	ODB=$(FLOW_RESULTS)/6_final.odb LIBS="$(FLOW_FAST_LIBS)" SPEF=$(FLOW_RESULTS)/6_final_fast.spef \
-	  SDC=$(HANDOFF)/$(FLOW_TOP)_views.sdc LIB=$(HANDOFF)/$(FLOW_TOP)_fast.lib CORNER=fast \
+	  SDC=$(HANDOFF)/$(FLOW_TOP)_views_fast.sdc LIB=$(HANDOFF)/$(FLOW_TOP)_fast.lib CORNER=fast \
 	  $(LAYPNR) -exit flow/write_views.tcl
 	ODB=$(FLOW_RESULTS)/6_final.odb LEF=$(HANDOFF)/$(FLOW_TOP).lef $(LAYPNR) -exit flow/write_lef.tcl
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/$(FLOW_TOP).v
 	for corner in slow typ fast; do cp $(FLOW_RESULTS)/6_final_$$corner.spef $(HANDOFF)/$(FLOW_TOP)_$$corner.spef; done
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
 	touch $@
 
 # picture of the final layout, small enough for a README
