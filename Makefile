@@ -63,7 +63,7 @@ signoff: final views layout-image
 
 ci: check-tables check-scripts function-ci flow-ci check-floorplan-bad placed-checks-bad early \
   xcheck xcheck-bad power-bad scan-shift-placed check-unit-sizes check-unit-sizes-bad pin-order-placed pin-order-bad \
-  sim-verilator queue-index-bad cfg-window-bad
+  sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad
 
 .PHONY: help tables check-tables bench function-ci check-scripts early gating signoff ci
 

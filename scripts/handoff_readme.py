@@ -167,9 +167,13 @@ def main():
              "That pin arrives at the mean clock arrival over the registers, so it differs from corner to corner, and "
              "so does the file. The comment above the port delays names the pin and its arrival."),
         "",
-        para("Note that OpenSTA takes the reference pin's late arrival for the setup check of an output and its early "
-             "arrival for the hold check, where the layout flow's timer takes the opposite. The output slacks in "
-             "OpenSTA come out larger by up to the early to late spread of that arrival."),
+        para("The reference pins are those that sign-off's timing picks on this layout, so OpenSTA gives sign-off's "
+             "slacks with these files. The netlist leaves out the antenna diodes that the SPEF names, which moves "
+             "input paths by a few picoseconds."),
+        "",
+        para("The slow and fast SPEFs, and so the Liberty views, rest on the kit's nominal extraction with its "
+             "capacitance scaled by 1.12 and 0.88, as sign-off's do, because the kit has no corner rules for the "
+             "extractor. Their corner figures are estimates."),
         "",
         "Power",
         "-----",
