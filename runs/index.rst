@@ -3,6 +3,8 @@ Runs
 
 One row per run that decided something. Setup and hold slack are at the slow and fast corners with 5% derate and the
 specification's uncertainty; before the clock tree the clocks are ideal. Area is the standard-cell area without fill.
+The number r04 was never given to a run. The record of r02 named it for the hold repair after the clock tree, which
+is r03, and now says so.
 
 .. list-table::
    :header-rows: 1
@@ -87,13 +89,27 @@ specification's uncertainty; before the clock tree the clocks are ideal. Area is
      -
      -
      - r08_gatesim_netlist_xcheck.rst
+   * - r09
+     - f9472e2
+     - GDS, timing of sign-off
+     - +0.765
+     - 0
+     - +0.116
+     - 0
+     - 0 (router)
+     - 904,168
+     - r09_flow_signoff_correlation.rst
 
 Weaknesses found so far
 -----------------------
 
-* The design is 46,088 cells at synthesis against the planned 31,000 (r01). The tail's two fully pipelined CORDICs
-  and the 16-word output FIFO in flops are the largest single items.
-* The slow and fast SPEFs of the flow are scaled copies of the nominal extraction; sign-off extracts its own.
+* The design is 46,088 cells at synthesis against the planned 31,000 (r01). The table of cells by unit in ATI
+  velocity engine: design plan, section Size, puts most of the excess in the tail (17,421 cells, its two unrolled
+  CORDICs) and the resampler (9,610 cells at four taps).
+* The slow and fast SPEFs are the nominal extraction with its capacitance scaled by 1.12 and 0.88, as sign-off's are,
+  because the kit has no corner rules for the extractor. The corner figures of the flow, of sign-off and of the
+  hand-off views rest on that scaling. The flow now extracts and times the final layout as sign-off does, and its
+  figures equal sign-off's (r09).
 * Power is taken from zero-delay simulation, so glitch power is not counted, and data flops without reset that are
   never written stay unknown and count no toggles (most of the idle window).
 * The scan check shifts only; capture is not simulated.
@@ -101,9 +117,18 @@ Weaknesses found so far
   else branch, so the netlist run is the stricter one.
 * The bench cannot place reader holds exactly at interior look-cell group boundaries from the ports (R1); it reaches
   group-boundary gaps through input pauses and double advances instead.
-* The bench keeps configuration loads away from the window in which either set may be taken, so a design that takes
-  the set one cycle after the bound would not be caught.
-* Synthesis warns that the resampler's read of its seven-entry queue at the second index can pass the array's end
-  (``rtl/resampler.sv``, ``head_second``). Both queue indices are reset to 0 and wrap at 6, so by reading the RTL the
-  index never reaches 7 outside scan shift; no assertion checks it, and the equivalence proof takes the reference's
-  unknown value there as any value.
+* The configuration window test (r09) starts strips at every clk edge around a load and holds them to the documented
+  bound. The RTL takes the new set from the third clk edge after the load edge, eight cycles inside the bound, so a
+  design that is up to eight cycles slower passes, as the interface allows; the bad case is nine cycles late. The
+  interface's sentence that the staged set changes within 10 clk cycles is one cycle stricter than the strip rule
+  and cannot be told apart at the ports. Both sets of the sweep have the same strip length, so a strip that mixes
+  lengths would not be caught.
+* The resampler queue's read indices are checked to stay below 7 with ``scan_en`` low in every entry of the bench list
+  (r09). The check looks inside the design, which sign-off's bench refuses, so it runs in the project's own
+  simulator runs of the bench list (``RTL_PROBES``) and not inside the sign-off command's bench, coverage, mutant or
+  gate-level runs. The bench never raises ``scan_en``.
+* Three block inputs without an antenna diode have little margin for a chip wire that ends on them: ``ring_load``
+  has an in-block cumulative antenna ratio of 196, ``scan_in[3]`` 195 and ``s_axis_tdata[17]`` 182, against the kit's
+  limit of 200 (from the abstract's antenna areas, r09).
+* The hold repair after routing adds 1,173 buffers to reach the flow's margin of 0.1 ns on extracted parasitics
+  (r09). The margin is the flow's own choice.
