@@ -49,6 +49,13 @@ workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
+# resets in the shift mode, where test_mode bypasses both reset synchronizers
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "with test_mode high each reset pin reaches the registers of both clocks directly, past its synchronizer; the test program holds both resets steady while it shifts and captures, as the integration notes require"
+
 # crossings between clk and ring_clk, all inside the configuration ring
 [[crossing]]
 scheme = "synchroniser"
