@@ -106,7 +106,7 @@ handoff-power: views power
 	done
 
 # the hand-off folder and its README, for a run name and commit (make handoff RUN=r09)
-HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- 2>/dev/null || echo -modified)
+HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!runs/signoff.csv' 2>/dev/null || echo -modified)
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifeq ($(strip $(RUN)),)
 $(error make handoff needs a run name, as in make handoff RUN=r09)
