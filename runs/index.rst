@@ -99,6 +99,16 @@ is r03, and now says so.
      - 0 (router)
      - 904,168
      - r09_flow_signoff_correlation.rst
+   * - r10
+     - e0d5f58
+     - full sign-off, SIGNOFF FAIL (crossings)
+     - +0.765
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 904,168
+     - r10_closure_signoff_fail.rst
 
 Weaknesses found so far
 -----------------------
