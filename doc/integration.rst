@@ -1,0 +1,312 @@
+ATI velocity engine: integration notes
+======================================
+
+``ati_engine`` is the along-track interferometry velocity engine as one hard macro on IHP SG13G2. It takes fore and
+aft single-look complex tiles from the tile DMA on a 64-bit AXI4-Stream, resamples the aft channel onto the fore grid,
+forms the interferogram, masks pixels that are brighter than the clutter, sums 4 x 4 looks and sends one 64-bit word
+per look cell, with its radial velocity and azimuth displacement, on a second AXI4-Stream. Everything except the
+configuration runs on ``clk`` at 117.5 MHz (8.51 ns). The configuration comes in over a serial ring on ``ring_clk``
+(40 ns), which is asynchronous to ``clk``. Six SRAM macros sit inside. Four ``RM_IHPSG13_1P_512x32_c2_bm_bist`` hold
+one tile of one channel each, fore and aft in ping-pong, and two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` hold the look
+statistics of the previous strip. Their BIST pins are tied off inside the block, and no port reaches them. The
+function, the packet format and the ring's bit map are in ATI velocity engine: design plan and ATI velocity engine:
+interface.
+
+Each figure below names the run that produced it, and the release layout is run r10.
+
+Outline and pins
+----------------
+
+The block is 2260.8 x 1137.78 um (2.572 mm2), a 2:1 rectangle with its long edge south. The core is 2245.44 x
+1122.66 um. It is set in from the die edge by 7.68 um on the east and west and by 7.56 um on the south and north,
+which is the margin of 7.5 um rounded up to the site width and the row height. The four tile banks stand in a row
+along the north core edge, and the two look banks at the east end of the south core edge.
+
+Every signal pin is a 0.2 x 0.72 um shape on the die edge, placed as follows:
+
+==================================  ===========================  ======  ======  ===================
+pins                                edge                         layer   pitch   span (um)
+==================================  ===========================  ======  ======  ===================
+streams (135)                       south, listed west to east   Metal2  2.4 um  x = 10.08 to 331.68
+clocks, resets, ring and test (26)  west, listed south to north  Metal3  4.2 um  y = 516.6 to 621.6
+==================================  ===========================  ======  ======  ===================
+
+The stream pins follow the tile DMA's pin order from west to east: ``s_axis_tdata[0]`` to ``s_axis_tdata[63]``,
+``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``, then ``m_axis_tready``, ``m_axis_tvalid``,
+``m_axis_tlast`` and ``m_axis_tdata[0]`` to ``m_axis_tdata[63]``. They lie west of the look banks, and the DMA meets
+the block at the west end of its south edge. The west pins are centred on that edge, from ``scan_in[0]`` to
+``scan_in[7]``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n``, ``ring_sin``,
+``ring_shift``, ``ring_load``, ``ring_sout`` and ``scan_out[0]`` to ``scan_out[7]``. The generated pin table (Pins,
+delivered as ``ati_engine_pins.rst``) gives every pin with its side, order, layer and centre.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block's signals are routed on Metal2 to Metal5, and its grid has Metal1 rails, horizontal Metal5 straps and
+vertical TopMetal1 straps. The abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip must therefore
+put nothing of its own on Metal1 to TopMetal1 over the block, and it may route and strap over it on TopMetal2 only.
+The GDS of r10 has no shape on TopMetal2, fill included.
+
+Supply pins
+~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on TopMetal1, 30 vertical stripes of each, 2.2 um wide, which run over the full height of
+the core (y = 7.34 um to 1130.4 um or slightly beyond). Each net repeats every 75.6 um, and the two nets alternate
+37.8 um apart. The westernmost stripe is a ``VSS`` stripe at x = 20.18 to 22.38 um, the first ``VDD`` stripe lies
+at x = 57.98 to 60.18 um, and the easternmost is a ``VDD`` stripe at x = 2250.38 to 2252.58 um.
+
+The chip's grid should cross the block with TopMetal2 straps running east to west over the TopMetal1 stripes, with a
+TopVia2 at each crossing of a strap and a stripe of the same net. The strap pitch is the chip's choice. The static
+drop limit of the block (3% per rail, see Power and IR drop) is the block's own share, and the chip's grid above it
+has its own budget.
+
+Clocks
+------
+
+==============  ==============  ==============  =====================================================
+clock           functional      scan shift      use
+==============  ==============  ==============  =====================================================
+``clk``         8.51 ns         40 ns           everything except the configuration ring
+``ring_clk``    40 ns           40 ns           ring register, holding register and status capture
+==============  ==============  ==============  =====================================================
+
+The two clocks are asynchronous to each other, and every path between them ends on a two-flop synchronizer or on the
+core's copy of the ring's holding register. The block was closed with a clock uncertainty of 0.255 ns for setup and
+0.05 ns for hold and a derate of 5% either way, which must cover the jitter of the chip's clocks.
+
+Each clock pin drives a tree inside the block. Its insertion delay, taken as the mean clock arrival at the registers
+that face the ports, and the skew over those registers are these (sign-off timing of r10):
+
+==============  ======  =====================  ==========  ===============
+clock           corner  mean arrival (ns)      skew (ns)   port registers
+==============  ======  =====================  ==========  ===============
+``clk``         slow    1.633                  0.090       226
+``clk``         typ     1.039                  0.051       226
+``clk``         fast    0.700                  0.034       226
+``ring_clk``    slow    0.640                  0.018       22
+``ring_clk``    typ     0.407                  0.021       22
+``ring_clk``    fast    0.276                  0.021       22
+==============  ======  =====================  ==========  ===============
+
+Every port budget of the block counts from this mean arrival, not from the clock pin. This applies to the 3.4 ns on
+each side of the streams, the 20 ns of the ring and the 16 ns of ``scan_en`` in the shift mode. The chip must
+therefore deliver ``clk`` to the block's ``clk`` pin earlier than to the DMA's registers by the block's insertion
+delay, which in a balanced chip tree means treating the pin as a sink with the delay of the table. Otherwise the chip
+must account for the difference in its own timing. The same holds for ``ring_clk`` and the register that drives the
+ring.
+
+Setup is checked at the slow corner, where 1.633 ns is the figure that matters. Hold is checked at the fast corner,
+where the figure is 0.700 ns. As an example, a chip that delivers ``clk`` to the block and to the DMA at the same
+moment makes the block's registers see the edge 1.633 ns late at the slow corner. That comes out of the 3.4 ns that
+the DMA has for the path from ``m_axis_tdata`` into its registers. At the fast corner the block's input registers then
+sample 0.700 ns after the DMA's edge, and the DMA's clock-to-output and wire delay must make up those 0.700 ns for
+hold.
+
+The Liberty views carry the insertion delay in their arcs, so a chip-level timing run with them sees it without
+further constraints. For example, the slow view gives about 2.14 ns from ``clk`` to ``m_axis_tdata[0]`` at the
+smallest load and slew, of which 1.633 ns is the tree. The views also carry minimum and maximum clock tree path arcs on
+both clock pins.
+
+Worst slacks of the release layout (r10), in the functional mode unless stated otherwise:
+
+==========================================  ======  ==========  ==============================
+check                                       corner  slack (ns)  end point
+==========================================  ======  ==========  ==============================
+setup                                       slow    0.765       a CORDIC register in the tail
+hold                                        fast    0.116       a tile bank's read enable
+output setup                                slow    2.704       ``scan_out[2]``
+output hold                                 fast    0.154       ``m_axis_tdata[33]``
+``scan_en`` setup, shift mode               slow    19.950      a clock gate's SCE
+``scan_en`` hold, shift mode                fast    0.226       a scan flop's SCE
+==========================================  ======  ==========  ==============================
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are active low, asserted asynchronously and released
+through a synchronizer in their own domain, and the chip may drive them from any source without synchronizing them.
+The constraints bound an assertion inside the block to one core cycle (8.51 ns). Each reset acts on its own domain
+alone and neither raises nor blocks a transfer in the other. The two can therefore be asserted and released in any
+order.
+
+After a core reset, ``s_axis_tready`` and ``m_axis_tvalid`` stay low for at least the first two ``clk`` rising edges
+after ``rst_n`` rises. Everything in flight is dropped, and the staged configuration returns to its reset values
+(``vs`` = ``ds`` = 1.0, ``m`` = 4.0, ``N`` = 8). The ring refuses loads until the core is ready again, 16 ``clk``
+cycles after the core's reset has been released inside, and shows this as ``core_reset`` in its status word. After a
+ring reset the ring ignores ``ring_shift`` and ``ring_load`` for the first two ``ring_clk`` rising edges, and the core
+keeps its set and its traffic.
+
+We suggest this order at start-up and after every core reset:
+
+1. Release ``ring_rst_n`` and ``rst_n`` with both clocks running.
+2. Read the status word over the ring until ``core_reset`` is 0.
+3. Load the configuration set, and read the status until ``busy`` is 0 and ``cfg_loaded`` is 1.
+4. Start the DMA. The engine drops tiles until one carries strip start.
+
+A load that comes while ``core_reset`` is set is refused and sets ``overrun``. In test, ``test_mode`` high bypasses
+both reset synchronizers, and the reset pins then act on the registers directly. The full behaviour is given in ATI
+velocity engine: interface, section Resets.
+
+Streams
+-------
+
+Both streams follow AXI4-Stream and run on ``clk``. ``s_axis`` carries 64-bit tile beats from the DMA (with
+``tlast`` and ``tuser``), and ``m_axis`` returns one 64-bit word per look cell (with ``tlast``). Their formats are in
+ATI velocity engine: interface, sections Input stream and Output stream. The budgets outside the block are these,
+counted from the mean clock arrival at the port registers:
+
+===  ==========================================================================================  ========  ========
+dir  ports                                                                                       max (ns)  min (ns)
+===  ==========================================================================================  ========  ========
+in   ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``, ``m_axis_tready``  3.4       0
+out  ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``                    3.4       0
+===  ==========================================================================================  ========  ========
+
+The DMA's side gets 3.4 ns, 40% of the period, on the input and on the output paths alike. The 0 ns minimum lets
+the DMA change its outputs right at the clock edge, and the block covers the hold of its inputs. On the output side
+the DMA's registers have their wire delay and the block's output hold slack, 0.154 ns at the fast corner (r10), to
+cover their own hold.
+
+The sign-off timing assumes that an ``sg13g2_buf_4`` drives each data input, an ``sg13g2_buf_8`` of the chip's tree
+drives each clock pin, and each output sees 10 fF, which is a ``buf_4`` input and about 40 um of wire. A weaker driver
+or a longer wire at the chip level is outside what the block was closed with, and the chip must time it.
+
+Configuration ring
+------------------
+
+The ring is a 64-bit shift register on ``ring_clk`` with the ports ``ring_sin``, ``ring_shift`` and ``ring_load`` in
+and ``ring_sout`` out. Its budgets are 20 ns at most and 0 ns at least on each side, counted like those of the
+streams. A host writes a set by shifting 64 bits in, least significant bit first, with ``ring_shift`` high, and then
+pulsing ``ring_load`` with ``ring_shift`` low. The 64 bits that come out meanwhile are the previous contents, with the
+status word captured just before the first shift in bits 63:48. A load is accepted only while the ring is neither
+``busy`` nor sees ``core_reset``, and a refused load sets the sticky ``overrun``. After an accepted load the staged set
+changes within 10 ``clk`` cycles and ``busy`` clears within 4 ``ring_clk`` cycles. A strip takes the set that is staged
+when its first header is accepted and keeps it whole. The bit map, the status bits and the exact window are in ATI
+velocity engine: interface, sections Configuration ring and Loading a set.
+
+Scan
+----
+
+The block has full scan in eight chains, stitched in the layout. No chain crosses between the clocks, so no lockup
+latch is needed as long as each chain is shifted on its own clock. The chains of r10 are these:
+
+=======  ==============  ===============  ============  ========================
+chain    input           output           clock         flops
+=======  ==============  ===============  ============  ========================
+0 to 6   ``scan_in[i]``  ``scan_out[i]``  ``clk``       979 each, 980 in chain 3
+7        ``scan_in[7]``  ``scan_out[7]``  ``ring_clk``  130
+=======  ==============  ===============  ============  ========================
+
+In the shift mode both clocks run at 40 ns (25 MHz) from their own pins, with ``test_mode`` high and ``scan_en``
+high while the chains shift. ``test_mode`` bypasses both reset synchronizers, so each reset pin then reaches the
+registers of both clocks directly, and the test program must hold ``rst_n`` and ``ring_rst_n`` steady while it
+shifts and captures. The
+scan ports keep their functional budgets in both modes, 3.4 ns on ``clk`` for chains 0 to 6 and 20 ns on
+``ring_clk`` for chain 7. In functional use ``scan_en`` and ``test_mode`` must be held low, and ``scan_out`` then
+carries no function.
+
+``scan_en`` comes from the chip's test controller, not from the DMA. Inside, a buffer tree takes it to about 7,000
+scan flops and to the test enable of every clock gate. It is timed in the shift mode on each clock into every SE and
+SCE pin, with 16 ns at most (40% of the shift period) for the controller's register and wire and 0 ns at least, both
+counted from the mean clock arrival. The 0 ns minimum allows a controller register on the same clock to change
+``scan_en`` right at the edge, because the block's own tree covers the hold.
+
+The project's scan check shifts patterns through all eight chains, and it passed in r07 with no mismatch. Capture has
+not been simulated (see Open points).
+
+Power and IR drop
+-----------------
+
+Power is taken at the typical corner (1.20 V, 25 C) on the final netlist with the typical parasitics, with the
+activity of three testbench runs over their steady windows: full load, quarter load (input valid one cycle in four)
+and idle. The clock network holds the tree's buffers and inverters and the clock gates, while the registers' own clock
+pins count with the registers.
+
+====================  =================  =========  =============  ========  ==========
+load (r10)            clock network      registers  combinational  SRAMs     total (mW)
+====================  =================  =========  =============  ========  ==========
+full                  5.852              12.625     8.775          15.606    42.859
+quarter               2.184              3.215      2.055          1.344     8.799
+idle                  0.850              0.230      0.006          0.001     1.087
+====================  =================  =========  =============  ========  ==========
+
+The standard cells alone take 27.4% of their full-load power at quarter load and 4.0% at idle, against limits of 40%
+and 15% (ATI velocity engine: design plan, section Power). The activity comes from a zero-delay simulation, and glitch
+power is not counted (see Open points).
+
+The static drop limit is 3% per rail at the typical corner, which is 36 mV of 1.2 V. Sign-off takes its activity from
+the full-load testbench run, for 48.3 mW in all by its own count, and found this drop in r10:
+
+===========  ================  ===============
+rail         drop              worst point
+===========  ================  ===============
+``VDD``      0.081% (0.98 mV)  (469, 904) um
+``VSS``      0.078% (0.93 mV)  (575, 900) um
+===========  ================  ===============
+
+Static drop grows with the current that the grid carries. Quarter load and idle draw less than full load in every part
+of the table above, and their drop stays below the full-load figure, which bounds them.
+
+Hand-off views
+--------------
+
+The hand-off folder holds these files, all from the same layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - contents
+   * - ``ati_engine.gds``
+     - layout
+   * - ``ati_engine.lef``
+     - abstract, with antenna gate and diffusion areas on every signal pin and the obstruction of Metal1 to TopMetal1
+   * - ``ati_engine.v``
+     - final netlist
+   * - ``ati_engine_slow.lib``, ``ati_engine_fast.lib``
+     - timing views of the functional mode, each written in a session of its own corner
+   * - ``ati_engine_views_slow.sdc``, ``ati_engine_views_fast.sdc``
+     - constraints the timing views were made with, the functional ones without the driving cells
+   * - ``ati_engine_slow.spef``, ``ati_engine_typ.spef``, ``ati_engine_fast.spef``
+     - parasitics of the final layout
+   * - ``ati_engine_func_slow.sdc``, ``ati_engine_func_typ.sdc``, ``ati_engine_func_fast.sdc``,
+       ``ati_engine_shift_slow.sdc``, ``ati_engine_shift_typ.sdc``, ``ati_engine_shift_fast.sdc``
+     - constraints of each mode at each corner, with the reference of the port budgets written out as an explicit
+       reference pin, so no script is needed to read them
+   * - ``ati_engine_pins.rst``
+     - pin table (Pins)
+   * - ``ati_engine_power_full.rpt``, ``ati_engine_power_quarter.rpt``, ``ati_engine_power_idle.rpt``
+     - power reports of the three loads at the typical corner, each with its window, simulation logs and inputs
+   * - ``README.rst``
+     - the files with their corners and modes, and the power table
+
+Caveats:
+
+* The kit has no corner rules for the extractor, so the slow and fast SPEFs are the nominal extraction with its
+  capacitance scaled by 1.12 and 0.88, as sign-off's are. The Liberty views are made from them. Their corner figures
+  are therefore estimates, and only the typical SPEF is a direct extraction.
+* The Liberty views were written from constraints without driving cells. Their arcs hold the block's own delays,
+  and the chip's driver counts in the chip's timing. They cover the functional mode only.
+* Each constraint file names the register clock pin whose arrival equals that corner's mean arrival, so the files
+  differ from corner to corner. The pins are those that sign-off's timing picks, and a plain OpenSTA session with the
+  hand-off files gives sign-off's slacks to within 3 ps (r10). The netlist leaves out the 32 antenna diodes that the
+  SPEF names, which accounts for that difference on input paths.
+* The abstract's antenna areas let the chip's router check the nets that end on the block. ``ring_load`` has an
+  in-block cumulative antenna ratio of 196 against the kit's limit of 200, with no diode on its net (r10). A chip
+  wire ending on it will probably need a diode at the chip side. ``scan_in[3]`` (195) and ``s_axis_tdata[17]`` (182)
+  are close as well.
+
+Open points
+-----------
+
+These weaknesses of the block concern integration. They are listed with the others in Runs, section Weaknesses
+found so far.
+
+* The slow and fast parasitics, and so the Liberty views and the corner figures of these notes, rest on the scaled
+  nominal extraction.
+* Power comes from zero-delay simulation. Glitch power is not counted, and data flops without reset that are never
+  written stay unknown and count no toggles for most of the idle window.
+* The scan check shifts only, and capture is not simulated.
+* Three inputs without a diode (``ring_load``, ``scan_in[3]``, ``s_axis_tdata[17]``) leave little antenna margin for
+  the chip's wire, as described under Hand-off views.
