@@ -103,14 +103,14 @@ change of ``N``, the strip has no reference.
 
 For each look cell the reference is chosen once:
 
-=====================================  ===============  ===================  ===========
-condition                              intensity, count  clutter vector        flags
-=====================================  ===============  ===================  ===========
-no reference                           none             none                  ref 0, fb 0
-``rn > 0``                             ``rs``, ``rn``   ``rz``                ref 1, fb 0
-``rn = 0`` and ``tn > 0``              ``ts``, ``tn``   ``tz >>> 8``          ref 1, fb 1
-``rn = 0`` and ``tn = 0``              none             none                  ref 0, fb 1
-=====================================  ===============  ===================  ===========
+=====================================  ================  ===================  ===========
+condition                              intensity, count  clutter vector       flags
+=====================================  ================  ===================  ===========
+no reference                           none              none                 ref 0, fb 0
+``rn > 0``                             ``rs``, ``rn``    ``rz``               ref 1, fb 0
+``rn = 0`` and ``tn > 0``              ``ts``, ``tn``    ``tz >>> 8``         ref 1, fb 1
+``rn = 0`` and ``tn = 0``              none              none                 ref 0, fb 1
+=====================================  ================  ===================  ===========
 
 With an intensity reference ``(S, n)``, a pixel is dropped when
 

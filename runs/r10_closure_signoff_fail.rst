@@ -1,5 +1,5 @@
 r10: clean-checkout sign-off of the closure, failed on crossings in the shift mode
-=================================================================================
+==================================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record RUN=r10`` from a fresh clone of e0d5f58, with an empty build folder. The layout
 is that of r09: the flow's inputs are the same.
