@@ -109,6 +109,16 @@ is r03, and now says so.
      - 0
      - 904,168
      - r10_closure_signoff_fail.rst
+   * - r11
+     - 5809eb6
+     - full sign-off, SIGNOFF PASS
+     - +0.765
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 904,168
+     - r11_closure_signoff.rst
 
 Weaknesses found so far
 -----------------------

@@ -7,43 +7,56 @@ sends one 64-bit word per look cell with the radial velocity and the azimuth dis
 tiles (ping-pong) and the previous strip's look statistics. The specification is the design plan
 ([ATI velocity engine: design plan](doc/plan.rst)) with the interface description ([ATI velocity engine: interface](doc/interface.rst)).
 
-![routed layout](runs/images/r05_final.png)
+![routed layout](runs/images/r11_final.png)
 
-**Status: signed off.** `make signoff` from a clean checkout gave SIGNOFF PASS, and the own checks for clock gating, power, the four-state reset and scan passed in the same run. The figures come from commit 4684f37 (RTL frozen at 217cd95), rebuilt from a clean
-checkout by `make signoff` (run r07). The bench of commit 9eb6f93 adds tests only; its gate-level runs passed on the
-same layout (run r08), as did the four-state reset check on the final netlist.
+**Status: signed off.** `make signoff SIGNOFF_FLAGS=--record RUN=r11` from a clean checkout of commit 5809eb6 gave
+SIGNOFF PASS, and the project's own checks passed in the same run: clock gating, power at three loads, the four-state
+reset check on the RTL and the netlist, scan shift through all chains, the bench list with its checks inside the RTL,
+the pin order, the abstract's antenna areas and the hand-off constraints read in a plain timing session (run r11).
+The RTL is frozen at 217cd95. The hand-off set for chip integration is built by the same run in `build/handoff/`, and
+[ATI velocity engine: integration notes](doc/integration.rst) describe it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, slow 1.08 V 125 C, 5% OCV, both modes | 8.51 ns, 255 ps uncertainty | worst slack +0.765 ns | r07 |
-| hold, slow and fast | 50 ps uncertainty | worst slack +0.063 ns | r07 |
-| stream input and output delay | 3.4 ns (40% of the period) | met, port skew 0.091 ns | r07 |
-| ring ports | 20 ns | met | r07 |
-| throughput at zero drift | 998 pairs per 1000 cycles | 998 | bench `workload` |
-| latency, last pixel read to output word | at most 34 cycles | 29 | bench `workload` |
-| outline | 2:1, long edge south, 53% at start | core 2245.44 x 1122.66 um, 52.8% at floorplan, 55.6% final | r02, r07 |
-| cells | about 31,000 (ceiling 62,000) | 46,088 at synthesis, `TAPS` = 4 | r01 |
-| flops behind clock gates | at least 92% | 98.51% of the final netlist | r06 |
-| standard-cell power, idle / quarter load | at most 15% / 40% of full load | 4.0% / 27.4% (full load 27.3 mW) | r06 |
-| static IR drop | 3% per rail | 0.08% | r07 |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | TopMetal2 left free | signals on Metal2 to Metal5, nothing on TopMetal2 | r05 |
-| DRC and LVS | clean, no waiver | clean | r07 |
+| setup, slow 1.08 V 125 C, 5% OCV, both modes | 8.51 ns, 255 ps uncertainty | worst slack +0.765 ns | r11 |
+| hold, slow and fast, both modes | 50 ps uncertainty | worst slack +0.116 ns (fast) | r11 |
+| `scan_en` into every SE and SCE pin, shift mode | 16 ns budget, derived in the plan | setup +19.95 ns, hold +0.226 ns (flow report, timed as sign-off times it) | r11 |
+| flow's last timing against sign-off's | within about 10 ps | equal to 0.1 ps, both modes, slow and fast | r09, r11 |
+| stream input and output delay | 3.4 ns (40% of the period) | met, port skew 0.090 ns, insertion 1.633 ns (slow) | r11 |
+| ring ports | 20 ns | met | r11 |
+| throughput at zero drift | 998 pairs per 1000 cycles | 998 | r11, bench `workload` |
+| latency, last pixel read to output word | at most 34 cycles | 29 | r11, bench `workload` |
+| die area | at most 2,572,300 um2 | 2,572,293 um2 (2260.8 x 1137.78 um) | r11 |
+| outline | 2:1, long edge south, 53% at start | core 2245.44 x 1122.66 um, 52.8% at floorplan, 55.9% final | r02, r11 |
+| cells | about 31,000 (ceiling 62,000) | 46,082 at synthesis, `TAPS` = 4; by unit in the plan's Size section | r11 |
+| flops behind clock gates | at least 92% | 98.51% of the final netlist | r11 |
+| standard-cell power, idle / quarter load | at most 15% / 40% of full load | 4.0% / 27.4% (full load 27.25 mW) | r11 |
+| static IR drop | 3% per rail | 0.081% (VDD), 0.078% (VSS) | r11 |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | TopMetal2 left free | signals on Metal2 to Metal5, nothing on TopMetal2 | r11 |
+| DRC and LVS | clean, no waiver | clean | r11 |
 
-The design is 49% larger than the planned 31,000 cells (r01). The power and gating figures come from the project's
-own scripts on the same final netlist, not from the sign-off command, which does not measure them.
+The design is 49% larger than the planned 31,000 cells (r01), mostly in the tail's CORDICs and the resampler. The
+power, gating, scan, four-state, pin-order and hand-off figures come from the project's own scripts on the same final
+layout, not from the sign-off command, which does not measure them.
 
 ## Using it
 
 The test command is `make ci` (what CI runs through `.ci/run`): the sign-off command's lock, design, bench and mutant
 checks, the project's own script checks, synthesis and the layout flow through global placement with its checks, the
-floorplan and scan check, the proof of the placed netlist against the RTL, and the early constraint check on the
-placed layout. `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (`build/handoff/`: LEF,
-Liberty for the slow and fast corners, netlist, SPEF, SDC; the pin order is `flow/dma_pin_order.txt`), runs the whole
-sign-off, then the project's own checks (`make checks gating`). It takes about 75 minutes, most of it in DRC.
+floorplan and scan check, the proof of the placed netlist against the RTL, the early constraint check on the placed
+layout, the table of cells by unit, the placed pin order, and the bench list with the checks inside the RTL, each
+own check also on an input that must fail it. `make signoff RUN=name` rebuilds everything from a clean checkout to
+GDS, including the repair stage after routing, runs the whole sign-off, then the project's own checks, and fills
+`build/handoff/` with the hand-off set and its README. It takes about 50 minutes on 15 cores, a third of it in DRC.
+
+The hand-off set holds the GDS, the abstract LEF with antenna areas on every pin, Liberty views at the slow and fast
+corners, the final netlist, SPEF at three corners, an SDC for each mode and corner that reads without any script of
+the sign-off installation, the pin-order table (also committed as [Pins](doc/pins.rst)), and power reports for full,
+quarter and idle load.
 
 The project needs the installed `signoff` command (its verdict is the sign-off), OpenROAD-flow-scripts with the
-`ihp-sg13g2` platform, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Yosys, OpenROAD and KLayout, and the team's
-synthesis, layout, simulation and equivalence tools described in [tools/README.rst](tools/README.rst).
+`ihp-sg13g2` platform, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Yosys, OpenROAD, OpenSTA and KLayout, and the
+team's synthesis, layout, simulation and equivalence tools described in [tools/README.rst](tools/README.rst).
 
 ## Layout of the repository
 
@@ -62,6 +75,8 @@ synthesis, layout, simulation and equivalence tools described in [tools/README.r
 
 ## Open items
 
-Anything not met stands in [signoff/pending](signoff/pending) with its figure. Weaknesses found so far, including
-checks that rest on estimates (zero-delay activity for power, nominal extraction scaled for the slow and fast
-corners, scan shift without capture), are listed in [Runs, section Weaknesses found so far](runs/index.rst).
+Nothing stands in [signoff/pending](signoff/pending). Weaknesses found so far are listed in [Runs, section Weaknesses
+found so far](runs/index.rst), among them checks that rest on estimates: the slow and fast parasitics are the nominal
+extraction scaled by 1.12 and 0.88 (as sign-off's are, for want of corner rules in the kit), power comes from
+zero-delay activity, and scan is simulated in shift only, without capture. Three inputs without a diode leave little
+antenna margin for the chip's wire.
