@@ -292,10 +292,13 @@ Caveats:
   differ from corner to corner. The pins are those that sign-off's timing picks, and a plain OpenSTA session with the
   hand-off files gives sign-off's slacks to within 3 ps (r10). The netlist leaves out the 32 antenna diodes that the
   SPEF names, which accounts for that difference on input paths.
-* The abstract's antenna areas let the chip's router check the nets that end on the block. ``ring_load`` has an
-  in-block cumulative antenna ratio of 196 against the kit's limit of 200, with no diode on its net (r10). A chip
+* The block protects its pins by their antenna areas, not by a diode behind every input. The abstract gives each
+  pin the gate area and the diffusion area of the cells that its net reaches inside the block, checked against the
+  final database, and 31 inputs also carry a diode that the router's antenna repair put in. These areas let the
+  chip's router and antenna check judge the nets that end on the block. ``ring_load`` has an
+  in-block cumulative antenna ratio of 196 against the kit's limit of 200, with no diode on its net. A chip
   wire ending on it will probably need a diode at the chip side. ``scan_in[3]`` (195) and ``s_axis_tdata[17]`` (182)
-  are close as well.
+  are close as well (the router's antenna check on the layout of r11).
 
 Open points
 -----------

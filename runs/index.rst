@@ -149,6 +149,7 @@ Weaknesses found so far
   gate-level runs. The bench never raises ``scan_en``.
 * Three block inputs without an antenna diode have little margin for a chip wire that ends on them: ``ring_load``
   has an in-block cumulative antenna ratio of 196, ``scan_in[3]`` 195 and ``s_axis_tdata[17]`` 182, against the kit's
-  limit of 200 (from the abstract's antenna areas, r09).
+  limit of 200, on Metal5 in each case. The router's antenna check with its per-net report gave these ratios on the
+  layout of r11, the same as on that of r07.
 * The hold repair after routing adds 1,173 buffers to reach the flow's margin of 0.1 ns on extracted parasitics
   (r09). The margin is the flow's own choice.
