@@ -47,7 +47,7 @@ floorplan and scan check, the proof of the placed netlist against the RTL, the e
 layout, the table of cells by unit, the placed pin order, and the bench list with the checks inside the RTL, each
 own check also on an input that must fail it. `make signoff RUN=name` rebuilds everything from a clean checkout to
 GDS, including the repair stage after routing, runs the whole sign-off, then the project's own checks, and fills
-`build/handoff/` with the hand-off set and its README. It takes about 50 minutes on 15 cores, a third of it in DRC.
+`build/handoff/` with the hand-off set and its README. It takes about 50 minutes on 15 cores, 31 of them in DRC (r11).
 
 The hand-off set holds the GDS, the abstract LEF with antenna areas on every pin, Liberty views at the slow and fast
 corners, the final netlist, SPEF at three corners, an SDC for each mode and corner that reads without any script of
