@@ -119,6 +119,16 @@ is r03, and now says so.
      - 0
      - 904,168
      - r11_closure_signoff.rst
+   * - r12
+     - 2f018f2
+     - sign-off refused its flags (SIGNOFF ERROR)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_release_flags_refused.rst
 
 Weaknesses found so far
 -----------------------
