@@ -12,7 +12,7 @@ statistics of the previous strip. Their BIST pins are tied off inside the block,
 function, the packet format and the ring's bit map are in ATI velocity engine: design plan and ATI velocity engine:
 interface.
 
-Each figure below names the run that produced it, and the release layout is run r10.
+Each figure below names the run that produced it, and the release layout is that of run r13, release 1.0.
 
 Outline and pins
 ----------------
@@ -45,7 +45,7 @@ Routing over the block
 The block's signals are routed on Metal2 to Metal5, and its grid has Metal1 rails, horizontal Metal5 straps and
 vertical TopMetal1 straps. The abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip must therefore
 put nothing of its own on Metal1 to TopMetal1 over the block, and it may route and strap over it on TopMetal2 only.
-The GDS of r10 has no shape on TopMetal2, fill included.
+The GDS of r13 has no shape on TopMetal2, fill included.
 
 Supply pins
 ~~~~~~~~~~~
@@ -75,7 +75,7 @@ core's copy of the ring's holding register. The block was closed with a clock un
 0.05 ns for hold and a derate of 5% either way, which must cover the jitter of the chip's clocks.
 
 Each clock pin drives a tree inside the block. Its insertion delay, taken as the mean clock arrival at the registers
-that face the ports, and the skew over those registers are these (sign-off timing of r10):
+that face the ports, and the skew over those registers are these (sign-off timing of r13):
 
 ==============  ======  =====================  ==========  ===============
 clock           corner  mean arrival (ns)      skew (ns)   port registers
@@ -107,7 +107,7 @@ further constraints. For example, the slow view gives about 2.14 ns from ``clk``
 smallest load and slew, of which 1.633 ns is the tree. The views also carry minimum and maximum clock tree path arcs on
 both clock pins.
 
-Worst slacks of the release layout (r10), in the functional mode unless stated otherwise:
+Worst slacks of the release layout (r13), in the functional mode unless stated otherwise:
 
 ==========================================  ======  ==========  ==============================
 check                                       corner  slack (ns)  end point
@@ -164,7 +164,7 @@ out  ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``   
 
 The DMA's side gets 3.4 ns, 40% of the period, on the input and on the output paths alike. The 0 ns minimum lets
 the DMA change its outputs right at the clock edge, and the block covers the hold of its inputs. On the output side
-the DMA's registers have their wire delay and the block's output hold slack, 0.154 ns at the fast corner (r10), to
+the DMA's registers have their wire delay and the block's output hold slack, 0.154 ns at the fast corner (r13), to
 cover their own hold.
 
 The sign-off timing assumes that an ``sg13g2_buf_4`` drives each data input, an ``sg13g2_buf_8`` of the chip's tree
@@ -188,7 +188,7 @@ Scan
 ----
 
 The block has full scan in eight chains, stitched in the layout. No chain crosses between the clocks, so no lockup
-latch is needed as long as each chain is shifted on its own clock. The chains of r10 are these:
+latch is needed as long as each chain is shifted on its own clock. The chains of r13 are these:
 
 =======  ==============  ===============  ============  ========================
 chain    input           output           clock         flops
@@ -211,7 +211,7 @@ SCE pin, with 16 ns at most (40% of the shift period) for the controller's regis
 counted from the mean clock arrival. The 0 ns minimum allows a controller register on the same clock to change
 ``scan_en`` right at the edge, because the block's own tree covers the hold.
 
-The project's scan check shifts patterns through all eight chains, and it passed in r07 with no mismatch. Capture has
+The project's scan check shifts patterns through all eight chains, and it passed in r13 with no mismatch. Capture has
 not been simulated (see Open points).
 
 Power and IR drop
@@ -223,7 +223,7 @@ and idle. The clock network holds the tree's buffers and inverters and the clock
 pins count with the registers.
 
 ====================  =================  =========  =============  ========  ==========
-load (r10)            clock network      registers  combinational  SRAMs     total (mW)
+load (r13)            clock network      registers  combinational  SRAMs     total (mW)
 ====================  =================  =========  =============  ========  ==========
 full                  5.852              12.625     8.775          15.606    42.859
 quarter               2.184              3.215      2.055          1.344     8.799
@@ -235,7 +235,7 @@ and 15% (ATI velocity engine: design plan, section Power). The activity comes fr
 power is not counted (see Open points).
 
 The static drop limit is 3% per rail at the typical corner, which is 36 mV of 1.2 V. Sign-off takes its activity from
-the full-load testbench run, for 48.3 mW in all by its own count, and found this drop in r10:
+the full-load testbench run, for 48.3 mW in all by its own count, and found this drop in r13:
 
 ===========  ================  ===============
 rail         drop              worst point
@@ -290,7 +290,7 @@ Caveats:
   and the chip's driver counts in the chip's timing. They cover the functional mode only.
 * Each constraint file names the register clock pin whose arrival equals that corner's mean arrival, so the files
   differ from corner to corner. The pins are those that sign-off's timing picks, and a plain OpenSTA session with the
-  hand-off files gives sign-off's slacks to within 3 ps (r10). The netlist leaves out the 32 antenna diodes that the
+  hand-off files gives sign-off's slacks to within 3 ps (r13). The netlist leaves out the 32 antenna diodes that the
   SPEF names, which accounts for that difference on input paths.
 * The block protects its pins by their antenna areas, not by a diode behind every input. The abstract gives each
   pin the gate area and the diffusion area of the cells that its net reaches inside the block, checked against the

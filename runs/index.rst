@@ -129,6 +129,16 @@ is r03, and now says so.
      -
      -
      - r12_release_flags_refused.rst
+   * - r13
+     - 9953c97
+     - release 1.0, SIGNOFF PASS with ``--release``
+     - +0.765
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 904,168
+     - r13_release_1_0.rst
 
 Weaknesses found so far
 -----------------------
