@@ -102,3 +102,61 @@ changed the design plan, and each has a bench run that covers it. Run names are 
      - The header carries a strip start bit. After a core reset tiles are dropped until one has it; a strip start
        at an unexpected tile sets ``err_strip`` and starts a new strip there.
      - ``resets`` (core reset in mid-strip), ``malformed`` (strip start at unexpected tiles)
+
+Review of the signed-off block
+------------------------------
+
+A later review of the block as signed off in r07 raised the findings below, on its timing constraints, its flow and
+its hand-off views. Each is fixed, or shown not to hold, by the run or check named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 34 28
+
+   * - id
+     - failing case
+     - fix or finding
+     - covered by
+   * - C1
+     - Both modes held ``scan_en`` by case analysis, so its tree into about 7,000 SE pins and every clock gate's SCE
+       pin had no setup or hold check.
+     - ``scan_en`` is an input of both clocks in the ``shift`` mode with a budget of 16 ns, derived in the plan.
+     - r09, r11 and r13 (sign-off's slack check; the flow's report gives setup +19.95 ns and hold +0.226 ns)
+   * - C2
+     - The flow repaired hold to 0.1 ns, and sign-off read +0.063 ns.
+     - The flow's own extraction gave 12% more capacitance and its port budgets other reference registers; the final
+       stage now extracts and times as sign-off does, and a repair stage after routing brings hold to 0.116 ns.
+     - r09 (cause), r11 (flow equal to sign-off to 0.1 ps in both modes at both corners)
+   * - C3
+     - Nothing checked that the resampler queue's second index stays inside its seven entries.
+     - A bench check in every entry of the bench list, outside scan shift.
+     - ``sim-verilator``, ``queue-index-bad``; r11
+   * - C4
+     - The bench kept configuration loads out of the window in which either set may be taken.
+     - The ``cfg_window`` test places strip starts at every clk edge across the window and one past its bound.
+     - ``updates`` with ``cfg_window``, ``cfg-window-bad``
+   * - C5
+     - The plan sized the design at 31,000 cells against 46,082 synthesized.
+     - A generated table of cells and area by unit in the plan's Size section, with the largest items named.
+     - ``check-unit-sizes`` in CI
+   * - C6
+     - The record of r02 named a run r04 that has no row.
+     - No run r04 exists; the record now names r03, and the table of runs says so.
+     - Runs
+   * - H1
+     - The hand-off SDC sourced a script of the sign-off installation.
+     - An SDC for each mode and corner with its reference registers written out, read in a plain timing session.
+     - ``handoff-sdc-read``, ``handoff-sdc-read-bad``; r13
+   * - H2
+     - The abstract was taken to carry no antenna values on its pins.
+     - Did not hold: every pin had its areas. A script now fills and checks them against the final database.
+     - ``lef-antenna``, ``lef-antenna-bad``; r13
+   * - H3
+     - The port budgets depend on the block's clock insertion delay and skew, which the chip team was not given.
+     - The integration notes give both at each corner and what the chip's tree must do with them.
+     - ATI velocity engine: integration notes, section Clocks (r13)
+   * - H4
+     - The slow and fast parasitics are scaled copies of the nominal extraction.
+     - Kept, as sign-off uses the same, for want of corner rules in the kit; the views and notes mark their corner
+       figures as estimates.
+     - Runs, section Weaknesses found so far
