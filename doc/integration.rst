@@ -179,9 +179,9 @@ and ``ring_sout`` out. Its budgets are 20 ns at most and 0 ns at least on each s
 streams. A host writes a set by shifting 64 bits in, least significant bit first, with ``ring_shift`` high, and then
 pulsing ``ring_load`` with ``ring_shift`` low. The 64 bits that come out meanwhile are the previous contents, with the
 status word captured just before the first shift in bits 63:48. A load is accepted only while the ring is neither
-``busy`` nor sees ``core_reset``, and a refused load sets the sticky ``overrun``. After an accepted load the staged set
-changes within 10 ``clk`` cycles and ``busy`` clears within 4 ``ring_clk`` cycles. A strip takes the set that is staged
-when its first header is accepted and keeps it whole. The bit map, the status bits and the exact window are in ATI
+``busy`` nor sees ``core_reset``, and a refused load sets the sticky ``overrun``. After an accepted load ``busy`` clears
+within 4 ``ring_clk`` cycles. A strip whose first header is accepted more than 10 ``clk`` cycles after the accepting
+``ring_clk`` edge takes the new set, one accepted before that edge the old one, and every strip keeps its set whole. The bit map, the status bits and the exact window are in ATI
 velocity engine: interface, sections Configuration ring and Loading a set.
 
 Scan

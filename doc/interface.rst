@@ -177,10 +177,10 @@ number of cycles later, while the ring keeps the holding register still, sets ``
 flags if ``clear`` is set, and flips its acknowledge toggle. ``busy`` clears when the ring sees the acknowledge. A
 ``ring_load`` that comes while ``busy`` or ``core_reset`` is set is refused: nothing is offered, and ``overrun`` is set.
 
-The staged set changes within 10 ``clk`` cycles after the ``ring_clk`` edge that accepted the load, and ``busy``
-clears within 4 ``ring_clk`` cycles of that edge. A strip whose first header is accepted before that edge uses the
-previous set; one whose first header is accepted more than 10 ``clk`` cycles after it uses the new set; in between
-either may be used, but only one of them, for the whole strip.
+``busy`` clears within 4 ``ring_clk`` cycles of the ``ring_clk`` edge that accepted the load. A strip whose first
+header is accepted before that edge uses the previous set, and one whose first header is accepted more than 10 ``clk``
+cycles after it uses the new set. In between either set may be used, but only one of them, for the whole strip. The
+staged set itself cannot be seen at the ports, so this strip rule is the one that binds.
 
 Resets
 ------
