@@ -120,7 +120,7 @@ bits     field            format
 63       fallback         the strip totals replaced the look cell's reference
 =======  ===============  ====================================================
 
-``m_axis_tready`` may be held low for any time. Words are then held in a 16-word FIFO, the reader stops starting
+``m_axis_tready`` may be held low for any time. Words are then held in a 12-word FIFO, the reader stops starting
 columns, and the input stream is held off with ``s_axis_tready`` once both tile bank pairs are full. Nothing is lost
 or reordered.
 

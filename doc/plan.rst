@@ -137,8 +137,8 @@ No sum can overflow, so none saturates.
 Tail
 ----
 
-The tail works once per look cell. Both phases come from the same CORDIC, in units of pi/32768 (16 bits, two's
-complement, so -32768 is -pi):
+The tail works once per look cell. Both phases come from the same CORDIC arithmetic, in units of pi/32768 (16 bits,
+two's complement, so -32768 is -pi):
 
 .. code-block:: text
 
@@ -164,6 +164,110 @@ with the velocity scale ``vs`` and displacement scale ``ds`` (signed 16 bits, 12
 configuration. The look cell's output word (ATI velocity engine: interface, section Output stream) carries these, the drop count, the
 detect flag (drop count not 0) and the two reference flags.
 
+Phase engine
+~~~~~~~~~~~~
+
+Both phases are taken by one iterative engine, ``phase_engine``, that runs three steps a cycle. In its first cycle it
+turns the vector into the right half plane together with step 0 (one adder pair adds or subtracts the two inputs,
+either negated) and then runs steps 1 and 2. Each of the next four cycles runs steps ``3k`` to ``3k + 2`` on the
+registered X, Y and Z, with the shifts chosen from five fixed values. Step 15 is left out because its angle is zero
+and only Z is kept. A phase therefore takes five cycles, and the engine can take a new vector in the cycle in which it
+returns one. The steps, the angle table, the 31-bit widths and the zero-vector start value are those of the
+unrolled CORDICs of release 1.0, so the words stay bit-exact.
+
+When look cells arrive
+~~~~~~~~~~~~~~~~~~~~~~
+
+A look cell is complete with its pixel at line ``4g + 3`` of column ``4b + 3`` of its tile, so look cells finish only
+in every fourth column (3, 7, ..., 31), four of them, one per line group ``g``. The reader makes one fore read a
+cycle within a column, and everything below it has a fixed delay and never stalls: ``lc_valid`` comes exactly 14
+cycles after the fore read request of the look cell's last pixel. So look cells come in bursts of four:
+
+* Within a burst they arrive 4 cycles apart. A double advance between two line groups adds a cycle, so the spacing is
+  never below 4.
+* The first look cell of the next burst needs the pixels of three more columns, so it arrives at least
+  ``3 x 16 + 4 = 52`` cycles after the last one of the burst before.
+* A tile or strip change starts a new column like any other, and a strip that is cut short still ends with a whole
+  tile, so neither changes the pattern. A wait for a tile, an ``out_room`` hold and the bubbles of double advances
+  only ever lengthen a gap, because the reader holds only at a column start and loses cycles only inside its walk.
+* Output back-pressure holds the reader at a column start and never inside a column, so it lengthens the gap before a
+  burst and never shortens one.
+
+In the workload run (zero drift, continuous input) a burst looks like this, with ``F`` the fore read request of line 0
+of column ``4b + 3``:
+
+=====================================================  ==============================
+event                                                  cycle
+=====================================================  ==============================
+last fore reads of the four look cells                 ``F + 3``, 7, 11, 15
+``lc_valid``                                           ``F + 17``, 21, 25, 29
+look phase starts                                      ``F + 17``, 22, 27, 32
+words pushed into the output FIFO                      ``F + 27``, 32, 37, 42
+clutter phases of block ``b + 1`` start                ``F + 44``, 49, 54, 59
+next burst's first ``lc_valid``                        ``F + 81``
+=====================================================  ==============================
+
+Look phases
+~~~~~~~~~~~
+
+A look cell's phase starts in the cycle in which it arrives if the engine is free, or in the cycle in which the engine
+returns the phase before it. With look cells 4 cycles apart and 5 cycles a phase, the ``k``-th look cell of a burst
+(``k`` = 0 to 3) waits ``k`` cycles, and never more, because the engine is free again at least 52 - 3 = 49 cycles
+before the next burst begins. The multilook keeps ``lc_sum`` until the next ``lc_valid``, which is at least 4 cycles
+later, so the engine always takes the sum of the look cell it starts. Every burst is accepted, and no look cell is
+ever held back by another burst.
+
+Clutter phases
+~~~~~~~~~~~~~~
+
+The clutter vector is known long before the look cell is complete. The CFAR mask selects it when the look cell's
+reference is read, at its first pixel, and keeps it for the line group until the reference of the next block's
+look cell in that group is taken, four columns later. Each of the CFAR's output pixels carries the vector of its line
+group (``mask_clutter``), so the tail takes a group's clutter vector from the pixel stream while the pixels of the
+look cell's second or third column (``4b + 1`` or ``4b + 2``) pass. A clutter phase starts when the engine is free,
+no look cell waits or arrives, the passing pixel's group has no clutter phase kept yet, and its column is the second
+or third of its block. The phase is kept in one of four 16-bit registers, one per group, until the look phase of that
+group is done.
+
+This always finishes in time:
+
+* The engine is free at the first pixel of column ``4b + 1``, because the last look phase of the burst before ends
+  at ``F' + 37`` (``F'`` as above, for column ``4b - 1``) and that pixel leaves the CFAR mask at ``F' + 44`` at the
+  earliest.
+* In column ``4b + 1`` the four jobs start at lines 0, 5, 10 and 15. Each takes 5 cycles and a group's pixels last 4
+  cycles, so each job starts with the second pixel of its group. Gaps in the pixel stream only make the engine free
+  earlier relative to the pixels. Column ``4b + 2`` is a second chance that the schedule does not need.
+* Even a clutter phase started at the last pixel of column ``4b + 2`` ends 5 cycles later, one cycle before the first
+  look cell of block ``b`` can arrive (its last pixel leaves the CFAR mask 4 cycles after that one, and ``lc_valid``
+  comes 2 cycles later). So clutter phases never delay a look phase.
+
+Without a reference the CFAR mask passes a zero clutter vector, whose phase is 0 by the zero-vector rule.
+
+Velocity and word
+~~~~~~~~~~~~~~~~~
+
+After a look phase, ``dphi`` is formed in one cycle, then one multiplier forms ``dphi * vs``, the next cycle rounds
+and saturates it to the velocity, the multiplier forms ``velocity * ds``, and the next cycle rounds the displacement.
+The multiplier takes a 16 x 16 product as two 16 x 8 halves to keep its path short. The word is pushed in the cycle
+after the displacement is registered, so a look cell leaves the tail 10 cycles after its look phase starts. Because
+the engine returns look phases at least 5 cycles apart, one register each for ``dphi``, the velocity and the
+displacement is enough: each is reloaded only after the word that uses it is gone. The drop count, index and flags
+wait in a four-entry queue, since at most four look cells are inside the tail at once.
+
+The tail takes ``vs`` and ``ds`` when a strip's first look cell arrives. The previous strip's last look cell arrived
+at least 52 cycles before and left 13 cycles after it, so the scales never change under a look cell in flight.
+
+At a core reset the tail drops its look cells and its kept clutter phases. The look cells after the reset belong to a
+strip with no reference, whose clutter phases are taken again in their own blocks.
+
+Checks
+~~~~~~
+
+The RTL asserts that a look cell never arrives while another waits, that every look phase finds its group's clutter
+phase kept, that look phases are at least 5 cycles apart, and, at the top level, that every word is pushed 24 to 27
+cycles after the fore read request of its look cell's last pixel. The testbench runs check these in the simulator runs
+of the project with assertions on. A unit test compares the engine with the reference model's phase function.
+
 Configuration
 -------------
 
@@ -188,7 +292,8 @@ bubbles. At zero drift with continuous input the reader always waits for the nex
 ``k`` of a tile comes ``TAPS + 3 + k`` cycles after the acceptance of that tile's last beat.
 
 The latency from the fore read of a look cell's last pixel to the first cycle in which its word is valid on
-``m_axis`` is 29 cycles when the output FIFO is empty (the specification allows 34):
+``m_axis`` is 25 to 28 cycles when the output FIFO is empty (the specification allows 34). The ``k``-th look cell of
+a burst waits ``k`` cycles for the phase engine (section Tail), so the last one of a burst takes 28:
 
 =========================================================  ========  =====================
 stage                                                      cycles    unit
@@ -199,17 +304,27 @@ interpolator, round and saturate                           3         resampler
 interferogram, intensity                                   3         interferogram
 CFAR compare                                               2         cfar_mask
 look sums, look bank write                                 2         multilook
-two CORDICs                                                8         tail
-clutter subtraction, velocity                              3         tail
-displacement, word                                         3         tail
+wait for the phase engine                                  0 to 3    tail
+look phase                                                 5         tail
+clutter subtraction                                        1         tail
+velocity (multiply, round)                                 2         tail
+displacement (multiply, round), word                       2         tail
 output FIFO                                                1         stream_out
-total                                                      29
+total                                                      25 to 28
 =========================================================  ========  =====================
 
-The engine never stalls below the reader. The output FIFO holds 16 words (15 entries behind the ``m_axis`` output
-register), and the reader starts a new column only
-while the FIFO and the tail hold at most 8 words between them, which leaves room for every look cell that columns
-already issued can finish.
+The testbench measures the latency over the workload run and takes its maximum, which is the last look cell of a
+burst, 28 cycles.
+
+The engine never stalls below the reader, so words reach the output FIFO whatever ``m_axis_tready`` does. The reader
+starts a new column only while the FIFO and the tail hold at most 8 words between them (``out_room``), and the FIFO
+is sized from that rule. A look cell is not yet counted from the issue of its last pixel until its ``lc_valid``,
+which is ``TAPS + 1 + 14`` = 19 cycles. Only a column ``4b + 3`` adds look cells, four of them, and the one before it
+was issued at least 48 cycles earlier, so when the reader decides to start such a column, no look cell is uncounted
+and at most 8 words are held. The column then adds 4, and until the next such column nothing else is added. So
+the FIFO, the tail and the look cells in flight never hold more than 12 words together, and the FIFO needs 12 words:
+11 entries behind the ``m_axis`` output register. Release 1.0 had 15 entries, three more than the rule can fill. The
+FIFO's overflow assertion checks this in every testbench run with assertions on, the long output holds included.
 
 Units
 -----
@@ -230,7 +345,9 @@ module             function
 ``cfar_mask``      reference select and CFAR compare
 ``multilook``      look sums, reference reads, strip totals and fallback
 ``look_bank``      wrapper of one 256 x 64 SRAM with its one-entry write hold
-``tail``           CORDICs, clutter subtraction, velocity and displacement, output word
+``tail``           look and clutter phase schedule, clutter subtraction, velocity and displacement, output
+                   word
+``phase_engine``   iterative CORDIC, three steps a cycle
 ``stream_out``     output FIFO and ``m_axis``, room signal to the reader
 ``config_ring``    ring shift register, holding register, request and acknowledge toggles, staged set,
                    status word and sticky flags
@@ -269,7 +386,6 @@ signal                 bits   meaning
 =====================  =====  ===============================================================================
 ``lc_valid``           1      the fields below hold a finished look cell
 ``lc_sum``             56     full interferogram sum, Q in 55:28, I in 27:0
-``lc_clutter``         56     clutter vector (``rz`` or ``tz >>> 8``), Q in 55:28, I in 27:0
 ``lc_ref_valid``       1      a clutter vector was chosen
 ``lc_fallback``        1      the strip totals were used
 ``lc_drop_count``      5      dropped pixels, 0 to 16
@@ -277,6 +393,10 @@ signal                 bits   meaning
 ``lc_strip_first``     1      first look cell of a strip
 ``lc_strip_last``      1      last look cell of a strip (drives ``m_axis_tlast``)
 =====================  =====  ===============================================================================
+
+``lc_sum`` and the other fields hold until the next ``lc_valid``. The tail also sees the CFAR mask's output pixel
+(``mask_valid``, ``mask_line``, ``mask_column``) and the clutter vector of its line group (``mask_clutter``, ``rz``
+or ``tz >>> 8``, Q in 55:28 and I in 27:0, zero without a reference), from which it takes the clutter phases early.
 
 Word stream, from ``tail`` to ``stream_out``: ``word_valid``, ``word`` (64 bits, the output word) and ``word_last``,
 with ``tail_words``, the number of look cells inside the tail. ``stream_out`` returns ``out_room`` to the reader, high
@@ -344,8 +464,8 @@ bypasses the reset synchronizers.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on ``scan_en``. Every pipeline
 register group is gated by its valid bit, the tap register by the accumulator carry or the column start, the look sums
-by their pixel strobes and the tail's operand registers by the look-cell strobe, which also keeps the tail's multiplier
-inputs still between look cells. A unit-level gate above the groups stops an idle unit. At least 92% of flops are
+by their pixel strobes, the phase engine's registers by its jobs and the tail's product register by its two multiply
+cycles, which also keeps the multiplier's inputs still between look cells. A unit-level gate above the groups stops an idle unit. At least 92% of flops are
 behind a gate.
 
 The accumulator carry is the critical loop: it advances the aft read address and shifts the tap register, and it
@@ -379,7 +499,8 @@ chip's grid above it has its own budget.
 
 Standard-cell power is taken at the typical corner from three testbench runs on the final netlist: full load, quarter
 load (input valid one cycle in four) and idle. Idle must be at most 15% and quarter load at most 40% of full load.
-The tail works one cycle in sixteen, so its operand registers are gated and its multipliers see no toggles in between.
+The tail's phase engine works 40 cycles in 64 at full load, and its multiplier 2 cycles per look cell, so the engine
+registers and the product register are gated by their job strobes and the multiplier's inputs stay still in between.
 
 Floorplan
 ---------
