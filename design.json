@@ -14,6 +14,7 @@
     "rtl/interferogram.sv",
     "rtl/cfar_mask.sv",
     "rtl/multilook.sv",
+    "rtl/phase_engine.sv",
     "rtl/tail.sv",
     "rtl/stream_out.sv",
     "rtl/config_ring.sv",
@@ -82,7 +83,7 @@
   },
   "goal": {
     "figure": "bench_latency_cycles",
-    "claimed": 29
+    "claimed": 28
   },
   "lineage": {
     "kind": "own",

@@ -387,7 +387,6 @@ module ati_engine
   logic [32:0] look1_write_data;
   logic        lc_valid;
   logic [55:0] lc_sum;
-  logic [55:0] lc_clutter;
   logic        lc_ref_valid;
   logic        lc_fallback;
   logic [4:0]  lc_drop_count;
@@ -413,7 +412,6 @@ module ati_engine
     .mask_column         (mask_column),
     .mask_tile           (mask_tile),
     .mask_strip_last     (mask_strip_last),
-    .mask_clutter        (mask_clutter),
     .mask_ref_valid      (mask_ref_valid),
     .mask_fallback       (mask_fallback),
     .ref_strobe          (ref_strobe),
@@ -439,7 +437,6 @@ module ati_engine
     .look1_write_data    (look1_write_data),
     .lc_valid            (lc_valid),
     .lc_sum              (lc_sum),
-    .lc_clutter          (lc_clutter),
     .lc_ref_valid        (lc_ref_valid),
     .lc_fallback         (lc_fallback),
     .lc_drop_count       (lc_drop_count),
@@ -484,9 +481,12 @@ module ati_engine
     .scan_en        (scan_en),
     .px_vel_scale   (px_cfg.vel_scale),
     .px_disp_scale  (px_cfg.disp_scale),
+    .mask_valid     (mask_valid),
+    .mask_line      (mask_line),
+    .mask_column    (mask_column),
+    .mask_clutter   (mask_clutter),
     .lc_valid       (lc_valid),
     .lc_sum         (lc_sum),
-    .lc_clutter     (lc_clutter),
     .lc_ref_valid   (lc_ref_valid),
     .lc_fallback    (lc_fallback),
     .lc_drop_count  (lc_drop_count),
@@ -519,21 +519,39 @@ module ati_engine
 
   assign cell_last_read = (|fore_read) && fore_read_address[1:0] == 2'd3 && fore_read_address[5:4] == 2'd3;
 
-  // A word is pushed 28 cycles after the fore read request of its look cell's last pixel, so it is valid on m_axis
-  // 29 cycles after it. A core reset in between drops the look cell. The reset is low for two samples at least, so
-  // every second sample is checked.
+  // A word is pushed 24 to 27 cycles after the fore read request of its look cell's last pixel, so it is valid on
+  // m_axis 25 to 28 cycles after it: 24 when the tail's engine is free, up to 3 more when it still works on the
+  // look cells before it in the burst. Words keep the order of the reads, so the n-th word since the core reset must
+  // come 24 to 27 cycles after the n-th read. The counts start again at a core reset, which drops every look cell in
+  // flight, and the check waits 28 cycles after it.
+`ifndef SYNTHESIS
+  int unsigned cells_read;
+  int unsigned words_pushed;
+  int unsigned since_reset;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cells_read <= 0;
+      words_pushed <= 0;
+      since_reset <= 0;
+    end else begin
+      cells_read <= cells_read + 32'(cell_last_read);
+      words_pushed <= words_pushed + 32'(word_valid);
+      if (since_reset < 64) begin
+        since_reset <= since_reset + 1;
+      end
+    end
+  end
+
   /* verilator lint_off TICKCOUNT */
   cell_word_on_time: assert property (@(posedge clk) disable iff (!core_rst_n)
-    $past(cell_last_read, 28)
-    && $past(core_rst_n, 1) && $past(core_rst_n, 3) && $past(core_rst_n, 5) && $past(core_rst_n, 7) && $past(core_rst_n, 9)
-    && $past(core_rst_n, 11) && $past(core_rst_n, 13) && $past(core_rst_n, 15) && $past(core_rst_n, 17) && $past(core_rst_n, 19)
-    && $past(core_rst_n, 21) && $past(core_rst_n, 23) && $past(core_rst_n, 25) && $past(core_rst_n, 27)
-    |-> word_valid)
+    since_reset > 30 |-> words_pushed >= $past(cells_read, 27))
     else $error("look cell word late or missing");
 
   word_from_read: assert property (@(posedge clk) disable iff (!core_rst_n)
-    word_valid |-> $past(cell_last_read, 28))
-    else $error("word without a look cell read 28 cycles before");
+    since_reset > 30 |-> words_pushed <= $past(cells_read, 24))
+    else $error("word less than 24 cycles after its look cell's read");
   /* verilator lint_on TICKCOUNT */
+`endif
 
 endmodule

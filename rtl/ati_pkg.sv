@@ -9,7 +9,8 @@ package ati_pkg;
   // cycles from a tile's last accepted beat to the fore read of its first pixel
   localparam int READ_START = TAPS + 3;
 
-  localparam int OUT_FIFO_DEPTH = 16;
+  // words in the output FIFO, the m_axis register included; the reader's column rule needs 12
+  localparam int OUT_FIFO_DEPTH = 12;
 
   // one configuration set, as the stages use it
   typedef struct packed {

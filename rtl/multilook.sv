@@ -22,7 +22,6 @@ module multilook (
   input  logic [4:0]  mask_column,
   input  logic [2:0]  mask_tile,
   input  logic        mask_strip_last,
-  input  logic [55:0] mask_clutter,
   input  logic        mask_ref_valid,
   input  logic        mask_fallback,
 
@@ -52,7 +51,6 @@ module multilook (
 
   output logic        lc_valid,
   output logic [55:0] lc_sum,
-  output logic [55:0] lc_clutter,
   output logic        lc_ref_valid,
   output logic        lc_fallback,
   output logic [4:0]  lc_drop_count,
@@ -252,7 +250,6 @@ module multilook (
     finish_excluded <= mask_strip_last && mask_column[4:2] == 3'd7;
     lc_index <= {mask_tile, mask_column[4:2], pixel_group};
     lc_strip_last <= mask_strip_last && mask_column[4:2] == 3'd7 && pixel_group == 2'd3;
-    lc_clutter <= mask_clutter;
     lc_ref_valid <= mask_ref_valid;
     lc_fallback <= mask_fallback;
   end

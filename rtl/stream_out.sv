@@ -1,4 +1,4 @@
-// Output FIFO and m_axis. Words wait in 15 storage entries behind the m_axis output register, which makes 16 words in
+// Output FIFO and m_axis. Words wait in 11 storage entries behind the m_axis output register, which makes 12 words in
 // all. A word that meets an empty FIFO goes straight into the output register, so it is valid on m_axis in the next
 // cycle. out_room tells the reader whether the FIFO and the tail hold at most 8 words between them.
 module stream_out (

@@ -1,7 +1,7 @@
-// Look cell phase, velocity and displacement. Two pipelined CORDICs (two steps a cycle) take the phase of the look
-// cell's full sum and of its clutter vector, then the difference is scaled to a velocity and a displacement and
-// packed into the output word, 14 cycles after lc_valid. Every register group is clocked only when a look cell
-// moves into it, so the adders and multipliers stay still between look cells.
+// Look cell phase, velocity and displacement. One phase engine serves both phases of every look cell: the clutter
+// phase of each line group is taken early, from the clutter vector that the CFAR mask shows with the pixels of the
+// block's second and third columns, and the look phase when the look cell arrives or the engine finishes the one
+// before. The difference is then scaled to a velocity and a displacement, 10 to 13 cycles after lc_valid.
 module tail (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,9 +10,13 @@ module tail (
   input  logic [15:0] px_vel_scale,
   input  logic [15:0] px_disp_scale,
 
+  input  logic        mask_valid,
+  input  logic [3:0]  mask_line,
+  input  logic [4:0]  mask_column,
+  input  logic [55:0] mask_clutter,
+
   input  logic        lc_valid,
   input  logic [55:0] lc_sum,
-  input  logic [55:0] lc_clutter,
   input  logic        lc_ref_valid,
   input  logic        lc_fallback,
   input  logic [4:0]  lc_drop_count,
@@ -26,74 +30,10 @@ module tail (
   output logic [2:0]  tail_words
 );
 
-  localparam int STAGES = 14;
-  localparam int FULL_STAGES = 6;
+  localparam int STAGES = 5;
+  localparam int GROUPS = 4;
   localparam int META_DEPTH = 4;
   localparam int META_BITS = 16;
-
-  typedef struct packed {
-    logic [30:0] x;
-    logic [30:0] y;
-    logic [15:0] z;
-  } vector_t;
-
-  // sum of all angles
-  function automatic logic [15:0] angle_total();
-    logic [15:0] total;
-    total = '0;
-    for (int s = 0; s < 16; s++) begin
-      total = total + ati_tables_pkg::cordic_angle(s);
-    end
-    return total;
-  endfunction
-
-  // A zero vector never turns (Y stays 0, so every step adds its angle). Starting Z at minus the angle total
-  // brings its phase out as exactly 0.
-  localparam logic [15:0] ZERO_START = 16'(-angle_total());
-
-  // a + b, either negated, in one adder
-  function automatic logic [30:0] signed_sum(
-    input logic signed [27:0] a,
-    input logic               negate_a,
-    input logic signed [27:0] b,
-    input logic               negate_b
-  );
-    logic [30:0] wide_a;
-    logic [30:0] wide_b;
-    logic [30:0] carry;
-    wide_a = 31'(a) ^ {31{negate_a}};
-    wide_b = 31'(b) ^ {31{negate_b}};
-    carry = {29'b0, negate_a & negate_b, negate_a ^ negate_b};
-    return wide_a + wide_b + carry;
-  endfunction
-
-  // one CORDIC step
-  function automatic vector_t rotate(input vector_t v, input int s);
-    logic signed [30:0] x;
-    logic signed [30:0] y;
-    vector_t            r;
-    x = v.x;
-    y = v.y;
-    if (!y[30]) begin
-      r.x = x + (y >>> s);
-      r.y = y - (x >>> s);
-      r.z = v.z + ati_tables_pkg::cordic_angle(s);
-    end else begin
-      r.x = x - (y >>> s);
-      r.y = y + (x >>> s);
-      r.z = v.z - ati_tables_pkg::cordic_angle(s);
-    end
-    return r;
-  endfunction
-
-  // sign of Y after one step, as a compare
-  function automatic logic turns_up(input logic signed [30:0] x, input logic signed [30:0] y, input int s);
-    if (!y[30]) begin
-      return y >= (x >>> s);
-    end else begin
-      return (x >>> s) >= -y;
-    end
-  endfunction
 
   // rha(v, 12) and sat16 of a product split at bit 8
   function automatic logic [15:0] scale_round(
@@ -118,38 +58,112 @@ module tail (
   // edge still loads the reset values.
   logic [STAGES:1] valid;
   logic            unit_clk;
+  logic            engine_start;
+  logic            engine_busy;
+  logic            engine_done;
+  logic [15:0]     engine_phase;
+  logic            look_wait;
 
   clock_gate u_unit_gate (
     .clk     (clk),
-    .enable  (lc_valid | (|valid) | !rst_n),
+    .enable  (lc_valid | look_wait | engine_start | engine_busy | engine_done | (|valid) | !rst_n),
     .scan_en (scan_en),
     .gclk    (unit_clk)
   );
 
-  // stage gates
-  logic [STAGES-1:0] stage_in;
-  logic [STAGES:1]   stage_clk;
+  // job selection: a waiting or arriving look cell first, then a clutter vector of the look cell's second or third
+  // column whose phase is not yet kept
+  logic              look_request;
+  logic              look_start;
+  logic              clutter_start;
+  logic [1:0]        mask_group;
+  logic [GROUPS-1:0] clutter_ready;
+  logic              job_look;
+  logic [1:0]        job_group;
+  logic              job_clk;
+  logic [27:0]       start_x;
+  logic [27:0]       start_y;
 
-  assign stage_in = {valid[STAGES-1:1], lc_valid};
+  assign mask_group = mask_line[3:2];
+  assign look_request = lc_valid | look_wait;
+  assign look_start = look_request & !engine_busy;
+  assign clutter_start = !look_request && !engine_busy && mask_valid
+                         && (mask_column[1:0] == 2'd1 || mask_column[1:0] == 2'd2) && !clutter_ready[mask_group];
+  assign engine_start = look_start | clutter_start;
+  assign start_x = look_start ? lc_sum[27:0] : mask_clutter[27:0];
+  assign start_y = look_start ? lc_sum[55:28] : mask_clutter[55:28];
 
-  for (genvar k = 1; k <= STAGES; k++) begin : g_stage_gate
-    clock_gate u_gate (
-      .clk     (unit_clk),
-      .enable  (stage_in[k-1]),
-      .scan_en (scan_en),
-      .gclk    (stage_clk[k])
-    );
+  phase_engine u_engine (
+    .clk     (unit_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (engine_start),
+    .x       (start_x),
+    .y       (start_y),
+    .busy    (engine_busy),
+    .done    (engine_done),
+    .phase   (engine_phase)
+  );
+
+  clock_gate u_job_gate (
+    .clk     (unit_clk),
+    .enable  (engine_start),
+    .scan_en (scan_en),
+    .gclk    (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_look <= look_start;
+    job_group <= look_start ? lc_index[1:0] : mask_group;
   end
 
-  // valid pipeline and occupancy
+  // look_done marks a finished look phase, clutter_done a finished clutter phase
+  logic look_done;
+  logic clutter_done;
+
+  assign look_done = engine_done & job_look;
+  assign clutter_done = engine_done & !job_look;
+
+  // clutter phases, one per line group, kept from the clutter job until the look phase of the same group is done
+  logic [15:0] clutter_phase [GROUPS];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_clutter
+    logic        phase_clk;
+    logic [15:0] kept;
+
+    clock_gate u_gate (
+      .clk     (unit_clk),
+      .enable  (clutter_done && job_group == 2'(g)),
+      .scan_en (scan_en),
+      .gclk    (phase_clk)
+    );
+
+    always_ff @(posedge phase_clk) begin
+      kept <= engine_phase;
+    end
+
+    assign clutter_phase[g] = kept;
+  end
+
+  // look cell state and occupancy
   logic [2:0] words_held;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
+      look_wait <= 1'b0;
       valid <= '0;
+      clutter_ready <= '0;
       words_held <= '0;
     end else begin
-      valid <= stage_in;
+      look_wait <= look_request & !look_start;
+      valid <= {valid[STAGES-1:1], look_done};
+      for (int g = 0; g < GROUPS; g++) begin
+        if (clutter_done && job_group == 2'(g)) begin
+          clutter_ready[g] <= 1'b1;
+        end else if (look_done && job_group == 2'(g)) begin
+          clutter_ready[g] <= 1'b0;
+        end
+      end
       words_held <= words_held + 3'(lc_valid) - 3'(valid[STAGES]);
     end
   end
@@ -195,7 +209,7 @@ module tail (
       meta_read <= '0;
     end else begin
       meta_write <= meta_write + META_POINTER'(lc_valid);
-      meta_read <= meta_read + META_POINTER'(valid[STAGES-1]);
+      meta_read <= meta_read + META_POINTER'(valid[STAGES]);
     end
   end
 
@@ -219,147 +233,95 @@ module tail (
 
   assign meta_out = meta[meta_read];
 
-  // CORDIC operands, channel 0 look sum, channel 1 clutter vector
-  logic signed [27:0] in_x [2];
-  logic signed [27:0] in_y [2];
-  logic [15:0]        phase [2];
+  // The engine finishes look phases at least five cycles apart, so each of the registers below is reloaded only
+  // after the word that uses it has gone, and one multiplier serves the velocity and then the displacement.
+  logic [15:0]        dphi;
+  logic [15:0]        velocity;
+  logic [15:0]        displacement;
+  logic [15:0]        factor;
+  logic [15:0]        scale;
+  logic               product_clk;
+  logic signed [24:0] product_high;
+  logic signed [24:0] product_low;
+  logic               product_negative;
+  logic [15:0]        rounded;
 
-  assign in_x[0] = lc_sum[27:0];
-  assign in_y[0] = lc_sum[55:28];
-  assign in_x[1] = lc_ref_valid ? lc_clutter[27:0] : '0;
-  assign in_y[1] = lc_ref_valid ? lc_clutter[55:28] : '0;
+  logic dphi_clk;
+  logic velocity_clk;
+  logic displacement_clk;
 
-  for (genvar c = 0; c < 2; c++) begin : g_cordic
-    logic        negative;
-    logic        x_zero;
-    logic        y_zero;
-    logic        up;
-    logic [15:0] z_start;
-    vector_t     first;
-    vector_t     state [0:FULL_STAGES];
-    logic        last_up;
-    logic [15:0] last_z;
-    logic [15:0] result;
+  clock_gate u_dphi_gate (
+    .clk     (unit_clk),
+    .enable  (look_done),
+    .scan_en (scan_en),
+    .gclk    (dphi_clk)
+  );
 
-    // pre-rotation folded into step 0
-    assign negative = in_x[c][27];
-    assign x_zero = in_x[c] == '0;
-    assign y_zero = in_y[c] == '0;
-    assign up = negative ? (in_y[c][27] | y_zero) : !in_y[c][27];
+  clock_gate u_velocity_gate (
+    .clk     (unit_clk),
+    .enable  (valid[2]),
+    .scan_en (scan_en),
+    .gclk    (velocity_clk)
+  );
 
-    always_comb begin
-      if (x_zero && y_zero) begin
-        z_start = ZERO_START;
-      end else if (negative) begin
-        z_start = 16'h8000;
-      end else begin
-        z_start = 16'h0000;
-      end
-    end
-
-    assign first.x = signed_sum(in_x[c], negative, in_y[c], negative ^ !up);
-    assign first.y = signed_sum(in_y[c], negative, in_x[c], negative ^ up);
-    assign first.z = up ? z_start + ati_tables_pkg::cordic_angle(0) : z_start - ati_tables_pkg::cordic_angle(0);
-
-    assign state[0] = first;
-
-    for (genvar k = 1; k <= FULL_STAGES; k++) begin : g_step
-      vector_t step_out;
-      vector_t step_reg;
-
-      if (k == 1) begin : g_first
-        assign step_out = rotate(state[0], 1);
-      end else begin : g_next
-        assign step_out = rotate(rotate(state[k-1], 2 * k - 2), 2 * k - 1);
-      end
-
-      always_ff @(posedge stage_clk[k]) begin
-        step_reg <= step_out;
-      end
-
-      assign state[k] = step_reg;
-    end
-
-    // The last angle is zero, so step 15 leaves Z alone. Stage 7 therefore keeps only Z and the sign of Y, and
-    // stage 8 adds step 14 alone.
-    vector_t step_12;
-
-    assign step_12 = rotate(state[FULL_STAGES], 12);
-
-    always_ff @(posedge stage_clk[7]) begin
-      last_up <= turns_up(step_12.x, step_12.y, 13);
-      last_z <= step_12.y[30] ? step_12.z - ati_tables_pkg::cordic_angle(13) : step_12.z + ati_tables_pkg::cordic_angle(13);
-    end
-
-    always_ff @(posedge stage_clk[8]) begin
-      result <= last_up ? last_z + ati_tables_pkg::cordic_angle(14) : last_z - ati_tables_pkg::cordic_angle(14);
-    end
-
-    assign phase[c] = result;
-  end
+  clock_gate u_displacement_gate (
+    .clk     (unit_clk),
+    .enable  (valid[4]),
+    .scan_en (scan_en),
+    .gclk    (displacement_clk)
+  );
 
   // clutter subtraction
-  logic [15:0] dphi_9;
-  logic [15:0] dphi_10;
-  logic [15:0] dphi_11;
-  logic [15:0] dphi_12;
-  logic [15:0] dphi_13;
-
-  always_ff @(posedge stage_clk[9]) begin
-    dphi_9 <= phase[0] - phase[1];
+  always_ff @(posedge dphi_clk) begin
+    dphi <= engine_phase - clutter_phase[job_group];
   end
 
-  // velocity
-  logic signed [24:0] vel_high;
-  logic signed [24:0] vel_low;
-  logic               vel_negative;
-  logic [15:0]        velocity_11;
-  logic [15:0]        velocity_12;
-  logic [15:0]        velocity_13;
+  // dphi * vs, then velocity * ds
+  assign factor = valid[1] ? dphi : velocity;
+  assign scale = valid[1] ? vel_scale : disp_scale;
 
-  always_ff @(posedge stage_clk[10]) begin
-    vel_high <= signed'(dphi_9) * signed'(vel_scale[15:8]);
-    vel_low <= signed'(dphi_9) * signed'({1'b0, vel_scale[7:0]});
-    vel_negative <= (dphi_9[15] ^ vel_scale[15]) && dphi_9 != '0 && vel_scale != '0;
-    dphi_10 <= dphi_9;
+  clock_gate u_product_gate (
+    .clk     (unit_clk),
+    .enable  (valid[1] | valid[3]),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_high <= signed'(factor) * signed'(scale[15:8]);
+    product_low <= signed'(factor) * signed'({1'b0, scale[7:0]});
+    product_negative <= (factor[15] ^ scale[15]) && factor != '0 && scale != '0;
   end
 
-  always_ff @(posedge stage_clk[11]) begin
-    velocity_11 <= scale_round(vel_high, vel_low, vel_negative);
-    dphi_11 <= dphi_10;
+  assign rounded = scale_round(product_high, product_low, product_negative);
+
+  always_ff @(posedge velocity_clk) begin
+    velocity <= rounded;
   end
 
-  // displacement
-  logic signed [24:0] disp_high;
-  logic signed [24:0] disp_low;
-  logic               disp_negative;
-  logic [15:0]        displacement;
-
-  always_ff @(posedge stage_clk[12]) begin
-    disp_high <= signed'(velocity_11) * signed'(disp_scale[15:8]);
-    disp_low <= signed'(velocity_11) * signed'({1'b0, disp_scale[7:0]});
-    disp_negative <= (velocity_11[15] ^ disp_scale[15]) && velocity_11 != '0 && disp_scale != '0;
-    velocity_12 <= velocity_11;
-    dphi_12 <= dphi_11;
-  end
-
-  always_ff @(posedge stage_clk[13]) begin
-    displacement <= scale_round(disp_high, disp_low, disp_negative);
-    velocity_13 <= velocity_12;
-    dphi_13 <= dphi_12;
+  always_ff @(posedge displacement_clk) begin
+    displacement <= rounded;
   end
 
   // output word
-  always_ff @(posedge stage_clk[14]) begin
-    word <= {meta_out[14:13], meta_out[12:8] != '0, meta_out[12:8], meta_out[7:0], dphi_13, displacement, velocity_13};
-    word_last <= meta_out[15];
-  end
-
   assign word_valid = valid[STAGES];
+  assign word = {meta_out[14:13], meta_out[12:8] != '0, meta_out[12:8], meta_out[7:0], dphi, displacement, velocity};
+  assign word_last = meta_out[15];
+
+  assert property (@(posedge clk) disable iff (!rst_n) look_done |-> !(|valid[STAGES-1:1]))
+    else $error("tail: look phases less than five cycles apart");
 
   // look cells come at least four cycles apart
   assert property (@(posedge clk) lc_valid |-> !$past(lc_valid, 1) && !$past(lc_valid, 2) && !$past(lc_valid, 3))
     else $error("tail: look cells closer than four cycles");
+
+  // A waiting look cell starts before the next one arrives, so lc_sum is still its own when the engine takes it.
+  assert property (@(posedge clk) disable iff (!rst_n) lc_valid |-> !look_wait)
+    else $error("tail: look cell arrives while another waits for the engine");
+
+  // the clutter phase of the look cell's group is kept when its look phase is done
+  assert property (@(posedge clk) disable iff (!rst_n) look_done |-> clutter_ready[job_group])
+    else $error("tail: look phase done before the clutter phase of its group");
 
   // scales change only with the pipeline empty
   assert property (@(posedge clk) scale_load |-> words_held == '0)
