@@ -63,7 +63,7 @@ signoff: final views layout-image
 
 ci: check-tables check-scripts function-ci flow-ci check-floorplan-bad placed-checks-bad early \
   xcheck xcheck-bad power-bad scan-shift-placed check-unit-sizes check-unit-sizes-bad pin-order-placed pin-order-bad \
-  sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad
+  sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad phase-unit phase-unit-bad
 
 .PHONY: help tables check-tables bench function-ci check-scripts early gating signoff ci
 
@@ -73,3 +73,4 @@ ci: check-tables check-scripts function-ci flow-ci check-floorplan-bad placed-ch
 -include tools/checks.mk
 -include tools/pins.mk
 -include tools/handoff.mk
+-include tools/phase_unit.mk
