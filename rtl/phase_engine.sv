@@ -99,6 +99,9 @@ module phase_engine (
   logic [2:0] round;
   logic       state_clk;
   logic       xy_clk;
+  logic [30:0] state_x;
+  logic [30:0] state_y;
+  logic [15:0] state_z;
   vector_t    state;
 
   assign busy = round != 3'd0;
@@ -174,15 +177,16 @@ module phase_engine (
   assign next = rotate(middle, round, 2);
 
   always_ff @(posedge state_clk) begin
-    state.z <= next.z;
+    state_z <= next.z;
   end
 
   always_ff @(posedge xy_clk) begin
-    state.x <= next.x;
-    state.y <= next.y;
+    state_x <= next.x;
+    state_y <= next.y;
   end
 
-  assign phase = state.z;
+  assign state = '{x: state_x, y: state_y, z: state_z};
+  assign phase = state_z;
 
   assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy)
     else $error("phase_engine: start while busy");

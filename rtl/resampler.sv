@@ -94,7 +94,6 @@ module resampler
 
   logic        t_valid;
   logic        t_clock;
-  logic [11:0] t_coefficient [TAPS];
   logic [31:0] t_fore;
   tag_t        t_tag;
 
@@ -268,6 +267,34 @@ module resampler
     tap <= tap_next;
   end
 
+  // coefficient of one tap and phase
+  function automatic logic signed [11:0] table_coefficient(input int phase, input int k);
+    logic [71:0] row;
+    row = '0;
+    if (TAPS == 4) begin
+      row[47:0] = coef_row_4(5'(phase));
+    end else if (TAPS == 5) begin
+      row[59:0] = coef_row_5(5'(phase));
+    end else begin
+      row = coef_row_6(5'(phase));
+    end
+    return row[12*k +: 12];
+  endfunction
+
+  // signed width that holds every coefficient of tap k
+  function automatic int coefficient_width(input int k);
+    int width;
+    int value;
+    width = 2;
+    for (int phase = 0; phase < 32; phase++) begin
+      value = int'(table_coefficient(phase, k));
+      while (value < -(1 << (width - 1)) || value >= (1 << (width - 1))) begin
+        width++;
+      end
+    end
+    return width;
+  endfunction
+
   // coefficient select
   if (TAPS == 4) begin : g_coefficient_4
     assign coefficient_row = coef_row_4(p_phase);
@@ -285,9 +312,6 @@ module resampler
   );
 
   always_ff @(posedge t_clock) begin
-    for (int k = 0; k < TAPS; k++) begin
-      t_coefficient[k] <= coefficient_row[12*k +: 12];
-    end
     t_fore <= p_fore;
     t_tag <= p_tag;
   end
@@ -301,12 +325,30 @@ module resampler
   );
 
   always_ff @(posedge m_clock) begin
-    for (int k = 0; k < TAPS; k++) begin
-      m_product_i[k] <= $signed(tap[k][15:0]) * $signed(t_coefficient[k]);
-      m_product_q[k] <= $signed(tap[k][31:16]) * $signed(t_coefficient[k]);
-    end
     m_fore <= t_fore;
     m_tag <= t_tag;
+  end
+
+  // Each tap keeps only the coefficient bits that its column of the table uses: at four taps the outer taps lie in
+  // -95 to 0 and take 8 bits, the inner ones 12. Their products are sign-extended to 28 bits for the sums.
+  for (genvar k = 0; k < TAPS; k++) begin : g_tap
+    localparam int WIDTH = coefficient_width(k);
+
+    logic signed [WIDTH-1:0]  coefficient;
+    logic signed [WIDTH+15:0] product_i;
+    logic signed [WIDTH+15:0] product_q;
+
+    always_ff @(posedge t_clock) begin
+      coefficient <= coefficient_row[12*k +: WIDTH];
+    end
+
+    always_ff @(posedge m_clock) begin
+      product_i <= $signed(tap[k][15:0]) * coefficient;
+      product_q <= $signed(tap[k][31:16]) * coefficient;
+    end
+
+    assign m_product_i[k] = 28'(product_i);
+    assign m_product_q[k] = 28'(product_q);
   end
 
   // sums
