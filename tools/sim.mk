@@ -74,7 +74,7 @@ sim-verilator: sim-verilator-build
 .PHONY: queue-index-bad cfg-window-bad
 
 sim_bad_build = rm -rf $(1) && mkdir -p $(1) && cp --parents $(SIM_RTL) $(1)/ && patch -s -p1 -d $(1) < $(2) \
-  && $(SIM_VERILATOR) -Mdir $(1)/obj $(SIM_CELLS) $(SIM_MACROS) $(addprefix $(1)/,$(SIM_RTL)) $(SIM_BENCH) \
+  && $(SIM_VERILATOR) $(3) -Mdir $(1)/obj $(SIM_CELLS) $(SIM_MACROS) $(addprefix $(1)/,$(SIM_RTL)) $(SIM_BENCH) \
   > $(1)/build.log 2>&1
 sim_bad_run = $(1)/obj/Vati_engine_tb $(2) +period_ns=$(SIM_PERIOD) > $(1)/run.log 2>&1; code=$$?; \
   grep '^FIGURE\|^cfg_window' $(1)/run.log; \
@@ -99,3 +99,31 @@ cfg-window-bad: $(SIM_CELLS)
 	@$(call sim_bad_build,$(CFG_WINDOW_BAD_DIR),tests/cases/cfg_window_late.patch) \
 	  || { echo "cfg-window-bad: no build, see $(CFG_WINDOW_BAD_DIR)/build.log"; exit 1; }
 	@$(call sim_bad_run,$(CFG_WINDOW_BAD_DIR),+test=cfg_window,cfg-window-bad,$(CFG_WINDOW_BAD_SAYS))
+
+# The RTL's own assertions (schedule, FIFO, tail) only run with Verilator's --assert. This build runs the whole
+# bench list with them on.
+SIM_ASSERT_BINARY := $(SIM_DIR)/assert/obj/Vati_engine_tb
+
+.PHONY: sim-assert tail-clutter-bad
+
+$(SIM_ASSERT_BINARY): $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) $(SIM_JSON)
+	@mkdir -p $(SIM_DIR)/assert
+	$(SIM_VERILATOR) --assert -Mdir $(SIM_DIR)/assert/obj \
+	  $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/assert/build.log 2>&1 \
+	  || { tail -30 $(SIM_DIR)/assert/build.log; exit 1; }
+
+sim-assert: $(SIM_ASSERT_BINARY)
+	@failed=0; for run in $(SIM_RUNS); do \
+	  args=$${run//,/ }; log=$(SIM_DIR)/assert/$${run//[=+,]/_}.log; \
+	  $(SIM_ASSERT_BINARY) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; code=$$?; \
+	  if [ $$code -ne 0 ] || $(call sim_verdict,$$log); then echo "FAIL $$args ($$log)"; failed=1; \
+	  else echo "pass $$args, assertions on"; fi; \
+	done; exit $$failed
+
+# the tail takes its clutter phases too late, so a look phase finds none kept
+TAIL_CLUTTER_BAD_DIR := build/tb_bad/tail_clutter
+TAIL_CLUTTER_BAD_SAYS := tail: look phase done before the clutter phase of its group
+tail-clutter-bad: $(SIM_CELLS)
+	@$(call sim_bad_build,$(TAIL_CLUTTER_BAD_DIR),tests/cases/tail_clutter_late.patch,--assert) \
+	  || { echo "tail-clutter-bad: no build, see $(TAIL_CLUTTER_BAD_DIR)/build.log"; exit 1; }
+	@$(call sim_bad_run,$(TAIL_CLUTTER_BAD_DIR),+test=workload,tail-clutter-bad,$(TAIL_CLUTTER_BAD_SAYS))
