@@ -55,7 +55,7 @@ ifeq ($(strip $(RUN)),)
 $(error make signoff needs a run name, as in make signoff RUN=r10)
 endif
 endif
-OWN_CHECKS := checks gating sim-verilator handoff handoff-sdc-read-bad lef-antenna-bad
+OWN_CHECKS := checks gating sim-verilator sim-assert handoff handoff-sdc-read-bad lef-antenna-bad
 
 signoff: final views layout-image
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/ati_engine; \
@@ -63,7 +63,8 @@ signoff: final views layout-image
 
 ci: check-tables check-scripts function-ci flow-ci check-floorplan-bad placed-checks-bad early \
   xcheck xcheck-bad power-bad scan-shift-placed check-unit-sizes check-unit-sizes-bad pin-order-placed pin-order-bad \
-  sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad phase-unit phase-unit-bad
+  sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad phase-unit phase-unit-bad \
+  sim-assert tail-clutter-bad
 
 .PHONY: help tables check-tables bench function-ci check-scripts early gating signoff ci
 
