@@ -160,3 +160,90 @@ its hand-off views. Each is fixed, or shown not to hold, by the run or check nam
      - Kept, as sign-off uses the same, for want of corner rules in the kit; the views and notes mark their corner
        figures as estimates.
      - Runs, section Weaknesses found so far
+
+Review of the release 1.1 tail
+------------------------------
+
+The tail of release 1.1 (design plan, sections Tail and Throughput and latency) was reviewed from the plan and the
+specification alone, by a reader who had no part in it, before its layout. No case was found in which the plan
+computes a wrong word. The findings below changed the plan or were answered by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or finding
+     - covered by
+   * - T1
+     - Three CORDIC steps a cycle put three dependent 31-bit additions, the shift selects and the first cycle's input
+       selects in one cycle, estimated at 7 to 8.5 ns at the slow corner, with no fallback in the plan.
+     - target
+     - Did not hold in layout: the engine's worst path has +0.297 ns at the slow corner, which is the block's worst
+       setup path. A fallback of two engines at two steps a cycle was not needed.
+     - r15, and sign-off's slack check in r16
+   * - T2
+     - The Size and RTL freeze sections still described release 1.0 (two unrolled CORDICs, 15 FIFO entries, 46,088
+       cells) and gave no target for the new tail.
+     - document
+     - Both sections rewritten, with the cell targets of this release and the size by unit.
+     - ``check-unit-sizes``
+   * - T3
+     - The plan said the engine is free 49 cycles before the next burst; it is 44 (52 less 3 cycles of waiting and 5
+       of work).
+     - document
+     - Corrected.
+     - Design plan, section Tail
+   * - T4
+     - The plan said each clutter phase starts at the second pixel of its group. They start at the first, second,
+       third and fourth pixels of groups 0 to 3, so group 3 has no spare cycle in the block's second column.
+     - document
+     - Corrected, and the plan says that the third column takes any job that slips, up to 15 cycles.
+     - The tail's clutter-ready assertion in ``sim-assert``, and its failing case ``tail-clutter-bad``
+   * - T5
+     - The FIFO derivation gave the window in which a look cell is not yet counted as 19 cycles, which holds at four
+       taps only.
+     - document
+     - Written as ``TAPS + 15`` cycles, 21 at six taps, still below the 48 cycles between block-last columns.
+     - The FIFO's overflow assertion in ``sim-assert`` (``holds``)
+   * - T6
+     - A core reset during a clutter phase could leave a stale phase kept, and scan shift can leave ``tail_words``
+       at 9 or more, which would hold ``out_room`` low for ever.
+     - wrong word
+     - The engine's round counter and done bit, the kept flags, ``tail_words`` and the queue pointers are reset,
+       and the plan lists them. The integration notes require a core reset after scan.
+     - ``resets`` (core reset in mid-strip) in ``sim-assert``
+   * - T7
+     - The plan did not say whether the two 16 x 8 halves of a product are formed in one cycle, or where ``vs`` and
+       ``ds`` come from.
+     - document
+     - Both halves in one cycle, added in the rounding cycle; the scales come from ``px_cfg`` at the strip's first
+       look cell.
+     - Design plan, section Tail
+
+Findings on release 1.0
+-----------------------
+
+A reading of the records of release 1.0 raised these. Each is fixed in release 1.1 or shown wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 34 28
+
+   * - id
+     - failing case
+     - fix or finding
+     - covered by
+   * - E3
+     - The interface said that the staged set changes within 10 clk cycles of the accepting ``ring_clk`` edge, one
+       cycle stricter than the strip rule and not visible at the ports.
+     - The interface and the integration notes state the strip rule alone, as the binding one.
+     - ``updates`` with ``cfg_window``, ``cfg-window-bad``
+   * - E4
+     - The plan and the runs index gave 46,088 cells at synthesis, the README and sign-off's ``synth_cells`` 46,082.
+     - Both are right: the plan's table counts each SRAM macro as a cell of its wrapper, ``synth_cells`` counts
+       standard cells only. The documents now give the design's size as sign-off's figure, and the plan says how its
+       unit table relates to it (6 cells above).
+     - ``check-unit-sizes``; sign-off's size check in r16

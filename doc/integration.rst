@@ -203,7 +203,8 @@ registers of both clocks directly, and the test program must hold ``rst_n`` and 
 shifts and captures. The
 scan ports keep their functional budgets in both modes, 3.4 ns on ``clk`` for chains 0 to 6 and 20 ns on
 ``ring_clk`` for chain 7. In functional use ``scan_en`` and ``test_mode`` must be held low, and ``scan_out`` then
-carries no function.
+carries no function. Shifting leaves every register with arbitrary contents, so the test program must return to
+functional use through a core reset (``rst_n``, and ``ring_rst_n`` for the ring).
 
 ``scan_en`` comes from the chip's test controller, not from the DMA. Inside, a buffer tree takes it to about 7,000
 scan flops and to the test enable of every clock gate. It is timed in the shift mode on each clock into every SE and

@@ -234,9 +234,10 @@ This always finishes in time:
 * The engine is free at the first pixel of column ``4b + 1``, because the last look phase of the burst before ends
   at ``F' + 37`` (``F'`` as above, for column ``4b - 1``) and that pixel leaves the CFAR mask at ``F' + 44`` at the
   earliest.
-* In column ``4b + 1`` the four jobs start at lines 0, 5, 10 and 15. Each takes 5 cycles and a group's pixels last 4
-  cycles, so each job starts with the second pixel of its group. Gaps in the pixel stream only make the engine free
-  earlier relative to the pixels. Column ``4b + 2`` is a second chance that the schedule does not need.
+* In column ``4b + 1`` the four jobs start at lines 0, 5, 10 and 15, which are the first, second, third and fourth
+  pixels of groups 0 to 3, because each job takes 5 cycles and a group's pixels last 4. Group 3 has no cycle to
+  spare in that column, but column ``4b + 2`` takes any job that slips, up to 15 cycles of slip. Gaps in the pixel
+  stream only make the engine free earlier relative to the pixels.
 * Even a clutter phase started at the last pixel of column ``4b + 2`` ends 5 cycles later, one cycle before the first
   look cell of block ``b`` can arrive (its last pixel leaves the CFAR mask 4 cycles after that one, and ``lc_valid``
   comes 2 cycles later). So clutter phases never delay a look phase.
@@ -248,17 +249,23 @@ Velocity and word
 
 After a look phase, ``dphi`` is formed in one cycle, then one multiplier forms ``dphi * vs``, the next cycle rounds
 and saturates it to the velocity, the multiplier forms ``velocity * ds``, and the next cycle rounds the displacement.
-The multiplier takes a 16 x 16 product as two 16 x 8 halves to keep its path short. The word is pushed in the cycle
+The multiplier forms both 16 x 8 halves of the 16 x 16 product in the same cycle, and the rounding cycle adds them, to
+keep each path short. The word is pushed in the cycle
 after the displacement is registered, so a look cell leaves the tail 10 cycles after its look phase starts. Because
 the engine returns look phases at least 5 cycles apart, one register each for ``dphi``, the velocity and the
 displacement is enough: each is reloaded only after the word that uses it is gone. The drop count, index and flags
 wait in a four-entry queue, since at most four look cells are inside the tail at once.
 
-The tail takes ``vs`` and ``ds`` when a strip's first look cell arrives. The previous strip's last look cell arrived
+The tail takes ``vs`` and ``ds`` from ``px_cfg`` when a strip's first look cell arrives, at least 65 cycles after the
+strip's first pixel, and ``px_cfg`` cannot change again for 512 cycles. The previous strip's last look cell arrived
 at least 52 cycles before and left 13 cycles after it, so the scales never change under a look cell in flight.
 
-At a core reset the tail drops its look cells and its kept clutter phases. The look cells after the reset belong to a
-strip with no reference, whose clutter phases are taken again in their own blocks.
+A core reset clears the engine's round counter and done bit, the waiting look cell, the kept-phase flags, the word
+count ``tail_words`` and the pointers of the field queue, so a phase that was being computed is dropped and never
+kept. The look cells after the reset belong to a strip with no reference, whose clutter phases are taken again in
+their own blocks. Scan shift leaves every register with arbitrary contents (``tail_words`` among them, which could
+hold ``out_room`` low), so functional use after scan starts with a core reset, as the integration notes ask of the
+test program.
 
 Checks
 ~~~~~~
@@ -319,7 +326,7 @@ burst, 28 cycles.
 The engine never stalls below the reader, so words reach the output FIFO whatever ``m_axis_tready`` does. The reader
 starts a new column only while the FIFO and the tail hold at most 8 words between them (``out_room``), and the FIFO
 is sized from that rule. A look cell is not yet counted from the issue of its last pixel until its ``lc_valid``,
-which is ``TAPS + 1 + 14`` = 19 cycles. Only a column ``4b + 3`` adds look cells, four of them, and the one before it
+which is ``TAPS + 15`` cycles (19 at four taps, 21 at six). Only a column ``4b + 3`` adds look cells, four of them, and the one before it
 was issued at least 48 cycles earlier, so when the reader decides to start such a column, no look cell is uncounted
 and at most 8 words are held. The column then adds 4, and until the next such column nothing else is added. So
 the FIFO, the tail and the look cells in flight never hold more than 12 words together, and the FIFO needs 12 words:
@@ -532,79 +539,94 @@ about 1.90 mm2, roughly 1950 x 975 um. The look row then takes 1569 um of the so
 for the 322 um pin window. The floorplan script derives the outline from the synthesized area and stops when the
 window does not fit.
 
-The interpolator's tap count moves the size most, about 2,000 cells per tap. ``TAPS`` is set to the value from 4 to 6
-whose first synthesis comes nearest to 31,000 cells.
+The interpolator's tap count moves the size most, about 2,000 cells per tap in the estimate and 1,300 to 1,700 in
+synthesis. ``TAPS`` is set to the value from 4 to 6 whose synthesis comes nearest to 31,000 cells.
 
 Synthesized size
 ~~~~~~~~~~~~~~~~
 
-The frozen RTL (``TAPS`` = 4) synthesizes to 46,088 cells and 1,231,329 um2, the six macros included, which is 49%
-above the estimate of 31,000 cells. The mean standard cell takes 15.8 um2 before the scan flops come in and about
-18 um2 after, so the standard cells need about 0.83 mm2 where the estimate gave 0.50 mm2. Most of the difference is in
-the number of cells, not in their size.
+Release 1.1 (``TAPS`` = 4) synthesizes to 33,833 standard cells and the six macros, 1,054,460 um2 in all. That is
+the design's size: sign-off reads the same netlist and reports its standard cells as ``synth_cells``. Release 1.0
+had 46,082. For this release the tail is held to at most 8,000 cells and the design to at most 38,000 standard
+cells at synthesis. At five taps synthesis gives 35,134 standard cells and at six 36,875, so four taps stay the
+value nearest the estimate of 31,000.
+
+The estimate gave about 16 um2 a cell, scan included, and 0.50 mm2 of standard cells. The design now needs 0.55 mm2
+(0.63 mm2 once the flops are swapped for scan flops), 9% more cells than the estimate.
 
 To see where the cells sit, we run the same synthesis, with the same libraries, dont-use list, constraints and
 settings, once more with every module kept. Synthesis still optimises the logic across the module borders and then
 assigns each cell to a module, so the units add up to the flat netlist. A unit counts the modules below it, such as
-its clock gates, and a bank wrapper's macro counts as one of its cells. The top level's own RTL has only wiring and
-two short assignments, so most of its 503 cells are logic that synthesis placed between the units.
+its clock gates and the tail's phase engine, and a bank wrapper's macro counts as one of its cells, so the flat row
+of the table is 6 above ``synth_cells``. The top level's own RTL has only wiring and two short assignments, so most
+of its cells are logic that synthesis placed between the units.
 
 .. Generated by scripts/unit_sizes.py (make unit-sizes); do not edit.
 
-Cells by unit, written by scripts/unit_sizes.py from synthesis of the RTL at commit 217cd95
+Cells by unit, written by scripts/unit_sizes.py from synthesis of the RTL at commit 9a20ccb
 with every module kept:
 
 ===================  =================  ======  =====  ===============  =====  =========  ==========
 unit                 module             cells   share  without buffers  flops  cell area  macro area
                                                 (%)    and inverters           (um2)      (um2)
 ===================  =================  ======  =====  ===============  =====  =========  ==========
-``u_tail``           ``tail``           17,421   37.6           15,821  1,430    230,206
-``u_resampler``      ``resampler``       9,610   20.7            8,388  1,190    139,218
-``u_interferogram``  ``interferogram``   6,223   13.4            5,543    322     72,519
-``u_cfar_mask``      ``cfar_mask``       4,289    9.2            3,766    688     68,149
-``u_multilook``      ``multilook``       3,315    7.1            3,053    945     70,151
-``u_stream_out``     ``stream_out``      2,213    4.8            1,872  1,053     63,281
-``u_stream_in``      ``stream_in``         901    1.9              800    620     33,089
-``u_tile_reader``    ``tile_reader``       789    1.7              711    212     16,163
-``u_look0``          ``look_bank``         334    0.7              217    122      7,800      93,181
-``u_config_ring``    ``config_ring``       275    0.6              255    190     10,264
-``u_look1``          ``look_bank``         213    0.5              142     76      4,939      93,181
-``u_fore0``          ``tile_bank``          78    0.2               50     33      2,006      79,720
-``u_fore1``          ``tile_bank``          78    0.2               52     33      1,996      79,720
-``u_aft0``           ``tile_bank``          74    0.2               46     33      1,950      79,720
-``u_aft1``           ``tile_bank``          74    0.2               46     33      1,948      79,720
+``u_resampler``      ``resampler``       8,256   24.2            7,287  1,166    125,358
+``u_tail``           ``tail``            7,383   21.6            6,356    361     88,194
+``u_interferogram``  ``interferogram``   6,114   17.9            5,451    322     71,688
+``u_cfar_mask``      ``cfar_mask``       4,277   12.5            3,731    688     67,928
+``u_multilook``      ``multilook``       2,997    8.8            2,789    889     65,095
+``u_stream_out``     ``stream_out``      1,723    5.1            1,521    793     48,039
+``u_stream_in``      ``stream_in``         901    2.6              802    620     33,072
+``u_tile_reader``    ``tile_reader``       803    2.4              727    212     16,240
+``u_look0``          ``look_bank``         311    0.9              203    122      7,596      93,181
+``u_config_ring``    ``config_ring``       276    0.8              254    190     10,264
+``u_look1``          ``look_bank``         213    0.6              132     76      4,892      93,181
+``u_fore0``          ``tile_bank``          77    0.2               48     33      1,986      79,720
+``u_fore1``          ``tile_bank``          77    0.2               47     33      1,974      79,720
+``u_aft0``           ``tile_bank``          75    0.2               51     33      1,963      79,720
+``u_aft1``           ``tile_bank``          75    0.2               51     33      1,958      79,720
 ``u_core_reset``     ``reset_sync``          2    0.0                2      2         98
 ``u_ring_reset``     ``reset_sync``          2    0.0                2      2         98
-top level                                  503    1.1              357      0      4,433
+top level                                  544    1.6              361      0      4,743
 -------------------  -----------------  ------  -----  ---------------  -----  ---------  ----------
-sum of units                            46,394                  41,123  6,984    728,309     505,241
-flat synthesis                          46,088                  41,123  6,984    726,088     505,241
-difference                                +306                      +0     +0   +2,220.8          +0
+sum of units                            34,106                  29,815  5,575    551,186     505,241
+flat synthesis                          33,839                  29,815  5,575    549,219     505,241
+difference                                +267                      +0     +0   +1,966.8          +0
 ===================  =================  ======  =====  ===============  =====  =========  ==========
 
-Against the flat synthesis only the count of ``sg13g2_buf_1`` (+306) differs.
+Against the flat synthesis the counts of these cells differ: ``sg13g2_buf_1`` (+261), ``sg13g2_buf_2`` (+4), ``sg13g2_inv_8`` (+2).
 
-The run with kept modules differs from the flat run only by these 306 buffers (2,221 um2). Every other cell type
-comes out in the same number, and the 6,984 registers are the same, under the same names. We take the extra buffers
-to come from nets that fan out on both sides of a kept border and are buffered on each side, because 176 of the 537
-``sg13g2_buf_1`` of the kept run are driven straight from an input port of their unit (133 of them in
-``stream_out``). Which of the buffers are the extra ones was not traced, so a unit's row can be up to a few hundred
-cells above its share of the flat netlist. The flat figures are the size of the design.
+The run with kept modules adds a few hundred ``sg13g2_buf_1`` to the flat run and nothing else: every other cell type
+comes out in the same number, and the registers are the same, under the same names. We take the extra buffers to
+come from nets that fan out on both sides of a kept border and are buffered on each side. Which of them are the extra
+ones was not traced, so a unit's row can be up to a few hundred cells above its share of the flat netlist. The flat
+figures are the size of the design.
 
-Buffers and inverters make up 4,965 cells of the flat netlist. Without them the design still has 41,123 cells, 33%
-above the whole estimate, so buffering does not explain the excess.
+What changed from release 1.0, whose table (RTL at 217cd95) gave 46,088 cells with the macros:
 
-The estimate was made for the whole design, with about 2,000 cells for each interpolator tap, and gave no figure for
-a single unit, so no unit can be held against an estimate of its own. The largest items are these:
+* The tail went from 17,421 to 7,383 cells and from 1,430 to 361 flops. Its two unrolled CORDICs became one phase
+  engine (section Tail), and its two multipliers one.
+* The output FIFO lost three of its 15 entries (section Throughput and latency), 260 flops.
+* The multilook no longer carries the clutter vector with the look cell (56 flops).
+* The resampler went from 9,610 to 8,256 cells. At four taps the outer taps' coefficients lie in -95 to 0, so their
+  registers and multipliers take 8 bits instead of 12.
 
-* The tail is the largest unit, with 17,421 cells (38%), 1.8 times the resampler that the estimate took as the main
-  lever. Its two CORDICs are unrolled into 15 rotation steps each on 31-bit vectors, with a register after about
-  every two steps, and hold 1,002 of its 1,430 flops.
-* The resampler takes 9,610 cells at four taps, and the interferogram 6,223 cells for its five multipliers (three for
-  the complex product, two squares for the intensity).
-* The CFAR mask (4,289 cells) and the multilook (3,315 cells) keep four look cells open, one per line group, so the
-  CFAR mask holds four references and the multilook four sets of accumulators.
-* The output FIFO holds its 15 entries of 65 bits in flops, 975 of the 1,053 flops of ``stream_out``.
+Every other row was read against the unit's function as well, and we reduced nothing more:
+
+* The interferogram has exactly its five multipliers at the widths the arithmetic needs.
+* The CFAR mask keeps, per line group, the count, threshold and clutter vector of the open look cell, each of which
+  lives from the reference read to the next block's read. Reading ``rz`` at the look cell's end instead of its start
+  would save 224 flops, but it changes the look bank schedule (section Memories).
+* The multilook's accumulators and strip totals are exact widths. Its registered ``lc_sum`` could become a view of
+  the group accumulator, which holds at least 2 cycles after the look cell finishes, but the tail may take the sum up
+  to 3 cycles late, so it stays.
+* The look banks hold a write for one cycle in the wrapper (105 flops). The write's source holds its data long
+  enough that the wrapper could use it directly, but that would make the wrapper depend on its caller's timing, for
+  about 200 cells.
+* ``stream_in``, ``tile_reader``, the tile banks and the ring hold what their function needs. Some tags that travel
+  down the pipeline (line, column, tile, about 120 flops) and the index field in the output FIFO could be
+  regenerated from counters, since tiles are processed whole and in order. We keep them, because a counter would
+  make the words depend on that order holding after every reset and malformed packet.
 
 ``make unit-sizes`` writes the table again into ``build/units``, and ``make check-unit-sizes`` fails when the table
 above differs from it.
