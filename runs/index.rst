@@ -139,6 +139,16 @@ is r03, and now says so.
      - 0
      - 904,168
      - r13_release_1_0.rst
+   * - r15
+     - 9a20ccb
+     - GDS (first layouts of release 1.1; slack, IR, DRC and LVS of sign-off alone)
+     - +0.297
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 696,985
+     - r15_layout_1_1.rst
 
 Weaknesses found so far
 -----------------------
