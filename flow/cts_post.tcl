@@ -1,5 +1,5 @@
-# SRAM clock pins back on the tree, a root buffer for any clock left without a tree, then the constraints read
-# again with the tree in place and timing repair
+# SRAM clock pins back on the tree, a root buffer for any clock left without a tree and an antenna diode on every
+# input, then the constraints read again with the tree in place and timing repair
 set block [ord::get_db_block]
 
 proc sinks_of {net} {
@@ -51,6 +51,9 @@ foreach port [get_ports {clk ring_clk}] {
     puts "Clock tree: root buffer on [get_full_name $port]"
   }
 }
+
+# input diodes
+source [file join [file dirname [info script]] input_diodes.tcl]
 
 # constraints with the tree
 set ::clock_tree_built 1
