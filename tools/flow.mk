@@ -54,7 +54,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/tracks.tcl flow/layers.t
   constraints/flow.sdc
 PLACE_INPUTS = flow/scan_stitch.tcl flow/check_placed.tcl constraints/func.sdc constraints/shift.sdc
 DETAIL_PLACE_INPUTS = flow/write_def.tcl
-CTS_INPUTS = flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/flow.sdc
+CTS_INPUTS = flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl flow/input_diodes.tcl constraints/flow.sdc
 GLOBAL_ROUTE_INPUTS = flow/routing.mk flow/layers.tcl
 ROUTE_INPUTS = flow/routing.mk
 ECO_INPUTS = flow/eco.tcl flow/write_spef.tcl flow/clock_tree.mk constraints/flow.sdc
@@ -178,7 +178,7 @@ $(FLOW_STAMPS)/cts.$(CTS_HASH): $(FLOW_STAMPS)/detail-place.$(DETAIL_PLACE_HASH)
 	rm -f $(FLOW_STAMPS)/cts.* $(ROUTE_STAMPS)
 	$(ORFS) do-4_1_cts do-4_cts
 	ODB=$(FLOW_RESULTS)/4_cts.odb DEF=$(FLOW_RESULTS)/4_cts.def $(LAYPNR) -exit flow/write_def.tcl
-	grep -E "Clock tree:" $(FLOW_LOGS)/4_1_cts.log
+	grep -E "^(Clock tree|Input diodes):" $(FLOW_LOGS)/4_1_cts.log
 	touch $@
 
 # global route with its repair and antenna repair; it stops on overflow
