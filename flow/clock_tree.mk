@@ -13,7 +13,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 
 # repair
 # The port budgets move with the tree, so the constraints are read again after it and only then is timing
-# repaired. Hold into the SRAMs needs the extra margin.
+# repaired. The hold margin serves this repair and the one after routing. It covers a fast corner with 0.80 of the
+# nominal capacitance rather than 0.88, which costs the endpoints near the worst about 25 ps of hold, and the 1 to
+# 2 ps between the repair's own timing and sign-off's (run r14).
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(DESIGN_ROOT)/constraints/flow.sdc
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.03
