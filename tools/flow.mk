@@ -72,7 +72,7 @@ FINAL_HASH := $(call input_hash,$(FINAL_INPUTS),$(ECO_HASH))
 VIEWS_HASH := $(call input_hash,$(VIEWS_INPUTS),$(FINAL_HASH))
 
 .PHONY: synth floorplan place placed-checks-bad placed-timing placed-image check-floorplan check-floorplan-bad eqcheck \
-  flow-ci detail-place cts global-route route eco final views layout-image
+  flow-ci detail-place cts global-route route eco final views layout-image hold-scaling
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -236,6 +236,23 @@ $(FLOW_STAMPS)/final.$(FINAL_HASH): $(FLOW_STAMPS)/eco.$(ECO_HASH)
 	done; done
 	awk 'FNR == 1 {keep = 1} /^max_delay/ {keep = 0} keep && !/^\[/' $(FLOW_REPORTS)/6_timing_*.rpt | tee $(FLOW_REPORTS)/6_timing.rpt
 	touch $@
+
+# Hold at the fast corner with the nominal capacitance scaled by other factors than the corner's 0.88, a session
+# for each, and the change at the endpoints within 0.1 ns of the worst. HOLD_SCALING_DEF and HOLD_SCALING_SPEF take
+# another layout and its nominal SPEF.
+HOLD_SCALES := 0.80 0.84 0.88 0.92 0.95 1.00
+HOLD_SCALING_DIR := $(FLOW_WORK)/hold_scaling
+HOLD_SCALING_DEF ?= $(FLOW_WORK)/final.def
+HOLD_SCALING_SPEF ?= $(FLOW_RESULTS)/6_final_typ.spef
+hold-scaling: final
+	rm -rf $(HOLD_SCALING_DIR) && mkdir -p $(HOLD_SCALING_DIR)
+	printf '%s\n' $(HOLD_SCALES) | xargs -P $(FLOW_THREADS) -n 1 sh -c ' \
+	  LEFS="$(FLOW_LEFS)" DEF=$(HOLD_SCALING_DEF) LIBS="$(FLOW_FAST_LIBS)" SPEF=$(HOLD_SCALING_SPEF) \
+	    SDC=constraints/func.sdc SCALE=$$0 SLACK_MAX=0.5 REPORT=$(HOLD_SCALING_DIR)/hold_$$0.rpt \
+	    $(SIGNOFF_TIMER) -exit flow/report_hold_scaled.tcl > $(HOLD_SCALING_DIR)/hold_$$0.log 2>&1 \
+	    || { tail -5 $(HOLD_SCALING_DIR)/hold_$$0.log; exit 1; }'
+	python3 scripts/hold_scaling.py 0.88 0.1 $(HOLD_SCALING_DIR)/hold_*.rpt | tee $(HOLD_SCALING_DIR)/hold_scaling.txt; \
+	  exit $${PIPESTATUS[0]}
 
 # hand-off views: constraints of each mode and corner with the port budgets' reference registers written out, as
 # OpenROAD picks them on the final layout; then the abstract, a timing view for each corner in a session of its own,
