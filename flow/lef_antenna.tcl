@@ -50,8 +50,9 @@ foreach bterm [$block getBTerms] {
 }
 close $report
 
-# Pins of the abstract that lack a value get one, on the highest layer of their partial metal areas. The abstract
-# writer already puts every value there, so this adds nothing to a complete abstract.
+# Pins of the abstract that lack a value get one. Gate areas and the diffusion of outputs go on the highest layer of
+# the pin's partial metal areas, the diffusion of inputs on the pin's own layer, where each input's diode is joined
+# to the pin. The abstract writer puts every value there too, so this adds nothing to a complete abstract.
 if {[info exists ::env(OUT)]} {
   set file [open $::env(LEF)]
   set lines [split [string trimright [read $file] "\n"] "\n"]
@@ -103,12 +104,14 @@ if {[info exists ::env(OUT)]} {
         set model_line $index
       }
     }
-    if {$top eq ""} {
-      foreach statement [lrange $body $port_line end] {
-        if {$top eq "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $statement -> layer]} {
-          set top $layer
-        }
+    set pin_layer ""
+    foreach statement [lrange $body $port_line end] {
+      if {$pin_layer eq "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $statement -> layer]} {
+        set pin_layer $layer
       }
+    }
+    if {$top eq ""} {
+      set top $pin_layer
     }
     if {$top eq ""} {
       error "Pin $pin of $::env(LEF) has no layer"
@@ -128,7 +131,8 @@ if {[info exists ::env(OUT)]} {
       }
       if {!$has_diff && $diff > 0.0} {
         set at [expr {$model_line >= 0 ? $model_line : $port_line}]
-        set body [linsert $body $at [format "    ANTENNADIFFAREA %.6f LAYER %s ;" $diff $top]]
+        set layer [expr {$direction eq "INPUT" && $pin_layer ne "" ? $pin_layer : $top}]
+        set body [linsert $body $at [format "    ANTENNADIFFAREA %.6f LAYER %s ;" $diff $layer]]
         incr added
       }
     }
