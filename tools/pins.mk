@@ -6,7 +6,8 @@ PINS_ORDER := flow/dma_pin_order.txt
 PINS_PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 PINS_TABLE := $(HANDOFF)/$(FLOW_TOP)_pins.rst
 
-.PHONY: pin-order pin-order-placed pin-order-bad pins-doc lef-antenna lef-antenna-bad
+.PHONY: pin-order pin-order-placed pin-order-bad pins-doc lef-antenna lef-antenna-bad input-antenna input-antenna-doc \
+  input-antenna-bad
 
 # pin table of the final DEF into the hand-off, the order check, and the committed copy
 # The views stage empties the hand-off folder, so the table is written after it.
@@ -70,3 +71,40 @@ lef-antenna-bad: lef-antenna
 	@cmp -s <(tail -n +2 $(PINS_DIR)/lef_antenna_filled.lef) <(tail -n +2 $(HANDOFF)/$(FLOW_TOP).lef) || { \
 	  echo "lef-antenna-bad: the areas filled in for scan_in[1] differ from the hand-off abstract"; exit 1; }
 	@echo "lef-antenna-bad: failed as it must, and the filled copy equals the hand-off abstract"
+
+# In-block antenna ratio of every input with its diode and margin, from the router's check of the final database,
+# and the committed copy. The check fails on an input without a diode or a report that it can't read.
+INPUT_ANTENNA_TABLE := $(PINS_DIR)/input_antenna.rst
+input_antenna = rm -rf $(PINS_DIR)/$(1) && mkdir -p $(PINS_DIR)/$(1) && \
+  ODB=$(2) WORK=$(PINS_DIR)/$(1) TABLE=$(PINS_DIR)/$(1).rst $(LAYPNR) -exit flow/input_antenna.tcl \
+  > $(PINS_DIR)/$(1).log 2>&1
+
+input-antenna: final
+	@mkdir -p $(PINS_DIR)
+	@$(call input_antenna,input_antenna,$(FLOW_RESULTS)/6_final.odb); status=$$?; \
+	  grep -E "^(Input antenna|Error)" $(PINS_DIR)/input_antenna.log || tail -5 $(PINS_DIR)/input_antenna.log; \
+	  exit $$status
+	@cmp -s $(INPUT_ANTENNA_TABLE) doc/input_antenna.rst || { \
+	  diff $(INPUT_ANTENNA_TABLE) doc/input_antenna.rst | head -20; \
+	  echo "input-antenna: doc/input_antenna.rst differs from the table, make input-antenna-doc writes it again"; exit 1; }
+	@echo "input-antenna: doc/input_antenna.rst equals $(INPUT_ANTENNA_TABLE)"
+
+input-antenna-doc: final
+	@mkdir -p $(PINS_DIR)
+	@$(call input_antenna,input_antenna,$(FLOW_RESULTS)/6_final.odb); status=$$?; \
+	  grep -E "^(Input antenna|Error)" $(PINS_DIR)/input_antenna.log || tail -5 $(PINS_DIR)/input_antenna.log; \
+	  exit $$status
+	cp $(INPUT_ANTENNA_TABLE) doc/input_antenna.rst
+
+# the check on a copy of the final database without the diode of ring_load
+input-antenna-bad: final
+	@mkdir -p $(PINS_DIR)
+	@ODB=$(FLOW_RESULTS)/6_final.odb BAD_ODB=$(PINS_DIR)/input_antenna_bad.odb $(LAYPNR) -exit \
+	  tests/cases/input_antenna_bad.tcl > $(PINS_DIR)/input_antenna_bad_db.log 2>&1 || { \
+	  tail -5 $(PINS_DIR)/input_antenna_bad_db.log; exit 1; }
+	@$(call input_antenna,input_antenna_bad,$(PINS_DIR)/input_antenna_bad.odb); status=$$?; \
+	  grep -E "^(Input antenna|Error)" $(PINS_DIR)/input_antenna_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "input-antenna-bad: the check passed an input without a diode"; exit 1; fi; \
+	  grep -q "^Input antenna check: FAIL, 1 of [0-9]* inputs without a diode, first: ring_load;" \
+	    $(PINS_DIR)/input_antenna_bad.log || { echo "input-antenna-bad: the check failed for another reason"; exit 1; }
+	@echo "input-antenna-bad: failed as it must"
