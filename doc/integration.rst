@@ -60,6 +60,35 @@ TopVia2 at each crossing of a strap and a stripe of the same net. The strap pitc
 drop limit of the block (3% per rail, see Power and IR drop) is the block's own share, and the chip's grid above it
 has its own budget.
 
+Antenna diodes on the inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input has an antenna diode (``sg13g2_antennanp``) on its net inside the block, in the first row in front of
+its pin where a cell may stand. The diodes of the west pins sit at the core edge, about 7 um from their pins. Those
+of the stream pins sit just behind the band that is kept free for the stream wires, up to 30 um from their pins.
+Each diode is joined to its pin on the pin's own layer, so the wire from the pin reaches no gate without it. The
+abstract gives every input pin the diode's diffusion area (``ANTENNADIFFAREA``, 2.0154 um2) besides the gate area of
+its net and the metal areas that the net has inside the block.
+
+A chip-level antenna check adds the chip's metal on a net to the block's metal areas given on the pin and divides
+the sum by the gate area. Without diffusion on the net, the kit limits this cumulative ratio to 200 on every metal
+layer. In release 1.0 ``ring_load`` had no diode and already reached 196 inside the block (r13), so a few
+micrometres of chip wire broke the rule, and only a diode at the chip side could mend it. With the diode on the net,
+a check that reads the pin's diffusion area applies the kit's diffusion rule instead, whose limit grows with the
+diffusion area. For one diode the router's check applies a limit of 40,308. As an example, we checked a chip net of
+300 um of Metal5 ending on ``ring_load`` with the router's antenna check. It gave a cumulative ratio of 528 against
+200, a violation, with the abstract of r13, and 508 against 40,308 with the abstract of r14.
+
+The chip's antenna check must therefore read the diffusion area of the block's pins. With the diodes in place, the
+router no longer keeps the inputs below 200 inside the block, and a check that ignored the diodes would flag some
+inputs before any chip wire is added (``s_axis_tdata[22]`` has 890 on Metal4 in r14).
+
+The generated table Antenna ratios of the inputs gives every input with its diode, its in-block ratio on the layer
+where the ratio comes nearest to its limit, and the margin left, and also the ratio on the top layer of the net,
+where the whole net is joined and a chip wire adds to it. On the layout of r14 the smallest margin is 10.9% of the
+limit, on ``s_axis_tdata[26]`` (178 of 200 on a Metal4 piece that joins the pin and the diode only on Metal5). On
+the top layer every input keeps at least 97.8% of its limit.
+
 Clocks
 ------
 
@@ -291,15 +320,12 @@ Caveats:
   and the chip's driver counts in the chip's timing. They cover the functional mode only.
 * Each constraint file names the register clock pin whose arrival equals that corner's mean arrival, so the files
   differ from corner to corner. The pins are those that sign-off's timing picks, and a plain OpenSTA session with the
-  hand-off files gives sign-off's slacks to within 3 ps (r13). The netlist leaves out the 32 antenna diodes that the
-  SPEF names, which accounts for that difference on input paths.
-* The block protects its pins by their antenna areas, not by a diode behind every input. The abstract gives each
-  pin the gate area and the diffusion area of the cells that its net reaches inside the block, checked against the
-  final database, and 31 inputs also carry a diode that the router's antenna repair put in. These areas let the
-  chip's router and antenna check judge the nets that end on the block. ``ring_load`` has an
-  in-block cumulative antenna ratio of 196 against the kit's limit of 200, with no diode on its net. A chip
-  wire ending on it will probably need a diode at the chip side. ``scan_in[3]`` (195) and ``s_axis_tdata[17]`` (182)
-  are close as well (the router's antenna check on the layout of r11).
+  hand-off files gives sign-off's slacks to within 3 ps (r13), and to within 3.6 ps with a diode on every input
+  (r14). The netlist leaves out the antenna diodes that the SPEF names, which accounts for that difference on input
+  paths.
+* The abstract gives each pin the gate area and the diffusion area of the cells that its net reaches inside the
+  block, and the block's metal areas on the net, checked against the final database. These areas let the chip's
+  router and antenna check judge the nets that end on the block (see Antenna diodes on the inputs).
 
 Open points
 -----------
@@ -312,5 +338,5 @@ found so far.
 * Power comes from zero-delay simulation. Glitch power is not counted, and data flops without reset that are never
   written stay unknown and count no toggles for most of the idle window.
 * The scan check shifts only, and capture is not simulated.
-* Three inputs without a diode (``ring_load``, ``scan_in[3]``, ``s_axis_tdata[17]``) leave little antenna margin for
-  the chip's wire, as described under Hand-off views.
+* The input diodes protect a chip wire only where the chip's antenna check reads the diffusion area of the block's
+  pins, as described under Antenna diodes on the inputs.

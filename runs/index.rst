@@ -139,6 +139,16 @@ is r03, and now says so.
      - 0
      - 904,168
      - r13_release_1_0.rst
+   * - r14
+     - c3b8d1a (RTL), 1024ea8 (flow)
+     - GDS, sign-off's slack and antenna checks; release 1.0 netlist with input diodes and a hold margin of 0.03 ns
+     - +0.811
+     - 0
+     - +0.074
+     - 0
+     - 0 (router)
+     - 893,871
+     - r14_hold_margin_basis.rst
    * - r15
      - 9a20ccb
      - GDS (first layouts of release 1.1; slack, IR, DRC and LVS of sign-off alone)
@@ -177,9 +187,10 @@ Weaknesses found so far
   (r09). The check looks inside the design, which sign-off's bench refuses, so it runs in the project's own
   simulator runs of the bench list (``RTL_PROBES``) and not inside the sign-off command's bench, coverage, mutant or
   gate-level runs. The bench never raises ``scan_en``.
-* Three block inputs without an antenna diode have little margin for a chip wire that ends on them: ``ring_load``
-  has an in-block cumulative antenna ratio of 196, ``scan_in[3]`` 195 and ``s_axis_tdata[17]`` 182, against the kit's
-  limit of 200, on Metal5 in each case. The router's antenna check with its per-net report gave these ratios on the
-  layout of r11, the same as on that of r07.
-* The hold repair after routing adds 1,173 buffers to reach the flow's margin of 0.1 ns on extracted parasitics
-  (r09). The margin is the flow's own choice.
+* Every input has an antenna diode in front of its pin (r14). It protects a chip wire that ends on the pin only
+  where the chip's antenna check reads the diffusion area of the block's pins. With the diodes in place the router
+  lets in-block ratios pass 200, up to 890 on ``s_axis_tdata[22]``, which a check that ignores the diodes would
+  flag. The table Antenna ratios of the inputs is generated from each layout and must be written again with it.
+* The hold margin of the repairs, 0.03 ns, covers a fast corner with 0.80 to 1.00 of the nominal capacitance and
+  the 2 ps between the repair's own timing and sign-off's (r14). It rests on the scaled corner like every corner
+  figure. The repair after routing goes well past its margin when it repairs at all (+0.074 ns at 0.03 ns in r14).

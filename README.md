@@ -83,5 +83,6 @@ team's synthesis, layout, simulation and equivalence tools described in [tools/R
 Nothing stands in [signoff/pending](signoff/pending). Weaknesses found so far are listed in [Runs, section Weaknesses
 found so far](runs/index.rst), among them checks that rest on estimates: the slow and fast parasitics are the nominal
 extraction scaled by 1.12 and 0.88 (as sign-off's are, for want of corner rules in the kit), power comes from
-zero-delay activity, and scan is simulated in shift only, without capture. Three inputs without a diode leave little
-antenna margin for the chip's wire.
+zero-delay activity, and scan is simulated in shift only, without capture. Since release 1.0 the flow puts an
+antenna diode in front of every input pin and repairs hold to a measured margin of 0.03 ns (run r14); no layout with
+both has been through the whole sign-off yet.
