@@ -236,6 +236,22 @@ A reading of the records of release 1.0 raised these. Each is fixed in release 1
      - failing case
      - fix or finding
      - covered by
+   * - E1
+     - Three inputs without a diode (``ring_load`` 196, ``scan_in[3]`` 195, ``s_axis_tdata[17]`` 182 against the limit
+       of 200 on Metal5) leave almost no margin, so a few hundred micrometres of chip Metal5 into ``ring_load`` break
+       the rule with nothing the chip's router can do inside the block.
+     - The flow places an antenna diode in front of every input pin, after the clock tree, and the abstract gives each
+       input the diode's diffusion area. A 300 um Metal5 chip net on ``ring_load`` then reads 508 against a limit of
+       40,308 instead of 528 against 200. The integration notes give every input's in-block ratio and margin from a
+       generated table.
+     - r14 (the chip-net example), ``input-antenna`` and ``input-antenna-bad`` in ``make signoff``; r16
+   * - E2
+     - The repair after routing worked to a hold margin of 0.1 ns that the flow chose with no basis, adding 1,173
+       buffers (r09).
+     - The margin is 0.03 ns, measured: the flow's hold equals sign-off's to 2 ps, and timing the fast corner with the
+       nominal capacitance scaled by 0.80 instead of 0.88 costs at most 25 ps at the worst endpoints. At 0.03 the
+       repair has nothing to do on the release 1.0 layout.
+     - r14 (``hold-scaling``); the buffers of release 1.1 in r16
    * - E3
      - The interface said that the staged set changes within 10 clk cycles of the accepting ``ring_clk`` edge, one
        cycle stricter than the strip rule and not visible at the ports.
