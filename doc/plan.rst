@@ -634,7 +634,12 @@ above differs from it.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 217cd95, after the first full sign-off pass (runs/r06_full_signoff.rst) asked for no
-RTL change. From then on an RTL change needs a reason from a report, a review or a failing test, written in its
-commit message. At freeze the design synthesizes to 46,088 cells with ``TAPS`` = 4, the core is 2245.44 x 1122.66 um
-(2.521 mm2) and the die 2260.8 x 1137.78 um (2.572 mm2).
+Release 1.0's RTL was frozen at commit 217cd95, after its first full sign-off pass (run r06) asked for no RTL change.
+It synthesized to 46,082 standard cells with ``TAPS`` = 4, in a die of 2260.8 x 1137.78 um (2.572 mm2).
+
+Release 1.1 opened the RTL again for the reason that its commits name, the table of cells by unit, and replaced the
+tail, shortened the output FIFO and narrowed the resampler's outer taps. Its RTL is frozen at commit 9a20ccb, after
+the first full pass of release 1.1 (layout r15, sign-off r16, SIGNOFF PASS) asked for no RTL change. It synthesizes
+to 33,833 standard cells with ``TAPS`` = 4, the core is 2071.68 x 1035.72 um (2.146 mm2) and the die 2087.04 x
+1050.84 um (2.193 mm2). From now on an RTL change needs a reason from a report, a review or a failing test, written
+in its commit message.

@@ -159,13 +159,23 @@ is r03, and now says so.
      - 0
      - 696,985
      - r15_layout_1_1.rst
+   * - r16
+     - 0a57af3
+     - release 1.1 closure, SIGNOFF PASS with ``--record``
+     - +0.360
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 688,449
+     - r16_closure_signoff_1_1.rst
 
 Weaknesses found so far
 -----------------------
 
-* The design is 46,088 cells at synthesis against the planned 31,000 (r01). The table of cells by unit in ATI
-  velocity engine: design plan, section Size, puts most of the excess in the tail (17,421 cells, its two unrolled
-  CORDICs) and the resampler (9,610 cells at four taps).
+* Release 1.1 synthesizes to 33,833 standard cells (sign-off's ``synth_cells``), 9% above the planned 31,000. Release
+  1.0 had 46,082 (r01, r13); the table of cells by unit in ATI velocity engine: design plan, section Size, says what
+  changed and which rows were read without a change.
 * The slow and fast SPEFs are the nominal extraction with its capacitance scaled by 1.12 and 0.88, as sign-off's are,
   because the kit has no corner rules for the extractor. The corner figures of the flow, of sign-off and of the
   hand-off views rest on that scaling. The flow now extracts and times the final layout as sign-off does, and its
@@ -179,9 +189,7 @@ Weaknesses found so far
   group-boundary gaps through input pauses and double advances instead.
 * The configuration window test (r09) starts strips at every clk edge around a load and holds them to the documented
   bound. The RTL takes the new set from the third clk edge after the load edge, eight cycles inside the bound, so a
-  design that is up to eight cycles slower passes, as the interface allows; the bad case is nine cycles late. The
-  interface's sentence that the staged set changes within 10 clk cycles is one cycle stricter than the strip rule
-  and cannot be told apart at the ports. Both sets of the sweep have the same strip length, so a strip that mixes
+  design that is up to eight cycles slower passes, as the interface allows; the bad case is nine cycles late. Both sets of the sweep have the same strip length, so a strip that mixes
   lengths would not be caught.
 * The resampler queue's read indices are checked to stay below 7 with ``scan_en`` low in every entry of the bench list
   (r09). The check looks inside the design, which sign-off's bench refuses, so it runs in the project's own
@@ -189,8 +197,17 @@ Weaknesses found so far
   gate-level runs. The bench never raises ``scan_en``.
 * Every input has an antenna diode in front of its pin (r14). It protects a chip wire that ends on the pin only
   where the chip's antenna check reads the diffusion area of the block's pins. With the diodes in place the router
-  lets in-block ratios pass 200, up to 890 on ``s_axis_tdata[22]``, which a check that ignores the diodes would
-  flag. The table Antenna ratios of the inputs is generated from each layout and must be written again with it.
+  lets in-block ratios pass 200, up to 890 on ``s_axis_tdata[22]`` in r14 and 1,814 on ``scan_in[4]`` in the
+  release 1.1 layout, which a check that ignores the diodes would flag. The table Antenna ratios of the inputs is generated from each layout and must be written again with it.
 * The hold margin of the repairs, 0.03 ns, covers a fast corner with 0.80 to 1.00 of the nominal capacitance and
   the 2 ps between the repair's own timing and sign-off's (r14). It rests on the scaled corner like every corner
   figure. The repair after routing goes well past its margin when it repairs at all (+0.074 ns at 0.03 ns in r14).
+* The RTL's own assertions (the tail's schedule, the output FIFO's overflow, the word window) run only in the
+  project's ``sim-assert`` build, not in sign-off's bench, coverage, mutant or gate-level runs, which are built
+  without them.
+* Two mutants of the new tail survive the locked bench (r15, r16). One, a group index inverted where a look phase
+  clears its group's kept flag, leaves the words unchanged and is caught by the tail's clutter-ready assertion in
+  ``sim-assert`` (shown once by hand, not kept as a CI case). The other, the look request dropped from the clutter
+  job's start condition, is equivalent, because the look job takes every select first.
+* The phase engine's path of three CORDIC steps is the block's worst setup path (+0.36 ns in the release layout),
+  so a change that lengthens it has little room.
