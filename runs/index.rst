@@ -169,6 +169,16 @@ is r03, and now says so.
      - 0
      - 688,449
      - r16_closure_signoff_1_1.rst
+   * - r17
+     - 0a57af3 with a trial change
+     - GDS and power (operand isolation at the phase engine, not taken)
+     - +0.354
+     - 0
+     - +0.032
+     - 0
+     - 0
+     -
+     - r17_power_isolation_trial.rst
 
 Weaknesses found so far
 -----------------------
@@ -211,3 +221,5 @@ Weaknesses found so far
   job's start condition, is equivalent, because the look job takes every select first.
 * The phase engine's path of three CORDIC steps is the block's worst setup path (+0.36 ns in the release layout),
   so a change that lengthens it has little room.
+* Full-load standard-cell power is 27.692 mW in r16, 0.44 mW (1.6%) above release 1.0's 27.253 mW, against the aim of
+  release 1.1. One attempt at it (r17, operand isolation at the phase engine) did not move full load.

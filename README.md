@@ -7,52 +7,67 @@ sends one 64-bit word per look cell with the radial velocity and the azimuth dis
 tiles (ping-pong) and the previous strip's look statistics. The specification is the design plan
 ([ATI velocity engine: design plan](doc/plan.rst)) with the interface description ([ATI velocity engine: interface](doc/interface.rst)).
 
-![routed layout](runs/images/r13_final.png)
+![routed layout](runs/images/r16_final.png)
 
-**Status: release 1.0, signed off.** The release commit is 9953c97. `make signoff SIGNOFF_FLAGS=--release RUN=r13`
-from a clean checkout of it gave SIGNOFF PASS with the release bars, and the project's own checks passed in the same
-run: clock gating, power at three loads, the four-state reset check on the RTL and the netlist, scan shift through all
-chains, the bench list with its checks inside the RTL, the pin order, the abstract's antenna areas and the hand-off
-constraints read in a plain timing session (run r13). The figures that sign-off compares with its record come from the
-closure run r11 at 5809eb6, which also gave SIGNOFF PASS and the same layout. The RTL is frozen at 217cd95.
+**Status: release 1.1 candidate, signed off in r16.** `make signoff SIGNOFF_FLAGS=--record RUN=r16` from a clean
+checkout of 0a57af3 gave SIGNOFF PASS, and the project's own checks passed in the same run: clock gating, power at
+three loads, the four-state reset check on the RTL and the netlist, scan shift through all chains, the bench list with
+its checks inside the RTL and with the RTL's assertions on, the pin order, the abstract's antenna areas, a diode and
+its margin on every input, and the hand-off constraints read in a plain timing session. The release run of 1.1 from a
+clean checkout of its release commit comes next. The RTL of 1.1 is frozen at 9a20ccb. Release 1.1 replaces the tail's
+two unrolled CORDICs by one iterative phase engine, shortens the output FIFO to the depth its rule needs, narrows the
+resampler's outer taps, and lays the block out again on the smaller outline that 53% gives. The figures below are
+from r16 unless a run is named; release 1.0's are beside them.
 
 The hand-off set for chip integration is built by the same run in `build/handoff/`, with a generated README that
 names each file, its corner and mode, and the run. [ATI velocity engine: integration notes](doc/integration.rst)
 describe the block for the chip team: outline, pins, supply, clocks and insertion delay, resets, streams, ring, scan,
 power, the views and their caveats.
 
-| target | specification | measured | run |
+| target | specification or job | release 1.1 (r16) | release 1.0 (r13) |
 |---|---|---|---|
-| setup, slow 1.08 V 125 C, 5% OCV, both modes | 8.51 ns, 255 ps uncertainty | worst slack +0.765 ns | r13 |
-| hold, slow and fast, both modes | 50 ps uncertainty | worst slack +0.116 ns (fast) | r13 |
-| `scan_en` into every SE and SCE pin, shift mode | 16 ns budget, derived in the plan | setup +19.95 ns, hold +0.226 ns (flow report, timed as sign-off times it) | r13 |
-| flow's last timing against sign-off's | within about 10 ps | equal to 0.1 ps, both modes, slow and fast | r09, r11, r13 |
-| stream input and output delay | 3.4 ns (40% of the period) | met, port skew 0.090 ns, insertion 1.633 ns (slow) | r13 |
-| ring ports | 20 ns | met | r13 |
-| throughput at zero drift | 998 pairs per 1000 cycles | 998 | r13, bench `workload` |
-| latency, last pixel read to output word | at most 34 cycles | 29 | r13, bench `workload` |
-| die area | at most 2,572,300 um2 | 2,572,293 um2 (2260.8 x 1137.78 um) | r13 |
-| outline | 2:1, long edge south, 53% at start | core 2245.44 x 1122.66 um, 52.8% at floorplan, 55.9% final | r02, r13 |
-| cells | about 31,000 (ceiling 62,000) | 46,082 at synthesis, `TAPS` = 4; by unit in the plan's Size section | r13 |
-| flops behind clock gates | at least 92% | 98.51% of the final netlist | r13 |
-| standard-cell power, idle / quarter load | at most 15% / 40% of full load | 4.0% / 27.4% (full load 27.25 mW) | r13 |
-| static IR drop | 3% per rail | 0.081% (VDD), 0.078% (VSS) | r13 |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | TopMetal2 left free | signals on Metal2 to Metal5, nothing on TopMetal2 | r13 |
-| DRC and LVS | clean, no waiver | clean | r13 |
+| setup, slow 1.08 V 125 C, 5% OCV, both modes | 8.51 ns, 255 ps uncertainty | +0.360 ns | +0.765 ns |
+| hold, slow and fast, both modes | 50 ps uncertainty | +0.035 ns (fast) | +0.116 ns |
+| `scan_en` into every SE and SCE pin, shift mode | 16 ns budget, derived in the plan | setup +20.31 ns, hold +0.181 ns (flow report, timed as sign-off times it) | +19.95 ns, +0.226 ns |
+| flow's last timing against sign-off's | within about 10 ps | equal to 0.1 ps, both modes, slow and fast | equal to 0.1 ps |
+| stream input and output delay | 3.4 ns (40% of the period) | met (sign-off's slack and clocks checks) | met |
+| ring ports | 20 ns | met | met |
+| throughput at zero drift | 998 pairs per 1000 cycles | 998 | 998 |
+| latency, last pixel read to output word | at most 34 cycles | 28 | 29 |
+| cells at synthesis, `TAPS` = 4 | design at most 38,000, tail at most 8,000 (this release) | 33,833 (sign-off's `synth_cells`), tail 7,383 | 46,082, tail 17,421 |
+| die area | at most 2,572,300 um2; against 1.0 | 2,193,124 um2 (2087.04 x 1050.84 um) | 2,572,293 um2 |
+| outline | 2:1, long edge south, 53% at start | core 2071.68 x 1035.72 um, 52.9% at floorplan | 2245.44 x 1122.66 um |
+| flops behind clock gates | at least 92% | 98.13% | 98.51% |
+| standard-cell power, full load | against 1.0's 27.25 mW (this release) | 27.69 mW, 1.6% above: open, see Open items | 27.25 mW |
+| standard-cell power, idle / quarter load | at most 15% / 40% of full load | 3.9% / 27.4% | 4.0% / 27.4% |
+| static IR drop | 3% per rail | 0.082% | 0.081% |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1 | TopMetal2 left free | nothing on TopMetal2 | same |
+| DRC and LVS | clean, no waiver | clean | clean |
+| antenna margin of the inputs | a diode on every input (this release) | 85 of 85 inputs with a diode | 3 inputs at 182 to 196 of 200 |
 
-The design is 49% larger than the planned 31,000 cells (r01), mostly in the tail's CORDICs and the resampler. The
-power, gating, scan, four-state, pin-order and hand-off figures come from the project's own scripts on the same final
-layout, not from the sign-off command, which does not measure them.
+The power, gating, scan, four-state, pin-order, antenna-table and hand-off figures come from the project's own scripts
+on the same final layout, not from the sign-off command, which does not measure them.
+
+## Releases
+
+| version | commit | run | what changed |
+|---|---|---|---|
+| 1.1 | to be named by its release run | r16 (record) | one phase engine in the tail, a 12-word output FIFO, narrower resampler taps, a smaller outline, a diode on every input, a hold margin with a measured basis |
+| 1.0 | 9953c97 | r13 (release), r11 (record) | first release |
+
+Release 1.0 stays buildable from its commit: `git checkout 9953c97 && make signoff SIGNOFF_FLAGS=--release RUN=name`
+rebuilds it from its own files. The testbench and the reference model of 1.1 are those of 1.0, unchanged, so that
+commit still passes the lock; its own record, in its own `runs/signoff.csv`, is r11's.
 
 ## Using it
 
 The test command is `make ci` (what CI runs through `.ci/run`): the sign-off command's lock, design, bench and mutant
 checks, the project's own script checks, synthesis and the layout flow through global placement with its checks, the
 floorplan and scan check, the proof of the placed netlist against the RTL, the early constraint check on the placed
-layout, the table of cells by unit, the placed pin order, and the bench list with the checks inside the RTL, each
-own check also on an input that must fail it. `make signoff RUN=name` rebuilds everything from a clean checkout to
+layout, the table of cells by unit, the placed pin order, the bench list with the checks inside the RTL and with the RTL's assertions
+on, and the phase engine's unit testbench, each own check also on an input that must fail it. `make signoff RUN=name` rebuilds everything from a clean checkout to
 GDS, including the repair stage after routing, runs the whole sign-off, then the project's own checks, and fills
-`build/handoff/` with the hand-off set and its README. It took 36 minutes on 15 cores in r13 and 50 in r11, most of the sign-off part in DRC.
+`build/handoff/` with the hand-off set and its README. It took 42 minutes on 15 cores in r16, most of the sign-off part in DRC.
 
 The hand-off set holds the GDS, the abstract LEF with antenna areas on every pin, Liberty views at the slow and fast
 corners, the final netlist, SPEF at three corners, an SDC for each mode and corner that reads without any script of
@@ -80,9 +95,12 @@ team's synthesis, layout, simulation and equivalence tools described in [tools/R
 
 ## Open items
 
-Nothing stands in [signoff/pending](signoff/pending). Weaknesses found so far are listed in [Runs, section Weaknesses
-found so far](runs/index.rst), among them checks that rest on estimates: the slow and fast parasitics are the nominal
-extraction scaled by 1.12 and 0.88 (as sign-off's are, for want of corner rules in the kit), power comes from
-zero-delay activity, and scan is simulated in shift only, without capture. Since release 1.0 the flow puts an
-antenna diode in front of every input pin and repairs hold to a measured margin of 0.03 ns (run r14); no layout with
-both has been through the whole sign-off yet.
+Nothing stands in [signoff/pending](signoff/pending). Full-load standard-cell power is 0.44 mW (1.6%) above release
+1.0's, against the aim of this release, although the design has 27% fewer cells: the clock network and the logic
+each take about 0.4 mW more, and the registers 0.35 mW less (r16). One attempt, keeping the phase engine's inputs
+still outside its start cycles, lowered idle power by 9% but not full load (27.72 mW on a trial layout, r17), so that change
+was not taken. Weaknesses found so far are listed in [Runs, section Weaknesses found so far](runs/index.rst), among
+them checks that rest on estimates: the slow and fast parasitics are the nominal extraction scaled by 1.12 and 0.88
+(as sign-off's are, for want of corner rules in the kit), power comes from zero-delay activity, and scan is
+simulated in shift only, without capture. The RTL's own assertions run in the project's simulator runs, not in
+sign-off's bench.
