@@ -12,13 +12,13 @@ statistics of the previous strip. Their BIST pins are tied off inside the block,
 function, the packet format and the ring's bit map are in ATI velocity engine: design plan and ATI velocity engine:
 interface.
 
-Each figure below names the run that produced it, and the release layout is that of run r13, release 1.0.
+Each figure below names the run that produced it, and the release layout is that of run r16, release 1.1.
 
 Outline and pins
 ----------------
 
-The block is 2260.8 x 1137.78 um (2.572 mm2), a 2:1 rectangle with its long edge south. The core is 2245.44 x
-1122.66 um. It is set in from the die edge by 7.68 um on the east and west and by 7.56 um on the south and north,
+The block is 2087.04 x 1050.84 um (2.193 mm2), a 2:1 rectangle with its long edge south. The core is 2071.68 x
+1035.72 um. It is set in from the die edge by 7.68 um on the east and west and by 7.56 um on the south and north,
 which is the margin of 7.5 um rounded up to the site width and the row height. The four tile banks stand in a row
 along the north core edge, and the two look banks at the east end of the south core edge.
 
@@ -28,7 +28,7 @@ Every signal pin is a 0.2 x 0.72 um shape on the die edge, placed as follows:
 pins                                edge                         layer   pitch   span (um)
 ==================================  ===========================  ======  ======  ===================
 streams (135)                       south, listed west to east   Metal2  2.4 um  x = 10.08 to 331.68
-clocks, resets, ring and test (26)  west, listed south to north  Metal3  4.2 um  y = 516.6 to 621.6
+clocks, resets, ring and test (26)  west, listed south to north  Metal3  4.2 um  y = 472.92 to 577.92
 ==================================  ===========================  ======  ======  ===================
 
 The stream pins follow the tile DMA's pin order from west to east: ``s_axis_tdata[0]`` to ``s_axis_tdata[63]``,
@@ -45,15 +45,17 @@ Routing over the block
 The block's signals are routed on Metal2 to Metal5, and its grid has Metal1 rails, horizontal Metal5 straps and
 vertical TopMetal1 straps. The abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip must therefore
 put nothing of its own on Metal1 to TopMetal1 over the block, and it may route and strap over it on TopMetal2 only.
-The GDS of r13 has no shape on TopMetal2, fill included.
+In r16 sign-off's routing check found no signal net above Metal5 and no supply net above TopMetal1, and the flow's
+metal fill step left the database unchanged. The GDS itself was last searched in r13 (release 1.0), which had no
+shape on TopMetal2, fill included.
 
 Supply pins
 ~~~~~~~~~~~
 
-``VDD`` and ``VSS`` are pins on TopMetal1, 30 vertical stripes of each, 2.2 um wide, which run over the full height of
-the core (y = 7.34 um to 1130.4 um or slightly beyond). Each net repeats every 75.6 um, and the two nets alternate
-37.8 um apart. The westernmost stripe is a ``VSS`` stripe at x = 20.18 to 22.38 um, the first ``VDD`` stripe lies
-at x = 57.98 to 60.18 um, and the easternmost is a ``VDD`` stripe at x = 2250.38 to 2252.58 um.
+``VDD`` and ``VSS`` are pins on TopMetal1, 27 vertical stripes of ``VDD`` and 28 of ``VSS``, 2.2 um wide, which run
+over the full height of the core (y = 7.34 um to 1043.5 um or slightly beyond). Each net repeats every 75.6 um, and
+the two nets alternate 37.8 um apart. The westernmost stripe is a ``VSS`` stripe at x = 20.18 to 22.38 um, the first
+``VDD`` stripe lies at x = 57.98 to 60.18 um, and the easternmost is a ``VSS`` stripe at x = 2061.38 to 2063.58 um.
 
 The chip's grid should cross the block with TopMetal2 straps running east to west over the TopMetal1 stripes, with a
 TopVia2 at each crossing of a strap and a stripe of the same net. The strap pitch is the chip's choice. The static
@@ -81,13 +83,13 @@ diffusion area. For one diode the router's check applies a limit of 40,308. As a
 
 The chip's antenna check must therefore read the diffusion area of the block's pins. With the diodes in place, the
 router no longer keeps the inputs below 200 inside the block, and a check that ignored the diodes would flag some
-inputs before any chip wire is added (``s_axis_tdata[22]`` has 890 on Metal4 in r14).
+inputs before any chip wire is added (``scan_in[4]`` has 1,814 on Metal5 in r16).
 
 The generated table Antenna ratios of the inputs gives every input with its diode, its in-block ratio on the layer
 where the ratio comes nearest to its limit, and the margin left, and also the ratio on the top layer of the net,
-where the whole net is joined and a chip wire adds to it. On the layout of r14 the smallest margin is 10.9% of the
-limit, on ``s_axis_tdata[26]`` (178 of 200 on a Metal4 piece that joins the pin and the diode only on Metal5). On
-the top layer every input keeps at least 97.8% of its limit.
+where the whole net is joined and a chip wire adds to it. On the layout of r16 the smallest margin is 2.8% of the
+limit, on ``s_axis_tuser`` (194 of 200 on a Metal4 piece that joins the pin and the diode only on Metal5). On the top
+layer every input keeps at least 95.5% of its limit.
 
 Clocks
 ------
@@ -104,17 +106,17 @@ core's copy of the ring's holding register. The block was closed with a clock un
 0.05 ns for hold and a derate of 5% either way, which must cover the jitter of the chip's clocks.
 
 Each clock pin drives a tree inside the block. Its insertion delay, taken as the mean clock arrival at the registers
-that face the ports, and the skew over those registers are these (sign-off timing of r13):
+that face the ports, and the skew over those registers are these (sign-off timing of r16):
 
 ==============  ======  =====================  ==========  ===============
 clock           corner  mean arrival (ns)      skew (ns)   port registers
 ==============  ======  =====================  ==========  ===============
-``clk``         slow    1.633                  0.090       226
-``clk``         typ     1.039                  0.051       226
-``clk``         fast    0.700                  0.034       226
-``ring_clk``    slow    0.640                  0.018       22
-``ring_clk``    typ     0.407                  0.021       22
-``ring_clk``    fast    0.276                  0.021       22
+``clk``         slow    1.835                  0.070       227
+``clk``         typ     1.174                  0.052       227
+``clk``         fast    0.794                  0.042       227
+``ring_clk``    slow    0.674                  0.021       21
+``ring_clk``    typ     0.429                  0.018       21
+``ring_clk``    fast    0.289                  0.016       21
 ==============  ======  =====================  ==========  ===============
 
 Every port budget of the block counts from this mean arrival, not from the clock pin. This applies to the 3.4 ns on
@@ -124,30 +126,30 @@ delay, which in a balanced chip tree means treating the pin as a sink with the d
 must account for the difference in its own timing. The same holds for ``ring_clk`` and the register that drives the
 ring.
 
-Setup is checked at the slow corner, where 1.633 ns is the figure that matters. Hold is checked at the fast corner,
-where the figure is 0.700 ns. As an example, a chip that delivers ``clk`` to the block and to the DMA at the same
-moment makes the block's registers see the edge 1.633 ns late at the slow corner. That comes out of the 3.4 ns that
+Setup is checked at the slow corner, where 1.835 ns is the figure that matters. Hold is checked at the fast corner,
+where the figure is 0.794 ns. As an example, a chip that delivers ``clk`` to the block and to the DMA at the same
+moment makes the block's registers see the edge 1.835 ns late at the slow corner. That comes out of the 3.4 ns that
 the DMA has for the path from ``m_axis_tdata`` into its registers. At the fast corner the block's input registers then
-sample 0.700 ns after the DMA's edge, and the DMA's clock-to-output and wire delay must make up those 0.700 ns for
+sample 0.794 ns after the DMA's edge, and the DMA's clock-to-output and wire delay must make up those 0.794 ns for
 hold.
 
 The Liberty views carry the insertion delay in their arcs, so a chip-level timing run with them sees it without
-further constraints. For example, the slow view gives about 2.14 ns from ``clk`` to ``m_axis_tdata[0]`` at the
-smallest load and slew, of which 1.633 ns is the tree. The views also carry minimum and maximum clock tree path arcs on
+further constraints. For example, the slow view gives about 2.26 ns from ``clk`` to ``m_axis_tdata[0]`` at the
+smallest load and slew, of which 1.835 ns is the tree. The views also carry minimum and maximum clock tree path arcs on
 both clock pins.
 
-Worst slacks of the release layout (r13), in the functional mode unless stated otherwise:
+Worst slacks of the release layout (r16), in the functional mode unless stated otherwise:
 
-==========================================  ======  ==========  ==============================
+==========================================  ======  ==========  ===============================================
 check                                       corner  slack (ns)  end point
-==========================================  ======  ==========  ==============================
-setup                                       slow    0.765       a CORDIC register in the tail
-hold                                        fast    0.116       a tile bank's read enable
-output setup                                slow    2.704       ``scan_out[2]``
-output hold                                 fast    0.154       ``m_axis_tdata[33]``
-``scan_en`` setup, shift mode               slow    19.950      a clock gate's SCE
-``scan_en`` hold, shift mode                fast    0.226       a scan flop's SCE
-==========================================  ======  ==========  ==============================
+==========================================  ======  ==========  ===============================================
+setup                                       slow    0.360       a CORDIC register in the tail's phase engine
+hold                                        fast    0.035       the input stream's skid register of bit 46
+output setup                                slow    2.953       ``scan_out[3]``
+output hold                                 fast    0.144       ``m_axis_tdata[60]``
+``scan_en`` setup, shift mode               slow    20.313      a scan flop's SCE
+``scan_en`` hold, shift mode                fast    0.181       a scan flop's SCE
+==========================================  ======  ==========  ===============================================
 
 Resets
 ------
@@ -193,7 +195,7 @@ out  ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``   
 
 The DMA's side gets 3.4 ns, 40% of the period, on the input and on the output paths alike. The 0 ns minimum lets
 the DMA change its outputs right at the clock edge, and the block covers the hold of its inputs. On the output side
-the DMA's registers have their wire delay and the block's output hold slack, 0.154 ns at the fast corner (r13), to
+the DMA's registers have their wire delay and the block's output hold slack, 0.144 ns at the fast corner (r16), to
 cover their own hold.
 
 The sign-off timing assumes that an ``sg13g2_buf_4`` drives each data input, an ``sg13g2_buf_8`` of the chip's tree
@@ -217,12 +219,12 @@ Scan
 ----
 
 The block has full scan in eight chains, stitched in the layout. No chain crosses between the clocks, so no lockup
-latch is needed as long as each chain is shifted on its own clock. The chains of r13 are these:
+latch is needed as long as each chain is shifted on its own clock. The chains of r16 are these:
 
 =======  ==============  ===============  ============  ========================
 chain    input           output           clock         flops
 =======  ==============  ===============  ============  ========================
-0 to 6   ``scan_in[i]``  ``scan_out[i]``  ``clk``       979 each, 980 in chain 3
+0 to 6   ``scan_in[i]``  ``scan_out[i]``  ``clk``       778 each, 777 in chain 3
 7        ``scan_in[7]``  ``scan_out[7]``  ``ring_clk``  130
 =======  ==============  ===============  ============  ========================
 
@@ -235,13 +237,13 @@ scan ports keep their functional budgets in both modes, 3.4 ns on ``clk`` for ch
 carries no function. Shifting leaves every register with arbitrary contents, so the test program must return to
 functional use through a core reset (``rst_n``, and ``ring_rst_n`` for the ring).
 
-``scan_en`` comes from the chip's test controller, not from the DMA. Inside, a buffer tree takes it to about 7,000
+``scan_en`` comes from the chip's test controller, not from the DMA. Inside, a buffer tree takes it to about 5,600
 scan flops and to the test enable of every clock gate. It is timed in the shift mode on each clock into every SE and
 SCE pin, with 16 ns at most (40% of the shift period) for the controller's register and wire and 0 ns at least, both
 counted from the mean clock arrival. The 0 ns minimum allows a controller register on the same clock to change
 ``scan_en`` right at the edge, because the block's own tree covers the hold.
 
-The project's scan check shifts patterns through all eight chains, and it passed in r13 with no mismatch. Capture has
+The project's scan check shifts patterns through all eight chains, and it passed in r16 with no mismatch. Capture has
 not been simulated (see Open points).
 
 Power and IR drop
@@ -253,26 +255,26 @@ and idle. The clock network holds the tree's buffers and inverters and the clock
 pins count with the registers.
 
 ====================  =================  =========  =============  ========  ==========
-load (r13)            clock network      registers  combinational  SRAMs     total (mW)
+load (r16)            clock network      registers  combinational  SRAMs     total (mW)
 ====================  =================  =========  =============  ========  ==========
-full                  5.852              12.625     8.775          15.606    42.859
-quarter               2.184              3.215      2.055          1.344     8.799
-idle                  0.850              0.230      0.006          0.001     1.087
+full                  6.221              12.278     9.194          15.611    43.303
+quarter               2.295              3.145      2.140          1.346     8.926
+idle                  0.840              0.229      0.004          0.001     1.075
 ====================  =================  =========  =============  ========  ==========
 
-The standard cells alone take 27.4% of their full-load power at quarter load and 4.0% at idle, against limits of 40%
+The standard cells alone take 27.4% of their full-load power at quarter load and 3.9% at idle, against limits of 40%
 and 15% (ATI velocity engine: design plan, section Power). The activity comes from a zero-delay simulation, and glitch
 power is not counted (see Open points).
 
 The static drop limit is 3% per rail at the typical corner, which is 36 mV of 1.2 V. Sign-off takes its activity from
-the full-load testbench run, for 48.3 mW in all by its own count, and found this drop in r13:
+the full-load testbench run, for 48.7 mW in all by its own count, and found this drop in r16:
 
-===========  ================  ===============
-rail         drop              worst point
-===========  ================  ===============
-``VDD``      0.081% (0.98 mV)  (469, 904) um
-``VSS``      0.078% (0.93 mV)  (575, 900) um
-===========  ================  ===============
+===========  =================  ===============
+rail         drop               worst point
+===========  =================  ===============
+``VDD``      0.082% (0.985 mV)  (433, 820) um
+``VSS``      0.081% (0.975 mV)  (387, 816) um
+===========  =================  ===============
 
 Static drop grows with the current that the grid carries. Quarter load and idle draw less than full load in every part
 of the table above, and their drop stays below the full-load figure, which bounds them.
@@ -320,9 +322,8 @@ Caveats:
   and the chip's driver counts in the chip's timing. They cover the functional mode only.
 * Each constraint file names the register clock pin whose arrival equals that corner's mean arrival, so the files
   differ from corner to corner. The pins are those that sign-off's timing picks, and a plain OpenSTA session with the
-  hand-off files gives sign-off's slacks to within 3 ps (r13), and to within 3.6 ps with a diode on every input
-  (r14). The netlist leaves out the antenna diodes that the SPEF names, which accounts for that difference on input
-  paths.
+  hand-off files gives sign-off's slacks to within 3.5 ps (r16). The netlist leaves out the antenna diodes that the
+  SPEF names, which accounts for that difference on input paths.
 * The abstract gives each pin the gate area and the diffusion area of the cells that its net reaches inside the
   block, and the block's metal areas on the net, checked against the final database. These areas let the chip's
   router and antenna check judge the nets that end on the block (see Antenna diodes on the inputs).
@@ -338,5 +339,8 @@ found so far.
 * Power comes from zero-delay simulation. Glitch power is not counted, and data flops without reset that are never
   written stay unknown and count no toggles for most of the idle window.
 * The scan check shifts only, and capture is not simulated.
+* The RTL assertions run in the project's own simulator runs only, not in sign-off's bench, coverage, mutant or
+  gate-level runs.
+* Full-load standard-cell power is 27.69 mW (r16), 1.6% above release 1.0's 27.25 mW (r13).
 * The input diodes protect a chip wire only where the chip's antenna check reads the diffusion area of the block's
   pins, as described under Antenna diodes on the inputs.
