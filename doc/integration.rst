@@ -45,9 +45,8 @@ Routing over the block
 The block's signals are routed on Metal2 to Metal5, and its grid has Metal1 rails, horizontal Metal5 straps and
 vertical TopMetal1 straps. The abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip must therefore
 put nothing of its own on Metal1 to TopMetal1 over the block, and it may route and strap over it on TopMetal2 only.
-In r16 sign-off's routing check found no signal net above Metal5 and no supply net above TopMetal1, and the flow's
-metal fill step left the database unchanged. The GDS itself was last searched in r13 (release 1.0), which had no
-shape on TopMetal2, fill included.
+In r16 sign-off's routing check found no signal net above Metal5 and no supply net above TopMetal1, and the GDS of
+r16, read with KLayout, has no shape on the TopMetal2 layer (134), fill included.
 
 Supply pins
 ~~~~~~~~~~~
