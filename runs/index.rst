@@ -179,6 +179,16 @@ is r03, and now says so.
      - 0
      -
      - r17_power_isolation_trial.rst
+   * - r19
+     - 0a57af3 with a trial setting
+     - GDS and power (clock tree of buffers and inverters, not taken)
+     - +0.365
+     - 0
+     - +0.075
+     - 0
+     - 0
+     -
+     - r19_clock_tree_family_trial.rst
 
 Weaknesses found so far
 -----------------------
@@ -222,4 +232,9 @@ Weaknesses found so far
 * The phase engine's path of three CORDIC steps is the block's worst setup path (+0.36 ns in the release layout),
   so a change that lengthens it has little room.
 * Full-load standard-cell power is 27.692 mW in r16, 0.44 mW (1.6%) above release 1.0's 27.253 mW, against the aim of
-  release 1.1. One attempt at it (r17, operand isolation at the phase engine) did not move full load.
+  release 1.1. Operand isolation at the phase engine (r17) did not move full load. A clock tree of inverters and
+  buffers (r19) gave 27.268 mW on a trial layout that has not been through sign-off.
+* The hand-off Liberty views are written from constraints without driving cells, and in that setting the fast
+  corner's worst hold is +0.0016 ns (r16), on an input into the stream skid register. The sign-off figure, with the
+  specification's driving cells, is +0.035 ns. A chip that drives ``s_axis`` with less delay than the views assume has
+  little hold margin at that register.

@@ -15,8 +15,7 @@ flow, not only when the engine starts. This trial keeps the engine's inputs at z
 It ran as ``make final`` and ``make power`` in a scratch tree of 0a57af3 with that change, with six threads. The
 change was not committed.
 
-.. image:: images/r17_final.png
-   :width: 100%
+The trial's layout picture was not written, and its database was replaced by the next trial (r19).
 
 =======================================  ==============  ==============
 figure                                   r16             r17 (trial)

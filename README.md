@@ -96,10 +96,12 @@ team's synthesis, layout, simulation and equivalence tools described in [tools/R
 ## Open items
 
 Nothing stands in [signoff/pending](signoff/pending). Full-load standard-cell power is 0.44 mW (1.6%) above release
-1.0's, against the aim of this release, although the design has 27% fewer cells: the clock network and the logic
-each take about 0.4 mW more, and the registers 0.35 mW less (r16). One attempt, keeping the phase engine's inputs
-still outside its start cycles, lowered idle power by 9% but not full load (27.72 mW on a trial layout, r17), so that change
-was not taken. Weaknesses found so far are listed in [Runs, section Weaknesses found so far](runs/index.rst), among
+1.0's, against the aim of this release, although the design has 27% fewer cells (r16). Two trials on scratch layouts
+followed. Keeping the phase engine's inputs still outside its start cycles lowered idle power by 9% but not full
+load (27.72 mW, r17). Letting the clock tree builder mix inverters with buffers, as it did in release 1.0, brought
+the clock network below release 1.0's and full load to 27.27 mW, 0.015 mW above release 1.0 (r19); it came after the
+release run had started and has not been through sign-off. What remains is in the combinational logic, where the
+phase engine's shared adders and step selects switch 40 cycles in 64. Weaknesses found so far are listed in [Runs, section Weaknesses found so far](runs/index.rst), among
 them checks that rest on estimates: the slow and fast parasitics are the nominal extraction scaled by 1.12 and 0.88
 (as sign-off's are, for want of corner rules in the kit), power comes from zero-delay activity, and scan is
 simulated in shift only, without capture. The RTL's own assertions run in the project's simulator runs, not in
