@@ -12,7 +12,8 @@ statistics of the previous strip. Their BIST pins are tied off inside the block,
 function, the packet format and the ring's bit map are in ATI velocity engine: design plan and ATI velocity engine:
 interface.
 
-Each figure below names the run that produced it, and the release layout is that of run r16, release 1.1.
+Each figure below names the run that produced it. The release layout is that of run r16, which the release run r18 of
+release 1.1 rebuilt byte for byte in its DEF, and the hand-off folder comes from r18.
 
 Outline and pins
 ----------------

@@ -189,6 +189,16 @@ is r03, and now says so.
      - 0
      -
      - r19_clock_tree_family_trial.rst
+   * - r20
+     - 0a57af3 with both trial changes
+     - GDS and power (r17 and r19 together, not taken)
+     - +0.420
+     - 0
+     - +0.038
+     - 0
+     - 0
+     -
+     - r20_combined_power_trial.rst
 
 Weaknesses found so far
 -----------------------
@@ -233,7 +243,8 @@ Weaknesses found so far
   so a change that lengthens it has little room.
 * Full-load standard-cell power is 27.692 mW in r16, 0.44 mW (1.6%) above release 1.0's 27.253 mW, against the aim of
   release 1.1. Operand isolation at the phase engine (r17) did not move full load. A clock tree of inverters and
-  buffers (r19) gave 27.268 mW on a trial layout that has not been through sign-off.
+  buffers (r19) gave 27.268 mW on a trial layout that has not been through sign-off, and both together 27.276 mW
+  (r20). The target stands in ``signoff/pending``.
 * The hand-off Liberty views are written from constraints without driving cells, and in that setting the fast
   corner's worst hold is +0.0016 ns (r16), on an input into the stream skid register. The sign-off figure, with the
   specification's driving cells, is +0.035 ns. A chip that drives ``s_axis`` with less delay than the views assume has

@@ -7,24 +7,29 @@ sends one 64-bit word per look cell with the radial velocity and the azimuth dis
 tiles (ping-pong) and the previous strip's look statistics. The specification is the design plan
 ([ATI velocity engine: design plan](doc/plan.rst)) with the interface description ([ATI velocity engine: interface](doc/interface.rst)).
 
-![routed layout](runs/images/r16_final.png)
+![routed layout](runs/images/r18_final.png)
 
-**Status: release 1.1 candidate, signed off in r16.** `make signoff SIGNOFF_FLAGS=--record RUN=r16` from a clean
-checkout of 0a57af3 gave SIGNOFF PASS, and the project's own checks passed in the same run: clock gating, power at
-three loads, the four-state reset check on the RTL and the netlist, scan shift through all chains, the bench list with
-its checks inside the RTL and with the RTL's assertions on, the pin order, the abstract's antenna areas, a diode and
-its margin on every input, and the hand-off constraints read in a plain timing session. The release run of 1.1 from a
-clean checkout of its release commit comes next. The RTL of 1.1 is frozen at 9a20ccb. Release 1.1 replaces the tail's
-two unrolled CORDICs by one iterative phase engine, shortens the output FIFO to the depth its rule needs, narrows the
-resampler's outer taps, and lays the block out again on the smaller outline that 53% gives. The figures below are
-from r16 unless a run is named; release 1.0's are beside them.
+**Status: release 1.1, signed off.** The release commit is 1f1868d. `make signoff SIGNOFF_FLAGS=--release RUN=r18`
+from a clean checkout of it gave SIGNOFF PASS with the release bars, and the project's own checks passed in the same
+run: clock gating, power at three loads, the four-state reset check on the RTL and the netlist, scan shift through
+all chains, the bench list with its checks inside the RTL and with the RTL's assertions on, the pin order, the
+abstract's antenna areas, a diode and its margin on every input, and the hand-off constraints read in a plain timing
+session (run r18). The figures that sign-off compares with its record come from the closure run r16 at 0a57af3,
+which also gave SIGNOFF PASS and the same layout. The RTL of 1.1 is frozen at 9a20ccb. One aim of this release is
+not met: full-load standard-cell power is 1.6% above release 1.0's, and it stands in
+[signoff/pending](signoff/pending) (see Open items).
+
+Release 1.1 replaces the tail's two unrolled CORDICs by one iterative phase engine, shortens the output FIFO to the
+depth its rule needs, narrows the resampler's outer taps, puts a diode on every input, repairs hold to a measured
+margin, and lays the block out again on the smaller outline that 53% gives. The figures below are from r18 (the same
+as r16's); release 1.0's are beside them.
 
 The hand-off set for chip integration is built by the same run in `build/handoff/`, with a generated README that
 names each file, its corner and mode, and the run. [ATI velocity engine: integration notes](doc/integration.rst)
 describe the block for the chip team: outline, pins, supply, clocks and insertion delay, resets, streams, ring, scan,
 power, the views and their caveats.
 
-| target | specification or job | release 1.1 (r16) | release 1.0 (r13) |
+| target | specification or job | release 1.1 (r18) | release 1.0 (r13) |
 |---|---|---|---|
 | setup, slow 1.08 V 125 C, 5% OCV, both modes | 8.51 ns, 255 ps uncertainty | +0.360 ns | +0.765 ns |
 | hold, slow and fast, both modes | 50 ps uncertainty | +0.035 ns (fast) | +0.116 ns |
@@ -38,7 +43,7 @@ power, the views and their caveats.
 | die area | at most 2,572,300 um2; against 1.0 | 2,193,124 um2 (2087.04 x 1050.84 um) | 2,572,293 um2 |
 | outline | 2:1, long edge south, 53% at start | core 2071.68 x 1035.72 um, 52.9% at floorplan | 2245.44 x 1122.66 um |
 | flops behind clock gates | at least 92% | 98.13% | 98.51% |
-| standard-cell power, full load | against 1.0's 27.25 mW (this release) | 27.69 mW, 1.6% above: open, see Open items | 27.25 mW |
+| standard-cell power, full load | against 1.0's 27.25 mW (this release) | 27.69 mW, 1.6% above: in signoff/pending, see Open items | 27.25 mW |
 | standard-cell power, idle / quarter load | at most 15% / 40% of full load | 3.9% / 27.4% | 4.0% / 27.4% |
 | static IR drop | 3% per rail | 0.082% | 0.081% |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | TopMetal2 left free | nothing on TopMetal2 | same |
@@ -52,7 +57,7 @@ on the same final layout, not from the sign-off command, which does not measure 
 
 | version | commit | run | what changed |
 |---|---|---|---|
-| 1.1 | to be named by its release run | r16 (record) | one phase engine in the tail, a 12-word output FIFO, narrower resampler taps, a smaller outline, a diode on every input, a hold margin with a measured basis |
+| 1.1 | 1f1868d | r18 (release), r16 (record) | one phase engine in the tail, a 12-word output FIFO, narrower resampler taps, a smaller outline, a diode on every input, a hold margin with a measured basis |
 | 1.0 | 9953c97 | r13 (release), r11 (record) | first release |
 
 Release 1.0 stays buildable from its commit: `git checkout 9953c97 && make signoff SIGNOFF_FLAGS=--release RUN=name`
@@ -67,7 +72,7 @@ floorplan and scan check, the proof of the placed netlist against the RTL, the e
 layout, the table of cells by unit, the placed pin order, the bench list with the checks inside the RTL and with the RTL's assertions
 on, and the phase engine's unit testbench, each own check also on an input that must fail it. `make signoff RUN=name` rebuilds everything from a clean checkout to
 GDS, including the repair stage after routing, runs the whole sign-off, then the project's own checks, and fills
-`build/handoff/` with the hand-off set and its README. It took 42 minutes on 15 cores in r16, most of the sign-off part in DRC.
+`build/handoff/` with the hand-off set and its README. It took 42 minutes on 15 cores in r16 and 35 in r18.
 
 The hand-off set holds the GDS, the abstract LEF with antenna areas on every pin, Liberty views at the slow and fast
 corners, the final netlist, SPEF at three corners, an SDC for each mode and corner that reads without any script of
@@ -95,12 +100,12 @@ team's synthesis, layout, simulation and equivalence tools described in [tools/R
 
 ## Open items
 
-Nothing stands in [signoff/pending](signoff/pending). Full-load standard-cell power is 0.44 mW (1.6%) above release
-1.0's, against the aim of this release, although the design has 27% fewer cells (r16). Two trials on scratch layouts
-followed. Keeping the phase engine's inputs still outside its start cycles lowered idle power by 9% but not full
-load (27.72 mW, r17). Letting the clock tree builder mix inverters with buffers, as it did in release 1.0, brought
-the clock network below release 1.0's and full load to 27.27 mW, 0.015 mW above release 1.0 (r19); it came after the
-release run had started and has not been through sign-off. What remains is in the combinational logic, where the
+[signoff/pending](signoff/pending) holds one row. Full-load standard-cell power is 27.69 mW in r18, 0.44 mW (1.6%)
+above release 1.0's, against the aim of this release, although the design has 27% fewer cells. Three trials on
+scratch layouts followed. Keeping the phase engine's inputs still outside its start cycles lowered idle power but not
+full load (27.72 mW, r17). Letting the clock tree builder mix inverters with buffers, as it did in release 1.0,
+brought the clock network below release 1.0's and full load to 27.27 mW, 0.015 mW above it (r19), and both changes
+together gave 27.28 mW (r20). None has been through sign-off. What remains is in the combinational logic, where the
 phase engine's shared adders and step selects switch 40 cycles in 64. Weaknesses found so far are listed in [Runs, section Weaknesses found so far](runs/index.rst), among
 them checks that rest on estimates: the slow and fast parasitics are the nominal extraction scaled by 1.12 and 0.88
 (as sign-off's are, for want of corner rules in the kit), power comes from zero-delay activity, and scan is
