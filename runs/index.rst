@@ -179,6 +179,16 @@ is r03, and now says so.
      - 0
      -
      - r17_power_isolation_trial.rst
+   * - r18
+     - 1f1868d
+     - release 1.1, SIGNOFF PASS with ``--release``
+     - +0.360
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 688,449
+     - r18_release_1_1.rst
    * - r19
      - 0a57af3 with a trial setting
      - GDS and power (clock tree of buffers and inverters, not taken)
