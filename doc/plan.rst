@@ -486,7 +486,7 @@ core's flops the other seven, so no chain crosses a domain and no lockup latch i
 synchronizer's first stage. In the ``shift`` mode both clocks run at 40 ns from their own pins with ``test_mode``
 high.
 
-``scan_en`` comes from the chip's test controller, not from the DMA, and it fans out to about 7,000 scan flops and
+``scan_en`` comes from the chip's test controller, not from the DMA, and it fans out to about 5,600 scan flops and
 every clock gate's test enable through a buffer tree that the layout builds. It is timed in the ``shift`` mode as an
 input of each clock, so that every SE and SCE pin has a setup and a hold check at both corners. The controller
 launches it from a register on the chip's test clock, and we give the chip 40% of the 40 ns shift period for that
@@ -537,7 +537,8 @@ The outline is a 2:1 rectangle with the long edge south, sized so that standard 
 core. The six macros take 0.505 mm2. At the planned 31,000 cells (about 16 um2 each with scan, 0.50 mm2) the core is
 about 1.90 mm2, roughly 1950 x 975 um. The look row then takes 1569 um of the south edge, which leaves about 370 um
 for the 322 um pin window. The floorplan script derives the outline from the synthesized area and stops when the
-window does not fit.
+window does not fit. For release 1.1 it gives a core of 2071.68 x 1035.72 um, which leaves 502 um of the south edge
+beside the look row for the pin window (r15).
 
 The interpolator's tap count moves the size most, about 2,000 cells per tap in the estimate and 1,300 to 1,700 in
 synthesis. ``TAPS`` is set to the value from 4 to 6 whose synthesis comes nearest to 31,000 cells.
