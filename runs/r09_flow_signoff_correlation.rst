@@ -12,19 +12,19 @@ Where the figures parted
 
 Sign-off extracts the DEF in OpenROAD with the kit's rules and scales the capacitance by 1.12 and 0.88 for the slow
 and fast corners, then times each mode and corner in a session of its own. The flow wrote its SPEFs with the same
-rules and the same scaling, but in laypnr, from its own database, and its last figures came from the multi-corner
+rules and the same scaling, but in the router, from its own database, and its last figures came from the multi-corner
 report of the final stage and from the repairs, which run on estimated wires.
 
 Three comparisons on the r07 layout separated the causes:
 
-* laypnr's extraction against OpenROAD's on the same DEF: the total capacitance of a net was 1.118 times sign-off's
+* The router's extraction against OpenROAD's on the same DEF: the total capacitance of a net was 1.118 times sign-off's
   on average (0.94 to 2.33 over the 53,224 nets). The platform's RC settings also leave cut resistances of 2 ohm in the
   flow's database, a tenth of the kit's, but setting them back did not close the gap (slow setup 0.672 ns against
   0.765 ns). OpenROAD's extraction of the same DEF equals sign-off's SPEF line for line.
-* laypnr's timer with sign-off's own SPEFs, one corner a session: setup 0.7642 ns against 0.7651 ns at the slow
+* The router's timer with sign-off's own SPEFs, one corner a session: setup 0.7642 ns against 0.7651 ns at the slow
   corner, hold 0.0630 ns against 0.0630 ns at the fast corner. The timer itself agrees.
 * The port budgets count from a register near the mean clock arrival, which sign-off's helper picks for the SDC. In
-  laypnr it picked another register than in OpenROAD (``u_tail.g_meta[2].entry[12]`` against
+  the router it picked another register than in OpenROAD (``u_tail.g_meta[2].entry[12]`` against
   ``u_stream_out.g_entry[14].data[43]``), and output hold on ``m_axis_tdata[33]`` at the fast corner read 0.099 ns
   against sign-off's 0.154 ns on the same parasitics.
 
@@ -35,7 +35,7 @@ Fix
 ---
 
 * The final stage extracts the final DEF in OpenROAD (``flow/write_spef.tcl``) and times each mode at each corner in
-  an OpenROAD session of its own (``flow/report_corner.tcl``, ``6_timing.rpt``). OpenROAD stands in for laypnr here
+  an OpenROAD session of its own (``flow/report_corner.tcl``, ``6_timing.rpt``). OpenROAD stands in for the router here
   because of the two differences above.
 * A new stage after detailed routing (``flow/eco.tcl``) extracts the routed layout the same way, loads both corners
   with their SPEFs, and repairs hold to the flow's margin of 0.1 ns with setup held at 0. It then removes the fill
@@ -78,7 +78,7 @@ hold, fast                       0.100 (last    0.063         0.1160         0.1
 output hold, fast                not reported   0.154         0.1542         0.1542
 ===============================  =============  ============  =============  ============
 
-laypnr's extraction, timed one corner a session, would have read 0.679 ns of setup at the slow corner and 0.059 ns of
+The router's extraction, timed one corner a session, would have read 0.679 ns of setup at the slow corner and 0.059 ns of
 hold at the fast one on the r07 layout.
 
 ``scan_en`` in the ``shift`` mode, from the flow's report, which agrees with sign-off's slack check:
