@@ -339,8 +339,7 @@ found so far.
 * Power comes from zero-delay simulation. Glitch power is not counted, and data flops without reset that are never
   written stay unknown and count no toggles for most of the idle window.
 * The scan check shifts only, and capture is not simulated.
-* The RTL assertions run in the project's own simulator runs only, not in sign-off's bench, coverage, mutant or
-  gate-level runs.
+* The RTL assertions run in the project's own simulator runs, and sign-off's mutant run does not stop on them.
 * Full-load standard-cell power is 27.69 mW (r16), 1.6% above release 1.0's 27.25 mW (r13).
 * The input diodes protect a chip wire only where the chip's antenna check reads the diffusion area of the block's
   pins, as described under Antenna diodes on the inputs.

@@ -242,9 +242,9 @@ Weaknesses found so far
 * The hold margin of the repairs, 0.03 ns, covers a fast corner with 0.80 to 1.00 of the nominal capacitance and
   the 2 ps between the repair's own timing and sign-off's (r14). It rests on the scaled corner like every corner
   figure. The repair after routing goes well past its margin when it repairs at all (+0.074 ns at 0.03 ns in r14).
-* The RTL's own assertions (the tail's schedule, the output FIFO's overflow, the word window) run only in the
-  project's ``sim-assert`` build, not in sign-off's bench, coverage, mutant or gate-level runs, which are built
-  without them.
+* The RTL's own assertions (the tail's schedule, the output FIFO's overflow, the word window) run in the project's
+  ``sim-assert`` build and in Poppy (``sim-poppy``, outside CI). Sign-off's mutant run does not stop on them, as the
+  surviving mutant caught by the clutter-ready assertion shows; whether its other runs evaluate them was not checked.
 * Two mutants of the new tail survive the locked bench (r15, r16). One, a group index inverted where a look phase
   clears its group's kept flag, leaves the words unchanged and is caught by the tail's clutter-ready assertion in
   ``sim-assert`` (shown once by hand, not kept as a CI case). The other, the look request dropped from the clutter

@@ -109,5 +109,5 @@ together gave 27.28 mW (r20). None has been through sign-off. What remains is in
 phase engine's shared adders and step selects switch 40 cycles in 64. Weaknesses found so far are listed in [Runs, section Weaknesses found so far](runs/index.rst), among
 them checks that rest on estimates: the slow and fast parasitics are the nominal extraction scaled by 1.12 and 0.88
 (as sign-off's are, for want of corner rules in the kit), power comes from zero-delay activity, and scan is
-simulated in shift only, without capture. The RTL's own assertions run in the project's simulator runs, not in
-sign-off's bench.
+simulated in shift only, without capture. The RTL's own assertions run in the project's simulator runs, and
+sign-off's mutant run does not stop on them.
