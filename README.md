@@ -66,7 +66,7 @@ commit still passes the lock; its own record, in its own `runs/signoff.csv`, is 
 
 ## Using it
 
-The test command is `make ci` (what CI runs through `.ci/run`): the sign-off command's lock, design, bench and mutant
+The test command is `make ci` (what CI runs through `.ci/run`, with the simulator builds on eight threads): the sign-off command's lock, design, bench and mutant
 checks, the project's own script checks, synthesis and the layout flow through global placement with its checks, the
 floorplan and scan check, the proof of the placed netlist against the RTL, the early constraint check on the placed
 layout, the table of cells by unit, the placed pin order, the bench list with the checks inside the RTL and with the RTL's assertions
