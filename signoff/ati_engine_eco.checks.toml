@@ -1,0 +1,1 @@
+# faults and rebuilt views of the ECO configuration
