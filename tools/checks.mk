@@ -14,10 +14,10 @@ CHECK_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 CHECK_SPEF :=
 CHECK_INPUTS := place $(CHECK_NETLIST)
 else
-CHECK_NETLIST := $(FLOW_RESULTS)/6_final.v
-CHECK_DEF := $(FLOW_WORK)/final.def
-CHECK_SPEF := $(FLOW_RESULTS)/6_final_typ.spef
-CHECK_INPUTS := final
+CHECK_NETLIST := $(FINAL_RESULTS)/6_final.v
+CHECK_DEF := $(FINAL_DEF)
+CHECK_SPEF := $(FINAL_RESULTS)/6_final_typ.spef
+CHECK_INPUTS := release-eco
 endif
 
 $(CHECKS_DIR)/placed/$(FLOW_TOP).v: $(FLOW_STAMPS)/place.$(PLACE_HASH)

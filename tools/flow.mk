@@ -28,6 +28,18 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(FLOW_TOP)/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(FLOW_TOP)/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 HANDOFF := $(CURDIR)/build/handoff
+
+# release 1.2: the ECO's own results, from which sign-off, the own checks and the hand-off read
+ECO_VARIANT := release_eco
+RELEASE_ECO_DIR := $(FLOW_WORK)/release_eco
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(FLOW_TOP)/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(FLOW_TOP)/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(FLOW_TOP)/$(ECO_VARIANT)
+FINAL_RESULTS := $(ECO_RESULTS)
+FINAL_REPORTS := $(ECO_REPORTS)
+FINAL_LOGS := $(ECO_LOGS)
+FINAL_DEF := $(RELEASE_ECO_DIR)/final.def
+FINAL_GDS := $(RELEASE_ECO_DIR)/final.gds
 EQCHECK_DIR := $(realpath $(CURDIR)/build)/flow/eqcheck
 
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -37,12 +49,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 stage_setting = $(shell sed -n 's/^export $(1) = //p' flow/clock_tree.mk flow/routing.mk)
+eco_setting = $(shell sed -n 's/^export $(1) = //p' flow/release_eco.mk)
 
 # cells that the platform keeps out of repair
 FLOW_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # stamps of the stages after global placement, which every earlier stage clears
-FINAL_STAMPS = $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
+FINAL_STAMPS = $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/release-eco.* $(FLOW_STAMPS)/views.*
 ROUTE_STAMPS = $(FLOW_STAMPS)/global-route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FINAL_STAMPS)
 LATER_STAMPS = $(FLOW_STAMPS)/detail-place.* $(FLOW_STAMPS)/cts.* $(ROUTE_STAMPS)
 
@@ -59,6 +72,8 @@ GLOBAL_ROUTE_INPUTS = flow/routing.mk flow/layers.tcl
 ROUTE_INPUTS = flow/routing.mk
 ECO_INPUTS = flow/eco.tcl flow/write_spef.tcl flow/clock_tree.mk constraints/flow.sdc
 FINAL_INPUTS = flow/write_spef.tcl flow/report_ir.tcl flow/report_corner.tcl constraints/func.sdc constraints/shift.sdc
+RELEASE_ECO_INPUTS = flow/release_eco.tcl flow/release_eco.mk flow/input_hold.tcl flow/spare_mix.txt constraints/flow.sdc \
+  constraints/func.sdc
 VIEWS_INPUTS = flow/write_views.tcl flow/write_lef.tcl flow/write_handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc
 SYNTH_HASH := $(call input_hash,$(SYNTH_INPUTS),)
 FLOORPLAN_HASH := $(call input_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
@@ -69,10 +84,11 @@ GLOBAL_ROUTE_HASH := $(call input_hash,$(GLOBAL_ROUTE_INPUTS),$(CTS_HASH))
 ROUTE_HASH := $(call input_hash,$(ROUTE_INPUTS),$(GLOBAL_ROUTE_HASH))
 ECO_HASH := $(call input_hash,$(ECO_INPUTS),$(ROUTE_HASH))
 FINAL_HASH := $(call input_hash,$(FINAL_INPUTS),$(ECO_HASH))
-VIEWS_HASH := $(call input_hash,$(VIEWS_INPUTS),$(FINAL_HASH))
+RELEASE_ECO_HASH := $(call input_hash,$(RELEASE_ECO_INPUTS),$(FINAL_HASH))
+VIEWS_HASH := $(call input_hash,$(VIEWS_INPUTS),$(RELEASE_ECO_HASH))
 
 .PHONY: synth floorplan place placed-checks-bad placed-timing placed-image check-floorplan check-floorplan-bad eqcheck \
-  flow-ci detail-place cts global-route route eco final views layout-image hold-scaling
+  flow-ci detail-place cts global-route route eco final release-eco views layout-image hold-scaling
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -83,6 +99,7 @@ global-route: $(FLOW_STAMPS)/global-route.$(GLOBAL_ROUTE_HASH)
 route: $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 eco: $(FLOW_STAMPS)/eco.$(ECO_HASH)
 final: $(FLOW_STAMPS)/final.$(FINAL_HASH)
+release-eco: $(FLOW_STAMPS)/release-eco.$(RELEASE_ECO_HASH)
 views: $(FLOW_STAMPS)/views.$(VIEWS_HASH)
 flow-ci: place check-floorplan eqcheck
 
@@ -215,26 +232,61 @@ $(FLOW_STAMPS)/eco.$(ECO_HASH): $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 	ODB=$(FLOW_RESULTS)/5_route.odb DEF=$(FLOW_RESULTS)/5_route.def $(LAYPNR) -exit flow/write_def.tcl
 	touch $@
 
+# final DEF and GDS, parasitics for each corner, supply drop and timing in both modes at both corners, of a
+# results folder ($(1)) into a folder ($(2)), with reports ($(3)) and logs ($(4))
+define final_outputs
+	ODB=$(1)/6_final.odb DEF=$(2)/final.def $(LAYPNR) -exit flow/write_def.tcl
+	cp $(1)/6_final.gds $(2)/final.gds
+	LEFS="$(FLOW_LEFS)" DEF=$(2)/final.def RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules \
+	  SPEF=$(1)/6_final $(SIGNOFF_TIMER) -exit flow/write_spef.tcl > $(4)/6_extract.log 2>&1 \
+	  || { tail -20 $(4)/6_extract.log; exit 1; }
+	ODB=$(1)/6_final.odb LIBS="$(FLOW_TYP_LIBS)" SDC=constraints/func.sdc \
+	  SPEF=$(1)/6_final_typ.spef REPORT=$(3)/6_ir.rpt $(LAYPNR) -exit flow/report_ir.tcl
+	cat $(3)/6_ir.rpt
+	for mode in func shift; do for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(FLOW_SLOW_LIBS)"; else libs="$(FLOW_FAST_LIBS)"; fi; \
+	  LEFS="$(FLOW_LEFS)" DEF=$(2)/final.def LIBS="$$libs" SPEF=$(1)/6_final_$$corner.spef \
+	    SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner FROM_PORTS="$$([ $$mode = shift ] && echo scan_en)" \
+	    REPORT=$(3)/6_timing_$${mode}_$$corner.rpt $(SIGNOFF_TIMER) -exit flow/report_corner.tcl \
+	    > $(4)/6_timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(4)/6_timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	awk 'FNR == 1 {keep = 1} /^max_delay/ {keep = 0} keep && !/^\[/' $(3)/6_timing_*.rpt | tee $(3)/6_timing.rpt
+endef
+
 # final database, netlist and GDS, the DEF that sign-off reads, parasitics for each corner and the supply drop
 $(FLOW_STAMPS)/final.$(FINAL_HASH): $(FLOW_STAMPS)/eco.$(ECO_HASH)
 	rm -f $(FINAL_STAMPS) $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	ODB=$(FLOW_RESULTS)/6_final.odb DEF=$(FLOW_WORK)/final.def $(LAYPNR) -exit flow/write_def.tcl
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
-	LEFS="$(FLOW_LEFS)" DEF=$(FLOW_WORK)/final.def RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules \
-	  SPEF=$(FLOW_RESULTS)/6_final $(SIGNOFF_TIMER) -exit flow/write_spef.tcl > $(FLOW_LOGS)/6_extract.log 2>&1 \
-	  || { tail -20 $(FLOW_LOGS)/6_extract.log; exit 1; }
-	ODB=$(FLOW_RESULTS)/6_final.odb LIBS="$(FLOW_TYP_LIBS)" SDC=constraints/func.sdc \
-	  SPEF=$(FLOW_RESULTS)/6_final_typ.spef REPORT=$(FLOW_REPORTS)/6_ir.rpt $(LAYPNR) -exit flow/report_ir.tcl
-	cat $(FLOW_REPORTS)/6_ir.rpt
-	for mode in func shift; do for corner in slow fast; do \
-	  if [ $$corner = slow ]; then libs="$(FLOW_SLOW_LIBS)"; else libs="$(FLOW_FAST_LIBS)"; fi; \
-	  LEFS="$(FLOW_LEFS)" DEF=$(FLOW_WORK)/final.def LIBS="$$libs" SPEF=$(FLOW_RESULTS)/6_final_$$corner.spef \
-	    SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner FROM_PORTS="$$([ $$mode = shift ] && echo scan_en)" \
-	    REPORT=$(FLOW_REPORTS)/6_timing_$${mode}_$$corner.rpt $(SIGNOFF_TIMER) -exit flow/report_corner.tcl \
-	    > $(FLOW_LOGS)/6_timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_timing_$${mode}_$$corner.log; exit 1; }; \
-	done; done
-	awk 'FNR == 1 {keep = 1} /^max_delay/ {keep = 0} keep && !/^\[/' $(FLOW_REPORTS)/6_timing_*.rpt | tee $(FLOW_REPORTS)/6_timing.rpt
+	$(call final_outputs,$(FLOW_RESULTS),$(FLOW_WORK),$(FLOW_REPORTS),$(FLOW_LOGS))
+	touch $@
+
+# release 1.2: ECO on the routed layout of 1.1, which stays as it is. Input paths short of hold are timed first on
+# the 1.1 layout with the timing views' constraints, then the ECO resizes, adds delay cells and spare clusters, and
+# routes what changed. The final steps of the flow run on its database as a variant of their own.
+$(FLOW_STAMPS)/release-eco.$(RELEASE_ECO_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
+	rm -f $(FLOW_STAMPS)/release-eco.* $(FLOW_STAMPS)/views.*
+	rm -rf $(RELEASE_ECO_DIR) $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(RELEASE_ECO_DIR) $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	sed '/^set_driving_cell/d' constraints/func.sdc > $(RELEASE_ECO_DIR)/views.sdc
+	LEFS="$(FLOW_LEFS)" LIBS="$(FLOW_FAST_LIBS)" DEF=$(FLOW_WORK)/final.def SPEF=$(FLOW_RESULTS)/6_final_fast.spef \
+	  SDC=$(RELEASE_ECO_DIR)/views.sdc AIM=$(call eco_setting,ECO_HOLD_AIM) OUT=$(RELEASE_ECO_DIR)/input_hold.txt \
+	  $(SIGNOFF_TIMER) -exit flow/input_hold.tcl > $(ECO_LOGS)/6_input_hold.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/6_input_hold.log; exit 1; }
+	grep -E "^Input hold:" $(ECO_LOGS)/6_input_hold.log
+	SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" ODB=$(FLOW_RESULTS)/6_final.odb \
+	  SPEF=$(FLOW_RESULTS)/6_final SDC=constraints/flow.sdc DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  PLATFORM_DIR=$(FLOW_PLATFORM_DIR) SETUP_FLOOR=$(call eco_setting,ECO_SETUP_FLOOR) \
+	  HOLD_MARGIN=$(call stage_setting,HOLD_SLACK_MARGIN) HOLD_LIST=$(RELEASE_ECO_DIR)/input_hold.txt \
+	  HOLD_CELL=$(call eco_setting,ECO_HOLD_CELL) SPARE_MIX=flow/spare_mix.txt \
+	  SPARE_COLUMNS=$(call eco_setting,ECO_SPARE_COLUMNS) SPARE_ROWS=$(call eco_setting,ECO_SPARE_ROWS) \
+	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	  FILL_CELLS="$(call stage_setting,FILL_CELLS)" OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/release_eco.tcl > $(ECO_LOGS)/6_eco.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/6_eco.log; exit 1; }
+	grep -E "^ECO:" $(ECO_LOGS)/6_eco.log
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+	$(call final_outputs,$(ECO_RESULTS),$(RELEASE_ECO_DIR),$(ECO_REPORTS),$(ECO_LOGS))
 	touch $@
 
 # Hold at the fast corner with the nominal capacitance scaled by other factors than the corner's 0.88, a session
@@ -242,9 +294,9 @@ $(FLOW_STAMPS)/final.$(FINAL_HASH): $(FLOW_STAMPS)/eco.$(ECO_HASH)
 # another layout and its nominal SPEF.
 HOLD_SCALES := 0.80 0.84 0.88 0.92 0.95 1.00
 HOLD_SCALING_DIR := $(FLOW_WORK)/hold_scaling
-HOLD_SCALING_DEF ?= $(FLOW_WORK)/final.def
-HOLD_SCALING_SPEF ?= $(FLOW_RESULTS)/6_final_typ.spef
-hold-scaling: final
+HOLD_SCALING_DEF ?= $(FINAL_DEF)
+HOLD_SCALING_SPEF ?= $(FINAL_RESULTS)/6_final_typ.spef
+hold-scaling: release-eco
 	rm -rf $(HOLD_SCALING_DIR) && mkdir -p $(HOLD_SCALING_DIR)
 	printf '%s\n' $(HOLD_SCALES) | xargs -P $(FLOW_THREADS) -n 1 sh -c ' \
 	  LEFS="$(FLOW_LEFS)" DEF=$(HOLD_SCALING_DEF) LIBS="$(FLOW_FAST_LIBS)" SPEF=$(HOLD_SCALING_SPEF) \
@@ -258,30 +310,30 @@ hold-scaling: final
 # OpenROAD picks them on the final layout; then the abstract, a timing view for each corner in a session of its own,
 # netlist and parasitics. The views' constraints leave out the drivers, which would otherwise count in every arc.
 HANDOFF_SDC_ITEMS := func:slow func:typ func:fast shift:slow shift:typ shift:fast views:slow views:fast
-$(FLOW_STAMPS)/views.$(VIEWS_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
+$(FLOW_STAMPS)/views.$(VIEWS_HASH): $(FLOW_STAMPS)/release-eco.$(RELEASE_ECO_HASH)
 	rm -f $(FLOW_STAMPS)/views.*
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for item in $(HANDOFF_SDC_ITEMS); do \
 	  mode=$${item%:*}; corner=$${item#*:}; committed=constraints/$$mode.sdc; views=0; \
 	  if [ $$mode = views ]; then committed=constraints/func.sdc; views=1; fi; \
 	  case $$corner in slow) libs="$(FLOW_SLOW_LIBS)";; typ) libs="$(FLOW_TYP_LIBS)";; fast) libs="$(FLOW_FAST_LIBS)";; esac; \
-	  LIBS="$$libs" LEFS="$(FLOW_LEFS)" DEF=$(FLOW_WORK)/final.def SPEF=$(FLOW_RESULTS)/6_final_$$corner.spef \
+	  LIBS="$$libs" LEFS="$(FLOW_LEFS)" DEF=$(FINAL_DEF) SPEF=$(FINAL_RESULTS)/6_final_$$corner.spef \
 	    SDC=$$committed SDC_NAME=$$committed CORNER=$$corner VIEWS=$$views \
 	    OUT=$(HANDOFF)/$(FLOW_TOP)_$${mode}_$$corner.sdc $(SIGNOFF_TIMER) -exit flow/write_handoff_sdc.tcl \
-	    > $(FLOW_LOGS)/7_sdc_$${mode}_$$corner.log 2>&1 || { tail -5 $(FLOW_LOGS)/7_sdc_$${mode}_$$corner.log; exit 1; }; \
+	    > $(FINAL_LOGS)/7_sdc_$${mode}_$$corner.log 2>&1 || { tail -5 $(FINAL_LOGS)/7_sdc_$${mode}_$$corner.log; exit 1; }; \
 	done
-	ODB=$(FLOW_RESULTS)/6_final.odb LIBS="$(FLOW_SLOW_LIBS)" SPEF=$(FLOW_RESULTS)/6_final_slow.spef \
+	ODB=$(FINAL_RESULTS)/6_final.odb LIBS="$(FLOW_SLOW_LIBS)" SPEF=$(FINAL_RESULTS)/6_final_slow.spef \
 	  SDC=$(HANDOFF)/$(FLOW_TOP)_views_slow.sdc LIB=$(HANDOFF)/$(FLOW_TOP)_slow.lib CORNER=slow \
 	  $(LAYPNR) -exit flow/write_views.tcl
-	ODB=$(FLOW_RESULTS)/6_final.odb LIBS="$(FLOW_FAST_LIBS)" SPEF=$(FLOW_RESULTS)/6_final_fast.spef \
+	ODB=$(FINAL_RESULTS)/6_final.odb LIBS="$(FLOW_FAST_LIBS)" SPEF=$(FINAL_RESULTS)/6_final_fast.spef \
 	  SDC=$(HANDOFF)/$(FLOW_TOP)_views_fast.sdc LIB=$(HANDOFF)/$(FLOW_TOP)_fast.lib CORNER=fast \
 	  $(LAYPNR) -exit flow/write_views.tcl
-	ODB=$(FLOW_RESULTS)/6_final.odb LEF=$(HANDOFF)/$(FLOW_TOP).lef $(LAYPNR) -exit flow/write_lef.tcl
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/$(FLOW_TOP).v
-	for corner in slow typ fast; do cp $(FLOW_RESULTS)/6_final_$$corner.spef $(HANDOFF)/$(FLOW_TOP)_$$corner.spef; done
+	ODB=$(FINAL_RESULTS)/6_final.odb LEF=$(HANDOFF)/$(FLOW_TOP).lef $(LAYPNR) -exit flow/write_lef.tcl
+	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF)/$(FLOW_TOP).v
+	for corner in slow typ fast; do cp $(FINAL_RESULTS)/6_final_$$corner.spef $(HANDOFF)/$(FLOW_TOP)_$$corner.spef; done
 	touch $@
 
 # picture of the final layout, small enough for a README
-layout-image: final
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_WORK)/final.def IMAGE=$(FLOW_WORK)/final.png IMAGE_WIDTH=1000 \
+layout-image: release-eco
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(RELEASE_ECO_DIR)/final.png IMAGE_WIDTH=1000 \
 	  LEFS="$(FLOW_LEFS)" $(LAYOUT_VIEWER) -exit flow/save_image.tcl

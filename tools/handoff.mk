@@ -39,7 +39,7 @@ handoff-sdc-read: views
 	    echo "handoff-sdc-read: FAIL on $$sdc, see $$out.plain.log"; exit 1; fi; \
 	  for kind in layout committed; do \
 	    [ $$kind = layout ] && input=$$sdc || input=$$committed; \
-	    LIBS="$$libs" LEFS="$(FLOW_LEFS)" DEF=$(FLOW_WORK)/final.def SPEF=$(FLOW_RESULTS)/6_final_$$corner.spef \
+	    LIBS="$$libs" LEFS="$(FLOW_LEFS)" DEF=$(FINAL_DEF) SPEF=$(FINAL_RESULTS)/6_final_$$corner.spef \
 	      SDC=$$input FIGURES=$$out.$$kind CONSTRAINTS=$$out.$$kind.sdc $(SIGNOFF_TIMER) \
 	      -exit scripts/handoff_sdc_read.tcl > $$out.$$kind.log 2>&1 \
 	      || { echo "handoff-sdc-read: no slacks of $$input on the final database, see $$out.$$kind.log"; exit 1; }; \
@@ -73,7 +73,7 @@ handoff-sdc-read-bad: views
 	@sed -f tests/cases/handoff_drop_delay.sed $(HANDOFF)/$(FLOW_TOP)_func_slow.sdc > $(HANDOFF_WORK)/bad/drop_delay.sdc
 	@corner=slow; $(handoff_libs); for input in $(HANDOFF_WORK)/bad/drop_delay.sdc constraints/func.sdc; do \
 	  out=$(HANDOFF_WORK)/bad/$$(basename $$input .sdc).database; \
-	  LIBS="$$libs" LEFS="$(FLOW_LEFS)" DEF=$(FLOW_WORK)/final.def SPEF=$(FLOW_RESULTS)/6_final_slow.spef \
+	  LIBS="$$libs" LEFS="$(FLOW_LEFS)" DEF=$(FINAL_DEF) SPEF=$(FINAL_RESULTS)/6_final_slow.spef \
 	    SDC=$$input FIGURES=$$out.figures CONSTRAINTS=$$out.sdc $(SIGNOFF_TIMER) -exit scripts/handoff_sdc_read.tcl \
 	    > $$out.log 2>&1 \
 	    || { echo "handoff-sdc-read-bad: no slacks of $$input, see $$out.log"; exit 1; }; \
@@ -114,7 +114,7 @@ endif
 endif
 
 handoff: views handoff-sdc-read handoff-power power pin-order lef-antenna
-	cp $(FLOW_WORK)/final.gds $(HANDOFF)/$(FLOW_TOP).gds
+	cp $(FINAL_GDS) $(HANDOFF)/$(FLOW_TOP).gds
 	python3 scripts/handoff_readme.py --run="$(RUN)" --commit="$(HANDOFF_COMMIT)" $(HANDOFF)
 
 # the README generator on a folder with an empty power report and a stray constraint file

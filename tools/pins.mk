@@ -12,13 +12,13 @@ PINS_TABLE := $(HANDOFF)/$(FLOW_TOP)_pins.rst
 # pin table of the final DEF into the hand-off, the order check, and the committed copy
 # The views stage empties the hand-off folder, so the table is written after it.
 pin-order: views
-	python3 scripts/check_pin_order.py $(FLOW_WORK)/final.def $(PINS_ORDER) $(FLOW_RESULTS)/6_final.v $(PINS_TABLE)
+	python3 scripts/check_pin_order.py $(FINAL_DEF) $(PINS_ORDER) $(FINAL_RESULTS)/6_final.v $(PINS_TABLE)
 	@cmp -s $(PINS_TABLE) doc/pins.rst || { diff $(PINS_TABLE) doc/pins.rst | head -20; \
 	  echo "pin-order: doc/pins.rst differs from $(PINS_TABLE), make pins-doc writes it again"; exit 1; }
 	@echo "pin-order: doc/pins.rst equals $(PINS_TABLE)"
 
-pins-doc: final
-	python3 scripts/check_pin_order.py $(FLOW_WORK)/final.def $(PINS_ORDER) $(FLOW_RESULTS)/6_final.v doc/pins.rst
+pins-doc: release-eco
+	python3 scripts/check_pin_order.py $(FINAL_DEF) $(PINS_ORDER) $(FINAL_RESULTS)/6_final.v doc/pins.rst
 
 # The same on the placed DEF, whose pins are those of the floorplan. Its table differs from the committed copy in
 # the first line only, which names the DEF.
@@ -48,9 +48,9 @@ pin-order-bad: place
 # The result replaces the views stage's abstract in the hand-off; the check fails on any warning of the LEF reader.
 lef-antenna: views
 	@mkdir -p $(PINS_DIR)
-	ODB=$(FLOW_RESULTS)/6_final.odb LEF=$(PINS_DIR)/$(FLOW_TOP)_abstract.lef $(LAYPNR) -exit flow/write_lef.tcl \
+	ODB=$(FINAL_RESULTS)/6_final.odb LEF=$(PINS_DIR)/$(FLOW_TOP)_abstract.lef $(LAYPNR) -exit flow/write_lef.tcl \
 	  > $(PINS_DIR)/write_lef.log 2>&1 || { cat $(PINS_DIR)/write_lef.log; exit 1; }
-	ODB=$(FLOW_RESULTS)/6_final.odb LEF=$(PINS_DIR)/$(FLOW_TOP)_abstract.lef OUT=$(HANDOFF)/$(FLOW_TOP).lef \
+	ODB=$(FINAL_RESULTS)/6_final.odb LEF=$(PINS_DIR)/$(FLOW_TOP)_abstract.lef OUT=$(HANDOFF)/$(FLOW_TOP).lef \
 	  REPORT=$(PINS_DIR)/antenna.rpt $(LAYPNR) -exit flow/lef_antenna.tcl > $(PINS_DIR)/lef_antenna.log 2>&1; \
 	  status=$$?; if [ $$status -ne 0 ]; then cat $(PINS_DIR)/lef_antenna.log; exit $$status; fi; \
 	  grep -E "^(Antenna|Macro)" $(PINS_DIR)/lef_antenna.log; \
@@ -59,13 +59,13 @@ lef-antenna: views
 # the check on a copy of the hand-off abstract without the areas of scan_in[1], then the same copy filled again
 lef-antenna-bad: lef-antenna
 	@python3 tests/cases/lef_antenna_bad.py $(HANDOFF)/$(FLOW_TOP).lef $(PINS_DIR)/lef_antenna_bad.lef
-	@ODB=$(FLOW_RESULTS)/6_final.odb LEF=$(PINS_DIR)/lef_antenna_bad.lef REPORT=$(PINS_DIR)/lef_antenna_bad.rpt \
+	@ODB=$(FINAL_RESULTS)/6_final.odb LEF=$(PINS_DIR)/lef_antenna_bad.lef REPORT=$(PINS_DIR)/lef_antenna_bad.rpt \
 	  $(LAYPNR) -exit flow/lef_antenna.tcl > $(PINS_DIR)/lef_antenna_bad.log 2>&1; status=$$?; \
 	  grep -E "^(Antenna|  )" $(PINS_DIR)/lef_antenna_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "lef-antenna-bad: the check passed a pin without antenna areas"; exit 1; fi; \
 	  grep -q "first: pin scan_in\[1\] has neither ANTENNAGATEAREA nor ANTENNADIFFAREA$$" \
 	    $(PINS_DIR)/lef_antenna_bad.log || { echo "lef-antenna-bad: the check failed for another reason"; exit 1; }
-	@ODB=$(FLOW_RESULTS)/6_final.odb LEF=$(PINS_DIR)/lef_antenna_bad.lef OUT=$(PINS_DIR)/lef_antenna_filled.lef \
+	@ODB=$(FINAL_RESULTS)/6_final.odb LEF=$(PINS_DIR)/lef_antenna_bad.lef OUT=$(PINS_DIR)/lef_antenna_filled.lef \
 	  REPORT=$(PINS_DIR)/lef_antenna_filled.rpt $(LAYPNR) -exit flow/lef_antenna.tcl \
 	  > $(PINS_DIR)/lef_antenna_filled.log 2>&1 || { cat $(PINS_DIR)/lef_antenna_filled.log; exit 1; }
 	@cmp -s <(tail -n +2 $(PINS_DIR)/lef_antenna_filled.lef) <(tail -n +2 $(HANDOFF)/$(FLOW_TOP).lef) || { \
@@ -79,9 +79,9 @@ input_antenna = rm -rf $(PINS_DIR)/$(1) && mkdir -p $(PINS_DIR)/$(1) && \
   ODB=$(2) WORK=$(PINS_DIR)/$(1) TABLE=$(PINS_DIR)/$(1).rst $(LAYPNR) -exit flow/input_antenna.tcl \
   > $(PINS_DIR)/$(1).log 2>&1
 
-input-antenna: final
+input-antenna: release-eco
 	@mkdir -p $(PINS_DIR)
-	@$(call input_antenna,input_antenna,$(FLOW_RESULTS)/6_final.odb); status=$$?; \
+	@$(call input_antenna,input_antenna,$(FINAL_RESULTS)/6_final.odb); status=$$?; \
 	  grep -E "^(Input antenna|Error)" $(PINS_DIR)/input_antenna.log || tail -5 $(PINS_DIR)/input_antenna.log; \
 	  exit $$status
 	@cmp -s $(INPUT_ANTENNA_TABLE) doc/input_antenna.rst || { \
@@ -89,17 +89,17 @@ input-antenna: final
 	  echo "input-antenna: doc/input_antenna.rst differs from the table, make input-antenna-doc writes it again"; exit 1; }
 	@echo "input-antenna: doc/input_antenna.rst equals $(INPUT_ANTENNA_TABLE)"
 
-input-antenna-doc: final
+input-antenna-doc: release-eco
 	@mkdir -p $(PINS_DIR)
-	@$(call input_antenna,input_antenna,$(FLOW_RESULTS)/6_final.odb); status=$$?; \
+	@$(call input_antenna,input_antenna,$(FINAL_RESULTS)/6_final.odb); status=$$?; \
 	  grep -E "^(Input antenna|Error)" $(PINS_DIR)/input_antenna.log || tail -5 $(PINS_DIR)/input_antenna.log; \
 	  exit $$status
 	cp $(INPUT_ANTENNA_TABLE) doc/input_antenna.rst
 
 # the check on a copy of the final database without the diode of ring_load
-input-antenna-bad: final
+input-antenna-bad: release-eco
 	@mkdir -p $(PINS_DIR)
-	@ODB=$(FLOW_RESULTS)/6_final.odb BAD_ODB=$(PINS_DIR)/input_antenna_bad.odb $(LAYPNR) -exit \
+	@ODB=$(FINAL_RESULTS)/6_final.odb BAD_ODB=$(PINS_DIR)/input_antenna_bad.odb $(LAYPNR) -exit \
 	  tests/cases/input_antenna_bad.tcl > $(PINS_DIR)/input_antenna_bad_db.log 2>&1 || { \
 	  tail -5 $(PINS_DIR)/input_antenna_bad_db.log; exit 1; }
 	@$(call input_antenna,input_antenna_bad,$(PINS_DIR)/input_antenna_bad.odb); status=$$?; \
