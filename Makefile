@@ -1,7 +1,8 @@
 # ati_engine: RTL to GDS and sign-off
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
-SIGNOFF_CONFIG := signoff/ati_engine.toml
+SIGNOFF_CONFIG := signoff/ati_engine_eco.toml
+BASE_SIGNOFF_CONFIG := signoff/ati_engine.toml
 SIGNOFF_FLAGS ?=
 
 help:
@@ -38,14 +39,14 @@ check-scripts:
 	  echo "The gating-share check passed a netlist below its bound"; exit 1; fi
 
 # share of flops behind clock gates in the final netlist
-FINAL_NETLIST := build/flow/results/ihp-sg13g2/ati_engine/base/6_final.v
-gating: final
+FINAL_NETLIST := build/flow/results/ihp-sg13g2/ati_engine/release_eco/6_final.v
+gating: release-eco
 	python3 scripts/gating_share.py $(FINAL_NETLIST) $(GATING_LIB)
 
 # constraints and taps on the placed layout
 PLACED_DEF := build/flow/results/ihp-sg13g2/ati_engine/base/3_3_place_gp.def
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(BASE_SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # everything from a clean checkout: layout to GDS, hand-off views, full sign-off, then the own checks and the
 # hand-off folder
@@ -58,7 +59,7 @@ endif
 OWN_CHECKS := checks gating sim-verilator sim-assert handoff handoff-sdc-read-bad lef-antenna-bad input-antenna \
   input-antenna-bad
 
-signoff: final views layout-image
+signoff: release-eco views layout-image
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/ati_engine; \
 	  status=$$?; $(MAKE) --no-print-directory $(OWN_CHECKS) RUN=$(RUN) || status=1; exit $$status
 

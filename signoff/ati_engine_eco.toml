@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/ati_engine.v"
-def = "build/flow/eco/final.def"
-gds = "build/flow/eco/final.gds"
+def = "build/flow/release_eco/final.def"
+gds = "build/flow/release_eco/final.gds"
 
 # release 1.2 is an ECO on the routed layout of release 1.1
 [frozen]
