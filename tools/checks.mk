@@ -37,7 +37,8 @@ CHECK_PACKAGES := $(filter %_pkg.sv,$(RTL_FILES))
 CHECK_SIM = timeout $(CHECK_SECONDS) poppy sim +define+FUNCTIONAL -nospecify --threads $(CHECK_THREADS) \
   $(CHECK_CELL_MODELS)/sg13g2_udp.v -v $(CHECK_CELL_MODELS)/sg13g2_stdcell.v $(CHECK_MACROS)
 
-.PHONY: xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad scan-shift scan-shift-bad scan-shift-placed power power-bad checks checks-bad
+.PHONY: xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad scan-shift scan-shift-bad scan-shift-placed power power-bad checks checks-bad \
+  power-split
 
 checks: xcheck xcheck-netlist scan-shift power
 checks-bad: xcheck-bad xcheck-netlist-bad scan-shift-bad power-bad
@@ -153,3 +154,12 @@ power-bad:
 	  tests/cases/power_bad/idle.rpt; then echo "power-bad: the power check passed shares above their bounds"; exit 1; \
 	else test $$? -eq 1 || { echo "power-bad: the reports could not be read"; exit 1; }; fi
 	@echo "power-bad: failed as it must"
+
+# full-load power of every instance, and its split by cell class and by unit
+power-split: power
+	@LEFS="$(FLOW_LEFS)" LIBS="$(FLOW_TYP_LIBS)" DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC=constraints/func.sdc \
+	  SCOPE=$(POWER_SCOPE) SAIF=$(POWER_DIR)/workload.pins.saif OUT=$(POWER_DIR)/workload.instances.txt \
+	  $(LAYPNR) -exit scripts/instance_power.tcl > $(POWER_DIR)/workload.instances.log 2>&1 \
+	  || { echo "power-split: no instance powers, see $(POWER_DIR)/workload.instances.log"; exit 1; }
+	@python3 scripts/power_split.py $(POWER_DIR)/workload.instances.txt $(CHECK_NETLIST) $(firstword $(FLOW_TYP_LIBS)) \
+	  | tee $(POWER_DIR)/workload.split.txt; exit $${PIPESTATUS[0]}

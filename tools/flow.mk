@@ -284,8 +284,8 @@ $(FLOW_STAMPS)/release-eco.$(RELEASE_ECO_HASH): $(FLOW_STAMPS)/final.$(FINAL_HAS
 	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/release_eco.tcl > $(ECO_LOGS)/6_eco.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/6_eco.log; exit 1; }
 	grep -E "^ECO:" $(ECO_LOGS)/6_eco.log
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+	for sdc in 6_1_fill 6_final; do cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$sdc.sdc; done
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(call final_outputs,$(ECO_RESULTS),$(RELEASE_ECO_DIR),$(ECO_REPORTS),$(ECO_LOGS))
 	touch $@
 
