@@ -11,6 +11,7 @@ help:
 	@echo "make ci         the checks that CI runs on every landing"
 	@echo "make signoff    everything from a clean checkout to GDS, full sign-off, own checks, hand-off (RUN=name)"
 	@echo "make checks     own checks: four-state reset, scan shift, power at three loads (checks-bad: their failing cases)"
+	@echo "make spare-check  spare cells of the ECO layout, FINAL_DEF=... (spare-check-bad: its failing case)"
 
 # generated tables
 tables: rtl/ati_tables_pkg.sv doc/tables.rst
@@ -48,6 +49,30 @@ PLACED_DEF := build/flow/results/ihp-sg13g2/ati_engine/base/3_3_place_gp.def
 early: place
 	signoff run $(BASE_SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
+# spare-cell clusters of the ECO layout: full, compact, tied low, within reach of every standard cell
+FINAL_DEF ?= build/flow/eco/final.def
+SPARE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SPARE_MIX := flow/spare_mix.txt
+SPARE_DIR := build/spares
+spare_check = python3 scripts/check_spares.py $(1) $(SPARE_LEF) $(SPARE_MIX)
+
+spare-check:
+	@mkdir -p $(SPARE_DIR)
+	$(call spare_check,$(FINAL_DEF)) --table $(SPARE_DIR)/spare_cells.rst
+
+# the same on a copy without one cluster and with another short of its sg13g2_xor2_1
+spare-check-bad:
+	@mkdir -p $(SPARE_DIR)
+	@python3 tests/cases/spares_bad.py $(FINAL_DEF) $(SPARE_DIR)/spares_bad.def | tee $(SPARE_DIR)/spares_bad.case
+	@$(call spare_check,$(SPARE_DIR)/spares_bad.def) > $(SPARE_DIR)/spares_bad.log; status=$$?; \
+	  grep FAIL $(SPARE_DIR)/spares_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "spare-check-bad: the check passed a layout short of a cluster"; exit 1; fi; \
+	  short=$$(sed -n 's/.*cluster \([0-9]*\) without its sg13g2_xor2_1$$/\1/p' $(SPARE_DIR)/spares_bad.case); \
+	  grep -q "FAIL cluster $$short lacks 1 sg13g2_xor2_1$$" $(SPARE_DIR)/spares_bad.log \
+	  && grep -q "FAIL [0-9]* standard cells lie beyond 200 um of a full cluster" $(SPARE_DIR)/spares_bad.log \
+	  || { echo "spare-check-bad: the check failed for another reason, see $(SPARE_DIR)/spares_bad.log"; exit 1; }
+	@echo "spare-check-bad: failed as it must"
+
 # everything from a clean checkout: layout to GDS, hand-off views, full sign-off, then the own checks and the
 # hand-off folder
 # The run's name goes into the hand-off folder's README (make signoff RUN=r10).
@@ -68,7 +93,7 @@ ci: check-tables check-scripts function-ci flow-ci check-floorplan-bad placed-ch
   sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad phase-unit phase-unit-bad \
   sim-assert tail-clutter-bad
 
-.PHONY: help tables check-tables bench function-ci check-scripts early gating signoff ci
+.PHONY: help tables check-tables bench function-ci check-scripts early gating spare-check spare-check-bad signoff ci
 
 -include tools/flow.mk
 -include tools/units.mk
