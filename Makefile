@@ -63,7 +63,8 @@ spare-check:
 # the same on a copy without one cluster and with another short of its sg13g2_xor2_1
 spare-check-bad:
 	@mkdir -p $(SPARE_DIR)
-	@python3 tests/cases/spares_bad.py $(FINAL_DEF) $(SPARE_DIR)/spares_bad.def | tee $(SPARE_DIR)/spares_bad.case
+	@python3 tests/cases/spares_bad.py $(FINAL_DEF) $(SPARE_DIR)/spares_bad.def > $(SPARE_DIR)/spares_bad.case; \
+	  status=$$?; cat $(SPARE_DIR)/spares_bad.case; exit $$status
 	@$(call spare_check,$(SPARE_DIR)/spares_bad.def) > $(SPARE_DIR)/spares_bad.log; status=$$?; \
 	  grep FAIL $(SPARE_DIR)/spares_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "spare-check-bad: the check passed a layout short of a cluster"; exit 1; fi; \
