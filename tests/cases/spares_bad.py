@@ -12,8 +12,8 @@ SPARE_CELL = re.compile(r"^\s*- (spare_(\d\d)_\d+) (\S+) .*\+ (?:PLACED|FIXED) \
 CELL = re.compile(r"^\s*- (\S+) (sg13g2_\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
 FILL_PREFIXES = ("sg13g2_fill_", "sg13g2_decap_")
 TAKEN = "sg13g2_xor2_1"
-RADIUS = 200000
-MARGIN = 20000
+RADIUS_UM = 200
+MARGIN_UM = 20
 
 
 def section(lines, name):
@@ -25,6 +25,8 @@ def section(lines, name):
 def main():
     source, target = sys.argv[1:3]
     lines = open(source).read().splitlines(keepends=True)
+    dbu = next(int(line.split()[3]) for line in lines if line.startswith("UNITS DISTANCE MICRONS"))
+    radius, margin = RADIUS_UM * dbu, MARGIN_UM * dbu
     first, last = section(lines, "COMPONENTS")
 
     # clusters and standard cells, both by their placement origins
@@ -52,7 +54,7 @@ def main():
     alone = defaultdict(int)
     for x, y in cells:
         reach = sorted((abs(x - cx) + abs(y - cy), number) for number, (cx, cy) in centres.items())
-        if reach[0][0] <= RADIUS - MARGIN and reach[1][0] > RADIUS + MARGIN:
+        if reach[0][0] <= radius - margin and reach[1][0] > radius + margin:
             alone[reach[0][1]] += 1
     if not alone:
         print(f"spares_bad: every standard cell of {source} is within reach of two clusters")
