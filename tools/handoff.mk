@@ -129,3 +129,54 @@ handoff-readme-bad:
 	  && grep -q "func.sdc is not a hand-off file" $(HANDOFF_WORK)/readme_bad.log \
 	  || { echo "handoff-readme-bad: the generator failed for another reason"; exit 1; }
 	@echo "handoff-readme-bad: failed as it must"
+
+# Hold of every input port at the fast corner, timed in openroad on a layout with the views' constraints, and the
+# table of the stream inputs with the fast view's figures. The margin is the hold repair's, which the release 1.2 ECO
+# aimed at with 0.02 ns more for its rerouted wires (Design review, row E2).
+INPUT_HOLD_MARGIN := 0.03
+INPUT_HOLD_DIR := $(HANDOFF_WORK)/input_hold
+INPUT_HOLD_TABLE := $(INPUT_HOLD_DIR)/input_hold.rst
+input_hold = rm -f $(INPUT_HOLD_DIR)/$(1).* && mkdir -p $(INPUT_HOLD_DIR) && \
+  sed '/^set_driving_cell/d' constraints/func.sdc > $(INPUT_HOLD_DIR)/views.sdc && \
+  { [ -n "$(SIGNOFF_TIMER)" ] || { echo "Input hold: ERROR, no openroad on the path"; exit 1; }; } && \
+  LIBS="$(FLOW_FAST_LIBS)" LEFS="$(FLOW_LEFS)" DEF=$(2) SPEF=$(3) SDC=$(INPUT_HOLD_DIR)/views.sdc \
+    FIGURES=$(INPUT_HOLD_DIR)/$(1).txt $(SIGNOFF_TIMER) -exit scripts/input_hold_slacks.tcl \
+    > $(INPUT_HOLD_DIR)/$(1).log 2>&1 \
+  || { tail -5 $(INPUT_HOLD_DIR)/$(1).log; \
+    echo "Input hold: ERROR, no slacks of $(2), see $(INPUT_HOLD_DIR)/$(1).log"; exit 1; }; \
+  python3 scripts/input_hold_table.py --figures $(INPUT_HOLD_DIR)/$(1).txt --sdc $(INPUT_HOLD_DIR)/views.sdc \
+    --margin $(INPUT_HOLD_MARGIN) --spef $(3) --table $(INPUT_HOLD_DIR)/$(1).rst $(4)
+
+# the final layout with the fast view's figures, and the layout of release 1.1 without them
+INPUT_HOLD_SPEF := $(FINAL_RESULTS:$(CURDIR)/%=%)/6_final_fast.spef
+INPUT_HOLD_VIEW := --lib $(HANDOFF:$(CURDIR)/%=%)/$(FLOW_TOP)_fast.lib \
+  --handoff-sdc $(HANDOFF:$(CURDIR)/%=%)/$(FLOW_TOP)_views_fast.sdc
+INPUT_HOLD_FINAL = $(call input_hold,input_hold,$(FINAL_DEF:$(CURDIR)/%=%),$(INPUT_HOLD_SPEF),$(INPUT_HOLD_VIEW))
+INPUT_HOLD_BASE_SPEF := $(FLOW_RESULTS:$(CURDIR)/%=%)/6_final_fast.spef
+INPUT_HOLD_BASE = $(call input_hold,input_hold_bad,$(FLOW_WORK:$(CURDIR)/%=%)/final.def,$(INPUT_HOLD_BASE_SPEF),)
+
+.PHONY: input-hold input-hold-doc input-hold-bad
+
+input-hold: views
+	@$(INPUT_HOLD_FINAL)
+	@cmp -s $(INPUT_HOLD_TABLE) doc/input_hold.rst || { diff $(INPUT_HOLD_TABLE) doc/input_hold.rst | head -20; \
+	  echo "input-hold: doc/input_hold.rst differs from the table, make input-hold-doc writes it again"; exit 1; }
+	@echo "input-hold: doc/input_hold.rst equals $(INPUT_HOLD_TABLE)"
+
+input-hold-doc: views
+	@$(INPUT_HOLD_FINAL)
+	cp $(INPUT_HOLD_TABLE) doc/input_hold.rst
+
+# The check on the layout of release 1.1, where s_axis_tdata[46] keeps about 0.002 ns and must be named first. The
+# views of that layout are not built, so its table has no view figures.
+input-hold-bad: final
+	@mkdir -p $(INPUT_HOLD_DIR)
+	@( $(INPUT_HOLD_BASE) ) > $(INPUT_HOLD_DIR)/bad.log 2>&1; status=$$?; \
+	  cat $(INPUT_HOLD_DIR)/bad.log; \
+	  if [ $$status -eq 0 ]; then echo "input-hold-bad: the check passed the layout of release 1.1"; exit 1; fi; \
+	  grep -q "^Input hold: FAIL, [0-9]* of [0-9]* timed inputs under [0-9.]* ns, 0 other problems$$" \
+	    $(INPUT_HOLD_DIR)/bad.log \
+	  && sed -n 2p $(INPUT_HOLD_DIR)/bad.log \
+	    | grep -q "^  s_axis_tdata\[46\] +0\.00[0-2][0-9] ns at u_stream_in\.skid_data\[46\]" \
+	  || { echo "input-hold-bad: the check failed for another reason"; exit 1; }
+	@echo "input-hold-bad: failed as it must"
