@@ -50,18 +50,17 @@ early: place
 	signoff run $(BASE_SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # spare-cell clusters of the ECO layout: full, compact, tied low, within reach of every standard cell
-FINAL_DEF ?= build/flow/eco/final.def
 SPARE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SPARE_MIX := flow/spare_mix.txt
 SPARE_DIR := build/spares
 spare_check = python3 scripts/check_spares.py $(1) $(SPARE_LEF) $(SPARE_MIX)
 
-spare-check:
+spare-check: release-eco
 	@mkdir -p $(SPARE_DIR)
 	$(call spare_check,$(FINAL_DEF)) --table $(SPARE_DIR)/spare_cells.rst
 
 # the same on a copy without one cluster and with another short of its sg13g2_xor2_1
-spare-check-bad:
+spare-check-bad: release-eco
 	@mkdir -p $(SPARE_DIR)
 	@python3 tests/cases/spares_bad.py $(FINAL_DEF) $(SPARE_DIR)/spares_bad.def > $(SPARE_DIR)/spares_bad.case; \
 	  status=$$?; cat $(SPARE_DIR)/spares_bad.case; exit $$status
@@ -83,7 +82,7 @@ $(error make signoff needs a run name, as in make signoff RUN=r10)
 endif
 endif
 OWN_CHECKS := checks gating sim-verilator sim-assert handoff handoff-sdc-read-bad lef-antenna-bad input-antenna \
-  input-antenna-bad input-hold input-hold-bad
+  input-antenna-bad input-hold input-hold-bad spare-check spare-check-bad
 
 signoff: release-eco views layout-image
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/ati_engine; \

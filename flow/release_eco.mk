@@ -1,8 +1,10 @@
 # ECO of release 1.2 on the routed layout of release 1.1
 
-# Power recovery by sizing leaves 0.10 ns of setup at the slow corner: room for one spare gate and its wires in a
-# later metal-only fix, and for the change of the rerouted nets' parasitics.
-export ECO_SETUP_FLOOR = 0.10
+# Power recovery by sizing must leave 0.25 ns of setup at the slow corner after extraction, room for a later metal
+# fix with a spare gate about 60 um away (derived in the plan). It aims 0.03 ns higher, because rerouting the
+# changed nets took 0.020 to 0.025 ns in the first ECO layouts. The repair takes itself back where it ends under its
+# aim, as it did at 0.30 ns.
+export ECO_SETUP_FLOOR = 0.28
 
 # Inputs whose hold slack in the timing views' setting (no driving cells, fast corner) is under the repair's margin
 # of 0.03 ns plus 0.02 ns for the rerouted wires get a delay cell in front of the register.

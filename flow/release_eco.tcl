@@ -39,16 +39,132 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# delay cells on input paths short of hold in the setting of the timing views
+set count 0
+set file [open $::env(HOLD_LIST)]
+foreach line [split [string trim [read $file]] \n] {
+  lassign $line port pin slack
+  set load [get_pins -quiet $pin]
+  if {[llength $load] != 1} {
+    error "Input hold list: no single pin $pin"
+  }
+  set register [$block findInst [file dirname $pin]]
+  lassign [$register getLocation] x y
+  insert_buffer -buffer_cell $::env(HOLD_CELL) -load_pins $load -location [list [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}]] -buffer_name input_hold_$count -net_name input_hold_$count
+  incr count
+}
+close $file
+puts "ECO: $count delay cells on input paths, [figures]"
+
 # power recovery
-# Sizing gives the slack above the floor to power. Clock tree cells and registers' names stay as they are.
-repair_timing -recover_power 100 -setup_margin $setup_floor -skip_vt_swap
-puts "ECO: after power recovery, [figures]"
+# The router's own recovery overshoots its aim near the worst path and then takes itself back (RSZ-9930 at 0.28
+# and 0.30 ns), so cells are stepped down here one size at a time. A step stays where every pin of the cell keeps
+# the setup aim, neither the cell nor the drivers of its inputs lose hold below the margin, and no slew, load or
+# fanout limit breaks. Clock tree cells and cells without a smaller size stay as they are.
+set sizes {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(sg13g2_.*)_(\d+)$} [$master getName] -> family size]
+        && [$master getName] ni $::env(DONT_USE_CELLS)} {
+      dict lappend sizes $family $size
+    }
+  }
+}
+
+proc smaller {name} {
+  global sizes
+  if {![regexp {^(sg13g2_.*)_(\d+)$} $name -> family size] || ![dict exists $sizes $family]} {
+    return ""
+  }
+  set best ""
+  foreach other [dict get $sizes $family] {
+    if {$other < $size && ($best eq "" || $other > $best)} {
+      set best $other
+    }
+  }
+  expr {$best eq "" ? "" : "${family}_$best"}
+}
+
+proc pin_of {iterm} {
+  get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc slacks {inst} {
+  set setup 1e9
+  set hold 1e9
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [list [pin_of $iterm]]
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend pins [pin_of $driver]
+      }
+    } else {
+      set setup [expr {min($setup, [get_property [pin_of $iterm] slack_max])}]
+    }
+    foreach pin $pins {
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+    if {[$iterm isInputSignal]} {
+      set setup [expr {min($setup, [get_property [pin_of $iterm] slack_max])}]
+    }
+  }
+  list $setup $hold
+}
+
+set electrical_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+  [sta::max_fanout_violation_count]]
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED" || [smaller [[$inst getMaster] getName]] eq ""} {
+    continue
+  }
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [sta::is_clock [pin_of $iterm]]} {
+      set clocked 1
+    }
+  }
+  if {!$clocked} {
+    lappend candidates $inst
+  }
+}
+set stepped 0
+foreach inst $candidates {
+  while {[set next [smaller [[$inst getMaster] getName]]] ne ""} {
+    set old [$inst getMaster]
+    lassign [slacks $inst] setup_before hold_before
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    lassign [slacks $inst] setup hold
+    set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+      [sta::max_fanout_violation_count]]
+    if {$setup < $setup_floor || $hold < min($hold_margin, $hold_before) || $electrical ne $electrical_before} {
+      $inst swapMaster $old
+      break
+    }
+    incr stepped
+  }
+}
+set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+  [sta::max_fanout_violation_count]]
+if {$electrical ne $electrical_before} {
+  error "Power recovery: slew, capacitance and fanout violations went from $electrical_before to $electrical"
+}
+puts "ECO: power recovery, [llength $candidates] cells above the smallest size, $stepped steps down, [figures]"
 
 # The repair may shift cells: each goes back to its place, and one that came out wider keeps its size only where
 # its row has room there.
-proc row_spans {block} {
+proc row_spans {block {only {}}} {
   set spans {}
   foreach inst [$block getInsts] {
+    if {$only ne {} && ![dict exists $only [$inst getName]]} {
+      continue
+    }
     set box [$inst getBBox]
     dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
   }
@@ -67,7 +183,7 @@ proc fits {inst spans} {
   }
   return 1
 }
-proc keep_in_place {block start} {
+proc put_back {block start} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start $name]} {
@@ -76,7 +192,13 @@ proc keep_in_place {block start} {
       $inst setLocation $x $y
     }
   }
-  set spans [row_spans $block]
+}
+
+# A swap of masters keeps the origin, which for a mirrored cell is not its lower left corner, so every cell is put
+# back again after the swaps.
+proc keep_in_place {block start} {
+  put_back $block $start
+  set spans [row_spans $block $start]
   set reverted 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -94,34 +216,24 @@ proc keep_in_place {block start} {
       incr reverted
     }
   }
+  put_back $block $start
   return $reverted
 }
 puts "ECO: [keep_in_place $block $start] wider cells without room sized back"
 
+# Sizing cells back can leave paths under the floor. Setup repair then mends them, and its own wider cells go
+# through the same test, for at most three rounds.
+for {set round 0} {$round < 3 && [worst_slack -max -corner slow] < $setup_floor} {incr round} {
+  repair_timing -setup -setup_margin $setup_floor -skip_buffer_removal -skip_placing_again
+  puts "ECO: setup round [expr {$round + 1}], [figures], [keep_in_place $block $start] wider cells sized back"
+}
+
 # Every cell of the start is held in place from here on.
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-
-# delay cells on input paths short of hold in the setting of the timing views
-set count 0
-set file [open $::env(HOLD_LIST)]
-foreach line [split [string trim [read $file]] \n] {
-  lassign $line port pin slack
-  set load [get_pins -quiet $pin]
-  if {[llength $load] != 1} {
-    error "Input hold list: no single pin $pin"
-  }
-  set register [$block findInst [file dirname $pin]]
-  lassign [$register getLocation] x y
-  insert_buffer -buffer_cell $::env(HOLD_CELL) -load_pins $load -location [list [expr {$x / double($dbu)}] \
-    [expr {$y / double($dbu)}]] -buffer_name input_hold_$count -net_name input_hold_$count
-  incr count
-}
-close $file
-puts "ECO: $count delay cells on input paths, [figures]"
 
 # Hold repair in the flow's own setting, only for ends under the margin: the layout of 1.1 meets it, and the
 # repair would otherwise pad narrow ends beyond it.
@@ -197,9 +309,9 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
-# Each cluster's cells go, largest first, to the free sites nearest its place, in the rows up to six above and
-# below, away from the macros' halos and the partial placement blockages. One tie-low cell holds every input of the cluster; the outputs stay open.
-# The tie-high cell is a free constant for a later fix.
+# Each cluster's cells go, largest first, to the free sites nearest its centre, away from the macros' halos and the
+# partial placement blockages. One tie-low cell holds every input of the cluster, and the outputs stay open. The
+# tie-high cell is a free constant for a later fix.
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set halo 5.0
@@ -214,14 +326,14 @@ foreach blockage [$block getBlockages] {
 }
 set spans [row_spans $block]
 
-proc free_place {x y width} {
-  global block dbu spans keepouts site_width row_height
+proc free_place {spans x y width reach} {
+  global block dbu keepouts site_width row_height
   set best {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     set row_y [expr {[$box yMin] / double($dbu)}]
     set dy [expr {abs($row_y + $row_height / 2 - $y)}]
-    if {$dy > 6.5 * $row_height} {
+    if {$dy > $reach} {
       continue
     }
     set row_x0 [expr {[$box xMin] / double($dbu)}]
@@ -248,7 +360,7 @@ proc free_place {x y width} {
         set spot [expr {$row_x0 + ceil(($spot - $row_x0) / $site_width - 1e-6) * $site_width}]
         if {$spot + $width <= $right + 1e-6} {
           set cost [expr {abs($spot + $width / 2 - $x) + $dy}]
-          if {$best eq {} || $cost < [lindex $best 0]} {
+          if {$cost <= $reach && ($best eq {} || $cost < [lindex $best 0])} {
             set best [list $cost $spot $row]
           }
         }
@@ -256,32 +368,68 @@ proc free_place {x y width} {
       set left [expr {max($left, $x1)}]
     }
   }
-  if {$best eq {}} {
-    error "No free site for a spare cell near $x $y"
-  }
-  return [lrange $best 1 2]
+  return $best
 }
 
+# Each cluster's whole mix must fit within 20 um (Manhattan) of one centre. The centre is the grid place or, where
+# that is too crowded, the nearest point in steps of 10 um that has room, up to half a pitch away.
 set by_width [lsort -command {apply {{a b} {
   expr {[[[ord::get_db] findMaster $b] getWidth] - [[[ord::get_db] findMaster $a] getWidth]}
 }}} $mix]
+set cluster_reach 20.0
+set offsets {}
+for {set dx [expr {-int($pitch_x / 20) * 10}]} {$dx <= $pitch_x / 2} {incr dx 10} {
+  for {set dy [expr {-int($pitch_y / 20) * 10}]} {$dy <= $pitch_y / 2} {incr dy 10} {
+    lappend offsets [list [expr {abs($dx) + abs($dy)}] $dx $dy]
+  }
+}
+set offsets [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $offsets]]]
+
+proc fit_cluster {x y} {
+  global spans by_width cluster_reach dbu
+  set local $spans
+  set spots {}
+  foreach master_name $by_width {
+    set master [[ord::get_db] findMaster $master_name]
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set found [free_place $local $x $y $width $cluster_reach]
+    if {$found eq {}} {
+      return {}
+    }
+    lassign $found cost spot row
+    set x0 [expr {round($spot * $dbu)}]
+    set row_y [[$row getBBox] yMin]
+    dict lappend local $row_y [list $x0 [expr {$x0 + [$master getWidth]}] spare]
+    lappend spots [list $master $x0 $row]
+  }
+  return [list $local $spots]
+}
+
 set cluster 0
 foreach place $places {
   lassign $place x y
+  set fit {}
+  foreach offset $offsets {
+    lassign $offset distance dx dy
+    set fit [fit_cluster [expr {$x + $dx}] [expr {$y + $dy}]]
+    if {$fit ne {}} {
+      break
+    }
+  }
+  if {$fit eq {}} {
+    error "No room for spare cluster $cluster near $x $y"
+  }
+  lassign $fit spans spots
   set tag [format %02d $cluster]
   set low [odb::dbNet_create $block spare_${tag}_low]
   set cells {}
   set index 0
-  foreach master_name $by_width {
-    set master [[ord::get_db] findMaster $master_name]
-    set width [expr {[$master getWidth] / double($dbu)}]
-    lassign [free_place $x $y $width] spot row
+  foreach spot $spots {
+    lassign $spot master x0 row
     set inst [odb::dbInst_create $block $master spare_${tag}_$index]
     $inst setOrient [$row getOrient]
-    $inst setLocation [expr {round($spot * $dbu)}] [[$row getBBox] yMin]
+    $inst setLocation $x0 [[$row getBBox] yMin]
     $inst setPlacementStatus PLACED
-    set box [$inst getBBox]
-    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
     lappend cells $inst
     incr index
   }
