@@ -61,7 +61,9 @@ puts "ECO: $count delay cells on input paths, [figures]"
 # The router's own recovery overshoots its aim near the worst path and then takes itself back (RSZ-9930 at 0.28
 # and 0.30 ns), so cells are stepped down here one size at a time. A step stays where every pin of the cell keeps
 # the setup aim, neither the cell nor the drivers of its inputs lose hold below the margin, and no slew, load or
-# fanout limit breaks. Clock tree cells and cells without a smaller size stay as they are.
+# fanout limit breaks. Clock tree cells, drivers of SRAM pins and cells without a smaller size stay as they are.
+# The SRAMs' data pins allow 0.595 ns of slew at the slow corner, and after routing, downsized drivers of A_DIN
+# reached 0.66 ns where this session's estimate stayed within the limit.
 set sizes {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -124,13 +126,24 @@ foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED" || [smaller [[$inst getMaster] getName]] eq ""} {
     continue
   }
-  set clocked 0
+  set skip 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [sta::is_clock [pin_of $iterm]]} {
-      set clocked 1
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[sta::is_clock [pin_of $iterm]]} {
+      set skip 1
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      foreach load [$net getITerms] {
+        if {[[[$load getInst] getMaster] getType] eq "BLOCK"} {
+          set skip 1
+        }
+      }
     }
   }
-  if {!$clocked} {
+  if {!$skip} {
     lappend candidates $inst
   }
 }
