@@ -46,7 +46,7 @@ def instances(path):
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
     found = []
-    pattern = re.compile(r"(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((\s*\..*?)\)\s*;", re.S)
+    pattern = re.compile(r"(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((\s*\..*?|\s*)\)\s*;", re.S)
     for match in pattern.finditer(text):
         cell, inst, body = match[1], _name(match[2]), match[3]
         if cell in ("module", "input", "output", "wire", "inout", "assign", "reg"):

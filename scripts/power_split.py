@@ -88,6 +88,8 @@ def main():
             continue
         if clocked:
             group, unit = "clock network", "clock network"
+        elif name.startswith("spare_"):
+            group, unit = "spare cells", "spare cells"
         elif cells.get(cell, {}).get("ff"):
             group, unit = "registers", unit_of(name)
         else:
