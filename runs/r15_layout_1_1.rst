@@ -14,7 +14,7 @@ figure                                 release 1.0 (r13)           d58ef38      
 =====================================  ==========================  ======================  ======================
 cells at synthesis, with the macros    46,088                      35,258                  33,839
 core (um)                              2245.44 x 1122.66           2078.88 x 1039.50       2071.68 x 1035.72
-die (um2)                              2,572,293                   not kept                2,193,124
+die (um2)                              2,572,293                   not kept                2,193,145
 setup, func, slow (ns)                 +0.765                      +0.389                  +0.297
 hold, fast (ns)                        +0.116                      +0.122                  +0.129
 hold buffers added after routing       1,173                       637                     1,028

@@ -73,7 +73,7 @@ Against release 1.0
 figure                                   release 1.0 (r11, r13)      r16
 =======================================  ==========================  ==========================
 standard cells at synthesis              46,082                      33,833
-die (um2)                                2,572,293                   2,193,124
+die (um2)                                2,572,293                   2,193,145
 standard-cell area, placed (um2)         904,168                     688,449
 setup, slow (ns)                         +0.765                      +0.360
 hold, fast (ns)                          +0.116                      +0.035

@@ -32,7 +32,7 @@ figure                                specification or job              r18     
 setup, worst, slow                    0 or more                         +0.360 ns             +0.765 ns
 hold, worst, fast                     0 or more                         +0.035 ns             +0.116 ns
 static IR drop                        3% per rail                       0.082%                0.081%
-die area                              2,572,300 um2 at most             2,193,124 um2         2,572,293 um2
+die area                              2,572,300 um2 at most             2,193,145 um2         2,572,293 um2
 cells at synthesis                    38,000 at most (this release)     33,833                46,082
 throughput, latency                   998 pairs per kcycle, 34 cycles   998, 28               998, 29
 mutants killed                                                          93.3%                 100%

@@ -40,7 +40,7 @@ power, the views and their caveats.
 | throughput at zero drift | 998 pairs per 1000 cycles | 998 | 998 |
 | latency, last pixel read to output word | at most 34 cycles | 28 | 29 |
 | cells at synthesis, `TAPS` = 4 | design at most 38,000, tail at most 8,000 (this release) | 33,833 (sign-off's `synth_cells`), tail 7,383 | 46,082, tail 17,421 |
-| die area | at most 2,572,300 um2; against 1.0 | 2,193,124 um2 (2087.04 x 1050.84 um) | 2,572,293 um2 |
+| die area | at most 2,572,300 um2; against 1.0 | 2,193,145 um2 (2087.04 x 1050.84 um) | 2,572,293 um2 |
 | outline | 2:1, long edge south, 53% at start | core 2071.68 x 1035.72 um, 52.9% at floorplan | 2245.44 x 1122.66 um |
 | flops behind clock gates | at least 92% | 98.13% | 98.51% |
 | standard-cell power, full load | against 1.0's 27.25 mW (this release) | 27.69 mW, 1.6% above: in signoff/pending, see Open items | 27.25 mW |
