@@ -57,11 +57,22 @@ foreach line [split [string trim [read $file]] \n] {
 close $file
 puts "ECO: $count delay cells on input paths, [figures]"
 
+# Registers keep their size throughout, so that no clock net is routed again.
+set registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend registers $inst
+  }
+}
+
 # power recovery
 # The router's own recovery overshoots its aim near the worst path and then takes itself back (RSZ-9930 at 0.28
 # and 0.30 ns), so cells are stepped down here one size at a time. A step stays where every pin of the cell keeps
 # the setup aim, neither the cell nor the drivers of its inputs lose hold below the margin, and no slew, load or
-# fanout limit breaks. Clock tree cells, drivers of SRAM pins and cells without a smaller size stay as they are.
+# fanout limit breaks. Clock tree cells, registers, drivers of SRAM pins and cells without a smaller size stay as
+# they are. A register of another size would have its clock net routed again, which moves the insertion delay that
+# the chip times against, for 0.013 mW.
 # The SRAMs' data pins allow 0.595 ns of slew at the slow corner, and after routing, downsized drivers of A_DIN
 # reached 0.66 ns where this session's estimate stayed within the limit.
 set sizes {}
@@ -254,6 +265,10 @@ if {[worst_slack -min -corner slow] < $hold_margin || [worst_slack -min -corner 
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_floor -hold_missed_only
   puts "ECO: after hold repair, [figures]"
   puts "ECO: [keep_in_place $block $start] wider cells without room sized back"
+}
+
+foreach inst $registers {
+  $inst setDoNotTouch 0
 }
 
 # New cells find free sites; the start's cells are locked and stay.
@@ -516,6 +531,9 @@ foreach inst [$block getInsts] {
   }
 }
 dict for {name net} $touched {
+  if {[$net getSigType] eq "CLOCK"} {
+    error "Clock net $name would be routed again"
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
