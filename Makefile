@@ -12,6 +12,7 @@ help:
 	@echo "make signoff    everything from a clean checkout to GDS, full sign-off, own checks, hand-off (RUN=name)"
 	@echo "make checks     own checks: four-state reset, scan shift, power at three loads (checks-bad: their failing cases)"
 	@echo "make spare-check  spare cells of the ECO layout, FINAL_DEF=... (spare-check-bad: its failing case)"
+	@echo "make spare-map  SVG map of the spare clusters on the die, FINAL_DEF=..."
 
 # generated tables
 tables: rtl/ati_tables_pkg.sv doc/tables.rst
@@ -73,6 +74,14 @@ spare-check-bad: release-eco
 	  || { echo "spare-check-bad: the check failed for another reason, see $(SPARE_DIR)/spares_bad.log"; exit 1; }
 	@echo "spare-check-bad: failed as it must"
 
+# map of the die: spare clusters with their reach, the SRAM macros and the standard-cell density
+SPARE_MACRO_LEFS = $(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)
+spare_map = python3 scripts/spare_map.py $(1) $(SPARE_LEF) $(SPARE_MACRO_LEFS) --out $(2)
+
+spare-map:
+	@mkdir -p $(SPARE_DIR)
+	$(call spare_map,$(FINAL_DEF),$(SPARE_DIR)/spare_map.svg)
+
 # everything from a clean checkout: layout to GDS, hand-off views, full sign-off, then the own checks and the
 # hand-off folder
 # The run's name goes into the hand-off folder's README (make signoff RUN=r10).
@@ -93,7 +102,8 @@ ci: check-tables check-scripts function-ci flow-ci check-floorplan-bad placed-ch
   sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad phase-unit phase-unit-bad \
   sim-assert tail-clutter-bad
 
-.PHONY: help tables check-tables bench function-ci check-scripts early gating spare-check spare-check-bad signoff ci
+.PHONY: help tables check-tables bench function-ci check-scripts early gating spare-check spare-check-bad spare-map \
+  signoff ci
 
 -include tools/flow.mk
 -include tools/units.mk
