@@ -12,7 +12,7 @@ help:
 	@echo "make signoff    everything from a clean checkout to GDS, full sign-off, own checks, hand-off (RUN=name)"
 	@echo "make checks     own checks: four-state reset, scan shift, power at three loads (checks-bad: their failing cases)"
 	@echo "make spare-check  spare cells of the ECO layout, FINAL_DEF=... (spare-check-bad: its failing case)"
-	@echo "make spare-map  SVG map of the spare clusters on the die, FINAL_DEF=..."
+	@echo "make spare-map  SVG map of the spare clusters on the die, FINAL_DEF=... (spare-map-bad: its failing cases)"
 
 # generated tables
 tables: rtl/ati_tables_pkg.sv doc/tables.rst
@@ -82,6 +82,22 @@ spare-map:
 	@mkdir -p $(SPARE_DIR)
 	$(call spare_map,$(FINAL_DEF),$(SPARE_DIR)/spare_map.svg)
 
+# the map on a copy without spare cells and on one cut short inside its components, both of which it must refuse
+spare-map-bad:
+	@mkdir -p $(SPARE_DIR)
+	python3 tests/cases/spares_none.py $(FINAL_DEF) $(SPARE_DIR)/spares_none.def
+	sed '/^END COMPONENTS/,$$d' $(FINAL_DEF) > $(SPARE_DIR)/spares_cut.def
+	@for case in none cut; do \
+	  log=$(SPARE_DIR)/spare_map_$$case.log; \
+	  if $(call spare_map,$(SPARE_DIR)/spares_$$case.def,$(SPARE_DIR)/spares_$$case.svg) > $$log; then \
+	    echo "spare-map-bad: a map was drawn from spares_$$case.def"; exit 1; fi; \
+	  cat $$log; \
+	done
+	@grep -q "FAIL, no spare cells" $(SPARE_DIR)/spare_map_none.log \
+	  && grep -q "FAIL, can't read the layout: .* ends inside COMPONENTS" $(SPARE_DIR)/spare_map_cut.log \
+	  || { echo "spare-map-bad: the map failed for another reason, see $(SPARE_DIR)/spare_map_*.log"; exit 1; }
+	@echo "spare-map-bad: failed as it must"
+
 # everything from a clean checkout: layout to GDS, hand-off views, full sign-off, then the own checks and the
 # hand-off folder
 # The run's name goes into the hand-off folder's README (make signoff RUN=r10).
@@ -103,7 +119,7 @@ ci: check-tables check-scripts function-ci flow-ci check-floorplan-bad placed-ch
   sim-assert tail-clutter-bad
 
 .PHONY: help tables check-tables bench function-ci check-scripts early gating spare-check spare-check-bad spare-map \
-  signoff ci
+  spare-map-bad signoff ci
 
 -include tools/flow.mk
 -include tools/units.mk
