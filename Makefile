@@ -107,7 +107,7 @@ $(error make signoff needs a run name, as in make signoff RUN=r10)
 endif
 endif
 OWN_CHECKS := checks gating sim-verilator sim-assert handoff handoff-sdc-read-bad lef-antenna-bad input-antenna \
-  input-antenna-bad input-hold input-hold-bad spare-check spare-check-bad
+  input-antenna-bad input-hold input-hold-bad spare-check spare-check-bad spare-map spare-map-bad
 
 signoff: release-eco views layout-image
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/ati_engine; \
