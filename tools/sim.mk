@@ -100,21 +100,27 @@ cfg-window-bad: $(SIM_CELLS)
 	  || { echo "cfg-window-bad: no build, see $(CFG_WINDOW_BAD_DIR)/build.log"; exit 1; }
 	@$(call sim_bad_run,$(CFG_WINDOW_BAD_DIR),+test=cfg_window,cfg-window-bad,$(CFG_WINDOW_BAD_SAYS))
 
-# The RTL's own assertions (schedule, FIFO, tail) only run with Verilator's --assert. This build runs the whole
-# bench list with them on.
-SIM_ASSERT_BINARY := $(SIM_DIR)/assert/obj/Vati_engine_tb
+# Verilator 5.046 evaluates the RTL's own assertions (schedule, FIFO, tail) by default. This build sets --assert to
+# keep them on with a version whose default is off, and runs the whole bench list.
+# The build folder is named after a hash of its sources, so a copy of the project that shares build/ through a link
+# never runs a binary made from other sources.
+SIM_ASSERT_HASH := $(shell cat $(SIM_RTL) $(SIM_BENCH) $(SIM_JSON) tools/sim.mk | sha256sum | cut -c1-16)
+SIM_ASSERT_DIR := $(SIM_DIR)/assert/$(SIM_ASSERT_HASH)
+SIM_ASSERT_BINARY := $(SIM_ASSERT_DIR)/obj/Vati_engine_tb
 
-.PHONY: sim-assert tail-clutter-bad
+.PHONY: sim-assert assert-workload tail-clutter-bad tail-kept-bad
 
+# Builds of other sources are removed first, at about 180 MB each.
 $(SIM_ASSERT_BINARY): $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) $(SIM_JSON)
-	@mkdir -p $(SIM_DIR)/assert
-	$(SIM_VERILATOR) --assert -Mdir $(SIM_DIR)/assert/obj \
-	  $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/assert/build.log 2>&1 \
-	  || { tail -30 $(SIM_DIR)/assert/build.log; exit 1; }
+	@mkdir -p $(SIM_ASSERT_DIR) \
+	  && find $(SIM_DIR)/assert -mindepth 1 -maxdepth 1 ! -name $(SIM_ASSERT_HASH) -exec rm -rf {} +
+	$(SIM_VERILATOR) --assert -Mdir $(SIM_ASSERT_DIR)/obj \
+	  $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_ASSERT_DIR)/build.log 2>&1 \
+	  || { tail -30 $(SIM_ASSERT_DIR)/build.log; echo "no assertion build, see $(SIM_ASSERT_DIR)/build.log"; exit 1; }
 
 sim-assert: $(SIM_ASSERT_BINARY)
 	@failed=0; for run in $(SIM_RUNS); do \
-	  args=$${run//,/ }; log=$(SIM_DIR)/assert/$${run//[=+,]/_}.log; \
+	  args=$${run//,/ }; log=$(SIM_ASSERT_DIR)/$${run//[=+,]/_}.log; \
 	  $(SIM_ASSERT_BINARY) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; code=$$?; \
 	  if [ $$code -ne 0 ] || $(call sim_verdict,$$log); then echo "FAIL $$args ($$log)"; failed=1; \
 	  else echo "pass $$args, assertions on"; fi; \
@@ -127,3 +133,35 @@ tail-clutter-bad: $(SIM_CELLS)
 	@$(call sim_bad_build,$(TAIL_CLUTTER_BAD_DIR),tests/cases/tail_clutter_late.patch,--assert) \
 	  || { echo "tail-clutter-bad: no build, see $(TAIL_CLUTTER_BAD_DIR)/build.log"; exit 1; }
 	@$(call sim_bad_run,$(TAIL_CLUTTER_BAD_DIR),+test=workload,tail-clutter-bad,$(TAIL_CLUTTER_BAD_SAYS))
+
+# The workload run alone with assertions on, built from rtl/ of this tree. A fault entry of sign-off runs it in a
+# patched copy of the project, so a failure names its first error.
+ASSERT_WORKLOAD_LOG := $(SIM_ASSERT_DIR)/assert_workload.log
+ASSERT_WORKLOAD_SECONDS ?= 300
+assert-workload: $(SIM_ASSERT_BINARY)
+	@start=$$(date +%s.%N); \
+	  timeout $(ASSERT_WORKLOAD_SECONDS) $(SIM_ASSERT_BINARY) +test=workload +period_ns=$(SIM_PERIOD) \
+	  > $(ASSERT_WORKLOAD_LOG) 2>&1; code=$$?; \
+	  seconds=$$(printf "%.1f" "$$(echo "$$(date +%s.%N) - $$start" | bc)"); \
+	  if [ $$code -eq 0 ] && ! { $(call sim_verdict,$(ASSERT_WORKLOAD_LOG)); }; then \
+	    echo "assert-workload: pass, test=workload with the RTL's assertions on ($$seconds s)"; \
+	  else grep -m3 '%Error\|^Error\|BENCH FAIL' $(ASSERT_WORKLOAD_LOG); \
+	    echo "assert-workload: FAIL, exit $$code ($$seconds s, $(ASSERT_WORKLOAD_LOG))"; exit 1; fi
+
+# A look phase clears the kept flag of the other group of its pair. The bench's words stay right, so only the
+# clutter-ready assertion sees it. assert-workload runs in a patched copy of the project, as sign-off's fault entry
+# calls it, and must fail on that assertion.
+TAIL_KEPT_BAD_DIR := build/tb_bad/tail_kept
+TAIL_KEPT_BAD_SAYS := tail: look phase done before the clutter phase of its group
+tail-kept-bad:
+	@rm -rf $(TAIL_KEPT_BAD_DIR) && mkdir -p $(TAIL_KEPT_BAD_DIR)/project \
+	  && tar -c --exclude=./build --exclude=./.git . | tar -x -C $(TAIL_KEPT_BAD_DIR)/project \
+	  && patch -s -p1 -d $(TAIL_KEPT_BAD_DIR)/project < tests/cases/tail_kept_group.patch \
+	  || { echo "tail-kept-bad: no patched copy in $(TAIL_KEPT_BAD_DIR)/project"; exit 1; }
+	@$(MAKE) --no-print-directory -C $(TAIL_KEPT_BAD_DIR)/project assert-workload > $(TAIL_KEPT_BAD_DIR)/make.log 2>&1; \
+	  code=$$?; cat $(TAIL_KEPT_BAD_DIR)/make.log; \
+	  if [ $$code -eq 0 ]; then \
+	    echo "tail-kept-bad: assert-workload passed the patched copy, see $(TAIL_KEPT_BAD_DIR)/make.log"; exit 1; fi; \
+	  grep -m1 '%Error\|^Error' $(TAIL_KEPT_BAD_DIR)/make.log | grep -q '$(TAIL_KEPT_BAD_SAYS)' \
+	    || { echo "tail-kept-bad: the copy failed for another reason, see $(TAIL_KEPT_BAD_DIR)/make.log"; exit 1; }; \
+	  echo "tail-kept-bad: failed as it must"
