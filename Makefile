@@ -116,7 +116,7 @@ signoff: release-eco views layout-image
 ci: check-tables check-scripts function-ci flow-ci check-floorplan-bad placed-checks-bad early \
   xcheck xcheck-bad power-bad scan-shift-placed check-unit-sizes check-unit-sizes-bad pin-order-placed pin-order-bad \
   sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad phase-unit phase-unit-bad \
-  sim-assert tail-clutter-bad
+  sim-assert tail-clutter-bad assert-workload tail-kept-bad
 
 .PHONY: help tables check-tables bench function-ci check-scripts early gating spare-check spare-check-bad spare-map \
   spare-map-bad signoff ci
