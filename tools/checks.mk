@@ -106,8 +106,9 @@ scan-shift-bad: $(CHECK_INPUTS)
 	  || { echo "scan-shift-bad: the run failed for another reason, see $(SCAN_BAD_DIR)"; exit 1; }
 	@echo "scan-shift-bad: failed as it must"
 
-# the scan and four-state netlist checks on the placed netlist, for CI
-scan-shift-placed:
+# The scan and four-state netlist checks on the placed netlist, for CI. The placement comes first, so that the make
+# below finds it done and never starts synthesis beside a parallel one.
+scan-shift-placed: place
 	@$(MAKE) --no-print-directory scan-shift scan-shift-bad xcheck-netlist xcheck-netlist-bad CHECK_STAGE=place
 
 # standard-cell power at full, quarter and idle load, typical corner

@@ -172,6 +172,7 @@ check-floorplan-bad: place
 	  echo "The floorplan check passed a layout that breaks its targets"; exit 1; fi
 
 # the placed netlist against the RTL, with scan held off and the scan outputs left out
+EQCHECK_THREADS ?= 6
 eqcheck: place
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	ODB=$(FLOW_RESULTS)/3_3_place_gp.odb NETLIST=$(EQCHECK_DIR)/in/placed.v DROP_PORTS="scan_out*" \
@@ -180,7 +181,7 @@ eqcheck: place
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(SYNTH_SOURCES)
 	cp $(FLOW_SLOW_LIBS) $(EQCHECK_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
-	cp tools/eqcheck.yaml $(EQCHECK_DIR)/job.yaml
+	sed 's/^threads: .*/threads: $(EQCHECK_THREADS)/' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 
 # detailed placement: slew, load and fanout repaired, then the cells legalized in their rows

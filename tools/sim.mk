@@ -8,8 +8,10 @@ SIM_THREADS ?= 4
 
 # RTL builds define RTL_PROBES, which lets the bench look inside the design. Netlist builds, and sign-off's bench,
 # leave it undefined.
+# The runs are short, so the model's own code is compiled without optimization: the testbench's largest file alone
+# takes about 100 s at -O1, while the whole build takes 30 s at -O0 and the twelve runs 23 s instead of 4.
 SIM_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRTL_PROBES \
-  -j $(SIM_THREADS) --top-module ati_engine_tb
+  -j $(SIM_THREADS) -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O1' --top-module ati_engine_tb
 
 json_list = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join($(1)))' $(SIM_JSON))
 SIM_RTL = $(call json_list,d["files"])
@@ -49,19 +51,27 @@ sim-poppy: $(SIM_CELLS)
 	  else echo "pass $$args ($$seconds s)"; fi; \
 	done; exit $$failed
 
-SIM_BINARY := $(SIM_DIR)/verilator/obj/Vati_engine_tb
+# Verilator 5.046 evaluates the RTL's own assertions (schedule, FIFO, tail) by default, and its C++ for this bench is
+# the same with --assert as without. One build with --assert serves sim-verilator, sim-assert and assert-workload,
+# which keeps the assertions on with a version whose default is off.
+# The build folder is named after a hash of its sources, so a copy of the project that shares build/ through a link
+# never runs a binary made from other sources. Builds of other sources are removed first, at about 180 MB each.
+SIM_HASH := $(shell cat $(SIM_RTL) $(SIM_BENCH) $(SIM_JSON) tools/sim.mk | sha256sum | cut -c1-16)
+SIM_BUILD := $(SIM_DIR)/verilator/$(SIM_HASH)
+SIM_BINARY := $(SIM_BUILD)/obj/Vati_engine_tb
 
 sim-verilator-build: $(SIM_BINARY)
 
 $(SIM_BINARY): $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) $(SIM_JSON)
-	@mkdir -p $(SIM_DIR)/verilator
-	$(SIM_VERILATOR) -Mdir $(SIM_DIR)/verilator/obj \
-	  $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/verilator/build.log 2>&1 \
-	  || { tail -30 $(SIM_DIR)/verilator/build.log; exit 1; }
+	@mkdir -p $(SIM_BUILD) \
+	  && find $(SIM_DIR)/verilator -mindepth 1 -maxdepth 1 ! -name $(SIM_HASH) -exec rm -rf {} +
+	$(SIM_VERILATOR) --assert -Mdir $(SIM_BUILD)/obj \
+	  $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(SIM_BUILD)/build.log; echo "no bench build, see $(SIM_BUILD)/build.log"; exit 1; }
 
-sim-verilator: sim-verilator-build
+sim-verilator: $(SIM_BINARY)
 	@failed=0; total=0; for run in $(SIM_RUNS); do \
-	  args=$${run//,/ }; log=$(SIM_DIR)/verilator/$${run//[=+,]/_}.log; \
+	  args=$${run//,/ }; log=$(SIM_BUILD)/$${run//[=+,]/_}.log; \
 	  start=$$(date +%s.%N); \
 	  $(SIM_BINARY) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); total=$$(echo "$$total + $$seconds" | bc); \
@@ -100,31 +110,13 @@ cfg-window-bad: $(SIM_CELLS)
 	  || { echo "cfg-window-bad: no build, see $(CFG_WINDOW_BAD_DIR)/build.log"; exit 1; }
 	@$(call sim_bad_run,$(CFG_WINDOW_BAD_DIR),+test=cfg_window,cfg-window-bad,$(CFG_WINDOW_BAD_SAYS))
 
-# Verilator 5.046 evaluates the RTL's own assertions (schedule, FIFO, tail) by default. This build sets --assert to
-# keep them on with a version whose default is off, and runs the whole bench list.
-# The build folder is named after a hash of its sources, so a copy of the project that shares build/ through a link
-# never runs a binary made from other sources.
-SIM_ASSERT_HASH := $(shell cat $(SIM_RTL) $(SIM_BENCH) $(SIM_JSON) tools/sim.mk | sha256sum | cut -c1-16)
-SIM_ASSERT_DIR := $(SIM_DIR)/assert/$(SIM_ASSERT_HASH)
-SIM_ASSERT_BINARY := $(SIM_ASSERT_DIR)/obj/Vati_engine_tb
-
+# The bench list with the RTL's assertions on is the runs of sim-verilator, whose build sets --assert.
 .PHONY: sim-assert assert-workload tail-clutter-bad tail-kept-bad
 
-# Builds of other sources are removed first, at about 180 MB each.
-$(SIM_ASSERT_BINARY): $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) $(SIM_JSON)
-	@mkdir -p $(SIM_ASSERT_DIR) \
-	  && find $(SIM_DIR)/assert -mindepth 1 -maxdepth 1 ! -name $(SIM_ASSERT_HASH) -exec rm -rf {} +
-	$(SIM_VERILATOR) --assert -Mdir $(SIM_ASSERT_DIR)/obj \
-	  $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_ASSERT_DIR)/build.log 2>&1 \
-	  || { tail -30 $(SIM_ASSERT_DIR)/build.log; echo "no assertion build, see $(SIM_ASSERT_DIR)/build.log"; exit 1; }
-
-sim-assert: $(SIM_ASSERT_BINARY)
-	@failed=0; for run in $(SIM_RUNS); do \
-	  args=$${run//,/ }; log=$(SIM_ASSERT_DIR)/$${run//[=+,]/_}.log; \
-	  $(SIM_ASSERT_BINARY) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; code=$$?; \
-	  if [ $$code -ne 0 ] || $(call sim_verdict,$$log); then echo "FAIL $$args ($$log)"; failed=1; \
-	  else echo "pass $$args, assertions on"; fi; \
-	done; exit $$failed
+sim-assert: sim-verilator
+	@grep -q -- '--assert' $(SIM_BUILD)/obj/Vati_engine_tb__verFiles.dat \
+	  || { echo "sim-assert: the bench build has no --assert, see $(SIM_BUILD)/obj"; exit 1; }
+	@echo "sim-assert: the runs above had the RTL's assertions on"
 
 # the tail takes its clutter phases too late, so a look phase finds none kept
 TAIL_CLUTTER_BAD_DIR := build/tb_bad/tail_clutter
@@ -136,11 +128,11 @@ tail-clutter-bad: $(SIM_CELLS)
 
 # The workload run alone with assertions on, built from rtl/ of this tree. A fault entry of sign-off runs it in a
 # patched copy of the project, so a failure names its first error.
-ASSERT_WORKLOAD_LOG := $(SIM_ASSERT_DIR)/assert_workload.log
+ASSERT_WORKLOAD_LOG := $(SIM_BUILD)/assert_workload.log
 ASSERT_WORKLOAD_SECONDS ?= 300
-assert-workload: $(SIM_ASSERT_BINARY)
+assert-workload: $(SIM_BINARY)
 	@start=$$(date +%s.%N); \
-	  timeout $(ASSERT_WORKLOAD_SECONDS) $(SIM_ASSERT_BINARY) +test=workload +period_ns=$(SIM_PERIOD) \
+	  timeout $(ASSERT_WORKLOAD_SECONDS) $(SIM_BINARY) +test=workload +period_ns=$(SIM_PERIOD) \
 	  > $(ASSERT_WORKLOAD_LOG) 2>&1; code=$$?; \
 	  seconds=$$(printf "%.1f" "$$(echo "$$(date +%s.%N) - $$start" | bc)"); \
 	  if [ $$code -eq 0 ] && ! { $(call sim_verdict,$(ASSERT_WORKLOAD_LOG)); }; then \
