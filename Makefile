@@ -30,8 +30,9 @@ check-tables:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+SIGNOFF_JOBS ?= 8
 function-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # the project's own checks, each also run on an input that must fail it
 GATING_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -113,10 +114,18 @@ signoff: release-eco views layout-image
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/ati_engine; \
 	  status=$$?; $(MAKE) --no-print-directory $(OWN_CHECKS) RUN=$(RUN) || status=1; exit $$status
 
-ci: check-tables check-scripts function-ci flow-ci check-floorplan-bad placed-checks-bad early \
+# The tables are compared first. A fresh checkout can leave the generator newer than the tables, and the targets below
+# would then write them again while others read them, so a table found current is touched. The rest can run side by
+# side (make -j), the longest first.
+CI_TARGETS := function-ci check-scripts flow-ci check-floorplan-bad placed-checks-bad early \
   xcheck xcheck-bad power-bad scan-shift-placed check-unit-sizes check-unit-sizes-bad pin-order-placed pin-order-bad \
   sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad phase-unit phase-unit-bad \
   sim-assert tail-clutter-bad assert-workload tail-kept-bad
+
+ci: check-tables
+	@for table in rtl/ati_tables_pkg.sv doc/tables.rst; do \
+	  if [ scripts/gen_tables.py -nt $$table ]; then touch $$table; fi; done
+	$(MAKE) --no-print-directory $(CI_TARGETS)
 
 .PHONY: help tables check-tables bench function-ci check-scripts early gating spare-check spare-check-bad spare-map \
   spare-map-bad signoff ci
