@@ -43,7 +43,8 @@ FINAL_GDS := $(RELEASE_ECO_DIR)/final.gds
 EQCHECK_DIR := $(realpath $(CURDIR)/build)/flow/eqcheck
 
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The stages named in one call follow one another, so the flow's make runs them one at a time under make -j too.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(SYNTH_DIR)/$(FLOW_TOP).v
 
