@@ -34,7 +34,8 @@ CHECK_MACROS := $(CHECK_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(call check_json,d["macros"]),$(CHECK_SRAM_MODELS)/$(macro).v)
 CHECK_BENCH := $(call check_json,d["bench"]["files"])
 CHECK_PACKAGES := $(filter %_pkg.sv,$(RTL_FILES))
-CHECK_SIM = timeout $(CHECK_SECONDS) poppy sim +define+FUNCTIONAL -nospecify --threads $(CHECK_THREADS) \
+CHECK_SIM = timeout $(CHECK_SECONDS) poppy sim +define+FUNCTIONAL -nospecify \
+  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
   $(CHECK_CELL_MODELS)/sg13g2_udp.v -v $(CHECK_CELL_MODELS)/sg13g2_stdcell.v $(CHECK_MACROS)
 
 .PHONY: xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad scan-shift scan-shift-bad scan-shift-placed power power-bad checks checks-bad \
