@@ -30,9 +30,19 @@ check-tables:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# The function checks are three sign-off runs, each with its own folder, so that make -j can start them side by side.
+# A single run gives each of its three bench builds four of its jobs, so at -j 4 the builds went one after another.
 SIGNOFF_JOBS ?= 8
-function-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+function-ci: function-ci-bench function-ci-coverage function-ci-mutants
+
+function-ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+function-ci-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/function_coverage
+
+function-ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_mutants
 
 # the project's own checks, each also run on an input that must fail it
 GATING_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -49,7 +59,7 @@ gating: release-eco
 # constraints and taps on the placed layout
 PLACED_DEF := build/flow/results/ihp-sg13g2/ati_engine/base/3_3_place_gp.def
 early: place
-	signoff run $(BASE_SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(BASE_SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # spare-cell clusters of the ECO layout: full, compact, tied low, within reach of every standard cell
 SPARE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -117,18 +127,18 @@ signoff: release-eco views layout-image
 # The tables are compared first. A fresh checkout can leave the generator newer than the tables, and the targets below
 # would then write them again while others read them, so a table found current is touched. The rest can run side by
 # side (make -j), the longest first.
-CI_TARGETS := function-ci check-scripts flow-ci check-floorplan-bad placed-checks-bad early \
-  xcheck xcheck-bad power-bad scan-shift-placed check-unit-sizes check-unit-sizes-bad pin-order-placed pin-order-bad \
-  sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad phase-unit phase-unit-bad \
-  sim-assert tail-clutter-bad assert-workload tail-kept-bad
+CI_TARGETS := function-ci-mutants function-ci-coverage function-ci-bench check-scripts flow-ci check-floorplan-bad \
+  placed-checks-bad early xcheck xcheck-bad power-bad scan-shift-placed check-unit-sizes check-unit-sizes-bad \
+  pin-order-placed pin-order-bad sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad phase-unit \
+  phase-unit-bad sim-assert tail-clutter-bad assert-workload tail-kept-bad
 
 ci: check-tables
 	@for table in rtl/ati_tables_pkg.sv doc/tables.rst; do \
 	  if [ scripts/gen_tables.py -nt $$table ]; then touch $$table; fi; done
 	$(MAKE) --no-print-directory $(CI_TARGETS)
 
-.PHONY: help tables check-tables bench function-ci check-scripts early gating spare-check spare-check-bad spare-map \
-  spare-map-bad signoff ci
+.PHONY: help tables check-tables bench function-ci function-ci-bench function-ci-coverage function-ci-mutants \
+  check-scripts early gating spare-check spare-check-bad spare-map spare-map-bad signoff ci
 
 -include tools/flow.mk
 -include tools/units.mk
