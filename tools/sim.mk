@@ -126,8 +126,8 @@ tail-clutter-bad: $(SIM_CELLS)
 	  || { echo "tail-clutter-bad: no build, see $(TAIL_CLUTTER_BAD_DIR)/build.log"; exit 1; }
 	@$(call sim_bad_run,$(TAIL_CLUTTER_BAD_DIR),+test=workload,tail-clutter-bad,$(TAIL_CLUTTER_BAD_SAYS))
 
-# The workload run alone with assertions on, built from rtl/ of this tree. A fault entry of sign-off runs it in a
-# patched copy of the project, so a failure names its first error.
+# The workload run alone with assertions on, built from rtl/ of this tree. It is meant for a fault entry of sign-off,
+# which runs it in a patched copy of the project, so a failure names its first error.
 ASSERT_WORKLOAD_LOG := $(SIM_BUILD)/assert_workload.log
 ASSERT_WORKLOAD_SECONDS ?= 300
 assert-workload: $(SIM_BINARY)
@@ -141,8 +141,8 @@ assert-workload: $(SIM_BINARY)
 	    echo "assert-workload: FAIL, exit $$code ($$seconds s, $(ASSERT_WORKLOAD_LOG))"; exit 1; fi
 
 # A look phase clears the kept flag of the other group of its pair. The bench's words stay right, so only the
-# clutter-ready assertion sees it. assert-workload runs in a patched copy of the project, as sign-off's fault entry
-# calls it, and must fail on that assertion.
+# clutter-ready assertion sees it. assert-workload runs in a patched copy of the project, as a fault entry would run
+# it, and must fail on that assertion.
 TAIL_KEPT_BAD_DIR := build/tb_bad/tail_kept
 TAIL_KEPT_BAD_SAYS := tail: look phase done before the clutter phase of its group
 tail-kept-bad:
