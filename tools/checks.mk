@@ -53,14 +53,16 @@ xcheck_run = $(CHECK_SIM) $(2) tb/xcheck_tb.sv --top xcheck_tb > $(1)/xcheck.log
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	@if $(call xcheck_run,$(XCHECK_DIR),$(RTL_FILES)); then echo "xcheck: pass"; \
-	else echo "xcheck: FAIL, see $(XCHECK_DIR)/xcheck.log"; exit 1; fi
+	else grep -m3 'XCHECK FAIL\|^ERROR' $(XCHECK_DIR)/xcheck.log; \
+	  echo "xcheck: FAIL, see $(XCHECK_DIR)/xcheck.log"; exit 1; fi
 
 # the same on the final (or placed) netlist, with the kit's cell models
 XCHECK_NETLIST_DIR := $(CHECKS_DIR)/xcheck_netlist
 xcheck-netlist: $(CHECK_INPUTS)
 	@rm -rf $(XCHECK_NETLIST_DIR) && mkdir -p $(XCHECK_NETLIST_DIR)
 	@if $(call xcheck_run,$(XCHECK_NETLIST_DIR),$(CHECK_NETLIST)); then echo "xcheck-netlist: pass on $(CHECK_NETLIST)"; \
-	else echo "xcheck-netlist: FAIL on $(CHECK_NETLIST), see $(XCHECK_NETLIST_DIR)/xcheck.log"; exit 1; fi
+	else grep -m3 'XCHECK FAIL\|^ERROR' $(XCHECK_NETLIST_DIR)/xcheck.log; \
+	  echo "xcheck-netlist: FAIL on $(CHECK_NETLIST), see $(XCHECK_NETLIST_DIR)/xcheck.log"; exit 1; fi
 
 # the netlist check on a copy of the netlist whose m_axis_tvalid register has lost its reset
 XCHECK_NETLIST_BAD_DIR := $(CHECKS_DIR)/xcheck_netlist_bad
