@@ -115,6 +115,7 @@ endif
 
 handoff: views handoff-sdc-read handoff-power power pin-order lef-antenna
 	cp $(FINAL_GDS) $(HANDOFF)/$(FLOW_TOP).gds
+	cp $(PINS_TABLE) $(HANDOFF)/$(FLOW_TOP)_pins.rst
 	python3 scripts/handoff_readme.py --run="$(RUN)" --commit="$(HANDOFF_COMMIT)" $(HANDOFF)
 
 # the README generator on a folder with an empty power report and a stray constraint file

@@ -4,18 +4,16 @@
 PINS_DIR := $(CURDIR)/build/pins
 PINS_ORDER := flow/dma_pin_order.txt
 PINS_PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
-PINS_TABLE := $(HANDOFF)/$(FLOW_TOP)_pins.rst
+PINS_TABLE := $(PINS_DIR)/$(FLOW_TOP)_pins.rst
 
 .PHONY: pin-order pin-order-placed pin-order-bad pins-doc lef-antenna lef-antenna-bad input-antenna input-antenna-doc \
-  input-antenna-bad
+  input-antenna-bad-db input-antenna-bad
 
-# pin table of the final DEF into the hand-off, the order check, and the committed copy
-# The views stage empties the hand-off folder, so the table is written after it.
-pin-order: views
+# pin table of the final DEF and the order check
+# Sign-off's rebuilt check holds doc/pins.rst to the table, and the hand-off takes a copy.
+pin-order: release-eco
+	@mkdir -p $(PINS_DIR)
 	python3 scripts/check_pin_order.py $(FINAL_DEF) $(PINS_ORDER) $(FINAL_RESULTS)/6_final.v $(PINS_TABLE)
-	@cmp -s $(PINS_TABLE) doc/pins.rst || { diff $(PINS_TABLE) doc/pins.rst | head -20; \
-	  echo "pin-order: doc/pins.rst differs from $(PINS_TABLE), make pins-doc writes it again"; exit 1; }
-	@echo "pin-order: doc/pins.rst equals $(PINS_TABLE)"
 
 pins-doc: release-eco
 	python3 scripts/check_pin_order.py $(FINAL_DEF) $(PINS_ORDER) $(FINAL_RESULTS)/6_final.v doc/pins.rst
@@ -72,8 +70,9 @@ lef-antenna-bad: lef-antenna
 	  echo "lef-antenna-bad: the areas filled in for scan_in[1] differ from the hand-off abstract"; exit 1; }
 	@echo "lef-antenna-bad: failed as it must, and the filled copy equals the hand-off abstract"
 
-# In-block antenna ratio of every input with its diode and margin, from the router's check of the final database,
-# and the committed copy. The check fails on an input without a diode or a report that it can't read.
+# In-block antenna ratio of every input with its diode and margin, from the router's check of the final database.
+# The check fails on an input without a diode or a report that it can't read. Sign-off's rebuilt check holds
+# doc/input_antenna.rst to the table.
 INPUT_ANTENNA_TABLE := $(PINS_DIR)/input_antenna.rst
 input_antenna = rm -rf $(PINS_DIR)/$(1) && mkdir -p $(PINS_DIR)/$(1) && \
   ODB=$(2) WORK=$(PINS_DIR)/$(1) TABLE=$(PINS_DIR)/$(1).rst $(LAYPNR) -exit flow/input_antenna.tcl \
@@ -84,10 +83,6 @@ input-antenna: release-eco
 	@$(call input_antenna,input_antenna,$(FINAL_RESULTS)/6_final.odb); status=$$?; \
 	  grep -E "^(Input antenna|Error)" $(PINS_DIR)/input_antenna.log || tail -5 $(PINS_DIR)/input_antenna.log; \
 	  exit $$status
-	@cmp -s $(INPUT_ANTENNA_TABLE) doc/input_antenna.rst || { \
-	  diff $(INPUT_ANTENNA_TABLE) doc/input_antenna.rst | head -20; \
-	  echo "input-antenna: doc/input_antenna.rst differs from the table, make input-antenna-doc writes it again"; exit 1; }
-	@echo "input-antenna: doc/input_antenna.rst equals $(INPUT_ANTENNA_TABLE)"
 
 input-antenna-doc: release-eco
 	@mkdir -p $(PINS_DIR)
@@ -96,12 +91,14 @@ input-antenna-doc: release-eco
 	  exit $$status
 	cp $(INPUT_ANTENNA_TABLE) doc/input_antenna.rst
 
-# the check on a copy of the final database without the diode of ring_load
-input-antenna-bad: release-eco
+# a copy of the final database without the diode of ring_load, and the check on it
+input-antenna-bad-db: release-eco
 	@mkdir -p $(PINS_DIR)
 	@ODB=$(FINAL_RESULTS)/6_final.odb BAD_ODB=$(PINS_DIR)/input_antenna_bad.odb $(LAYPNR) -exit \
 	  tests/cases/input_antenna_bad.tcl > $(PINS_DIR)/input_antenna_bad_db.log 2>&1 || { \
 	  tail -5 $(PINS_DIR)/input_antenna_bad_db.log; exit 1; }
+
+input-antenna-bad: input-antenna-bad-db
 	@$(call input_antenna,input_antenna_bad,$(PINS_DIR)/input_antenna_bad.odb); status=$$?; \
 	  grep -E "^(Input antenna|Error)" $(PINS_DIR)/input_antenna_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "input-antenna-bad: the check passed an input without a diode"; exit 1; fi; \
