@@ -20,11 +20,18 @@ tables: rtl/ati_tables_pkg.sv doc/tables.rst
 rtl/ati_tables_pkg.sv doc/tables.rst: scripts/gen_tables.py
 	python3 scripts/gen_tables.py rtl/ati_tables_pkg.sv doc/tables.rst
 
-check-tables:
+built-tables:
 	mkdir -p build
 	python3 scripts/gen_tables.py build/tables_pkg.sv build/tables.rst
+
+check-tables: built-tables
 	cmp build/tables_pkg.sv rtl/ati_tables_pkg.sv
 	cmp build/tables.rst doc/tables.rst
+
+# Committed views written again from the sources and the final layout. Sign-off's rebuilt check compares each
+# with its committed copy, so these must be built before it runs.
+BUILT_VIEWS := built-tables pin-order input-antenna
+built-views: $(BUILT_VIEWS)
 
 # function
 bench:
@@ -137,8 +144,8 @@ ci: check-tables
 	  if [ scripts/gen_tables.py -nt $$table ]; then touch $$table; fi; done
 	$(MAKE) --no-print-directory $(CI_TARGETS)
 
-.PHONY: help tables check-tables bench function-ci function-ci-bench function-ci-coverage function-ci-mutants \
-  check-scripts early gating spare-check spare-check-bad spare-map spare-map-bad signoff ci
+.PHONY: help tables built-tables check-tables built-views bench function-ci function-ci-bench function-ci-coverage \
+  function-ci-mutants check-scripts early gating spare-check spare-check-bad spare-map spare-map-bad signoff ci
 
 -include tools/flow.mk
 -include tools/units.mk
