@@ -127,9 +127,13 @@ endif
 OWN_CHECKS := checks gating sim-verilator sim-assert handoff handoff-sdc-read-bad lef-antenna-bad input-antenna \
   input-antenna-bad input-hold input-hold-bad spare-check spare-check-bad spare-map spare-map-bad
 
+# The views' own checks write their tables before judging, so -k leaves every table that can be written for the
+# rebuilt check, and a failing check still fails the target.
 signoff: release-eco views layout-image
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/ati_engine; \
-	  status=$$?; $(MAKE) --no-print-directory $(OWN_CHECKS) RUN=$(RUN) || status=1; exit $$status
+	$(MAKE) --no-print-directory -k built-views; views=$$?; \
+	  signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/ati_engine; \
+	  status=$$?; [ $$views -eq 0 ] || status=1; \
+	  $(MAKE) --no-print-directory $(OWN_CHECKS) RUN=$(RUN) || status=1; exit $$status
 
 # The tables are compared first. A fresh checkout can leave the generator newer than the tables, and the targets below
 # would then write them again while others read them, so a table found current is touched. The rest can run side by
