@@ -19,6 +19,11 @@ patch = "tests/cases/tail_kept_group.patch"
 command = "make assert-workload SIM_THREADS=1"
 says = "tail: look phase done before the clutter phase of its group"
 
+# configuration window, in the bench's own run of it
+[[fault]]
+patch = "tests/cases/cfg_window_late.patch"
+fails = "bench:run/test=updates,then=cfg_window"
+
 # phase engine unit test
 [[fault]]
 patch = "tests/cases/phase_zero_vector.patch"
