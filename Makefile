@@ -30,7 +30,7 @@ check-tables: built-tables
 
 # Committed views written again from the sources and the final layout. Sign-off's rebuilt check compares each
 # with its committed copy, so these must be built before it runs.
-BUILT_VIEWS := built-tables pin-order input-antenna
+BUILT_VIEWS := built-tables pin-order input-antenna spare-check input-hold
 built-views: $(BUILT_VIEWS)
 
 # function

@@ -80,3 +80,11 @@ built = "build/pins/ati_engine_pins.rst"
 [[rebuilt]]
 committed = "doc/input_antenna.rst"
 built = "build/pins/input_antenna.rst"
+
+[[rebuilt]]
+committed = "doc/spare_cells.rst"
+built = "build/spares/spare_cells.rst"
+
+[[rebuilt]]
+committed = "doc/input_hold.rst"
+built = "build/handoff_checks/input_hold/input_hold.rst"
