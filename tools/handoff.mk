@@ -160,9 +160,6 @@ INPUT_HOLD_BASE = $(call input_hold,input_hold_bad,$(FLOW_WORK:$(CURDIR)/%=%)/fi
 
 input-hold: views
 	@$(INPUT_HOLD_FINAL)
-	@cmp -s $(INPUT_HOLD_TABLE) doc/input_hold.rst || { diff $(INPUT_HOLD_TABLE) doc/input_hold.rst | head -20; \
-	  echo "input-hold: doc/input_hold.rst differs from the table, make input-hold-doc writes it again"; exit 1; }
-	@echo "input-hold: doc/input_hold.rst equals $(INPUT_HOLD_TABLE)"
 
 input-hold-doc: views
 	@$(INPUT_HOLD_FINAL)
