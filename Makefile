@@ -78,6 +78,9 @@ spare-check: release-eco
 	@mkdir -p $(SPARE_DIR)
 	$(call spare_check,$(FINAL_DEF)) --table $(SPARE_DIR)/spare_cells.rst
 
+spare-doc: spare-check
+	cp $(SPARE_DIR)/spare_cells.rst doc/spare_cells.rst
+
 # the same on a copy without one cluster and with another short of its sg13g2_xor2_1
 spare-check-bad: release-eco
 	@mkdir -p $(SPARE_DIR)
@@ -149,7 +152,7 @@ ci: check-tables
 	$(MAKE) --no-print-directory $(CI_TARGETS)
 
 .PHONY: help tables built-tables check-tables built-views bench function-ci function-ci-bench function-ci-coverage \
-  function-ci-mutants check-scripts early gating spare-check spare-check-bad spare-map spare-map-bad signoff ci
+  function-ci-mutants check-scripts early gating spare-check spare-doc spare-check-bad spare-map spare-map-bad signoff ci
 
 -include tools/flow.mk
 -include tools/units.mk

@@ -442,7 +442,8 @@ def table_text(layout, clusters, mix, mix_path, radius, worst, problems, source)
         f"of {mix_path}.",
         "In each cluster the tielo holds the inputs of the other cells low over the tie net, the tiehi is kept free "
         "for a later fix, and the other outputs are left open.",
-        "The centre is that of the bounding box of the cluster's cells, in um from the lower left corner of the die.",
+        "The centre is that of the bounding box of the cluster's cells, and each cell is given by the lower left corner "
+        "of its outline, in um from the lower left corner of the die.",
     ]
     if worst:
         lines.append(f"The farthest standard cell ({worst[1]}) lies {worst[0]:.1f} um from the centre of cluster "
@@ -454,14 +455,15 @@ def table_text(layout, clusters, mix, mix_path, radius, worst, problems, source)
     rows = []
     for cluster in clusters.values():
         for position, cell in enumerate(cluster.cells):
-            row = [cluster.number, "", "", cell.name, cell.master, ""]
+            place = f"{layout.um(cell.box[0]):.2f}, {layout.um(cell.box[1]):.2f}" if cell.box else "unplaced"
+            row = [cluster.number, "", "", cell.name, cell.master, place, ""]
             if position == 0:
                 if cluster.centre:
                     row[1:3] = [f"{layout.um(value):.3f}" for value in cluster.centre]
-                row[5] = ", ".join(display(net) for net in cluster.tie_nets) or "none"
+                row[6] = ", ".join(display(net) for net in cluster.tie_nets) or "none"
             rows.append(row)
     if rows:
-        lines += table_lines(["Cluster", "x (um)", "y (um)", "Cell", "Master", "Tie net"], rows)
+        lines += table_lines(["Cluster", "x (um)", "y (um)", "Cell", "Master", "Lower left (um)", "Tie net"], rows)
     else:
         lines.append("No spare cell was found.")
     return "\n".join(lines) + "\n"
