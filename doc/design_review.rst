@@ -263,3 +263,149 @@ A reading of the records of release 1.0 raised these. Each is fixed in release 1
        standard cells only. The documents now give the design's size as sign-off's figure, and the plan says how its
        unit table relates to it (6 cells above).
      - ``check-unit-sizes``; sign-off's size check in r16
+
+Review of the release 1.2 ECO plan
+----------------------------------
+
+The plan's section ECO of release 1.2 was reviewed in its first form, with the specification, by a reader who did
+not write it. The reader timed the first ECO layout in OpenROAD and ran the spare-cell check on it, and did not run
+equivalence, DRC, LVS, power or the simulations. Each finding below changed the plan, the ECO stage or its
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The ECO session read 0.115 ns of setup at the slow corner, but after routing and extraction the worst path
+       (phase engine) had 0.095 ns, under the plan's floor of 0.10 ns. The session's last figure still used the
+       parasitics of 1.1.
+     - serious
+     - The recovery aims 0.03 ns above the floor, which covers the 0.020 to 0.025 ns that rerouting took, and the ECO
+       configuration holds the extracted slow-corner setup to the floor as a goal.
+     - sign-off's ``goals`` (``setup_slack_func_slow_1p08V_125C_ns`` at least 0.25 ns) in the record and release runs
+   * - P2
+     - The floor assumed that a spare gate and 200 um of wire add 0.10 ns. A fix runs to the cluster and back, so a
+       ``sg13g2_nand2_1`` at 200 um drives about 69 fF and adds 0.3 to 0.4 ns at the slow corner. The ECO had taken
+       48 endpoints under 0.3 ns where 1.1 had none.
+     - serious
+     - The floor is derived again from that model: 0.25 ns covers a spare about 60 um from the path. The plan says
+       that fixes with farther spares need paths with more slack, which the phase engine never had. The router's
+       recovery at such floors took itself back, so the ECO steps cells down itself.
+     - the plan's section ECO of release 1.2; sign-off's ``goals``
+   * - P3
+     - Above the look banks, where the multilook is dense, the cells of four clusters spread over up to 216 um, and
+       the spare check failed with 42 cells more than 30 um from their cluster's centre.
+     - serious
+     - Each cluster must fit whole within 20 um of one centre. Where its grid point is too crowded the centre moves,
+       in steps of 10 um up to half a pitch, to the nearest point with room.
+     - ``spare-check`` (all 57 clusters compact, farthest cell 185.2 um) and ``spare-check-bad``
+   * - P4
+     - The ECO configuration excepted ``FILLER_*`` from the frozen comparison, and sign-off fails an exception that
+       matches no change.
+     - moderate
+     - Fill is not compared as a change, so the exception is gone; only the spare cells remain, with their reason.
+     - sign-off's ``frozen``
+   * - P5
+     - The plan's power figures came from trials with activity at the typical corner, while the ECO session has
+       neither; the recovery also made wider cells and added buffers, and no run measured the ECO's power.
+     - moderate
+     - The trials are recorded as a run. The ECO's own recovery only steps cells down, and registers, clock cells
+       and drivers of SRAM pins keep their size. Power is measured at three loads on the ECO's netlist.
+     - ``power`` and ``power-split`` in ``make signoff``; the runs record of the trials
+   * - P6
+     - The plan gave 52 bits of ``s_axis_tdata`` and two scan inputs among the 56 register inputs with a delay cell;
+       the list has 53 bits, ``s_axis_tlast``, ``s_axis_tuser`` and ``scan_in[2]``.
+     - low
+     - Text corrected.
+     - the list the ECO stage writes
+   * - P7
+     - Nothing checked the hold target in the timing views' setting on the ECO's layout, and the integration notes
+       still quoted 1.1's figure.
+     - moderate
+     - ``input-hold`` times every input on the final layout in that setting and fails under 0.03 ns. Its generated
+       table, with the fast view's own figures, is committed and cited by the integration notes.
+     - ``input-hold`` and ``input-hold-bad`` (the 1.1 layout, +0.0016 ns on ``s_axis_tdata[46]``)
+   * - P8
+     - The mean clock arrival that the hand-off constraints name moved by 4 ps at the slow corner. The recovery had
+       resized 42 flops, and the ECO routed their clock nets again.
+     - moderate
+     - Registers keep their size, for a loss of 0.013 mW, and the ECO stops if a clock net would be routed again.
+       The detailed router still moves short pieces of 12 clock leaf nets beside new cells, which no setting of it
+       prevents. The mean arrival is then 1.834 ns at the slow corner (1.835 ns in 1.1) and 0.794 ns at the fast
+       corner (equal).
+     - the ECO stage's own stop; the hand-off constraints' mean arrivals in the record and release runs
+   * - P9
+     - The plan cited a section that did not exist and a table by file name, gave eight moved grid points instead of
+       nine and 0.4% of the core instead of 0.50%, and its stage order and floor no longer matched the script.
+     - low
+     - Text corrected.
+     - reading
+   * - P10
+     - The first ECO locked every placed cell before legalising, the recovery's new buffers included, so only the
+       delay cells could find free sites.
+     - low
+     - Only the cells of 1.1 are locked.
+     - ``check_placement`` in the ECO stage; sign-off's ``placement``
+
+Findings on release 1.1
+-----------------------
+
+A reading of the records of release 1.1 raised these. Each is fixed in release 1.2 or shown wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 38 24
+
+   * - id
+     - failing case
+     - fix or finding
+     - covered by
+   * - F1
+     - A surviving mutant of the tail inverts ``job_group[0]`` where a look phase clears its group's kept flag
+       (r18), so each look phase clears the flag of the other group of its pair. Only the clutter-ready assertion
+       sees it, shown once by hand, so an edit could bring the fault back with CI green.
+     - No RTL change. The flags differ from the design's only between the look phases of groups 0 and 1, and of 2
+       and 3, of one burst, and no clutter phase can start then: the next block's clutter pixels come at F+44 at the
+       earliest, after the burst's last look phase has ended at F+37 (design plan, section Tail). So no word changes
+       and nothing can hang. The mutant without assertions passed all 12 bench runs, with the flags never read while
+       they differed.
+     - ``tail-kept-bad`` and ``assert-workload`` in CI; the fault ``tail_kept_group`` in sign-off's ``faults``
+   * - F2
+     - The project's failing cases ran in CI only, so sign-off's ``faults`` check had nothing to judge.
+     - The ECO's configuration lists ten failing cases that run in minutes as fault entries: the four-state reset, the
+       tail's clutter schedule and the kept-flag mutant, the configuration window, the phase engine, the angle table,
+       the gating share, the hand-off README generator, the pin order and an input's diode.
+     - sign-off's ``faults`` in the record and release runs
+   * - F3
+     - ``pin-order`` and ``input-antenna`` compared the committed tables with the built ones by their own ``cmp``,
+       which is the work of sign-off's ``rebuilt`` check.
+     - Every committed view that the build writes again has a rebuilt entry (the code tables, the pin table, the
+       input antenna table, the spare-cell table and the input hold table), ``make signoff`` builds them before
+       sign-off runs, and the own checks no longer compare them.
+     - sign-off's ``rebuilt``
+   * - F4
+     - ``.ci/run`` took 20.2 minutes from a fresh clone. Six bench builds of over two minutes each and the function
+       checks ran one after another.
+     - Bench builds compile at -O0, one build serves the bench list with and without the assertion checks, the
+       function checks are three sign-off runs, and CI runs four targets at a time with every tool on two threads.
+       Flow results at two threads equal those at eight. No check was dropped.
+     - ``.ci/run`` from a fresh clone in 4 minutes 32 seconds
+   * - F5
+     - Whether sign-off's bench, coverage and gate-level runs evaluate the RTL's assertions was listed as not
+       checked.
+     - Bench and coverage do: the simulator enables assertions unless told otherwise, and sign-off's command line
+       does not. Its gate-level runs cannot, since a netlist carries none, and its mutant run reads the RTL without
+       them. With the kept-flag mutant planted, the bench failed 12 of 12 runs and coverage failed, while the mutant
+       run passed.
+     - the runs on the planted copy (Runs, section Weaknesses found so far)
+   * - F6
+     - The README and the records of r15, r16 and r18 gave 1.1's die as 2,193,124 um2, which is no product of its
+       sides.
+     - 2,193,145 um2 (2087.04 x 1050.84 um), sign-off's ``die_area_um2``, wherever 1.1's die is quoted.
+     - the records
