@@ -209,6 +209,16 @@ is r03, and now says so.
      - 0
      -
      - r20_combined_power_trial.rst
+   * - r21
+     - 0606c50 to 753850b
+     - ECO layouts of release 1.2 and power trials
+     - +0.269 (flow, last)
+     - 0
+     - +0.048 (flow, last)
+     - 0
+     -
+     -
+     - r21_eco_trials.rst
 
 Weaknesses found so far
 -----------------------
@@ -243,19 +253,29 @@ Weaknesses found so far
   the 2 ps between the repair's own timing and sign-off's (r14). It rests on the scaled corner like every corner
   figure. The repair after routing goes well past its margin when it repairs at all (+0.074 ns at 0.03 ns in r14).
 * The RTL's own assertions (the tail's schedule, the output FIFO's overflow, the word window) run in the project's
-  ``sim-assert`` build and in Poppy (``sim-poppy``, outside CI). Sign-off's mutant run does not stop on them, as the
-  surviving mutant caught by the clutter-ready assertion shows; whether its other runs evaluate them was not checked.
-* Two mutants of the new tail survive the locked bench (r15, r16). One, a group index inverted where a look phase
-  clears its group's kept flag, leaves the words unchanged and is caught by the tail's clutter-ready assertion in
-  ``sim-assert`` (shown once by hand, not kept as a CI case). The other, the look request dropped from the clutter
-  job's start condition, is equivalent, because the look job takes every select first.
-* The phase engine's path of three CORDIC steps is the block's worst setup path (+0.36 ns in the release layout),
-  so a change that lengthens it has little room.
-* Full-load standard-cell power is 27.692 mW in r16, 0.44 mW (1.6%) above release 1.0's 27.253 mW, against the aim of
-  release 1.1. Operand isolation at the phase engine (r17) did not move full load. A clock tree of inverters and
-  buffers (r19) gave 27.268 mW on a trial layout that has not been through sign-off, and both together 27.276 mW
-  (r20). The target stands in ``signoff/pending``.
-* The hand-off Liberty views are written from constraints without driving cells, and in that setting the fast
-  corner's worst hold is +0.0016 ns (r16), on an input into the stream skid register. The sign-off figure, with the
-  specification's driving cells, is +0.035 ns. A chip that drives ``s_axis`` with less delay than the views assume has
-  little hold margin at that register.
+  simulator builds and in sign-off's bench and coverage runs, because the simulator enables assertions unless told
+  otherwise and sign-off's command line does not say. Nothing pins that default, so a simulator that turned them off
+  would let those runs skip them. Sign-off's gate-level runs cannot evaluate them, and its mutant run reads the RTL
+  without them, so a mutant that only an assertion catches survives there (design review, F5).
+* Two mutants of the tail survive sign-off's mutant run (r15, r16, r18). One, a group index inverted where a look
+  phase clears its group's kept flag, changes no word and cannot hang (design review, F1), and is caught only by the
+  clutter-ready assertion; it is kept as ``tail-kept-bad`` in CI and as a fault entry of sign-off. The other, the look
+  request dropped from the clutter job's start condition, is equivalent, because the look job takes every select
+  first.
+* The phase engine's path of three CORDIC steps is the block's worst setup path (+0.36 ns in release 1.1). Release
+  1.2's power recovery takes other paths down to its floor of 0.25 ns, so a later metal fix with a spare cluster more
+  than about 60 um away needs a path with more slack than the floor.
+* Full-load standard-cell power misses release 1.0's 27.253 mW in release 1.1 (27.692 mW, r16) and in release 1.2
+  (signoff/pending). The clock tree is frozen for the chip, and sizing reaches only about 1.5 mW of the logic; with
+  all slack given to power it saved 0.09 mW (r21).
+* The hand-off Liberty views are written from constraints without driving cells. Release 1.1 kept only +0.0016 ns of
+  hold at the fast corner in that setting (r16); release 1.2 puts delay cells on the 56 short input paths, and
+  ``input-hold`` holds every input to 0.03 ns. The fast view's largest hold figure for a pin lies at the table's
+  slowest clock transition (2.4 ns), about 0.26 ns above its figure at the ports' zero transition, so a reader of the
+  view must take the row for the chip's clock transition (the generated table Hold of the stream inputs).
+* Spare cells (release 1.2) are placed but never simulated in a fix; a fix that uses the spare flop must also stitch
+  it into a scan chain and give it a clock. The 57 spare flops sit behind no clock gate, so the gated share of all
+  flops drops by about one point, although they never switch.
+* The ECO's detailed route moves short pieces of 12 clock leaf nets beside new cells. Holding them as special nets
+  in a session of their own was not tried. The mean clock arrival moved by 1 ps at the slow corner and none at the
+  fast corner.
