@@ -4,7 +4,8 @@
 Usage: scan_lengths.py REPORT NETLIST PLUSARGS [--chains N]
 
 Writes +lenI=L for every chain into PLUSARGS. Exits 1 when the report does not give exactly N chains or its chains do
-not add up to the scan flops of the netlist (every instance with a scan data pin), and 2 when a file can't be read.
+not add up to the scan flops of the netlist (every instance with a scan data pin, the spare cells spare_* aside, which
+no chain holds), and 2 when a file can't be read.
 """
 import argparse
 import re
@@ -31,11 +32,13 @@ def main():
     if not cells:
         print(f"scan_lengths: no instances in {args.netlist}", file=sys.stderr)
         return 2
-    flops = sum(1 for _, _, pins in cells if "SCD" in pins)
+    flops = sum(1 for _, name, pins in cells if "SCD" in pins and not name.startswith("spare_"))
+    spares = sum(1 for _, name, pins in cells if "SCD" in pins and name.startswith("spare_"))
 
     for index in sorted(lengths):
         print(f"FIGURE scan_chain{index}_flops {lengths[index]}")
     print(f"FIGURE scan_flops {flops}")
+    print(f"FIGURE spare_scan_flops {spares}")
 
     misses = []
     if sorted(lengths) != list(range(args.chains)):
