@@ -12,8 +12,28 @@ statistics of the previous strip. Their BIST pins are tied off inside the block,
 function, the packet format and the ring's bit map are in ATI velocity engine: design plan and ATI velocity engine:
 interface.
 
-Each figure below names the run that produced it. The release layout is that of run r16, which the release run r18 of
-release 1.1 rebuilt byte for byte in its DEF, and the hand-off folder comes from r18.
+Each figure below names the run that produced it. Release 1.2 is an ECO on the routed layout of release 1.1 (runs
+r16 and r18): its record run r22 rebuilt 1.1's layout with a DEF equal to r18's, and then the ECO on it. The release
+run of 1.2 rebuilt the same layout, and the hand-off folder comes from it.
+
+What changed for the chip in release 1.2
+----------------------------------------
+
+The outline, the pins and their order, the supply pins, the clock tree's cells, places and sinks, and the insertion
+delay are those of release 1.1, so a chip that has integrated 1.1 takes 1.2 without a change at its boundary. The
+sign-off check ``frozen`` compares 1.2's layout with 1.1's and found no cell of 1.1 moved or removed (r22). Inside
+the block:
+
+* 56 delay cells (``sg13g2_dlygate4sd1_1``) sit in front of the register inputs whose hold was under 0.05 ns at the
+  fast corner without a driving cell, most of them the bits of ``s_axis_tdata`` into the stream skid register. Every
+  input now keeps at least 0.03 ns of hold in that setting (section Streams).
+* 1,147 logic cells are one or more sizes smaller, or larger where setup needed it, for 0.064 mW less full-load
+  power (section Power and IR drop). Registers, clock cells and the drivers of SRAM pins keep their size.
+* 57 clusters of spare cells (section Spare cells) are placed for later metal-only fixes.
+* The detailed router moved short pieces of 12 clock leaf nets beside new cells. The mean clock arrival changed by
+  1 ps at the slow corner and not at the fast corner (section Clocks).
+* The hand-off constraints name the register at the mean arrival, which is now another register of the same
+  arrival.
 
 Outline and pins
 ----------------
@@ -46,8 +66,8 @@ Routing over the block
 The block's signals are routed on Metal2 to Metal5, and its grid has Metal1 rails, horizontal Metal5 straps and
 vertical TopMetal1 straps. The abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip must therefore
 put nothing of its own on Metal1 to TopMetal1 over the block, and it may route and strap over it on TopMetal2 only.
-In r16 sign-off's routing check found no signal net above Metal5 and no supply net above TopMetal1, and the GDS of
-r16, read with KLayout, has no shape on the TopMetal2 layer (134), fill included.
+In r16 and again in r22 sign-off's routing check found no signal net above Metal5 and no supply net above TopMetal1,
+and the GDS of each, read with KLayout, has no shape on the TopMetal2 layer (134), fill included.
 
 Supply pins
 ~~~~~~~~~~~
@@ -83,11 +103,11 @@ diffusion area. For one diode the router's check applies a limit of 40,308. As a
 
 The chip's antenna check must therefore read the diffusion area of the block's pins. With the diodes in place, the
 router no longer keeps the inputs below 200 inside the block, and a check that ignored the diodes would flag some
-inputs before any chip wire is added (``scan_in[4]`` has 1,814 on Metal5 in r16).
+inputs before any chip wire is added (``scan_in[4]`` has 1,814 on Metal5 in r16 and r22).
 
 The generated table Antenna ratios of the inputs gives every input with its diode, its in-block ratio on the layer
-where the ratio comes nearest to its limit, and the margin left, and also the ratio on the top layer of the net,
-where the whole net is joined and a chip wire adds to it. On the layout of r16 the smallest margin is 2.8% of the
+where the ratio comes nearest to its limit, and the margin left, and also the ratio on the top layer of the net, where
+the whole net is joined and a chip wire adds to it. On the layouts of r16 and r22 the smallest margin is 2.8% of the
 limit, on ``s_axis_tuser`` (194 of 200 on a Metal4 piece that joins the pin and the diode only on Metal5). On the top
 layer every input keeps at least 95.5% of its limit.
 
@@ -106,15 +126,16 @@ core's copy of the ring's holding register. The block was closed with a clock un
 0.05 ns for hold and a derate of 5% either way, which must cover the jitter of the chip's clocks.
 
 Each clock pin drives a tree inside the block. Its insertion delay, taken as the mean clock arrival at the registers
-that face the ports, and the skew over those registers are these (sign-off timing of r16):
+that face the ports, and the skew over those registers are these (sign-off timing of r22; release 1.1's r16 differed
+by at most 1 ps in the mean and 2 ps in the skew):
 
 ==============  ======  =====================  ==========  ===============
 clock           corner  mean arrival (ns)      skew (ns)   port registers
 ==============  ======  =====================  ==========  ===============
-``clk``         slow    1.835                  0.070       227
+``clk``         slow    1.834                  0.071       227
 ``clk``         typ     1.174                  0.052       227
-``clk``         fast    0.794                  0.042       227
-``ring_clk``    slow    0.674                  0.021       21
+``clk``         fast    0.794                  0.044       227
+``ring_clk``    slow    0.674                  0.020       21
 ``ring_clk``    typ     0.429                  0.018       21
 ``ring_clk``    fast    0.289                  0.016       21
 ==============  ======  =====================  ==========  ===============
@@ -126,29 +147,29 @@ delay, which in a balanced chip tree means treating the pin as a sink with the d
 must account for the difference in its own timing. The same holds for ``ring_clk`` and the register that drives the
 ring.
 
-Setup is checked at the slow corner, where 1.835 ns is the figure that matters. Hold is checked at the fast corner,
+Setup is checked at the slow corner, where 1.834 ns is the figure that matters. Hold is checked at the fast corner,
 where the figure is 0.794 ns. As an example, a chip that delivers ``clk`` to the block and to the DMA at the same
-moment makes the block's registers see the edge 1.835 ns late at the slow corner. That comes out of the 3.4 ns that
+moment makes the block's registers see the edge 1.834 ns late at the slow corner. That comes out of the 3.4 ns that
 the DMA has for the path from ``m_axis_tdata`` into its registers. At the fast corner the block's input registers then
 sample 0.794 ns after the DMA's edge, and the DMA's clock-to-output and wire delay must make up those 0.794 ns for
 hold.
 
 The Liberty views carry the insertion delay in their arcs, so a chip-level timing run with them sees it without
 further constraints. For example, the slow view gives about 2.26 ns from ``clk`` to ``m_axis_tdata[0]`` at the
-smallest load and slew, of which 1.835 ns is the tree. The views also carry minimum and maximum clock tree path arcs on
+smallest load and slew, of which 1.834 ns is the tree. The views also carry minimum and maximum clock tree path arcs on
 both clock pins.
 
-Worst slacks of the release layout (r16), in the functional mode unless stated otherwise:
+Worst slacks of the release layout (r22), in the functional mode unless stated otherwise:
 
 ==========================================  ======  ==========  ===============================================
 check                                       corner  slack (ns)  end point
 ==========================================  ======  ==========  ===============================================
-setup                                       slow    0.360       a CORDIC register in the tail's phase engine
-hold                                        fast    0.035       the input stream's skid register of bit 46
-output setup                                slow    2.953       ``scan_out[3]``
+setup                                       slow    0.269       a product register of the interferogram
+hold                                        fast    0.048       a displacement scale register of the tail
+output setup                                slow    2.941       ``scan_out[3]``
 output hold                                 fast    0.144       ``m_axis_tdata[60]``
-``scan_en`` setup, shift mode               slow    20.313      a scan flop's SCE
-``scan_en`` hold, shift mode                fast    0.181       a scan flop's SCE
+``scan_en`` setup, shift mode               slow    19.947      a scan flop's SCE
+``scan_en`` hold, shift mode                fast    0.179       a scan flop's SCE
 ==========================================  ======  ==========  ===============================================
 
 Resets
@@ -195,8 +216,15 @@ out  ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``   
 
 The DMA's side gets 3.4 ns, 40% of the period, on the input and on the output paths alike. The 0 ns minimum lets
 the DMA change its outputs right at the clock edge, and the block covers the hold of its inputs. On the output side
-the DMA's registers have their wire delay and the block's output hold slack, 0.144 ns at the fast corner (r16), to
+the DMA's registers have their wire delay and the block's output hold slack, 0.144 ns at the fast corner (r22), to
 cover their own hold.
+
+The block covers the hold of its inputs even when the DMA drives them through a strong driver with the short end of
+its budget. In the setting of the timing views, with no driving cell, every input keeps at least 0.03 ns of hold at
+the fast corner (0.048 ns on ``s_axis_tdata[35]`` at worst, r22, against 0.0016 ns on ``s_axis_tdata[46]`` in release
+1.1). The generated table Hold of the stream inputs gives each stream input's figure on the layout and from the fast
+timing view. Read the view's hold requirement in the row of the chip's clock transition: its largest value lies at
+the table's slowest transition (2.4 ns) and is about 0.26 ns above the value at a sharp edge.
 
 The sign-off timing assumes that an ``sg13g2_buf_4`` drives each data input, an ``sg13g2_buf_8`` of the chip's tree
 drives each clock pin, and each output sees 10 fF, which is a ``buf_4`` input and about 40 um of wire. A weaker driver
@@ -219,7 +247,7 @@ Scan
 ----
 
 The block has full scan in eight chains, stitched in the layout. No chain crosses between the clocks, so no lockup
-latch is needed as long as each chain is shifted on its own clock. The chains of r16 are these:
+latch is needed as long as each chain is shifted on its own clock. The chains of r16, unchanged in r22, are these:
 
 =======  ==============  ===============  ============  ========================
 chain    input           output           clock         flops
@@ -243,7 +271,7 @@ SCE pin, with 16 ns at most (40% of the shift period) for the controller's regis
 counted from the mean clock arrival. The 0 ns minimum allows a controller register on the same clock to change
 ``scan_en`` right at the edge, because the block's own tree covers the hold.
 
-The project's scan check shifts patterns through all eight chains, and it passed in r16 with no mismatch. Capture has
+The project's scan check shifts patterns through all eight chains, and it passed in r16 and r22 with no mismatch. Capture has
 not been simulated (see Open points).
 
 Power and IR drop
@@ -255,29 +283,47 @@ and idle. The clock network holds the tree's buffers and inverters and the clock
 pins count with the registers.
 
 ====================  =================  =========  =============  ========  ==========
-load (r16)            clock network      registers  combinational  SRAMs     total (mW)
+load (r22)            clock network      registers  combinational  SRAMs     total (mW)
 ====================  =================  =========  =============  ========  ==========
-full                  6.221              12.278     9.194          15.611    43.303
-quarter               2.295              3.145      2.140          1.346     8.926
-idle                  0.840              0.229      0.004          0.001     1.075
+full                  6.227              12.273     9.128          15.611    43.239
+quarter               2.298              3.144      2.125          1.346     8.913
+idle                  0.841              0.229      0.004          0.001     1.076
 ====================  =================  =========  =============  ========  ==========
 
-The standard cells alone take 27.4% of their full-load power at quarter load and 3.9% at idle, against limits of 40%
-and 15% (ATI velocity engine: design plan, section Power). The activity comes from a zero-delay simulation, and glitch
+The standard cells take 27.63 mW at full load, 0.064 mW less than in release 1.1 and 0.38 mW more than in release 1.0
+(27.25 mW), which is open. They take 27.4% of their full-load power at quarter load and 3.9% at idle, against limits
+of 40% and 15% (ATI velocity engine: design plan, section Power). The spare cells draw leakage only. The activity comes from a zero-delay simulation, and glitch
 power is not counted (see Open points).
 
 The static drop limit is 3% per rail at the typical corner, which is 36 mV of 1.2 V. Sign-off takes its activity from
-the full-load testbench run, for 48.7 mW in all by its own count, and found this drop in r16:
+the full-load testbench run, for 48.6 mW in all by its own count, and found this drop in r22:
 
 ===========  =================  ===============
 rail         drop               worst point
 ===========  =================  ===============
-``VDD``      0.082% (0.985 mV)  (433, 820) um
-``VSS``      0.081% (0.975 mV)  (387, 816) um
+``VDD``      0.083% (0.990 mV)  (433, 820) um
+``VSS``      0.080% (0.956 mV)  (435, 817) um
 ===========  =================  ===============
 
 Static drop grows with the current that the grid carries. Quarter load and idle draw less than full load in every part
 of the table above, and their drop stays below the full-load figure, which bounds them.
+
+Spare cells
+-----------
+
+The block holds 57 clusters of 14 spare cells for metal-only fixes after hand-off, so that a fix of one gate, a
+register or a select needs no new placement and no new integration. Every standard cell lies within 200 um, counted
+in x plus y, of a full cluster (185.2 um at most, r22). A cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``,
+two ``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``,
+``sg13g2_sdfrbpq_1`` and ``sg13g2_buf_4``, a ``sg13g2_tiehi`` kept free as a constant, and a ``sg13g2_tielo`` that
+holds every other input of the cluster low. The spare outputs are open, so the spares never switch and draw leakage
+only. The generated table Spare cells gives every cluster's centre and every cell's place and master.
+
+A fix disconnects the inputs it needs from the cluster's tie net (``spare_CC_low``) and wires them and the output on
+Metal2 to Metal5. The spare flop is on no scan chain and its clock pin is tied low: a fix that uses it must give it a
+clock from the nearest leaf of the tree, stitch it into a chain and time the result. A fix with a spare gate about
+60 um from its path adds about 0.25 ns at the slow corner, which the ECO left as the least setup slack (0.27 ns in
+r22). A farther spare needs a path with more slack.
 
 Hand-off views
 --------------
@@ -339,7 +385,8 @@ found so far.
 * Power comes from zero-delay simulation. Glitch power is not counted, and data flops without reset that are never
   written stay unknown and count no toggles for most of the idle window.
 * The scan check shifts only, and capture is not simulated.
-* The RTL assertions run in the project's own simulator runs, and sign-off's mutant run does not stop on them.
-* Full-load standard-cell power is 27.69 mW (r16), 1.6% above release 1.0's 27.25 mW (r13).
+* The RTL assertions run in the project's own simulator runs and in sign-off's bench and coverage runs, but not in
+  its gate-level and mutant runs.
+* Full-load standard-cell power is 27.63 mW (r22), 1.4% above release 1.0's 27.25 mW (r13), and stands open.
 * The input diodes protect a chip wire only where the chip's antenna check reads the diffusion area of the block's
   pins, as described under Antenna diodes on the inputs.

@@ -219,6 +219,16 @@ is r03, and now says so.
      -
      -
      - r21_eco_trials.rst
+   * - r22
+     - 890b89c
+     - record run of release 1.2, SIGNOFF PASS (own checks again at 885b9ef)
+     - +0.269 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - 696,506
+     - r22_record_1_2.rst
 
 Weaknesses found so far
 -----------------------

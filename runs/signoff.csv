@@ -21,3 +21,26 @@ ati_engine,setup_slack_ns,0.359651
 ati_engine,synth_cells,33833
 ati_engine,timed_endpoints,29660
 ati_engine,wire_length_um,2.01235e+06
+ati_engine_eco,bench_cfg_window_first_new_offset,3
+ati_engine_eco,bench_cfg_window_last_old_offset,2
+ati_engine_eco,bench_cfg_window_strips,34
+ati_engine_eco,bench_cycles,8724
+ati_engine_eco,bench_drift_pairs_per_kcycle,998
+ati_engine_eco,bench_latency_cycles,28
+ati_engine_eco,bench_pairs_per_kcycle,998
+ati_engine_eco,bench_window_end_ns,64697
+ati_engine_eco,bench_window_start_ns,12310
+ati_engine_eco,cell_area_um2,696506
+ati_engine_eco,core_area_um2,2.14568e+06
+ati_engine_eco,die_area_um2,2.19315e+06
+ati_engine_eco,excepted_endpoints,23814
+ati_engine_eco,exceptions,19
+ati_engine_eco,hold_slack_ns,0.048015
+ati_engine_eco,max_delays_ns,48.51
+ati_engine_eco,period_ns,8.51
+ati_engine_eco,power_mw,48.6071
+ati_engine_eco,setup_slack_ns,0.268902
+ati_engine_eco,stdcell_power_mw,32.9973
+ati_engine_eco,synth_cells,33833
+ati_engine_eco,timed_endpoints,29660
+ati_engine_eco,wire_length_um,2.01807e+06
