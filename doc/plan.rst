@@ -645,6 +645,8 @@ to 33,833 standard cells with ``TAPS`` = 4, the core is 2071.68 x 1035.72 um (2.
 1050.84 um (2.193 mm2). From now on an RTL change needs a reason from a report, a review or a failing test, written
 in its commit message.
 
+Release 1.2 changes no RTL and no test. Its ECO works on the routed layout of 1.1, whose RTL stays frozen at 9a20ccb.
+
 ECO of release 1.2
 ------------------
 
@@ -764,6 +766,10 @@ so far), and no slew, load or fanout limit breaks. Clock tree cells and the driv
 Setup repair then mends the few paths that several steps together took under the aim, and a wider cell that it
 chooses keeps its size only where its row has room at its place, since no cell of 1.1 may move. Hold is repaired
 only at ends under the margin, because the repair would otherwise pad narrow ends past it and give power back.
+
+In the record run r22 the recovery stepped cells down 1,235 times, setup repair then mended the paths left under the
+aim, and 1,147 cells ended at another size than in 1.1. Full load came to 27.63 mW, 0.064 mW below 1.1 and still 0.38 mW above 1.0, and the least setup
+slack to 0.27 ns.
 
 Input hold
 ~~~~~~~~~~
