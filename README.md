@@ -24,7 +24,7 @@ Release 1.2 keeps everything the chip integrates from 1.1: outline, pins and the
 and its insertion delay (within 1 ps). `make` still builds the routed layout of 1.1, whose DEF in r22 equals r18's
 byte for byte, and a stage of its own then changes it without moving or removing any of its cells. It adds 57
 clusters of 14 spare cells for metal-only fixes, puts a delay cell in front of the 56 register inputs whose hold was
-short in the setting of the timing views, and steps 1,147 logic cells down in size where setup allowed. The plan is
+short in the setting of the timing views, and resizes 1,147 logic cells, most of them down where setup allowed. The plan is
 in [ATI velocity engine: design plan, section ECO of release 1.2](doc/plan.rst), and a map of the spare clusters in
 [runs/images/r22_spares.svg](runs/images/r22_spares.svg).
 
