@@ -113,9 +113,11 @@ $(error make handoff needs a run name, as in make handoff RUN=r09)
 endif
 endif
 
-handoff: views handoff-sdc-read handoff-power power pin-order lef-antenna
+handoff: views handoff-sdc-read handoff-power power pin-order lef-antenna spare-check input-hold
 	cp $(FINAL_GDS) $(HANDOFF)/$(FLOW_TOP).gds
 	cp $(PINS_TABLE) $(HANDOFF)/$(FLOW_TOP)_pins.rst
+	cp $(SPARE_DIR)/spare_cells.rst $(HANDOFF)/$(FLOW_TOP)_spare_cells.rst
+	cp $(INPUT_HOLD_TABLE) $(HANDOFF)/$(FLOW_TOP)_input_hold.rst
 	python3 scripts/handoff_readme.py --run="$(RUN)" --commit="$(HANDOFF_COMMIT)" $(HANDOFF)
 
 # the README generator on a folder with an empty power report and a stray constraint file
