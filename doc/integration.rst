@@ -354,6 +354,11 @@ The hand-off folder holds these files, all from the same layout:
        reference pin, so no script is needed to read them
    * - ``ati_engine_pins.rst``
      - pin table (Pins)
+   * - ``ati_engine_spare_cells.rst``
+     - spare-cell clusters with every cell's place and master (Spare cells)
+   * - ``ati_engine_input_hold.rst``
+     - hold of each stream input at the fast corner, on the layout and from the fast view (Hold of the stream
+       inputs)
    * - ``ati_engine_power_full.rpt``, ``ati_engine_power_quarter.rpt``, ``ati_engine_power_idle.rpt``
      - power reports of the three loads at the typical corner, each with its window, simulation logs and inputs
    * - ``README.rst``

@@ -26,6 +26,8 @@ def expected():
         f"{TOP}.lef": ("abstract with pin antenna areas", "", ""),
         f"{TOP}.v": ("final netlist", "", ""),
         f"{TOP}_pins.rst": ("pin order and positions", "", ""),
+        f"{TOP}_spare_cells.rst": ("spare-cell clusters for metal-only fixes", "", ""),
+        f"{TOP}_input_hold.rst": ("hold of the stream inputs, layout and view", "fast", "functional"),
     }
     for corner in ("slow", "fast"):
         files[f"{TOP}_{corner}.lib"] = ("timing model", corner, "functional")
@@ -137,6 +139,12 @@ def main():
         para(f"{TOP} is the ATI velocity engine, a hard macro on IHP SG13G2 with two clocks, clk at 117.5 MHz "
              f"(8.51 ns) and ring_clk at 25 MHz (40 ns). This folder holds its views for the chip. Every file comes "
              f"from run {args.run} at commit {args.commit}."),
+        "",
+        para("Release 1.2 is an ECO on the routed layout of release 1.1. The outline, the pins and their order, the "
+             "supply pins and the clock tree are those of 1.1, and the insertion delay differs by 1 ps at most. "
+             "Inside, delay cells lift the hold of the short input paths, logic cells are resized for power, and "
+             "spare-cell clusters stand ready for metal-only fixes (ATI velocity engine: integration notes, section "
+             "What changed for the chip in release 1.2)."),
         "",
         "Files",
         "-----",
