@@ -14,7 +14,7 @@ interface.
 
 Each figure below names the run that produced it. Release 1.2 is an ECO on the routed layout of release 1.1 (runs
 r16 and r18): its record run r22 rebuilt 1.1's layout with a DEF equal to r18's, and then the ECO on it. The release
-run r23 rebuilt both with DEFs equal to r22's, and the hand-off folder comes from it.
+run r24 rebuilt both with DEFs equal to r22's, and the hand-off folder comes from it.
 
 What changed for the chip in release 1.2
 ----------------------------------------

@@ -231,7 +231,7 @@ is r03, and now says so.
      - r22_record_1_2.rst
    * - r23
      - 570fc22
-     - release 1.2, SIGNOFF PASS with the release bars
+     - first release run of 1.2, SIGNOFF PASS; superseded by r24 for the hand-off tables
      - +0.269 (sign-off)
      - 0
      - +0.048 (sign-off)
@@ -239,6 +239,16 @@ is r03, and now says so.
      - 0
      - 696,506
      - r23_release_1_2.rst
+   * - r24
+     - 3575007
+     - release 1.2, SIGNOFF PASS with the release bars
+     - +0.269 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - 696,506
+     - r24_release_1_2.rst
 
 Weaknesses found so far
 -----------------------

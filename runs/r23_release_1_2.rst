@@ -1,5 +1,8 @@
-r23: release 1.2, SIGNOFF PASS with the release bars
-=====================================================
+r23: first release run of 1.2, SIGNOFF PASS, superseded by r24
+==============================================================
+
+The hand-off folder of this run lacked the spare-cell and input hold tables that the integration notes name, so the
+release was made again from 3575007 as r24, with the same layout. This record stays as it was written.
 
 ``make signoff SIGNOFF_FLAGS=--release RUN=r23`` from a fresh clone of the release commit 570fc22, with an empty build
 folder, in 38 minutes on 15 cores, own checks and hand-off included. The flow built the routed layout of release 1.1

@@ -9,14 +9,15 @@ tiles (ping-pong) and the previous strip's look statistics. The specification is
 
 ![routed layout of release 1.2](runs/images/r22_final.png)
 
-**Status: release 1.2, signed off, an ECO on the layout of release 1.1.** The release commit is 570fc22. `make signoff
-SIGNOFF_FLAGS=--release RUN=r23` from a clean checkout of it gave SIGNOFF PASS with the release bars (33 checks, among
+**Status: release 1.2, signed off, an ECO on the layout of release 1.1.** The release commit is 3575007. `make signoff
+SIGNOFF_FLAGS=--release RUN=r24` from a clean checkout of it gave SIGNOFF PASS with the release bars (33 checks, among
 them `frozen`, `faults`, `rebuilt` and `record`), and the project's own checks passed in the same run: clock gating,
 power at three loads, the four-state reset check on the RTL and the netlist, scan shift through all chains, the bench
 list with the RTL's assertions on, the pin order, the abstract's antenna areas, a diode on every input, the hold of
 every input in the timing views' setting, the spare cells and their map, and the hand-off constraints read in a plain
-timing session (run r23). The figures that sign-off compares with its record come from the record run r22, which
-gave SIGNOFF PASS and the same layout; the figures below are r23's, equal to r22's. One aim stays open: full-load
+timing session (run r24). The figures that sign-off compares with its record come from the record run r22, which
+gave SIGNOFF PASS and the same layout; the figures below are r24's, equal to r22's. A first release run (r23, at
+570fc22) also passed, but its hand-off folder lacked the spare-cell and input hold tables. One aim stays open: full-load
 standard-cell power is 27.63 mW, 0.38 mW above release 1.0's, and stands in [signoff/pending](signoff/pending) (see
 Open items).
 
@@ -33,7 +34,7 @@ names each file, its corner and mode, and the run. [ATI velocity engine: integra
 describe the block for the chip team, with a section on what changed in 1.2, the spare cells and the hold of each
 stream input.
 
-| target | specification or job | release 1.2 (r23) | release 1.1 (r18) | release 1.0 (r13) |
+| target | specification or job | release 1.2 (r24) | release 1.1 (r18) | release 1.0 (r13) |
 |---|---|---|---|---|
 | setup, slow 1.08 V 125 C, 5% OCV, both modes | 8.51 ns, 255 ps uncertainty; ECO floor 0.25 ns | +0.269 ns | +0.360 ns | +0.765 ns |
 | hold, slow and fast, both modes | 50 ps uncertainty; repair margin 0.03 ns | +0.048 ns (fast) | +0.035 ns | +0.116 ns |
@@ -62,7 +63,7 @@ project's own scripts on the same final layout, not from the sign-off command, w
 
 | version | commit | run | what changed |
 |---|---|---|---|
-| 1.2 | 570fc22 | r23 (release), r22 (record) | ECO on the layout of 1.1: spare clusters, delay cells on short input paths, power recovery by sizing |
+| 1.2 | 3575007 | r24 (release), r22 (record) | ECO on the layout of 1.1: spare clusters, delay cells on short input paths, power recovery by sizing |
 | 1.1 | 1f1868d | r18 (release), r16 (record) | one phase engine in the tail, a 12-word output FIFO, narrower resampler taps, a smaller outline, a diode on every input, a hold margin with a measured basis |
 | 1.0 | 9953c97 | r13 (release), r11 (record) | first release |
 
@@ -86,7 +87,7 @@ testbench, each own check also on an input that must fail it.
 stage after routing, then the ECO of 1.2 on it and its GDS, the committed views that sign-off compares, the whole
 sign-off on the ECO's configuration ([signoff/ati_engine_eco.toml](signoff/ati_engine_eco.toml)), then the
 project's own checks on the ECO's layout, and it fills `build/handoff/` with the hand-off set and its README. It took
-38 minutes on 15 cores in r23, own checks and hand-off included.
+36 minutes on 15 cores in r24, own checks and hand-off included.
 
 The hand-off set holds the GDS, the abstract LEF with antenna areas on every pin, Liberty views at the slow and fast
 corners, the final netlist, SPEF at three corners, an SDC for each mode and corner that reads without any script of
