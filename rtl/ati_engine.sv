@@ -519,11 +519,12 @@ module ati_engine
 
   assign cell_last_read = (|fore_read) && fore_read_address[1:0] == 2'd3 && fore_read_address[5:4] == 2'd3;
 
-  // A word is pushed 24 to 27 cycles after the fore read request of its look cell's last pixel, so it is valid on
-  // m_axis 25 to 28 cycles after it: 24 when the tail's engine is free, up to 3 more when it still works on the
-  // look cells before it in the burst. Words keep the order of the reads, so the n-th word since the core reset must
-  // come 24 to 27 cycles after the n-th read. The counts start again at a core reset, which drops every look cell in
-  // flight, and the check waits 28 cycles after it.
+  // A word is pushed exactly WORD_DELAY cycles after the fore read request of its look cell's last pixel, so it is
+  // valid on m_axis one cycle later. Words keep the order of the reads, so the n-th word since the core reset must
+  // come WORD_DELAY cycles after the n-th read. The counts start again at a core reset, which drops every look cell
+  // in flight, and the check waits WORD_DELAY + 4 cycles after it.
+  localparam int WORD_DELAY = 26;
+
 `ifndef SYNTHESIS
   int unsigned cells_read;
   int unsigned words_pushed;
@@ -545,12 +546,12 @@ module ati_engine
 
   /* verilator lint_off TICKCOUNT */
   cell_word_on_time: assert property (@(posedge clk) disable iff (!core_rst_n)
-    since_reset > 30 |-> words_pushed >= $past(cells_read, 27))
+    since_reset > WORD_DELAY + 3 |-> words_pushed >= $past(cells_read, WORD_DELAY))
     else $error("look cell word late or missing");
 
   word_from_read: assert property (@(posedge clk) disable iff (!core_rst_n)
-    since_reset > 30 |-> words_pushed <= $past(cells_read, 24))
-    else $error("word less than 24 cycles after its look cell's read");
+    since_reset > WORD_DELAY + 3 |-> words_pushed <= $past(cells_read, WORD_DELAY))
+    else $error("word earlier than its look cell's read allows");
   /* verilator lint_on TICKCOUNT */
 `endif
 

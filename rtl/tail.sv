@@ -1,7 +1,7 @@
-// Look cell phase, velocity and displacement. One phase engine serves both phases of every look cell: the clutter
-// phase of each line group is taken early, from the clutter vector that the CFAR mask shows with the pixels of the
-// block's second and third columns, and the look phase when the look cell arrives or the engine finishes the one
-// before. The difference is then scaled to a velocity and a displacement, 10 to 13 cycles after lc_valid.
+// Look cell phase, velocity and displacement. One pipelined phase engine serves both phases of every look cell: the
+// clutter phase of each line group is taken early, from the clutter vector that the CFAR mask shows with the pixels
+// of the block's second and third columns, and the look phase in the cycle in which the look cell arrives. The
+// difference is then scaled to a velocity and a displacement, and the word leaves 12 cycles after lc_valid.
 module tail (
   input  logic        clk,
   input  logic        rst_n,
@@ -60,69 +60,63 @@ module tail (
   logic            unit_clk;
   logic            engine_start;
   logic            engine_busy;
+  logic            engine_active;
   logic            engine_done;
   logic [15:0]     engine_phase;
-  logic            look_wait;
+  logic [2:0]      engine_tag;
+  logic [2:0]      done_tag;
 
   clock_gate u_unit_gate (
     .clk     (clk),
-    .enable  (lc_valid | look_wait | engine_start | engine_busy | engine_done | (|valid) | !rst_n),
+    .enable  (engine_start | engine_active | (|valid) | !rst_n),
     .scan_en (scan_en),
     .gclk    (unit_clk)
   );
 
-  // job selection: a waiting or arriving look cell first, then a clutter vector of the look cell's second or third
-  // column whose phase is not yet kept
-  logic              look_request;
+  // job selection: an arriving look cell first, then a clutter vector of the look cell's second or third column
+  // whose group has no clutter job yet
   logic              look_start;
   logic              clutter_start;
   logic [1:0]        mask_group;
+  logic [GROUPS-1:0] clutter_taken;
   logic [GROUPS-1:0] clutter_ready;
-  logic              job_look;
-  logic [1:0]        job_group;
-  logic              job_clk;
   logic [27:0]       start_x;
   logic [27:0]       start_y;
 
   assign mask_group = mask_line[3:2];
-  assign look_request = lc_valid | look_wait;
-  assign look_start = look_request & !engine_busy;
-  assign clutter_start = !look_request && !engine_busy && mask_valid
-                         && (mask_column[1:0] == 2'd1 || mask_column[1:0] == 2'd2) && !clutter_ready[mask_group];
+  assign look_start = lc_valid;
+  assign clutter_start = !lc_valid && !engine_busy && mask_valid
+                         && (mask_column[1:0] == 2'd1 || mask_column[1:0] == 2'd2) && !clutter_taken[mask_group];
   assign engine_start = look_start | clutter_start;
   assign start_x = look_start ? lc_sum[27:0] : mask_clutter[27:0];
   assign start_y = look_start ? lc_sum[55:28] : mask_clutter[55:28];
+  assign engine_tag = {look_start, look_start ? lc_index[1:0] : mask_group};
 
-  phase_engine u_engine (
-    .clk     (unit_clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .start   (engine_start),
-    .x       (start_x),
-    .y       (start_y),
-    .busy    (engine_busy),
-    .done    (engine_done),
-    .phase   (engine_phase)
+  phase_engine #(
+    .TAG_BITS (3)
+  ) u_engine (
+    .clk      (unit_clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .start    (engine_start),
+    .x        (start_x),
+    .y        (start_y),
+    .tag      (engine_tag),
+    .busy     (engine_busy),
+    .active   (engine_active),
+    .done     (engine_done),
+    .phase    (engine_phase),
+    .done_tag (done_tag)
   );
 
-  clock_gate u_job_gate (
-    .clk     (unit_clk),
-    .enable  (engine_start),
-    .scan_en (scan_en),
-    .gclk    (job_clk)
-  );
+  // look_done marks a finished look phase, clutter_done a finished clutter phase, each of group done_group
+  logic       look_done;
+  logic       clutter_done;
+  logic [1:0] done_group;
 
-  always_ff @(posedge job_clk) begin
-    job_look <= look_start;
-    job_group <= look_start ? lc_index[1:0] : mask_group;
-  end
-
-  // look_done marks a finished look phase, clutter_done a finished clutter phase
-  logic look_done;
-  logic clutter_done;
-
-  assign look_done = engine_done & job_look;
-  assign clutter_done = engine_done & !job_look;
+  assign look_done = engine_done & done_tag[2];
+  assign clutter_done = engine_done & !done_tag[2];
+  assign done_group = done_tag[1:0];
 
   // clutter phases, one per line group, kept from the clutter job until the look phase of the same group is done
   logic [15:0] clutter_phase [GROUPS];
@@ -133,7 +127,7 @@ module tail (
 
     clock_gate u_gate (
       .clk     (unit_clk),
-      .enable  (clutter_done && job_group == 2'(g)),
+      .enable  (clutter_done && done_group == 2'(g)),
       .scan_en (scan_en),
       .gclk    (phase_clk)
     );
@@ -150,17 +144,21 @@ module tail (
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      look_wait <= 1'b0;
       valid <= '0;
+      clutter_taken <= '0;
       clutter_ready <= '0;
       words_held <= '0;
     end else begin
-      look_wait <= look_request & !look_start;
       valid <= {valid[STAGES-1:1], look_done};
       for (int g = 0; g < GROUPS; g++) begin
-        if (clutter_done && job_group == 2'(g)) begin
+        if (clutter_start && mask_group == 2'(g)) begin
+          clutter_taken[g] <= 1'b1;
+        end else if (look_done && done_group == 2'(g)) begin
+          clutter_taken[g] <= 1'b0;
+        end
+        if (clutter_done && done_group == 2'(g)) begin
           clutter_ready[g] <= 1'b1;
-        end else if (look_done && job_group == 2'(g)) begin
+        end else if (look_done && done_group == 2'(g)) begin
           clutter_ready[g] <= 1'b0;
         end
       end
@@ -233,28 +231,43 @@ module tail (
 
   assign meta_out = meta[meta_read];
 
-  // The engine finishes look phases at least five cycles apart, so each of the registers below is reloaded only
-  // after the word that uses it has gone, and one multiplier serves the velocity and then the displacement.
-  logic [15:0]        dphi;
-  logic [15:0]        velocity;
-  logic [15:0]        displacement;
+  // The engine finishes look phases at least four cycles apart. One multiplier forms dphi * vs and then
+  // velocity * ds from a pair of operand registers, and dphi is copied for the word, which leaves after the next
+  // look phase may already be done.
   logic [15:0]        factor;
   logic [15:0]        scale;
+  logic [15:0]        word_dphi;
+  logic [15:0]        velocity;
+  logic [15:0]        displacement;
+  logic               operand_clk;
   logic               product_clk;
+  logic               word_dphi_clk;
+  logic               velocity_clk;
+  logic               displacement_clk;
   logic signed [24:0] product_high;
   logic signed [24:0] product_low;
   logic               product_negative;
   logic [15:0]        rounded;
 
-  logic dphi_clk;
-  logic velocity_clk;
-  logic displacement_clk;
-
-  clock_gate u_dphi_gate (
+  clock_gate u_operand_gate (
     .clk     (unit_clk),
-    .enable  (look_done),
+    .enable  (look_done | valid[2]),
     .scan_en (scan_en),
-    .gclk    (dphi_clk)
+    .gclk    (operand_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk     (unit_clk),
+    .enable  (valid[1] | valid[3]),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  clock_gate u_word_dphi_gate (
+    .clk     (unit_clk),
+    .enable  (valid[1]),
+    .scan_en (scan_en),
+    .gclk    (word_dphi_clk)
   );
 
   clock_gate u_velocity_gate (
@@ -271,21 +284,16 @@ module tail (
     .gclk    (displacement_clk)
   );
 
-  // clutter subtraction
-  always_ff @(posedge dphi_clk) begin
-    dphi <= engine_phase - clutter_phase[job_group];
+  // clutter subtraction, then the velocity as the second factor
+  always_ff @(posedge operand_clk) begin
+    if (look_done) begin
+      factor <= engine_phase - clutter_phase[done_group];
+      scale <= vel_scale;
+    end else begin
+      factor <= rounded;
+      scale <= disp_scale;
+    end
   end
-
-  // dphi * vs, then velocity * ds
-  assign factor = valid[1] ? dphi : velocity;
-  assign scale = valid[1] ? vel_scale : disp_scale;
-
-  clock_gate u_product_gate (
-    .clk     (unit_clk),
-    .enable  (valid[1] | valid[3]),
-    .scan_en (scan_en),
-    .gclk    (product_clk)
-  );
 
   always_ff @(posedge product_clk) begin
     product_high <= signed'(factor) * signed'(scale[15:8]);
@@ -294,6 +302,10 @@ module tail (
   end
 
   assign rounded = scale_round(product_high, product_low, product_negative);
+
+  always_ff @(posedge word_dphi_clk) begin
+    word_dphi <= factor;
+  end
 
   always_ff @(posedge velocity_clk) begin
     velocity <= rounded;
@@ -305,22 +317,22 @@ module tail (
 
   // output word
   assign word_valid = valid[STAGES];
-  assign word = {meta_out[14:13], meta_out[12:8] != '0, meta_out[12:8], meta_out[7:0], dphi, displacement, velocity};
+  assign word = {meta_out[14:13], meta_out[12:8] != '0, meta_out[12:8], meta_out[7:0], word_dphi, displacement, velocity};
   assign word_last = meta_out[15];
 
-  assert property (@(posedge clk) disable iff (!rst_n) look_done |-> !(|valid[STAGES-1:1]))
-    else $error("tail: look phases less than five cycles apart");
+  assert property (@(posedge clk) disable iff (!rst_n) look_done |-> !(|valid[STAGES-2:1]))
+    else $error("tail: look phases less than four cycles apart");
 
   // look cells come at least four cycles apart
   assert property (@(posedge clk) lc_valid |-> !$past(lc_valid, 1) && !$past(lc_valid, 2) && !$past(lc_valid, 3))
     else $error("tail: look cells closer than four cycles");
 
-  // A waiting look cell starts before the next one arrives, so lc_sum is still its own when the engine takes it.
-  assert property (@(posedge clk) disable iff (!rst_n) lc_valid |-> !look_wait)
-    else $error("tail: look cell arrives while another waits for the engine");
+  // The engine's first stage is free for every look cell, so lc_sum is taken in the cycle of lc_valid.
+  assert property (@(posedge clk) disable iff (!rst_n) lc_valid |-> !engine_busy)
+    else $error("tail: look cell arrives while the engine's first stage is busy");
 
   // the clutter phase of the look cell's group is kept when its look phase is done
-  assert property (@(posedge clk) disable iff (!rst_n) look_done |-> clutter_ready[job_group])
+  assert property (@(posedge clk) disable iff (!rst_n) look_done |-> clutter_ready[done_group])
     else $error("tail: look phase done before the clutter phase of its group");
 
   // scales change only with the pipeline empty

@@ -5,7 +5,8 @@ module phase_engine_tb;
 
   import ati_model_pkg::phase_of;
 
-  localparam int LATENCY = 5;
+  localparam int LATENCY = 7;
+  localparam int INTERVAL = 4;
   localparam longint FULL_MAX = (longint'(1) << 27) - 1;
   localparam longint FULL_MIN = -(longint'(1) << 27);
   localparam int REPORT_LIMIT = 10;
@@ -15,20 +16,28 @@ module phase_engine_tb;
   logic        start = 1'b0;
   logic [27:0] x = '0;
   logic [27:0] y = '0;
+  logic [2:0]  tag = '0;
   logic        busy;
+  logic        active;
   logic        done;
   logic [15:0] phase;
+  logic [2:0]  done_tag;
 
-  phase_engine dut (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (1'b0),
-    .start   (start),
-    .x       (x),
-    .y       (y),
-    .busy    (busy),
-    .done    (done),
-    .phase   (phase)
+  phase_engine #(
+    .TAG_BITS (3)
+  ) dut (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (1'b0),
+    .start    (start),
+    .x        (x),
+    .y        (y),
+    .tag      (tag),
+    .busy     (busy),
+    .active   (active),
+    .done     (done),
+    .phase    (phase),
+    .done_tag (done_tag)
   );
 
   always #5 clk = !clk;
@@ -37,6 +46,12 @@ module phase_engine_tb;
     longint x;
     longint y;
   } vector_t;
+
+  typedef struct {
+    vector_t     v;
+    logic [2:0]  tag;
+    int          age;
+  } job_t;
 
   vector_t directed[$];
 
@@ -148,6 +163,7 @@ module phase_engine_tb;
   int mismatches = 0;
   int contract_errors = 0;
   int back_to_back = 0;
+  int overlapped = 0;
   int from_idle = 0;
 
   task automatic contract_error(string text);
@@ -156,10 +172,14 @@ module phase_engine_tb;
       $display("Error: contract at %0t: %s", $time, text);
   endtask
 
-  task automatic compare(vector_t v);
+  task automatic compare(job_t job);
     logic [15:0] expected;
+    vector_t v;
+    v = job.v;
     expected = phase_of(v.x, v.y);
     checked++;
+    if (done_tag !== job.tag)
+      contract_error($sformatf("done_tag is %b for a job started with %b", done_tag, job.tag));
     if (phase !== expected) begin
       mismatches++;
       if (mismatches <= REPORT_LIMIT)
@@ -176,10 +196,11 @@ module phase_engine_tb;
     int total;
     automatic int issued = 0;
     automatic int idle_left = 0;
-    automatic bit in_flight = 0;
-    automatic int age = 0;
-    vector_t current;
+    automatic int since_start = INTERVAL;
+    job_t flight[$];
+    job_t job;
     bit expect_busy;
+    bit expect_active;
     bit expect_done;
 
     void'($value$plusargs("seed=%d", seed));
@@ -192,61 +213,78 @@ module phase_engine_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
-    // Inputs change and outputs are sampled at the falling edge, away from the gated clocks' rising edges.
+    // Inputs change and outputs are sampled at the falling edge, away from the gated clocks' rising edges. At most
+    // two jobs are in flight, since starts are at least INTERVAL cycles apart.
     while (checked < total) begin
       @(negedge clk);
-      if (in_flight)
-        age++;
+      since_start++;
+      foreach (flight[i])
+        flight[i].age++;
 
-      expect_busy = in_flight && age >= 1 && age < LATENCY;
-      expect_done = in_flight && age == LATENCY;
+      expect_busy = 0;
+      expect_active = 0;
+      expect_done = 0;
+      foreach (flight[i]) begin
+        if (flight[i].age < INTERVAL)
+          expect_busy = 1;
+        expect_active = 1;
+        if (flight[i].age == LATENCY)
+          expect_done = 1;
+      end
       if (busy !== expect_busy)
-        contract_error($sformatf("busy is %b %s", busy, in_flight ? $sformatf("%0d cycles after start", age) :
-                                 "while idle"));
+        contract_error($sformatf("busy is %b, %0d cycles after the last start", busy, since_start));
+      if (active !== expect_active)
+        contract_error($sformatf("active is %b with %0d jobs in flight", active, flight.size()));
       if (done !== expect_done)
-        contract_error($sformatf("done is %b %s", done, in_flight ? $sformatf("%0d cycles after start", age) :
-                                 "while idle"));
+        contract_error($sformatf("done is %b with %0d jobs in flight", done, flight.size()));
       if (expect_done) begin
-        compare(current);
-        in_flight = 0;
-        idle_left = pick(0, 15) == 0 ? int'(pick(1, 3)) : 0;
+        compare(flight.pop_front());
+        if (pick(0, 15) == 0)
+          idle_left = int'(pick(1, 9));
       end
 
-      // next start, in the done cycle or after a few idle cycles
-      if (!in_flight && issued < total && idle_left == 0) begin
-        current = issued < directed.size() ? directed[issued] : random_vector();
+      // next start, INTERVAL cycles after the last one or after a few idle cycles
+      if (!expect_busy && issued < total && idle_left == 0) begin
+        job.v = issued < directed.size() ? directed[issued] : random_vector();
+        job.tag = 3'(random64());
+        job.age = 0;
         start = 1'b1;
-        x = 28'(current.x);
-        y = 28'(current.y);
-        if (expect_done)
+        x = 28'(job.v.x);
+        y = 28'(job.v.y);
+        tag = job.tag;
+        if (since_start == INTERVAL)
           back_to_back++;
         else
           from_idle++;
-        in_flight = 1;
-        age = 0;
+        if (flight.size() > 0)
+          overlapped++;
+        flight.push_back(job);
+        since_start = 0;
         issued++;
       end else begin
-        if (!in_flight && idle_left > 0)
+        if (idle_left > 0)
           idle_left--;
         start = 1'b0;
         x = 28'(random64());
         y = 28'(random64());
+        tag = 3'(random64());
       end
     end
 
     // nothing after the last result
     start = 1'b0;
-    repeat (8) begin
+    repeat (10) begin
       @(negedge clk);
-      if (busy !== 1'b0 || done !== 1'b0)
-        contract_error($sformatf("busy %b, done %b after the last result", busy, done));
+      if (busy !== 1'b0 || active !== 1'b0 || done !== 1'b0)
+        contract_error($sformatf("busy %b, active %b, done %b after the last result", busy, active, done));
     end
 
     $display("vectors: 1 zero, %0d on and beside the axes and diagonals, %0d full scale and unit, %0d small grid",
              boundary_count, full_count, grid_count);
     $display("random: %0d uniform, %0d small, %0d near full scale, %0d mixed widths (seed %0d)", uniform_count,
              small_count, full_scale_count, mixed_count, seed);
-    $display("starts: %0d in the done cycle, %0d from idle", back_to_back, from_idle);
+    $display("starts: %0d at the shortest interval, %0d later, %0d with a job in flight", back_to_back, from_idle,
+             overlapped);
     if (mismatches == 0 && contract_errors == 0 && checked == total) begin
       $display("UNIT PASS %0d vectors checked", checked);
       $finish;
