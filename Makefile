@@ -1,8 +1,7 @@
 # ati_engine: RTL to GDS and sign-off
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
-SIGNOFF_CONFIG := signoff/ati_engine_eco.toml
-BASE_SIGNOFF_CONFIG := signoff/ati_engine.toml
+SIGNOFF_CONFIG := signoff/ati_engine_130.toml
 SIGNOFF_FLAGS ?=
 
 help:
@@ -11,7 +10,7 @@ help:
 	@echo "make ci         the checks that CI runs on every landing"
 	@echo "make signoff    everything from a clean checkout to GDS, full sign-off, own checks, hand-off (RUN=name)"
 	@echo "make checks     own checks: four-state reset, scan shift, power at three loads (checks-bad: their failing cases)"
-	@echo "make spare-check  spare cells of the ECO layout, FINAL_DEF=... (spare-check-bad: its failing case)"
+	@echo "make spare-check  spare cells of the final layout, FINAL_DEF=... (spare-check-bad: its failing case)"
 	@echo "make spare-map  SVG map of the spare clusters on the die, FINAL_DEF=... (spare-map-bad: its failing cases)"
 
 # generated tables
@@ -59,22 +58,22 @@ check-scripts:
 	  echo "The gating-share check passed a netlist below its bound"; exit 1; fi
 
 # share of flops behind clock gates in the final netlist
-FINAL_NETLIST := build/flow/results/ihp-sg13g2/ati_engine/release_eco/6_final.v
-gating: release-eco
+FINAL_NETLIST := build/flow/results/ihp-sg13g2/ati_engine/base/6_final.v
+gating: final
 	python3 scripts/gating_share.py $(FINAL_NETLIST) $(GATING_LIB)
 
 # constraints and taps on the placed layout
 PLACED_DEF := build/flow/results/ihp-sg13g2/ati_engine/base/3_3_place_gp.def
 early: place
-	signoff run $(BASE_SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# spare-cell clusters of the ECO layout: full, compact, tied low, within reach of every standard cell
+# spare-cell clusters of the final layout: full, compact, tied low, within reach of every standard cell
 SPARE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SPARE_MIX := flow/spare_mix.txt
 SPARE_DIR := build/spares
 spare_check = python3 scripts/check_spares.py $(1) $(SPARE_LEF) $(SPARE_MIX)
 
-spare-check: release-eco
+spare-check: final
 	@mkdir -p $(SPARE_DIR)
 	$(call spare_check,$(FINAL_DEF)) --table $(SPARE_DIR)/spare_cells.rst
 
@@ -82,7 +81,7 @@ spare-doc: spare-check
 	cp $(SPARE_DIR)/spare_cells.rst doc/spare_cells.rst
 
 # the same on a copy without one cluster and with another short of its sg13g2_xor2_1
-spare-check-bad: release-eco
+spare-check-bad: final
 	@mkdir -p $(SPARE_DIR)
 	@python3 tests/cases/spares_bad.py $(FINAL_DEF) $(SPARE_DIR)/spares_bad.def > $(SPARE_DIR)/spares_bad.case; \
 	  status=$$?; cat $(SPARE_DIR)/spares_bad.case; exit $$status
@@ -132,7 +131,7 @@ OWN_CHECKS := checks gating sim-verilator sim-assert handoff handoff-sdc-read-ba
 
 # The views' own checks write their tables before judging, so -k leaves every table that can be written for the
 # rebuilt check, and a failing check still fails the target.
-signoff: release-eco views layout-image
+signoff: final views layout-image
 	$(MAKE) --no-print-directory -k built-views; views=$$?; \
 	  signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/ati_engine; \
 	  status=$$?; [ $$views -eq 0 ] || status=1; \

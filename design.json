@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 7.69,
+      "target_ns": 7.69
     },
     {
       "port": "ring_clk",
@@ -83,7 +83,7 @@
   },
   "goal": {
     "figure": "bench_latency_cycles",
-    "claimed": 28
+    "claimed": 27
   },
   "lineage": {
     "kind": "own",

@@ -1,7 +1,7 @@
 # ati_engine, layout flow: functional clocks with the test inputs free
 
 # clocks
-create_clock -name clk -period 8.51 [get_ports clk]
+create_clock -name clk -period 7.69 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.255 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -23,6 +23,8 @@ set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # clk: input and output streams
+# The DMA's 3.4 ns stays at 130 MHz. It is 44% of the 7.69 ns period, more than its 40% share, so the block
+# meets a tighter budget than the abutment needs.
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready}]
 set stream_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 set_input_delay {*}$core_outside -max 3.4 $stream_inputs
@@ -60,14 +62,14 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 # cycle, and its hold check is dropped.
 set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 7.69 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clk and ring_clk crossings
 # The clocks are asynchronous. Every path between them ends on a two-flop synchronizer or on the core's copy of the
 # ring's holding register, which is taken only after the synchronized request while that register stands still.
 # Each such path is bounded to one core cycle so that the synchronizer's latency covers it, and has no hold check.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 7.69 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.69 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -71,14 +71,14 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 # clock for the checks, its assertion keeps the functional bound of one core cycle, and its hold check is dropped.
 set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 7.69 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clk and ring_clk crossings
 # The clocks are asynchronous. Every path between them ends on a two-flop synchronizer or on the core's copy of the
 # ring's holding register, which is taken only after the synchronized request while that register stands still.
 # Each such path keeps the functional bound of one core cycle and has no hold check. No scan chain crosses.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 7.69 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.69 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -136,15 +136,14 @@ def main():
         f"{TOP} hand-off",
         "=" * len(f"{TOP} hand-off"),
         "",
-        para(f"{TOP} is the ATI velocity engine, a hard macro on IHP SG13G2 with two clocks, clk at 117.5 MHz "
-             f"(8.51 ns) and ring_clk at 25 MHz (40 ns). This folder holds its views for the chip. Every file comes "
+        para(f"{TOP} is the ATI velocity engine, a hard macro on IHP SG13G2 with two clocks, clk at 130 MHz "
+             f"(7.69 ns) and ring_clk at 25 MHz (40 ns). This folder holds its views for the chip. Every file comes "
              f"from run {args.run} at commit {args.commit}."),
         "",
-        para("Release 1.2 is an ECO on the routed layout of release 1.1. The outline, the pins and their order, the "
-             "supply pins and the clock tree are those of 1.1, and the insertion delay differs by 1 ps at most. "
-             "Inside, delay cells lift the hold of the short input paths, logic cells are resized for power, and "
-             "spare-cell clusters stand ready for metal-only fixes (ATI velocity engine: integration notes, section "
-             "What changed for the chip in release 1.2)."),
+        para("Release 2.0 is the block's 130 MHz speed grade, a new layout of the same function. The outline, the "
+             "pins and their order are those of release 1.2. The clock's insertion delay, the hold of the stream "
+             "inputs and the spare-cell clusters are new (ATI velocity engine: integration notes, section What "
+             "changed for the chip in release 2.0)."),
         "",
         "Files",
         "-----",

@@ -1,7 +1,7 @@
 # Hand-off constraints for the reading check that name s_axis_tkeep, a port the block does not have
 
 # clocks
-create_clock -name clk -period 8.51 [get_ports clk]
+create_clock -name clk -period 7.69 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0.255 [all_clocks]
