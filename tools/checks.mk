@@ -4,7 +4,7 @@
 CHECKS_DIR := build/checks
 CHECK_THREADS ?= 4
 CHECK_SECONDS ?= 900
-CHECK_PERIOD := 8.51
+CHECK_PERIOD := 7.69
 
 # netlist and layout: the final ones, or the placed netlist while the layout is unfinished (CHECK_STAGE=place)
 CHECK_STAGE ?= final
@@ -17,7 +17,7 @@ else
 CHECK_NETLIST := $(FINAL_RESULTS)/6_final.v
 CHECK_DEF := $(FINAL_DEF)
 CHECK_SPEF := $(FINAL_RESULTS)/6_final_typ.spef
-CHECK_INPUTS := release-eco
+CHECK_INPUTS := final
 endif
 
 $(CHECKS_DIR)/placed/$(FLOW_TOP).v: $(FLOW_STAMPS)/place.$(PLACE_HASH)

@@ -29,17 +29,12 @@ FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(FLOW_TOP)/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 HANDOFF := $(CURDIR)/build/handoff
 
-# release 1.2: the ECO's own results, from which sign-off, the own checks and the hand-off read
-ECO_VARIANT := release_eco
-RELEASE_ECO_DIR := $(FLOW_WORK)/release_eco
-ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(FLOW_TOP)/$(ECO_VARIANT)
-ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(FLOW_TOP)/$(ECO_VARIANT)
-ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(FLOW_TOP)/$(ECO_VARIANT)
-FINAL_RESULTS := $(ECO_RESULTS)
-FINAL_REPORTS := $(ECO_REPORTS)
-FINAL_LOGS := $(ECO_LOGS)
-FINAL_DEF := $(RELEASE_ECO_DIR)/final.def
-FINAL_GDS := $(RELEASE_ECO_DIR)/final.gds
+# the final layout, from which sign-off, the own checks and the hand-off read
+FINAL_RESULTS := $(FLOW_RESULTS)
+FINAL_REPORTS := $(FLOW_REPORTS)
+FINAL_LOGS := $(FLOW_LOGS)
+FINAL_DEF := $(FLOW_WORK)/final.def
+FINAL_GDS := $(FLOW_WORK)/final.gds
 EQCHECK_DIR := $(realpath $(CURDIR)/build)/flow/eqcheck
 
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -50,13 +45,12 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 stage_setting = $(shell sed -n 's/^export $(1) = //p' flow/clock_tree.mk flow/routing.mk)
-eco_setting = $(shell sed -n 's/^export $(1) = //p' flow/release_eco.mk)
 
 # cells that the platform keeps out of repair
 FLOW_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # stamps of the stages after global placement, which every earlier stage clears
-FINAL_STAMPS = $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/release-eco.* $(FLOW_STAMPS)/views.*
+FINAL_STAMPS = $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
 ROUTE_STAMPS = $(FLOW_STAMPS)/global-route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FINAL_STAMPS)
 LATER_STAMPS = $(FLOW_STAMPS)/detail-place.* $(FLOW_STAMPS)/cts.* $(ROUTE_STAMPS)
 
@@ -73,8 +67,6 @@ GLOBAL_ROUTE_INPUTS = flow/routing.mk flow/layers.tcl
 ROUTE_INPUTS = flow/routing.mk
 ECO_INPUTS = flow/eco.tcl flow/write_spef.tcl flow/clock_tree.mk constraints/flow.sdc
 FINAL_INPUTS = flow/write_spef.tcl flow/report_ir.tcl flow/report_corner.tcl constraints/func.sdc constraints/shift.sdc
-RELEASE_ECO_INPUTS = flow/release_eco.tcl flow/release_eco.mk flow/input_hold.tcl flow/spare_mix.txt constraints/flow.sdc \
-  constraints/func.sdc
 VIEWS_INPUTS = flow/write_views.tcl flow/write_lef.tcl flow/write_handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc
 SYNTH_HASH := $(call input_hash,$(SYNTH_INPUTS),)
 FLOORPLAN_HASH := $(call input_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
@@ -85,11 +77,10 @@ GLOBAL_ROUTE_HASH := $(call input_hash,$(GLOBAL_ROUTE_INPUTS),$(CTS_HASH))
 ROUTE_HASH := $(call input_hash,$(ROUTE_INPUTS),$(GLOBAL_ROUTE_HASH))
 ECO_HASH := $(call input_hash,$(ECO_INPUTS),$(ROUTE_HASH))
 FINAL_HASH := $(call input_hash,$(FINAL_INPUTS),$(ECO_HASH))
-RELEASE_ECO_HASH := $(call input_hash,$(RELEASE_ECO_INPUTS),$(FINAL_HASH))
-VIEWS_HASH := $(call input_hash,$(VIEWS_INPUTS),$(RELEASE_ECO_HASH))
+VIEWS_HASH := $(call input_hash,$(VIEWS_INPUTS),$(FINAL_HASH))
 
 .PHONY: synth floorplan place placed-checks-bad placed-timing placed-image check-floorplan check-floorplan-bad eqcheck \
-  flow-ci detail-place cts global-route route eco final release-eco views layout-image hold-scaling
+  flow-ci detail-place cts global-route route eco final views layout-image hold-scaling
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -100,7 +91,6 @@ global-route: $(FLOW_STAMPS)/global-route.$(GLOBAL_ROUTE_HASH)
 route: $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 eco: $(FLOW_STAMPS)/eco.$(ECO_HASH)
 final: $(FLOW_STAMPS)/final.$(FINAL_HASH)
-release-eco: $(FLOW_STAMPS)/release-eco.$(RELEASE_ECO_HASH)
 views: $(FLOW_STAMPS)/views.$(VIEWS_HASH)
 flow-ci: place check-floorplan eqcheck
 
@@ -262,35 +252,6 @@ $(FLOW_STAMPS)/final.$(FINAL_HASH): $(FLOW_STAMPS)/eco.$(ECO_HASH)
 	$(call final_outputs,$(FLOW_RESULTS),$(FLOW_WORK),$(FLOW_REPORTS),$(FLOW_LOGS))
 	touch $@
 
-# release 1.2: ECO on the routed layout of 1.1, which stays as it is. Input paths short of hold are timed first on
-# the 1.1 layout with the timing views' constraints, then the ECO resizes, adds delay cells and spare clusters, and
-# routes what changed. The final steps of the flow run on its database as a variant of their own.
-$(FLOW_STAMPS)/release-eco.$(RELEASE_ECO_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
-	rm -f $(FLOW_STAMPS)/release-eco.* $(FLOW_STAMPS)/views.*
-	rm -rf $(RELEASE_ECO_DIR) $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	mkdir -p $(RELEASE_ECO_DIR) $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	sed '/^set_driving_cell/d' constraints/func.sdc > $(RELEASE_ECO_DIR)/views.sdc
-	LEFS="$(FLOW_LEFS)" LIBS="$(FLOW_FAST_LIBS)" DEF=$(FLOW_WORK)/final.def SPEF=$(FLOW_RESULTS)/6_final_fast.spef \
-	  SDC=$(RELEASE_ECO_DIR)/views.sdc AIM=$(call eco_setting,ECO_HOLD_AIM) OUT=$(RELEASE_ECO_DIR)/input_hold.txt \
-	  $(SIGNOFF_TIMER) -exit flow/input_hold.tcl > $(ECO_LOGS)/6_input_hold.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/6_input_hold.log; exit 1; }
-	grep -E "^Input hold:" $(ECO_LOGS)/6_input_hold.log
-	SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" ODB=$(FLOW_RESULTS)/6_final.odb \
-	  SPEF=$(FLOW_RESULTS)/6_final SDC=constraints/flow.sdc DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	  PLATFORM_DIR=$(FLOW_PLATFORM_DIR) SETUP_FLOOR=$(call eco_setting,ECO_SETUP_FLOOR) \
-	  HOLD_MARGIN=$(call stage_setting,HOLD_SLACK_MARGIN) HOLD_LIST=$(RELEASE_ECO_DIR)/input_hold.txt \
-	  HOLD_CELL=$(call eco_setting,ECO_HOLD_CELL) SPARE_MIX=flow/spare_mix.txt \
-	  SPARE_COLUMNS=$(call eco_setting,ECO_SPARE_COLUMNS) SPARE_ROWS=$(call eco_setting,ECO_SPARE_ROWS) \
-	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
-	  FILL_CELLS="$(call stage_setting,FILL_CELLS)" OUT=$(ECO_RESULTS)/6_1_fill.odb \
-	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/release_eco.tcl > $(ECO_LOGS)/6_eco.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/6_eco.log; exit 1; }
-	grep -E "^ECO:" $(ECO_LOGS)/6_eco.log
-	for sdc in 6_1_fill 6_final; do cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$sdc.sdc; done
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
-	$(call final_outputs,$(ECO_RESULTS),$(RELEASE_ECO_DIR),$(ECO_REPORTS),$(ECO_LOGS))
-	touch $@
-
 # Hold at the fast corner with the nominal capacitance scaled by other factors than the corner's 0.88, a session
 # for each, and the change at the endpoints within 0.1 ns of the worst. HOLD_SCALING_DEF and HOLD_SCALING_SPEF take
 # another layout and its nominal SPEF.
@@ -298,7 +259,7 @@ HOLD_SCALES := 0.80 0.84 0.88 0.92 0.95 1.00
 HOLD_SCALING_DIR := $(FLOW_WORK)/hold_scaling
 HOLD_SCALING_DEF ?= $(FINAL_DEF)
 HOLD_SCALING_SPEF ?= $(FINAL_RESULTS)/6_final_typ.spef
-hold-scaling: release-eco
+hold-scaling: final
 	rm -rf $(HOLD_SCALING_DIR) && mkdir -p $(HOLD_SCALING_DIR)
 	printf '%s\n' $(HOLD_SCALES) | xargs -P $(FLOW_THREADS) -n 1 sh -c ' \
 	  LEFS="$(FLOW_LEFS)" DEF=$(HOLD_SCALING_DEF) LIBS="$(FLOW_FAST_LIBS)" SPEF=$(HOLD_SCALING_SPEF) \
@@ -312,7 +273,7 @@ hold-scaling: release-eco
 # OpenROAD picks them on the final layout; then the abstract, a timing view for each corner in a session of its own,
 # netlist and parasitics. The views' constraints leave out the drivers, which would otherwise count in every arc.
 HANDOFF_SDC_ITEMS := func:slow func:typ func:fast shift:slow shift:typ shift:fast views:slow views:fast
-$(FLOW_STAMPS)/views.$(VIEWS_HASH): $(FLOW_STAMPS)/release-eco.$(RELEASE_ECO_HASH)
+$(FLOW_STAMPS)/views.$(VIEWS_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
 	rm -f $(FLOW_STAMPS)/views.*
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for item in $(HANDOFF_SDC_ITEMS); do \
@@ -336,6 +297,6 @@ $(FLOW_STAMPS)/views.$(VIEWS_HASH): $(FLOW_STAMPS)/release-eco.$(RELEASE_ECO_HAS
 	touch $@
 
 # picture of the final layout, small enough for a README
-layout-image: release-eco
-	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(RELEASE_ECO_DIR)/final.png IMAGE_WIDTH=1000 \
+layout-image: final
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(FLOW_WORK)/final.png IMAGE_WIDTH=1000 \
 	  LEFS="$(FLOW_LEFS)" $(LAYOUT_VIEWER) -exit flow/save_image.tcl

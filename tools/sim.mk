@@ -1,7 +1,7 @@
 # Testbench runs in Poppy (four-state) and in Verilator (as sign-off builds it)
 
 SIM_JSON ?= design.json
-SIM_PERIOD ?= 8.51
+SIM_PERIOD ?= 7.69
 SIM_DIR := build/tb
 SIM_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_THREADS ?= 4
