@@ -4,7 +4,8 @@ ATI velocity engine: design plan
 The engine takes fore and aft single-look complex tiles from the tile DMA, resamples the aft channel onto the fore
 grid along azimuth, forms the interferogram, masks pixels that are brighter than the clutter, sums 4 x 4 looks and turns
 every look cell into a radial velocity and an azimuth displacement. It is one flat hard macro, ``ati_engine``, on IHP
-SG13G2 with six SRAM macros, clocked at 117.5 MHz (8.51 ns) and closed at the slow corner (1.08 V, 125 C). The
+SG13G2 with six SRAM macros. Release 2.0 is its 130 MHz speed grade: it is clocked at 7.69 ns, against the
+specification's 117.5 MHz (8.51 ns), and closed at the slow corner (1.08 V, 125 C). The
 configuration comes in over a slow serial ring in its own clock domain.
 
 This plan is the project's specification. The ports, the packet format, the ring's bit map and the behaviour at
@@ -167,13 +168,15 @@ detect flag (drop count not 0) and the two reference flags.
 Phase engine
 ~~~~~~~~~~~~
 
-Both phases are taken by one iterative engine, ``phase_engine``, that runs three steps a cycle. In its first cycle it
-turns the vector into the right half plane together with step 0 (one adder pair adds or subtracts the two inputs,
-either negated) and then runs steps 1 and 2. Each of the next four cycles runs steps ``3k`` to ``3k + 2`` on the
-registered X, Y and Z, with the shifts chosen from five fixed values. Step 15 is left out because its angle is zero
-and only Z is kept. A phase therefore takes five cycles, and the engine can take a new vector in the cycle in which it
-returns one. The steps, the angle table, the 31-bit widths and the zero-vector start value are those of the
-unrolled CORDICs of release 1.0, so the words stay bit-exact.
+Both phases are taken by one engine, ``phase_engine``, a pipeline of two stages that each run two steps a cycle.
+In its first cycle the first stage turns the vector into the right half plane together with step 0 (one adder
+pair adds or subtracts the two inputs, either negated) and then runs step 1. Its next three cycles run steps 2 to 7
+on its registers, and in the last of them it hands X, Y and Z to the second stage. The second stage runs steps 8
+to 13 in three cycles and ends with the angle of step 14, which needs only the sign of Y. Step 15 is left out because
+its angle is zero. A phase therefore takes seven cycles, and the engine takes a new vector every fourth cycle. Each
+job carries a tag through both stages (look or clutter, and its line group), which comes out with the phase. The
+steps, the angle table, the 31-bit widths and the zero-vector start value are those of the unrolled CORDICs of
+release 1.0, so the words stay bit-exact.
 
 When look cells arrive
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -201,21 +204,18 @@ event                                                  cycle
 =====================================================  ==============================
 last fore reads of the four look cells                 ``F + 3``, 7, 11, 15
 ``lc_valid``                                           ``F + 17``, 21, 25, 29
-look phase starts                                      ``F + 17``, 22, 27, 32
-words pushed into the output FIFO                      ``F + 27``, 32, 37, 42
-clutter phases of block ``b + 1`` start                ``F + 44``, 49, 54, 59
+look phase starts                                      ``F + 17``, 21, 25, 29
+words pushed into the output FIFO                      ``F + 29``, 33, 37, 41
+clutter phases of block ``b + 1`` start                ``F + 44``, 48, 52, 56
 next burst's first ``lc_valid``                        ``F + 81``
 =====================================================  ==============================
 
 Look phases
 ~~~~~~~~~~~
 
-A look cell's phase starts in the cycle in which it arrives if the engine is free, or in the cycle in which the engine
-returns the phase before it. With look cells 4 cycles apart and 5 cycles a phase, the ``k``-th look cell of a burst
-(``k`` = 0 to 3) waits ``k`` cycles, and never more, because the engine is free again at least 52 - 3 = 49 cycles
-before the next burst begins. The multilook keeps ``lc_sum`` until the next ``lc_valid``, which is at least 4 cycles
-later, so the engine always takes the sum of the look cell it starts. Every burst is accepted, and no look cell is
-ever held back by another burst.
+A look cell's phase starts in the cycle in which it arrives. Look cells come at least 4 cycles apart and the
+engine's first stage takes 4 cycles, so it is always free for them, and the multilook's ``lc_sum`` is taken in the
+cycle of ``lc_valid``. No look cell waits, whether within a burst or after one.
 
 Clutter phases
 ~~~~~~~~~~~~~~
@@ -224,43 +224,45 @@ The clutter vector is known long before the look cell is complete. The CFAR mask
 reference is read, at its first pixel, and keeps it for the line group until the reference of the next block's
 look cell in that group is taken, four columns later. Each of the CFAR's output pixels carries the vector of its line
 group (``mask_clutter``), so the tail takes a group's clutter vector from the pixel stream while the pixels of the
-look cell's second or third column (``4b + 1`` or ``4b + 2``) pass. A clutter phase starts when the engine is free,
-no look cell waits or arrives, the passing pixel's group has no clutter phase kept yet, and its column is the second
-or third of its block. The phase is kept in one of four 16-bit registers, one per group, until the look phase of that
-group is done.
+look cell's second or third column (``4b + 1`` or ``4b + 2``) pass. A clutter phase starts when the engine's first
+stage is free, no look cell arrives, the passing pixel's column is the second or third of its block, and its group
+has no clutter job yet (``clutter_taken``). The phase is kept in one of four 16-bit registers, one per group, until
+the look phase of that group is done, and ``clutter_ready`` marks it kept.
 
 This always finishes in time:
 
-* The engine is free at the first pixel of column ``4b + 1``, because the last look phase of the burst before ends
-  at ``F' + 37`` (``F'`` as above, for column ``4b - 1``) and that pixel leaves the CFAR mask at ``F' + 44`` at the
-  earliest.
-* In column ``4b + 1`` the four jobs start at lines 0, 5, 10 and 15, which are the first, second, third and fourth
-  pixels of groups 0 to 3, because each job takes 5 cycles and a group's pixels last 4. Group 3 has no cycle to
-  spare in that column, but column ``4b + 2`` takes any job that slips, up to 15 cycles of slip. Gaps in the pixel
-  stream only make the engine free earlier relative to the pixels.
-* Even a clutter phase started at the last pixel of column ``4b + 2`` ends 5 cycles later, one cycle before the first
-  look cell of block ``b`` can arrive (its last pixel leaves the CFAR mask 4 cycles after that one, and ``lc_valid``
-  comes 2 cycles later). So clutter phases never delay a look phase.
+* In column ``4b + 1`` the four jobs start at lines 0, 4, 8 and 12, the first pixel of each group, because the first
+  stage frees every fourth cycle. A gap in the pixel stream only moves a start later among the group's pixels, and
+  column ``4b + 2`` takes any job that slips out of ``4b + 1``.
+* The engine is free for them: the last look phase of the burst before leaves the first stage at ``F' + 33``
+  (``F'`` as above, for column ``4b - 1``), and the first pixel of column ``4b + 1`` leaves the CFAR mask at
+  ``F' + 44`` at the earliest.
+* Even a clutter phase started at the last pixel of column ``4b + 2`` leaves the first stage 4 cycles later, two
+  cycles before the first look cell of block ``b`` can arrive (its last pixel leaves the CFAR mask 4 cycles after that
+  one, and ``lc_valid`` comes 2 cycles later). Its phase is kept 7 cycles after its start, before the look phase of
+  any group ends. So clutter phases never delay a look phase.
 
 Without a reference the CFAR mask passes a zero clutter vector, whose phase is 0 by the zero-vector rule.
 
 Velocity and word
 ~~~~~~~~~~~~~~~~~
 
-After a look phase, ``dphi`` is formed in one cycle, then one multiplier forms ``dphi * vs``, the next cycle rounds
-and saturates it to the velocity, the multiplier forms ``velocity * ds``, and the next cycle rounds the displacement.
-The multiplier forms both 16 x 8 halves of the 16 x 16 product in the same cycle, and the rounding cycle adds them, to
-keep each path short. The word is pushed in the cycle
-after the displacement is registered, so a look cell leaves the tail 10 cycles after its look phase starts. Because
-the engine returns look phases at least 5 cycles apart, one register each for ``dphi``, the velocity and the
-displacement is enough: each is reloaded only after the word that uses it is gone. The drop count, index and flags
-wait in a four-entry queue, since at most four look cells are inside the tail at once.
+After a look phase, ``dphi`` is formed in one cycle into the operand register ``factor``, with ``vs`` into
+``scale``. One multiplier forms ``factor * scale``, the next cycle rounds and saturates it to the velocity, which
+also goes into ``factor`` with ``ds`` into ``scale``, the multiplier forms ``velocity * ds``, and the next cycle rounds
+the displacement. The multiplier forms both 16 x 8 halves of the 16 x 16 product in the same cycle, and the rounding
+cycle adds them, to keep each path short. The word is pushed in the cycle after the displacement is registered, so a
+look cell leaves the tail 12 cycles after its ``lc_valid``: 7 for the phase and 5 for the scaling. Look phases end at
+least 4 cycles apart, and each register is reloaded only after its last use by the look cell before, except
+``dphi``, which the word needs 5 cycles after its look phase ends. It is copied into ``word_dphi`` in the
+multiplier's first cycle. The drop count, index and flags wait in a four-entry queue, since at most three look cells
+are inside the tail at once.
 
 The tail takes ``vs`` and ``ds`` from ``px_cfg`` when a strip's first look cell arrives, at least 65 cycles after the
 strip's first pixel, and ``px_cfg`` cannot change again for 512 cycles. The previous strip's last look cell arrived
-at least 52 cycles before and left 13 cycles after it, so the scales never change under a look cell in flight.
+at least 52 cycles before and left 12 cycles after it, so the scales never change under a look cell in flight.
 
-A core reset clears the engine's round counter and done bit, the waiting look cell, the kept-phase flags, the word
+A core reset clears the engine's round counters and done bit, the clutter job and kept-phase flags, the word
 count ``tail_words`` and the pointers of the field queue, so a phase that was being computed is dropped and never
 kept. The look cells after the reset belong to a strip with no reference, whose clutter phases are taken again in
 their own blocks. Scan shift leaves every register with arbitrary contents (``tail_words`` among them, which could
@@ -270,10 +272,12 @@ test program.
 Checks
 ~~~~~~
 
-The RTL asserts that a look cell never arrives while another waits, that every look phase finds its group's clutter
-phase kept, that look phases are at least 5 cycles apart, and, at the top level, that every word is pushed 24 to 27
-cycles after the fore read request of its look cell's last pixel. The testbench runs check these in the simulator runs
-of the project with assertions on. A unit test compares the engine with the reference model's phase function.
+The RTL asserts that no look cell arrives while the engine's first stage is busy, that the second stage is free
+at every hand-over, that every look phase finds its group's clutter phase kept, that look phases end at least 4
+cycles apart, and, at the top level, that every word is pushed exactly 26 cycles after the fore read request of its
+look cell's last pixel. The testbench runs check these in the simulator runs of the project with assertions on. A
+unit test compares the engine with the reference model's phase function, with jobs started back to back every
+fourth cycle and after gaps, and checks each job's tag.
 
 Configuration
 -------------
@@ -299,8 +303,8 @@ bubbles. At zero drift with continuous input the reader always waits for the nex
 ``k`` of a tile comes ``TAPS + 3 + k`` cycles after the acceptance of that tile's last beat.
 
 The latency from the fore read of a look cell's last pixel to the first cycle in which its word is valid on
-``m_axis`` is 25 to 28 cycles when the output FIFO is empty (the specification allows 34). The ``k``-th look cell of
-a burst waits ``k`` cycles for the phase engine (section Tail), so the last one of a burst takes 28:
+``m_axis`` is 27 cycles for every look cell when the output FIFO is empty (the specification allows 34), since no
+look cell waits for the phase engine (section Tail):
 
 =========================================================  ========  =====================
 stage                                                      cycles    unit
@@ -311,17 +315,16 @@ interpolator, round and saturate                           3         resampler
 interferogram, intensity                                   3         interferogram
 CFAR compare                                               2         cfar_mask
 look sums, look bank write                                 2         multilook
-wait for the phase engine                                  0 to 3    tail
-look phase                                                 5         tail
+wait for the phase engine                                  0         tail
+look phase                                                 7         tail
 clutter subtraction                                        1         tail
 velocity (multiply, round)                                 2         tail
 displacement (multiply, round), word                       2         tail
 output FIFO                                                1         stream_out
-total                                                      25 to 28
+total                                                      27
 =========================================================  ========  =====================
 
-The testbench measures the latency over the workload run and takes its maximum, which is the last look cell of a
-burst, 28 cycles.
+The testbench measures the latency over the workload run and takes its maximum, 27 cycles.
 
 The engine never stalls below the reader, so words reach the output FIFO whatever ``m_axis_tready`` does. The reader
 starts a new column only while the FIFO and the tail hold at most 8 words between them (``out_room``), and the FIFO
@@ -445,8 +448,9 @@ lead its fore reads by up to ``TAPS`` samples, so the fore half of each beat is 
 the fore bank's write and read windows shift together with the aft bank's.
 
 The slow-corner read time (clock to ``A_DOUT``) is 6.4 to 6.7 ns for the tile banks and 5.2 to 5.5 ns for the look
-banks. That leaves about 0.9 ns of the 8.51 ns cycle for the tile banks after 5% derate, uncertainty and setup, so
-every ``A_DOUT`` bit is captured by a flop next to its pin and bank selection comes after that flop. The wrappers tie
+banks. That leaves about 0.3 ns of the 7.69 ns cycle for the tile banks after 5% derate, uncertainty and setup (0.9
+ns at the specification's 8.51 ns), so every ``A_DOUT`` bit is captured by a flop next to its pin, bank selection
+comes after that flop, and the clock tree reaches the capture flops later than the macros. The wrappers tie
 the BIST pins off, tie ``A_DLY`` high and hold ``A_MEN`` low while a bank is idle.
 
 Each look bank is read at the first pixel of a look cell (lines 0, 4, 8 and 12 of the block's first column) and
@@ -461,7 +465,7 @@ that carries ``px_strip_last``).
 Clocks, resets and test
 -----------------------
 
-``clk`` (8.51 ns) clocks everything but the ring. ``ring_clk`` (40 ns, asynchronous) clocks only the ring shift
+``clk`` (7.69 ns) clocks everything but the ring. ``ring_clk`` (40 ns, asynchronous) clocks only the ring shift
 register, the holding register, the request toggle and the status capture. Crossings go through ``sync_2ff``, and
 the staged set is copied from the holding register while the ring holds it still (a qualified crossing). The
 handshake and the reset behaviour are given in the interface description (ATI velocity engine: interface, sections Resets and Collisions and ordering).
@@ -506,8 +510,10 @@ chip's grid above it has its own budget.
 
 Standard-cell power is taken at the typical corner from three testbench runs on the final netlist: full load, quarter
 load (input valid one cycle in four) and idle. Idle must be at most 15% and quarter load at most 40% of full load.
-The tail's phase engine works 40 cycles in 64 at full load, and its multiplier 2 cycles per look cell, so the engine
-registers and the product register are gated by their job strobes and the multiplier's inputs stay still in between.
+At full load the tail's phase engine has eight jobs in 64 cycles, which keep its first stage busy 32 cycles and
+its second 24, and its multiplier works 2 cycles per look cell. So each engine stage's registers, the operand
+registers and the product register are gated by their job strobes, and the multiplier's inputs stay still in
+between.
 
 Floorplan
 ---------
@@ -537,8 +543,8 @@ The outline is a 2:1 rectangle with the long edge south, sized so that standard 
 core. The six macros take 0.505 mm2. At the planned 31,000 cells (about 16 um2 each with scan, 0.50 mm2) the core is
 about 1.90 mm2, roughly 1950 x 975 um. The look row then takes 1569 um of the south edge, which leaves about 370 um
 for the 322 um pin window. The floorplan script derives the outline from the synthesized area and stops when the
-window does not fit. For release 1.1 it gives a core of 2071.68 x 1035.72 um, which leaves 502 um of the south edge
-beside the look row for the pin window (r15).
+window does not fit. For releases 1.1 and 2.0 it gives a core of 2071.68 x 1035.72 um, which leaves 502 um of the
+south edge beside the look row for the pin window (r15, r25).
 
 The interpolator's tap count moves the size most, about 2,000 cells per tap in the estimate and 1,300 to 1,700 in
 synthesis. ``TAPS`` is set to the value from 4 to 6 whose synthesis comes nearest to 31,000 cells.
@@ -546,11 +552,11 @@ synthesis. ``TAPS`` is set to the value from 4 to 6 whose synthesis comes neares
 Synthesized size
 ~~~~~~~~~~~~~~~~
 
-Release 1.1 (``TAPS`` = 4) synthesizes to 33,833 standard cells and the six macros, 1,054,460 um2 in all. That is
-the design's size: sign-off reads the same netlist and reports its standard cells as ``synth_cells``. Release 1.0
-had 46,082. For this release the tail is held to at most 8,000 cells and the design to at most 38,000 standard
-cells at synthesis. At five taps synthesis gives 35,134 standard cells and at six 36,875, so four taps stay the
-value nearest the estimate of 31,000.
+Release 2.0 (``TAPS`` = 4, synthesized at 7.69 ns) gives 34,005 standard cells and the six macros, 1,058,017 um2
+in all (r25). That is the design's size: sign-off reads the same netlist and reports its standard cells as
+``synth_cells``. Releases 1.1 and 1.2 had 33,833 at 8.51 ns, and release 1.0 46,082. Since release 1.1 the tail is
+held to at most 8,000 cells and the design to at most 38,000 standard cells at synthesis. In release 1.1, five
+taps gave 35,134 standard cells and six 36,875, so four taps stay the value nearest the estimate of 31,000.
 
 The estimate gave about 16 um2 a cell, scan included, and 0.50 mm2 of standard cells. The design now needs 0.55 mm2
 (0.63 mm2 once the flops are swapped for scan flops), 9% more cells than the estimate.
@@ -646,6 +652,118 @@ to 33,833 standard cells with ``TAPS`` = 4, the core is 2071.68 x 1035.72 um (2.
 in its commit message.
 
 Release 1.2 changes no RTL and no test. Its ECO works on the routed layout of 1.1, whose RTL stays frozen at 9a20ccb.
+
+Speed grade of release 2.0
+--------------------------
+
+Release 2.0 clocks ``clk`` at 130 MHz (7.69 ns) with the function, the testbench, the reference model and the pin
+order of release 1.2. The locked period of 8.51 ns is the longest the specification allows, so the faster clock
+is this release's own target. Setup is closed at the slow corner with 5% OCV and 255 ps uncertainty as before, and
+the port budgets stay at their locked values. The stream budget of 3.4 ns is now 44% of the period, more than the
+DMA's 40% share (3.08 ns), so the block meets a budget 0.32 ns tighter than the abutment needs. The ring ports keep
+20 ns, and the shift mode and the ring clock stay at 25 MHz.
+
+Timing budget
+~~~~~~~~~~~~~
+
+A register-to-register path on ``clk`` has 7.69 ns less the 255 ps uncertainty and the capture flop's setup, about
+7.3 ns, of which the 5% late derate takes another 0.35 ns. We timed the routed layout of release 1.1 with its
+extracted parasitics at the slow corner and the period cut to 7.69 ns, and then a trial layout of the new RTL
+synthesized and laid out at 7.69 ns (run r25). The table gives the worst slack of each unit's critical stage in both.
+
+=============================================  ===============  ============  ============  =======================
+stage                                          endpoint         1.1 layout    2.0 trial     change
+                                                                at 7.69 ns    (routed)
+=============================================  ===============  ============  ============  =======================
+tile bank read, capture beside the macro       ``read_data``    +0.40         +0.71         none
+look bank read                                 CFAR reference   above +1.5    above +1.5    none
+accumulator carry loop (reader)                ``seq_*``        +0.89         +0.89         none, one cycle
+tap register                                   ``tap``          +1.30         above +1.5    none
+interpolator products                          ``product_i/q``  -0.27         +0.67         none
+interpolator sum                               ``s_sum_i/q``    -0.21         +0.56         none
+interferogram products and intensity pair      ``product_*``    -0.31         +0.57         none
+interferogram rounding                         ``rounded_*``    -0.01         +0.72         none
+CFAR threshold and compare                     ``threshold``    +0.06         +0.79         none
+look sums                                      ``sums``         +0.06         +0.72         none
+strip totals                                   ``strip_i``      -0.04         +0.61         none
+CORDIC steps                                   engine state     -0.46         +0.65         two steps a cycle
+velocity and displacement products             ``product_low``  -0.12         +0.79         operand registers
+output FIFO and ``m_axis``                     ``stream_out``   +0.81         +1.14         none
+=============================================  ===============  ============  ============  =======================
+
+The 1.1 netlist was synthesized for 8.51 ns, and synthesis builds a path no faster than its clock needs: the final
+adders of the interpolator's products were ripple chains of some twenty ``a21oi`` cells in that netlist. Synthesized
+at 7.69 ns, the same RTL gets faster adders in the interpolator, the interferogram and the look sums, and only the
+phase engine stays short (by 0.39 ns in synthesis's own estimate of the layout). So the products and sums keep
+their stages, their latency and their registers, and the RTL changes only in the tail:
+
+* The phase engine runs two CORDIC steps a cycle instead of three. Its path from the start mux through three
+  31-bit add-subtract steps took about 7.9 ns, and two take about 5.5 ns. To keep a look phase from waiting it becomes
+  a pipeline of two stages (section Phase engine).
+* The tail's multiplier took one of two operands through a mux in front of a 16 x 8 multiply. It now reads a pair of
+  operand registers, ``factor`` and ``scale``, loaded with ``dphi`` and ``vs`` when a look phase ends and with the
+  velocity and ``ds`` two cycles later.
+* Because look phases now end four cycles apart, ``dphi`` is copied into ``word_dphi`` for the word, which leaves
+  five cycles after its look phase.
+
+The accumulator carry loop stays one cycle. Synthesis of the new RTL gives 34,011 cells with the six macros and
+5,688 flops against 33,839 and 5,575 for release 1.2: about 85 more flops in the engine's second stage and tags,
+and 32 in the tail's operand and word registers. The trial placement at 7.69 ns had a worst slack of +0.27 ns at the
+slow corner with ideal clocks, and the trial routed layout +0.56 ns.
+
+Latency and words in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages ahead of the tail keep their cycles, so ``lc_valid`` still comes 14 cycles after the fore read request
+of a look cell's last pixel. A look phase now starts in the cycle of ``lc_valid`` and takes 7 cycles, so the wait
+row of the latency table is 0 for every look cell and the look phase row 7, and the latency is 27 cycles for every
+look cell of a burst (25 to 28 before). The limit is 34.
+
+A word leaves the tail 12 cycles after its ``lc_valid``, so at most three look cells are in the tail at once,
+since they come at least 4 cycles apart. The reader's rule for ``out_room`` counts the words in the tail from
+``lc_valid`` on and the words in the FIFO, and a look cell is uncounted only from the issue of its last pixel to its
+``lc_valid``, ``TAPS + 15`` cycles. That window and the 48 cycles between columns ``4b + 3`` are unchanged, so the
+FIFO, the tail and the look cells in flight still hold at most 12 words, and the FIFO stays at 12 words. The field
+queue keeps its four entries, one more than three look cells need, so that its pointers stay two bits.
+
+Phase engine schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+At full load a block of four columns takes 64 cycles and gives the engine eight jobs, four clutter phases and four
+look phases. Each takes the first stage for 4 cycles and the second for 3, so the first stage is busy 32 cycles in
+64 and the second 24.
+
+* The clutter phases of a block start at lines 0, 4, 8 and 12 of its second column when the stream has no gaps,
+  one at the first pixel of each line group, because the first stage frees every fourth cycle. A gap or a look
+  cell only moves a start later within the group's pixels or into the third column.
+* The latest clutter start is at the last pixel of the third column. The first stage is then free 4 cycles later,
+  and the block's first look cell comes 6 cycles later at the earliest, so a look cell never finds the first stage
+  busy. That clutter phase is kept 7 cycles after it started, before the look phase of its group ends.
+* Look cells come at least 4 cycles apart, so each finds the first stage free, and the second stage is always free
+  when the first hands over, since it takes 3 cycles.
+
+The RTL asserts both: no look cell arrives while the first stage is busy, and no hand-over finds the second stage
+busy.
+
+Floorplan, clock tree and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is derived again from the 2.0 netlist at 53% starting utilization. The standard cells grow by 0.3%,
+the core still rounds to 274 rows, and the outline stays 2071.68 x 1035.72 um of core in a die of 2087.04 x
+1050.84 um (2,193,145 um2). The stream, ring, clock, reset and scan pins therefore sit on the same edges, in the
+same order and at the same distances from the south-west corner as in release 1.2. Macro places, the power grid and
+the routing layers are those of release 1.1.
+
+The clock tree is built with the settings of release 1.1, leaves of at most 8 sinks and a skew bound of 0.25 ns.
+The tightest fixed path is the tile bank read (about 6.7 ns from the macro's clock to ``A_DOUT`` at the slow
+corner), whose capture flops stand beside the macro pins. The tree clocks them later than the macro, and in the trial
+that left +0.71 ns. A new insertion delay goes to the chip with the release.
+
+The flow now places the spare clusters of release 1.2 itself, on the same 11 x 6 grid of the core and with the same
+mix, right after the power grid and before any logic, so the placer puts the logic around them. The rule stays: every
+standard cell within 200 um of a full cluster. Release 1.2's delay cells on the stream inputs are not carried over as
+cells; the hold repair after routing works at the fast corner in the setting of the timing views (section Input
+hold), so every input keeps at least 0.03 ns there.
 
 ECO of release 1.2
 ------------------
