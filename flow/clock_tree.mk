@@ -19,3 +19,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(DESIGN_ROOT)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 0.03
+
+# The repair after routing times the inputs as the hand-off timing views do, without driving cells, and with the
+# least delay of the stream, scan and ring inputs 0.02 ns earlier than the constraints give. Every input then keeps the margin of 0.03 ns in the
+# views' setting after its nets are routed again, which cost up to 0.02 ns in release 1.2's ECO.
+export INPUT_HOLD_EXTRA = 0.02
