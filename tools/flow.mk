@@ -212,8 +212,12 @@ $(FLOW_STAMPS)/eco.$(ECO_HASH): $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 	LEFS="$(FLOW_LEFS)" DEF=$(FLOW_RESULTS)/5_3_fillcell.def RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules \
 	  SPEF=$(ECO_DIR)/route $(SIGNOFF_TIMER) -exit flow/write_spef.tcl > $(ECO_DIR)/extract.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/extract.log; exit 1; }
+	sed -e '/^set_driving_cell/d' \
+	  -e '/^set_input_delay.*test_inputs/!s/^\(set_input_delay .*\)-min 0.0 /\1-min -$(call stage_setting,INPUT_HOLD_EXTRA) /' \
+	  constraints/flow.sdc > $(ECO_DIR)/repair.sdc
+	grep -q -- '-min -$(call stage_setting,INPUT_HOLD_EXTRA) ' $(ECO_DIR)/repair.sdc
 	SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" ODB=$(FLOW_RESULTS)/5_3_fillcell.odb \
-	  SPEF=$(ECO_DIR)/route SDC=constraints/flow.sdc DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  SPEF=$(ECO_DIR)/route SDC=$(ECO_DIR)/repair.sdc DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	  HOLD_MARGIN=$(call stage_setting,HOLD_SLACK_MARGIN) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
 	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 	  FILL_CELLS="$(call stage_setting,FILL_CELLS)" OUT=$(FLOW_RESULTS)/5_route.odb \
