@@ -409,3 +409,30 @@ A reading of the records of release 1.1 raised these. Each is fixed in release 1
        sides.
      - 2,193,145 um2 (2087.04 x 1050.84 um), sign-off's ``die_area_um2``, wherever 1.1's die is quoted.
      - the records
+
+Findings on release 1.2
+-----------------------
+
+A clean-checkout release run of release 1.2 raised this one. It changes no design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 38 24
+
+   * - id
+     - failing case
+     - fix or finding
+     - covered by
+   * - G1
+     - The README gives 27.63 mW for the standard cells at full load in r24, with 27.4% at quarter load and 3.9% at
+       idle built on it, while sign-off's report of the same run gives 33.00 mW (``power_mw - macro_power_mw``). The
+       5.37 mW lies all in internal power, 5.18 mW of it in the ``sg13g2_sdfrbpq_1`` registers.
+     - Both take the same pin activity, toggle for toggle. The difference is how the kit's state-dependent internal
+       power tables are weighted: each input pin of ``sg13g2_sdfrbpq_1`` has tables with a ``when`` condition and a
+       default table, which Liberty applies only to the states no condition covers. Sign-off's figure adds the
+       default table in every state, so each clock edge counts about 1.5 times and each D edge up to 1.9 times. Worked
+       by hand from the typical Liberty, one register gives exactly the project's figure under Liberty's rule and
+       sign-off's at weight one. The power targets use the project's figure, which the specification's three loads
+       need and which prices each state by the library's table for it. No script changed. Both shares pass under
+       either weighting.
+     - ``power`` and ``power-bad``; runs record r25, section Power figures of release 1.2

@@ -11,7 +11,7 @@ Ports
 ==================  ===  =====  ========  =========================================================
 port                dir  bits   clock     function
 ==================  ===  =====  ========  =========================================================
-``clk``             in   1                core clock, 8.51 ns
+``clk``             in   1                core clock, 7.69 ns (the specification allows up to 8.51 ns)
 ``rst_n``           in   1      async     core reset, active low
 ``s_axis_tdata``    in   64     clk       tile beats from the DMA
 ``s_axis_tvalid``   in   1      clk

@@ -210,6 +210,9 @@ clutter phases of block ``b + 1`` start                ``F + 44``, 48, 52, 56
 next burst's first ``lc_valid``                        ``F + 81``
 =====================================================  ==============================
 
+At a tile change the reader waits for the tile one cycle longer (513 input cycles for 512 pixels), so after block 7
+of a tile the next burst's first ``lc_valid`` comes at ``F + 82`` and its block's clutter phases one cycle later.
+
 Look phases
 ~~~~~~~~~~~
 
@@ -262,9 +265,9 @@ The tail takes ``vs`` and ``ds`` from ``px_cfg`` when a strip's first look cell 
 strip's first pixel, and ``px_cfg`` cannot change again for 512 cycles. The previous strip's last look cell arrived
 at least 52 cycles before and left 12 cycles after it, so the scales never change under a look cell in flight.
 
-A core reset clears the engine's round counters and done bit, the clutter job and kept-phase flags, the word
-count ``tail_words`` and the pointers of the field queue, so a phase that was being computed is dropped and never
-kept. The look cells after the reset belong to a strip with no reference, whose clutter phases are taken again in
+A core reset clears both stages' round counters and the engine's done bit, the clutter job and kept-phase flags,
+the valid bits of the five scaling cycles, the word count ``tail_words`` and the pointers of the field queue, so a
+phase or a word that was being computed is dropped and never kept or pushed. The look cells after the reset belong to a strip with no reference, whose clutter phases are taken again in
 their own blocks. Scan shift leaves every register with arbitrary contents (``tail_words`` among them, which could
 hold ``out_room`` low), so functional use after scan starts with a core reset, as the integration notes ask of the
 test program.
@@ -357,7 +360,7 @@ module             function
 ``look_bank``      wrapper of one 256 x 64 SRAM with its one-entry write hold
 ``tail``           look and clutter phase schedule, clutter subtraction, velocity and displacement, output
                    word
-``phase_engine``   iterative CORDIC, three steps a cycle
+``phase_engine``   CORDIC in two pipelined stages, two steps a cycle
 ``stream_out``     output FIFO and ``m_axis``, room signal to the reader
 ``config_ring``    ring shift register, holding register, request and acknowledge toggles, staged set,
                    status word and sticky flags
@@ -448,8 +451,8 @@ lead its fore reads by up to ``TAPS`` samples, so the fore half of each beat is 
 the fore bank's write and read windows shift together with the aft bank's.
 
 The slow-corner read time (clock to ``A_DOUT``) is 6.4 to 6.7 ns for the tile banks and 5.2 to 5.5 ns for the look
-banks. That leaves about 0.3 ns of the 7.69 ns cycle for the tile banks after 5% derate, uncertainty and setup (0.9
-ns at the specification's 8.51 ns), so every ``A_DOUT`` bit is captured by a flop next to its pin, bank selection
+banks. A tile bank read leaves ``T - 0.255 - 1.05 x 6.7 - t_setup``, about 0.3 ns of the 7.69 ns cycle (1.1 ns at
+the specification's 8.51 ns), for the wire to the capture flop with ideal clocks, so every ``A_DOUT`` bit is captured by a flop next to its pin, bank selection
 comes after that flop, and the clock tree reaches the capture flops later than the macros. The wrappers tie
 the BIST pins off, tie ``A_DLY`` high and hold ``A_MEN`` low while a bank is idle.
 
@@ -490,7 +493,7 @@ core's flops the other seven, so no chain crosses a domain and no lockup latch i
 synchronizer's first stage. In the ``shift`` mode both clocks run at 40 ns from their own pins with ``test_mode``
 high.
 
-``scan_en`` comes from the chip's test controller, not from the DMA, and it fans out to about 5,600 scan flops and
+``scan_en`` comes from the chip's test controller, not from the DMA, and it fans out to about 5,700 scan flops and
 every clock gate's test enable through a buffer tree that the layout builds. It is timed in the ``shift`` mode as an
 input of each clock, so that every SE and SCE pin has a setup and a hold check at both corners. The controller
 launches it from a register on the chip's test clock, and we give the chip 40% of the 40 ns shift period for that
@@ -559,7 +562,7 @@ held to at most 8,000 cells and the design to at most 38,000 standard cells at s
 taps gave 35,134 standard cells and six 36,875, so four taps stay the value nearest the estimate of 31,000.
 
 The estimate gave about 16 um2 a cell, scan included, and 0.50 mm2 of standard cells. The design now needs 0.55 mm2
-(0.63 mm2 once the flops are swapped for scan flops), 9% more cells than the estimate.
+(0.64 mm2 once the flops are swapped for scan flops), 10% more cells than the estimate.
 
 To see where the cells sit, we run the same synthesis, with the same libraries, dont-use list, constraints and
 settings, once more with every module kept. Synthesis still optimises the logic across the module borders and then
@@ -570,38 +573,38 @@ of its cells are logic that synthesis placed between the units.
 
 .. Generated by scripts/unit_sizes.py (make unit-sizes); do not edit.
 
-Cells by unit, written by scripts/unit_sizes.py from synthesis of the RTL at commit 9a20ccb
+Cells by unit, written by scripts/unit_sizes.py from synthesis of the RTL at commit f31b0db
 with every module kept:
 
 ===================  =================  ======  =====  ===============  =====  =========  ==========
 unit                 module             cells   share  without buffers  flops  cell area  macro area
                                                 (%)    and inverters           (um2)      (um2)
 ===================  =================  ======  =====  ===============  =====  =========  ==========
-``u_resampler``      ``resampler``       8,256   24.2            7,287  1,166    125,358
-``u_tail``           ``tail``            7,383   21.6            6,356    361     88,194
-``u_interferogram``  ``interferogram``   6,114   17.9            5,451    322     71,688
-``u_cfar_mask``      ``cfar_mask``       4,277   12.5            3,731    688     67,928
-``u_multilook``      ``multilook``       2,997    8.8            2,789    889     65,095
-``u_stream_out``     ``stream_out``      1,723    5.1            1,521    793     48,039
-``u_stream_in``      ``stream_in``         901    2.6              802    620     33,072
-``u_tile_reader``    ``tile_reader``       803    2.4              727    212     16,240
-``u_look0``          ``look_bank``         311    0.9              203    122      7,596      93,181
-``u_config_ring``    ``config_ring``       276    0.8              254    190     10,264
-``u_look1``          ``look_bank``         213    0.6              132     76      4,892      93,181
-``u_fore0``          ``tile_bank``          77    0.2               48     33      1,986      79,720
-``u_fore1``          ``tile_bank``          77    0.2               47     33      1,974      79,720
-``u_aft0``           ``tile_bank``          75    0.2               51     33      1,963      79,720
-``u_aft1``           ``tile_bank``          75    0.2               51     33      1,958      79,720
+``u_resampler``      ``resampler``       8,362   24.4            7,373  1,166    126,362
+``u_tail``           ``tail``            7,027   20.5            6,166    474     87,684
+``u_interferogram``  ``interferogram``   6,242   18.2            5,598    322     72,895
+``u_cfar_mask``      ``cfar_mask``       4,319   12.6            3,778    688     68,039
+``u_multilook``      ``multilook``       3,225    9.4            3,013    889     66,436
+``u_stream_out``     ``stream_out``      1,716    5.0            1,519    793     48,010
+``u_stream_in``      ``stream_in``         905    2.6              800    620     33,152
+``u_tile_reader``    ``tile_reader``       800    2.3              730    212     16,212
+``u_look0``          ``look_bank``         316    0.9              218    122      7,711      93,181
+``u_config_ring``    ``config_ring``       276    0.8              254    190     10,267
+``u_look1``          ``look_bank``         213    0.6              148     76      4,969      93,181
+``u_fore0``          ``tile_bank``          78    0.2               47     33      1,983      79,720
+``u_fore1``          ``tile_bank``          77    0.2               47     33      1,972      79,720
+``u_aft0``           ``tile_bank``          76    0.2               52     33      1,970      79,720
+``u_aft1``           ``tile_bank``          76    0.2               51     33      1,976      79,720
 ``u_core_reset``     ``reset_sync``          2    0.0                2      2         98
 ``u_ring_reset``     ``reset_sync``          2    0.0                2      2         98
-top level                                  544    1.6              361      0      4,743
+top level                                  526    1.5              360      0      4,589
 -------------------  -----------------  ------  -----  ---------------  -----  ---------  ----------
-sum of units                            34,106                  29,815  5,575    551,186     505,241
-flat synthesis                          33,839                  29,815  5,575    549,219     505,241
-difference                                +267                      +0     +0   +1,966.8          +0
+sum of units                            34,238                  30,158  5,688    554,423     505,241
+flat synthesis                          34,011                  30,158  5,688    552,776     505,241
+difference                                +227                      +0     +0   +1,647.5          +0
 ===================  =================  ======  =====  ===============  =====  =========  ==========
 
-Against the flat synthesis the counts of these cells differ: ``sg13g2_buf_1`` (+261), ``sg13g2_buf_2`` (+4), ``sg13g2_inv_8`` (+2).
+Against the flat synthesis only the count of ``sg13g2_buf_1`` (+227) differs.
 
 The run with kept modules adds a few hundred ``sg13g2_buf_1`` to the flat run and nothing else: every other cell type
 comes out in the same number, and the registers are the same, under the same names. We take the extra buffers to
@@ -609,7 +612,16 @@ come from nets that fan out on both sides of a kept border and are buffered on e
 ones was not traced, so a unit's row can be up to a few hundred cells above its share of the flat netlist. The flat
 figures are the size of the design.
 
-What changed from release 1.0, whose table (RTL at 217cd95) gave 46,088 cells with the macros:
+What changed from release 1.2, whose table (RTL at 9a20ccb, synthesized at 8.51 ns) gave 34,106 cells with the
+macros:
+
+* The tail went from 7,383 to 7,027 cells and from 361 to 474 flops. Its phase engine runs two steps a cycle in two
+  stages instead of three steps in one, which takes fewer adders and more registers, and its multiplier reads
+  operand registers (section Speed grade of release 2.0).
+* The resampler (8,256 to 8,362), the interferogram (6,114 to 6,242) and the multilook (2,997 to 3,225) have the
+  same RTL. Synthesis at 7.69 ns gives them faster adders.
+
+What changed from release 1.0 to release 1.1, whose table (RTL at 217cd95) gave 46,088 cells with the macros:
 
 * The tail went from 17,421 to 7,383 cells and from 1,430 to 361 flops. Its two unrolled CORDICs became one phase
   engine (section Tail), and its two multipliers one.
@@ -676,6 +688,7 @@ stage                                          endpoint         1.1 layout    2.
                                                                 at 7.69 ns    (routed)
 =============================================  ===============  ============  ============  =======================
 tile bank read, capture beside the macro       ``read_data``    +0.40         +0.71         none
+tile bank address, enable and write data       macro pins       +0.88         +0.94         none
 look bank read                                 CFAR reference   above +1.5    above +1.5    none
 accumulator carry loop (reader)                ``seq_*``        +0.89         +0.89         none, one cycle
 tap register                                   ``tap``          +1.30         above +1.5    none
@@ -689,6 +702,8 @@ strip totals                                   ``strip_i``      -0.04         +0
 CORDIC steps                                   engine state     -0.46         +0.65         two steps a cycle
 velocity and displacement products             ``product_low``  -0.12         +0.79         operand registers
 output FIFO and ``m_axis``                     ``stream_out``   +0.81         +1.14         none
+stream inputs into the skid register           ``skid_*``       above +1.5    above +1.5    none
+block outputs against their budgets            ports                          +2.16         none
 =============================================  ===============  ============  ============  =======================
 
 The 1.1 netlist was synthesized for 8.51 ns, and synthesis builds a path no faster than its clock needs: the final
@@ -697,9 +712,10 @@ at 7.69 ns, the same RTL gets faster adders in the interpolator, the interferogr
 phase engine stays short (by 0.39 ns in synthesis's own estimate of the layout). So the products and sums keep
 their stages, their latency and their registers, and the RTL changes only in the tail:
 
-* The phase engine runs two CORDIC steps a cycle instead of three. Its path from the start mux through three
-  31-bit add-subtract steps took about 7.9 ns, and two take about 5.5 ns. To keep a look phase from waiting it becomes
-  a pipeline of two stages (section Phase engine).
+* The phase engine runs two CORDIC steps a cycle instead of three. Its path from the start select through three
+  31-bit add-subtract steps took about 7.9 ns in the 1.1 layout. With two steps the engine's worst path, from its
+  first stage's registers through two steps into the second stage, keeps +0.65 ns in the trial. To keep a look
+  phase from waiting the engine becomes a pipeline of two stages (section Phase engine).
 * The tail's multiplier took one of two operands through a mux in front of a 16 x 8 multiply. It now reads a pair of
   operand registers, ``factor`` and ``scale``, loaded with ``dphi`` and ``vs`` when a look phase ends and with the
   velocity and ``ds`` two cycles later.
@@ -707,8 +723,9 @@ their stages, their latency and their registers, and the RTL changes only in the
   five cycles after its look phase.
 
 The accumulator carry loop stays one cycle. Synthesis of the new RTL gives 34,011 cells with the six macros and
-5,688 flops against 33,839 and 5,575 for release 1.2: about 85 more flops in the engine's second stage and tags,
-and 32 in the tail's operand and word registers. The trial placement at 7.69 ns had a worst slack of +0.27 ns at the
+5,688 flops against 33,839 and 5,575 for release 1.2. By the RTL the engine's second stage, tags and round counters
+add 85 flops and the tail's operand and word registers 32 net of the ones they replace, and synthesis counts 113
+more. The trial placement at 7.69 ns had a worst slack of +0.27 ns at the
 slow corner with ideal clocks, and the trial routed layout +0.56 ns.
 
 Latency and words in flight
@@ -748,16 +765,20 @@ busy.
 Floorplan, clock tree and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline is derived again from the 2.0 netlist at 53% starting utilization. The standard cells grow by 0.3%,
-the core still rounds to 274 rows, and the outline stays 2071.68 x 1035.72 um of core in a die of 2087.04 x
-1050.84 um (2,193,145 um2). The stream, ring, clock, reset and scan pins therefore sit on the same edges, in the
+The outline is derived again from the 2.0 netlist at 53% starting utilization. The standard-cell area with scan
+flops grows by 0.6% to 635,499 um2, the core still rounds to 274 rows, and cells and macros fill 53.2% of it
+(r25). So the outline stays 2071.68 x 1035.72 um of core in a die of 2087.04 x 1050.84 um (2,193,145 um2). The
+spare clusters (10,652 um2) are not part of the netlist that sets the outline, and with them the starting
+utilization is 53.7%. The stream, ring, clock, reset and scan pins therefore sit on the same edges, in the
 same order and at the same distances from the south-west corner as in release 1.2. Macro places, the power grid and
 the routing layers are those of release 1.1.
 
 The clock tree is built with the settings of release 1.1, leaves of at most 8 sinks and a skew bound of 0.25 ns.
 The tightest fixed path is the tile bank read (about 6.7 ns from the macro's clock to ``A_DOUT`` at the slow
-corner), whose capture flops stand beside the macro pins. The tree clocks them later than the macro, and in the trial
-that left +0.71 ns. A new insertion delay goes to the chip with the release.
+corner), whose capture flops stand beside the macro pins. The tree clocks them later than the macro, by 0.37 ns in
+the trial, which left +0.71 ns. The same early macro clock takes about 0.8 ns from the paths into the macro's
+address, enable and data pins, which kept +0.94 ns. The skew bound applies among the registers, not between a
+macro and its capture flops. A new insertion delay goes to the chip with the release.
 
 The flow now places the spare clusters of release 1.2 itself, on the same 11 x 6 grid of the core and with the same
 mix, right after the power grid and before any logic, so the placer puts the logic around them. The rule stays: every
