@@ -436,3 +436,82 @@ A clean-checkout release run of release 1.2 raised this one. It changes no desig
        need and which prices each state by the library's table for it. No script changed. Both shares pass under
        either weighting.
      - ``power`` and ``power-bad``; runs record r25, section Power figures of release 1.2
+
+Review of the speed grade of release 2.0
+----------------------------------------
+
+A reader who had no part in it read the plan's section Speed grade of release 2.0 and the sections it changed, with
+the specification and the interface, at commit 389288c. It found no fault in function. Each finding below changed
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The spare clusters come in before the logic, so with them the starting utilization is above the 53% that the
+       plan quoted for the outline.
+     - medium
+     - The plan gives both: the netlist fills 53.2% of the core, which still rounds to 274 rows, and 53.7% with the
+       57 spare clusters, which are not part of the netlist that sets the outline.
+     - the floorplan log of the record run; sign-off's ``die_area_um2``
+   * - Q2
+     - The repair after routing aims at 0.03 ns, and rerouting cost up to 0.02 ns in release 1.2, so an input repaired
+       to exactly 0.03 ns could end under the target in the views' setting.
+     - medium
+     - The repair times the inputs without driving cells and with their least delay 0.02 ns earlier, so each input is
+       repaired to 0.05 ns in the views' setting.
+     - ``input-hold`` on the final layout (r25: at least +0.1007 ns)
+   * - Q3
+     - The list of what a core reset clears did not name the tail's scaling cycles, so a reset in the middle of them
+       could seem to leave a word to be pushed after it.
+     - medium
+     - The valid bits of the five scaling cycles are cleared with the engine's counters, as the RTL does, and the
+       plan now says so.
+     - bench ``resets``; the top level's word-delay assertion, whose counts start again at every core reset
+   * - Q4
+     - The reach of the spare clusters was shown on release 1.1's cell positions only, and a cluster moved 90 um off
+       its grid point leaves cells near the look banks beyond 200 um.
+     - medium
+     - Clusters now go on the core before placement, at their grid points or 20 um clear of a macro edge, and the
+       reach is measured on the 2.0 layout.
+     - ``spare-check`` on the final layout
+   * - Q5
+     - The table of cells by unit was that of the 1.1 RTL, so ``check-unit-sizes`` fails on the 2.0 RTL and the tail's
+       2.0 size was not given.
+     - medium
+     - The table is written again from the 2.0 RTL (commit f31b0db): the tail has 7,027 cells, under its 8,000.
+     - ``check-unit-sizes`` in CI
+   * - Q6
+     - Growth and estimate figures were wrong: standard-cell area grew 0.6%, not 0.3%, and the design is 10% above the
+       estimate, not 9%.
+     - low
+     - Corrected.
+     - the plan
+   * - Q7
+     - The tile bank margins at 8.51 and 7.69 ns did not follow from one formula.
+     - low
+     - Both come from ``T - 0.255 - 1.05 x 6.7 - t_setup``: about 1.1 and 0.3 ns.
+     - the plan; the budget table (r25)
+   * - Q8
+     - At a tile change the reader waits one cycle longer, so the burst table's ``F + 81`` and ``F + 44`` are one cycle
+       early after block 7.
+     - low
+     - A note under the table gives the tile change.
+     - bench ``workload``, whose word-delay assertion holds at every burst
+   * - Q9
+     - The count of spare grid points moved off the look banks did not match the banks' position.
+     - low
+     - The spare cell section gives the clusters as the flow places them, from the generated table.
+     - ``spare-check``, the generated table Spare cells
+   * - Q10
+     - Text left from 1.x: the units table gave the engine three steps a cycle, the interface's port table 8.51 ns for
+       ``clk``, and ``scan_en`` fanned out to about 5,600 flops.
+     - low
+     - Corrected.
+     - the plan and the interface

@@ -249,6 +249,16 @@ is r03, and now says so.
      - 0
      - 696,506
      - r24_release_1_2.rst
+   * - r25
+     - 389288c
+     - trials of release 2.0 at 7.69 ns: GDS; timing, logic and layout sign-off
+     - +0.556 (flow)
+     - 0
+     - +0.087 (flow)
+     - 1 track after global route, 0 after detailed route
+     - 0
+     - 698,148
+     - r25_speed_grade_trials.rst
 
 Weaknesses found so far
 -----------------------
@@ -295,6 +305,9 @@ Weaknesses found so far
 * The phase engine's path of three CORDIC steps is the block's worst setup path (+0.36 ns in release 1.1). Release
   1.2's power recovery takes other paths down to its floor of 0.25 ns, so a later metal fix with a spare cluster more
   than about 60 um away needs a path with more slack than the floor.
+* The power check's figure rests on the router's timer applying Liberty's rule to the internal power tables without
+  a ``when`` condition. Sign-off's timer weights them otherwise and gives 19% more for release 1.2 (design review,
+  G1). No check fails if a timer changes its weighting.
 * Full-load standard-cell power misses release 1.0's 27.253 mW in release 1.1 (27.692 mW, r16) and in release 1.2
   (signoff/pending). The clock tree is frozen for the chip, and sizing reaches only about 1.5 mW of the logic; with
   all slack given to power it saved 0.09 mW (r21).
