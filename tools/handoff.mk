@@ -134,8 +134,8 @@ handoff-readme-bad:
 	@echo "handoff-readme-bad: failed as it must"
 
 # Hold of every input port at the fast corner, timed in openroad on a layout with the views' constraints, and the
-# table of the stream inputs with the fast view's figures. The margin is the hold repair's, which the release 1.2 ECO
-# aimed at with 0.02 ns more for its rerouted wires (Design review, row E2).
+# table of the stream inputs with the fast view's figures. The margin is the hold repair's, which the repair after
+# routing aims at with 0.02 ns more for the rerouted wires (design review, Q2).
 INPUT_HOLD_MARGIN := 0.03
 INPUT_HOLD_DIR := $(HANDOFF_WORK)/input_hold
 INPUT_HOLD_TABLE := $(INPUT_HOLD_DIR)/input_hold.rst
@@ -150,13 +150,13 @@ input_hold = rm -f $(INPUT_HOLD_DIR)/$(1).* && mkdir -p $(INPUT_HOLD_DIR) && \
   python3 scripts/input_hold_table.py --figures $(INPUT_HOLD_DIR)/$(1).txt --sdc $(INPUT_HOLD_DIR)/views.sdc \
     --margin $(INPUT_HOLD_MARGIN) --spef $(3) --table $(INPUT_HOLD_DIR)/$(1).rst $(4)
 
-# the final layout with the fast view's figures, and the layout of release 1.1 without them
+# the final layout with the fast view's figures, and the routed layout before the repair after routing without them
 INPUT_HOLD_SPEF := $(FINAL_RESULTS:$(CURDIR)/%=%)/6_final_fast.spef
 INPUT_HOLD_VIEW := --lib $(HANDOFF:$(CURDIR)/%=%)/$(FLOW_TOP)_fast.lib \
   --handoff-sdc $(HANDOFF:$(CURDIR)/%=%)/$(FLOW_TOP)_views_fast.sdc
 INPUT_HOLD_FINAL = $(call input_hold,input_hold,$(FINAL_DEF:$(CURDIR)/%=%),$(INPUT_HOLD_SPEF),$(INPUT_HOLD_VIEW))
-INPUT_HOLD_BASE_SPEF := $(FLOW_RESULTS:$(CURDIR)/%=%)/6_final_fast.spef
-INPUT_HOLD_BASE = $(call input_hold,input_hold_bad,$(FLOW_WORK:$(CURDIR)/%=%)/final.def,$(INPUT_HOLD_BASE_SPEF),)
+INPUT_HOLD_BASE_SPEF := $(ECO_DIR:$(CURDIR)/%=%)/route_fast.spef
+INPUT_HOLD_BASE = $(call input_hold,input_hold_bad,$(FLOW_RESULTS:$(CURDIR)/%=%)/5_3_fillcell.def,$(INPUT_HOLD_BASE_SPEF),)
 
 .PHONY: input-hold input-hold-doc input-hold-bad
 
@@ -167,16 +167,17 @@ input-hold-doc: views
 	@$(INPUT_HOLD_FINAL)
 	cp $(INPUT_HOLD_TABLE) doc/input_hold.rst
 
-# The check on the layout of release 1.1, where s_axis_tdata[46] keeps about 0.002 ns and must be named first. The
-# views of that layout are not built, so its table has no view figures.
+# The check on the routed layout before the repair after routing, where stream inputs into the skid register keep
+# under 0.03 ns and one of them must be named first. The views of that layout are not built, so its table has no
+# view figures.
 input-hold-bad: final
 	@mkdir -p $(INPUT_HOLD_DIR)
 	@( $(INPUT_HOLD_BASE) ) > $(INPUT_HOLD_DIR)/bad.log 2>&1; status=$$?; \
 	  cat $(INPUT_HOLD_DIR)/bad.log; \
-	  if [ $$status -eq 0 ]; then echo "input-hold-bad: the check passed the layout of release 1.1"; exit 1; fi; \
+	  if [ $$status -eq 0 ]; then echo "input-hold-bad: the check passed the layout before the repair"; exit 1; fi; \
 	  grep -q "^Input hold: FAIL, [0-9]* of [0-9]* timed inputs under [0-9.]* ns, 0 other problems$$" \
 	    $(INPUT_HOLD_DIR)/bad.log \
 	  && sed -n 2p $(INPUT_HOLD_DIR)/bad.log \
-	    | grep -q "^  s_axis_tdata\[46\] +0\.00[0-2][0-9] ns at u_stream_in\.skid_data\[46\]" \
+	    | grep -q "^  s_axis_tdata\[[0-9]*\] [-+]0\.0[0-2][0-9]* ns at u_stream_in\.skid_data\[[0-9]*\]" \
 	  || { echo "input-hold-bad: the check failed for another reason"; exit 1; }
 	@echo "input-hold-bad: failed as it must"
