@@ -35,6 +35,14 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
+# spare cells
+# Clusters of the mix on an 11 x 6 grid of the core, fixed on free sites once the grid is in, so that every
+# standard cell will lie within 200 um (Manhattan) of one
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_MIX = $(FLOW_SCRIPTS)/spare_mix.txt
+export SPARE_COLUMNS = 11
+export SPARE_ROWS = 6
+
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 8

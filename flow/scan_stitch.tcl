@@ -3,9 +3,11 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
+
+# The spare flops stay off the chains. Their clock is a tie net, and a fix that uses one stitches it in.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
 }
