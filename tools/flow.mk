@@ -58,8 +58,8 @@ LATER_STAMPS = $(FLOW_STAMPS)/detail-place.* $(FLOW_STAMPS)/cts.* $(ROUTE_STAMPS
 input_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 SYNTH_INPUTS = tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(RTL_FILES)
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/tracks.tcl flow/layers.tcl flow/scan_swap.tcl \
-  flow/pins.tcl flow/dma_pin_order.txt flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/write_def.tcl \
-  constraints/flow.sdc
+  flow/pins.tcl flow/dma_pin_order.txt flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/spares.tcl flow/spare_mix.txt \
+  flow/write_def.tcl constraints/flow.sdc
 PLACE_INPUTS = flow/scan_stitch.tcl flow/check_placed.tcl constraints/func.sdc constraints/shift.sdc
 DETAIL_PLACE_INPUTS = flow/write_def.tcl
 CTS_INPUTS = flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl flow/input_diodes.tcl constraints/flow.sdc
