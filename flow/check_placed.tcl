@@ -25,11 +25,46 @@ foreach query $unmatched {
 }
 
 # endpoints and ports without constraints, loops, clocks
-with_output_to_variable setup {check_setup -verbose}
-foreach line [split [string trim $setup] "\n"] {
-  if {[string trim $line] ne ""} {
-    lappend misses "check_setup: $line"
+# A spare flop's clock pin sits on its cluster's tie net, so that the flop never switches, and the timer lists it
+# as an unclocked register pin even under a case analysis. Such a pin passes only while the tie-low cell of its own
+# cluster drives it, and the timer's heading goes with it only when it counts the spare clocks alone.
+proc spare_clock {block pin} {
+  if {![regexp {^(spare_\d\d)_\d+/CLK$} $pin -> cluster]} {
+    return 0
   }
+  set inst [$block findInst [lindex [split $pin /] 0]]
+  if {$inst eq "NULL" || [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      return [expr {[[$driver getMaster] getName] eq "sg13g2_tielo" && [string match ${cluster}_* [$driver getName]]}]
+    }
+  }
+  return 0
+}
+with_output_to_variable setup {check_setup -verbose}
+set lines {}
+set spare_clocks 0
+foreach line [split [string trim $setup] "\n"] {
+  set line [string trim $line]
+  if {$line eq ""} continue
+  if {[spare_clock $block $line]} {
+    incr spare_clocks
+  } else {
+    lappend lines $line
+  }
+}
+set heading [expr {$spare_clocks == 1 ? "Warning: There is 1 unclocked register/latch pin."
+                                      : "Warning: There are $spare_clocks unclocked register/latch pins."}]
+set lines [lsearch -all -inline -not -exact $lines $heading]
+foreach line $lines {
+  lappend misses "check_setup: $line"
 }
 
 # macros: placed and fixed, inside the core, on the manufacturing grid, apart
@@ -81,6 +116,7 @@ foreach net {VDD VSS} {
 
 set report [open $::env(REPORT) w]
 puts $report "checks after global placement with [file tail $::env(SDC)]: [llength $misses] misses"
+puts $report "spare flop clocks on their tie nets: $spare_clocks"
 foreach miss $misses {
   puts $report $miss
 }
@@ -92,4 +128,4 @@ if {[llength $misses]} {
   }
   exit 1
 }
-puts "Placement checks with [file tail $::env(SDC)]: clean"
+puts "Placement checks with [file tail $::env(SDC)]: clean, $spare_clocks spare flop clocks on their tie nets"

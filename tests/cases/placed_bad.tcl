@@ -1,5 +1,5 @@
-# A placed database that breaks the checks after global placement: two tile banks on top of each other and a cell
-# with its supply pin off the grid
+# A placed database that breaks the checks after global placement: two tile banks on top of each other, a cell
+# with its supply pin off the grid and a spare flop clocked from the tie net of another cluster
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
@@ -22,4 +22,18 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# The spare and the tie nets are don't-touch, which the database holds to on every connection.
+foreach inst [$block getInsts] {
+  if {[string match spare_00_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    set spare $inst
+  }
+}
+set other [$block findNet spare_01_low]
+$spare setDoNotTouch 0
+[[$spare findITerm CLK] getNet] setDoNotTouch 0
+$other setDoNotTouch 0
+[$spare findITerm CLK] disconnect
+[$spare findITerm CLK] connect $other
+
 write_db $::env(BAD_ODB)
