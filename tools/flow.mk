@@ -134,6 +134,8 @@ placed-checks-bad: place
 	if ODB=$(FLOW_WORK)/placed_bad.odb LIBS="$(FLOW_SLOW_LIBS)" SDC=tests/cases/placed_bad.sdc \
 	  REPORT=$(FLOW_WORK)/placed_bad_checks.rpt $(LAYPNR) -exit flow/check_placed.tcl; then \
 	  echo "The placement checks passed a database that breaks them"; exit 1; fi
+	grep -q "^check_setup: spare_[0-9]*_[0-9]*/CLK$$" $(FLOW_WORK)/placed_bad_checks.rpt \
+	  || { echo "The placement checks passed a spare flop clocked from another cluster's tie net"; exit 1; }
 
 # placed timing, one run for each mode, and the congestion of a trial global route
 placed-timing: place
