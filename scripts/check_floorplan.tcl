@@ -46,7 +46,8 @@ if {abs($width / $height - 2.0) > 0.01} {
   miss [format "core is %.1f x %.1f um, not 2:1 with the long edge south" $width $height]
 }
 # Utilization is taken on the floorplan's own cells, from the components of its DEF, before placement adds any.
-# Tie cells are left out: the floorplan gives each tied pin its own, and a later repair merges them again.
+# Tie cells are left out: the floorplan gives each tied pin its own, and a later repair merges them again. The spare
+# clusters are left out too, because the core is sized on the netlist before they are added.
 set area 0.0
 set file [open $::env(FLOORPLAN_DEF)]
 set inside 0
@@ -55,7 +56,8 @@ while {[gets $file line] >= 0} {
     set inside 1
   } elseif {[string match "END COMPONENTS*" $line]} {
     break
-  } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name] && ![string match sg13g2_tie* $name]} {
+  } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> inst name] && ![string match sg13g2_tie* $name]
+            && ![string match spare_* $inst]} {
     set master [[ord::get_db] findMaster $name]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
@@ -199,7 +201,7 @@ foreach net [$block getNets] {
   }
 }
 
-# scan: each chain from scan_in[i] to scan_out[i], every scan flop on a chain
+# scan: each chain from scan_in[i] to scan_out[i], every scan flop on a chain but the spare flops, which are on none
 # The next stop on a chain lies behind at most a few buffers or inverters: a scan flop, the chain's output port,
 # or nothing.
 proc next_stop {net index} {
@@ -237,6 +239,9 @@ for {set index 0} {$index < [dict get $settings SCAN_CHAINS]} {incr index} {
   set stop [next_stop [[$block findBTerm "scan_in\[$index\]"] getNet] $index]
   set length 0
   while {$stop ni {end NULL} && $length <= $chained + [llength [$block getInsts]]} {
+    if {[string match spare_* [$stop getName]]} {
+      miss "spare flop [$stop getName] is on scan chain $index"
+    }
     incr length
     set stop [next_stop [[$stop findITerm Q] getNet] $index]
   }
@@ -247,9 +252,14 @@ for {set index 0} {$index < [dict get $settings SCAN_CHAINS]} {incr index} {
   incr chained $length
 }
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-    incr flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    } else {
+      incr flops
+    }
   } elseif {[[$inst getMaster] findMTerm D] ne "NULL" && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
     miss "flop [$inst getName] has no scan input"
   }
@@ -258,7 +268,8 @@ if {$chained != $flops} {
   miss "the chains hold $chained of $flops scan flops"
 }
 
-puts [format "Floorplan check: core %.1f x %.1f um, utilization %.1f%%, chains %s" $width $height $utilization $lengths]
+puts [format "Floorplan check: core %.1f x %.1f um, utilization %.1f%%, chains %s, %d spare flops apart" $width \
+  $height $utilization $lengths $spares]
 if {[llength $misses]} {
   foreach text $misses {
     puts "MISS $text"

@@ -1,5 +1,5 @@
 # A placed layout that breaks the floorplan targets: a look bank turned to R0, the last stream pin moved in front of
-# the look row, and the third scan chain cut at its first flop
+# the look row, the third scan chain cut at its first flop and the first spare flop put at the head of the first
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,4 +29,32 @@ foreach iterm [[[$block findBTerm {scan_in[2]}] getNet] getITerms] {
     }
   }
 }
+
+# The spare and its tie net are don't-touch, which the database holds to on every connection.
+foreach inst [$block getInsts] {
+  if {[string match spare_00_* [$inst getName]] && [$inst findITerm SCD] ne "NULL"} {
+    set spare $inst
+  }
+}
+$spare setDoNotTouch 0
+[[$spare findITerm SCD] getNet] setDoNotTouch 0
+foreach iterm [[[$block findBTerm {scan_in[0]}] getNet] getITerms] {
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      foreach next [[$output getNet] getITerms] {
+        if {[[$next getMTerm] getName] eq "SCD"} {
+          set head [$output getNet]
+          set first $next
+        }
+      }
+    }
+  }
+}
+$first disconnect
+[$spare findITerm SCD] disconnect
+[$spare findITerm SCD] connect $head
+set link [odb::dbNet_create $block spare_chain_link]
+[$spare findITerm Q] connect $link
+$first connect $link
+
 write_def $::env(DEF)
