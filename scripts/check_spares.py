@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell clusters of the ECO layout against the mix, their tie net and their reach; exits 1 on any problem.
+"""Spare-cell clusters of a layout against the mix, their tie net and their reach; exits 1 on any problem.
 
 Usage: check_spares.py DEF LEF MIX [--radius UM] [--table FILE]
 """

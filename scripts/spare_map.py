@@ -338,7 +338,7 @@ def draw(layout, core, cells, clusters, shares, bin_size, radius, source):
     size_text = f"{sizes[0]}" if len(sizes) == 1 else f"{sizes[0]} to {sizes[-1]}"
     spare_count = sum(count for _, count in clusters.values())
     canvas.text(MARGIN_UM, TITLE_UM / 2 + FONT_UM / 2,
-                f"{layout.design}, release 1.2 layout: {len(clusters)} spare clusters of {size_text} cells "
+                f"{layout.design}: {len(clusters)} spare clusters of {size_text} cells "
                 f"({spare_count} cells), reach {radius:g} um in x plus y", 1.4, ' font-weight="bold"')
 
     draw_density(canvas, layout, shares, bin_size)
