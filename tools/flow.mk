@@ -58,8 +58,8 @@ LATER_STAMPS = $(FLOW_STAMPS)/detail-place.* $(FLOW_STAMPS)/cts.* $(ROUTE_STAMPS
 input_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 SYNTH_INPUTS = tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(RTL_FILES)
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/tracks.tcl flow/layers.tcl flow/scan_swap.tcl \
-  flow/pins.tcl flow/dma_pin_order.txt flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/write_def.tcl \
-  constraints/flow.sdc
+  flow/pins.tcl flow/dma_pin_order.txt flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/spares.tcl flow/spare_mix.txt \
+  flow/write_def.tcl constraints/flow.sdc
 PLACE_INPUTS = flow/scan_stitch.tcl flow/check_placed.tcl constraints/func.sdc constraints/shift.sdc
 DETAIL_PLACE_INPUTS = flow/write_def.tcl
 CTS_INPUTS = flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl flow/input_diodes.tcl constraints/flow.sdc
@@ -134,6 +134,8 @@ placed-checks-bad: place
 	if ODB=$(FLOW_WORK)/placed_bad.odb LIBS="$(FLOW_SLOW_LIBS)" SDC=tests/cases/placed_bad.sdc \
 	  REPORT=$(FLOW_WORK)/placed_bad_checks.rpt $(LAYPNR) -exit flow/check_placed.tcl; then \
 	  echo "The placement checks passed a database that breaks them"; exit 1; fi
+	grep -q "^check_setup: spare_[0-9]*_[0-9]*/CLK$$" $(FLOW_WORK)/placed_bad_checks.rpt \
+	  || { echo "The placement checks passed a spare flop clocked from another cluster's tie net"; exit 1; }
 
 # placed timing, one run for each mode, and the congestion of a trial global route
 placed-timing: place
