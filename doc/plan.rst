@@ -786,23 +786,13 @@ standard cell within 200 um of a full cluster. Release 1.2's delay cells on the 
 cells; the hold repair after routing works at the fast corner in the setting of the timing views (section Input
 hold), so every input keeps at least 0.03 ns there.
 
-ECO of release 1.2
-------------------
+Spare cells and input hold
+--------------------------
 
-Release 1.2 changes the routed layout of release 1.1 and nothing before it. The chip integrates 1.1's outline,
-pins, pin order, clock tree and insertion delay, so the ECO keeps all of these, moves and removes no cell of 1.1,
-and only sizes cells, adds buffers and adds spare cells. The RTL, the constraints and the flow scripts of 1.1 stay
-as they are, and ``make`` still builds the routed database of 1.1 from them. The ECO is a flow stage of its own on
-that database, and sign-off's ``frozen`` check compares its result with 1.1's layout.
-
-The stage runs in this order:
-
-#. Input paths are timed on the 1.1 layout in the setting of the hand-off timing views, and the short ones listed.
-#. Fill comes out, and each listed register input gets a delay cell.
-#. Power recovery steps cells down in size, then setup repair mends what sizing back left.
-#. Hold is repaired only where the margin is missed.
-#. The new cells are legalised with every cell of 1.1 locked, and the spare clusters take free sites.
-#. The changed nets are routed again (incremental global route, detailed route, antenna repair), and fill goes in.
+Release 1.2 was an ECO on the routed layout of release 1.1, and its plan, with the ECO's steps and its power
+recovery, stands at its commit (3575007, section ECO of release 1.2). Release 2.0 is a new layout and keeps two
+results of that ECO, both now made by the flow itself: the spare clusters, and at least 0.03 ns of hold on every
+input in the setting of the hand-off timing views.
 
 Spare cells
 ~~~~~~~~~~~
@@ -830,7 +820,7 @@ Cell                      Count  Use
 The cluster's tie-low cell drives one net (``spare_CC_low`` for cluster ``CC``) that reaches every input of the
 other spare cells, the flop's clock and reset included, so the spares never switch and the flop sits in reset. All
 spare outputs stay unconnected, and the tie-high cell is left free. The spares carry the don't-touch attribute, so
-no later repair takes them. A cluster takes 187 um2, and the 57 clusters 10,652 um2, 0.50% of the core.
+no repair takes them. A cluster takes 187 um2, and the 57 clusters 10,652 um2, 0.50% of the core.
 
 A fix routes in x and y, so the reach of a cluster is measured as Manhattan distance from a cell's centre to the
 cluster's centre, and every standard cell must lie within 200 um of a full cluster. A square grid of pitch ``p_x``
@@ -839,88 +829,42 @@ of at most 400 um. An 11 x 6 grid gives pitches of 188.3 and 172.6 um and a reac
 20 um for clusters that cannot sit on their grid point.
 
 * A grid point on a macro moves to the macro's nearer edge, 20 um clear of it, if that edge lies within half a
-  pitch. That moves the nine points of the south row from the look banks' west end eastwards (clusters 02 to 10).
-* The nine points under the tile banks have no edge that near and are dropped, because no cell lies there and the
-  row below reaches the cells along the banks' south edge.
+  pitch, and is dropped otherwise. The points of the south row that fall on the look banks move north of them, and
+  the points under the tile banks are dropped, because no cell lies there and the row below reaches the cells
+  along the banks' south edge.
 * A cluster's 14 cells must all fit within 20 um of one centre, on free sites away from the macros' halos and the
-  partial placement blockages. Where the grid point is too crowded, the centre moves in steps of 10 um to the
-  nearest point that has room. Beside the look banks, where the multilook is dense, that is up to 90 um north of
-  the grid point.
+  partial placement blockages. The flow places the clusters right after the power grid, before any logic, so a grid
+  point is never crowded and the centre stays on it.
 
-That gives 57 clusters of 14 cells, 798 cells in all. ``make spare-check`` measures the final layout against this
-rule and fails when a cluster misses a cell of the mix, a cell lies more than 30 um from its cluster's centre, a
-spare input is not on its tie net, a spare output drives anything, or a standard cell lies beyond 200 um. In release
-1.2 the farthest cell lies 185.2 um from a full cluster. The generated table Spare cells gives each
-cluster and its cells for a later fix.
+That gives 57 clusters of 14 cells, 798 cells in all, fixed in place, so that global and detailed placement put the
+logic around them. ``make spare-check`` measures the final layout against the rule and fails when a cluster misses a
+cell of the mix, a cell lies more than 30 um from its cluster's centre, a spare input is not on its tie net, a spare
+output drives anything, or a standard cell lies beyond 200 um. The generated table Spare cells gives each cluster and
+its cells for a later fix, and the farthest cell.
 
 The spares are outside the functional logic:
 
-* Scan: the spare flop is on no chain, and the eight chains are those of 1.1. A fix that uses it stitches it in.
-* Clock tree: the spare flop's clock pin is tied low, so it is no sink of the tree, and the tree keeps its cells,
-  places and sinks. Sign-off's ``frozen`` check lists the 57 spare flops as allowed changes of the clock tree and
-  the logic, because they are registers that the RTL does not have.
+* Scan: the spare flop is on no chain. The stitching leaves the spare flops out, and the floorplan check fails if a
+  chain runs through one. A fix that uses it stitches it in.
+* Clock tree: the spare flop's clock pin is tied low, so it is no sink of the tree. The placement checks pass the
+  57 unclocked clock pins only where each sits on its own cluster's tie net.
+* Repair: every spare cell and tie net is don't-touch, so no sizing, buffering or hold repair uses them.
 * Equivalence and structure: no spare output drives anything, so the design's outputs and registers are those of
-  1.1 with sizes and buffers changed. Sign-off's ``equiv``, ``rtl`` and ``structure`` checks run on the netlist
-  with the spares in it.
+  the RTL. Sign-off's ``equiv``, ``rtl`` and ``structure`` checks and the proof of the placed netlist run with the
+  spares in it.
 * Clock gating: the 57 spare flops sit behind no clock gate, so the gated share of all flops drops by about one
   point. They never switch, because their clock pin is tied low.
-
-Power recovery
-~~~~~~~~~~~~~~
-
-Full-load standard-cell power of 1.1 is 27.69 mW (r18), 0.44 mW above release 1.0's. The split of that figure by
-cell class and by unit (``make power-split``, here on the 1.1 layout with r18's full-load activity) shows what
-sizing can reach:
-
-=====================================  =========  ========  =======================================
-Part                                   Power, mW  Share     Can sizing change it?
-=====================================  =========  ========  =======================================
-registers (5,575 flops)                12.28      44.3%     83 flops at size 2 (0.33 mW) can go to size 1
-clock network (1,239 cells)            6.22       22.5%     no: the tree is frozen for the chip
-logic at size 1                        8.03       29.0%     no: already the smallest cells
-logic above size 1 (1,711 cells)       1.16       4.2%      yes, where setup slack allows
-=====================================  =========  ========  =======================================
-
-By unit, the resampler (7.14 mW) and the interferogram (5.06 mW) take almost half, then the clock network. Sizing can
-only reach the last row and the size-2 flops, about 1.5 mW in all, of which a smaller cell saves about half its
-internal power and part of the switching power of the net that drives it. Trials of the router's own power recovery
-on the 1.1 layout (typical corner, r18's full-load activity, timing from the session's estimates) saved 0.19 mW
-with no setup floor, 0.18 mW at 0.10 ns, 0.16 mW at 0.20 ns and 0.15 mW at 0.30 ns. Sizing alone therefore leaves
-full load near 27.5 mW, above 1.0's 27.25 mW. The gap lies in the clock network and the phase engine (release 1.1's
-records), which the ECO may not change.
-
-The recovery must leave 0.25 ns of setup at the slow corner after extraction, and the reason is the spare cells. A
-fix that puts a spare gate into a path runs a wire to the cluster and back. With a cluster 60 um away that is
-about 120 um of wire (21 fF at 0.173 fF/um), and a ``sg13g2_nand2_1`` driving it takes about 0.18 ns at the slow
-corner, plus about 0.04 ns for the extra wire on the original driver and the 5% derate. A fix with a spare farther
-away, up to the 200 um reach, adds up to 0.4 ns, which only paths with that much slack can take. The phase
-engine's paths, at 0.36 ns in 1.1, could not have taken it either.
-
-The router's own recovery overshoots its aim near the worst path and then takes itself back whole (at aims of 0.28
-and 0.30 ns), so the ECO steps cells down itself, one size at a time, in the order of the
-database. It keeps a step only where every pin of the cell keeps the aim of 0.28 ns (0.03 ns above the floor,
-because rerouting the changed nets cost 0.020 to 0.025 ns in the first ECO layouts), neither the cell nor the
-drivers of its inputs lose hold below the repair's margin of 0.03 ns (its basis is in Runs, section Weaknesses found
-so far), and no slew, load or fanout limit breaks. Clock tree cells and the drivers of SRAM pins keep their size.
-Setup repair then mends the few paths that several steps together took under the aim, and a wider cell that it
-chooses keeps its size only where its row has room at its place, since no cell of 1.1 may move. Hold is repaired
-only at ends under the margin, because the repair would otherwise pad narrow ends past it and give power back.
-
-In the record run r22 the recovery stepped cells down 1,235 times, setup repair then mended the paths left under the
-aim, and 1,147 cells ended at another size than in 1.1. Full load came to 27.63 mW, 0.064 mW below 1.1 and still 0.38 mW above 1.0, and the least setup
-slack to 0.27 ns.
 
 Input hold
 ~~~~~~~~~~
 
 The hand-off timing views are written from constraints without driving cells, which is the setting of a chip that
-drives an input through a strong driver. At the fast corner in that setting, 1.1 keeps only +0.0016 ns of hold on
-``s_axis_tdata[46]`` into the stream skid register, so a DMA that changes ``s_axis`` at the short end of its budget
-leaves the chip to add delay outside the block. The ECO times every input in that setting on the 1.1 layout and
-puts one ``sg13g2_dlygate4sd1_1`` in front of each register input under 0.05 ns: the repair's margin of 0.03 ns,
-and 0.02 ns for the rerouted wires and the difference between the flow's timing and sign-off's. On 1.1 that is 56
-register inputs: 53 bits of ``s_axis_tdata``, ``s_axis_tlast`` and ``s_axis_tuser`` into the skid register, and
-``scan_in[2]`` into the first flop of its chain. The delay cell costs a few tenths of a nanosecond at the slow
-corner on paths that start 3.4 ns into an 8.51 ns period. The target is at least 0.03 ns on every input path at the
-fast corner in the views' setting. ``make input-hold`` measures it on the final layout and writes the generated
-table Hold of the stream inputs, which the integration notes cite.
+drives an input through a strong driver. In that setting at the fast corner, release 1.1 kept only +0.0016 ns of hold
+on ``s_axis_tdata[46]`` into the stream skid register, and release 1.2 put a delay cell in front of 56 register
+inputs. In release 2.0 the repair after routing does the same work: it times the inputs without driving cells and
+with the least delay of every stream, scan and ring input 0.02 ns earlier than the constraints give, so each input
+is repaired to 0.05 ns. That is the repair's margin of 0.03 ns and 0.02 ns for the rerouted wires and the difference
+between the flow's timing and sign-off's, as in release 1.2. Before the repair, 9 of 79 inputs of the first trial
+layout were under 0.03 ns, and after it every input kept at least +0.1007 ns (r25). The target is at least 0.03 ns
+on every input path at the fast corner in the views' setting. ``make input-hold`` measures it on the final layout
+and writes the generated table Hold of the stream inputs, which the integration notes cite.
