@@ -129,6 +129,7 @@ module phase_engine_tb;
   int boundary_count;
   int full_count;
   int grid_count;
+  int bit_count;
 
   task automatic build_directed();
     longint magnitudes[] = '{1, 2, 3, 5, 100, 4097, 65536, 1048579, longint'(1) << 26, FULL_MAX, -FULL_MIN};
@@ -156,6 +157,15 @@ module phase_engine_tb;
       for (int j = -16; j <= 16; j++)
         add(i, j);
     grid_count = directed.size() - 1 - boundary_count - full_count;
+
+    // A single bit set in x or y must not pass the zero tests, against zero and, for y, a negative x.
+    for (int k = 0; k < 28; k++) begin
+      longint single = k == 27 ? FULL_MIN : longint'(1) << k;
+      add(0, single);
+      add(single, 0);
+      add(-1, single);
+    end
+    bit_count = directed.size() - 1 - boundary_count - full_count - grid_count;
   endtask
 
   // scoreboard
@@ -279,8 +289,9 @@ module phase_engine_tb;
         contract_error($sformatf("busy %b, active %b, done %b after the last result", busy, active, done));
     end
 
-    $display("vectors: 1 zero, %0d on and beside the axes and diagonals, %0d full scale and unit, %0d small grid",
-             boundary_count, full_count, grid_count);
+    $write("vectors: 1 zero, %0d on and beside the axes and diagonals, %0d full scale and unit, ", boundary_count,
+           full_count);
+    $display("%0d small grid, %0d single bits", grid_count, bit_count);
     $display("random: %0d uniform, %0d small, %0d near full scale, %0d mixed widths (seed %0d)", uniform_count,
              small_count, full_scale_count, mixed_count, seed);
     $display("starts: %0d at the shortest interval, %0d later, %0d with a job in flight", back_to_back, from_idle,
