@@ -38,11 +38,11 @@ CHECK_SIM = timeout $(CHECK_SECONDS) poppy sim +define+FUNCTIONAL -nospecify \
   --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
   $(CHECK_CELL_MODELS)/sg13g2_udp.v -v $(CHECK_CELL_MODELS)/sg13g2_stdcell.v $(CHECK_MACROS)
 
-.PHONY: xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad scan-shift scan-shift-bad scan-shift-placed power power-bad checks checks-bad \
-  power-split
+.PHONY: xcheck xcheck-netlist xcheck-bad xcheck-words-bad xcheck-netlist-bad scan-shift scan-shift-bad \
+  scan-shift-placed power power-bad checks checks-bad power-split
 
 checks: xcheck xcheck-netlist scan-shift power
-checks-bad: xcheck-bad xcheck-netlist-bad scan-shift-bad power-bad
+checks-bad: xcheck-bad xcheck-words-bad xcheck-netlist-bad scan-shift-bad power-bad
 
 # four-state reset check on the RTL: a run passes on exit 0 with the harness's PASS line
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
@@ -85,6 +85,18 @@ xcheck-bad:
 	@grep -q 'XCHECK FAIL: [0-9]* of [0-9]* cycles had an unknown control output' $(XCHECK_BAD_DIR)/xcheck.log \
 	  || { echo "xcheck-bad: the run failed for another reason, see $(XCHECK_BAD_DIR)/xcheck.log"; exit 1; }
 	@echo "xcheck-bad: failed as it must"
+
+# the same on a copy whose tail word count has lost its reset, which leaves out_room unknown, so no word leaves
+XCHECK_WORDS_BAD_DIR := $(CHECKS_DIR)/xcheck_words_bad
+xcheck-words-bad:
+	@rm -rf $(XCHECK_WORDS_BAD_DIR) && mkdir -p $(XCHECK_WORDS_BAD_DIR)
+	@cp --parents $(RTL_FILES) $(XCHECK_WORDS_BAD_DIR)/
+	@patch -s -p1 -d $(XCHECK_WORDS_BAD_DIR) < tests/cases/tail_words_no_reset.patch
+	@if $(call xcheck_run,$(XCHECK_WORDS_BAD_DIR),$(addprefix $(XCHECK_WORDS_BAD_DIR)/,$(RTL_FILES))); then \
+	  echo "xcheck-words-bad: the four-state check passed a design with an unreset tail word count"; exit 1; fi
+	@grep -q 'XCHECK FAIL: 0 words with 0 strip ends, expected 96 and 2' $(XCHECK_WORDS_BAD_DIR)/xcheck.log \
+	  || { echo "xcheck-words-bad: the run failed for another reason, see $(XCHECK_WORDS_BAD_DIR)/xcheck.log"; exit 1; }
+	@echo "xcheck-words-bad: failed as it must"
 
 # scan shift through every chain, with the lengths that the stitching reported
 SCAN_REPORT := $(FLOW_REPORTS)/scan_chains.rpt

@@ -111,7 +111,7 @@ cfg-window-bad: $(SIM_CELLS)
 	@$(call sim_bad_run,$(CFG_WINDOW_BAD_DIR),+test=cfg_window,cfg-window-bad,$(CFG_WINDOW_BAD_SAYS))
 
 # The bench list with the RTL's assertions on is the runs of sim-verilator, whose build sets --assert.
-.PHONY: sim-assert assert-workload tail-clutter-bad tail-kept-bad
+.PHONY: sim-assert assert-workload tail-clutter-bad tail-kept-bad tail-busy-bad tail-spacing-bad
 
 sim-assert: sim-verilator
 	@grep -q -- '--assert' $(SIM_BUILD)/obj/Vati_engine_tb__verFiles.dat \
@@ -125,6 +125,22 @@ tail-clutter-bad: $(SIM_CELLS)
 	@$(call sim_bad_build,$(TAIL_CLUTTER_BAD_DIR),tests/cases/tail_clutter_late.patch,--assert) \
 	  || { echo "tail-clutter-bad: no build, see $(TAIL_CLUTTER_BAD_DIR)/build.log"; exit 1; }
 	@$(call sim_bad_run,$(TAIL_CLUTTER_BAD_DIR),+test=workload,tail-clutter-bad,$(TAIL_CLUTTER_BAD_SAYS))
+
+# A clutter phase taken in a block's last column can still hold the engine's first stage when a look cell arrives.
+TAIL_BUSY_BAD_DIR := build/tb_bad/tail_busy
+TAIL_BUSY_BAD_SAYS := tail: look cell arrives while the engine.s first stage is busy
+tail-busy-bad: $(SIM_CELLS)
+	@$(call sim_bad_build,$(TAIL_BUSY_BAD_DIR),tests/cases/tail_clutter_last_column.patch,--assert) \
+	  || { echo "tail-busy-bad: no build, see $(TAIL_BUSY_BAD_DIR)/build.log"; exit 1; }
+	@$(call sim_bad_run,$(TAIL_BUSY_BAD_DIR),+test=workload,tail-busy-bad,$(TAIL_BUSY_BAD_SAYS))
+
+# The engine raises done for two cycles, so the tail sees each look phase done twice in a row.
+TAIL_SPACING_BAD_DIR := build/tb_bad/tail_spacing
+TAIL_SPACING_BAD_SAYS := tail: look phases less than four cycles apart
+tail-spacing-bad: $(SIM_CELLS)
+	@$(call sim_bad_build,$(TAIL_SPACING_BAD_DIR),tests/cases/phase_done_twice.patch,--assert) \
+	  || { echo "tail-spacing-bad: no build, see $(TAIL_SPACING_BAD_DIR)/build.log"; exit 1; }
+	@$(call sim_bad_run,$(TAIL_SPACING_BAD_DIR),+test=workload,tail-spacing-bad,$(TAIL_SPACING_BAD_SAYS))
 
 # The workload run alone with assertions on, built from rtl/ of this tree. It is meant for a fault entry of sign-off,
 # which runs it in a patched copy of the project, so a failure names its first error.
