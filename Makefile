@@ -143,7 +143,8 @@ signoff: final views layout-image
 CI_TARGETS := function-ci-mutants function-ci-coverage function-ci-bench check-scripts flow-ci check-floorplan-bad \
   placed-checks-bad early xcheck xcheck-bad power-bad scan-shift-placed check-unit-sizes check-unit-sizes-bad \
   pin-order-placed pin-order-bad sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad phase-unit \
-  phase-unit-bad sim-assert tail-clutter-bad assert-workload tail-kept-bad
+  phase-unit-bad sim-assert tail-clutter-bad assert-workload tail-kept-bad tail-busy-bad tail-spacing-bad \
+  phase-zero-bit-bad phase-handover-bad phase-start-bad xcheck-words-bad
 
 ci: check-tables
 	@for table in rtl/ati_tables_pkg.sv doc/tables.rst; do \
