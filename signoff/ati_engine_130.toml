@@ -134,6 +134,17 @@ patch = "tests/cases/tail_kept_group.patch"
 command = "make assert-workload SIM_THREADS=1"
 says = "tail: look phase done before the clutter phase of its group"
 
+# the pipelined engine's schedule, seen by the tail's assertions
+[[fault]]
+patch = "tests/cases/tail_clutter_last_column.patch"
+command = "make assert-workload SIM_THREADS=1"
+says = "tail: look cell arrives while the engine's first stage is busy"
+
+[[fault]]
+patch = "tests/cases/phase_done_twice.patch"
+command = "make assert-workload SIM_THREADS=1"
+says = "tail: look phases less than four cycles apart"
+
 # configuration window, in the bench's own run of it
 [[fault]]
 patch = "tests/cases/cfg_window_late.patch"
@@ -144,6 +155,21 @@ fails = "bench:run/test=updates,then=cfg_window"
 patch = "tests/cases/phase_zero_vector.patch"
 command = "make phase-unit PHASE_UNIT_THREADS=1"
 says = "phase mismatch at x = 0, y = 0"
+
+[[fault]]
+patch = "tests/cases/phase_y_zero_bit.patch"
+command = "make phase-unit PHASE_UNIT_THREADS=1"
+says = "phase mismatch at x = 0, y = 262144"
+
+[[fault]]
+patch = "tests/cases/phase_second_stall.patch"
+command = "make phase-unit PHASE_UNIT_THREADS=1"
+says = "phase_engine: hand-over while the second stage is busy"
+
+[[fault]]
+patch = "tests/cases/phase_unit_interval_short.patch"
+command = "make phase-unit PHASE_UNIT_THREADS=1"
+says = "phase_engine: start while the first stage is busy"
 
 # table generator
 [[fault]]
