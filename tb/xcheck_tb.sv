@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module xcheck_tb;
 
-  localparam realtime PERIOD = 7.69;
+  localparam realtime PERIOD = 8.51;
   localparam realtime RING_PERIOD = 40.0;
 
   logic clk = 1'b0;
