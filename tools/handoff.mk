@@ -140,23 +140,23 @@ INPUT_HOLD_MARGIN := 0.03
 INPUT_HOLD_DIR := $(HANDOFF_WORK)/input_hold
 INPUT_HOLD_TABLE := $(INPUT_HOLD_DIR)/input_hold.rst
 input_hold = rm -f $(INPUT_HOLD_DIR)/$(1).* && mkdir -p $(INPUT_HOLD_DIR) && \
-  sed '/^set_driving_cell/d' constraints/func.sdc > $(INPUT_HOLD_DIR)/views.sdc && \
+  sed -e '/^set_driving_cell/d' $(5) constraints/func.sdc > $(INPUT_HOLD_DIR)/$(1).sdc && \
   { [ -n "$(SIGNOFF_TIMER)" ] || { echo "Input hold: ERROR, no openroad on the path"; exit 1; }; } && \
-  LIBS="$(FLOW_FAST_LIBS)" LEFS="$(FLOW_LEFS)" DEF=$(2) SPEF=$(3) SDC=$(INPUT_HOLD_DIR)/views.sdc \
+  LIBS="$(FLOW_FAST_LIBS)" LEFS="$(FLOW_LEFS)" DEF=$(2) SPEF=$(3) SDC=$(INPUT_HOLD_DIR)/$(1).sdc \
     FIGURES=$(INPUT_HOLD_DIR)/$(1).txt $(SIGNOFF_TIMER) -exit scripts/input_hold_slacks.tcl \
     > $(INPUT_HOLD_DIR)/$(1).log 2>&1 \
   || { tail -5 $(INPUT_HOLD_DIR)/$(1).log; \
     echo "Input hold: ERROR, no slacks of $(2), see $(INPUT_HOLD_DIR)/$(1).log"; exit 1; }; \
-  python3 scripts/input_hold_table.py --figures $(INPUT_HOLD_DIR)/$(1).txt --sdc $(INPUT_HOLD_DIR)/views.sdc \
+  python3 scripts/input_hold_table.py --figures $(INPUT_HOLD_DIR)/$(1).txt --sdc $(INPUT_HOLD_DIR)/$(1).sdc \
     --margin $(INPUT_HOLD_MARGIN) --spef $(3) --table $(INPUT_HOLD_DIR)/$(1).rst $(4)
 
-# the final layout with the fast view's figures, and the routed layout before the repair after routing without them
+# the final layout with the fast view's figures, and the same layout without them for inputs that change 0.2 ns early
 INPUT_HOLD_SPEF := $(FINAL_RESULTS:$(CURDIR)/%=%)/6_final_fast.spef
 INPUT_HOLD_VIEW := --lib $(HANDOFF:$(CURDIR)/%=%)/$(FLOW_TOP)_fast.lib \
   --handoff-sdc $(HANDOFF:$(CURDIR)/%=%)/$(FLOW_TOP)_views_fast.sdc
 INPUT_HOLD_FINAL = $(call input_hold,input_hold,$(FINAL_DEF:$(CURDIR)/%=%),$(INPUT_HOLD_SPEF),$(INPUT_HOLD_VIEW))
-INPUT_HOLD_BASE_SPEF := $(ECO_DIR:$(CURDIR)/%=%)/route_fast.spef
-INPUT_HOLD_BASE = $(call input_hold,input_hold_bad,$(FLOW_RESULTS:$(CURDIR)/%=%)/5_3_fillcell.def,$(INPUT_HOLD_BASE_SPEF),)
+INPUT_HOLD_EARLY := -e '/^set_input_delay/s/-min 0.0 /-min -0.2 /'
+INPUT_HOLD_BASE = $(call input_hold,input_hold_bad,$(FINAL_DEF:$(CURDIR)/%=%),$(INPUT_HOLD_SPEF),,$(INPUT_HOLD_EARLY))
 
 .PHONY: input-hold input-hold-doc input-hold-bad
 
@@ -167,17 +167,17 @@ input-hold-doc: views
 	@$(INPUT_HOLD_FINAL)
 	cp $(INPUT_HOLD_TABLE) doc/input_hold.rst
 
-# The check on the routed layout before the repair after routing, where stream inputs into the skid register keep
-# under 0.03 ns and one of them must be named first. The views of that layout are not built, so its table has no
-# view figures.
+# The check on the final layout with every input's least delay 0.2 ns earlier, so that inputs with less than
+# 0.23 ns of hold fall under the margin, and one of them must be named first with its register. The table of this
+# case has no view figures.
 input-hold-bad: final
 	@mkdir -p $(INPUT_HOLD_DIR)
 	@( $(INPUT_HOLD_BASE) ) > $(INPUT_HOLD_DIR)/bad.log 2>&1; status=$$?; \
 	  cat $(INPUT_HOLD_DIR)/bad.log; \
-	  if [ $$status -eq 0 ]; then echo "input-hold-bad: the check passed the layout before the repair"; exit 1; fi; \
+	  if [ $$status -eq 0 ]; then echo "input-hold-bad: the check passed inputs that change 0.2 ns early"; exit 1; fi; \
 	  grep -q "^Input hold: FAIL, [0-9]* of [0-9]* timed inputs under [0-9.]* ns, 0 other problems$$" \
 	    $(INPUT_HOLD_DIR)/bad.log \
 	  && sed -n 2p $(INPUT_HOLD_DIR)/bad.log \
-	    | grep -q "^  s_axis_tdata\[[0-9]*\] [-+]0\.0[0-2][0-9]* ns at u_stream_in\.skid_data\[[0-9]*\]" \
+	    | grep -q "^  [a-z_]*\(\[[0-9]*\]\)\? [-+]0\.[0-9]* ns at [^ ]*, under 0\.030 ns$$" \
 	  || { echo "input-hold-bad: the check failed for another reason"; exit 1; }
 	@echo "input-hold-bad: failed as it must"
