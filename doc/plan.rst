@@ -665,6 +665,13 @@ in its commit message.
 
 Release 1.2 changes no RTL and no test. Its ECO works on the routed layout of 1.1, whose RTL stays frozen at 9a20ccb.
 
+Release 2.0 opened the RTL again for the reasons in section Speed grade of release 2.0, which came from timing
+reports: the phase engine and the tail's multiplier operands changed at commit f31b0db, and nothing else. Its RTL is
+frozen at that commit, after the first full pass of release 2.0 (r26) asked for no RTL change: sign-off passed every
+check but the lock, which a harness file changed outside the RTL had broken, and the record, which had no row yet. It
+synthesizes to 34,005 standard cells with ``TAPS`` = 4 at 7.69 ns, in the core and die of release 1.1. From now on
+an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+
 Speed grade of release 2.0
 --------------------------
 

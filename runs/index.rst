@@ -259,6 +259,16 @@ is r03, and now says so.
      - 0
      - 698,148
      - r25_speed_grade_trials.rst
+   * - r26
+     - b223467
+     - first full pass of release 2.0: sign-off fails only lock and record
+     - +0.529 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0
+     - 710,412
+     - r26_first_full_pass_2_0.rst
 
 Weaknesses found so far
 -----------------------
