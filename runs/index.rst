@@ -273,9 +273,9 @@ is r03, and now says so.
 Weaknesses found so far
 -----------------------
 
-* Release 1.1 synthesizes to 33,833 standard cells (sign-off's ``synth_cells``), 9% above the planned 31,000. Release
-  1.0 had 46,082 (r01, r13); the table of cells by unit in ATI velocity engine: design plan, section Size, says what
-  changed and which rows were read without a change.
+* Release 2.0 synthesizes to 34,005 standard cells (sign-off's ``synth_cells``), 10% above the planned 31,000.
+  Releases 1.1 and 1.2 had 33,833 and release 1.0 46,082 (r01, r13); the table of cells by unit in ATI velocity
+  engine: design plan, section Size, says what changed and which rows were read without a change.
 * The slow and fast SPEFs are the nominal extraction with its capacitance scaled by 1.12 and 0.88, as sign-off's are,
   because the kit has no corner rules for the extractor. The corner figures of the flow, of sign-off and of the
   hand-off views rest on that scaling. The flow now extracts and times the final layout as sign-off does, and its
@@ -307,28 +307,36 @@ Weaknesses found so far
   otherwise and sign-off's command line does not say. Nothing pins that default, so a simulator that turned them off
   would let those runs skip them. Sign-off's gate-level runs cannot evaluate them, and its mutant run reads the RTL
   without them, so a mutant that only an assertion catches survives there (design review, F5).
-* Two mutants of the tail survive sign-off's mutant run (r15, r16, r18). One, a group index inverted where a look
+* In release 1.1, two mutants of the tail survived sign-off's mutant run (r15, r16, r18). One, a group index inverted where a look
   phase clears its group's kept flag, changes no word and cannot hang (design review, F1), and is caught only by the
   clutter-ready assertion; it is kept as ``tail-kept-bad`` in CI and as a fault entry of sign-off. The other, the look
   request dropped from the clutter job's start condition, is equivalent, because the look job takes every select
   first.
-* The phase engine's path of three CORDIC steps is the block's worst setup path (+0.36 ns in release 1.1). Release
-  1.2's power recovery takes other paths down to its floor of 0.25 ns, so a later metal fix with a spare cluster more
-  than about 60 um away needs a path with more slack than the floor.
+* Release 2.0's draw of sign-off's mutants left none alive (r26). Three review draws with other seeds left three in
+  the tail and the engine: a bit of the engine's zero test and the tail's word count without reset, which the
+  project's own tests now catch (``phase-zero-bit-bad``, ``xcheck-words-bad``) but sign-off's score, which counts only
+  the locked bench, does not; and ``clutter_done`` taking every finished job, which changes no word but blinds the
+  clutter-ready assertion. They left nine more in units that 2.0 did not change, which were not analysed.
+* In every bench run each clutter phase starts at a group's first pixel in the block's second column, never later,
+  so the fallback into the third column and the first-stage-busy term of the clutter start are not exercised, and
+  mutants there would survive. ``clutter_ready`` is read only by an assertion, so synthesis removes it.
+* The least setup slack of 2.0 is +0.53 ns at the slow corner (r26), in the phase engine's second stage. Release
+  1.2's plan estimated up to 0.4 ns for a metal fix with a spare cluster 200 um away, from the wire and one gate;
+  no trial fix has tested that estimate.
 * The power check's figure rests on the router's timer applying Liberty's rule to the internal power tables without
   a ``when`` condition. Sign-off's timer weights them otherwise and gives 19% more for release 1.2 (design review,
   G1). No check fails if a timer changes its weighting.
-* Full-load standard-cell power misses release 1.0's 27.253 mW in release 1.1 (27.692 mW, r16) and in release 1.2
-  (signoff/pending). The clock tree is frozen for the chip, and sizing reaches only about 1.5 mW of the logic; with
-  all slack given to power it saved 0.09 mW (r21).
+* Full-load standard-cell power missed release 1.0's 27.253 mW in release 1.1 (27.692 mW, r16) and in release 1.2
+  (27.628 mW, r22). That aim belonged to 1.1 and 1.2; at 7.69 ns release 2.0 takes 31.06 mW (r26).
 * The hand-off Liberty views are written from constraints without driving cells. Release 1.1 kept only +0.0016 ns of
-  hold at the fast corner in that setting (r16); release 1.2 puts delay cells on the 56 short input paths, and
-  ``input-hold`` holds every input to 0.03 ns. The fast view's largest hold figure for a pin lies at the table's
+  hold at the fast corner in that setting (r16); release 1.2 put delay cells on the 56 short input paths, and
+  release 2.0's repair after routing aims every input at 0.05 ns in that setting; ``input-hold`` holds every input
+  to 0.03 ns. The fast view's largest hold figure for a pin lies at the table's
   slowest clock transition (2.4 ns), about 0.26 ns above its figure at the ports' zero transition, so a reader of the
   view must take the row for the chip's clock transition (the generated table Hold of the stream inputs).
-* Spare cells (release 1.2) are placed but never simulated in a fix; a fix that uses the spare flop must also stitch
+* Spare cells are placed but never simulated in a fix; a fix that uses the spare flop must also stitch
   it into a scan chain and give it a clock. The 57 spare flops sit behind no clock gate, so the gated share of all
   flops drops by about one point, although they never switch.
-* The ECO's detailed route moves short pieces of 12 clock leaf nets beside new cells. Holding them as special nets
+* In release 1.2 the ECO's detailed route moved short pieces of 12 clock leaf nets beside new cells. Holding them as special nets
   in a session of their own was not tried. The mean clock arrival moved by 1 ps at the slow corner and none at the
   fast corner.
