@@ -5,35 +5,57 @@ ATI velocity engine: integration notes
 aft single-look complex tiles from the tile DMA on a 64-bit AXI4-Stream, resamples the aft channel onto the fore grid,
 forms the interferogram, masks pixels that are brighter than the clutter, sums 4 x 4 looks and sends one 64-bit word
 per look cell, with its radial velocity and azimuth displacement, on a second AXI4-Stream. Everything except the
-configuration runs on ``clk`` at 117.5 MHz (8.51 ns). The configuration comes in over a serial ring on ``ring_clk``
+configuration runs on ``clk`` at 130 MHz (7.69 ns). The configuration comes in over a serial ring on ``ring_clk``
 (40 ns), which is asynchronous to ``clk``. Six SRAM macros sit inside. Four ``RM_IHPSG13_1P_512x32_c2_bm_bist`` hold
 one tile of one channel each, fore and aft in ping-pong, and two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` hold the look
 statistics of the previous strip. Their BIST pins are tied off inside the block, and no port reaches them. The
 function, the packet format and the ring's bit map are in ATI velocity engine: design plan and ATI velocity engine:
 interface.
 
-Each figure below names the run that produced it. Release 1.2 is an ECO on the routed layout of release 1.1 (runs
-r16 and r18): its record run r22 rebuilt 1.1's layout with a DEF equal to r18's, and then the ECO on it. The release
-run r24 rebuilt both with DEFs equal to r22's, and the hand-off folder comes from it.
+Release 2.0 is the block's 130 MHz speed grade. It has the function, the testbench and the reference model of release
+1.2 on a new layout. Each figure below names the run that produced it. The figures of release 2.0 come from run r26, a
+full pass of ``make signoff`` from a clean checkout of commit b223467 (layout, sign-off, own checks and hand-off
+folder in one run), and those of release 1.2 from its record run r22. Sign-off of r26 is not a release verdict. It
+failed two checks that give none of the figures here: ``lock``, because the four-state check's harness was set to the
+7.69 ns clock after the files were locked, and ``record``, because release 2.0 has no recorded run yet. The other 30
+passed, and two did not apply. Of the own checks, the input hold check's failing case did not fail, because the routed
+layout before the repair already kept at least +0.0315 ns on every input, and the run stopped there. So the spare
+check's failing case and the spare map were not run in r26, while the spare check itself had passed before sign-off.
 
-What changed for the chip in release 1.2
+What changed for the chip in release 2.0
 ----------------------------------------
 
-The outline, the pins and their order, the supply pins, the clock tree's cells, places and sinks, and the insertion
-delay are those of release 1.1, so a chip that has integrated 1.1 takes 1.2 without a change at its boundary. The
-sign-off check ``frozen`` compares 1.2's layout with 1.1's and found no cell of 1.1 moved or removed (r22). Inside
-the block:
+The outline, the signal pins with their order, layers and positions, the supply pins and every port budget are those
+of release 1.2. A chip that has integrated 1.2 keeps its floorplan, its pin routing and its constraints at the block's
+boundary. It must take the new hand-off views, because the clock tree, the timing and the layout inside are new:
 
-* 56 delay cells (``sg13g2_dlygate4sd1_1``) sit in front of the register inputs whose hold was under 0.05 ns at the
-  fast corner without a driving cell, most of them the bits of ``s_axis_tdata`` into the stream skid register. Every
-  input now keeps at least 0.03 ns of hold in that setting (section Streams).
-* 1,147 logic cells are one or more sizes smaller, or larger where setup needed it, for 0.064 mW less full-load
-  power (section Power and IR drop). Registers, clock cells and the drivers of SRAM pins keep their size.
-* 57 clusters of spare cells (section Spare cells) are placed for later metal-only fixes.
-* The detailed router moved short pieces of 12 clock leaf nets beside new cells. The mean clock arrival changed by
-  1 ps at the slow corner and not at the fast corner (section Clocks).
-* The hand-off constraints name the register at the mean arrival, which is now another register of the same
-  arrival.
+=============================================  ==================================  ==================================
+item                                           release 1.2 (r22)                   release 2.0 (r26)
+=============================================  ==================================  ==================================
+``clk`` period                                 8.51 ns                             7.69 ns
+``clk`` mean arrival, slow / fast              1.834 / 0.794 ns                    1.750 / 0.739 ns
+word latency at the ports                      25 to 28 cycles                     27 cycles for every look cell
+least hold of the stream inputs, views'        +0.048 ns, from 56 delay cells      +0.1157 ns, from the repair after
+setting, fast                                                                      routing
+spare clusters                                 57, placed by the ECO               57, placed by the flow before
+                                                                                   placement, 50 at new centres
+scan chains (``clk`` / ``ring_clk``)           778 x 6 and 777 / 130               794 x 7 / 130
+standard-cell power, full load                 27.628 mW                           31.058 mW
+=============================================  ==================================  ==================================
+
+* The phase engine is now a pipeline of two stages at two CORDIC steps a cycle, so no look cell waits for it. With the
+  output FIFO empty, every word is valid on ``m_axis`` 27 cycles after the read of its look cell's last pixel (section
+  Streams).
+* The new layout has a new clock tree, so the insertion delay that the chip's tree must match is new (section Clocks).
+* Release 1.2 lifted the hold of the short input paths with delay cells placed by its ECO. Release 2.0 has no ECO, and
+  its repair after routing times the inputs in the setting of the timing views and lifts every timed input to at least
+  0.03 ns there (section Streams).
+* The spare clusters follow the same grid, mix and reach as in release 1.2, but the flow places them before the logic,
+  so most of them stand at new places (section Spare cells).
+* Power is higher, mostly because the clock runs 11% faster (section Power and IR drop).
+
+The ring, its 20 ns budgets and its 40 ns clock, the shift mode at 40 ns with its ``scan_en`` budget of 16 ns, the
+reset behaviour and the start-up order are those of release 1.2.
 
 Outline and pins
 ----------------
@@ -58,24 +80,26 @@ The stream pins follow the tile DMA's pin order from west to east: ``s_axis_tdat
 the block at the west end of its south edge. The west pins are centred on that edge, from ``scan_in[0]`` to
 ``scan_in[7]``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n``, ``ring_sin``,
 ``ring_shift``, ``ring_load``, ``ring_sout`` and ``scan_out[0]`` to ``scan_out[7]``. The generated pin table (Pins,
-delivered as ``ati_engine_pins.rst``) gives every pin with its side, order, layer and centre.
+delivered as ``ati_engine_pins.rst``) gives every pin with its side, order, layer and centre. The table of r26 is the
+same as that of release 1.2, pin for pin.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The block's signals are routed on Metal2 to Metal5, and its grid has Metal1 rails, horizontal Metal5 straps and
 vertical TopMetal1 straps. The abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip must therefore
-put nothing of its own on Metal1 to TopMetal1 over the block, and it may route and strap over it on TopMetal2 only.
-In r16 and again in r22 sign-off's routing check found no signal net above Metal5 and no supply net above TopMetal1,
-and the GDS of each, read with KLayout, has no shape on the TopMetal2 layer (134), fill included.
+put nothing of its own on Metal1 to TopMetal1 over the block, and it may route and strap over it on TopMetal2 only. In
+r26 sign-off's routing check found no signal net above Metal5 and no supply net above TopMetal1, and the GDS, read
+with KLayout, has no shape on the TopMetal2 layer (134), fill included.
 
 Supply pins
 ~~~~~~~~~~~
 
 ``VDD`` and ``VSS`` are pins on TopMetal1, 27 vertical stripes of ``VDD`` and 28 of ``VSS``, 2.2 um wide, which run
-over the full height of the core (y = 7.34 um to 1043.5 um or slightly beyond). Each net repeats every 75.6 um, and
-the two nets alternate 37.8 um apart. The westernmost stripe is a ``VSS`` stripe at x = 20.18 to 22.38 um, the first
-``VDD`` stripe lies at x = 57.98 to 60.18 um, and the easternmost is a ``VSS`` stripe at x = 2061.38 to 2063.58 um.
+over the full height of the core (y = 7.34 um to 1043.5 um, some ``VSS`` stripes 0.41 um more at either end). Each
+net repeats every 75.6 um, and the two nets alternate 37.8 um apart. The westernmost stripe is a ``VSS`` stripe at
+x = 20.18 to 22.38 um, the first ``VDD`` stripe lies at x = 57.98 to 60.18 um, and the easternmost is a ``VSS``
+stripe at x = 2061.38 to 2063.58 um. These are the stripes of release 1.2.
 
 The chip's grid should cross the block with TopMetal2 straps running east to west over the TopMetal1 stripes, with a
 TopVia2 at each crossing of a strap and a stripe of the same net. The strap pitch is the chip's choice. The static
@@ -85,31 +109,32 @@ has its own budget.
 Antenna diodes on the inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every input has an antenna diode (``sg13g2_antennanp``) on its net inside the block, in the first row in front of
-its pin where a cell may stand. The diodes of the west pins sit at the core edge, about 7 um from their pins. Those
-of the stream pins sit just behind the band that is kept free for the stream wires, up to 30 um from their pins.
-Each diode is joined to its pin on the pin's own layer, so the wire from the pin reaches no gate without it. The
-abstract gives every input pin the diode's diffusion area (``ANTENNADIFFAREA``, 2.0154 um2) besides the gate area of
-its net and the metal areas that the net has inside the block.
+Every input has an antenna diode (``sg13g2_antennanp``) on its net inside the block, in the first row in front of its
+pin where a cell may stand. The diodes of the west pins sit at the core edge, about 7 um from their pins. Those of the
+stream pins sit just behind the band that is kept free for the stream wires, up to 30 um from their pins. Each diode
+is joined to its pin on the pin's own layer, so the wire from the pin reaches no gate without it. The abstract gives
+every input pin the diode's diffusion area (``ANTENNADIFFAREA``, 2.0154 um2) besides the gate area of its net and the
+metal areas that the net has inside the block.
 
-A chip-level antenna check adds the chip's metal on a net to the block's metal areas given on the pin and divides
-the sum by the gate area. Without diffusion on the net, the kit limits this cumulative ratio to 200 on every metal
-layer. In release 1.0 ``ring_load`` had no diode and already reached 196 inside the block (r13), so a few
-micrometres of chip wire broke the rule, and only a diode at the chip side could mend it. With the diode on the net,
-a check that reads the pin's diffusion area applies the kit's diffusion rule instead, whose limit grows with the
-diffusion area. For one diode the router's check applies a limit of 40,308. As an example, we checked a chip net of
-300 um of Metal5 ending on ``ring_load`` with the router's antenna check. It gave a cumulative ratio of 528 against
-200, a violation, with the abstract of r13, and 508 against 40,308 with the abstract of r14.
+A chip-level antenna check adds the chip's metal on a net to the block's metal areas given on the pin and divides the
+sum by the gate area. Without diffusion on the net, the kit limits this cumulative ratio to 200 on every metal layer.
+In release 1.0 ``ring_load`` had no diode and already reached 196 inside the block (r13), so a few micrometres of chip
+wire broke the rule, and only a diode at the chip side could mend it. With the diode on the net, a check that reads
+the pin's diffusion area applies the kit's diffusion rule instead, whose limit grows with the diffusion area. For one
+diode the router's check applies a limit of 40,308. As an example, we checked a chip net of 300 um of Metal5 ending on
+``ring_load`` with the router's antenna check. It gave a cumulative ratio of 528 against 200, a violation, with the
+abstract of r13, and 508 against 40,308 with the abstract of r14.
 
 The chip's antenna check must therefore read the diffusion area of the block's pins. With the diodes in place, the
 router no longer keeps the inputs below 200 inside the block, and a check that ignored the diodes would flag some
-inputs before any chip wire is added (``scan_in[4]`` has 1,814 on Metal5 in r16 and r22).
+inputs before any chip wire is added (``scan_in[5]`` has 1,329 on Metal5 in r26, and 53 of the 85 inputs exceed 200 on
+their top layer).
 
 The generated table Antenna ratios of the inputs gives every input with its diode, its in-block ratio on the layer
 where the ratio comes nearest to its limit, and the margin left, and also the ratio on the top layer of the net, where
-the whole net is joined and a chip wire adds to it. On the layouts of r16 and r22 the smallest margin is 2.8% of the
-limit, on ``s_axis_tuser`` (194 of 200 on a Metal4 piece that joins the pin and the diode only on Metal5). On the top
-layer every input keeps at least 95.5% of its limit.
+the whole net is joined and a chip wire adds to it. On the layout of r26 the smallest margin is 1.4% of the limit, on
+``s_axis_tdata[47]`` (197 of 200 on a Metal4 piece that joins the pin and the diode only on Metal5). On the top layer
+every input keeps at least 96.7% of its limit.
 
 Clocks
 ------
@@ -117,59 +142,61 @@ Clocks
 ==============  ==============  ==============  =====================================================
 clock           functional      scan shift      use
 ==============  ==============  ==============  =====================================================
-``clk``         8.51 ns         40 ns           everything except the configuration ring
+``clk``         7.69 ns         40 ns           everything except the configuration ring
 ``ring_clk``    40 ns           40 ns           ring register, holding register and status capture
 ==============  ==============  ==============  =====================================================
 
 The two clocks are asynchronous to each other, and every path between them ends on a two-flop synchronizer or on the
-core's copy of the ring's holding register. The block was closed with a clock uncertainty of 0.255 ns for setup and
-0.05 ns for hold and a derate of 5% either way, which must cover the jitter of the chip's clocks.
+core's copy of the ring's holding register, each bounded to one core cycle (7.69 ns). The block was closed with a
+clock uncertainty of 0.255 ns for setup and 0.05 ns for hold and a derate of 5% either way, which must cover the
+jitter of the chip's clocks.
 
 Each clock pin drives a tree inside the block. Its insertion delay, taken as the mean clock arrival at the registers
-that face the ports, and the skew over those registers are these (sign-off timing of r22; release 1.1's r16 differed
-by at most 1 ps in the mean and 2 ps in the skew):
+that face the ports, and the skew over those registers are these (sign-off timing of r26):
 
-==============  ======  =====================  ==========  ===============
-clock           corner  mean arrival (ns)      skew (ns)   port registers
-==============  ======  =====================  ==========  ===============
-``clk``         slow    1.834                  0.071       227
-``clk``         typ     1.174                  0.052       227
-``clk``         fast    0.794                  0.044       227
-``ring_clk``    slow    0.674                  0.020       21
-``ring_clk``    typ     0.429                  0.018       21
-``ring_clk``    fast    0.289                  0.016       21
-==============  ======  =====================  ==========  ===============
+==============  ======  =====================  ==========  ===============  =========================
+clock           corner  mean arrival (ns)      skew (ns)   port registers   release 1.2 (r22, ns)
+==============  ======  =====================  ==========  ===============  =========================
+``clk``         slow    1.750                  0.100       224              1.834
+``clk``         typ     1.109                  0.048       224              1.174
+``clk``         fast    0.739                  0.036       224              0.794
+``ring_clk``    slow    0.669                  0.020       22               0.674
+``ring_clk``    typ     0.422                  0.014       22               0.429
+``ring_clk``    fast    0.280                  0.008       22               0.289
+==============  ======  =====================  ==========  ===============  =========================
 
 Every port budget of the block counts from this mean arrival, not from the clock pin. This applies to the 3.4 ns on
 each side of the streams, the 20 ns of the ring and the 16 ns of ``scan_en`` in the shift mode. The chip must
 therefore deliver ``clk`` to the block's ``clk`` pin earlier than to the DMA's registers by the block's insertion
 delay, which in a balanced chip tree means treating the pin as a sink with the delay of the table. Otherwise the chip
 must account for the difference in its own timing. The same holds for ``ring_clk`` and the register that drives the
-ring.
+ring. A chip tree balanced for release 1.2 must be balanced again with the figures above.
 
-Setup is checked at the slow corner, where 1.834 ns is the figure that matters. Hold is checked at the fast corner,
-where the figure is 0.794 ns. As an example, a chip that delivers ``clk`` to the block and to the DMA at the same
-moment makes the block's registers see the edge 1.834 ns late at the slow corner. That comes out of the 3.4 ns that
-the DMA has for the path from ``m_axis_tdata`` into its registers. At the fast corner the block's input registers then
-sample 0.794 ns after the DMA's edge, and the DMA's clock-to-output and wire delay must make up those 0.794 ns for
-hold.
+Setup is checked at the slow corner, where 1.750 ns is the figure that matters. Hold is checked at the fast
+corner, where the figure is 0.739 ns. As an example, a chip that delivers ``clk`` to the block and to the DMA at
+the same moment makes the block's registers see the edge 1.750 ns late at the slow corner. That comes out of the
+3.4 ns that the DMA has for the path from ``m_axis_tdata`` into its registers. At the fast corner the block's input
+registers then sample 0.739 ns after the DMA's edge, and the DMA's clock-to-output and wire delay must make up
+those 0.739 ns for hold.
 
 The Liberty views carry the insertion delay in their arcs, so a chip-level timing run with them sees it without
-further constraints. For example, the slow view gives about 2.26 ns from ``clk`` to ``m_axis_tdata[0]`` at the
-smallest load and slew, of which 1.834 ns is the tree. The views also carry minimum and maximum clock tree path arcs on
-both clock pins.
+further constraints. For example, the slow view of r26 gives about 2.13 ns from ``clk`` to ``m_axis_tdata[0]`` at the
+smallest load and slew, of which 1.750 ns is the tree. The views also carry minimum and maximum clock tree path arcs
+on both clock pins.
 
-Worst slacks of the release layout (r22), in the functional mode unless stated otherwise:
+The worst slacks of the layout of r26 are these, in the functional mode unless stated otherwise. The first four
+rows are sign-off's timing. Sign-off names only the worst path of each check, so the two ``scan_en`` rows come from
+the flow's own timing of the same layout, which gives the first four rows to within 0.1 ps.
 
 ==========================================  ======  ==========  ===============================================
 check                                       corner  slack (ns)  end point
 ==========================================  ======  ==========  ===============================================
-setup                                       slow    0.269       a product register of the interferogram
-hold                                        fast    0.048       a displacement scale register of the tail
-output setup                                slow    2.941       ``scan_out[3]``
-output hold                                 fast    0.144       ``m_axis_tdata[60]``
-``scan_en`` setup, shift mode               slow    19.947      a scan flop's SCE
-``scan_en`` hold, shift mode                fast    0.179       a scan flop's SCE
+setup                                       slow    0.529       a register of the phase engine's second stage
+hold                                        fast    0.078       a data pin of a look bank
+output setup                                slow    1.951       ``scan_out[6]``
+output hold                                 fast    0.141       ``m_axis_tdata[32]``
+``scan_en`` setup, shift mode               slow    20.405      a scan flop's SCE
+``scan_en`` hold, shift mode                fast    0.211       a scan flop's SCE
 ==========================================  ======  ==========  ===============================================
 
 Resets
@@ -177,7 +204,7 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are active low, asserted asynchronously and released
 through a synchronizer in their own domain, and the chip may drive them from any source without synchronizing them.
-The constraints bound an assertion inside the block to one core cycle (8.51 ns). Each reset acts on its own domain
+The constraints bound an assertion inside the block to one core cycle (7.69 ns). Each reset acts on its own domain
 alone and neither raises nor blocks a transfer in the other. The two can therefore be asserted and released in any
 order.
 
@@ -202,10 +229,10 @@ velocity engine: interface, section Resets.
 Streams
 -------
 
-Both streams follow AXI4-Stream and run on ``clk``. ``s_axis`` carries 64-bit tile beats from the DMA (with
-``tlast`` and ``tuser``), and ``m_axis`` returns one 64-bit word per look cell (with ``tlast``). Their formats are in
-ATI velocity engine: interface, sections Input stream and Output stream. The budgets outside the block are these,
-counted from the mean clock arrival at the port registers:
+Both streams follow AXI4-Stream and run on ``clk``. ``s_axis`` carries 64-bit tile beats from the DMA (with ``tlast``
+and ``tuser``), and ``m_axis`` returns one 64-bit word per look cell (with ``tlast``). Their formats are in ATI
+velocity engine: interface, sections Input stream and Output stream. The budgets outside the block are these, counted
+from the mean clock arrival at the port registers:
 
 ===  ==========================================================================================  ========  ========
 dir  ports                                                                                       max (ns)  min (ns)
@@ -214,21 +241,30 @@ in   ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``, ``
 out  ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``                    3.4       0
 ===  ==========================================================================================  ========  ========
 
-The DMA's side gets 3.4 ns, 40% of the period, on the input and on the output paths alike. The 0 ns minimum lets
-the DMA change its outputs right at the clock edge, and the block covers the hold of its inputs. On the output side
-the DMA's registers have their wire delay and the block's output hold slack, 0.144 ns at the fast corner (r22), to
-cover their own hold.
+The DMA's side keeps the 3.4 ns of release 1.2 on the input and on the output paths alike. At 7.69 ns that is 44% of
+the period, more than the DMA's share of 40% (3.08 ns), so the block was closed against a budget 0.32 ns tighter than
+the abutment needs. The 0 ns minimum lets the DMA change its outputs right at the clock edge, and the block covers the
+hold of its inputs. On the output side the DMA's registers have their wire delay and the block's output hold slack,
+0.141 ns at the fast corner (r26), to cover their own hold.
 
 The block covers the hold of its inputs even when the DMA drives them through a strong driver with the short end of
-its budget. In the setting of the timing views, with no driving cell, every input keeps at least 0.03 ns of hold at
-the fast corner (0.048 ns on ``s_axis_tdata[35]`` at worst, r22, against 0.0016 ns on ``s_axis_tdata[46]`` in release
-1.1). The generated table Hold of the stream inputs gives each stream input's figure on the layout and from the fast
-timing view. Read the view's hold requirement in the row of the chip's clock transition: its largest value lies at
-the table's slowest transition (2.4 ns) and is about 0.26 ns above the value at a sharp edge.
+its budget. In the setting of the timing views, with no driving cell, every timed input keeps at least 0.03 ns of hold
+at the fast corner. In r26 the stream inputs keep at least +0.1157 ns (``s_axis_tdata[4]``) and the other inputs at
+least +0.0953 ns (``scan_in[7]``), against +0.048 ns in release 1.2. The generated table Hold of the stream inputs
+gives each stream input's figure on the layout and from the fast timing view. Read the view's hold requirement in the
+row of the chip's clock transition: its largest value lies at the table's slowest transition (2.45 ns) and is about
+0.27 ns above the value at a sharp edge.
 
 The sign-off timing assumes that an ``sg13g2_buf_4`` drives each data input, an ``sg13g2_buf_8`` of the chip's tree
 drives each clock pin, and each output sees 10 fF, which is a ``buf_4`` input and about 40 um of wire. A weaker driver
 or a longer wire at the chip level is outside what the block was closed with, and the chip must time it.
+
+With ``s_axis_tvalid`` and ``m_axis_tready`` held high at zero drift, the engine accepts 998 pixel pairs in
+1000 cycles, as before. A look cell's word is pushed into the output FIFO exactly 26 cycles after the fore read
+request of the look cell's last pixel, which an RTL assertion checks and which held in all 12 testbench runs of r26.
+So with the FIFO empty, the word is valid on ``m_axis`` 27 cycles after that read. It comes later only when words
+ahead of it wait in the FIFO for ``m_axis_tready``. The testbench measured 998 pairs and at most 27 cycles (r26).
+Release 1.2 gave 998 pairs and 28 cycles (r22), with 25 to 28 cycles by look cell, and the limit is 34 cycles.
 
 Configuration ring
 ------------------
@@ -238,40 +274,41 @@ and ``ring_sout`` out. Its budgets are 20 ns at most and 0 ns at least on each s
 streams. A host writes a set by shifting 64 bits in, least significant bit first, with ``ring_shift`` high, and then
 pulsing ``ring_load`` with ``ring_shift`` low. The 64 bits that come out meanwhile are the previous contents, with the
 status word captured just before the first shift in bits 63:48. A load is accepted only while the ring is neither
-``busy`` nor sees ``core_reset``, and a refused load sets the sticky ``overrun``. After an accepted load ``busy`` clears
-within 4 ``ring_clk`` cycles. A strip whose first header is accepted more than 10 ``clk`` cycles after the accepting
-``ring_clk`` edge takes the new set, one accepted before that edge the old one, and every strip keeps its set whole. The bit map, the status bits and the exact window are in ATI
-velocity engine: interface, sections Configuration ring and Loading a set.
+``busy`` nor sees ``core_reset``, and a refused load sets the sticky ``overrun``. After an accepted load ``busy``
+clears within 4 ``ring_clk`` cycles. A strip whose first header is accepted more than 10 ``clk`` cycles after the
+accepting ``ring_clk`` edge takes the new set, one accepted before that edge the old one, and every strip keeps its
+set whole. The bit map, the status bits and the exact window are in ATI velocity engine: interface, sections
+Configuration ring and Loading a set.
 
 Scan
 ----
 
 The block has full scan in eight chains, stitched in the layout. No chain crosses between the clocks, so no lockup
-latch is needed as long as each chain is shifted on its own clock. The chains of r16, unchanged in r22, are these:
+latch is needed as long as each chain is shifted on its own clock. The chains of r26 are these:
 
 =======  ==============  ===============  ============  ========================
 chain    input           output           clock         flops
 =======  ==============  ===============  ============  ========================
-0 to 6   ``scan_in[i]``  ``scan_out[i]``  ``clk``       778 each, 777 in chain 3
+0 to 6   ``scan_in[i]``  ``scan_out[i]``  ``clk``       794 each
 7        ``scan_in[7]``  ``scan_out[7]``  ``ring_clk``  130
 =======  ==============  ===============  ============  ========================
 
-In the shift mode both clocks run at 40 ns (25 MHz) from their own pins, with ``test_mode`` high and ``scan_en``
-high while the chains shift. ``test_mode`` bypasses both reset synchronizers, so each reset pin then reaches the
-registers of both clocks directly, and the test program must hold ``rst_n`` and ``ring_rst_n`` steady while it
-shifts and captures. The
-scan ports keep their functional budgets in both modes, 3.4 ns on ``clk`` for chains 0 to 6 and 20 ns on
-``ring_clk`` for chain 7. In functional use ``scan_en`` and ``test_mode`` must be held low, and ``scan_out`` then
-carries no function. Shifting leaves every register with arbitrary contents, so the test program must return to
-functional use through a core reset (``rst_n``, and ``ring_rst_n`` for the ring).
+The 57 spare flops are on no chain. In the shift mode both clocks run at 40 ns (25 MHz) from their own pins, with
+``test_mode`` high and ``scan_en`` high while the chains shift. ``test_mode`` bypasses both reset synchronizers, so
+each reset pin then reaches the registers of both clocks directly, and the test program must hold ``rst_n`` and
+``ring_rst_n`` steady while it shifts and captures. The scan ports keep their functional budgets in both modes,
+3.4 ns on ``clk`` for chains 0 to 6 and 20 ns on ``ring_clk`` for chain 7. In functional use ``scan_en`` and
+``test_mode`` must be held low, and ``scan_out`` then carries no function. Shifting leaves every register with
+arbitrary contents, so the test program must return to functional use through a core reset (``rst_n``, and
+``ring_rst_n`` for the ring).
 
-``scan_en`` comes from the chip's test controller, not from the DMA. Inside, a buffer tree takes it to about 5,600
+``scan_en`` comes from the chip's test controller, not from the DMA. Inside, a buffer tree takes it to about 5,700
 scan flops and to the test enable of every clock gate. It is timed in the shift mode on each clock into every SE and
 SCE pin, with 16 ns at most (40% of the shift period) for the controller's register and wire and 0 ns at least, both
 counted from the mean clock arrival. The 0 ns minimum allows a controller register on the same clock to change
 ``scan_en`` right at the edge, because the block's own tree covers the hold.
 
-The project's scan check shifts patterns through all eight chains, and it passed in r16 and r22 with no mismatch. Capture has
+The project's scan check shifts patterns through all eight chains, and it passed in r26 with no mismatch. Capture has
 not been simulated (see Open points).
 
 Power and IR drop
@@ -280,55 +317,67 @@ Power and IR drop
 Power is taken at the typical corner (1.20 V, 25 C) on the final netlist with the typical parasitics, with the
 activity of three testbench runs over their steady windows: full load, quarter load (input valid one cycle in four)
 and idle. The clock network holds the tree's buffers and inverters and the clock gates, while the registers' own clock
-pins count with the registers.
+pins count with the registers. These are the figures of the project's own power check, on which the power targets are
+set:
 
 ====================  =================  =========  =============  ========  ==========
-load (r22)            clock network      registers  combinational  SRAMs     total (mW)
+load (r26)            clock network      registers  combinational  SRAMs     total (mW)
 ====================  =================  =========  =============  ========  ==========
-full                  6.227              12.273     9.128          15.611    43.239
-quarter               2.298              3.144      2.125          1.346     8.913
-idle                  0.841              0.229      0.004          0.001     1.076
+full                  7.218              13.743     10.097         17.262    48.320
+quarter               2.536              3.516      2.356          1.486     9.894
+idle                  0.826              0.253      0.004          0.001     1.084
 ====================  =================  =========  =============  ========  ==========
 
-The standard cells take 27.63 mW at full load, 0.064 mW less than in release 1.1 and 0.38 mW more than in release 1.0
-(27.25 mW), which is open. They take 27.4% of their full-load power at quarter load and 3.9% at idle, against limits
-of 40% and 15% (ATI velocity engine: design plan, section Power). The spare cells draw leakage only. The activity comes from a zero-delay simulation, and glitch
-power is not counted (see Open points).
+The standard cells take 31.058 mW at full load. They take 27.1% of that at quarter load and 3.5% at idle, against
+limits of 40% and 15% (ATI velocity engine: design plan, section Power), and 97.20% of the flops are behind a clock
+gate (r26). Release 1.2 took 27.628 mW at 8.51 ns (r22). Per clock cycle that is 235.1 pJ, against 238.8 pJ now,
+1.6% more, so the faster clock accounts for most of the rise. The clock network grew by 16%, and the other parts by
+11 to 12%. The spare cells draw leakage only. The activity comes from a zero-delay simulation, and glitch power is
+not counted (see Open points).
 
 The static drop limit is 3% per rail at the typical corner, which is 36 mV of 1.2 V. Sign-off takes its activity from
-the full-load testbench run, for 48.6 mW in all by its own count, and found this drop in r22:
+the full-load testbench run and counts 54.33 mW in all (r26). That is 6.01 mW more than the full-load total above, all
+of it internal power of the standard cells, because sign-off's timer weights the Liberty's default internal power
+tables otherwise. Liberty applies a cell's default table only to the states that no condition covers, and sign-off
+adds it in every state (design review, finding G1). With that activity sign-off found this drop in r26:
 
 ===========  =================  ===============
 rail         drop               worst point
 ===========  =================  ===============
-``VDD``      0.083% (0.990 mV)  (433, 820) um
-``VSS``      0.080% (0.956 mV)  (435, 817) um
+``VDD``      0.097% (1.17 mV)   (340, 813) um
+``VSS``      0.103% (1.24 mV)   (407, 809) um
 ===========  =================  ===============
 
-Static drop grows with the current that the grid carries. Quarter load and idle draw less than full load in every part
-of the table above, and their drop stays below the full-load figure, which bounds them.
+Static drop grows with the current that the grid carries, so sign-off's higher count gives the larger drop. Quarter
+load and idle draw less than full load in every part of the power table, and their drop stays below the full-load
+figure, which bounds them.
 
 Spare cells
 -----------
 
 The block holds 57 clusters of 14 spare cells for metal-only fixes after hand-off, so that a fix of one gate, a
-register or a select needs no new placement and no new integration. Every standard cell lies within 200 um, counted
-in x plus y, of a full cluster (185.2 um at most, r22). A cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``,
-two ``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``,
-``sg13g2_sdfrbpq_1`` and ``sg13g2_buf_4``, a ``sg13g2_tiehi`` kept free as a constant, and a ``sg13g2_tielo`` that
-holds every other input of the cluster low. The spare outputs are open, so the spares never switch and draw leakage
-only. The generated table Spare cells gives every cluster's centre and every cell's place and master.
+register or a select needs no new placement and no new integration. The flow places them on an 11 x 6 grid of the core
+before any logic, so 50 of the 57 clusters have another centre than in release 1.2. Every standard cell lies within
+200 um, counted in x plus y, of a full cluster (180.5 um at most, r26). A cluster holds two ``sg13g2_inv_2``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
+``sg13g2_mux2_1``, ``sg13g2_sdfrbpq_1`` and ``sg13g2_buf_4``, a ``sg13g2_tiehi`` kept free as a constant, and a
+``sg13g2_tielo`` that holds every other input of the cluster low. The spare outputs are open, so the spares never
+switch and draw leakage only. The generated table Spare cells gives every cluster's centre and every cell's place and
+master.
 
 A fix disconnects the inputs it needs from the cluster's tie net (``spare_CC_low``) and wires them and the output on
-Metal2 to Metal5. The spare flop is on no scan chain and its clock pin is tied low: a fix that uses it must give it a
-clock from the nearest leaf of the tree, stitch it into a chain and time the result. A fix with a spare gate about
-60 um from its path adds about 0.25 ns at the slow corner, which the ECO left as the least setup slack (0.27 ns in
-r22). A farther spare needs a path with more slack.
+Metal2 to Metal5. The spare flop is on no scan chain, and its clock and reset pins are on the tie net. A fix that uses
+it must give it a clock from the nearest leaf of the tree and a reset, stitch it into a chain and time the result.
+
+A fix with a spare gate 200 um from its path adds 0.3 to 0.4 ns at the slow corner, because its wire runs to the
+cluster and back (design review, finding P2). Every path of r26 keeps at least +0.529 ns of setup, so by that estimate
+a one-gate fix from any cluster within reach fits on any path. Release 1.2 left 0.27 ns, enough only for a spare about
+60 um away.
 
 Hand-off views
 --------------
 
-The hand-off folder holds these files, all from the same layout:
+The hand-off folder holds these files, all from the layout of r26:
 
 .. list-table::
    :header-rows: 1
@@ -369,29 +418,35 @@ Caveats:
 * The kit has no corner rules for the extractor, so the slow and fast SPEFs are the nominal extraction with its
   capacitance scaled by 1.12 and 0.88, as sign-off's are. The Liberty views are made from them. Their corner figures
   are therefore estimates, and only the typical SPEF is a direct extraction.
-* The Liberty views were written from constraints without driving cells. Their arcs hold the block's own delays,
-  and the chip's driver counts in the chip's timing. They cover the functional mode only.
+* The Liberty views were written from constraints without driving cells. Their arcs hold the block's own delays, and
+  the chip's driver counts in the chip's timing. They cover the functional mode only.
 * Each constraint file names the register clock pin whose arrival equals that corner's mean arrival, so the files
   differ from corner to corner. The pins are those that sign-off's timing picks, and a plain OpenSTA session with the
-  hand-off files gives sign-off's slacks to within 3.5 ps (r16). The netlist leaves out the antenna diodes that the
+  hand-off files gives sign-off's slacks to within 3.5 ps (r26). The netlist leaves out the antenna diodes that the
   SPEF names, which accounts for that difference on input paths.
-* The abstract gives each pin the gate area and the diffusion area of the cells that its net reaches inside the
-  block, and the block's metal areas on the net, checked against the final database. These areas let the chip's
-  router and antenna check judge the nets that end on the block (see Antenna diodes on the inputs).
+* The abstract gives each pin the gate area and the diffusion area of the cells that its net reaches inside the block,
+  and the block's metal areas on the net, checked against the final database. These areas let the chip's router and
+  antenna check judge the nets that end on the block (see Antenna diodes on the inputs).
 
 Open points
 -----------
 
-These weaknesses of the block concern integration. They are listed with the others in Runs, section Weaknesses
-found so far.
+These weaknesses of the block concern integration. All but the last are listed with the others in Runs, section
+Weaknesses found so far.
 
 * The slow and fast parasitics, and so the Liberty views and the corner figures of these notes, rest on the scaled
   nominal extraction.
 * Power comes from zero-delay simulation. Glitch power is not counted, and data flops without reset that are never
   written stay unknown and count no toggles for most of the idle window.
+* The project's power figures rest on the router's timer applying Liberty's rule to the default internal power tables.
+  Sign-off's timer weights them otherwise (design review, finding G1), and no check fails if a timer changes its
+  weighting.
 * The scan check shifts only, and capture is not simulated.
-* The RTL assertions run in the project's own simulator runs and in sign-off's bench and coverage runs, but not in
-  its gate-level and mutant runs.
-* Full-load standard-cell power is 27.63 mW (r22), 1.4% above release 1.0's 27.25 mW (r13), and stands open.
+* The RTL assertions, the phase engine's schedule and the 26-cycle word delay among them, run in the project's own
+  simulator runs and in sign-off's bench and coverage runs, but not in its gate-level and mutant runs.
+* The spare cells are placed but have never been used in a simulated fix.
 * The input diodes protect a chip wire only where the chip's antenna check reads the diffusion area of the block's
   pins, as described under Antenna diodes on the inputs.
+* Full-load standard-cell power (31.058 mW, r26) is taken at 7.69 ns, so it cannot be set against release 1.0's
+  27.253 mW at 8.51 ns directly. Per clock cycle it is 238.8 pJ, 3.0% above release 1.0's 231.9 pJ and 1.6% above
+  release 1.2's 235.1 pJ.
