@@ -13,14 +13,10 @@ function, the packet format and the ring's bit map are in ATI velocity engine: d
 interface.
 
 Release 2.0 is the block's 130 MHz speed grade. It has the function, the testbench and the reference model of release
-1.2 on a new layout. Each figure below names the run that produced it. The figures of release 2.0 come from run r26, a
-full pass of ``make signoff`` from a clean checkout of commit b223467 (layout, sign-off, own checks and hand-off
-folder in one run), and those of release 1.2 from its record run r22. Sign-off of r26 is not a release verdict. It
-failed two checks that give none of the figures here: ``lock``, because the four-state check's harness was set to the
-7.69 ns clock after the files were locked, and ``record``, because release 2.0 has no recorded run yet. The other 30
-passed, and two did not apply. Of the own checks, the input hold check's failing case did not fail, because the routed
-layout before the repair already kept at least +0.0315 ns on every input, and the run stopped there. So the spare
-check's failing case and the spare map were not run in r26, while the spare check itself had passed before sign-off.
+1.2 on a new layout. Each figure below names the run that produced it. The figures of release 2.0 come from run r26,
+the first full pass of ``make signoff`` from a clean checkout (layout, sign-off, own checks and hand-off folder in one
+run). The record run r27 rebuilt the same layout, with a DEF equal to r26's byte for byte, and gave SIGNOFF PASS with
+the same figures. Those of release 1.2 come from its record run r22.
 
 What changed for the chip in release 2.0
 ----------------------------------------

@@ -269,6 +269,16 @@ is r03, and now says so.
      - 0
      - 710,412
      - r26_first_full_pass_2_0.rst
+   * - r27
+     - e8fe3eb
+     - record run of release 2.0, SIGNOFF PASS
+     - +0.529 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0
+     - 710,412
+     - r27_record_2_0.rst
 
 Weaknesses found so far
 -----------------------

@@ -21,6 +21,29 @@ ati_engine,setup_slack_ns,0.359651
 ati_engine,synth_cells,33833
 ati_engine,timed_endpoints,29660
 ati_engine,wire_length_um,2.01235e+06
+ati_engine_130,bench_cfg_window_first_new_offset,3
+ati_engine_130,bench_cfg_window_last_old_offset,2
+ati_engine_130,bench_cfg_window_strips,34
+ati_engine_130,bench_cycles,8768
+ati_engine_130,bench_drift_pairs_per_kcycle,998
+ati_engine_130,bench_latency_cycles,27
+ati_engine_130,bench_pairs_per_kcycle,998
+ati_engine_130,bench_window_end_ns,58809
+ati_engine_130,bench_window_start_ns,11470
+ati_engine_130,cell_area_um2,710412
+ati_engine_130,core_area_um2,2.14568e+06
+ati_engine_130,die_area_um2,2.19315e+06
+ati_engine_130,excepted_endpoints,24278
+ati_engine_130,exceptions,19
+ati_engine_130,hold_slack_ns,0.078175
+ati_engine_130,max_delays_ns,47.69
+ati_engine_130,period_ns,7.69
+ati_engine_130,power_mw,54.3276
+ati_engine_130,setup_slack_ns,0.529403
+ati_engine_130,stdcell_power_mw,37.0672
+ati_engine_130,synth_cells,34005
+ati_engine_130,timed_endpoints,30234
+ati_engine_130,wire_length_um,1.98718e+06
 ati_engine_eco,bench_cfg_window_first_new_offset,3
 ati_engine_eco,bench_cfg_window_last_old_offset,2
 ati_engine_eco,bench_cfg_window_strips,34
