@@ -279,6 +279,16 @@ is r03, and now says so.
      - 0
      - 710,412
      - r27_record_2_0.rst
+   * - r28
+     - 7454ccc
+     - release 2.0, SIGNOFF PASS with the release bars
+     - +0.529 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0
+     - 710,412
+     - r28_release_2_0.rst
 
 Weaknesses found so far
 -----------------------

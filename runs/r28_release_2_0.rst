@@ -1,0 +1,30 @@
+r28: release run of release 2.0
+===============================
+
+``make signoff SIGNOFF_FLAGS=--release RUN=r28`` from a clean checkout of the release commit 7454ccc gave SIGNOFF
+PASS with the release bars on ``signoff/ati_engine_130.toml``, and the own checks and the hand-off folder passed in
+the same run, which took 32 minutes on 15 cores.
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 505 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          11 of 11 items passed, 565 s
+   PASS  faults       15 of 15 items passed, 142 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS ati_engine_130: 32 passed; not applicable: frozen, levels
+
+The record check held the run's figures to r27's in ``runs/signoff.csv``, and the final DEF and the layout picture
+equal r27's byte for byte, so the figures of r26 and r27 are r28's: setup +0.529 ns at the slow corner, hold
++0.078 ns at the fast corner, 31.06 mW for the standard cells at full load with 27.1% at quarter load and 3.5% at
+idle, 97.20% of flops gated, every input at least +0.0953 ns in the views' setting, the farthest cell 180.5 um from
+a spare cluster, scan with 0 mismatches and the four-state check with 0 unknown cycles. The hand-off folder holds 22
+files and its README.
+
+Not checked in this run: the kit's extra DRC rules, which sign-off leaves out of a release above 10,000 cells, and
+the inside of the SRAM macros, which are the kit's black boxes in DRC and LVS.
+
+.. image:: images/r28_final.png
+   :width: 100%

@@ -8,16 +8,17 @@ and the previous strip's look statistics. Release 2.0 is the block's 130 MHz spe
 specification's 117.5 MHz). The specification is the design plan ([ATI velocity engine: design plan](doc/plan.rst))
 with the interface description ([ATI velocity engine: interface](doc/interface.rst)).
 
-![routed layout of release 2.0](runs/images/r27_final.png)
+![routed layout of release 2.0](runs/images/r28_final.png)
 
-**Status: release 1.2 (commit 3575007, run r24) is the signed-off release until release 2.0 is declared.** Release
-2.0's record run r27, `make signoff SIGNOFF_FLAGS=--record RUN=r27` from a clean checkout of e8fe3eb, gave SIGNOFF
-PASS (31 checks, among them `faults` and `rebuilt`), and the project's own checks passed in the same run: clock
-gating, power at three loads, the four-state reset check on the RTL and the netlist, scan shift through all chains,
-the bench list with the RTL's assertions on, the pin order, the abstract's antenna areas, a diode on every input,
-the hold of every input in the timing views' setting, the spare cells and their map, and the hand-off constraints
-read in a plain timing session. Its layout equals that of the first full pass r26 byte for byte, and the figures
-below are r27's. The release run from a clean checkout of the release commit comes next.
+**Status: release 2.0, signed off, the 130 MHz speed grade.** The release commit is 7454ccc. `make signoff
+SIGNOFF_FLAGS=--release RUN=r28` from a clean checkout of it gave SIGNOFF PASS with the release bars (32 checks,
+among them `faults`, `rebuilt` and `record`), and the project's own checks passed in the same run: clock gating,
+power at three loads, the four-state reset check on the RTL and the netlist, scan shift through all chains, the bench
+list with the RTL's assertions on, the pin order, the abstract's antenna areas, a diode on every input, the hold of
+every input in the timing views' setting, the spare cells and their map, and the hand-off constraints read in a plain
+timing session (run r28). The figures that sign-off compares with its record come from the record run r27, at
+e8fe3eb, which gave SIGNOFF PASS; r26, the first full pass, r27 and r28 built the same layout, with DEFs equal byte
+for byte, so the figures below are r27's and r28's alike. Nothing is open in [signoff/pending](signoff/pending).
 
 Release 2.0 has the function, the testbench, the reference model and the pin order of release 1.2, in a new layout
 at 7.69 ns. Its RTL changes only in the tail: the phase engine became a pipeline of two stages of two CORDIC steps a
@@ -32,7 +33,7 @@ The hand-off set for chip integration is built by the same run in `build/handoff
 names each file, its corner and mode, and the run. [ATI velocity engine: integration notes](doc/integration.rst)
 describe the block for the chip team, with a section on what changed in 2.0.
 
-| target | specification or job | release 2.0 (r27) | release 1.2 (r24) | release 1.1 (r18) |
+| target | specification or job | release 2.0 (r28) | release 1.2 (r24) | release 1.1 (r18) |
 |---|---|---|---|---|
 | core clock | at most 8.51 ns; 7.69 ns for 2.0 | 7.69 ns | 8.51 ns | 8.51 ns |
 | setup, slow 1.08 V 125 C, 5% OCV, both modes | 255 ps uncertainty | +0.529 ns | +0.269 ns | +0.360 ns |
@@ -59,13 +60,14 @@ describe the block for the chip team, with a section on what changed in 2.0.
 
 The power, gating, scan, four-state, pin-order, antenna, input-hold, spare-cell and hand-off figures come from the
 project's own scripts on the same final layout, not from the sign-off command, which does not measure them.
-Sign-off's own power figure is higher (37.07 mW for the standard cells in r27), because it weights the Liberty's
+Sign-off's own power figure is higher (37.07 mW for the standard cells in r28), because it weights the Liberty's
 default internal power tables otherwise ([Design review](doc/design_review.rst), G1); the targets use the project's.
 
 ## Releases
 
 | version | commit | run | what changed |
 |---|---|---|---|
+| 2.0 | 7454ccc | r28 (release), r27 (record) | the 130 MHz speed grade: a two-stage phase engine and operand registers in the tail, a new layout at 7.69 ns with the spare clusters placed by the flow and the inputs' hold in the views' setting repaired after routing |
 | 1.2 | 3575007 | r24 (release), r22 (record) | ECO on the layout of 1.1: spare clusters, delay cells on short input paths, power recovery by sizing |
 | 1.1 | 1f1868d | r18 (release), r16 (record) | one phase engine in the tail, a 12-word output FIFO, narrower resampler taps, a smaller outline, a diode on every input, a hold margin with a measured basis |
 | 1.0 | 9953c97 | r13 (release), r11 (record) | first release |
