@@ -15,8 +15,9 @@ interface.
 Release 2.0 is the block's 130 MHz speed grade. It has the function, the testbench and the reference model of release
 1.2 on a new layout. Each figure below names the run that produced it. The figures of release 2.0 come from run r26,
 the first full pass of ``make signoff`` from a clean checkout (layout, sign-off, own checks and hand-off folder in one
-run). The record run r27 rebuilt the same layout, with a DEF equal to r26's byte for byte, and gave SIGNOFF PASS with
-the same figures. Those of release 1.2 come from its record run r22.
+run). The record run r27 and the release run r28 rebuilt the same layout, with DEFs equal to r26's byte for byte,
+and gave SIGNOFF PASS with the same figures, and the hand-off folder comes from r28. Those of release 1.2 come from
+its record run r22.
 
 What changed for the chip in release 2.0
 ----------------------------------------

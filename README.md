@@ -17,7 +17,7 @@ power at three loads, the four-state reset check on the RTL and the netlist, sca
 list with the RTL's assertions on, the pin order, the abstract's antenna areas, a diode on every input, the hold of
 every input in the timing views' setting, the spare cells and their map, and the hand-off constraints read in a plain
 timing session (run r28). The figures that sign-off compares with its record come from the record run r27, at
-e8fe3eb, which gave SIGNOFF PASS; r26, the first full pass, r27 and r28 built the same layout, with DEFs equal byte
+e8fe3eb, which gave SIGNOFF PASS. The first full pass r26, r27 and r28 built the same layout, with DEFs equal byte
 for byte, so the figures below are r27's and r28's alike. Nothing is open in [signoff/pending](signoff/pending).
 
 Release 2.0 has the function, the testbench, the reference model and the pin order of release 1.2, in a new layout
