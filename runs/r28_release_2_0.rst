@@ -28,3 +28,24 @@ the inside of the SRAM macros, which are the kit's black boxes in DRC and LVS.
 
 .. image:: images/r28_final.png
    :width: 100%
+
+Hold margin on the release layout
+---------------------------------
+
+``make hold-scaling`` on r28's build, after the run, timed hold at the fast corner with the nominal capacitance
+scaled, a session each (4,506 endpoints within 0.10 ns of the worst):
+
+=====  ==========  ==========  ==========  ================================================
+scale  worst (ns)   loss (ps)   gain (ps)  endpoint of the largest loss
+=====  ==========  ==========  ==========  ================================================
+0.80       0.0686       16.06       10.44  ``u_fore1.u_macro/A_DIN[26]``
+0.84       0.0742        8.03        5.26  ``u_fore1.u_macro/A_DIN[26]``
+0.88       0.0782        0.00        0.00  ``u_look1.u_macro/A_DIN[14]``
+0.92       0.0800        5.19        8.15  ``u_cfar_mask.threshold_pending$_DFF_PP0_/SCD``
+0.95       0.0814        9.09       14.34  ``u_cfar_mask.threshold_pending$_DFF_PP0_/SCD``
+1.00       0.0836       15.75       24.68  ``u_cfar_mask.threshold_pending$_DFF_PP0_/SCD``
+=====  ==========  ==========  ==========  ================================================
+
+At 0.80 of the nominal capacitance an endpoint loses at most 16.1 ps (23.6 ps on the trial of r25, about 25 ps in
+r14), so the repair's margin of 0.03 ns still covers a fast corner with 0.80 to 1.00 of the nominal capacitance, and
+the worst hold stays at +0.069 ns or more.
