@@ -732,8 +732,8 @@ their stages, their latency and their registers, and the RTL changes only in the
 The accumulator carry loop stays one cycle. Synthesis of the new RTL gives 34,011 cells with the six macros and
 5,688 flops against 33,839 and 5,575 for release 1.2. By the RTL the engine's second stage, tags and round counters
 add 85 flops and the tail's operand and word registers 32 net of the ones they replace, and synthesis counts 113
-more. The trial placement at 7.69 ns had a worst slack of +0.27 ns at the
-slow corner with ideal clocks, and the trial routed layout +0.56 ns.
+more. The trial placement at 7.69 ns had a worst slack of +0.27 ns at the slow corner with ideal clocks, and the
+trial routed layout +0.56 ns. The layout of the release (r26 to r28), with the spare clusters, keeps +0.53 ns.
 
 Latency and words in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -790,8 +790,8 @@ macro and its capture flops. A new insertion delay goes to the chip with the rel
 The flow now places the spare clusters of release 1.2 itself, on the same 11 x 6 grid of the core and with the same
 mix, right after the power grid and before any logic, so the placer puts the logic around them. The rule stays: every
 standard cell within 200 um of a full cluster. Release 1.2's delay cells on the stream inputs are not carried over as
-cells; the hold repair after routing works at the fast corner in the setting of the timing views (section Input
-hold), so every input keeps at least 0.03 ns there.
+cells. The hold repair after routing works at the fast corner in the setting of the timing views instead (section
+Input hold), so every input keeps at least 0.03 ns there.
 
 Spare cells and input hold
 --------------------------
