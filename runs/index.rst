@@ -337,9 +337,11 @@ Weaknesses found so far
   project's own tests now catch (``phase-zero-bit-bad``, ``xcheck-words-bad``) but sign-off's score, which counts only
   the locked bench, does not; and ``clutter_done`` taking every finished job, which changes no word but blinds the
   clutter-ready assertion. They left nine more in units that 2.0 did not change, which were not analysed.
-* In every bench run each clutter phase starts at a group's first pixel in the block's second column, never later,
-  so the fallback into the third column and the first-stage-busy term of the clutter start are not exercised, and
-  mutants there would survive. ``clutter_ready`` is read only by an assertion, so synthesis removes it.
+* In every run of the top-level bench each clutter phase starts at a group's first pixel in the block's second
+  column, never later. The fallback into the third column and the first-stage-busy term of the clutter start are
+  exercised only by the tail's own unit bench (``tail-unit``, 2,842 words, 405 clutter phases started in the third
+  column), which sign-off's mutant run does not read. ``clutter_ready`` is read only by an assertion, so synthesis
+  removes it.
 * The least setup slack of 2.0 is +0.53 ns at the slow corner (r26), in the phase engine's second stage. Release
   1.2's plan estimated up to 0.4 ns for a metal fix with a spare cluster 200 um away, from the wire and one gate;
   no trial fix has tested that estimate.

@@ -129,4 +129,4 @@ rest on estimates: the slow and fast parasitics are the nominal extraction scale
 are, for want of corner rules in the kit), power comes from zero-delay activity, and scan is simulated in shift only,
 without capture. The RTL's own assertions run in the project's simulator runs and in sign-off's bench and coverage
 runs, but not in its gate-level and mutant runs. The tail's fallback of a clutter phase into the block's third
-column is never reached by the bench. The spare cells have not been used in a trial fix.
+column is reached only by the tail's own unit bench, not by the top-level bench. The spare cells have not been used in a trial fix.
