@@ -280,7 +280,9 @@ at every hand-over, that every look phase finds its group's clutter phase kept, 
 cycles apart, and, at the top level, that every word is pushed exactly 26 cycles after the fore read request of its
 look cell's last pixel. The testbench runs check these in the simulator runs of the project with assertions on. A
 unit test compares the engine with the reference model's phase function, with jobs started back to back every
-fourth cycle and after gaps, and checks each job's tag.
+fourth cycle and after gaps, and checks each job's tag. A unit test of the tail drives pixel streams with gaps, missing
+groups and core resets, so that clutter phases also start late in the second column and in the third, checks the job
+selection against this section's rule every cycle, and compares every word with the reference model.
 
 Configuration
 -------------
