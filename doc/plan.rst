@@ -877,3 +877,133 @@ between the flow's timing and sign-off's, as in release 1.2. Before the repair, 
 layout were under 0.03 ns, and after it every input kept at least +0.1007 ns (r25). The target is at least 0.03 ns
 on every input path at the fast corner in the views' setting. ``make input-hold`` measures it on the final layout
 and writes the generated table Hold of the stream inputs, which the integration notes cite.
+
+Metal-only ECO of release 2.1
+-----------------------------
+
+Release 2.1 adds one sticky status bit, ``clipped`` (ring bit 55), which tells the host that the tail has saturated
+a velocity or a displacement to 16 bits, because ``vs`` or ``ds`` is set too large for the scene. The interface
+description gives the bit, its timing and its order against a ``clear`` (ATI velocity engine: interface, sections
+Configuration ring and Collisions and ordering). Nothing else changes: the words, the pins, the ring's length and
+the other status bits are those of release 2.0.
+
+The change is made in metal alone, on the final routed database of release 2.0, with the spare cells that its flow
+placed. The frozen design stays as it is, so ``make`` still builds the routed database of 2.0 exactly, and the
+change of the RTL, the reference model and the top-level testbench is kept as patches that make applies to a copy.
+The ECO script then rewires spare cells on the 2.0 database, routes again only the nets that gained or lost a pin,
+and adds, removes, moves or resizes no cell, fill included.
+
+Logic
+~~~~~
+
+The tail rounds a velocity in the cycle in which ``valid[2]`` is set and a displacement in the cycle in which
+``valid[4]`` is set, always from the same product registers, and the two never fall in one cycle because look cells
+arrive at least four cycles apart. The RTL patch gives the tail an output ``saturated``, which is high when one of
+these cycles rounds to a value outside 16 bits, and the configuration ring a flag and a synchronizer:
+
+.. code-block:: systemverilog
+
+   clipped <= (clipped & !clear) | saturated;     // clk, reset by the core reset
+   status[7] = ring_clipped;                      // through u_clipped_sync, a sync_2ff on ring_clk
+
+``clear`` is the ring's existing ``take & holding[47]``, so ``clipped`` clears with the error flags, and a saturation
+in the cycle of a clear is kept, as an error is. The flag's register runs on the free clock, because it must take a
+saturation in any cycle and the flags' clock gate opens only on a set or an error.
+
+In the netlist of release 2.0, the terms that this needs already exist:
+
+=====================================  ==============================================================================
+net                                    function
+=====================================  ==============================================================================
+``_05818_``                            the rounded value is not above 32767 (it also drives the velocity selects)
+``_05814_``                            the rounded value is not below -32768
+``u_tail.valid[2]``, ``valid[4]``      the two rounding cycles
+``_24689_``                            ``!clear``; it also drives the error flags' next state
+``net6949``                            ``!ring_shift``, a buffered copy of the input
+``u_config_ring.ring_high[8]``         the bit that shifts into ``ring_high[7]``
+=====================================  ==============================================================================
+
+The first two were found by simulating the rounding cone of the 2.0 netlist on 6,000 products (678 of them
+saturating) and comparing every net with the two saturation conditions. Sign-off's ``equiv`` check proves the
+whole ECO netlist equal to the patched RTL synthesized, so the choice rests on that proof and not on the simulation.
+
+The flag's next state takes five gates, ``D = !( !(clipped & !clear) & !(sat & (valid[2] | valid[4])) )`` with
+``sat = !(_05818_ & _05814_)``, written with one ``nor2``, one ``a21oi``, one inverter and two ``nand2``. On the ring
+side, ``ring_high[7]`` took ``ring_shift & ring_high[8]`` from an AND gate, because status bit 7 was zero. Its D pin
+moves to a spare multiplexer that takes ``ring_high[8]`` while shifting and the synchronized flag otherwise; the AND
+gate stays in place with its output left open. The clock gate of ``ring_high`` opens when the register differs from
+the status word, and the OR of its compare read ``ring_high[7]`` as the difference for bit 7. That input of the
+compare (``_32796_/B``) moves to a spare XOR of ``ring_high[7]`` and the synchronized flag.
+
+Spare cells
+~~~~~~~~~~~
+
+The table of the ECO (``eco/spares.txt``) names each spare, its cluster, its pins and nets and its use, and the
+script reads it. Reach is the farthest cell on the data nets that the spare joins, centre to centre in x plus y,
+from the ECO run r29.
+
+=======  ===============  ====================  =========  ==========================================================
+Cluster  Spare            Cell                  Reach      Use
+                                                (um)
+=======  ===============  ====================  =========  ==========================================================
+23       ``spare_23_10``  ``sg13g2_nor2_1``     228        no rounding in this cycle
+23       ``spare_23_4``   ``sg13g2_a21oi_1``    212        the rounding saturates in a rounding cycle
+23       ``spare_23_6``   ``sg13g2_inv_2``      16         the same, low active
+23       ``spare_23_8``   ``sg13g2_nand2_1``    358        the flag is kept unless a clear is taken
+23       ``spare_23_9``   ``sg13g2_nand2_1``    16         the flag's next state
+23       ``spare_23_0``   ``sg13g2_sdfrbpq_1``  359        ``u_config_ring.clipped``, clock ``clknet_leaf_7_clk``
+33       ``spare_33_0``   ``sg13g2_sdfrbpq_1``  359        synchronizer, first stage, on ``clknet_leaf_0_ring_clk``
+34       ``spare_34_0``   ``sg13g2_sdfrbpq_1``  189        synchronizer, second stage, on the same leaf
+34       ``spare_34_1``   ``sg13g2_mux2_1``     73         next state of ``ring_high[7]``
+34       ``spare_34_2``   ``sg13g2_xor2_1``     85         status bit 7 against ``ring_high[7]``
+=======  ===============  ====================  =========  ==========================================================
+
+Cluster 23 lies between the tail's rounding logic and its valid register, so the flag and its gates take it. Each
+cluster has one flop, so the two synchronizer stages need two clusters. Both sit on the one leaf of the ring clock
+with room for more sinks (it clocks the ring's reset synchronizer alone), and clusters 33 and 34 are the nearest
+to it, 188.6 um apart, which puts 189 um of wire between the two stages. The long reaches are the flag's own
+crossing from the tail's region to the ring's and the clear term, which comes from the configuration ring. The
+clipped flag's clock comes from the nearest ungated leaf of ``clk`` with fewer than eight sinks, 244 um away, and
+each new sink and reset load keeps its net within the fanout limit of 8.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r29 timed the ECO layout with its own extracted parasitics. Slack in ns, mode ``func``:
+
+=====================================================  ================  ================
+path                                                   slow, setup       fast, hold
+=====================================================  ================  ================
+product registers through the rounding to the flag     +0.703            +0.403
+``valid[2]``, ``valid[4]`` to the flag                 +5.721            +0.403
+``clear`` terms to the flag                            +6.274            +0.521
+the flag to itself                                     \-                +0.301
+flag to the first stage (bounded at 7.69 ns)           +6.727            no hold check
+first to second stage (``ring_clk``)                   +38.913           +0.214
+second stage to ``ring_high[7]`` through the mux       +18.070           +0.246
+second stage to the ``ring_high`` gate's enable        +37.868           +0.432
+the tail's factor register, worst endpoint of 2.1      +0.495            +0.381
+=====================================================  ================  ================
+
+The worst setup path of the block was the tail's factor register at +0.529 ns in release 2.0. The rounding's
+select net ``_05818_`` now also drives 212 um of wire to cluster 23, which costs that path 34 ps, and it stays the
+worst path at +0.495 ns. Hold at the fast corner is unchanged at +0.078 ns, on an SRAM input far from the ECO. The
+new flops' clock pins see a slew of 0.054 ns at the slow corner and arrive within the trees' spread.
+
+Masks, scan and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+No cell and no supply wire changes, so the base layers, TopVia1 and TopMetal1 (the grid) stay as they are. The
+ECO routes 27 nets again, and the masks it changes are Metal1 to Metal5 and Via1 to Via4, counted by
+``scripts/eco_masks.py`` from the two DEFs. No net needed an antenna repair.
+
+The three new flops are outside the scan chains, as every spare flop is: their scan inputs stay on the tie net and
+the chains of 2.0 are unchanged. In capture, ``ring_high[7]`` sees the multiplexer and the compare through its own
+chain, but the flag, its five gates and the synchronizer cannot be set or seen by scan, so their faults are not
+covered by the scan test. No fault simulation of the new logic was run. The flags' behaviour is covered instead by
+the patched testbench at RTL and at gate level.
+
+Sign-off runs on its own configuration of the ECO with the locked limits, and its ``frozen`` check holds the
+ports, pins, pin order, outline, placement, base layers, TopMetal1, TopVia1 and the clock trees against the 2.0
+database, with the three new clock sinks listed. ``equiv`` proves the ECO netlist equal to the patched RTL
+synthesized, and ``rtl`` holds it to the patched RTL.
