@@ -145,7 +145,7 @@ bits     field               format
 31:16    ``ds``              displacement scale, signed, 12 fraction bits
 43:32    ``m``               CFAR multiple, unsigned, 4 fraction bits
 46:44    ``N - 1``           tiles per strip, less one
-47       ``clear``           clears the sticky error flags when the set is taken
+47       ``clear``           clears the sticky flags of the core when the set is taken
 63:48    status              read only (below); what is shifted into these bits is overwritten
 =======  ==================  ================================================================
 
@@ -161,11 +161,19 @@ bit    name              domain       meaning
 52     ``err_header``    core         sticky packet error
 53     ``err_length``    core         sticky packet error
 54     ``err_strip``     core         sticky packet error
-63:55  zero
+55     ``clipped``       core         sticky: a velocity or displacement was saturated to 16 bits (release 2.1)
+63:56  zero
 =====  ================  ===========  ============================================================================
 
 Bits from the core domain reach the status word through two-flop synchronizers, so they lag the core by two or three
 ``ring_clk`` cycles.
+
+Release 2.0 reads bit 55 as zero. From release 2.1, ``clipped`` is set in the ``clk`` cycle after the tail rounds a
+velocity or a displacement that does not fit in 16 bits, which is the case in which the reference model's ``sat16``
+changes the value and the word carries 32767 or -32768. A word's velocity is rounded three cycles and its displacement
+one cycle before the word leaves the tail for the output FIFO, so the flag is set in the core at the latest in the
+cycle in which the saturated word enters the FIFO, and before that word can be offered on ``m_axis``. Every status
+captured on the fourth rising edge of ``ring_clk`` after that cycle, or later, shows it.
 
 Loading a set
 ~~~~~~~~~~~~~
@@ -228,6 +236,10 @@ update against a strip start                    the strip takes the old or the n
 ``m_axis_tready`` low                           words wait in order; the reader and then ``s_axis_tready`` hold off
 two loads between two strip starts              the later strip start takes the last staged set; the earlier set is
                                                 never used
+packet error and taken ``clear``, one cycle     the error's flag is set after that cycle: the clear acts first
+saturation and taken ``clear``, one cycle       ``clipped`` is set after that cycle: the clear acts first (release 2.1)
+``clear`` taken between saturation and word     ``clipped`` is clear, although the saturated word leaves the tail after
+                                                the clear (release 2.1)
 ==============================================  =======================================================================
 
 Scan
