@@ -162,3 +162,24 @@ ci: check-tables
 -include tools/handoff.mk
 -include tools/phase_unit.mk
 -include tools/tail_unit.mk
+
+# release 2.1: the RTL, reference model and top-level bench with the ECO's patches, in a copy under build/, and a
+# design description that points at it; the committed files stay as release 2.0 has them
+ECO_SRC := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/design.patch $(wildcard eco/model.patch eco/bench.patch)
+ECO_ORIGINALS := design.json $(RTL_FILES) model/ati_model_pkg.sv tb/ati_engine_tb.sv
+ECO_SRC_HASH := $(call input_hash,$(ECO_PATCHES) $(ECO_ORIGINALS) scripts/eco_design.py,)
+ECO_DESIGN_JSON := $(ECO_SRC)/design.json
+
+eco-sources: $(ECO_SRC)/stamp.$(ECO_SRC_HASH)
+
+$(ECO_SRC)/stamp.$(ECO_SRC_HASH):
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_ORIGINALS) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_DESIGN_JSON) $(ECO_SRC) > $(ECO_SRC)/design.tmp
+	mv $(ECO_SRC)/design.tmp $(ECO_DESIGN_JSON)
+	touch $@
+
+.PHONY: eco-sources
+-include tools/eco.mk
