@@ -29,12 +29,18 @@ FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(FLOW_TOP)/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 HANDOFF := $(CURDIR)/build/handoff
 
-# the final layout, from which sign-off, the own checks and the hand-off read
-FINAL_RESULTS := $(FLOW_RESULTS)
-FINAL_REPORTS := $(FLOW_REPORTS)
-FINAL_LOGS := $(FLOW_LOGS)
-FINAL_DEF := $(FLOW_WORK)/final.def
-FINAL_GDS := $(FLOW_WORK)/final.gds
+# release 2.1: the metal-only ECO's own results on the routed layout of 2.0, from which sign-off, the own checks and
+# the hand-off read
+ECO_VARIANT := metal_eco
+METAL_ECO_DIR := $(FLOW_WORK)/metal_eco
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(FLOW_TOP)/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(FLOW_TOP)/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(FLOW_TOP)/$(ECO_VARIANT)
+FINAL_RESULTS := $(ECO_RESULTS)
+FINAL_REPORTS := $(ECO_REPORTS)
+FINAL_LOGS := $(ECO_LOGS)
+FINAL_DEF := $(METAL_ECO_DIR)/final.def
+FINAL_GDS := $(METAL_ECO_DIR)/final.gds
 EQCHECK_DIR := $(realpath $(CURDIR)/build)/flow/eqcheck
 
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -50,7 +56,7 @@ stage_setting = $(shell sed -n 's/^export $(1) = //p' flow/clock_tree.mk flow/ro
 FLOW_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # stamps of the stages after global placement, which every earlier stage clears
-FINAL_STAMPS = $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
+FINAL_STAMPS = $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/metal-eco.* $(FLOW_STAMPS)/views.*
 ROUTE_STAMPS = $(FLOW_STAMPS)/global-route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FINAL_STAMPS)
 LATER_STAMPS = $(FLOW_STAMPS)/detail-place.* $(FLOW_STAMPS)/cts.* $(ROUTE_STAMPS)
 
@@ -77,10 +83,12 @@ GLOBAL_ROUTE_HASH := $(call input_hash,$(GLOBAL_ROUTE_INPUTS),$(CTS_HASH))
 ROUTE_HASH := $(call input_hash,$(ROUTE_INPUTS),$(GLOBAL_ROUTE_HASH))
 ECO_HASH := $(call input_hash,$(ECO_INPUTS),$(ROUTE_HASH))
 FINAL_HASH := $(call input_hash,$(FINAL_INPUTS),$(ECO_HASH))
-VIEWS_HASH := $(call input_hash,$(VIEWS_INPUTS),$(FINAL_HASH))
+METAL_ECO_INPUTS = flow/metal_eco.tcl flow/layers.tcl eco/spares.txt
+METAL_ECO_HASH := $(call input_hash,$(METAL_ECO_INPUTS),$(FINAL_HASH))
+VIEWS_HASH := $(call input_hash,$(VIEWS_INPUTS),$(METAL_ECO_HASH))
 
 .PHONY: synth floorplan place placed-checks-bad placed-timing placed-image check-floorplan check-floorplan-bad eqcheck \
-  flow-ci detail-place cts global-route route eco final views layout-image hold-scaling
+  flow-ci detail-place cts global-route route eco final metal-eco views layout-image hold-scaling
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -91,6 +99,7 @@ global-route: $(FLOW_STAMPS)/global-route.$(GLOBAL_ROUTE_HASH)
 route: $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 eco: $(FLOW_STAMPS)/eco.$(ECO_HASH)
 final: $(FLOW_STAMPS)/final.$(FINAL_HASH)
+metal-eco: $(FLOW_STAMPS)/metal-eco.$(METAL_ECO_HASH)
 views: $(FLOW_STAMPS)/views.$(VIEWS_HASH)
 flow-ci: place check-floorplan eqcheck
 
@@ -258,6 +267,22 @@ $(FLOW_STAMPS)/final.$(FINAL_HASH): $(FLOW_STAMPS)/eco.$(ECO_HASH)
 	$(call final_outputs,$(FLOW_RESULTS),$(FLOW_WORK),$(FLOW_REPORTS),$(FLOW_LOGS))
 	touch $@
 
+# release 2.1: the spare cells of the table take up the clipped flag on the final database of 2.0, only the nets
+# that gained or lost a pin are routed again, and the final steps of the flow run on the result as a variant
+$(FLOW_STAMPS)/metal-eco.$(METAL_ECO_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
+	rm -f $(FLOW_STAMPS)/metal-eco.* $(FLOW_STAMPS)/views.*
+	rm -rf $(METAL_ECO_DIR) $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(METAL_ECO_DIR) $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	ODB=$(FLOW_RESULTS)/6_final.odb LAYERS_TCL=flow/layers.tcl SPARE_TABLE=eco/spares.txt \
+	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	  OUT=$(ECO_RESULTS)/6_1_fill.odb $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/metal_eco.tcl \
+	  > $(ECO_LOGS)/6_metal_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/6_metal_eco.log; exit 1; }
+	grep -E "^ECO:" $(ECO_LOGS)/6_metal_eco.log
+	for sdc in 6_1_fill 6_final; do cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$sdc.sdc; done
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(call final_outputs,$(ECO_RESULTS),$(METAL_ECO_DIR),$(ECO_REPORTS),$(ECO_LOGS))
+	touch $@
+
 # Hold at the fast corner with the nominal capacitance scaled by other factors than the corner's 0.88, a session
 # for each, and the change at the endpoints within 0.1 ns of the worst. HOLD_SCALING_DEF and HOLD_SCALING_SPEF take
 # another layout and its nominal SPEF.
@@ -265,7 +290,7 @@ HOLD_SCALES := 0.80 0.84 0.88 0.92 0.95 1.00
 HOLD_SCALING_DIR := $(FLOW_WORK)/hold_scaling
 HOLD_SCALING_DEF ?= $(FINAL_DEF)
 HOLD_SCALING_SPEF ?= $(FINAL_RESULTS)/6_final_typ.spef
-hold-scaling: final
+hold-scaling: metal-eco
 	rm -rf $(HOLD_SCALING_DIR) && mkdir -p $(HOLD_SCALING_DIR)
 	printf '%s\n' $(HOLD_SCALES) | xargs -P $(FLOW_THREADS) -n 1 sh -c ' \
 	  LEFS="$(FLOW_LEFS)" DEF=$(HOLD_SCALING_DEF) LIBS="$(FLOW_FAST_LIBS)" SPEF=$(HOLD_SCALING_SPEF) \
@@ -279,7 +304,7 @@ hold-scaling: final
 # OpenROAD picks them on the final layout; then the abstract, a timing view for each corner in a session of its own,
 # netlist and parasitics. The views' constraints leave out the drivers, which would otherwise count in every arc.
 HANDOFF_SDC_ITEMS := func:slow func:typ func:fast shift:slow shift:typ shift:fast views:slow views:fast
-$(FLOW_STAMPS)/views.$(VIEWS_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
+$(FLOW_STAMPS)/views.$(VIEWS_HASH): $(FLOW_STAMPS)/metal-eco.$(METAL_ECO_HASH)
 	rm -f $(FLOW_STAMPS)/views.*
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for item in $(HANDOFF_SDC_ITEMS); do \
@@ -303,6 +328,6 @@ $(FLOW_STAMPS)/views.$(VIEWS_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
 	touch $@
 
 # picture of the final layout, small enough for a README
-layout-image: final
-	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(FLOW_WORK)/final.png IMAGE_WIDTH=1000 \
+layout-image: metal-eco
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(METAL_ECO_DIR)/final.png IMAGE_WIDTH=1000 \
 	  LEFS="$(FLOW_LEFS)" $(LAYOUT_VIEWER) -exit flow/save_image.tcl
