@@ -144,7 +144,8 @@ CI_TARGETS := function-ci-mutants function-ci-coverage function-ci-bench check-s
   placed-checks-bad early xcheck xcheck-bad power-bad scan-shift-placed check-unit-sizes check-unit-sizes-bad \
   pin-order-placed pin-order-bad sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad phase-unit \
   phase-unit-bad sim-assert tail-clutter-bad assert-workload tail-kept-bad tail-busy-bad tail-spacing-bad \
-  phase-zero-bit-bad phase-handover-bad phase-start-bad xcheck-words-bad tail-unit tail-unit-bad
+  phase-zero-bit-bad phase-handover-bad phase-start-bad xcheck-words-bad tail-unit tail-unit-bad stream-in-unit \
+  stream-in-size-bad stream-in-drop-bad tile-read-bad stream-out-unit stream-out-reset-bad
 
 ci: check-tables
 	@for table in rtl/ati_tables_pkg.sv doc/tables.rst; do \
@@ -162,3 +163,4 @@ ci: check-tables
 -include tools/handoff.mk
 -include tools/phase_unit.mk
 -include tools/tail_unit.mk
+-include tools/stream_units.mk
