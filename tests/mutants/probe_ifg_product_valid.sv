@@ -1,0 +1,19 @@
+// product_valid of the interferogram against a copy with its reset: cycles apart, and edges out of reset apart
+module probe_ifg_product_valid (input logic clk, input logic rst_n, input logic px_valid, input logic product_valid);
+  logic shadow;
+  int apart = 0, read_apart = 0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) shadow <= 1'b0;
+    else shadow <= px_valid;
+
+  always @(posedge clk) begin
+    if (product_valid !== shadow) apart++;
+    if (rst_n === 1'b1 && product_valid !== shadow) read_apart++;
+  end
+
+  final $display("PROBE product_valid apart from its reset copy at %0d edges, %0d of them out of reset", apart,
+                 read_apart);
+endmodule
+
+bind interferogram probe_ifg_product_valid u_probe (.*);
