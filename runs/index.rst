@@ -336,7 +336,10 @@ Weaknesses found so far
   the tail and the engine: a bit of the engine's zero test and the tail's word count without reset, which the
   project's own tests now catch (``phase-zero-bit-bad``, ``xcheck-words-bad``) but sign-off's score, which counts only
   the locked bench, does not; and ``clutter_done`` taking every finished job, which changes no word but blinds the
-  clutter-ready assertion. They left nine more in units that 2.0 did not change, which were not analysed.
+  clutter-ready assertion. The ten survivors of the review draws in units that 2.0 did not change are analysed in
+  section Mutant survivors of release 2.0: four are caught by the unit benches of the loader and the output FIFO,
+  which sign-off's score does not read, and six are equivalent by a written argument, shown on the bench list but
+  proved by no formal run.
 * In every run of the top-level bench each clutter phase starts at a group's first pixel in the block's second
   column, never later. The fallback into the third column and the first-stage-busy term of the clutter start are
   exercised only by the tail's own unit bench (``tail-unit``, 2,842 words, 405 clutter phases started in the third
@@ -362,3 +365,111 @@ Weaknesses found so far
 * In release 1.2 the ECO's detailed route moved short pieces of 12 clock leaf nets beside new cells. Holding them as special nets
   in a session of their own was not tried. The mean clock arrival moved by 1 ps at the slow corner and none at the
   fast corner.
+
+Mutant survivors of release 2.0
+-------------------------------
+
+Sign-off's review draws left ten mutants alive in units that release 2.0 did not change. Each was applied as a patch
+to a copy of the RTL and run on the locked bench, with the RTL's assertions off as in sign-off's mutant run and again
+with them on. All ten passed every run with assertions off. With them on, only the tile reader's extra read of bank
+``aft0`` failed, on the tile bank's collision assertion, in all 12 runs.
+
+Four are now caught by own unit benches: ``stream-in-unit`` (the loader with the real reader and the four tile banks,
+its strip rules checked against the interface's table, every bank read checked against the tile handed off) and
+``stream-out-unit`` (the output FIFO under long holds and core resets). Each mutant is kept as a failing case in
+``tests/cases`` and runs in CI. The other six change no output word, status flag or handshake. For each of them the
+locked bench was built once more with a hash of every output port in every cycle and a probe beside the mutated
+register (``scripts/mutant_trace.sh``, patches and probes in ``tests/mutants``). In all 12 runs the hash equalled the
+design's, and no probe saw the mutated register read while it differed from the original. The three lost resets
+were also run in the four-state check (``xcheck`` on a patched copy with the probe added), which passed. These runs
+show the verdicts on the bench's stimuli only. That they hold for every input rests on the arguments in the table,
+and no formal proof was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 22 10 44
+
+   * - unit
+     - place
+     - mutation
+     - verdict
+     - test that kills it, or the argument
+   * - stream_in
+     - stream_in.sv:229
+     - ``last_tiles_m1`` takes ``strip_tiles_m1`` in every cycle but a strip cut and a strip's last hand-off
+     - killed
+     - ``stream-in-unit``, failing case ``stream-in-size-bad``: after a complete strip of one length and a cut first
+       tile of another, the next strip of that other length takes a reference
+   * - stream_in
+     - stream_in.sv:184
+     - ``bank_write`` without ``tile_keep``
+     - killed
+     - ``stream-in-unit``, failing case ``stream-in-drop-bad``: a dropped tile's beats, taken without waiting for
+       the pair, are written into a pair the reader still holds
+   * - tile_reader
+     - tile_reader.sv:346
+     - ``aft_read[0]`` raised by every aft read
+     - killed
+     - ``stream-in-unit``, failing case ``tile-read-bad``: both aft banks are read in one cycle, and ``aft0`` is read
+       while the loader writes it. The tile bank's assertion in ``sim-assert`` also fails on it. The kit's model
+       writes through on such a collision, so no word changes in simulation
+   * - stream_out
+     - stream_out.sv:117
+     - ``m_axis_tdata`` without reset
+     - killed
+     - ``stream-out-unit``, failing case ``stream-out-reset-bad``: the register takes the tail's word bus while its
+       gate is open during a reset, so ``m_axis_tdata`` is not zero while ``m_axis_tvalid`` is low after the reset
+   * - interferogram
+     - interferogram.sv:70
+     - ``product_valid`` without reset
+     - equivalent
+     - The flop is clocked by the ungated clock and takes ``px_valid``, which is reset. In functional use
+       (``test_mode`` low) the core reset lasts at least two clock edges, so it is 0 from the first edge of every
+       reset on. Before that edge it reaches only the reset ``rounded_valid`` and the gates of data registers that
+       are written again before any use. With ``test_mode`` high a reset without a clock edge would keep it, which
+       functional use excludes. Probe: apart only at edges inside a reset (3 in the bench list, 1 in the four-state
+       run)
+   * - interferogram
+     - interferogram.sv:72
+     - ``ifg_valid`` without reset
+     - equivalent
+     - The same argument one stage later: it takes the reset ``rounded_valid`` at the first edge of a reset, and
+       before that it reaches only the CFAR's reset valid bits and the gates of its data registers. Probe: apart
+       only inside a reset
+   * - tile_reader
+     - tile_reader.sv:184
+     - ``seq_bubble`` never reset
+     - equivalent
+     - It is read only through ``bubble_now``, which needs ``seq_active``. That resets low and is set only by an
+       issue, which also clears ``seq_bubble``, so the bit is known and equal to the original whenever it is read.
+       Probe: in the four-state run it was unknown for 1,023 edges, until the first issue. The bench list read it
+       18,368 times, never apart, but its resets never met a set bubble, so that case rests on the argument
+   * - tile_reader
+     - tile_reader.sv:333
+     - ``aft_pair`` takes ``read_pair`` in every cycle, not only with an aft read
+     - equivalent
+     - While a tile is read it holds its value. While the aft side is idle it toggles, so a tile's first aft read
+       can start one cycle late, never on the wrong pair, since a pair is refilled only after the other pair was
+       handed off. The aft reads of a column 0 start no later than the sequencer in the design and keep at least
+       two cycles of margin to the window and queue deadlines, so one cycle late is still in time. A late start
+       that lasts to the end of a tile can make ``tile_done`` a cycle later only when the reader was never held in
+       that tile, and then the loader, at most one beat a cycle for 513 beats, cannot be waiting for that pair.
+       Probe: 229 start cycles held back by the pair in the bench list, outputs unchanged. ``stream-in-unit`` also
+       passes it
+   * - stream_out
+     - stream_out.sv:82
+     - the gate of FIFO entry 9 opens whenever ``tail`` is 9
+     - equivalent
+     - With ``tail`` on entry 9 and no push, the entry holds a live word only when all 11 entries are full, and
+       the unit clock then runs only for a pop of that same entry, which the output register takes from the old
+       value at the same edge, or for a reset. With a push both designs load the same word. This needs no
+       assumption about the FIFO's use. Probe: 779 extra loads, 7 of them with the FIFO full, none read apart;
+       ``stream-out-unit`` passes it with 11 pops of entry 9 from a full FIFO
+   * - multilook
+     - multilook.sv:111
+     - ``strip_start`` without ``px_valid``
+     - equivalent
+     - The extra loads of the fallback totals come only in gap cycles right after a strip's first pixel, while
+       ``px_strip_first`` still shows that pixel's tags, and the previous strip's totals do not change from well
+       before that pixel until the new strip's first look cell finishes, some 50 cycles later. So they load the
+       same values again. Probe: 6 extra loads in the bench list, the totals read 885 times, never apart
