@@ -377,11 +377,13 @@ with them on. All ten passed every run with assertions off. With them on, only t
 Four are now caught by own unit benches: ``stream-in-unit`` (the loader with the real reader and the four tile banks,
 its strip rules checked against the interface's table, every bank read checked against the tile handed off) and
 ``stream-out-unit`` (the output FIFO under long holds and core resets). Each mutant is kept as a failing case in
-``tests/cases`` and runs in CI. The other six change no output word, status flag or handshake. For each of them the
+``tests/cases`` and runs in CI. The six targets take 8 to 23 s each on two threads, 102 s in all, nearly all of
+it in Verilator's build. The other six change no output word, status flag or handshake. For each of them the
 locked bench was built once more with a hash of every output port in every cycle and a probe beside the mutated
 register (``scripts/mutant_trace.sh``, patches and probes in ``tests/mutants``). In all 12 runs the hash equalled the
 design's, and no probe saw the mutated register read while it differed from the original. The three lost resets
-were also run in the four-state check (``xcheck`` on a patched copy with the probe added), which passed. These runs
+were also run by hand in the four-state check (``xcheck`` on a patched copy with the probe appended to the mutated
+file), which passed. These runs
 show the verdicts on the bench's stimuli only. That they hold for every input rests on the arguments in the table,
 and no formal proof was run.
 
