@@ -10,7 +10,7 @@ gds = "build/flow/metal_eco/final.gds"
 
 # what the ECO keeps of the final database of release 2.0
 [frozen]
-start = "build/flow/results/ihp-sg13g2/ati_engine/base/6_final.odb"
+start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
 except = ["spare_23_0", "spare_33_0", "spare_34_0"]
@@ -79,8 +79,8 @@ reason = "the sticky clipped flag, a level, crosses through its own two-flop syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_ring.holding"]
-to = ["u_config_ring.staged_cfg", "u_config_ring.sticky"]
-reason = "the holding register stands still from the load until the acknowledge; the core copies it, and takes its clear bit, a fixed number of cycles after the synchronized request toggle"
+to = ["u_config_ring.staged_cfg", "u_config_ring.sticky", "u_config_ring.clipped"]
+reason = "the holding register stands still from the load until the acknowledge; the core copies it, and takes its clear bit into the sticky flags and the clipped flag, a fixed number of cycles after the synchronized request toggle"
 
 [[crossing]]
 scheme = "reset"
