@@ -17,7 +17,7 @@ else
 CHECK_NETLIST := $(FINAL_RESULTS)/6_final.v
 CHECK_DEF := $(FINAL_DEF)
 CHECK_SPEF := $(FINAL_RESULTS)/6_final_typ.spef
-CHECK_INPUTS := final
+CHECK_INPUTS := metal-eco eco-sources
 endif
 
 $(CHECKS_DIR)/placed/$(FLOW_TOP).v: $(FLOW_STAMPS)/place.$(PLACE_HASH)
@@ -32,7 +32,9 @@ CHECK_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 check_json = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join($(1)))' $(DESIGN_JSON))
 CHECK_MACROS := $(CHECK_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(call check_json,d["macros"]),$(CHECK_SRAM_MODELS)/$(macro).v)
-CHECK_BENCH := $(call check_json,d["bench"]["files"])
+# The final netlist is release 2.1's, so its bench and model are the ECO's patched copies.
+CHECK_BENCH := $(if $(filter final,$(CHECK_STAGE)),$(addprefix build/eco/src/,$(call check_json,d["bench"]["files"])),\
+  $(call check_json,d["bench"]["files"]))
 CHECK_PACKAGES := $(filter %_pkg.sv,$(RTL_FILES))
 CHECK_SIM = timeout $(CHECK_SECONDS) poppy sim +define+FUNCTIONAL -nospecify \
   --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
