@@ -262,3 +262,7 @@ built = "build/spares/spare_cells.rst"
 [[rebuilt]]
 committed = "doc/input_hold.rst"
 built = "build/handoff_checks/input_hold/input_hold.rst"
+
+[[rebuilt]]
+committed = "doc/eco_masks.rst"
+built = "build/eco/eco_masks.rst"
