@@ -515,3 +515,111 @@ the plan.
      - low
      - Corrected.
      - the plan and the interface
+
+Review of the release 2.1 ECO plan
+----------------------------------
+
+A reader who had no part in it read the plan's section Metal-only ECO of release 2.1 in its first form (commit
+36a1b26), with the specification, the interface, the RTL patch, the spare table and the ECO script, and checked its
+figures against the 2.0 netlist and the first trial layout of r29. It found the flag's logic and its hook-ups
+correct, and raised the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan relied on a patched testbench and model that did not exist yet, and the renamed saturation run was
+       unknown to the locked bench.
+     - high
+     - ``eco/model.patch`` and ``eco/bench.patch``: every run holds bit 55 to the model's flag once settled, and the
+       run ``saturate,then=clipped`` sets the flag by velocity and by displacement, clears it, resets the core and
+       the ring, and clears it while a saturated word waits in the FIFO.
+     - bench on the patched RTL; its failure on the 2.0 RTL is a fault entry at gate level
+   * - E2
+     - The worst-path claim was wrong: in 2.0 the worst path was the phase engine's ``second_x[21]`` (+0.529 ns), and
+       the tail's factor register, then at +0.771 ns, lost 276 ps to the ECO's load on ``_05818_`` and became the
+       worst path.
+     - high
+     - The ``a21oi`` moved to cluster 22, 85 um from the net: the factor register is at +0.614 ns, and the block's
+       worst path is again ``second_x[21]`` at +0.530 ns. The plan gives both trials.
+     - run r29, second trial; sign-off ``slack``
+   * - E3
+     - Three rows of the timing table were mislabelled or did not reproduce (the mux row was the ``ring_shift``
+       input's path, the compare row was off by 0.12 ns, and the clear row was the crossing).
+     - medium
+     - The table was measured again on the final trial, by start and end point, with hold at both corners and the
+       ``ring_shift`` path on a row of its own.
+     - run r29
+   * - E4
+     - The clear bit's crossing from the holding register into the flag was not declared.
+     - high
+     - The ECO's configuration adds the flag to the holding register's qualified crossing.
+     - sign-off ``crossings``
+   * - E5
+     - The scan text understated the loss: the synchronizer's unknown output reaches ``ring_high[7]`` and the
+       ``ring_high`` gate's enable in capture, and the plan's spare section said that a fix stitches its flop.
+     - medium
+     - The plan and the integration notes state the loss and require ``ring_shift`` high in the ring chain's capture
+       cycles. The flops stay out of the chains, as the release keeps 2.0's chains; the spare section now says so.
+     - ``scan-shift`` on the ECO netlist (chains unchanged); no fault simulation was run
+   * - E6
+     - ``clknet_leaf_7_clk`` is a branch net one level above the leaves, not a leaf, and the flag's 244 um of wire
+       loads it.
+     - medium
+     - The plan names it so and gives the shift of the 23 sinks below it: 12 to 15 ps later at slow, 3 to 5 ps at
+       fast. It also says that each touched net, the two clock nets included, is routed again whole.
+     - run r29; sign-off ``clocks``
+   * - E7
+     - The interface did not say that the flag marks the rounding and not the delivery, for words waiting in the
+       FIFO at a clear and for the rest of a strip on old scales.
+     - medium
+     - The interface says both and how a host learns whether new scales saturate.
+     - the bench's FIFO step of ``saturate,then=clipped``
+   * - E8
+     - The spare rules of 2.0 fail on the ECO layout: four clusters are no longer full and their used cells leave the
+       tie nets.
+     - medium
+     - ``spare-check`` reads the ECO's table, holds the used cells to driven nets and the rest to the old rules, and
+       reports the reach (265.7 um to a cluster with every cell free, against the flow's 200 um rule).
+     - ``spare-check`` and its case of the table on the 2.0 layout in ``spare-check-bad``
+   * - E9
+     - Results were cited before any run was recorded, and the register matching of ``equiv`` was not explained.
+     - medium
+     - Run r29 has a record; the plan says what it ran and that the release run repeats it, and names the output nets
+       that carry the RTL's register names.
+     - run r29 record
+   * - E10
+     - Only functional setup at slow and hold at fast were given, with no shift mode and no recovery or removal.
+     - medium
+     - The table gives setup and hold at both corners, recovery and removal of the new resets, and a line on the
+       shift mode.
+     - run r29
+   * - E11
+     - The masks were right, but the script ran in no make target and its result was not kept.
+     - low
+     - ``make eco-masks`` writes the generated table Masks changed by the ECO, a rebuilt view of the ECO's
+       configuration.
+     - sign-off ``rebuilt``
+   * - E12
+     - ``net6949`` was called a buffered copy of ``ring_shift``; it is inverted.
+     - low
+     - Corrected.
+     - the plan
+   * - E13
+     - The synchronizer's placement needed its argument, and the flag's 359 um wire to the first stage was longer
+       than the 170 um that swapping the stages' clusters would give.
+     - low
+     - The plan gives the resolution-time argument. The clusters stay as they are, since the crossing has over 6.7 ns
+       of slack against its 7.69 ns bound and a swap would move the long wire into the ring domain.
+     - run r29
+   * - E14
+     - The hand-off views, power reports, README and integration notes of 2.1 were missing.
+     - low
+     - They are written from the release run of the ECO.
+     - ``make signoff``, the hand-off folder

@@ -175,14 +175,20 @@ one cycle before the word leaves the tail for the output FIFO, so the flag is se
 cycle in which the saturated word enters the FIFO, and before that word can be offered on ``m_axis``. Every status
 captured on the fourth rising edge of ``ring_clk`` after that cycle, or later, shows it.
 
+The flag marks the rounding, not the delivery. Words that wait in the output FIFO (up to 12) when a clear is taken
+were rounded before it, so they leave after the clear without setting the flag again. The tail takes new scales only
+from the first look cell of the next strip, so after a set that changes ``vs`` or ``ds`` with ``clear`` set, the rest
+of the current strip, still on the old scales, can set ``clipped`` again. To learn whether the new scales saturate,
+the host clears the flag once more after the first word of a strip on the new set has left.
+
 Loading a set
 ~~~~~~~~~~~~~
 
 A ``ring_load`` is accepted when the ring is neither ``busy`` nor sees ``core_reset``. On acceptance, bits 47:0 go into
 the holding register, ``busy`` is set, and the request toggle flips. When ``clear`` is set, ``overrun`` is cleared on
 acceptance. The core sees the toggle through a synchronizer, copies the holding register into its staged set a fixed
-number of cycles later, while the ring keeps the holding register still, sets ``cfg_loaded``, clears its sticky error
-flags if ``clear`` is set, and flips its acknowledge toggle. ``busy`` clears when the ring sees the acknowledge. A
+number of cycles later, while the ring keeps the holding register still, sets ``cfg_loaded``, clears its sticky
+flags (the packet errors and, from release 2.1, ``clipped``) if ``clear`` is set, and flips its acknowledge toggle. ``busy`` clears when the ring sees the acknowledge. A
 ``ring_load`` that comes while ``busy`` or ``core_reset`` is set is refused: nothing is offered, and ``overrun`` is set.
 
 ``busy`` clears within 4 ``ring_clk`` cycles of the ``ring_clk`` edge that accepted the load. A strip whose first

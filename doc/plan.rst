@@ -854,7 +854,8 @@ its cells for a later fix, and the farthest cell.
 The spares are outside the functional logic:
 
 * Scan: the spare flop is on no chain. The stitching leaves the spare flops out, and the floorplan check fails if a
-  chain runs through one. A fix that uses it stitches it in.
+  chain runs through one. A fix may stitch a spare flop into a chain, which changes that chain's length; the ECO of
+  release 2.1 keeps the chains of 2.0 and leaves its three flops out (section Metal-only ECO of release 2.1).
 * Clock tree: the spare flop's clock pin is tied low, so it is no sink of the tree. The placement checks pass the
   57 unclocked clock pins only where each sits on its own cluster's tie net.
 * Repair: every spare cell and tie net is don't-touch, so no sizing, buffering or hold repair uses them.
@@ -919,13 +920,16 @@ net                                    function
 ``_05814_``                            the rounded value is not below -32768
 ``u_tail.valid[2]``, ``valid[4]``      the two rounding cycles
 ``_24689_``                            ``!clear``; it also drives the error flags' next state
-``net6949``                            ``!ring_shift``, a buffered copy of the input
+``net6949``                            ``!ring_shift``, an inverted copy of the input
 ``u_config_ring.ring_high[8]``         the bit that shifts into ``ring_high[7]``
 =====================================  ==============================================================================
 
 The first two were found by simulating the rounding cone of the 2.0 netlist on 6,000 products (678 of them
-saturating) and comparing every net with the two saturation conditions. Sign-off's ``equiv`` check proves the
-whole ECO netlist equal to the patched RTL synthesized, so the choice rests on that proof and not on the simulation.
+saturating) and comparing every net with the two saturation conditions. The simulation only found them. Sign-off's
+``equiv`` check then proved the whole ECO netlist equal to the patched RTL synthesized, register by register, and
+``rtl`` held it to the patched RTL (run r29). The three spare flops keep their instance names, and their output nets
+carry the RTL's register names (``u_config_ring.clipped``, ``u_config_ring.u_clipped_sync.meta`` and ``.q``), by
+which sign-off matches registers.
 
 The flag's next state takes five gates, ``D = !( !(clipped & !clear) & !(sat & (valid[2] | valid[4])) )`` with
 ``sat = !(_05818_ & _05814_)``, written with one ``nor2``, one ``a21oi``, one inverter and two ``nand2``. On the ring
@@ -939,16 +943,16 @@ Spare cells
 ~~~~~~~~~~~
 
 The table of the ECO (``eco/spares.txt``) names each spare, its cluster, its pins and nets and its use, and the
-script reads it. Reach is the farthest cell on the data nets that the spare joins, centre to centre in x plus y,
-from the ECO run r29.
+script reads it and stops when a stated reach differs from the layout by more than 1 um. Reach is the farthest cell
+on the data nets that the spare joins, centre to centre in x plus y (run r29).
 
 =======  ===============  ====================  =========  ==========================================================
 Cluster  Spare            Cell                  Reach      Use
                                                 (um)
 =======  ===============  ====================  =========  ==========================================================
 23       ``spare_23_10``  ``sg13g2_nor2_1``     228        no rounding in this cycle
-23       ``spare_23_4``   ``sg13g2_a21oi_1``    212        the rounding saturates in a rounding cycle
-23       ``spare_23_6``   ``sg13g2_inv_2``      16         the same, low active
+22       ``spare_22_4``   ``sg13g2_a21oi_1``    197        the rounding saturates in a rounding cycle
+23       ``spare_23_6``   ``sg13g2_inv_2``      197        the same, low active
 23       ``spare_23_8``   ``sg13g2_nand2_1``    358        the flag is kept unless a clear is taken
 23       ``spare_23_9``   ``sg13g2_nand2_1``    16         the flag's next state
 23       ``spare_23_0``   ``sg13g2_sdfrbpq_1``  359        ``u_config_ring.clipped``, clock ``clknet_leaf_7_clk``
@@ -958,52 +962,79 @@ Cluster  Spare            Cell                  Reach      Use
 34       ``spare_34_2``   ``sg13g2_xor2_1``     85         status bit 7 against ``ring_high[7]``
 =======  ===============  ====================  =========  ==========================================================
 
-Cluster 23 lies between the tail's rounding logic and its valid register, so the flag and its gates take it. Each
-cluster has one flop, so the two synchronizer stages need two clusters. Both sit on the one leaf of the ring clock
-with room for more sinks (it clocks the ring's reset synchronizer alone), and clusters 33 and 34 are the nearest
-to it, 188.6 um apart, which puts 189 um of wire between the two stages. The long reaches are the flag's own
-crossing from the tail's region to the ring's and the clear term, which comes from the configuration ring. The
-clipped flag's clock comes from the nearest ungated leaf of ``clk`` with fewer than eight sinks, 244 um away, and
-each new sink and reset load keeps its net within the fanout limit of 8.
+Cluster 23 lies between the tail's rounding logic and its valid register, so the flag and most of its gates take it.
+The ``a21oi`` that reads the two saturation nets sits in cluster 22, 85 um from them. In the first trial it sat in
+cluster 23, and the 212 um of wire that it hung on ``_05818_`` cost the tail's factor register 276 ps (from +0.771 to
++0.495 ns, then the block's worst path). From cluster 22 the loss is 157 ps (+0.614 ns), and the block's worst path
+is again the phase engine's ``second_x[21]`` at +0.530 ns, as in release 2.0.
+
+Each cluster has one flop, so the two synchronizer stages need two clusters. Both sit on the one leaf of the ring
+clock with room for more sinks (it clocks the ring's reset synchronizer alone), and clusters 33 and 34 are the
+nearest to it, 188.6 um apart, which puts 189 um of wire between the two stages. That wire takes less than 0.1 ns of
+the first stage's 40 ns of resolution time, so the synchronizer's failure rate stays negligible. The flag's own wire
+to the first stage is 359 um long, well inside the 7.69 ns that bounds the crossing.
+
+``clk`` has few ungated sinks, and no true leaf with room lies near cluster 23. The flag's clock comes from
+``clknet_leaf_7_clk``, 244 um away, a net one level above the leaves that drives two clock buffers and the flags' and
+ready count's clock gates. The flag is therefore clocked about 0.2 ns earlier than the sticky flags, and its 244 um
+of wire makes the 23 sinks below that net 12 to 15 ps later at the slow corner and 3 to 5 ps later at the fast one.
+Each new sink and reset load keeps its net within the fanout limit of 8 (``_05818_`` and ``net6949`` reach exactly
+8). Every net that gains or loses a pin is routed again whole, the two clock nets included.
+
+After the ECO, clusters 22, 23, 33 and 34 have given up cells. ``make spare-check`` takes the cells of the table as
+used: it holds every other spare to its tie net and open output, and each used one to a driven net. The reach rule
+binds the flow's layout of release 2.0. On the ECO layout it is reported instead, and the farthest standard cell is
+265.7 um from a cluster with every cell free, against 180.5 um in 2.0, because the clusters that the ECO took from
+are no longer full. A later fix near the flag's logic still has gates there, but its nearest free flop is farther.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Run r29 timed the ECO layout with its own extracted parasitics. Slack in ns, mode ``func``:
+Run r29 timed the ECO layout with its own extracted parasitics, mode ``func``. Slack in ns:
 
-=====================================================  ================  ================
-path                                                   slow, setup       fast, hold
-=====================================================  ================  ================
-product registers through the rounding to the flag     +0.703            +0.403
-``valid[2]``, ``valid[4]`` to the flag                 +5.721            +0.403
-``clear`` terms to the flag                            +6.274            +0.521
-the flag to itself                                     \-                +0.301
-flag to the first stage (bounded at 7.69 ns)           +6.727            no hold check
-first to second stage (``ring_clk``)                   +38.913           +0.214
-second stage to ``ring_high[7]`` through the mux       +18.070           +0.246
-second stage to the ``ring_high`` gate's enable        +37.868           +0.432
-the tail's factor register, worst endpoint of 2.1      +0.495            +0.381
-=====================================================  ================  ================
+=====================================================  =========  =========  =========  =========
+path                                                   setup,     hold,      setup,     hold,
+                                                       slow       slow       fast       fast
+=====================================================  =========  =========  =========  =========
+product registers through the rounding to the flag     +0.555     +1.576     +4.663     +0.521
+``valid[2]``, ``valid[4]`` to the flag                 +5.255     +1.576     +6.646     +0.521
+``holding[47]`` (the clear bit) to the flag            +6.274     \-         +7.150     \-
+the flag to itself                                     +6.311     +0.872     +7.006     +0.303
+flag to the first stage (bounded at 7.69 ns)           +6.723     \-         +7.328     \-
+first to second stage (``ring_clk``)                   +38.913    +0.629     +39.425    +0.214
+second stage to ``ring_high[7]`` through the mux       +38.760    +0.683     +39.351    +0.247
+``ring_shift`` to ``ring_high[7]`` through the mux     +18.068    +1.197     +19.094    +0.430
+second stage to the ``ring_high`` gate's enable        +37.979    +1.175     +39.049    +0.437
+core reset to the flag, recovery and removal           +5.348     +1.827     +6.600     +0.696
+core reset to the two stages, recovery                 +5.815     \-         +6.962     \-
+=====================================================  =========  =========  =========  =========
 
-The worst setup path of the block was the tail's factor register at +0.529 ns in release 2.0. The rounding's
-select net ``_05818_`` now also drives 212 um of wire to cluster 23, which costs that path 34 ps, and it stays the
-worst path at +0.495 ns. Hold at the fast corner is unchanged at +0.078 ns, on an SRAM input far from the ECO. The
-new flops' clock pins see a slew of 0.054 ns at the slow corner and arrive within the trees' spread.
+The clock-domain crossings have no hold check, by the constraints. In the ``shift`` mode every new path keeps at
+least the hold above and has over 32 ns of setup, and the recovery from ``rst_n`` is at least +4.135 ns. The worst
+setup slack of the block is +0.530 ns and the worst hold slack +0.078 ns at the fast corner, both as in release 2.0
+and on the same endpoints, far from the ECO. The paths of the clear bit through the core's ``take`` term were not
+timed apart; they end on the flag's D pin, whose worst setup slack is the first row's.
 
 Masks, scan and checks
 ~~~~~~~~~~~~~~~~~~~~~~
 
 No cell and no supply wire changes, so the base layers, TopVia1 and TopMetal1 (the grid) stay as they are. The
-ECO routes 27 nets again, and the masks it changes are Metal1 to Metal5 and Via1 to Via4, counted by
-``scripts/eco_masks.py`` from the two DEFs. No net needed an antenna repair.
+ECO routes 28 nets again, and the masks it changes are Metal1 to Metal5 and Via1 to Via4, counted by
+``scripts/eco_masks.py`` from the two DEFs (the generated table Masks changed by the ECO). No net needed an antenna
+repair.
 
-The three new flops are outside the scan chains, as every spare flop is: their scan inputs stay on the tie net and
-the chains of 2.0 are unchanged. In capture, ``ring_high[7]`` sees the multiplexer and the compare through its own
-chain, but the flag, its five gates and the synchronizer cannot be set or seen by scan, so their faults are not
-covered by the scan test. No fault simulation of the new logic was run. The flags' behaviour is covered instead by
-the patched testbench at RTL and at gate level.
+The three new flops stay outside the scan chains, so that the chains of 2.0 stay exactly as they are (794 x 7 and
+130): their scan inputs stay on the tie net. Scan can therefore neither set nor read the flag, its five gates or the
+synchronizer, and their faults are not covered by the scan test. Worse, the synchronizer's output is unknown to a
+pattern generator, and in a capture cycle with ``ring_shift`` low it reaches ``ring_high[7]`` through the
+multiplexer and the enable of the ``ring_high`` clock gate through the compare, so all 16 ``ring_high`` captures
+would be unknown. The test program must hold ``ring_shift`` high in capture cycles of the ring chain, which selects
+``ring_high[8]`` and opens the gate whatever the flag holds. No fault simulation of the new logic was run. The
+flag's behaviour is covered instead by the patched testbench at RTL and at gate level.
 
-Sign-off runs on its own configuration of the ECO with the locked limits, and its ``frozen`` check holds the
-ports, pins, pin order, outline, placement, base layers, TopMetal1, TopVia1 and the clock trees against the 2.0
-database, with the three new clock sinks listed. ``equiv`` proves the ECO netlist equal to the patched RTL
-synthesized, and ``rtl`` holds it to the patched RTL.
+Sign-off runs on its own configuration of the ECO with the locked limits. Its ``frozen`` check holds the ports,
+pins, pin order, outline, placement, base layers, TopMetal1, TopVia1 and the clock trees against the final DEF of
+2.0, with the three new clock sinks listed, ``equiv`` compares the ECO netlist with the patched RTL synthesized, and
+``rtl`` with the patched RTL. The qualified crossing of the holding register now reaches the flag too, because the
+clear bit feeds it. In run r29 these checks and timing passed on the first trial layout, before the ``a21oi`` moved
+to cluster 22; the release run repeats them on the final one.

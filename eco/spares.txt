@@ -4,8 +4,8 @@
 
 # core domain: sticky flag, set by a saturated velocity or displacement and cleared with the other sticky flags
 23  spare_23_10                           sg13g2_nor2_1     228  A=u_tail.valid[2] B=u_tail.valid[4] Y=clipped_idle ; no rounding result in this cycle
-23  spare_23_4                            sg13g2_a21oi_1    212  A1=_05818_ A2=_05814_ B1=clipped_idle Y=clipped_set ; rounding saturates in a result cycle
-23  spare_23_6                            sg13g2_inv_2       16  A=clipped_set Y=clipped_set_n ; set, low active
+22  spare_22_4                            sg13g2_a21oi_1    197  A1=_05818_ A2=_05814_ B1=clipped_idle Y=clipped_set ; rounding saturates in a result cycle
+23  spare_23_6                            sg13g2_inv_2      197  A=clipped_set Y=clipped_set_n ; set, low active
 23  spare_23_8                            sg13g2_nand2_1    358  A=u_config_ring.clipped B=_24689_ Y=clipped_keep_n ; flag kept unless a clear is taken
 23  spare_23_9                            sg13g2_nand2_1     16  A=clipped_keep_n B=clipped_set_n Y=clipped_next ; next state of the flag
 23  spare_23_0                            sg13g2_sdfrbpq_1  359  D=clipped_next CLK=clknet_leaf_7_clk RESET_B=net9638 Q=u_config_ring.clipped ; clipped flag

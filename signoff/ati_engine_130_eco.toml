@@ -238,6 +238,13 @@ command = "make input-antenna"
 says = "Input antenna check: FAIL, 1 of 85 inputs without a diode, first: ring_load"
 needs = ["build/flow/results/ihp-sg13g2/ati_engine/metal_eco/6_final.odb"]
 
+# The patched bench on release 2.0's layout, whose netlist has no clipped flag: status bit 55 never rises.
+[[fault]]
+name = "release_20_netlist"
+build = "cp build/flow/final.def build/flow/metal_eco/final.def"
+fails = "gatesim:final/test=saturate,then=clipped"
+needs = ["build/flow/final.def", "build/flow/metal_eco/final.def"]
+
 # views written again by make built-views
 [[rebuilt]]
 committed = "rtl/ati_tables_pkg.sv"
