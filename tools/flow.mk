@@ -88,7 +88,7 @@ METAL_ECO_HASH := $(call input_hash,$(METAL_ECO_INPUTS),$(FINAL_HASH))
 VIEWS_HASH := $(call input_hash,$(VIEWS_INPUTS),$(METAL_ECO_HASH))
 
 .PHONY: synth floorplan place placed-checks-bad placed-timing placed-image check-floorplan check-floorplan-bad eqcheck \
-  flow-ci detail-place cts global-route route eco final metal-eco views layout-image hold-scaling
+  flow-ci detail-place cts global-route route eco final metal-eco views layout-image eco-image hold-scaling
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -328,6 +328,15 @@ $(FLOW_STAMPS)/views.$(VIEWS_HASH): $(FLOW_STAMPS)/metal-eco.$(METAL_ECO_HASH)
 	touch $@
 
 # picture of the final layout, small enough for a README
+# the corner of the ECO, with the nets that it routed again and the cells below them
+ECO_IMAGE_AREA := 60 330 480 700
+eco-image: metal-eco
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(METAL_ECO_DIR)/eco_nets.png IMAGE_WIDTH=700 \
+	  AREA="$(ECO_IMAGE_AREA)" NETS="$$(sed -n 's/^ECO: .* nets to route again: //p' $(ECO_LOGS)/6_metal_eco.log | tr -d '{}\\')" \
+	  LEFS="$(FLOW_LEFS)" $(LAYOUT_VIEWER) -gui -exit flow/save_eco_image.tcl > $(ECO_LOGS)/6_eco_image.log 2>&1 \
+	  || { tail -5 $(ECO_LOGS)/6_eco_image.log; exit 1; }
+	test -s $(METAL_ECO_DIR)/eco_nets.png
+
 layout-image: metal-eco
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(METAL_ECO_DIR)/final.png IMAGE_WIDTH=1000 \
 	  LEFS="$(FLOW_LEFS)" $(LAYOUT_VIEWER) -exit flow/save_image.tcl
