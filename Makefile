@@ -143,7 +143,7 @@ OWN_CHECKS := checks gating sim-verilator sim-assert handoff handoff-sdc-read-ba
 
 # The views' own checks write their tables before judging, so -k leaves every table that can be written for the
 # rebuilt check, and a failing check still fails the target.
-signoff: metal-eco eco-sources eco-synth views layout-image
+signoff: metal-eco eco-sources eco-synth views layout-image eco-image
 	$(MAKE) --no-print-directory -k built-views; views=$$?; \
 	  signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/ati_engine; \
 	  status=$$?; [ $$views -eq 0 ] || status=1; \
