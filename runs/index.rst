@@ -289,6 +289,16 @@ is r03, and now says so.
      - 0
      - 710,412
      - r28_release_2_0.rst
+   * - r29
+     - d17621e
+     - release 2.1 ECO trials on 2.0's final database, sign-off groups by ``--only``
+     - +0.530 (flow, final trial)
+     - 0
+     - +0.078 (flow)
+     - 0
+     - \-
+     - 710,412
+     - r29_eco_trials_2_1.rst
 
 Weaknesses found so far
 -----------------------
@@ -346,8 +356,9 @@ Weaknesses found so far
   column), which sign-off's mutant run does not read. ``clutter_ready`` is read only by an assertion, so synthesis
   removes it.
 * The least setup slack of 2.0 is +0.53 ns at the slow corner (r26), in the phase engine's second stage. Release
-  1.2's plan estimated up to 0.4 ns for a metal fix with a spare cluster 200 um away, from the wire and one gate;
-  no trial fix has tested that estimate.
+  1.2's plan estimated up to 0.4 ns for a metal fix with a spare cluster 200 um away, from the wire and one gate.
+  The ECO of release 2.1 measured such costs on existing paths: 212 um of new wire on a select net cost the path
+  behind it 276 ps, and 85 um cost it 157 ps (r29).
 * The power check's figure rests on the router's timer applying Liberty's rule to the internal power tables without
   a ``when`` condition. Sign-off's timer weights them otherwise and gives 19% more for release 1.2 (design review,
   G1). No check fails if a timer changes its weighting.
@@ -359,9 +370,19 @@ Weaknesses found so far
   to 0.03 ns. The fast view's largest hold figure for a pin lies at the table's
   slowest clock transition (2.4 ns), about 0.26 ns above its figure at the ports' zero transition, so a reader of the
   view must take the row for the chip's clock transition (the generated table Hold of the stream inputs).
-* Spare cells are placed but never simulated in a fix; a fix that uses the spare flop must also stitch
-  it into a scan chain and give it a clock. The 57 spare flops sit behind no clock gate, so the gated share of all
-  flops drops by about one point, although they never switch.
+* Release 2.1 uses ten spare cells of clusters 22, 23, 33 and 34 for its clipped flag (r29). Its three spare flops
+  stay out of the scan chains, so that the chains of 2.0 stay as they are: scan can neither set nor read the flag,
+  its five gates or its synchronizer, no fault simulation of them was run, and the test program must hold
+  ``ring_shift`` high in the ring chain's capture cycles, or the synchronizer's unknown output reaches the
+  ``ring_high`` captures. After the ECO the farthest standard cell lies 265.7 um from a cluster with every cell free,
+  beyond the flow's reach rule of 200 um, which the spare check now reports instead of judging on the ECO layout.
+  The 54 untouched spare flops sit behind no clock gate and never switch; the flag's flop and its synchronizer run
+  on free clocks.
+* The flag's clock comes from a net one level above the leaves of the ``clk`` tree, 244 um away, because no leaf
+  with room lies near its cluster. It is clocked about 0.2 ns earlier than the other sticky flags, and the 23 sinks
+  below that net arrive 12 to 15 ps later at the slow corner than in 2.0 (r29).
+* The patched bench never takes a clear while a saturated word is in flight through the tail, nor a saturation in
+  the cycle of a clear; those orders rest on the RTL and on the equivalence proof of the ECO netlist, not on a run.
 * In release 1.2 the ECO's detailed route moved short pieces of 12 clock leaf nets beside new cells. Holding them as special nets
   in a session of their own was not tried. The mean clock arrival moved by 1 ps at the slow corner and none at the
   fast corner.
