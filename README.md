@@ -20,6 +20,16 @@ timing session (run r28). The figures that sign-off compares with its record com
 e8fe3eb, which gave SIGNOFF PASS. The first full pass r26, r27 and r28 built the same layout, with DEFs equal byte
 for byte, so the figures below are r27's and r28's alike. Nothing is open in [signoff/pending](signoff/pending).
 
+**Release 2.1, in progress: a metal-only ECO on the layout of 2.0.** It adds status bit 55, `clipped`, a sticky
+flag that is set when the tail saturates a velocity or a displacement to 16 bits, wired from the spare cells that
+2.0's flow placed ([ATI velocity engine: design plan, section Metal-only ECO of release 2.1](doc/plan.rst)). The
+frozen RTL, constraints and flow of 2.0 are unchanged; the RTL, model and bench changes are patches in `eco/` that
+make applies to a copy, and `flow/metal_eco.tcl` rewires ten spare cells on 2.0's final database without adding,
+removing, moving or resizing a cell. In the ECO trials of run r29 at d17621e, 28 nets were routed again on Metal1 to
+Metal5, the worst setup slack stayed +0.530 ns and the worst hold +0.078 ns, and sign-off's `equiv`, `rtl`,
+`frozen` (no cell added, removed, moved or resized), `crossings`, timing and the patched bench passed on
+`signoff/ati_engine_130_eco.toml`. 2.1 is not declared until its release run passes.
+
 Release 2.0 has the function, the testbench, the reference model and the pin order of release 1.2, in a new layout
 at 7.69 ns. Its RTL changes only in the tail: the phase engine became a pipeline of two stages of two CORDIC steps a
 cycle, so no look cell waits for it, and the tail's multiplier reads operand registers. Every other unit met 7.69 ns
@@ -72,7 +82,9 @@ default internal power tables otherwise ([Design review](doc/design_review.rst),
 | 1.1 | 1f1868d | r18 (release), r16 (record) | one phase engine in the tail, a 12-word output FIFO, narrower resampler taps, a smaller outline, a diode on every input, a hold margin with a measured basis |
 | 1.0 | 9953c97 | r13 (release), r11 (record) | first release |
 
-`make` on main builds release 2.0. The earlier releases stay buildable from their own commits, each with its own
+`make` on main builds the routed database of release 2.0 exactly, then the ECO of 2.1 on it (`make metal-eco`), and
+`make signoff` signs off 2.1 on `signoff/ati_engine_130_eco.toml`; release 2.0 stays reproducible from 7454ccc with
+`make signoff SIGNOFF_FLAGS=--release RUN=name`, and its configuration stays on main. The earlier releases stay buildable from their own commits, each with its own
 files, its own sign-off configuration and its own record in its own `runs/signoff.csv`: `git checkout 3575007 &&
 make signoff SIGNOFF_FLAGS=--release RUN=name` rebuilds 1.2 (the layout of 1.1, then the ECO on it), and the same
 with 1f1868d rebuilds 1.1 and with 9953c97 rebuilds 1.0. The testbench and the reference model are the same in all
@@ -129,4 +141,5 @@ rest on estimates: the slow and fast parasitics are the nominal extraction scale
 are, for want of corner rules in the kit), power comes from zero-delay activity, and scan is simulated in shift only,
 without capture. The RTL's own assertions run in the project's simulator runs and in sign-off's bench and coverage
 runs, but not in its gate-level and mutant runs. The tail's fallback of a clutter phase into the block's third
-column is reached only by the tail's own unit bench, not by the top-level bench. The spare cells have not been used in a trial fix.
+column is reached only by the tail's own unit bench, not by the top-level bench. Release 2.1's three new flops are outside the scan chains, so scan does not test the
+flag's logic, and after its ECO four spare clusters are no longer full.
