@@ -19,6 +19,32 @@ run). The record run r27 and the release run r28 rebuilt the same layout, with D
 and gave SIGNOFF PASS with the same figures, and the hand-off folder comes from r28. Those of release 1.2 come from
 its record run r22.
 
+What changed for the chip in release 2.1
+----------------------------------------
+
+Release 2.1 is a metal-only ECO on the final layout of release 2.0. It adds one status bit and changes nothing else
+at the block's boundary:
+
+* Status bit 55, ``clipped``, is set when the tail saturates a velocity or a displacement to 16 bits, which happens
+  when ``vs`` or ``ds`` is too large for the scene. It is sticky and clears with the packet errors, at a core reset
+  and when the core takes a set with ``clear``. Its timing and its order against a clear are in ATI velocity engine:
+  interface, sections Configuration ring and Collisions and ordering. Release 2.0 reads the bit as zero, so software
+  that ignores it works with both.
+* The outline, the pins with their order, layers and shapes, the supply pins and the LEF abstract's pins are those
+  of 2.0, and so are every port budget and the word format. A chip that has integrated 2.0 keeps its floorplan and
+  its pin routing.
+* No cell was added, removed, moved or resized, fill included, so the base layers are those of 2.0. The ECO rewired
+  ten spare cells and routed 28 nets again, which changes the masks Metal1 to Metal5 and Via1 to Via4 (the generated
+  table Masks changed by the ECO). TopVia1 and TopMetal1, which carry the grid and the supply pins, are unchanged.
+* The chip must take the new GDS, netlist, SPEF and Liberty views of 2.1, because the wiring and the timing inside
+  changed slightly: the worst setup and hold slacks are those of 2.0 (+0.530 and +0.078 ns, r29), and the 23 clock
+  sinks below the net that clocks the new flag arrive 12 to 15 ps later at the slow corner.
+* The flag's register and its two-flop synchronizer are spare flops outside the scan chains, so the chains are those
+  of 2.0 (794 x 7 on ``clk`` and 130 on ``ring_clk``). Scan does not test the flag, its five gates or its
+  synchronizer. In capture cycles of the ring chain the test program must hold ``ring_shift`` high, since otherwise
+  the synchronizer's unknown output reaches ``ring_high[7]`` and the enable of the ring register's clock gate, which
+  a pattern generator would see as unknown in all 16 status captures.
+
 What changed for the chip in release 2.0
 ----------------------------------------
 

@@ -140,10 +140,10 @@ def main():
              f"(7.69 ns) and ring_clk at 25 MHz (40 ns). This folder holds its views for the chip. Every file comes "
              f"from run {args.run} at commit {args.commit}."),
         "",
-        para("Release 2.0 is the block's 130 MHz speed grade, a new layout of the same function. The outline, the "
-             "pins and their order are those of release 1.2. The clock's insertion delay, the hold of the stream "
-             "inputs and the spare-cell clusters are new (ATI velocity engine: integration notes, section What "
-             "changed for the chip in release 2.0)."),
+        para("Release 2.1 is a metal-only ECO on the layout of release 2.0, the 130 MHz speed grade. It adds status "
+             "bit 55, clipped, from spare cells. The outline, the pins, their order, the LEF abstract's pins and the "
+             "base layers are those of release 2.0; the masks Metal1 to Metal5 and Via1 to Via4 change (ATI velocity "
+             "engine: integration notes, section What changed for the chip in release 2.1)."),
         "",
         "Files",
         "-----",
