@@ -586,7 +586,7 @@ correct, and raised the findings below.
        tie nets.
      - medium
      - ``spare-check`` reads the ECO's table, holds the used cells to driven nets and the rest to the old rules, and
-       reports the reach (265.7 um to a cluster with every cell free, against the flow's 200 um rule).
+       reports the reach (349.7 um to a cluster with every cell free, against the flow's 200 um rule).
      - ``spare-check`` and its case of the table on the 2.0 layout in ``spare-check-bad``
    * - E9
      - Results were cited before any run was recorded, and the register matching of ``equiv`` was not explained.

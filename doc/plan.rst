@@ -984,8 +984,10 @@ Each new sink and reset load keeps its net within the fanout limit of 8 (``_0581
 After the ECO, clusters 22, 23, 33 and 34 have given up cells. ``make spare-check`` takes the cells of the table as
 used: it holds every other spare to its tie net and open output, and each used one to a driven net. The reach rule
 binds the flow's layout of release 2.0. On the ECO layout it is reported instead, and the farthest standard cell is
-265.7 um from a cluster with every cell free, against 180.5 um in 2.0, because the clusters that the ECO took from
-are no longer full. A later fix near the flag's logic still has gates there, but its nearest free flop is farther.
+349.7 um from a cluster with every cell free (``ring_clk_diode`` on the west edge, from cluster 11), against 180.5 um
+in 2.0, because the four clusters that the ECO took from are no longer full and two of them, 22 and 33, serve the
+west edge. A later fix near the flag's logic still has gates there, but its nearest free flop is farther. The first
+trial, which left cluster 22 full, reached 265.7 um.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1012,7 +1014,9 @@ core reset to the two stages, recovery                 +5.815     \-         +6.
 The clock-domain crossings have no hold check, by the constraints. In the ``shift`` mode every new path keeps at
 least the hold above and has over 32 ns of setup, and the recovery from ``rst_n`` is at least +4.135 ns. The worst
 setup slack of the block is +0.530 ns and the worst hold slack +0.078 ns at the fast corner, both as in release 2.0
-and on the same endpoints, far from the ECO. The paths of the clear bit through the core's ``take`` term were not
+and on the same endpoints, far from the ECO. In the timing views' setting every input keeps at least +0.0877 ns of
+hold, on ``scan_in[7]`` into the ring's reset synchronizer, whose clock net now also drives the two new stages and
+so arrives later; in 2.0 the least was +0.0953 ns. The paths of the clear bit through the core's ``take`` term were not
 timed apart; they end on the flag's D pin, whose worst setup slack is the first row's.
 
 Masks, scan and checks

@@ -374,7 +374,7 @@ Weaknesses found so far
   stay out of the scan chains, so that the chains of 2.0 stay as they are: scan can neither set nor read the flag,
   its five gates or its synchronizer, no fault simulation of them was run, and the test program must hold
   ``ring_shift`` high in the ring chain's capture cycles, or the synchronizer's unknown output reaches the
-  ``ring_high`` captures. After the ECO the farthest standard cell lies 265.7 um from a cluster with every cell free,
+  ``ring_high`` captures. After the ECO the farthest standard cell lies 349.7 um from a cluster with every cell free,
   beyond the flow's reach rule of 200 um, which the spare check now reports instead of judging on the ECO layout.
   The 54 untouched spare flops sit behind no clock gate and never switch; the flag's flop and its synchronizer run
   on free clocks.
