@@ -299,6 +299,16 @@ is r03, and now says so.
      - \-
      - 710,412
      - r29_eco_trials_2_1.rst
+   * - r30
+     - d17621e
+     - record run of release 2.1: sign-off fails only rebuilt (views not yet committed) and one fault entry
+     - +0.530 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0
+     - 710,412
+     - r30_record_2_1.rst
 
 Weaknesses found so far
 -----------------------

@@ -44,6 +44,29 @@ ati_engine_130,stdcell_power_mw,37.0672
 ati_engine_130,synth_cells,34005
 ati_engine_130,timed_endpoints,30234
 ati_engine_130,wire_length_um,1.98718e+06
+ati_engine_130_eco,bench_cfg_window_first_new_offset,3
+ati_engine_130_eco,bench_cfg_window_last_old_offset,2
+ati_engine_130_eco,bench_cfg_window_strips,34
+ati_engine_130_eco,bench_cycles,8768
+ati_engine_130_eco,bench_drift_pairs_per_kcycle,998
+ati_engine_130_eco,bench_latency_cycles,27
+ati_engine_130_eco,bench_pairs_per_kcycle,998
+ati_engine_130_eco,bench_window_end_ns,58809
+ati_engine_130_eco,bench_window_start_ns,11470
+ati_engine_130_eco,cell_area_um2,710412
+ati_engine_130_eco,core_area_um2,2.14568e+06
+ati_engine_130_eco,die_area_um2,2.19315e+06
+ati_engine_130_eco,excepted_endpoints,24300
+ati_engine_130_eco,exceptions,19
+ati_engine_130_eco,hold_slack_ns,0.078174
+ati_engine_130_eco,max_delays_ns,47.69
+ati_engine_130_eco,period_ns,7.69
+ati_engine_130_eco,power_mw,54.3414
+ati_engine_130_eco,setup_slack_ns,0.529767
+ati_engine_130_eco,stdcell_power_mw,37.0809
+ati_engine_130_eco,synth_cells,33804
+ati_engine_130_eco,timed_endpoints,30246
+ati_engine_130_eco,wire_length_um,1.98947e+06
 ati_engine_eco,bench_cfg_window_first_new_offset,3
 ati_engine_eco,bench_cfg_window_last_old_offset,2
 ati_engine_eco,bench_cfg_window_strips,34

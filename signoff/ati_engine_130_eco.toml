@@ -178,9 +178,11 @@ patch = "tests/cases/phase_done_twice.patch"
 command = "make assert-workload SIM_THREADS=1"
 says = "tail: look phases less than four cycles apart"
 
-# configuration window, in the bench's own run of it
+# configuration window, in the bench's own run of it; the bench reads the ECO's patched copy, made again from the
+# patched RTL
 [[fault]]
 patch = "tests/cases/cfg_window_late.patch"
+build = "make eco-sources"
 fails = "bench:run/test=updates,then=cfg_window"
 
 # phase engine unit test
