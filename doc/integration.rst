@@ -12,8 +12,10 @@ statistics of the previous strip. Their BIST pins are tied off inside the block,
 function, the packet format and the ring's bit map are in ATI velocity engine: design plan and ATI velocity engine:
 interface.
 
-Release 2.0 is the block's 130 MHz speed grade. It has the function, the testbench and the reference model of release
-1.2 on a new layout. Each figure below names the run that produced it. The figures of release 2.0 come from run r26,
+Release 2.1 is a metal-only ECO on the layout of release 2.0 that adds status bit 55, ``clipped`` (section What
+changed for the chip in release 2.1). Its figures come from its record run r30 and its release run r31, which built
+the same layout, and the hand-off folder comes from r31. Release 2.0 is the block's 130 MHz speed grade. It has the
+function, the testbench and the reference model of release 1.2 on a new layout. Each figure below names the run that produced it. The figures of release 2.0 come from run r26,
 the first full pass of ``make signoff`` from a clean checkout (layout, sign-off, own checks and hand-off folder in one
 run). The record run r27 and the release run r28 rebuilt the same layout, with DEFs equal to r26's byte for byte,
 and gave SIGNOFF PASS with the same figures, and the hand-off folder comes from r28. Those of release 1.2 come from
@@ -30,8 +32,8 @@ at the block's boundary:
   and when the core takes a set with ``clear``. Its timing and its order against a clear are in ATI velocity engine:
   interface, sections Configuration ring and Collisions and ordering. Release 2.0 reads the bit as zero, so software
   that ignores it works with both.
-* The outline, the pins with their order, layers and shapes, the supply pins and the LEF abstract's pins are those
-  of 2.0, and so are every port budget and the word format. A chip that has integrated 2.0 keeps its floorplan and
+* The outline, the pins with their order, layers and shapes and the supply pins are those of 2.0, and the hand-off
+  LEF abstract of r30 equals that of r28 byte for byte. Every port budget and the word format are those of 2.0. A chip that has integrated 2.0 keeps its floorplan and
   its pin routing.
 * No cell was added, removed, moved or resized, fill included, so the base layers are those of 2.0. The ECO rewired
   ten spare cells and routed 28 nets again, which changes the masks Metal1 to Metal5 and Via1 to Via4 (the generated
@@ -400,7 +402,7 @@ a one-gate fix from any cluster within reach fits on any path. Release 1.2 left 
 Hand-off views
 --------------
 
-The hand-off folder holds these files, all from the layout of r26:
+The hand-off folder holds these files, all from the ECO layout of release 2.1 in its release run r31:
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +469,11 @@ Weaknesses found so far.
 * The scan check shifts only, and capture is not simulated.
 * The RTL assertions, the phase engine's schedule and the 26-cycle word delay among them, run in the project's own
   simulator runs and in sign-off's bench and coverage runs, but not in its gate-level and mutant runs.
-* The spare cells are placed but have never been used in a simulated fix.
+* Release 2.1's flag, its five gates and its synchronizer are outside the scan chains and untested by scan, and the
+  test program must hold ``ring_shift`` high in the ring chain's capture cycles (section What changed for the chip in
+  release 2.1).
+* After the ECO of 2.1, the farthest standard cell lies 349.7 um from a spare cluster with every cell free, beyond
+  the 200 um that the flow placed the clusters for, because four clusters gave up cells.
 * The input diodes protect a chip wire only where the chip's antenna check reads the diffusion area of the block's
   pins, as described under Antenna diodes on the inputs.
 * Full-load standard-cell power (31.058 mW, r26) is taken at 7.69 ns, so it cannot be set against release 1.0's

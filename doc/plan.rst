@@ -1041,4 +1041,4 @@ pins, pin order, outline, placement, base layers, TopMetal1, TopVia1 and the clo
 2.0, with the three new clock sinks listed, ``equiv`` compares the ECO netlist with the patched RTL synthesized, and
 ``rtl`` with the patched RTL. The qualified crossing of the holding register now reaches the flag too, because the
 clear bit feeds it. In run r29 these checks and timing passed on the first trial layout, before the ``a21oi`` moved
-to cluster 22; the release run repeats them on the final one.
+to cluster 22, and the release run r31 passed every check of sign-off on the final one.

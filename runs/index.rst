@@ -309,6 +309,16 @@ is r03, and now says so.
      - 0
      - 710,412
      - r30_record_2_1.rst
+   * - r31
+     - 1c85be7
+     - release 2.1, SIGNOFF PASS with the release bars
+     - +0.530 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0
+     - 710,412
+     - r31_release_2_1.rst
 
 Weaknesses found so far
 -----------------------
