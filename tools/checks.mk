@@ -17,7 +17,7 @@ else
 CHECK_NETLIST := $(FINAL_RESULTS)/6_final.v
 CHECK_DEF := $(FINAL_DEF)
 CHECK_SPEF := $(FINAL_RESULTS)/6_final_typ.spef
-CHECK_INPUTS := metal-eco eco-sources
+CHECK_INPUTS := final eco-sources
 endif
 
 $(CHECKS_DIR)/placed/$(FLOW_TOP).v: $(FLOW_STAMPS)/place.$(PLACE_HASH)

@@ -29,21 +29,13 @@ FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(FLOW_TOP)/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 HANDOFF := $(CURDIR)/build/handoff
 
-# release 2.1: the metal-only ECO's own results on the routed layout of 2.0, from which sign-off, the own checks and
-# the hand-off read
-ECO_VARIANT := metal_eco
-METAL_ECO_DIR := $(FLOW_WORK)/metal_eco
-ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(FLOW_TOP)/$(ECO_VARIANT)
-ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(FLOW_TOP)/$(ECO_VARIANT)
-ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(FLOW_TOP)/$(ECO_VARIANT)
-FINAL_RESULTS := $(ECO_RESULTS)
-FINAL_REPORTS := $(ECO_REPORTS)
-FINAL_LOGS := $(ECO_LOGS)
-FINAL_DEF := $(METAL_ECO_DIR)/final.def
-FINAL_GDS := $(METAL_ECO_DIR)/final.gds
+FINAL_RESULTS := $(FLOW_RESULTS)
+FINAL_REPORTS := $(FLOW_REPORTS)
+FINAL_LOGS := $(FLOW_LOGS)
+FINAL_DEF := $(FLOW_WORK)/final.def
+FINAL_GDS := $(FLOW_WORK)/final.gds
 EQCHECK_DIR := $(realpath $(CURDIR)/build)/flow/eqcheck
 
-RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 # The stages named in one call follow one another, so the flow's make runs them one at a time under make -j too.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
@@ -56,15 +48,14 @@ stage_setting = $(shell sed -n 's/^export $(1) = //p' flow/clock_tree.mk flow/ro
 FLOW_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # stamps of the stages after global placement, which every earlier stage clears
-FINAL_STAMPS = $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/metal-eco.* $(FLOW_STAMPS)/views.*
+FINAL_STAMPS = $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
 ROUTE_STAMPS = $(FLOW_STAMPS)/global-route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FINAL_STAMPS)
 LATER_STAMPS = $(FLOW_STAMPS)/detail-place.* $(FLOW_STAMPS)/cts.* $(ROUTE_STAMPS)
 
-# content hashes, each stage also taking the hash of the one before
-input_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
+# content hashes, each stage also taking the hash of the one before; synthesis takes that of the patched sources
 SYNTH_INPUTS = tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(RTL_FILES)
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/tracks.tcl flow/layers.tcl flow/scan_swap.tcl \
-  flow/pins.tcl flow/dma_pin_order.txt flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/spares.tcl flow/spare_mix.txt \
+  flow/pins.tcl flow/dma_pin_order.txt flow/macros.tcl flow/keepouts.tcl flow/rows.tcl flow/pdn.tcl flow/spares.tcl flow/spare_mix.txt \
   flow/write_def.tcl constraints/flow.sdc
 PLACE_INPUTS = flow/scan_stitch.tcl flow/check_placed.tcl constraints/func.sdc constraints/shift.sdc
 DETAIL_PLACE_INPUTS = flow/write_def.tcl
@@ -74,7 +65,7 @@ ROUTE_INPUTS = flow/routing.mk
 ECO_INPUTS = flow/eco.tcl flow/write_spef.tcl flow/clock_tree.mk constraints/flow.sdc
 FINAL_INPUTS = flow/write_spef.tcl flow/report_ir.tcl flow/report_corner.tcl constraints/func.sdc constraints/shift.sdc
 VIEWS_INPUTS = flow/write_views.tcl flow/write_lef.tcl flow/write_handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc
-SYNTH_HASH := $(call input_hash,$(SYNTH_INPUTS),)
+SYNTH_HASH := $(call input_hash,$(SYNTH_INPUTS),$(ECO_SRC_HASH))
 FLOORPLAN_HASH := $(call input_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 PLACE_HASH := $(call input_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 DETAIL_PLACE_HASH := $(call input_hash,$(DETAIL_PLACE_INPUTS),$(PLACE_HASH))
@@ -83,12 +74,10 @@ GLOBAL_ROUTE_HASH := $(call input_hash,$(GLOBAL_ROUTE_INPUTS),$(CTS_HASH))
 ROUTE_HASH := $(call input_hash,$(ROUTE_INPUTS),$(GLOBAL_ROUTE_HASH))
 ECO_HASH := $(call input_hash,$(ECO_INPUTS),$(ROUTE_HASH))
 FINAL_HASH := $(call input_hash,$(FINAL_INPUTS),$(ECO_HASH))
-METAL_ECO_INPUTS = flow/metal_eco.tcl flow/layers.tcl eco/spares.txt
-METAL_ECO_HASH := $(call input_hash,$(METAL_ECO_INPUTS),$(FINAL_HASH))
-VIEWS_HASH := $(call input_hash,$(VIEWS_INPUTS),$(METAL_ECO_HASH))
+VIEWS_HASH := $(call input_hash,$(VIEWS_INPUTS),$(FINAL_HASH))
 
 .PHONY: synth floorplan place placed-checks-bad placed-timing placed-image check-floorplan check-floorplan-bad eqcheck \
-  flow-ci detail-place cts global-route route eco final metal-eco views layout-image eco-image hold-scaling
+  flow-ci detail-place cts global-route route eco final views layout-image hold-scaling
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -99,16 +88,15 @@ global-route: $(FLOW_STAMPS)/global-route.$(GLOBAL_ROUTE_HASH)
 route: $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 eco: $(FLOW_STAMPS)/eco.$(ECO_HASH)
 final: $(FLOW_STAMPS)/final.$(FINAL_HASH)
-metal-eco: $(FLOW_STAMPS)/metal-eco.$(METAL_ECO_HASH)
 views: $(FLOW_STAMPS)/views.$(VIEWS_HASH)
 flow-ci: place check-floorplan eqcheck
 
-# synthesis, from a copy of the sources that the equivalence check reads too
+# synthesis of release 2.1's patched RTL, from a copy of the sources that the equivalence check reads too
 SYNTH_SOURCES = $(addprefix $(SYNTH_DIR)/sources/,$(RTL_FILES))
-$(FLOW_STAMPS)/synth.$(SYNTH_HASH):
+$(FLOW_STAMPS)/synth.$(SYNTH_HASH): $(ECO_SRC)/stamp.$(ECO_SRC_HASH)
 	rm -rf $(SYNTH_DIR) $(FLOW_STAMPS)/synth.* $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/place.* $(LATER_STAMPS)
 	mkdir -p $(SYNTH_DIR)/sources $(FLOW_STAMPS)
-	cp --parents $(RTL_FILES) $(SYNTH_DIR)/sources/
+	cd $(ECO_SRC) && cp --parents $(RTL_FILES) $(SYNTH_DIR)/sources/
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(FLOW_TOP) SYNTH_FILES="$(SYNTH_SOURCES)" SYNTH_SDC=constraints/func.sdc \
 	  SYNTH_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) SRAM_DIR=$(FLOW_SRAM_DIR) \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
@@ -267,22 +255,6 @@ $(FLOW_STAMPS)/final.$(FINAL_HASH): $(FLOW_STAMPS)/eco.$(ECO_HASH)
 	$(call final_outputs,$(FLOW_RESULTS),$(FLOW_WORK),$(FLOW_REPORTS),$(FLOW_LOGS))
 	touch $@
 
-# release 2.1: the spare cells of the table take up the clipped flag on the final database of 2.0, only the nets
-# that gained or lost a pin are routed again, and the final steps of the flow run on the result as a variant
-$(FLOW_STAMPS)/metal-eco.$(METAL_ECO_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
-	rm -f $(FLOW_STAMPS)/metal-eco.* $(FLOW_STAMPS)/views.*
-	rm -rf $(METAL_ECO_DIR) $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	mkdir -p $(METAL_ECO_DIR) $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	ODB=$(FLOW_RESULTS)/6_final.odb LAYERS_TCL=flow/layers.tcl SPARE_TABLE=eco/spares.txt \
-	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
-	  OUT=$(ECO_RESULTS)/6_1_fill.odb $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/metal_eco.tcl \
-	  > $(ECO_LOGS)/6_metal_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/6_metal_eco.log; exit 1; }
-	grep -E "^ECO:" $(ECO_LOGS)/6_metal_eco.log
-	for sdc in 6_1_fill 6_final; do cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$sdc.sdc; done
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
-	$(call final_outputs,$(ECO_RESULTS),$(METAL_ECO_DIR),$(ECO_REPORTS),$(ECO_LOGS))
-	touch $@
-
 # Hold at the fast corner with the nominal capacitance scaled by other factors than the corner's 0.88, a session
 # for each, and the change at the endpoints within 0.1 ns of the worst. HOLD_SCALING_DEF and HOLD_SCALING_SPEF take
 # another layout and its nominal SPEF.
@@ -290,7 +262,7 @@ HOLD_SCALES := 0.80 0.84 0.88 0.92 0.95 1.00
 HOLD_SCALING_DIR := $(FLOW_WORK)/hold_scaling
 HOLD_SCALING_DEF ?= $(FINAL_DEF)
 HOLD_SCALING_SPEF ?= $(FINAL_RESULTS)/6_final_typ.spef
-hold-scaling: metal-eco
+hold-scaling: final
 	rm -rf $(HOLD_SCALING_DIR) && mkdir -p $(HOLD_SCALING_DIR)
 	printf '%s\n' $(HOLD_SCALES) | xargs -P $(FLOW_THREADS) -n 1 sh -c ' \
 	  LEFS="$(FLOW_LEFS)" DEF=$(HOLD_SCALING_DEF) LIBS="$(FLOW_FAST_LIBS)" SPEF=$(HOLD_SCALING_SPEF) \
@@ -304,7 +276,7 @@ hold-scaling: metal-eco
 # OpenROAD picks them on the final layout; then the abstract, a timing view for each corner in a session of its own,
 # netlist and parasitics. The views' constraints leave out the drivers, which would otherwise count in every arc.
 HANDOFF_SDC_ITEMS := func:slow func:typ func:fast shift:slow shift:typ shift:fast views:slow views:fast
-$(FLOW_STAMPS)/views.$(VIEWS_HASH): $(FLOW_STAMPS)/metal-eco.$(METAL_ECO_HASH)
+$(FLOW_STAMPS)/views.$(VIEWS_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
 	rm -f $(FLOW_STAMPS)/views.*
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for item in $(HANDOFF_SDC_ITEMS); do \
@@ -328,15 +300,6 @@ $(FLOW_STAMPS)/views.$(VIEWS_HASH): $(FLOW_STAMPS)/metal-eco.$(METAL_ECO_HASH)
 	touch $@
 
 # picture of the final layout, small enough for a README
-# the corner of the ECO, with the nets that it routed again and the cells below them
-ECO_IMAGE_AREA := 60 330 480 700
-eco-image: metal-eco
-	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(METAL_ECO_DIR)/eco_nets.png IMAGE_WIDTH=700 \
-	  AREA="$(ECO_IMAGE_AREA)" NETS="$$(sed -n 's/^ECO: .* nets to route again: //p' $(ECO_LOGS)/6_metal_eco.log | tr -d '{}\\')" \
-	  LEFS="$(FLOW_LEFS)" $(LAYOUT_VIEWER) -gui -exit flow/save_eco_image.tcl > $(ECO_LOGS)/6_eco_image.log 2>&1 \
-	  || { tail -5 $(ECO_LOGS)/6_eco_image.log; exit 1; }
-	test -s $(METAL_ECO_DIR)/eco_nets.png
-
-layout-image: metal-eco
-	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(METAL_ECO_DIR)/final.png IMAGE_WIDTH=1000 \
+layout-image: final
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(FLOW_WORK)/final.png IMAGE_WIDTH=1000 \
 	  LEFS="$(FLOW_LEFS)" $(LAYOUT_VIEWER) -exit flow/save_image.tcl

@@ -170,7 +170,7 @@ input-hold-doc: views
 # The check on the final layout with every input's least delay 0.2 ns earlier, so that inputs with less than
 # 0.23 ns of hold fall under the margin, and one of them must be named first with its register. The table of this
 # case has no view figures.
-input-hold-bad: metal-eco
+input-hold-bad: final
 	@mkdir -p $(INPUT_HOLD_DIR)
 	@( $(INPUT_HOLD_BASE) ) > $(INPUT_HOLD_DIR)/bad.log 2>&1; status=$$?; \
 	  cat $(INPUT_HOLD_DIR)/bad.log; \

@@ -11,11 +11,11 @@ PINS_TABLE := $(PINS_DIR)/$(FLOW_TOP)_pins.rst
 
 # pin table of the final DEF and the order check
 # Sign-off's rebuilt check holds doc/pins.rst to the table, and the hand-off takes a copy.
-pin-order: metal-eco
+pin-order: final
 	@mkdir -p $(PINS_DIR)
 	python3 scripts/check_pin_order.py $(FINAL_DEF) $(PINS_ORDER) $(FINAL_RESULTS)/6_final.v $(PINS_TABLE)
 
-pins-doc: metal-eco
+pins-doc: final
 	python3 scripts/check_pin_order.py $(FINAL_DEF) $(PINS_ORDER) $(FINAL_RESULTS)/6_final.v doc/pins.rst
 
 # The same on the placed DEF, whose pins are those of the floorplan. Its table differs from the committed copy in
@@ -78,13 +78,13 @@ input_antenna = rm -rf $(PINS_DIR)/$(1) && mkdir -p $(PINS_DIR)/$(1) && \
   ODB=$(2) WORK=$(PINS_DIR)/$(1) TABLE=$(PINS_DIR)/$(1).rst $(LAYPNR) -exit flow/input_antenna.tcl \
   > $(PINS_DIR)/$(1).log 2>&1
 
-input-antenna: metal-eco
+input-antenna: final
 	@mkdir -p $(PINS_DIR)
 	@$(call input_antenna,input_antenna,$(FINAL_RESULTS)/6_final.odb); status=$$?; \
 	  grep -E "^(Input antenna|Error)" $(PINS_DIR)/input_antenna.log || tail -5 $(PINS_DIR)/input_antenna.log; \
 	  exit $$status
 
-input-antenna-doc: metal-eco
+input-antenna-doc: final
 	@mkdir -p $(PINS_DIR)
 	@$(call input_antenna,input_antenna,$(FINAL_RESULTS)/6_final.odb); status=$$?; \
 	  grep -E "^(Input antenna|Error)" $(PINS_DIR)/input_antenna.log || tail -5 $(PINS_DIR)/input_antenna.log; \
@@ -92,7 +92,7 @@ input-antenna-doc: metal-eco
 	cp $(INPUT_ANTENNA_TABLE) doc/input_antenna.rst
 
 # a copy of the final database without the diode of ring_load, and the check on it
-input-antenna-bad-db: metal-eco
+input-antenna-bad-db: final
 	@mkdir -p $(PINS_DIR)
 	@ODB=$(FINAL_RESULTS)/6_final.odb BAD_ODB=$(PINS_DIR)/input_antenna_bad.odb $(LAYPNR) -exit \
 	  tests/cases/input_antenna_bad.tcl > $(PINS_DIR)/input_antenna_bad_db.log 2>&1 || { \
