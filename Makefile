@@ -1,10 +1,31 @@
 # ati_engine: RTL to GDS and sign-off
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
-# release 2.1, the metal-only ECO on the layout of release 2.0, whose own configuration stays beside it
-SIGNOFF_CONFIG := signoff/ati_engine_130_eco.toml
-RELEASE_20_CONFIG := signoff/ati_engine_130.toml
+# release 3.0, the square derivative with the function of release 2.1
+SIGNOFF_CONFIG := signoff/ati_engine_130_square.toml
+FROZEN_CONFIG := signoff/ati_engine_frozen.toml
 SIGNOFF_FLAGS ?=
+
+# release 2.1's function: the RTL, reference model and top-level bench with the patches in eco/, in a copy under
+# build/, and a design description that points at it; the committed files stay as release 2.0 has them
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+input_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
+ECO_SRC := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/design.patch $(wildcard eco/model.patch eco/bench.patch)
+ECO_ORIGINALS := design.json $(RTL_FILES) model/ati_model_pkg.sv tb/ati_engine_tb.sv
+ECO_SRC_HASH := $(call input_hash,$(ECO_PATCHES) $(ECO_ORIGINALS) scripts/eco_design.py,)
+ECO_DESIGN_JSON := $(ECO_SRC)/design.json
+
+eco-sources: $(ECO_SRC)/stamp.$(ECO_SRC_HASH)
+
+$(ECO_SRC)/stamp.$(ECO_SRC_HASH):
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_ORIGINALS) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_DESIGN_JSON) $(ECO_SRC) > $(ECO_SRC)/design.tmp
+	mv $(ECO_SRC)/design.tmp $(ECO_DESIGN_JSON)
+	touch $@
 
 help:
 	@echo "make tables     regenerate the coefficient and angle tables"
@@ -31,7 +52,7 @@ check-tables: built-tables
 
 # Committed views written again from the sources and the final layout. Sign-off's rebuilt check compares each
 # with its committed copy, so these must be built before it runs.
-BUILT_VIEWS := built-tables pin-order input-antenna spare-check input-hold eco-masks
+BUILT_VIEWS := built-tables pin-order input-antenna spare-check input-hold
 built-views: $(BUILT_VIEWS)
 
 # function
@@ -41,14 +62,14 @@ bench: eco-sources
 # The function checks are three sign-off runs, each with its own folder, so that make -j can start them side by side.
 # A single run gives each of its three bench builds four of its jobs, so at -j 4 the builds went one after another.
 SIGNOFF_JOBS ?= 8
-# The patched copy of release 2.1 is judged, and the locked bench once more on the frozen RTL of release 2.0.
-function-ci: function-ci-bench function-ci-bench-20 function-ci-coverage function-ci-mutants
+# The patched copy is judged, and the locked bench once more on the frozen RTL of release 2.0.
+function-ci: function-ci-bench function-ci-bench-frozen function-ci-coverage function-ci-mutants
 
 function-ci-bench: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-function-ci-bench-20:
-	signoff run $(RELEASE_20_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_20
+function-ci-bench-frozen:
+	signoff run $(FROZEN_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_frozen
 
 function-ci-coverage: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/function_coverage
@@ -65,13 +86,13 @@ check-scripts:
 
 # share of flops behind clock gates in the final netlist
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
-gating: metal-eco
+gating: final
 	python3 scripts/gating_share.py $(FINAL_NETLIST) $(GATING_LIB)
 
-# constraints and taps on the placed layout, which is release 2.0's
+# constraints and taps on the placed layout
 PLACED_DEF := build/flow/results/ihp-sg13g2/ati_engine/base/3_3_place_gp.def
 early: place
-	signoff run $(RELEASE_20_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # spare-cell clusters of the final layout: full, compact, tied low, within reach of every standard cell
 SPARE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -79,23 +100,17 @@ SPARE_MIX := flow/spare_mix.txt
 SPARE_DIR := build/spares
 spare_check = python3 scripts/check_spares.py $(1) $(SPARE_LEF) $(SPARE_MIX)
 
-# On the ECO's layout the cells of its table are taken; the reach rule binds the flow's layout of release 2.0.
-spare-check: metal-eco
+spare-check: final
 	@mkdir -p $(SPARE_DIR)
-	$(call spare_check,$(FINAL_DEF)) --used eco/spares.txt --table $(SPARE_DIR)/spare_cells.rst
+	$(call spare_check,$(FINAL_DEF)) --table $(SPARE_DIR)/spare_cells.rst
 
 spare-doc: spare-check
 	cp $(SPARE_DIR)/spare_cells.rst doc/spare_cells.rst
 
-# the same on a copy of the flow's layout without one cluster and with another short of its sg13g2_xor2_1, and on
-# the flow's layout with the ECO's table, whose cells there drive nothing
-spare-check-bad: metal-eco
+# the same on a copy of the final layout without one cluster and with another short of its sg13g2_xor2_1
+spare-check-bad: final
 	@mkdir -p $(SPARE_DIR)
-	@if $(call spare_check,$(FLOW_WORK)/final.def) --used eco/spares.txt > $(SPARE_DIR)/spares_unwired.log; then \
-	  echo "spare-check-bad: the check passed the ECO's table on a layout without the ECO"; exit 1; fi
-	@grep -q "FAIL spare output spare_23_0/Q, which the ECO's table uses, drives nothing" $(SPARE_DIR)/spares_unwired.log \
-	  || { echo "spare-check-bad: the check failed for another reason, see $(SPARE_DIR)/spares_unwired.log"; exit 1; }
-	@python3 tests/cases/spares_bad.py $(FLOW_WORK)/final.def $(SPARE_DIR)/spares_bad.def > $(SPARE_DIR)/spares_bad.case; \
+	@python3 tests/cases/spares_bad.py $(FINAL_DEF) $(SPARE_DIR)/spares_bad.def > $(SPARE_DIR)/spares_bad.case; \
 	  status=$$?; cat $(SPARE_DIR)/spares_bad.case; exit $$status
 	@$(call spare_check,$(SPARE_DIR)/spares_bad.def) > $(SPARE_DIR)/spares_bad.log; status=$$?; \
 	  grep FAIL $(SPARE_DIR)/spares_bad.log; \
@@ -143,7 +158,7 @@ OWN_CHECKS := checks gating sim-verilator sim-assert handoff handoff-sdc-read-ba
 
 # The views' own checks write their tables before judging, so -k leaves every table that can be written for the
 # rebuilt check, and a failing check still fails the target.
-signoff: metal-eco eco-sources eco-synth views layout-image eco-image
+signoff: final eco-sources views layout-image
 	$(MAKE) --no-print-directory -k built-views; views=$$?; \
 	  signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/ati_engine; \
 	  status=$$?; [ $$views -eq 0 ] || status=1; \
@@ -152,7 +167,7 @@ signoff: metal-eco eco-sources eco-synth views layout-image eco-image
 # The tables are compared first. A fresh checkout can leave the generator newer than the tables, and the targets below
 # would then write them again while others read them, so a table found current is touched. The rest can run side by
 # side (make -j), the longest first.
-CI_TARGETS := function-ci-mutants function-ci-coverage function-ci-bench function-ci-bench-20 check-scripts flow-ci check-floorplan-bad \
+CI_TARGETS := function-ci-mutants function-ci-coverage function-ci-bench function-ci-bench-frozen check-scripts flow-ci check-floorplan-bad \
   placed-checks-bad early xcheck xcheck-bad power-bad scan-shift-placed check-unit-sizes check-unit-sizes-bad \
   pin-order-placed pin-order-bad sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad phase-unit \
   phase-unit-bad sim-assert tail-clutter-bad assert-workload tail-kept-bad tail-busy-bad tail-spacing-bad \
@@ -164,8 +179,8 @@ ci: check-tables
 	  if [ scripts/gen_tables.py -nt $$table ]; then touch $$table; fi; done
 	$(MAKE) --no-print-directory $(CI_TARGETS)
 
-.PHONY: help tables built-tables check-tables built-views bench function-ci function-ci-bench function-ci-bench-20 \
-  function-ci-coverage eco-masks eco-masks-doc \
+.PHONY: help tables built-tables check-tables built-views bench function-ci function-ci-bench function-ci-bench-frozen \
+  function-ci-coverage \
   function-ci-mutants check-scripts early gating spare-check spare-doc spare-check-bad spare-map spare-map-bad signoff ci
 
 -include tools/flow.mk
@@ -178,32 +193,4 @@ ci: check-tables
 -include tools/tail_unit.mk
 -include tools/stream_units.mk
 
-# release 2.1: the RTL, reference model and top-level bench with the ECO's patches, in a copy under build/, and a
-# design description that points at it; the committed files stay as release 2.0 has them
-ECO_SRC := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/design.patch $(wildcard eco/model.patch eco/bench.patch)
-ECO_ORIGINALS := design.json $(RTL_FILES) model/ati_model_pkg.sv tb/ati_engine_tb.sv
-ECO_SRC_HASH := $(call input_hash,$(ECO_PATCHES) $(ECO_ORIGINALS) scripts/eco_design.py,)
-ECO_DESIGN_JSON := $(ECO_SRC)/design.json
-
-eco-sources: $(ECO_SRC)/stamp.$(ECO_SRC_HASH)
-
-$(ECO_SRC)/stamp.$(ECO_SRC_HASH):
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_ORIGINALS) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 scripts/eco_design.py $(ECO_DESIGN_JSON) $(ECO_SRC) > $(ECO_SRC)/design.tmp
-	mv $(ECO_SRC)/design.tmp $(ECO_DESIGN_JSON)
-	touch $@
-
-# masks that the ECO changed against the final layout of release 2.0
-ECO_MASKS_LEFS := $(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef
-eco-masks: metal-eco
-	@mkdir -p build/eco
-	python3 scripts/eco_masks.py $(FLOW_WORK)/final.def $(FINAL_DEF) --lef $(ECO_MASKS_LEFS) --table build/eco/eco_masks.rst
-
-eco-masks-doc: eco-masks
-	cp build/eco/eco_masks.rst doc/eco_masks.rst
-
 .PHONY: eco-sources
--include tools/eco.mk

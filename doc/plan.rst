@@ -1042,3 +1042,161 @@ pins, pin order, outline, placement, base layers, TopMetal1, TopVia1 and the clo
 ``rtl`` with the patched RTL. The qualified crossing of the holding register now reaches the flag too, because the
 clear bit feeds it. In run r29 these checks and timing passed on the first trial layout, before the ``a21oi`` moved
 to cluster 22, and the release run r31 passed every check of sign-off on the final one.
+
+Square derivative of release 3.0
+--------------------------------
+
+A second processor gives the engine a square slot, with the tile DMA abutting its south edge as before. Release 3.0
+is a new hard macro for it. Its function is release 2.1's, the patched copy that ``make eco-sources`` builds, and it
+is synthesized and laid out afresh at 7.69 ns in a square outline. The ports, the pin sides and the DMA's pin order,
+the six macros, the clocks, modes, corners and constraints are those of release 2.0. The specification's 2:1 outline
+belongs to the engine of the first processor (releases 1.0 to 2.1); everything else it asks of the block holds here
+too. The flow's stages are the same, and only their settings and the macro script follow the new outline.
+
+Die
+~~~
+
+The outline script takes the synthesized netlist of the patched RTL (33,810 cells, 5,691 registers), counts each
+flop at the size of its scan twin and sizes a square core (``CORE_ASPECT`` = 1) for 53% starting utilization:
+
+=============================================  ===============  ===============
+figure                                         release 3.0      release 2.0
+=============================================  ===============  ===============
+standard cells with scan flops (um2)           632,494          635,499
+macros (um2)                                   505,241          505,241
+core (um)                                      1466.88 x        2071.68 x
+                                               1466.64          1035.72
+rows                                           388              274
+die (um), with the 7.5 um margin rounded       1482.24 x        2087.04 x
+to sites and rows                              1481.76          1050.84
+die area (um2)                                 2,196,326        2,193,145
+width over height                              1.0003           1.986
+=============================================  ===============  ===============
+
+The die area stays under the locked 2,572,300 um2. The height is a whole number of rows and the width a whole
+number of sites, so the two differ by 0.48 um.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The four tile banks side by side would take 1,667 um and the two look banks 1,569 um, against a core edge of
+1,467 um, so each kind now stands in two rows. Macros keep R0 or MX, because the banks' supply pins run north to
+south on Metal4 and the grid crosses them with Metal5. A macro's pins stay on one long edge, which faces either logic
+or a channel.
+
+.. code-block:: text
+
+   north  NW logic  [ u_fore0 ][ u_aft0 ]  NE logic     upper tile row, R0, pins south
+                    ~~~ tile channel ~~~
+                    [ u_fore1 ][ u_aft1 ]               lower tile row, R0, pins south
+          loader, reader, resampler
+          interferogram, CFAR, multilook
+                 tail              [ u_look0          ]   upper look bank, MX, pins north
+   pins   s_axis m_axis            ~~~ look channel ~~~
+   south                           [ u_look1          ]   lower look bank, MX, pins north
+
+=============  ======  =============================  ======================================================
+macro          orient  place (lower left, um)         reason
+=============  ======  =============================  ======================================================
+``u_fore0``    R0      319.48, 1282.86                one tile's pair per row, read together by the reader;
+``u_aft0``     R0      746.12, 1282.86                the upper row on the north core edge, centred so that
+                                                      its channel opens east and west
+``u_fore1``    R0      319.48, 1011.52                the lower row 80 um below the upper one, pins toward
+``u_aft1``     R0      746.12, 1011.52                the loader, reader and resampler
+``u_look1``    MX      690.08, 7.56                   on the south core edge, flush east, pins into the
+                                                      look channel; it holds ``rs`` and ``rn``, the fewer
+                                                      data bits
+``u_look0``    MX      690.08, 226.34                 100 um above ``u_look1``, pins toward the multilook
+=============  ======  =============================  ======================================================
+
+Data enters at the south-west stream pins, goes north through the loader to the tile rows, south from the reader
+through the resampler, interferogram and CFAR to the multilook above the look stack, and west through the tail to
+the output pins. The tile banks stay in the north because the loader writes each beat into one pair while the
+reader walks the other, and both sit between the stream pins and the resampler. The look stack stays in the south
+next to the multilook and the tail, as in release 2.0, and leaves the west of the south edge to the streams.
+
+Every macro keeps a halo of 5 um. Two banks of a row stand two halos apart, so that no channel for cells opens
+between them. Nothing crosses a macro north to south, because the banks block Metal1 to Metal4 and Metal5 runs east
+to west. The upper tile row's signals therefore leave its channel sideways, and those of ``u_look1`` leave the look
+channel to the west.
+
+Channels
+~~~~~~~~
+
+=================  ==========  ====================================================================================
+channel            width (um)  what it carries
+=================  ==========  ====================================================================================
+tile channel       80 between  the upper row's capture flops and bank registers; per bank 9 address, 32 data-in,
+                   the banks   32 captured data-out and 3 control signals leave it, about 76 at each mouth
+look channel       100         ``u_look1``'s capture flops and registers; about 77 signals leave its west mouth
+=================  ==========  ====================================================================================
+
+Metal3 and Metal5 run along a channel. With the global router's adjustments (0.5 on Metal3, 0.15 on Metal5) and
+the Metal5 straps of the grid, one micron of channel carries about three tracks, so 77 signals need about 26 um of
+its width. The rest of the width is for cells: the capture flops must stand beside the pins, because a tile bank's
+read leaves about 0.3 ns of the cycle for the wire, and the banks' constant pins need tie cells. Both channels take
+cells at a density of at most 50% (``CHANNEL_DENSITY``), so that the placer cannot fill them and crowd their
+mouths. The macro placer of the flow marks the look channel, which is closed at its east end, as a narrow passage
+and blocks it for cells. The flow's keep-out script (``flow/keepouts.tcl``) replaces that blockage by the 50% cap,
+so that the look bank's capture flops can stand in front of its pins.
+
+Bands of 20 um at 60% lie in front of the lower tile row, the upper look bank and the stream pins, as in release 2.0.
+
+Pins
+~~~~
+
+The stream pins keep release 2.0's places on the south edge: 135 pins five Metal2 tracks apart (2.4 um), input stream
+first, from 10.08 to 331.68 um off the south-west corner. The window ends at 680.08 um, a halo short of the look
+stack, so 348 um of the south edge stay free. The 26 clock, reset, ring and scan pins sit in the middle of the west
+edge, ten Metal3 tracks apart, as before. Their coordinates move with the die height, and the generated pin table
+gives them.
+
+Grid, clock tree and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is release 2.0's, drawn by the same script: Metal1 rails, Metal5 straps every 20 rows, TopMetal1
+straps 75.6 um apart carrying the supply pins, and a Metal5 grid over each bank. On the square the TopMetal1 straps
+are shorter (1,467 um instead of 1,036 um long, but fed from the same pins along the full length), so the static drop
+is expected to stay near 2.0's 0.103%.
+
+The clock trees are built with 2.0's settings: leaves of at most 8 sinks and a skew bound of 0.25 ns. ``clk``
+enters in the middle of the west edge. The farthest sink is about 2,220 um away in x plus y, against about 2,610 um
+in 2.0, so the insertion delay should fall a little from 1.750 ns (slow) and 0.739 ns (fast).
+
+The spare clusters keep their mix and their rule, every standard cell within 200 um of a full cluster. An 8 x 8 grid
+of the core gives pitches of 183.4 and 183.3 um and a reach of 183.3 um at the worst point. Grid points on the
+macros move to the nearer edge or are dropped, as in 2.0, which leaves 60 clusters. The clusters may now stand in
+the channels and bands, which only cap the density of the logic.
+
+Scan
+~~~~
+
+Eight chains are stitched by location after global placement, as before: the core's flops in the first seven
+chains and the ring's in the last. The flag's three flops are ordinary flops of the patched netlist now, so the
+flag register joins a core chain and the two synchronizer stages join the ring chain. The stitching puts each
+synchronizer's first stage right before its second, so no chain ends on a first stage. With 5,691 flops the chains
+should hold 795 or 794 flops on ``clk`` and 132 on ``ring_clk``. Scan then covers the flag's logic in shift and
+capture, and the test program no longer needs to hold ``ring_shift`` high in the ring chain's capture cycles.
+
+Expected wire length and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ===============  ===================================================
+figure                                     release 2.0      expected for 3.0
+=========================================  ===============  ===================================================
+routed wire length                         1.99 m (r28)     about the same: a shorter die perimeter (5,928 um
+                                                            against 6,276 um) and shorter runs to the far
+                                                            macros, against the detours round the lower tile
+                                                            row and out of the two channels
+clock insertion, slow / fast               1.750 / 0.739    a little lower
+worst setup, slow                          +0.529 ns        +0.3 to +0.5 ns
+worst hold, fast                           +0.078 ns        about the same, set by the repair's 0.03 ns margin
+=========================================  ===============  ===================================================
+
+Release 2.0's worst paths are inside the phase engine's second stage and do not depend on the floorplan. The
+paths that the square lengthens are those between units that release 2.0 placed side by side along its long axis.
+The tightest is the clutter start, which runs from the CFAR's line mask through the tail's start multiplexer and
+three CORDIC steps, so the CFAR and the tail must meet near the look stack. The tile bank reads of the upper row
+have their capture flops in the channel, and their captured data takes one more cycle to reach the reader, as in
+2.0. Each idea is judged at global placement or global route, and detailed routing starts only with no overflow and
+timing nearly met.

@@ -19,6 +19,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
 export FLOORPLAN_UTILIZATION = 53
+export CORE_ASPECT = 1
 export CORE_MARGIN = 7.5
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
@@ -32,16 +33,20 @@ export IO_PLACER_H = Metal3
 # macros, rows and power grid
 export MACRO_PLACE_HALO = 5 5
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/keepouts.tcl
+export TILE_CHANNEL = 80
+export LOOK_CHANNEL = 100
+export CHANNEL_DENSITY = 50
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # spare cells
-# Clusters of the mix on an 11 x 6 grid of the core, fixed on free sites once the grid is in, so that every
+# Clusters of the mix on an 8 x 8 grid of the core, fixed on free sites once the grid is in, so that every
 # standard cell will lie within 200 um (Manhattan) of one
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export SPARE_MIX = $(FLOW_SCRIPTS)/spare_mix.txt
-export SPARE_COLUMNS = 11
-export SPARE_ROWS = 6
+export SPARE_COLUMNS = 8
+export SPARE_ROWS = 8
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -1,4 +1,4 @@
-# Outline from the synthesized area at the planned utilization, 2:1 with the long edge south
+# Outline from the synthesized area at the planned utilization, in the aspect (width over height) of CORE_ASPECT
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,9 +24,10 @@ foreach inst [$block getInsts] {
 }
 
 set core_area [expr {($cell_area + $macro_area) / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
-set rows [expr {round(sqrt($core_area / 2.0) / $row_height)}]
+set aspect $::env(CORE_ASPECT)
+set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {round(2.0 * $core_height / $site_width) * $site_width}]
+set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 

@@ -69,7 +69,7 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
-# sites taken in each row: placed cells, the macros with their halos, and every placement blockage
+# sites taken in each row: placed cells, the macros with their halos, and the full placement blockages
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -80,7 +80,10 @@ foreach inst [$block getInsts] {
   lappend keepouts [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
     [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
 }
+# A partial blockage only caps the density of the logic, and a cluster adds little to it, so clusters may stand in
+# the channels and bands.
 foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} continue
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -200,5 +203,56 @@ foreach place $places {
   $low setDoNotTouch 1
   incr cluster
 }
+
+# The detailed placer refuses fixed cells under a partial blockage, so each one that holds a cluster is cut round the
+# cluster's bounding box.
+proc cut_out {boxes hole} {
+  lassign $hole hx0 hy0 hx1 hy1
+  set pieces {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+      lappend pieces $box
+      continue
+    }
+    if {$hx0 > $x0} { lappend pieces [list $x0 $y0 $hx0 $y1] }
+    if {$hx1 < $x1} { lappend pieces [list $hx1 $y0 $x1 $y1] }
+    set mx0 [expr {max($x0, $hx0)}]
+    set mx1 [expr {min($x1, $hx1)}]
+    if {$hy0 > $y0} { lappend pieces [list $mx0 $y0 $mx1 $hy0] }
+    if {$hy1 < $y1} { lappend pieces [list $mx0 $hy1 $mx1 $y1] }
+  }
+  return $pieces
+}
+
+set holes {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName]]} continue
+  set box [$inst getBBox]
+  dict lappend corners [lindex [split [$inst getName] _] 1] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+dict for {tag boxes} $corners {
+  lappend holes [list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+}
+set cut 0
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density == 0} continue
+  set box [$blockage getBBox]
+  set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  foreach hole $holes {
+    set pieces [cut_out $pieces $hole]
+  }
+  if {[llength $pieces] == 1} continue
+  odb::dbBlockage_destroy $blockage
+  foreach piece $pieces {
+    create_blockage -region [lmap value $piece {expr {$value / double($dbu)}}] -max_density $density
+  }
+  incr cut
+}
+
 global_connect
-puts "Spares: $cluster clusters of [llength $mix] cells, $moved off their grid place, $dropped grid places dropped"
+puts "Spares: $cluster clusters of [llength $mix] cells, $moved off their grid place, $dropped grid places dropped,\
+  $cut partial blockages cut round them"

@@ -1,6 +1,6 @@
-# Sign-off of ati_engine, release 2.0: the 130 MHz speed grade
+# Sign-off of ati_engine, release 3.0: the square derivative, laid out afresh with the function of release 2.1
 include = ["signoff/ati_engine.limits.toml"]
-design = "design.json"
+design = "build/eco/src/design.json"
 patience = 3
 
 [files]
@@ -64,10 +64,15 @@ from = ["u_config_ring.acknowledge", "u_config_ring.cfg_loaded", "u_config_ring.
 reason = "toggles (request, acknowledge) and levels (core ready, configuration loaded, sticky errors) that cross bit by bit through two-flop synchronizers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.clipped"]
+reason = "the sticky clipped flag, a level, crosses through its own two-flop synchronizer like the other sticky flags"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config_ring.holding"]
-to = ["u_config_ring.staged_cfg", "u_config_ring.sticky"]
-reason = "the holding register stands still from the load until the acknowledge; the core copies it, and takes its clear bit, a fixed number of cycles after the synchronized request toggle"
+to = ["u_config_ring.staged_cfg", "u_config_ring.sticky", "u_config_ring.clipped"]
+reason = "the holding register stands still from the load until the acknowledge; the core copies it, and takes its clear bit into the sticky flags and the clipped flag, a fixed number of cycles after the synchronized request toggle"
 
 [[crossing]]
 scheme = "reset"
@@ -89,7 +94,7 @@ modes = ["func"]
 from = ["u_core_reset.stage[1]", "u_ring_reset.stage[1]"]
 reason = "each domain's reset clears the other side's synchronizers of its signals and the ring's acknowledge copy at once, so neither side sees a stale toggle or flag; their inputs hold their reset value when the reset is released"
 
-# targets of release 2.0
+# targets of release 3.0
 [[goal]]
 figure = "period_clk_ns"
 max = 7.69                          # the 130 MHz speed grade
@@ -97,6 +102,12 @@ max = 7.69                          # the 130 MHz speed grade
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
 min = 0.03                          # hold margin of the repairs
+
+[[goal]]
+figure = "aspect"
+value = "die_width_um / die_height_um"
+min = 0.99
+max = 1.01                          # a square outline
 
 [[goal]]
 figure = "die_width_um"
@@ -145,9 +156,11 @@ patch = "tests/cases/phase_done_twice.patch"
 command = "make assert-workload SIM_THREADS=1"
 says = "tail: look phases less than four cycles apart"
 
-# configuration window, in the bench's own run of it
+# configuration window, in the bench's own run of it; the bench reads the patched copy, made again from the
+# patched RTL
 [[fault]]
 patch = "tests/cases/cfg_window_late.patch"
+build = "make eco-sources"
 fails = "bench:run/test=updates,then=cfg_window"
 
 # phase engine unit test
