@@ -157,7 +157,8 @@ CI_TARGETS := function-ci-mutants function-ci-coverage function-ci-bench functio
   pin-order-placed pin-order-bad sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad phase-unit \
   phase-unit-bad sim-assert tail-clutter-bad assert-workload tail-kept-bad tail-busy-bad tail-spacing-bad \
   phase-zero-bit-bad phase-handover-bad phase-start-bad xcheck-words-bad tail-unit tail-unit-bad stream-in-unit \
-  stream-in-size-bad stream-in-drop-bad tile-read-bad stream-out-unit stream-out-reset-bad
+  stream-in-size-bad stream-in-drop-bad tile-read-bad stream-out-unit stream-out-reset-bad clip-order \
+  clip-order-bad
 
 ci: check-tables
 	@for table in rtl/ati_tables_pkg.sv doc/tables.rst; do \
@@ -177,6 +178,7 @@ ci: check-tables
 -include tools/phase_unit.mk
 -include tools/tail_unit.mk
 -include tools/stream_units.mk
+-include tools/clip_order.mk
 
 # release 2.1: the RTL, reference model and top-level bench with the ECO's patches, in a copy under build/, and a
 # design description that points at it; the committed files stay as release 2.0 has them
