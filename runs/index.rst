@@ -401,8 +401,13 @@ Weaknesses found so far
 * The flag's clock comes from a net one level above the leaves of the ``clk`` tree, 244 um away, because no leaf
   with room lies near its cluster. It is clocked about 0.2 ns earlier than the other sticky flags, and the 23 sinks
   below that net arrive 12 to 15 ps later at the slow corner than in 2.0 (r29).
-* The patched bench never takes a clear while a saturated word is in flight through the tail, nor a saturation in
-  the cycle of a clear; those orders rest on the RTL and on the equivalence proof of the ECO netlist, not on a run.
+* The patched top-level bench never takes a clear while a saturated word is in flight through the tail, nor a
+  saturation in the cycle of a clear. Both orders are run only by the unit bench of the tail and the configuration
+  ring (``clip-order``), with the ring clock at three ``clk`` periods and one fixed phase, so the crossing always
+  takes the same three cycles. Sign-off's mutant score counts the locked bench alone, which has neither order, so a
+  clear that drops a saturation of its own cycle (``clip-order-bad``) would pass it; that follows from the bench's
+  cases and was not run. No unit bench holds the tail's ``saturated`` at the exact limits of 16 bits (``tail-unit`` runs the tail
+  of 2.0); there it is compared with the model only on the top-level bench's workload.
 * In release 1.2 the ECO's detailed route moved short pieces of 12 clock leaf nets beside new cells. Holding them as special nets
   in a session of their own was not tried. The mean clock arrival moved by 1 ps at the slow corner and none at the
   fast corner.
