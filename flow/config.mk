@@ -36,7 +36,6 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/keepouts.tcl
 export TILE_CHANNEL = 80
 export LOOK_CHANNEL = 100
-export CHANNEL_DENSITY = 50
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 

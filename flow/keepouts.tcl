@@ -23,29 +23,11 @@ proc macros_of {block pattern} {
   lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $found
 }
 
-# The macro placer soft-blocks the look channel whole, as a narrow passage. The channels get a density cap of our
-# own instead, so that the look bank's capture flops can stand in front of its pins.
-set macro_boxes {}
-foreach inst [macros_of $block *] {
-  set box [$inst getBBox]
-  lappend macro_boxes [list [expr {[$box xMin] - round($halo_x * $dbu)}] [expr {[$box yMin] - round($halo_y * $dbu)}] \
-    [expr {[$box xMax] + round($halo_x * $dbu)}] [expr {[$box yMax] + round($halo_y * $dbu)}]]
-}
-set removed 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$blockage isSoft] && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ni $macro_boxes} {
-    odb::dbBlockage_destroy $blockage
-    incr removed
-  }
-}
-
 # channels and bands
-# The channels take cells at a lower density, and the band in front of every other pin edge and of the stream pins
-# only partly, which leaves room for the wires that leave them.
+# The band in front of the lower tile row, of the upper look bank and of the stream pins takes cells only partly,
+# which leaves room for the wires that leave them.
 set band 20.0
 set band_density 60
-set channel_density $::env(CHANNEL_DENSITY)
 
 set tiles [macros_of $block *u_fore*]
 lappend tiles {*}[macros_of $block *u_aft*]
@@ -54,14 +36,36 @@ set upper_y0 [tcl::mathfunc::max {*}[lmap inst $tiles {edge $inst yMin}]]
 set tile_x0 [expr {[tcl::mathfunc::min {*}[lmap inst $tiles {edge $inst xMin}]] - $halo_x}]
 set tile_x1 [expr {[tcl::mathfunc::max {*}[lmap inst $tiles {edge $inst xMax}]] + $halo_x}]
 set lower_y0 [expr {[tcl::mathfunc::min {*}[lmap inst $tiles {edge $inst yMin}]] - $halo_y}]
-create_blockage -region [list $tile_x0 [expr {$lower_y1 + $halo_y}] $tile_x1 [expr {$upper_y0 - $halo_y}]] \
-  -max_density $channel_density
 create_blockage -region [list $tile_x0 [expr {$lower_y0 - $band}] $tile_x1 $lower_y0] -max_density $band_density
 
+# The upper row's bank wrappers, with the flops that capture the read data, must stand in the tile channel, in
+# front of their pins. Left free, the placer drew them toward the reader below the lower row, and each read then
+# ran round that row. The detailed placer finds no room for a fence under a partial blockage, so the channel has
+# no density cap.
+set fence [odb::dbRegion_create $block tile_channel]
+$fence setRegionType INCLUSIVE
+odb::dbBox_create $fence [expr {round($tile_x0 * $dbu)}] [expr {round(($lower_y1 + $halo_y) * $dbu)}] \
+  [expr {round($tile_x1 * $dbu)}] [expr {round(($upper_y0 - $halo_y) * $dbu)}]
+set group [odb::dbGroup_create $fence tile_channel]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} continue
+  foreach macro $tiles {
+    set wrapper [lindex [split [$macro getName] .] 0]
+    if {[edge $macro yMin] == $upper_y0 && [string match "$wrapper.*" [$inst getName]]} {
+      $group addInst $inst
+      incr fenced
+    }
+  }
+}
+
+# The look channel is closed at its east end, so logic placed there would reach the rest round the upper look bank.
+# It is kept for wires, tie cells and later buffers (the macro placer also soft-blocks it as a narrow passage), and
+# the look bank's capture flops stand at its mouth.
 set looks [macros_of $block *u_look*]
 set look_x0 [expr {[edge [lindex $looks 0] xMin] - $halo_x}]
 create_blockage -region [list $look_x0 [expr {[edge [lindex $looks 0] yMax] + $halo_y}] \
-  $core_x1 [expr {[edge [lindex $looks 1] yMin] - $halo_y}]] -max_density $channel_density
+  $core_x1 [expr {[edge [lindex $looks 1] yMin] - $halo_y}]] -soft
 set look_y1 [expr {[edge [lindex $looks 1] yMax] + $halo_y}]
 create_blockage -region [list $look_x0 $look_y1 $core_x1 [expr {$look_y1 + $band}]] -max_density $band_density
 
@@ -72,4 +76,5 @@ foreach port [get_ports {s_axis_* m_axis_*}] {
 }
 create_blockage -region [list $core_x0 $core_y0 [expr {min($stream_x1 + $band, $look_x0)}] [expr {$core_y0 + $band}]] \
   -max_density $band_density
-puts "Keep-outs: $removed passage blockages of the macro placer taken out, two channels and three bands capped"
+puts "Keep-outs: three bands capped, $fenced cells of the upper tile row fenced into its channel,\
+  the look channel soft-blocked"

@@ -1,11 +1,11 @@
-# Placed timing of one mode at the slow corner
+# Timing of one mode at the slow corner, from placement or global routing (PARASITICS=global_routing)
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB)
 read_sdc $::env(DESIGN_ROOT)/constraints/$::env(MODE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+estimate_parasitics [expr {[info exists ::env(PARASITICS)] ? "-$::env(PARASITICS)" : "-placement"}]
 
 set report [open $::env(REPORT) w]
 puts $report "mode $::env(MODE)"

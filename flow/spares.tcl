@@ -20,8 +20,8 @@ close $file
 set mix [lsort -integer -decreasing -index 1 $mix]
 
 # grid over the core
-# A place on a macro moves to the macro's nearer edge, 20 um clear of it, when that is within half a pitch, and is
-# dropped otherwise.
+# A place on a macro moves to the macro's pin edge, 20 um clear of it, where the cells that a fix would join stand,
+# or else to its other edge, when that is within half a pitch; it is dropped otherwise.
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
@@ -38,7 +38,15 @@ set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     set box [$inst getBBox]
-    lappend macros [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    set pin_y {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        lappend pin_y [[$iterm getBBox] yMin]
+      }
+    }
+    set pins_above [expr {[tcl::mathop::+ {*}$pin_y] / double([llength $pin_y]) > [$box yCenter]}]
+    lappend macros [concat [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+      {expr {$value / double($dbu)}}] $pins_above]
   }
 }
 
@@ -50,15 +58,19 @@ for {set row 0} {$row < $rows} {incr row} {
     set y [expr {$core_y0 + ($row + 0.5) * $pitch_y}]
     set keep 1
     foreach macro $macros {
-      lassign $macro x0 y0 x1 y1
+      lassign $macro x0 y0 x1 y1 pins_above
       if {$x < $x0 - $clear_x || $x > $x1 + $clear_x || $y < $y0 - $clear_y || $y > $y1 + $clear_y} continue
-      set above [expr {$y1 + $clear_y}]
-      set below [expr {$y0 - $clear_y}]
-      set moved [expr {abs($above - $y) < abs($y - $below) ? $above : $below}]
-      if {abs($moved - $y) <= $pitch_y / 2 && $moved > $core_y0 && $moved < $core_y1} {
-        set y $moved
-      } else {
-        set keep 0
+      set sides [list [expr {$y1 + $clear_y}] [expr {$y0 - $clear_y}]]
+      if {!$pins_above} {
+        set sides [lreverse $sides]
+      }
+      set keep 0
+      foreach moved $sides {
+        if {abs($moved - $y) <= $pitch_y / 2 && $moved > $core_y0 && $moved < $core_y1} {
+          set y $moved
+          set keep 1
+          break
+        }
       }
     }
     if {$keep} {
@@ -69,7 +81,7 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
-# sites taken in each row: placed cells, the macros with their halos, and the full placement blockages
+# sites taken in each row: placed cells, the macros with their halos, and the hard placement blockages
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -80,10 +92,10 @@ foreach inst [$block getInsts] {
   lappend keepouts [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
     [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
 }
-# A partial blockage only caps the density of the logic, and a cluster adds little to it, so clusters may stand in
-# the channels and bands.
+# A partial or soft blockage only keeps the logic out of an area or caps its density, and a cluster adds little to
+# it, so clusters may stand in the channels and bands.
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} continue
+  if {[$blockage getMaxDensity] > 0 || [$blockage isSoft]} continue
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }

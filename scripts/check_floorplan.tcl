@@ -18,7 +18,8 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-foreach name {FLOORPLAN_UTILIZATION MACRO_PLACE_HALO SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER STREAM_PIN_ORDER} {
+foreach name {FLOORPLAN_UTILIZATION CORE_ASPECT MACRO_PLACE_HALO TILE_CHANNEL LOOK_CHANNEL CHANNEL_DENSITY SCAN_CHAINS
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER STREAM_PIN_ORDER} {
   if {![dict exists $settings $name]} {
     miss "setting $name is missing"
     dict set settings $name 0
@@ -39,11 +40,12 @@ proc um {value} {
   expr {$value / double($::dbu)}
 }
 
-# outline: 2:1 with the long edge south, and the planned utilization
+# outline: the planned aspect, width over height, within 1%, and the planned utilization
 set width [um [$core dx]]
 set height [um [$core dy]]
-if {abs($width / $height - 2.0) > 0.01} {
-  miss [format "core is %.1f x %.1f um, not 2:1 with the long edge south" $width $height]
+set aspect [dict get $settings CORE_ASPECT]
+if {$aspect <= 0 || abs($width / $height / $aspect - 1.0) > 0.01} {
+  miss [format "core is %.1f x %.1f um, not %s to 1" $width $height $aspect]
 }
 # Utilization is taken on the floorplan's own cells, from the components of its DEF, before placement adds any.
 # Tie cells are left out: the floorplan gives each tied pin its own, and a later repair merges them again. The spare
@@ -69,23 +71,27 @@ if {abs($utilization - $target) > 1.0} {
   miss [format "utilization at the floorplan %.1f%% is not near the planned %s%%" $utilization $target]
 }
 
-# macros: tile banks R0 on the north edge, look banks MX on the south edge, the last flush east, with halos
+# macros: the tile banks R0 in two rows of one tile pair, the upper one on the north core edge and the lower one
+# a channel below it; the look banks MX and flush east, the lower one on the south core edge and the upper one a
+# channel above it; each with its halo
 lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
 set tiles {}
 set looks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
-  set box [$inst getBBox]
   set name [$inst getName]
   if {[string match "u_fore*" $name] || [string match "u_aft*" $name]} {
     lappend tiles $inst
-    if {[$inst getOrient] ne "R0" || [$box yMax] != [$core yMax]} {
-      miss "tile bank $name is not R0 against the north core edge"
+    if {[$inst getOrient] ne "R0"} {
+      miss "tile bank $name is not R0"
     }
   } elseif {[string match "u_look*" $name]} {
     lappend looks $inst
-    if {[$inst getOrient] ne "MX" || [$box yMin] != [$core yMin]} {
-      miss "look bank $name is not MX against the south core edge"
+    if {[$inst getOrient] ne "MX"} {
+      miss "look bank $name is not MX"
+    }
+    if {[[$inst getBBox] xMax] != [$core xMax]} {
+      miss "look bank $name does not end at the east core edge"
     }
   } else {
     miss "macro $name is not a tile or look bank"
@@ -98,41 +104,94 @@ foreach inst [$block getInsts] {
 if {[llength $tiles] != 4 || [llength $looks] != 2} {
   miss "[llength $tiles] tile banks and [llength $looks] look banks in place of 4 and 2"
 }
+proc bottom {inst} {
+  [$inst getBBox] yMin
+}
+proc by_height {a b} {
+  expr {[bottom $a] - [bottom $b]}
+}
+set tiles [lsort -command by_height $tiles]
+set looks [lsort -command by_height $looks]
+set channels {}
+if {[llength $tiles] == 4} {
+  foreach {first second} {u_fore0 u_aft0 u_fore1 u_aft1} row {upper lower} index {2 0} {
+    set pair [lrange $tiles $index [expr {$index + 1}]]
+    if {[lsort [lmap inst $pair {lindex [split [$inst getName] .] 0}]] ne [lsort [list $first $second]]} {
+      miss "the $row tile row does not hold $first and $second"
+    }
+    if {[bottom [lindex $pair 0]] != [bottom [lindex $pair 1]]} {
+      miss "the $row tile row is not level"
+    }
+  }
+  if {[[[lindex $tiles 2] getBBox] yMax] != [$core yMax]} {
+    miss "the upper tile row is not on the north core edge"
+  }
+  set tile_channel [um [expr {[bottom [lindex $tiles 2]] - [[[lindex $tiles 0] getBBox] yMax]}]]
+  if {abs($tile_channel - [dict get $settings TILE_CHANNEL]) > 0.01} {
+    miss [format "the tile channel is %.2f um, not the planned %s um" $tile_channel [dict get $settings TILE_CHANNEL]]
+  }
+  lappend channels {*}[lrange $tiles 2 3]
+}
+if {[llength $looks] == 2} {
+  if {[bottom [lindex $looks 0]] != [$core yMin]} {
+    miss "the lower look bank is not on the south core edge"
+  }
+  set look_channel [um [expr {[bottom [lindex $looks 1]] - [[[lindex $looks 0] getBBox] yMax]}]]
+  if {abs($look_channel - [dict get $settings LOOK_CHANNEL]) > 0.01} {
+    miss [format "the look channel is %.2f um, not the planned %s um" $look_channel [dict get $settings LOOK_CHANNEL]]
+  }
+  lappend channels [lindex $looks 0]
+}
 set look_x0 [um [$core xMax]]
-set look_x1 0
 foreach inst $looks {
   set look_x0 [expr {min($look_x0, [um [[$inst getBBox] xMin]])}]
-  set look_x1 [expr {max($look_x1, [[$inst getBBox] xMax])}]
-}
-if {$look_x1 != [$core xMax]} {
-  miss "the look row does not end at the east core edge"
 }
 
-# keep-outs: partial blockages in front of the tile row, the look row and the stream pins
+# keep-outs: a density cap over each channel and a partial band in front of every other pin edge and of the stream
+# pins; a band may be cut round a spare cluster
 set bands {}
+set holes {}
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
-    lappend bands [$blockage getBBox]
+    lappend bands [list [$blockage getBBox] [$blockage getMaxDensity]]
   }
 }
-proc covered {bands x y} {
-  foreach box $bands {
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend holes [$inst getBBox]
+  }
+}
+proc covered {bands holes x y {density 100}} {
+  foreach band $bands {
+    lassign $band box cap
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] && $cap <= $density} {
+      return 1
+    }
+  }
+  foreach box $holes {
+    if {abs($x - [$box xCenter]) < 25 * $::dbu && abs($y - [$box yCenter]) < 25 * $::dbu} {
       return 1
     }
   }
   return 0
 }
 foreach inst [concat $tiles $looks] {
-  set middle [[$inst getBBox] xCenter]
-  set edge [expr {[$inst getOrient] eq "R0" ? [[$inst getBBox] yMin] - round(($halo_y + 1) * $dbu)
-                                             : [[$inst getBBox] yMax] + round(($halo_y + 1) * $dbu)}]
-  if {![covered $bands $middle $edge]} {
-    miss "no keep-out band in front of the pins of [$inst getName]"
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] eq "R0" ? [$box yMin] - round(($halo_y + 1) * $dbu)
+                                             : [$box yMax] + round(($halo_y + 1) * $dbu)}]
+  set density 100
+  if {[lsearch -exact $channels $inst] >= 0} {
+    set density [dict get $settings CHANNEL_DENSITY]
+  }
+  foreach share {0.25 0.5 0.75} {
+    if {![covered $bands $holes [expr {[$box xMin] + round($share * [$box dx])}] $edge $density]} {
+      miss "no keep-out in front of the pins of [$inst getName]"
+      break
+    }
   }
 }
 
-# pins: streams on the south edge in the pin order, clear of the look row; the rest on the west edge
+# pins: streams on the south edge in the pin order, clear of the look stack; the rest on the west edge
 set order {}
 set file [open [dict get $settings STREAM_PIN_ORDER]]
 foreach line [split [read $file] "\n"] {
@@ -154,14 +213,14 @@ foreach name $order {
     miss "stream pin $name is not on the south edge"
   }
   if {[um [$box xMax]] > $look_x0 - $halo_x} {
-    miss [format "stream pin %s at %.2f um lies in front of the look row, which starts at %.2f um" \
+    miss [format "stream pin %s at %.2f um lies in front of the look stack, which starts at %.2f um" \
       $name [um [$box xCenter]] $look_x0]
   }
   if {$previous ne "" && [$box xCenter] <= $previous} {
     miss "stream pin $name is out of the pin order"
   }
   set previous [$box xCenter]
-  if {![covered $bands [$box xCenter] [expr {[$core yMin] + $dbu}]]} {
+  if {![covered $bands $holes [$box xCenter] [expr {[$core yMin] + $dbu}]]} {
     miss "no keep-out band in front of stream pin $name"
   }
 }

@@ -1,5 +1,5 @@
 # A placed layout that breaks the floorplan targets: a look bank turned to R0, the last stream pin moved in front of
-# the look row, the third scan chain cut at its first flop and the first spare flop put at the head of the first
+# the look stack, the third scan chain cut at its first flop and the first spare flop put at the head of the first
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
