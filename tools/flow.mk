@@ -57,7 +57,7 @@ SYNTH_INPUTS = tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(RTL_FILES)
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/tracks.tcl flow/layers.tcl flow/scan_swap.tcl \
   flow/pins.tcl flow/dma_pin_order.txt flow/macros.tcl flow/keepouts.tcl flow/rows.tcl flow/pdn.tcl flow/spares.tcl flow/spare_mix.txt \
   flow/write_def.tcl constraints/flow.sdc
-PLACE_INPUTS = flow/scan_stitch.tcl flow/check_placed.tcl constraints/func.sdc constraints/shift.sdc
+PLACE_INPUTS = flow/scan_stitch.tcl flow/unfence.tcl flow/check_placed.tcl constraints/func.sdc constraints/shift.sdc
 DETAIL_PLACE_INPUTS = flow/write_def.tcl
 CTS_INPUTS = flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl flow/input_diodes.tcl constraints/flow.sdc
 GLOBAL_ROUTE_INPUTS = flow/routing.mk flow/layers.tcl
@@ -76,7 +76,7 @@ ECO_HASH := $(call input_hash,$(ECO_INPUTS),$(ROUTE_HASH))
 FINAL_HASH := $(call input_hash,$(FINAL_INPUTS),$(ECO_HASH))
 VIEWS_HASH := $(call input_hash,$(VIEWS_INPUTS),$(FINAL_HASH))
 
-.PHONY: synth floorplan place placed-checks-bad placed-timing placed-image check-floorplan check-floorplan-bad eqcheck \
+.PHONY: synth floorplan place placed-checks-bad placed-timing placed-image congestion-image check-floorplan check-floorplan-bad eqcheck \
   flow-ci detail-place cts global-route route eco final views layout-image hold-scaling
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
@@ -150,6 +150,15 @@ placed-timing: place
 placed-image: place
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_RESULTS)/3_3_place_gp.def IMAGE=$(FLOW_REPORTS)/3_3_place_gp.png \
 	  LEFS="$(FLOW_LEFS)" $(LAYOUT_VIEWER) -exit flow/save_image.tcl
+
+# congestion map of the placed layout, from a global route in the layout viewer
+congestion-image: place
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_RESULTS)/3_3_place_gp.def IMAGE=$(FLOW_REPORTS)/3_3_congestion.png \
+	  IMAGE_WIDTH=1000 DESIGN_ROOT=$(CURDIR) MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) LEFS="$(FLOW_LEFS)" \
+	  $(LAYOUT_VIEWER) -gui -exit flow/save_congestion.tcl > $(FLOW_LOGS)/3_3_congestion_image.log 2>&1 \
+	  || { tail -5 $(FLOW_LOGS)/3_3_congestion_image.log; exit 1; }
+	test -s $(FLOW_REPORTS)/3_3_congestion.png
 
 # floorplan and scan targets on the placed design, and once on a layout that must fail them
 check-floorplan: place
