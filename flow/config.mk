@@ -49,6 +49,7 @@ export SPARE_ROWS = 8
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/unfence.tcl
 export SCAN_CHAINS = 8
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
