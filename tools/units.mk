@@ -1,19 +1,20 @@
-# Cells by unit for the design plan's Size section: synthesis with every module kept (gatesyn), then the table
+# Cells by unit for the design plan's Size section: synthesis of the patched RTL with every module kept (gatesyn), then
+# the table
 
 UNITS_DIR := $(CURDIR)/build/units
 UNITS_THREADS ?= 4
 UNITS_TABLE := $(UNITS_DIR)/unit_sizes.rst
 
-# last commit of the RTL, marked when the working tree differs from it
-UNITS_RTL_COMMIT = $(shell git log -1 --format=%h -- $(RTL_FILES))$(shell git diff --quiet HEAD -- $(RTL_FILES) \
-  || echo -modified)
+# last commit of the RTL or its patch, marked when the working tree differs from it
+UNITS_RTL_COMMIT = $(shell git log -1 --format=%h -- $(RTL_FILES) eco/rtl.patch)$(shell git diff --quiet HEAD -- \
+  $(RTL_FILES) eco/rtl.patch || echo -modified)
 
 .PHONY: unit-sizes check-unit-sizes check-unit-sizes-bad
 
 unit-sizes: synth
 	rm -rf $(UNITS_DIR)
 	mkdir -p $(UNITS_DIR)
-	SYNTH_DIR=$(UNITS_DIR) SYNTH_TOP=$(FLOW_TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_DIR=$(UNITS_DIR) SYNTH_TOP=$(FLOW_TOP) SYNTH_FILES="$(SYNTH_SOURCES)" SYNTH_SDC=constraints/func.sdc \
 	  SYNTH_THREADS=$(UNITS_THREADS) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) SRAM_DIR=$(FLOW_SRAM_DIR) \
 	  gatesyn tools/unit_sizes.tcl > $(UNITS_DIR)/synth.log 2>&1 || (tail -20 $(UNITS_DIR)/synth.log; false)
 	grep -E "FLOW-040" $(UNITS_DIR)/synth.log
