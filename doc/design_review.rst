@@ -623,3 +623,98 @@ correct, and raised the findings below.
      - low
      - They are written from the release run of the ECO.
      - ``make signoff``, the hand-off folder
+
+Review of the square derivative of release 3.0
+----------------------------------------------
+
+A reader who had no part in it read the plan's section Square derivative of release 3.0 in its first form (commit
+e139edf), with the specification, the interface and the job of release 3.0, and checked its figures against the flow
+scripts and the banks' LEF and Liberty views, with a model of the spare grid but no layout run. It found the die
+arithmetic, the macro places, the pin window, the grid settings and the scan counts correct, and raised the findings
+below. The trials of r32 then ran each case on a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The spare script moved the grid row on ``u_look0`` south into the look channel, so the cells in front of
+       ``u_look0``'s pins lay up to about 204 um from any cluster, against the rule of 200 um.
+     - high
+     - A grid point on a macro now moves to the macro's pin edge first. The farthest standard cell lies 182.4 um from
+       a full cluster in the trials of r32.
+     - ``spare-check`` on every final layout, and its failing case in ``spare-check-bad``
+   * - Q2
+     - The paths into ``u_look1``'s pins, about 390 um down a channel closed at one end, and into the upper tile row
+       grow by up to 900 um, and the read enable comes from the pixel stream without a register; no slack was
+       budgeted for them.
+     - medium
+     - Measured at global route (r32): the inputs of ``u_look1`` kept +1.98 ns, of ``u_aft0`` +1.16 ns and of
+       ``u_fore0`` +3.70 ns, and every bank's capture at least +0.90 ns, so no registered request was needed. The
+       router's antenna check found no violation on these nets.
+     - r32; sign-off's ``slack`` and ``antenna`` in the record and release runs
+   * - Q3
+     - Rows by tile were not weighed against rows by channel, which would keep every aft read, whose address the
+       accumulator carry advances, on the near side of the lower row.
+     - medium
+     - The plan weighs both. The paths into the upper aft bank kept +1.16 ns against +1.33 ns into the lower one, and
+       the carry loop is not among the worst paths, so the rows stay by tile.
+     - r32 (global route of trial E)
+   * - Q4
+     - A 50% cap over the channels lies barely below the placer's target, so unrelated logic could fill them.
+     - medium
+     - It did: the look channel took the tail's phase engine (-0.61 ns placed). The look channel is now soft-blocked,
+       and the tile channel holds the upper row's wrappers by a fence during global placement, with 14 other cells
+       in it at global route.
+     - r32; the floorplan check holds the soft blockage and the wrappers' places, with a failing case in
+       ``check-floorplan-bad``
+   * - Q5
+     - The nets at the channels' mouths were counted low and evenly, and the corners of the macros where they turn
+       were not assessed.
+     - medium
+     - The plan counts 84 nets per bank and about 120 at the tile channel's west mouth. The congestion map of the
+       placed layout and the global route's overflow (5 gcell edges over the adjusted capacity, all with free tracks)
+       were read at the mouths and corners.
+     - r32, congestion maps of the first and the chosen placement
+   * - Q6
+     - The plan did not say how the tree keeps each bank ahead of its capture flops inside the channels, nor how the
+       banks' 0.34 to 0.36 ns of hold at the fast corner is met there.
+     - low
+     - With the fence kept, the upper row's capture flops were clocked 0.86 ns late (sign-off's skew 1.00 ns). The
+       fence now ends after global placement; skew 0.24 ns, worst hold +0.063 ns.
+     - r32 (trials F and G); sign-off's ``clocks`` and ``slack``
+   * - Q7
+     - The clutter start was said to take three CORDIC steps, and the wire length was expected unchanged.
+     - low
+     - Corrected: two adder levels and the enable of the engine's clock gate; the wire length is expected about 7%
+       longer, and the runs record sets the result beside 2.0's.
+     - runs record of the release
+   * - Q8
+     - Scan was said to cover the flag in capture, but the flag's crossing into its synchronizer is untimed, so a
+       capture that pulses both clocks leaves the first stage unknown.
+     - low
+     - The plan, the integration notes and the runs index list the crossing among what scan leaves untested.
+     - ``scan-shift`` (shift only); the weakness list
+   * - Q9
+     - The TopMetal1 straps were called shorter; they are 42% longer, and the drop holds only with sources along them.
+     - low
+     - Corrected, with the source model named; the integration notes tell the chip to cross the stripes with its own
+       straps.
+     - sign-off's ``ir`` in every run
+   * - Q10
+     - The plan scoped the specification's 2:1 outline away instead of listing it as unmet.
+     - low
+     - The plan and the README say that 3.0 does not meet the specification's 2:1 outline, by the job's intent.
+     - README, table of targets
+   * - Q11
+     - Synthesis figures and the macro placer's behaviour named no run, the die area was off by 2 um2, the pin window
+       was said to end one halo short, and the 201 cells fewer than 2.0 had no reason.
+     - low
+     - Corrected, with r32 named; the plan's table of cells by unit is that of 3.0, with the reason of the
+       difference.
+     - ``check-unit-sizes`` and its failing case

@@ -18,8 +18,8 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-foreach name {FLOORPLAN_UTILIZATION CORE_ASPECT MACRO_PLACE_HALO TILE_CHANNEL LOOK_CHANNEL CHANNEL_DENSITY SCAN_CHAINS
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER STREAM_PIN_ORDER} {
+foreach name {FLOORPLAN_UTILIZATION CORE_ASPECT MACRO_PLACE_HALO TILE_CHANNEL LOOK_CHANNEL SCAN_CHAINS MIN_ROUTING_LAYER
+  MAX_ROUTING_LAYER STREAM_PIN_ORDER} {
   if {![dict exists $settings $name]} {
     miss "setting $name is missing"
     dict set settings $name 0
@@ -147,13 +147,16 @@ foreach inst $looks {
   set look_x0 [expr {min($look_x0, [um [[$inst getBBox] xMin]])}]
 }
 
-# keep-outs: a density cap over each channel and a partial band in front of every other pin edge and of the stream
-# pins; a band may be cut round a spare cluster
+# keep-outs: the look channel soft-blocked, the upper tile row's wrappers inside the tile channel, and a partial
+# band in front of every other pin edge and of the stream pins; a band may be cut round a spare cluster
 set bands {}
+set soft {}
 set holes {}
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
-    lappend bands [list [$blockage getBBox] [$blockage getMaxDensity]]
+    lappend bands [$blockage getBBox]
+  } elseif {[$blockage isSoft]} {
+    lappend soft [$blockage getBBox]
   }
 }
 foreach inst [$block getInsts] {
@@ -161,10 +164,9 @@ foreach inst [$block getInsts] {
     lappend holes [$inst getBBox]
   }
 }
-proc covered {bands holes x y {density 100}} {
-  foreach band $bands {
-    lassign $band box cap
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] && $cap <= $density} {
+proc covered {boxes holes x y} {
+  foreach box $boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
       return 1
     }
   }
@@ -176,18 +178,41 @@ proc covered {bands holes x y {density 100}} {
   return 0
 }
 foreach inst [concat $tiles $looks] {
+  if {[lsearch -exact $channels $inst] >= 0} continue
   set box [$inst getBBox]
   set edge [expr {[$inst getOrient] eq "R0" ? [$box yMin] - round(($halo_y + 1) * $dbu)
                                              : [$box yMax] + round(($halo_y + 1) * $dbu)}]
-  set density 100
-  if {[lsearch -exact $channels $inst] >= 0} {
-    set density [dict get $settings CHANNEL_DENSITY]
-  }
   foreach share {0.25 0.5 0.75} {
-    if {![covered $bands $holes [expr {[$box xMin] + round($share * [$box dx])}] $edge $density]} {
-      miss "no keep-out in front of the pins of [$inst getName]"
+    if {![covered $bands $holes [expr {[$box xMin] + round($share * [$box dx])}] $edge]} {
+      miss "no keep-out band in front of the pins of [$inst getName]"
       break
     }
+  }
+}
+if {[llength $looks] == 2} {
+  set box [[lindex $looks 0] getBBox]
+  foreach share {0.1 0.5 0.9} {
+    if {![covered $soft {} [expr {[$box xMin] + round($share * [$box dx])}] [expr {[$box yMax] + round(40 * $dbu)}]]} {
+      miss "the look channel is not soft-blocked"
+      break
+    }
+  }
+}
+if {[llength $tiles] == 4} {
+  set low [[[lindex $tiles 0] getBBox] yMax]
+  set high [[[lindex $tiles 2] getBBox] yMin]
+  set outside 0
+  foreach inst [$block getInsts] {
+    set wrapper [lindex [split [$inst getName] .] 0]
+    if {$wrapper ni [lmap macro [lrange $tiles 2 3] {lindex [split [$macro getName] .] 0}]
+        || [[$inst getMaster] getType] eq "BLOCK"} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < $low || [$box yMax] > $high} {
+      incr outside
+    }
+  }
+  if {$outside} {
+    miss "$outside cells of the upper tile row's wrappers stand outside the tile channel"
   }
 }
 

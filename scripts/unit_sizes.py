@@ -188,7 +188,7 @@ def table(args):
         return "  ".join(cells).rstrip()
 
     out = [FIRST_LINE, "",
-           f"Cells by unit, written by scripts/unit_sizes.py from synthesis of the RTL at commit {args.rtl_commit}",
+           f"Cells by unit, written by scripts/unit_sizes.py from synthesis of the patched RTL at commit {args.rtl_commit}",
            "with every module kept:", ""]
     out += [rule] + ["  ".join(value.ljust(width) for value, width in zip(header, widths)).rstrip()
                      for header in headers] + [rule]

@@ -163,6 +163,14 @@ patch = "tests/cases/cfg_window_late.patch"
 build = "make eco-sources"
 fails = "bench:run/test=updates,then=cfg_window"
 
+# order of the clipped flag against a clear, in its unit bench on the patched copy: a clear that drops a saturation
+# taken in its own cycle
+[[fault]]
+name = "clip_clear_wins"
+build = "make eco-sources && patch -s -p1 -d build/eco/src < tests/cases/clip_clear_wins.patch"
+command = "make clip-order CLIP_ORDER_THREADS=1"
+says = "expected 1 after a saturation in the cycle of a clear"
+
 # phase engine unit test
 [[fault]]
 patch = "tests/cases/phase_zero_vector.patch"

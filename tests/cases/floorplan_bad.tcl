@@ -1,5 +1,6 @@
 # A placed layout that breaks the floorplan targets: a look bank turned to R0, the last stream pin moved in front of
-# the look stack, the third scan chain cut at its first flop and the first spare flop put at the head of the first
+# the look stack, a cell of the upper tile row's wrapper moved out of the tile channel, the third scan chain cut at
+# its first flop and the first spare flop put at the head of the first
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,6 +15,10 @@ foreach inst [$block getInsts] {
 }
 place_pin -pin_name {m_axis_tdata[63]} -layer Metal2 -location [list [expr {$look_x0 + 40.0}] 0.0] \
   -force_to_die_boundary
+
+set moved [$block findInst {u_fore0.read_pending$_DFF_PP0_}]
+lassign [$moved getLocation] x y
+$moved setLocation $x [expr {$y - round(400 * $dbu)}]
 
 set cut 0
 foreach iterm [[[$block findBTerm {scan_in[2]}] getNet] getITerms] {
