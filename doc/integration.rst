@@ -12,7 +12,9 @@ statistics of the previous strip. Their BIST pins are tied off inside the block,
 function, the packet format and the ring's bit map are in ATI velocity engine: design plan and ATI velocity engine:
 interface.
 
-Release 2.1 is a metal-only ECO on the layout of release 2.0 that adds status bit 55, ``clipped`` (section What
+Release 3.0 is the block for a square slot: the function of release 2.1 laid out afresh in a square outline
+(section What changed for the chip in release 3.0). Sections that give 2.x figures say so. Release 2.1 is a
+metal-only ECO on the layout of release 2.0 that adds status bit 55, ``clipped`` (section What
 changed for the chip in release 2.1). Its figures come from its record run r30 and its release run r31, which built
 the same layout, and the hand-off folder comes from r31. Release 2.0 is the block's 130 MHz speed grade. It has the
 function, the testbench and the reference model of release 1.2 on a new layout. Each figure below names the run that produced it. The figures of release 2.0 come from run r26,
@@ -20,6 +22,54 @@ the first full pass of ``make signoff`` from a clean checkout (layout, sign-off,
 run). The record run r27 and the release run r28 rebuilt the same layout, with DEFs equal to r26's byte for byte,
 and gave SIGNOFF PASS with the same figures, and the hand-off folder comes from r28. Those of release 1.2 come from
 its record run r22.
+
+What changed for the chip in release 3.0
+----------------------------------------
+
+Release 3.0 is a new hard macro for a square slot, with the function of release 2.1 (status bit 55, ``clipped``,
+included), synthesized and laid out afresh at 7.69 ns. The ports, the word format, the ring's bit map, every port
+budget, the modes and the pin sides and order are those of 2.1. A chip that integrates 3.0 needs a new floorplan
+for the block, new pin routing on the west edge and every new view. Its figures come from the record run r33 and the
+release run, and the hand-off folder comes from the release run.
+
+* **Outline.** The block is 1482.24 x 1481.76 um (2.196 mm2), square within 0.04%, in place of 2.1's 2087.04 x
+  1050.84 um. The core is 1466.88 x 1466.64 um, set in by 7.68 um east and west and 7.56 um south and north, as
+  before. The die area of 2.1 was 2.193 mm2.
+* **Pins.** The stream pins keep their coordinates: the south edge from x = 10.08 to 331.68 um in the DMA's order,
+  2.4 um apart on Metal2, so the DMA abuts the block's south-west corner as before. The 26 west pins stay centred on
+  the west edge, 4.2 um apart on Metal3, and now run from y = 688.38 um (``scan_in[0]``) to 793.38 um
+  (``scan_out[7]``). The generated pin table gives every pin's centre.
+* **Supply pins.** 19 ``VDD`` and 20 ``VSS`` stripes on TopMetal1, 2.2 um wide and 75.6 um apart per net, run over
+  the full core height (y = 7.34 to 1474.42 um, some ``VSS`` stripes 0.41 um more at either end). The westernmost is a
+  ``VSS`` stripe at x = 20.18 um, the first ``VDD`` stripe lies at x = 57.98 um and the easternmost is a ``VSS`` stripe
+  at x = 1456.58 um. The stripes are 42% longer than 2.1's, and the block's drop figure assumes that the chip feeds
+  them along their length, so the chip's TopMetal2 straps must cross them over the whole block (section Supply pins).
+* **Macros.** The six banks stand in two rows each. The chip sees them only through the abstract, which obstructs
+  Metal1 to TopMetal1 over the whole outline as before, but their places decide where the block's heat and the SRAMs'
+  supply current sit:
+
+  =============  ======  ==============================  ============================================
+  bank           orient  lower left corner (um, die)     place
+  =============  ======  ==============================  ============================================
+  ``u_fore0``    R0      319.48, 1282.86                 north core edge, west
+  ``u_aft0``     R0      746.12, 1282.86                 north core edge, east
+  ``u_fore1``    R0      319.48, 1011.52                 80 um below ``u_fore0``
+  ``u_aft1``     R0      746.12, 1011.52                 80 um below ``u_aft0``
+  ``u_look1``    MX      690.08, 7.56                    south core edge, flush east
+  ``u_look0``    MX      690.08, 226.34                  100 um above ``u_look1``, flush east
+  =============  ======  ==============================  ============================================
+
+* **Scan.** The flag's register and its two-flop synchronizer are now on the chains, which hold 794 flops on chains
+  0 to 2 and 4 to 6, 795 on chain 3 (all ``clk``) and 132 on chain 7 (``ring_clk``), 5,691 in all. Scan loads and
+  reads the flag and its synchronizer, so the test program no longer holds ``ring_shift`` high in the ring chain's
+  capture cycles. The flag's path into the synchronizer crosses from ``clk`` to ``ring_clk`` untimed, so a capture
+  that pulses both clocks leaves the first stage unknown and the pattern generator must mask it.
+* **Clock and timing.** The clock tree is new: the mean ``clk`` arrival is 1.847 ns at the slow corner and 0.783 ns
+  at the fast one, against 1.750 and 0.739 ns in 2.1, and every port budget counts from it as before. The worst
+  setup slack is +0.410 ns and the worst hold slack +0.063 ns; every input keeps at least +0.0950 ns of hold in the
+  setting of the timing views.
+* **Power.** Full-load standard-cell power is 32.89 mW against 31.07 mW in 2.1, mostly from the longer wires (2.32 m
+  routed against 1.99 m). Quarter load takes 27.3% and idle 4.0% of it.
 
 What changed for the chip in release 2.1
 ----------------------------------------

@@ -319,6 +319,16 @@ is r03, and now says so.
      - 0
      - 710,412
      - r31_release_2_1.rst
+   * - r32
+     - e139edf to c0f77ad
+     - square derivative of 3.0: seven trials, the last two to GDS
+     - +0.410 (sign-off, trial 7)
+     - 0
+     - +0.063 (sign-off, trial 7)
+     - 5 gcell edges over the adjusted capacity (global route)
+     - 0 (router)
+     - 717,450 (trial 6)
+     - r32_square_trials.rst
 
 Weaknesses found so far
 -----------------------

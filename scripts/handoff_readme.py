@@ -140,10 +140,11 @@ def main():
              f"(7.69 ns) and ring_clk at 25 MHz (40 ns). This folder holds its views for the chip. Every file comes "
              f"from run {args.run} at commit {args.commit}."),
         "",
-        para("Release 2.1 is a metal-only ECO on the layout of release 2.0, the 130 MHz speed grade. It adds status "
-             "bit 55, clipped, from spare cells. The outline, the pins, their order, the LEF abstract's pins and the "
-             "base layers are those of release 2.0; the masks Metal1 to Metal5 and Via1 to Via4 change (ATI velocity "
-             "engine: integration notes, section What changed for the chip in release 2.1)."),
+        para("Release 3.0 is the block for a square slot, 1482.24 x 1481.76 um, with the function of release 2.1 "
+             "(status bit 55, clipped, included), synthesized and laid out afresh at 7.69 ns. The stream pins keep "
+             "their places on the south edge, and the west pins, the supply stripes, the clock tree and the scan "
+             "chains are new (ATI velocity engine: integration notes, section What changed for the chip in release "
+             "3.0)."),
         "",
         "Files",
         "-----",
