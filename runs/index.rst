@@ -329,13 +329,35 @@ is r03, and now says so.
      - 0 (router)
      - 717,450 (trial 6)
      - r32_square_trials.rst
+   * - r33
+     - 6c55840
+     - record run of 3.0, SIGNOFF PASS, own checks passed
+     - +0.410 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - 0
+     - 712,025
+     - r33_record_3_0.rst
 
 Weaknesses found so far
 -----------------------
 
-* Release 2.0 synthesizes to 34,005 standard cells (sign-off's ``synth_cells``), 10% above the planned 31,000.
-  Releases 1.1 and 1.2 had 33,833 and release 1.0 46,082 (r01, r13); the table of cells by unit in ATI velocity
-  engine: design plan, section Size, says what changed and which rows were read without a change.
+* Release 3.0 synthesizes to 33,804 standard cells (sign-off's ``synth_cells``, r33) and release 2.0 to 34,005, 9%
+  and 10% above the planned 31,000. Releases 1.1 and 1.2 had 33,833 and release 1.0 46,082 (r01, r13); the table of
+  cells by unit in ATI velocity engine: design plan, section Synthesized size, is that of 3.0.
+* Release 3.0 does not meet the specification's 2:1 outline with its long edge south, because its job asks for a
+  square. Its routed wire is 2.26 m against 1.99 m for 2.0 (r33, r28), 14% more, and full-load standard-cell power
+  rises with it. The macros stand in two rows each, and the logic wraps round the tile block and the look stack;
+  nets on registers' outputs, on the ports and in the logic grew most, and nets on the banks' pins shrank (r32).
+* The upper tile row's capture flops stand in the tile channel only because a fence held them there through global
+  placement (r32); the floorplan check holds them there on the placed layout, but nothing but the legalizer's small
+  moves keeps them there afterwards. The look channel holds the tie cells and wires of ``u_look1`` and, through the
+  legalizer, most of its wrapper; its capture flops that stand at the mouth keep over 1.2 ns of slack.
+* In 3.0 the flag's register and its synchronizer are on the scan chains, but the flag's path into the first stage
+  crosses from ``clk`` to ``ring_clk`` untimed. A capture that pulses both clocks leaves the first stage unknown, so
+  the pattern generator must mask it, and scan tests that crossing in shift only. The chains are ordered in bands of
+  ten rows, so in the bands level with the tile rows each chain jumps about 850 um over the banks.
 * The slow and fast SPEFs are the nominal extraction with its capacitance scaled by 1.12 and 0.88, as sign-off's are,
   because the kit has no corner rules for the extractor. The corner figures of the flow, of sign-off and of the
   hand-off views rest on that scaling. The flow now extracts and times the final layout as sign-off does, and its
@@ -400,7 +422,7 @@ Weaknesses found so far
   to 0.03 ns. The fast view's largest hold figure for a pin lies at the table's
   slowest clock transition (2.4 ns), about 0.26 ns above its figure at the ports' zero transition, so a reader of the
   view must take the row for the chip's clock transition (the generated table Hold of the stream inputs).
-* Release 2.1 uses ten spare cells of clusters 22, 23, 33 and 34 for its clipped flag (r29). Its three spare flops
+* Release 2.1 (not 3.0) uses ten spare cells of clusters 22, 23, 33 and 34 for its clipped flag (r29). Its three spare flops
   stay out of the scan chains, so that the chains of 2.0 stay as they are: scan can neither set nor read the flag,
   its five gates or its synchronizer, no fault simulation of them was run, and the test program must hold
   ``ring_shift`` high in the ring chain's capture cycles, or the synchronizer's unknown output reaches the
@@ -408,15 +430,16 @@ Weaknesses found so far
   beyond the flow's reach rule of 200 um, which the spare check now reports instead of judging on the ECO layout.
   The 54 untouched spare flops sit behind no clock gate and never switch; the flag's flop and its synchronizer run
   on free clocks.
-* The flag's clock comes from a net one level above the leaves of the ``clk`` tree, 244 um away, because no leaf
+* In release 2.1 the flag's clock comes from a net one level above the leaves of the ``clk`` tree, 244 um away, because no leaf
   with room lies near its cluster. It is clocked about 0.2 ns earlier than the other sticky flags, and the 23 sinks
   below that net arrive 12 to 15 ps later at the slow corner than in 2.0 (r29).
 * The patched top-level bench never takes a clear while a saturated word is in flight through the tail, nor a
   saturation in the cycle of a clear. Both orders are run only by the unit bench of the tail and the configuration
   ring (``clip-order``), with the ring clock at three ``clk`` periods and one fixed phase, so the crossing always
   takes the same three cycles. Sign-off's mutant score counts the locked bench alone, which has neither order, so a
-  clear that drops a saturation of its own cycle (``clip-order-bad``) would pass it; that follows from the bench's
-  cases and was not run. No unit bench holds the tail's ``saturated`` at the exact limits of 16 bits (``tail-unit`` runs the tail
+  clear that drops a saturation of its own cycle would pass it; that follows from the bench's cases and was not run.
+  The fault entry ``clip_clear_wins`` of 3.0's configuration plants that change and sees ``clip-order`` fail on it
+  (r33). No unit bench holds the tail's ``saturated`` at the exact limits of 16 bits (``tail-unit`` runs the tail
   of 2.0); there it is compared with the model only on the top-level bench's workload.
 * In release 1.2 the ECO's detailed route moved short pieces of 12 clock leaf nets beside new cells. Holding them as special nets
   in a session of their own was not tried. The mean clock arrival moved by 1 ps at the slow corner and none at the
@@ -531,3 +554,38 @@ and no formal proof was run.
        ``px_strip_first`` still shows that pixel's tags, and the previous strip's totals do not change from well
        before that pixel until the new strip's first look cell finishes, some 50 cycles later. So they load the
        same values again. Probe: 6 extra loads in the bench list, the totals read 885 times, never apart
+
+Sign-off's mutant run on release 3.0
+------------------------------------
+
+The record run r33 drew its mutants from the patched RTL that 3.0 lays out, with the seeds of the configuration.
+Every mutant that the score counts was caught, 30 of 30 in the whole design and 20 of 20 in the control logic, so
+there is no survivor to kill or argue. Three mutants lie outside the score:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 30 10 40
+
+   * - number
+     - place
+     - mutation
+     - verdict
+     - what covers it
+   * - 25
+     - stream_out.sv:68
+     - ``m_axis_tvalid`` stuck at 1 in the FIFO's pop branch
+     - equivalent, proved by sign-off
+     - sign-off's own proof
+   * - 102
+     - tile_reader.sv:184
+     - ``seq_bubble`` without reset
+     - equivalent, proved by sign-off
+     - sign-off's own proof; the same change is one of the six survivors of 2.0 above
+   * - 12
+     - tile_bank.sv:50
+     - ``u_aft0.read_pending`` stuck at 1
+     - set aside by sign-off's rule, without proof
+     - The capture gate of ``u_aft0`` then opens in every cycle, and ``read_data`` takes the macro's output in every
+       cycle instead of only after a read. The reader takes ``read_data`` only in the cycle after its read, when
+       both designs hold the word just read, so only the capture flops' power changes. No test of the project
+       fails on it, and no proof was run; it rests on this argument

@@ -67,6 +67,30 @@ ati_engine_130_eco,stdcell_power_mw,37.0809
 ati_engine_130_eco,synth_cells,33804
 ati_engine_130_eco,timed_endpoints,30246
 ati_engine_130_eco,wire_length_um,1.98947e+06
+ati_engine_130_square,aspect,1.00032
+ati_engine_130_square,bench_cfg_window_first_new_offset,3
+ati_engine_130_square,bench_cfg_window_last_old_offset,2
+ati_engine_130_square,bench_cfg_window_strips,34
+ati_engine_130_square,bench_cycles,8768
+ati_engine_130_square,bench_drift_pairs_per_kcycle,998
+ati_engine_130_square,bench_latency_cycles,27
+ati_engine_130_square,bench_pairs_per_kcycle,998
+ati_engine_130_square,bench_window_end_ns,58809
+ati_engine_130_square,bench_window_start_ns,11470
+ati_engine_130_square,cell_area_um2,712025
+ati_engine_130_square,core_area_um2,2.15138e+06
+ati_engine_130_square,die_area_um2,2.19632e+06
+ati_engine_130_square,excepted_endpoints,24312
+ati_engine_130_square,exceptions,19
+ati_engine_130_square,hold_slack_ns,0.062721
+ati_engine_130_square,max_delays_ns,47.69
+ati_engine_130_square,period_ns,7.69
+ati_engine_130_square,power_mw,56.159
+ati_engine_130_square,setup_slack_ns,0.409723
+ati_engine_130_square,stdcell_power_mw,38.9016
+ati_engine_130_square,synth_cells,33804
+ati_engine_130_square,timed_endpoints,30255
+ati_engine_130_square,wire_length_um,2.26196e+06
 ati_engine_eco,bench_cfg_window_first_new_offset,3
 ati_engine_eco,bench_cfg_window_last_old_offset,2
 ati_engine_eco,bench_cfg_window_strips,34
