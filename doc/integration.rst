@@ -13,7 +13,8 @@ function, the packet format and the ring's bit map are in ATI velocity engine: d
 interface.
 
 Release 3.0 is the block for a square slot: the function of release 2.1 laid out afresh in a square outline
-(section What changed for the chip in release 3.0). Sections that give 2.x figures say so. Release 2.1 is a
+(section What changed for the chip in release 3.0). The general sections give its figures from its record run r33,
+and a figure of an older release names its release and run. Release 2.1 is a
 metal-only ECO on the layout of release 2.0 that adds status bit 55, ``clipped`` (section What
 changed for the chip in release 2.1). Its figures come from its record run r30 and its release run r31, which built
 the same layout, and the hand-off folder comes from r31. Release 2.0 is the block's 130 MHz speed grade. It has the
@@ -68,7 +69,7 @@ release run, and the hand-off folder comes from the release run.
   at the fast one, against 1.750 and 0.739 ns in 2.1, and every port budget counts from it as before. The worst
   setup slack is +0.410 ns and the worst hold slack +0.063 ns; every input keeps at least +0.0950 ns of hold in the
   setting of the timing views.
-* **Power.** Full-load standard-cell power is 32.89 mW against 31.07 mW in 2.1, mostly from the longer wires (2.32 m
+* **Power.** Full-load standard-cell power is 32.89 mW against 31.07 mW in 2.1, mostly from the longer wires (2.26 m
   routed against 1.99 m). Quarter load takes 27.3% and idle 4.0% of it.
 
 What changed for the chip in release 2.1
@@ -135,10 +136,12 @@ reset behaviour and the start-up order are those of release 1.2.
 Outline and pins
 ----------------
 
-The block is 2087.04 x 1050.84 um (2.193 mm2), a 2:1 rectangle with its long edge south. The core is 2071.68 x
-1035.72 um. It is set in from the die edge by 7.68 um on the east and west and by 7.56 um on the south and north,
-which is the margin of 7.5 um rounded up to the site width and the row height. The four tile banks stand in a row
-along the north core edge, and the two look banks at the east end of the south core edge.
+The block is 1482.24 x 1481.76 um (2.196 mm2, sign-off of r33), a square within 0.04%, in place of the 2:1 rectangle
+of 2087.04 x 1050.84 um of release 2.1. The core is 1466.88 x 1466.64 um. It is set in from the die edge by 7.68 um
+on the east and west and by 7.56 um on the south and north, which is the margin of 7.5 um rounded up to the site width
+and the row height. The four tile banks stand in two rows of two in the north, the upper row on the north
+core edge and the lower one 80 um below it, both centred east to west. The two look banks stand one above the other
+at the east end of the south core edge.
 
 Every signal pin is a 0.2 x 0.72 um shape on the die edge, placed as follows:
 
@@ -146,7 +149,7 @@ Every signal pin is a 0.2 x 0.72 um shape on the die edge, placed as follows:
 pins                                edge                         layer   pitch   span (um)
 ==================================  ===========================  ======  ======  ===================
 streams (135)                       south, listed west to east   Metal2  2.4 um  x = 10.08 to 331.68
-clocks, resets, ring and test (26)  west, listed south to north  Metal3  4.2 um  y = 472.92 to 577.92
+clocks, resets, ring and test (26)  west, listed south to north  Metal3  4.2 um  y = 688.38 to 793.38
 ==================================  ===========================  ======  ======  ===================
 
 The stream pins follow the tile DMA's pin order from west to east: ``s_axis_tdata[0]`` to ``s_axis_tdata[63]``,
@@ -155,8 +158,9 @@ The stream pins follow the tile DMA's pin order from west to east: ``s_axis_tdat
 the block at the west end of its south edge. The west pins are centred on that edge, from ``scan_in[0]`` to
 ``scan_in[7]``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n``, ``ring_sin``,
 ``ring_shift``, ``ring_load``, ``ring_sout`` and ``scan_out[0]`` to ``scan_out[7]``. The generated pin table (Pins,
-delivered as ``ati_engine_pins.rst``) gives every pin with its side, order, layer and centre. The table of r26 is the
-same as that of release 1.2, pin for pin.
+delivered as ``ati_engine_pins.rst``) gives every pin with its side, order, layer and centre. In r33 the stream pins
+keep their coordinates of release 2.1, pin for pin, and the west pins keep their order and pitch but lie 215.46 um
+higher, since they stay centred on the taller west edge.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -164,29 +168,32 @@ Routing over the block
 The block's signals are routed on Metal2 to Metal5, and its grid has Metal1 rails, horizontal Metal5 straps and
 vertical TopMetal1 straps. The abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip must therefore
 put nothing of its own on Metal1 to TopMetal1 over the block, and it may route and strap over it on TopMetal2 only. In
-r26 sign-off's routing check found no signal net above Metal5 and no supply net above TopMetal1, and the GDS, read
-with KLayout, has no shape on the TopMetal2 layer (134), fill included.
+r33 sign-off's routing check found no signal net above Metal5 and no supply net above TopMetal1, and the hand-off
+GDS, read with KLayout, has no shape on the TopMetal2 layer (134), fill included.
 
 Supply pins
 ~~~~~~~~~~~
 
-``VDD`` and ``VSS`` are pins on TopMetal1, 27 vertical stripes of ``VDD`` and 28 of ``VSS``, 2.2 um wide, which run
-over the full height of the core (y = 7.34 um to 1043.5 um, some ``VSS`` stripes 0.41 um more at either end). Each
+``VDD`` and ``VSS`` are pins on TopMetal1, 19 vertical stripes of ``VDD`` and 20 of ``VSS``, 2.2 um wide, which run
+over the full height of the core (y = 7.34 um to 1474.42 um, some ``VSS`` stripes 0.41 um more at either end). Each
 net repeats every 75.6 um, and the two nets alternate 37.8 um apart. The westernmost stripe is a ``VSS`` stripe at
 x = 20.18 to 22.38 um, the first ``VDD`` stripe lies at x = 57.98 to 60.18 um, and the easternmost is a ``VSS``
-stripe at x = 2061.38 to 2063.58 um. These are the stripes of release 1.2.
+stripe at x = 1456.58 to 1458.78 um (abstract of r33). Release 2.1 had 27 and 28 stripes, 1,036 um long, at the
+same pitch and from the same west end, so the stripes of 3.0 are 42% longer.
 
 The chip's grid should cross the block with TopMetal2 straps running east to west over the TopMetal1 stripes, with a
-TopVia2 at each crossing of a strap and a stripe of the same net. The strap pitch is the chip's choice. The static
-drop limit of the block (3% per rail, see Power and IR drop) is the block's own share, and the chip's grid above it
-has its own budget.
+TopVia2 at each crossing of a strap and a stripe of the same net. The straps must cross the stripes over the whole
+height of the block, not only near its north and south edges, because the block's drop figure takes every stripe as
+fed along its length. Fed from its ends alone, a stripe's drop would grow with the square of its length. The strap
+pitch is otherwise the chip's choice. The static drop limit of the block (3% per rail, see Power and IR drop) is the
+block's own share, and the chip's grid above it has its own budget.
 
 Antenna diodes on the inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every input has an antenna diode (``sg13g2_antennanp``) on its net inside the block, in the first row in front of its
 pin where a cell may stand. The diodes of the west pins sit at the core edge, about 7 um from their pins. Those of the
-stream pins sit just behind the band that is kept free for the stream wires, up to 30 um from their pins. Each diode
+stream pins sit just behind the band that is kept free for the stream wires, about 30 um from their pins. Each diode
 is joined to its pin on the pin's own layer, so the wire from the pin reaches no gate without it. The abstract gives
 every input pin the diode's diffusion area (``ANTENNADIFFAREA``, 2.0154 um2) besides the gate area of its net and the
 metal areas that the net has inside the block.
@@ -202,14 +209,15 @@ abstract of r13, and 508 against 40,308 with the abstract of r14.
 
 The chip's antenna check must therefore read the diffusion area of the block's pins. With the diodes in place, the
 router no longer keeps the inputs below 200 inside the block, and a check that ignored the diodes would flag some
-inputs before any chip wire is added (``scan_in[5]`` has 1,329 on Metal5 in r26, and 53 of the 85 inputs exceed 200 on
-their top layer).
+inputs before any chip wire is added (``scan_in[3]`` has 1,898 on Metal5 in r33, and 42 of the 85 inputs exceed 200
+on their top layer).
 
 The generated table Antenna ratios of the inputs gives every input with its diode, its in-block ratio on the layer
 where the ratio comes nearest to its limit, and the margin left, and also the ratio on the top layer of the net, where
-the whole net is joined and a chip wire adds to it. On the layout of r26 the smallest margin is 1.4% of the limit, on
-``s_axis_tdata[47]`` (197 of 200 on a Metal4 piece that joins the pin and the diode only on Metal5). On the top layer
-every input keeps at least 96.7% of its limit.
+the whole net is joined and a chip wire adds to it. On the layout of r33 the smallest margin is 5.9% of the limit, on
+``scan_in[1]`` (188 of 200 on a Metal4 piece that joins the pin and the diode only on Metal5). On the top layer every
+input keeps at least 95.3% of its limit (``scan_in[3]``). Release 2.0 left 1.4% on ``s_axis_tdata[47]`` and at least
+96.7% on the top layer (r26).
 
 Clocks
 ------
@@ -227,52 +235,56 @@ clock uncertainty of 0.255 ns for setup and 0.05 ns for hold and a derate of 5% 
 jitter of the chip's clocks.
 
 Each clock pin drives a tree inside the block. Its insertion delay, taken as the mean clock arrival at the registers
-that face the ports, and the skew over those registers are these (sign-off timing of r26):
+that face the ports, and the skew over those registers are these (sign-off timing of r33, functional mode):
 
 ==============  ======  =====================  ==========  ===============  =========================
-clock           corner  mean arrival (ns)      skew (ns)   port registers   release 1.2 (r22, ns)
+clock           corner  mean arrival (ns)      skew (ns)   port registers   release 2.0 (r26, ns)
 ==============  ======  =====================  ==========  ===============  =========================
-``clk``         slow    1.750                  0.100       224              1.834
-``clk``         typ     1.109                  0.048       224              1.174
-``clk``         fast    0.739                  0.036       224              0.794
-``ring_clk``    slow    0.669                  0.020       22               0.674
-``ring_clk``    typ     0.422                  0.014       22               0.429
-``ring_clk``    fast    0.280                  0.008       22               0.289
+``clk``         slow    1.847                  0.100       226              1.750
+``clk``         typ     1.169                  0.068       226              1.109
+``clk``         fast    0.783                  0.044       226              0.739
+``ring_clk``    slow    0.640                  0.011       22               0.669
+``ring_clk``    typ     0.403                  0.007       22               0.422
+``ring_clk``    fast    0.269                  0.003       22               0.280
 ==============  ======  =====================  ==========  ===============  =========================
+
+Release 2.1 kept the tree of 2.0, with the same mean ``clk`` arrival at the slow and the fast corner (r30).
 
 Every port budget of the block counts from this mean arrival, not from the clock pin. This applies to the 3.4 ns on
 each side of the streams, the 20 ns of the ring and the 16 ns of ``scan_en`` in the shift mode. The chip must
 therefore deliver ``clk`` to the block's ``clk`` pin earlier than to the DMA's registers by the block's insertion
 delay, which in a balanced chip tree means treating the pin as a sink with the delay of the table. Otherwise the chip
 must account for the difference in its own timing. The same holds for ``ring_clk`` and the register that drives the
-ring. A chip tree balanced for release 1.2 must be balanced again with the figures above.
+ring. A chip tree balanced for release 2.1 must be balanced again with the figures above, since 3.0 has a new tree.
 
-Setup is checked at the slow corner, where 1.750 ns is the figure that matters. Hold is checked at the fast
-corner, where the figure is 0.739 ns. As an example, a chip that delivers ``clk`` to the block and to the DMA at
-the same moment makes the block's registers see the edge 1.750 ns late at the slow corner. That comes out of the
+Setup is checked at the slow corner, where 1.847 ns is the figure that matters. Hold is checked at the fast
+corner, where the figure is 0.783 ns. As an example, a chip that delivers ``clk`` to the block and to the DMA at
+the same moment makes the block's registers see the edge 1.847 ns late at the slow corner. That comes out of the
 3.4 ns that the DMA has for the path from ``m_axis_tdata`` into its registers. At the fast corner the block's input
-registers then sample 0.739 ns after the DMA's edge, and the DMA's clock-to-output and wire delay must make up
-those 0.739 ns for hold.
+registers then sample 0.783 ns after the DMA's edge, and the DMA's clock-to-output and wire delay must make up
+those 0.783 ns for hold.
 
 The Liberty views carry the insertion delay in their arcs, so a chip-level timing run with them sees it without
-further constraints. For example, the slow view of r26 gives about 2.13 ns from ``clk`` to ``m_axis_tdata[0]`` at the
-smallest load and slew, of which 1.750 ns is the tree. The views also carry minimum and maximum clock tree path arcs
+further constraints. For example, the slow view of r33 gives about 2.29 ns from ``clk`` to ``m_axis_tdata[0]`` at the
+smallest load and slew, of which 1.847 ns is the tree. The views also carry minimum and maximum clock tree path arcs
 on both clock pins.
 
-The worst slacks of the layout of r26 are these, in the functional mode unless stated otherwise. The first four
+The worst slacks of the layout of r33 are these, in the functional mode unless stated otherwise. The first four
 rows are sign-off's timing. Sign-off names only the worst path of each check, so the two ``scan_en`` rows come from
 the flow's own timing of the same layout, which gives the first four rows to within 0.1 ps.
 
 ==========================================  ======  ==========  ===============================================
 check                                       corner  slack (ns)  end point
 ==========================================  ======  ==========  ===============================================
-setup                                       slow    0.529       a register of the phase engine's second stage
-hold                                        fast    0.078       a data pin of a look bank
-output setup                                slow    1.951       ``scan_out[6]``
-output hold                                 fast    0.141       ``m_axis_tdata[32]``
-``scan_en`` setup, shift mode               slow    20.405      a scan flop's SCE
-``scan_en`` hold, shift mode                fast    0.211       a scan flop's SCE
+setup                                       slow    0.410       a register of the multilook's strip sums
+hold                                        fast    0.063       a data pin of a tile bank (``u_fore1``)
+output setup                                slow    2.169       ``scan_out[3]``
+output hold                                 fast    0.136       ``m_axis_tdata[40]``
+``scan_en`` setup, shift mode               slow    20.391      a clock gate's SCE
+``scan_en`` hold, shift mode                fast    0.214       a scan flop's SCE
 ==========================================  ======  ==========  ===============================================
+
+Release 2.1 kept +0.530 ns of setup and +0.078 ns of hold (r30).
 
 Resets
 ------
@@ -320,15 +332,16 @@ The DMA's side keeps the 3.4 ns of release 1.2 on the input and on the output pa
 the period, more than the DMA's share of 40% (3.08 ns), so the block was closed against a budget 0.32 ns tighter than
 the abutment needs. The 0 ns minimum lets the DMA change its outputs right at the clock edge, and the block covers the
 hold of its inputs. On the output side the DMA's registers have their wire delay and the block's output hold slack,
-0.141 ns at the fast corner (r26), to cover their own hold.
+0.136 ns at the fast corner (r33), to cover their own hold.
 
 The block covers the hold of its inputs even when the DMA drives them through a strong driver with the short end of
 its budget. In the setting of the timing views, with no driving cell, every timed input keeps at least 0.03 ns of hold
-at the fast corner. In r26 the stream inputs keep at least +0.1157 ns (``s_axis_tdata[4]``) and the other inputs at
-least +0.0953 ns (``scan_in[7]``), against +0.048 ns in release 1.2. The generated table Hold of the stream inputs
-gives each stream input's figure on the layout and from the fast timing view. Read the view's hold requirement in the
-row of the chip's clock transition: its largest value lies at the table's slowest transition (2.45 ns) and is about
-0.27 ns above the value at a sharp edge.
+at the fast corner. In r33 the stream inputs keep at least +0.1263 ns (``s_axis_tdata[55]``) and the other inputs at
+least +0.0950 ns (``scan_in[7]``). Release 2.0 kept +0.1157 and +0.0953 ns (r26), and release 2.1 at least
++0.0877 ns on every input (r30). The generated table Hold of the stream inputs gives each stream input's figure on
+the layout and from the fast timing view. Read the view's hold requirement in the row of the chip's clock
+transition: its largest value lies at the table's slowest transition (2.47 ns) and is about 0.28 ns above the value
+at a sharp edge.
 
 The sign-off timing assumes that an ``sg13g2_buf_4`` drives each data input, an ``sg13g2_buf_8`` of the chip's tree
 drives each clock pin, and each output sees 10 fF, which is a ``buf_4`` input and about 40 um of wire. A weaker driver
@@ -336,10 +349,11 @@ or a longer wire at the chip level is outside what the block was closed with, an
 
 With ``s_axis_tvalid`` and ``m_axis_tready`` held high at zero drift, the engine accepts 998 pixel pairs in
 1000 cycles, as before. A look cell's word is pushed into the output FIFO exactly 26 cycles after the fore read
-request of the look cell's last pixel, which an RTL assertion checks and which held in all 12 testbench runs of r26.
+request of the look cell's last pixel, which an RTL assertion checks and which held in all 12 testbench runs of r33.
 So with the FIFO empty, the word is valid on ``m_axis`` 27 cycles after that read. It comes later only when words
-ahead of it wait in the FIFO for ``m_axis_tready``. The testbench measured 998 pairs and at most 27 cycles (r26).
-Release 1.2 gave 998 pairs and 28 cycles (r22), with 25 to 28 cycles by look cell, and the limit is 34 cycles.
+ahead of it wait in the FIFO for ``m_axis_tready``. The testbench measured 998 pairs and 27 cycles for every look cell
+(r33), as in release 2.0 (r26). Release 1.2 gave 998 pairs and 28 cycles (r22), with 25 to 28 cycles by look cell,
+and the limit is 34 cycles.
 
 Configuration ring
 ------------------
@@ -359,21 +373,24 @@ Scan
 ----
 
 The block has full scan in eight chains, stitched in the layout. No chain crosses between the clocks, so no lockup
-latch is needed as long as each chain is shifted on its own clock. The chains of r26 are these:
+latch is needed as long as each chain is shifted on its own clock. The chains of r33 are these:
 
-=======  ==============  ===============  ============  ========================
-chain    input           output           clock         flops
-=======  ==============  ===============  ============  ========================
-0 to 6   ``scan_in[i]``  ``scan_out[i]``  ``clk``       794 each
-7        ``scan_in[7]``  ``scan_out[7]``  ``ring_clk``  130
-=======  ==============  ===============  ============  ========================
+==============  ==============  ===============  ============  ========================
+chain           input           output           clock         flops
+==============  ==============  ===============  ============  ========================
+0 to 2, 4 to 6  ``scan_in[i]``  ``scan_out[i]``  ``clk``       794 each
+3               ``scan_in[3]``  ``scan_out[3]``  ``clk``       795
+7               ``scan_in[7]``  ``scan_out[7]``  ``ring_clk``  132
+==============  ==============  ===============  ============  ========================
 
-The 57 spare flops are on no chain. In the shift mode both clocks run at 40 ns (25 MHz) from their own pins, with
-``test_mode`` high and ``scan_en`` high while the chains shift. ``test_mode`` bypasses both reset synchronizers, so
-each reset pin then reaches the registers of both clocks directly, and the test program must hold ``rst_n`` and
-``ring_rst_n`` steady while it shifts and captures. The scan ports keep their functional budgets in both modes,
-3.4 ns on ``clk`` for chains 0 to 6 and 20 ns on ``ring_clk`` for chain 7. In functional use ``scan_en`` and
-``test_mode`` must be held low, and ``scan_out`` then carries no function. Shifting leaves every register with
+The 5,691 flops on the chains include the register of the ``clipped`` flag (status bit 55) on a ``clk`` chain and its
+two synchronizer stages on chain 7. In release 2.1 these three were spare flops outside the chains, which held 794 x 7
+and 130 flops (r30). The 60 spare flops of 3.0 are on no chain. In the shift mode both clocks run at 40 ns (25 MHz)
+from their own pins, with ``test_mode`` high and ``scan_en`` high while the chains shift. ``test_mode`` bypasses both
+reset synchronizers, so each reset pin then reaches the registers of both clocks directly, and the test program must
+hold ``rst_n`` and ``ring_rst_n`` steady while it shifts and captures. The scan ports keep their functional budgets in
+both modes, 3.4 ns on ``clk`` for chains 0 to 6 and 20 ns on ``ring_clk`` for chain 7. In functional use ``scan_en``
+and ``test_mode`` must be held low, and ``scan_out`` then carries no function. Shifting leaves every register with
 arbitrary contents, so the test program must return to functional use through a core reset (``rst_n``, and
 ``ring_rst_n`` for the ring).
 
@@ -383,7 +400,7 @@ SCE pin, with 16 ns at most (40% of the shift period) for the controller's regis
 counted from the mean clock arrival. The 0 ns minimum allows a controller register on the same clock to change
 ``scan_en`` right at the edge, because the block's own tree covers the hold.
 
-The project's scan check shifts patterns through all eight chains, and it passed in r26 with no mismatch. Capture has
+The project's scan check shifts patterns through all eight chains, and it passed in r33 with no mismatch. Capture has
 not been simulated (see Open points).
 
 Power and IR drop
@@ -396,32 +413,36 @@ pins count with the registers. These are the figures of the project's own power 
 set:
 
 ====================  =================  =========  =============  ========  ==========
-load (r26)            clock network      registers  combinational  SRAMs     total (mW)
+load (r33)            clock network      registers  combinational  SRAMs     total (mW)
 ====================  =================  =========  =============  ========  ==========
-full                  7.218              13.743     10.097         17.262    48.320
-quarter               2.536              3.516      2.356          1.486     9.894
-idle                  0.826              0.253      0.004          0.001     1.084
+full                  8.006              14.250     10.635         17.259    50.150
+quarter               2.868              3.632      2.490          1.485     10.476
+idle                  1.042              0.256      0.004          0.001     1.304
 ====================  =================  =========  =============  ========  ==========
 
-The standard cells take 31.058 mW at full load. They take 27.1% of that at quarter load and 3.5% at idle, against
-limits of 40% and 15% (ATI velocity engine: design plan, section Power), and 97.20% of the flops are behind a clock
-gate (r26). Release 1.2 took 27.628 mW at 8.51 ns (r22). Per clock cycle that is 235.1 pJ, against 238.8 pJ now,
-1.6% more, so the faster clock accounts for most of the rise. The clock network grew by 16%, and the other parts by
-11 to 12%. The spare cells draw leakage only. The activity comes from a zero-delay simulation, and glitch power is
+The standard cells take 32.891 mW at full load. They take 27.3% of that at quarter load and 4.0% at idle, against
+limits of 40% and 15% (ATI velocity engine: design plan, section Power), and 97.10% of the flops are behind a clock
+gate (r33). Release 2.1 took 31.07 mW at the same clock, with 27.1%, 3.5% and 97.20% (r30), so 3.0 takes 5.9% more.
+Against the split of release 2.0 (r26), the clock network grew by 11%, the combinational logic by 5% and the
+registers by 4%, while the SRAMs draw the same. The routed wire grew by 14%, from 1.99 m in 2.1 (r30) to 2.26 m
+(r33). The spare cells draw leakage only. The activity comes from a zero-delay simulation, and glitch power is
 not counted (see Open points).
 
 The static drop limit is 3% per rail at the typical corner, which is 36 mV of 1.2 V. Sign-off takes its activity from
-the full-load testbench run and counts 54.33 mW in all (r26). That is 6.01 mW more than the full-load total above, all
+the full-load testbench run and counts 56.16 mW in all (r33). That is 6.01 mW more than the full-load total above, all
 of it internal power of the standard cells, because sign-off's timer weights the Liberty's default internal power
 tables otherwise. Liberty applies a cell's default table only to the states that no condition covers, and sign-off
-adds it in every state (design review, finding G1). With that activity sign-off found this drop in r26:
+adds it in every state (design review, finding G1). With that activity sign-off found this drop in r33:
 
 ===========  =================  ===============
 rail         drop               worst point
 ===========  =================  ===============
-``VDD``      0.097% (1.17 mV)   (340, 813) um
-``VSS``      0.103% (1.24 mV)   (407, 809) um
+``VDD``      0.113% (1.36 mV)   (659, 972) um
+``VSS``      0.115% (1.38 mV)   (672, 968) um
 ===========  =================  ===============
+
+Release 2.1 had 0.103% (r30). Sign-off takes each rail's TopMetal1 pin shapes as ideal supplies along their whole
+length, so these figures hold only where the chip feeds the stripes along their length (section Supply pins).
 
 Static drop grows with the current that the grid carries, so sign-off's higher count gives the larger drop. Quarter
 load and idle draw less than full load in every part of the power table, and their drop stays below the full-load
@@ -430,13 +451,15 @@ figure, which bounds them.
 Spare cells
 -----------
 
-The block holds 57 clusters of 14 spare cells for metal-only fixes after hand-off, so that a fix of one gate, a
-register or a select needs no new placement and no new integration. The flow places them on an 11 x 6 grid of the core
-before any logic, so 50 of the 57 clusters have another centre than in release 1.2. Every standard cell lies within
-200 um, counted in x plus y, of a full cluster (180.5 um at most, r26). A cluster holds two ``sg13g2_inv_2``, two
-``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
-``sg13g2_mux2_1``, ``sg13g2_sdfrbpq_1`` and ``sg13g2_buf_4``, a ``sg13g2_tiehi`` kept free as a constant, and a
-``sg13g2_tielo`` that holds every other input of the cluster low. The spare outputs are open, so the spares never
+The block holds 60 clusters of 14 spare cells for metal-only fixes after hand-off, so that a fix of one gate, a
+register or a select needs no new placement and no new integration. The flow places them on an 8 x 8 grid of the core
+before any logic. A grid point that falls on a macro moves to the macro's pin edge, 20 um clear of it, or else to its
+other edge, and is dropped if neither lies within half a pitch, which leaves 60 of the 64 points. Every standard cell
+lies within 200 um, counted in x plus y, of a full cluster (182.4 um at most, ``u_tail.displacement[12]`` from
+cluster 08, r33). A cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_sdfrbpq_1`` and
+``sg13g2_buf_4``, a ``sg13g2_tiehi`` kept free as a constant, and a ``sg13g2_tielo`` that holds every other input of
+the cluster low. The spare outputs are open, so the spares never
 switch and draw leakage only. The generated table Spare cells gives every cluster's centre and every cell's place and
 master.
 
@@ -445,14 +468,14 @@ Metal2 to Metal5. The spare flop is on no scan chain, and its clock and reset pi
 it must give it a clock from the nearest leaf of the tree and a reset, stitch it into a chain and time the result.
 
 A fix with a spare gate 200 um from its path adds 0.3 to 0.4 ns at the slow corner, because its wire runs to the
-cluster and back (design review, finding P2). Every path of r26 keeps at least +0.529 ns of setup, so by that estimate
-a one-gate fix from any cluster within reach fits on any path. Release 1.2 left 0.27 ns, enough only for a spare about
-60 um away.
+cluster and back (design review, finding P2). Every path of r33 keeps at least +0.410 ns of setup, so by that estimate
+a one-gate fix from any cluster within reach still fits on any path, though with only 10 ps to spare at the top of
+the estimate. Release 2.1 kept +0.530 ns (r30).
 
 Hand-off views
 --------------
 
-The hand-off folder holds these files, all from the ECO layout of release 2.1 in its release run r31:
+The hand-off folder holds these files, all from the layout of release 3.0 in its release run:
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +520,7 @@ Caveats:
   the chip's driver counts in the chip's timing. They cover the functional mode only.
 * Each constraint file names the register clock pin whose arrival equals that corner's mean arrival, so the files
   differ from corner to corner. The pins are those that sign-off's timing picks, and a plain OpenSTA session with the
-  hand-off files gives sign-off's slacks to within 3.5 ps (r26). The netlist leaves out the antenna diodes that the
+  hand-off files gives sign-off's slacks to within 3.4 ps (r33). The netlist leaves out the antenna diodes that the
   SPEF names, which accounts for that difference on input paths.
 * The abstract gives each pin the gate area and the diffusion area of the cells that its net reaches inside the block,
   and the block's metal areas on the net, checked against the final database. These areas let the chip's router and
@@ -506,8 +529,8 @@ Caveats:
 Open points
 -----------
 
-These weaknesses of the block concern integration. All but the last are listed with the others in Runs, section
-Weaknesses found so far.
+These weaknesses of the block concern integration. All but three, the flag's crossing, the feed of the supply
+stripes and the last, are listed with the others in Runs, section Weaknesses found so far.
 
 * The slow and fast parasitics, and so the Liberty views and the corner figures of these notes, rest on the scaled
   nominal extraction.
@@ -519,13 +542,12 @@ Weaknesses found so far.
 * The scan check shifts only, and capture is not simulated.
 * The RTL assertions, the phase engine's schedule and the 26-cycle word delay among them, run in the project's own
   simulator runs and in sign-off's bench and coverage runs, but not in its gate-level and mutant runs.
-* Release 2.1's flag, its five gates and its synchronizer are outside the scan chains and untested by scan, and the
-  test program must hold ``ring_shift`` high in the ring chain's capture cycles (section What changed for the chip in
-  release 2.1).
-* After the ECO of 2.1, the farthest standard cell lies 349.7 um from a spare cluster with every cell free, beyond
-  the 200 um that the flow placed the clusters for, because four clusters gave up cells.
+* The flag of status bit 55 crosses from ``clk`` into its synchronizer on ``ring_clk`` untimed. A capture that pulses
+  both clocks therefore leaves the synchronizer's first stage unknown, and the pattern generator must mask it.
+* The block's drop figures take the TopMetal1 stripes as fed along their length, so the chip's straps must feed them
+  over the whole height of the block (section Supply pins). No check of the block sees how the chip feeds them.
 * The input diodes protect a chip wire only where the chip's antenna check reads the diffusion area of the block's
   pins, as described under Antenna diodes on the inputs.
-* Full-load standard-cell power (31.058 mW, r26) is taken at 7.69 ns, so it cannot be set against release 1.0's
-  27.253 mW at 8.51 ns directly. Per clock cycle it is 238.8 pJ, 3.0% above release 1.0's 231.9 pJ and 1.6% above
-  release 1.2's 235.1 pJ.
+* Full-load standard-cell power (32.891 mW, r33) is taken at 7.69 ns, so it cannot be set against release 1.0's
+  27.253 mW at 8.51 ns directly. Per clock cycle it is 252.9 pJ, 9.1% above release 1.0's 231.9 pJ, 7.6% above
+  release 1.2's 235.1 pJ and 5.9% above release 2.1's 238.9 pJ (r30).
