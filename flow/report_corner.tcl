@@ -45,7 +45,13 @@ dict for {role figure} $worst {
 if {[info exists ::env(FROM_PORTS)]} {
   foreach port $::env(FROM_PORTS) {
     foreach {side role} {max setup min hold} {
-      set path [lindex [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1] 0]
+      # One path comes back for each group the port reaches, in no order of slack.
+      set path ""
+      foreach candidate [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1] {
+        if {$path eq "" || [$candidate slack] < [$path slack]} {
+          set path $candidate
+        }
+      }
       if {$path eq ""} {
         error "No $role path from $port"
       }
