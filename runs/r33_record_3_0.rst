@@ -75,10 +75,11 @@ Sign-off's notes of this run, each with what covers it:
 ==========================================================  ========================================================
 sign-off's note                                             what covers it
 ==========================================================  ========================================================
-``rtl``: 584 of 18,329 compare points rest on 20,000        The placed netlist's proof against the patched RTL in
-random cycles (``u_cfar_mask`` thresholds and 581 more)     CI (eqcheck) and sign-off's ``equiv`` of the final
-                                                            netlist against the synthesized one, both full proofs;
-                                                            nothing proves those 584 points from the RTL alone
+``rtl``: 584 of 18,329 compare points rest on 20,000        CI's full proof of the placed netlist, which is the
+random cycles (``u_cfar_mask`` thresholds and 581 more)     synthesized one with scan flops and buffers, against
+                                                            the patched RTL, and sign-off's ``equiv`` of the final
+                                                            netlist against the synthesized one; no single proof
+                                                            runs from the RTL to the final netlist
 ``rtl``, ``equiv``: compared only with ``scan_en`` = 0,     The scan shift simulation of all eight chains on the
 ``test_mode`` = 0; ``scan_out`` not compared                final netlist (0 mismatches); capture is covered by
                                                             nothing
