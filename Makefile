@@ -177,6 +177,7 @@ ci: check-tables
 -include tools/phase_unit.mk
 -include tools/tail_unit.mk
 -include tools/stream_units.mk
+include formal/formal.mk
 
 # release 2.1: the RTL, reference model and top-level bench with the ECO's patches, in a copy under build/, and a
 # design description that points at it; the committed files stay as release 2.0 has them
