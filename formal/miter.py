@@ -42,6 +42,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("folder")
 parser.add_argument("--reset-edges", type=int, default=2)
 parser.add_argument("--env", help="module of the unit's assumptions, its ports named as the miter's signals")
+parser.add_argument("--env-parameters", default="", help="parameter overrides of the env module, as in .NAME(1)")
 parser.add_argument("--lemmas", help="module of the argument's conditions on the state, named as the env")
 parser.add_argument("--apart", nargs="*", help="state that may differ, by the names in the miter: every other flop and latch is asserted equal")
 args = parser.parse_args()
@@ -138,12 +139,14 @@ if args.apart is not None:
         lines.append(f"    state_{signal(name)}_equal: assert (gold_{signal(name)} == gate_{signal(name)});")
     lines.append("  end")
     lines.append("")
-for kind in ("env", "lemmas"):
-    if getattr(args, kind):
-        lines.append(f"  {getattr(args, kind)} {kind} (.*);")
+if args.env:
+    parameters = f" #({args.env_parameters})" if args.env_parameters else ""
+    lines.append(f"  {args.env}{parameters} env (.*);")
+if args.lemmas:
+    lines.append(f"  {args.lemmas} lemmas (.*);")
 lines.append("")
 lines.append("endmodule")
 
 open(f"{args.folder}/miter.v", "w").write("\n".join(lines) + "\n")
 print(f"miter: {len(inputs)} inputs, {len(outputs)} outputs compared, {len(state)} state words shared at the start, "
-      + f"{len(equal)} asserted equal and read from the gold copy")
+      + (f"{len(equal)} asserted equal and read from the gold copy" if args.apart is not None else "no claims on the state"))
