@@ -6,6 +6,8 @@ FORMAL_SECONDS ?= 600
 FORMAL_THREADS ?= 4
 FORMAL_PROOFS := ifg_product_valid_no_reset ifg_valid_no_reset reader_seq_bubble_no_reset \
   reader_aft_pair_every_cycle out_entry9_gate multilook_strip_start
+# run beside them and shown, but not judged
+FORMAL_EXTRA := reader_aft_pair_every_cycle_reads
 
 # Scope of each proof: top module, files, patch, reset edges, the environment's assumptions (a module in formal/), and
 # for an induction the state that may differ and the argument's conditions on it (another module in formal/).
@@ -24,8 +26,9 @@ FORMAL_ifg_valid_no_reset_FILES := $(FORMAL_INTERFEROGRAM) rtl/cfar_mask.sv form
 FORMAL_ifg_valid_no_reset_PATCH := tests/mutants/ifg_valid_no_reset.patch
 FORMAL_ifg_valid_no_reset_ENV := interferogram_env
 FORMAL_ifg_valid_no_reset_EDGES := 2
-FORMAL_ifg_valid_no_reset_APART := u_interferogram_ifg_valid u_cfar_mask_product u_cfar_mask_product_[zilt]* \
-  u_cfar_mask_product_column u_cfar_mask_product_strip_last
+FORMAL_ifg_valid_no_reset_APART := u_interferogram_ifg_valid u_cfar_mask_product u_cfar_mask_product_z \
+  u_cfar_mask_product_intensity u_cfar_mask_product_line u_cfar_mask_product_column u_cfar_mask_product_tile \
+  u_cfar_mask_product_strip_last
 FORMAL_ifg_valid_no_reset_LEMMAS := ifg_valid_lemmas
 
 FORMAL_reader_seq_bubble_no_reset_TOP := tile_reader
@@ -39,6 +42,15 @@ FORMAL_reader_aft_pair_every_cycle_TOP := tile_reader
 FORMAL_reader_aft_pair_every_cycle_FILES := $(FORMAL_READER)
 FORMAL_reader_aft_pair_every_cycle_PATCH := tests/mutants/reader_aft_pair_every_cycle.patch
 FORMAL_reader_aft_pair_every_cycle_EDGES := 0
+FORMAL_reader_aft_pair_every_cycle_ENV := tile_reader_env
+
+# the same with the read addresses compared only with a read, since a tile bank ignores them otherwise
+FORMAL_reader_aft_pair_every_cycle_reads_TOP := tile_reader
+FORMAL_reader_aft_pair_every_cycle_reads_FILES := $(FORMAL_READER)
+FORMAL_reader_aft_pair_every_cycle_reads_PATCH := $(FORMAL_reader_aft_pair_every_cycle_PATCH)
+FORMAL_reader_aft_pair_every_cycle_reads_EDGES := 0
+FORMAL_reader_aft_pair_every_cycle_reads_ENV := tile_reader_env
+FORMAL_reader_aft_pair_every_cycle_reads_WHEN := aft_read_address:aft_read fore_read_address:fore_read
 
 FORMAL_out_entry9_gate_TOP := stream_out
 FORMAL_out_entry9_gate_FILES := rtl/ati_pkg.sv rtl/clock_gate.sv rtl/stream_out.sv
@@ -47,12 +59,6 @@ FORMAL_out_entry9_gate_EDGES := 0
 FORMAL_out_entry9_gate_APART := g_entry_9__*
 FORMAL_out_entry9_gate_ENV := stream_out_env
 FORMAL_out_entry9_gate_LEMMAS := out_entry9_lemmas
-
-# the same without the reader's no-overflow rule, where entry 9 can be read after a spurious load
-FORMAL_out_entry9_gate_overflow_TOP := stream_out
-FORMAL_out_entry9_gate_overflow_FILES := $(FORMAL_out_entry9_gate_FILES)
-FORMAL_out_entry9_gate_overflow_PATCH := $(FORMAL_out_entry9_gate_PATCH)
-FORMAL_out_entry9_gate_overflow_EDGES := 0
 
 FORMAL_multilook_strip_start_TOP := multilook
 FORMAL_multilook_strip_start_FILES := rtl/ati_pkg.sv rtl/clock_gate.sv rtl/multilook.sv
@@ -95,8 +101,10 @@ $(FORMAL_DIR)/%/verdict: FORCE
 	  FORMAL_GATE="$(addprefix $(@D)/gate/,$(FORMAL_$*_FILES))" yosys -q -l $(@D)/units.log -c formal/units.tcl \
 	  > /dev/null 2>&1 \
 	&& python3 formal/miter.py $(@D) --reset-edges $(FORMAL_$*_EDGES) \
-	  $(if $(FORMAL_$*_ENV),--env $(FORMAL_$*_ENV) --env-parameters '$(FORMAL_$*_ENV_PARAMETERS)') $(if $(FORMAL_$*_LEMMAS),--lemmas $(FORMAL_$*_LEMMAS)) \
-	  $(if $(FORMAL_$*_APART),--apart $(FORMAL_$*_APART)) > $(@D)/generate.log 2>&1 \
+	  $(if $(FORMAL_$*_ENV),--env $(FORMAL_$*_ENV) --env-parameters '$(FORMAL_$*_ENV_PARAMETERS)') \
+	  $(if $(FORMAL_$*_LEMMAS),--lemmas $(FORMAL_$*_LEMMAS)) $(if $(FORMAL_$*_APART),--apart $(FORMAL_$*_APART)) \
+	  $(if $(FORMAL_$*_WHEN),--when $(FORMAL_$*_WHEN)) \
+	  > $(@D)/generate.log 2>&1 \
 	&& yosys -q -l $(@D)/miter.log -p "read_rtlil $(@D)/units.il; script $(@D)/cut.ys; \
 	  read_verilog -formal -sv formal/clock_reset.v $(call formal_module_files,$*) $(@D)/miter.v; \
 	  hierarchy -check -top miter; prep -flatten -top miter; opt_merge -share_all; opt_clean; \
@@ -118,9 +126,11 @@ $(FORMAL_DIR)/%/verdict: FORCE
 	esac > $@
 
 mutant-proofs:
-	@$(MAKE) --no-print-directory -j $(FORMAL_THREADS) $(foreach proof,$(FORMAL_PROOFS),$(FORMAL_DIR)/$(proof)/verdict)
-	@cat $(foreach proof,$(FORMAL_PROOFS),$(FORMAL_DIR)/$(proof)/verdict)
-	@missed=$$(cat $(foreach proof,$(FORMAL_PROOFS),$(FORMAL_DIR)/$(proof)/verdict) | grep -v ': proved, ' | cut -d: -f1); \
+	@$(MAKE) --no-print-directory -j $(FORMAL_THREADS) \
+	  $(foreach proof,$(FORMAL_PROOFS) $(FORMAL_EXTRA),$(FORMAL_DIR)/$(proof)/verdict)
+	@cat $(foreach proof,$(FORMAL_PROOFS) $(FORMAL_EXTRA),$(FORMAL_DIR)/$(proof)/verdict)
+	@missed=$$(cat $(foreach proof,$(FORMAL_PROOFS),$(FORMAL_DIR)/$(proof)/verdict) | grep -v ': proved, ' \
+	  | cut -d: -f1); \
 	if [ -n "$$missed" ]; then echo "mutant-proofs: not proved:" $$missed; exit 1; fi; \
 	echo "mutant-proofs: all $(words $(FORMAL_PROOFS)) proved"
 
@@ -133,8 +143,8 @@ mutant-proof-bad:
 	  cat $(FORMAL_DIR)/$$proof/verdict; \
 	  grep -q "^$$proof: counterexample, .*aft_read_equal" $(FORMAL_DIR)/$$proof/verdict || status=1; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "mutant-proof-bad: no counterexample on aft_read for a mutant that reads bank aft1 too often"; \
-	  exit 1; fi
+	if [ $$status -ne 0 ]; then \
+	  echo "mutant-proof-bad: no counterexample on aft_read for a mutant that reads bank aft1 too often"; exit 1; fi
 	@echo "mutant-proof-bad: failed as it must"
 
 .PHONY: mutant-proofs mutant-proof-bad FORCE

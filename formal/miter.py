@@ -43,8 +43,11 @@ parser.add_argument("folder")
 parser.add_argument("--reset-edges", type=int, default=2)
 parser.add_argument("--env", help="module of the unit's assumptions, its ports named as the miter's signals")
 parser.add_argument("--env-parameters", default="", help="parameter overrides of the env module, as in .NAME(1)")
+parser.add_argument("--when", nargs="*", default=[], help="OUTPUT:STROBE, the output compared only while a "
+                    "copy raises its STROBE output")
 parser.add_argument("--lemmas", help="module of the argument's conditions on the state, named as the env")
-parser.add_argument("--apart", nargs="*", help="state that may differ, by the names in the miter: every other flop and latch is asserted equal")
+parser.add_argument("--apart", nargs="*",
+                    help="state that may differ, by the names in the miter: every other flop is asserted equal")
 args = parser.parse_args()
 
 gold = ports(f"{args.folder}/ports.json", "gold")
@@ -110,6 +113,24 @@ for copy in ("gold", "gate"):
     lines.append("  );")
     lines.append("")
 
+# The inputs come from flops on clk, so they change only with a rising edge. The reset is asserted at any time.
+held = [name for name in inputs if name != "rst_n"]
+for name in held:
+    lines.append(f"  reg {width(gold[name][1])}past_{name};")
+lines.append("")
+lines.append("  always @($global_clock) begin")
+for name in held:
+    lines.append(f"    past_{name} <= {name};")
+lines.append("  end")
+lines.append("")
+lines.append("  always @* begin")
+lines.append("    if (!$initstate && !clk) begin")
+for name in held:
+    lines.append(f"      assume ({name} == past_{name});")
+lines.append("    end")
+lines.append("  end")
+lines.append("")
+
 # every flop and latch starts with the same arbitrary value in both copies
 lines.append("  always @* begin")
 lines.append("    if ($initstate) begin")
@@ -126,9 +147,17 @@ lines.append("    end")
 lines.append("  end")
 lines.append("")
 
+strobes = dict(pair.split(":") for pair in args.when)
+for name, strobe in strobes.items():
+    if name not in outputs or strobe not in outputs:
+        sys.exit(f"miter: {name}:{strobe} does not name two outputs")
 lines.append("  always @* begin")
 for name in outputs:
-    lines.append(f"    {signal(name)}_equal: assert (gold_{signal(name)} == gate_{signal(name)});")
+    equal = f"gold_{signal(name)} == gate_{signal(name)}"
+    if name in strobes:
+        strobe = signal(strobes[name])
+        equal = f"gold_{strobe} == 0 && gate_{strobe} == 0 || {equal}"
+    lines.append(f"    {signal(name)}_equal: assert ({equal});")
 lines.append("  end")
 lines.append("")
 
@@ -148,5 +177,6 @@ lines.append("")
 lines.append("endmodule")
 
 open(f"{args.folder}/miter.v", "w").write("\n".join(lines) + "\n")
+claims = f"{len(equal)} asserted equal and read from the gold copy" if args.apart is not None else "no claims"
 print(f"miter: {len(inputs)} inputs, {len(outputs)} outputs compared, {len(state)} state words shared at the start, "
-      + (f"{len(equal)} asserted equal and read from the gold copy" if args.apart is not None else "no claims on the state"))
+      f"{claims}")

@@ -1,8 +1,9 @@
-// Neighbours of the multilook. The resampler shows the reader's walk: every tile's pixels column by column, its tags
-// loaded only with a valid pixel. The first pixel after a reset may lie anywhere in the walk, which is more than the
-// reader does (it starts a tile), so that short traces reach the end of a tile. The interferogram and the mask bring each pixel's tags to the mask side exactly five
-// cycles later, which a pipeline of five stages models here, and leave its data and mask decision free. With
-// COMPLETE_STRIPS a strip's first pixel comes only after a tile with strip_last, or as the first pixel after a reset.
+// Neighbours of the multilook. The resampler shows the reader's walk, every tile's pixels column by column, with its
+// tags loaded only with a valid pixel. The first pixel after a reset may lie anywhere in the walk, which is more than
+// the reader does (it starts a tile), so that short traces reach the end of a tile. The interferogram and the mask
+// bring each pixel's tags to the mask side exactly five cycles later, which a pipeline of five stages models here,
+// and leave its data and mask decision free. With COMPLETE_STRIPS a strip's first pixel comes only after a tile with
+// strip_last, or as the first pixel after a reset.
 module multilook_env #(
   parameter COMPLETE_STRIPS = 1
 ) (
@@ -97,31 +98,28 @@ module multilook_env #(
     end
   end
 
-  // Inputs are judged in the low phase, the values that the next edge samples.
   always @* begin
-    if (!clk) begin
-      assume (!scan_en);
-      assume (px_strip_first == (px_tile == 3'd0 && tile_start));
-      if (!rst_n) begin
-        assume (!px_valid);
-      end
-      if (started && !px_valid) begin
-        assume (px_line == last_line && px_column == last_column && px_tile == last_tile
-                && px_strip_first == last_strip_first && px_reference == last_reference
-                && px_strip_last == last_strip_last);
-      end
-      if (px_valid && pixel_seen) begin
-        assume (walk_next);
-        if (!tile_start) begin
-          assume (px_tile == last_tile && px_strip_last == last_strip_last);
-        end
-        if (COMPLETE_STRIPS && px_strip_first) begin
-          assume (last_strip_last);
-        end
-      end
-      assume (mask_valid == stage_valid[4] && mask_line == stage_line[4] && mask_column == stage_column[4]
-              && mask_tile == stage_tile[4] && mask_strip_last == stage_strip_last[4]);
+    assume (!scan_en);
+    assume (px_strip_first == (px_tile == 3'd0 && tile_start));
+    if (!rst_n) begin
+      assume (!px_valid);
     end
+    if (started && !px_valid) begin
+      assume (px_line == last_line && px_column == last_column && px_tile == last_tile
+              && px_strip_first == last_strip_first && px_reference == last_reference
+              && px_strip_last == last_strip_last);
+    end
+    if (px_valid && pixel_seen) begin
+      assume (walk_next);
+      if (!tile_start) begin
+        assume (px_tile == last_tile && px_strip_last == last_strip_last);
+      end
+      if (COMPLETE_STRIPS && px_strip_first) begin
+        assume (last_strip_last);
+      end
+    end
+    assume (mask_valid == stage_valid[4] && mask_line == stage_line[4] && mask_column == stage_column[4]
+            && mask_tile == stage_tile[4] && mask_strip_last == stage_strip_last[4]);
   end
 
 endmodule
