@@ -14,6 +14,7 @@ help:
 	@echo "make checks     own checks: four-state reset, scan shift, power at three loads (checks-bad: their failing cases)"
 	@echo "make spare-check  spare cells of the final layout, FINAL_DEF=... (spare-check-bad: its failing case)"
 	@echo "make spare-map  SVG map of the spare clusters on the die, FINAL_DEF=... (spare-map-bad: its failing cases)"
+	@echo "make mutant-proofs  formal proofs of the mutants that survived release 2.0 (mutant-proof-bad: its failing case)"
 
 # generated tables
 tables: rtl/ati_tables_pkg.sv doc/tables.rst
@@ -157,7 +158,7 @@ CI_TARGETS := function-ci-mutants function-ci-coverage function-ci-bench functio
   pin-order-placed pin-order-bad sim-verilator queue-index-bad cfg-window-bad handoff-readme-bad phase-unit \
   phase-unit-bad sim-assert tail-clutter-bad assert-workload tail-kept-bad tail-busy-bad tail-spacing-bad \
   phase-zero-bit-bad phase-handover-bad phase-start-bad xcheck-words-bad tail-unit tail-unit-bad stream-in-unit \
-  stream-in-size-bad stream-in-drop-bad tile-read-bad stream-out-unit stream-out-reset-bad
+  stream-in-size-bad stream-in-drop-bad tile-read-bad stream-out-unit stream-out-reset-bad mutant-proof-bad
 
 ci: check-tables
 	@for table in rtl/ati_tables_pkg.sv doc/tables.rst; do \
