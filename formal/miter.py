@@ -153,11 +153,11 @@ for name, strobe in strobes.items():
         sys.exit(f"miter: {name}:{strobe} does not name two outputs")
 lines.append("  always @* begin")
 for name in outputs:
-    equal = f"gold_{signal(name)} == gate_{signal(name)}"
+    compare = f"gold_{signal(name)} == gate_{signal(name)}"
     if name in strobes:
         strobe = signal(strobes[name])
-        equal = f"gold_{strobe} == 0 && gate_{strobe} == 0 || {equal}"
-    lines.append(f"    {signal(name)}_equal: assert ({equal});")
+        compare = f"gold_{strobe} == 0 && gate_{strobe} == 0 || {compare}"
+    lines.append(f"    {signal(name)}_equal: assert ({compare});")
 lines.append("  end")
 lines.append("")
 

@@ -368,8 +368,11 @@ Weaknesses found so far
   the locked bench, does not; and ``clutter_done`` taking every finished job, which changes no word but blinds the
   clutter-ready assertion. The ten survivors of the review draws in units that 2.0 did not change are analysed in
   section Mutant survivors of release 2.0: four are caught by the unit benches of the loader and the output FIFO,
-  which sign-off's score does not read, and six are equivalent by a written argument, shown on the bench list but
-  proved by no formal run.
+  which sign-off's score does not read, and six are equivalent by a written argument. Four of the six are now proved
+  by formal runs (``mutant-proofs``). The tile reader's ``aft_pair`` and the multilook's strip start differ from the
+  design at their units' ports and stay argued only, at the scope of the engine. The runs also showed two written
+  arguments short: the FIFO entry 9 mutant is equivalent only while the FIFO never overflows, and the multilook's
+  totals do change after the first pixel of a strip that follows one ended short.
 * In every run of the top-level bench each clutter phase starts at a group's first pixel in the block's second
   column, never later. The fallback into the third column and the first-stage-busy term of the clutter start are
   exercised only by the tail's own unit bench (``tail-unit``, 2,842 words, 405 clutter phases started in the third
@@ -424,9 +427,12 @@ locked bench was built once more with a hash of every output port in every cycle
 register (``scripts/mutant_trace.sh``, patches and probes in ``tests/mutants``). In all 12 runs the hash equalled the
 design's, and no probe saw the mutated register read while it differed from the original. The three lost resets
 were also run by hand in the four-state check (``xcheck`` on a patched copy with the probe appended to the mutated
-file), which passed. These runs
-show the verdicts on the bench's stimuli only. That they hold for every input rests on the arguments in the table,
-and no formal proof was run.
+file), which passed. These runs show the verdicts on the bench's stimuli only.
+
+Each of the six was then checked formally (``mutant-proofs``, below). Four are proved for every input sequence that
+the assumptions of the table further down allow. The tile reader's ``aft_pair`` is apart at the reader's ports, as
+its argument allows. The multilook's strip start is apart at the multilook's ports after a strip that ended short,
+which its argument missed. At the engine's ports both rest on written arguments alone.
 
 .. list-table::
    :header-rows: 1
@@ -465,54 +471,135 @@ and no formal proof was run.
    * - interferogram
      - interferogram.sv:70
      - ``product_valid`` without reset
-     - equivalent
-     - The flop is clocked by the ungated clock and takes ``px_valid``, which is reset. In functional use
-       (``test_mode`` low) the core reset lasts at least two clock edges, so it is 0 from the first edge of every
-       reset on. Before that edge it reaches only the reset ``rounded_valid`` and the gates of data registers that
-       are written again before any use. With ``test_mode`` high a reset without a clock edge would keep it, which
-       functional use excludes. Probe: apart only at edges inside a reset (3 in the bench list, 1 in the four-state
-       run)
+     - proved
+     - Proved by PDR in 16 s on the interferogram alone. It needs ``scan_en`` low, ``px_valid`` low in a reset and
+       two edges in every reset. The flop takes ``px_valid``, so it is 0 from the first edge of a reset on. Before
+       that edge it reaches only the reset ``rounded_valid`` and the gates of data registers that are written again
+       before any use
    * - interferogram
      - interferogram.sv:72
      - ``ifg_valid`` without reset
-     - equivalent
-     - The same argument one stage later: it takes the reset ``rounded_valid`` at the first edge of a reset, and
-       before that it reaches only the CFAR's reset valid bits and the gates of its data registers. Probe: apart
-       only inside a reset
+     - proved
+     - Proved by PDR in 34 s on the interferogram and the CFAR mask together, under the same three assumptions.
+       ``ifg_valid`` is an output and differs from a reset's assertion to its first edge, so the interferogram alone
+       is apart at its port. The mask's product stage then loads in the mutant only, and the proof's claims hold it
+       equal whenever the mask's own valid bit is set
    * - tile_reader
      - tile_reader.sv:184
      - ``seq_bubble`` never reset
-     - equivalent
-     - It is read only through ``bubble_now``, which needs ``seq_active``. That resets low and is set only by an
-       issue, which also clears ``seq_bubble``, so the bit is known and equal to the original whenever it is read.
-       Probe: in the four-state run it was unknown for 1,023 edges, until the first issue. The bench list read it
-       18,368 times, never apart, but its resets never met a set bubble, so that case rests on the argument
+     - proved
+     - Proved by k-induction in 2 s on the reader alone, with no assumption beyond the first two below. The claim
+       is that the bit is equal while ``seq_active`` is set: it is read only through ``bubble_now``, and the issue
+       that sets ``seq_active`` clears it
    * - tile_reader
      - tile_reader.sv:333
      - ``aft_pair`` takes ``read_pair`` in every cycle, not only with an aft read
-     - equivalent
-     - While a tile is read it holds its value. While the aft side is idle it toggles, so a tile's first aft read
-       can start one cycle late, never on the wrong pair, since a pair is refilled only after the other pair was
-       handed off. The aft reads of a column 0 start no later than the sequencer in the design and keep at least
-       two cycles of margin to the window and queue deadlines, so one cycle late is still in time. A late start
-       that lasts to the end of a tile can make ``tile_done`` a cycle later only when the reader was never held in
-       that tile, and then the loader, at most one beat a cycle for 513 beats, cannot be waiting for that pair.
-       Probe: 229 start cycles held back by the pair in the bench list, outputs unchanged. ``stream-in-unit`` also
-       passes it
+     - argued only
+     - Counterexample at the reader's ports (PDR, 10 s), with the loader's handshake assumed. While the aft side
+       is idle the mutant's pair toggles, so ``aft_read_address`` differs without a read. Compared only with a read,
+       the mutant leaves out the aft read of pair 0 in the cycle it becomes full after a reset and makes it one
+       cycle later. The written argument allows for both: the late read stays within the window and queue
+       deadlines, and ``tile_done`` is late only where the loader cannot be waiting. No miter of the loader, tile
+       banks, reader and resampler was tried
    * - stream_out
      - stream_out.sv:82
      - the gate of FIFO entry 9 opens whenever ``tail`` is 9
-     - equivalent
-     - With ``tail`` on entry 9 and no push, the entry holds a live word only when all 11 entries are full, and
-       the unit clock then runs only for a pop of that same entry, which the output register takes from the old
-       value at the same edge, or for a reset. With a push both designs load the same word. This needs no
-       assumption about the FIFO's use. Probe: 779 extra loads, 7 of them with the FIFO full, none read apart;
-       ``stream-out-unit`` passes it with 11 pops of entry 9 from a full FIFO
+     - proved
+     - Proved by k-induction in 5 s on the output FIFO alone, assuming that no word is pushed while the FIFO
+       holds 11 words and ``m_axis`` is held. The claims are the pointer ring and that entry 9 is equal while it holds
+       a live word. The written argument's "no assumption about the FIFO's use" is wrong: after an overflow the
+       mutant's extra load on a pop can be read later, as the probe ``tests/mutants/entry9_overflow_tb.sv`` shows
    * - multilook
      - multilook.sv:111
      - ``strip_start`` without ``px_valid``
-     - equivalent
-     - The extra loads of the fallback totals come only in gap cycles right after a strip's first pixel, while
-       ``px_strip_first`` still shows that pixel's tags, and the previous strip's totals do not change from well
-       before that pixel until the new strip's first look cell finishes, some 50 cycles later. So they load the
-       same values again. Probe: 6 extra loads in the bench list, the totals read 885 times, never apart
+     - argued only
+     - Counterexample at the multilook's ports (PDR, 198 s): the strip totals (``total_sum``, ``total_count``)
+       differ after a strip that ended short. Its last tile has no ``strip_last``, so the finish of look cell
+       (31, 15) still changes the strip totals just after the new strip's first pixel, and the mutant loads them
+       in the gap that follows. The written argument holds for complete strips only. At the engine's ports the
+       totals of a strip that follows a cut are not used, because it has no reference (ATI velocity engine:
+       interface, section Strips and packet errors). That rests on the argument, and the proof for complete strips
+       alone did not finish in 600 s
+
+Formal runs
+~~~~~~~~~~~
+
+``make mutant-proofs`` builds, for each survivor, a miter of the unit in ``rtl`` and its patched copy (Yosys with
+``read_slang``) and runs SymbiYosys on it. Both copies start in reset with every flop and latch at the same
+arbitrary value. Every output is compared in every step for every input sequence the assumptions allow. The clock
+gates run as their cell's latch (open while the clock is low), so a clock cycle takes two steps. No unit in these
+scopes holds an SRAM macro: the look banks and tile banks lie outside them, and the multilook's read data are free
+inputs.
+
+Where a proof states claims on the state, each claim is asserted and proved with the outputs. The gate copy then
+reads the gold copy's value of every flop claimed equal (speculative reduction), so that both copies share the logic
+behind it. Without that, neither engine finished the interferogram with the mask in 600 s.
+
+=============================  ============================  ======  ===================  ======
+proof                          verdict                       engine  scope                time
+=============================  ============================  ======  ===================  ======
+``product_valid`` (ifg)        proved                        PDR     interferogram        16 s
+``ifg_valid``                  proved                        PDR     interferogram, mask  34 s
+``seq_bubble``                 proved                        k-ind.  tile reader          2 s
+``aft_pair``                   counterexample at the unit    PDR     tile reader          10 s
+``aft_pair``, reads only       counterexample at the unit    PDR     tile reader          6 s
+FIFO entry 9                   proved                        k-ind.  output FIFO          5 s
+``strip_start``                counterexample at the unit    PDR     multilook            198 s
+``strip_start``, complete      not finished                  PDR     multilook            600 s
+=============================  ============================  ======  ===================  ======
+
+The six of ``mutant-proofs`` and the reads-only run took 3 min 27 s on four threads, most of it in the multilook's
+run, whose PDR took 130 s in an earlier run of the same miter. The complete-strips run is not part of the target.
+The target fails while any of the six is not proved, so it is left out of ``make ci``.
+``mutant-proof-bad`` runs a reader that reads bank ``aft1`` with every aft read (``tests/cases``), once by PDR and
+once by k-induction with the bubble bit's claims, and fails unless both find ``aft_read`` apart (5 s in all). It
+runs in CI. Sign-off's mutant that reads ``aft0`` too often differs only once a tile's pair 1 is read, and PDR did
+not reach that in 600 s, so a proof that does not finish says nothing about equivalence. Each set of assumptions
+was also run by hand with a patch that must differ (``ifg_strip_last`` inverted for both interferogram scopes, bit 0
+of the output register inverted for the FIFO), and each gave a counterexample in 1 to 3 s.
+
+The entry 9 probe (``tests/mutants/entry9_overflow_tb.sv``) was built by hand with Verilator beside a renamed copy
+of the mutant. After 13 pushes with ``m_axis`` held, 8 pushes with pops and then pops alone, the design put out word
+11 from entry 9 where the mutant put out the word bus of its pop without a push.
+
+The assumptions, and what keeps them in the engine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - assumption
+     - proofs
+     - kept by
+   * - inputs change only after a rising edge of ``clk``
+     - all
+     - flops on ``clk`` drive every input
+   * - the core reset is released in the clock's low phase
+     - all
+     - the core reset synchronizer
+   * - every core reset lasts two edges after its assertion
+     - both interferogram scopes, ``strip_start``
+     - the synchronizer with ``test_mode`` low
+   * - ``scan_en`` low
+     - both interferogram scopes, ``aft_pair``, ``strip_start``
+     - functional use (ATI velocity engine: interface, section Scan)
+   * - ``px_valid`` low during a reset
+     - both interferogram scopes, ``strip_start``
+     - the resampler's valid bits, on the same reset
+   * - no push into a full FIFO while ``m_axis`` is held
+     - FIFO entry 9
+     - the reader's ``out_room`` rule, and the FIFO's overflow assertion
+   * - after a reset pair 0 is filled first and then the pairs in turn, a pair is taken back only after its
+       ``tile_done``, and a full pair's fields stay
+     - ``aft_pair``
+     - the loader
+   * - the pixels follow the reader's walk and their tags change only with a valid pixel. The first pixel after a
+       reset may lie anywhere in the walk
+     - ``strip_start``
+     - the reader and the resampler, modelled
+   * - each pixel's tags reach the mask side five cycles later, its data and mask decision free
+     - ``strip_start``
+     - the interferogram and the mask, modelled
+   * - a strip's first pixel follows a tile with ``strip_last``
+     - ``strip_start``, complete strips
+     - nothing: a strip that ends short breaks it
