@@ -35,6 +35,7 @@ help:
 	@echo "make checks     own checks: four-state reset, scan shift, power at three loads (checks-bad: their failing cases)"
 	@echo "make spare-check  spare cells of the final layout, FINAL_DEF=... (spare-check-bad: its failing case)"
 	@echo "make spare-map  SVG map of the spare clusters on the die, FINAL_DEF=... (spare-map-bad: its failing cases)"
+	@echo "make mutant-proofs  formal proofs of the mutants that survived release 2.0 (mutant-proof-bad: its failing case)"
 
 # generated tables
 tables: rtl/ati_tables_pkg.sv doc/tables.rst
@@ -173,7 +174,7 @@ CI_TARGETS := function-ci-mutants function-ci-coverage function-ci-bench functio
   phase-unit-bad sim-assert tail-clutter-bad assert-workload tail-kept-bad tail-busy-bad tail-spacing-bad \
   phase-zero-bit-bad phase-handover-bad phase-start-bad xcheck-words-bad tail-unit tail-unit-bad stream-in-unit \
   stream-in-size-bad stream-in-drop-bad tile-read-bad stream-out-unit stream-out-reset-bad clip-order \
-  clip-order-bad
+  clip-order-bad mutant-proof-bad
 
 ci: check-tables
 	@for table in rtl/ati_tables_pkg.sv doc/tables.rst; do \
@@ -194,5 +195,6 @@ ci: check-tables
 -include tools/tail_unit.mk
 -include tools/stream_units.mk
 -include tools/clip_order.mk
+include formal/formal.mk
 
 .PHONY: eco-sources
