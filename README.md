@@ -100,7 +100,9 @@ and scan check against the square's outline, macros, channels and pins; the proo
 patched RTL; sign-off's early check of the constraints on the placed layout; the table of cells by unit; the placed
 pin order; the bench list with the checks inside the RTL and with the RTL's assertions on; the failing cases that
 only an assertion catches; and the unit testbenches of the phase engine, the tail, the loader, the output FIFO and
-the clipped flag's order against a clear, each own check also on an input that must fail it.
+the clipped flag's order against a clear, and the formal miters' failing case, each own check also on an input that
+must fail it. `make mutant-proofs` runs the miters of 2.0's mutant survivors outside CI (3.5 minutes), and fails while
+two of them stay unproved.
 
 `make signoff RUN=name` rebuilds everything from a clean checkout: the patched copy and its synthesis, the layout at
 7.69 ns to GDS with the spare clusters and the repair after routing, the committed views that sign-off compares, the
@@ -116,7 +118,8 @@ inputs in [Hold of the stream inputs](doc/input_hold.rst), both generated from t
 
 The project needs the installed `signoff` command (its verdict is the sign-off), OpenROAD-flow-scripts with the
 `ihp-sg13g2` platform, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Yosys, OpenROAD, OpenSTA and KLayout, and the
-team's synthesis, layout, simulation and equivalence tools described in [tools/README.rst](tools/README.rst).
+team's synthesis, layout, simulation and equivalence tools described in [tools/README.rst](tools/README.rst), and
+SymbiYosys with its solvers for the formal miters.
 
 ## Layout of the repository
 
@@ -149,5 +152,7 @@ both clocks leaves the first stage unknown and the pattern generator must mask i
 longer than 2.0's. The RTL's own assertions run in the project's simulator runs and in sign-off's bench and coverage
 runs, but not in its gate-level and mutant runs. Sign-off's mutant run on 3.0 left no survivor; one mutant that its
 rule sets aside rests on a written argument ([Runs, section Sign-off's mutant run on release 3.0](runs/index.rst)).
-The six survivors of 2.0's review draws that stood on written arguments are covered in [Runs, section Mutant survivors
-of release 2.0](runs/index.rst).
+Of the six survivors of 2.0's review draws that stood on written arguments, formal miters from reset (`make
+mutant-proofs`) prove four equivalent. The other two differ at their own units' ports and stay argued at the engine's,
+and the argument of one of them, the multilook's `strip_start`, now covers strips that end short ([Runs, section Mutant
+survivors of release 2.0](runs/index.rst)).
