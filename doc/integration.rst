@@ -31,7 +31,7 @@ Release 3.0 is a new hard macro for a square slot, with the function of release 
 included), synthesized and laid out afresh at 7.69 ns. The ports, the word format, the ring's bit map, every port
 budget, the modes and the pin sides and order are those of 2.1. A chip that integrates 3.0 needs a new floorplan
 for the block, new pin routing on the west edge and every new view. Its figures come from the record run r33 and the
-release run, and the hand-off folder comes from the release run.
+release run r34, which built the same layout byte for byte, and the hand-off folder comes from r34 at d554df5.
 
 * **Outline.** The block is 1482.24 x 1481.76 um (2.196 mm2), square within 0.04%, in place of 2.1's 2087.04 x
   1050.84 um. The core is 1466.88 x 1466.64 um, set in by 7.68 um east and west and 7.56 um south and north, as
@@ -475,7 +475,7 @@ the estimate. Release 2.1 kept +0.530 ns (r30).
 Hand-off views
 --------------
 
-The hand-off folder holds these files, all from the layout of release 3.0 in its release run:
+The hand-off folder holds these files, all from the layout of release 3.0 in its release run r34:
 
 .. list-table::
    :header-rows: 1

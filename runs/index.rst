@@ -339,6 +339,16 @@ is r03, and now says so.
      - 0
      - 712,025
      - r33_record_3_0.rst
+   * - r34
+     - d554df5
+     - release 3.0, SIGNOFF PASS with the release bars, own checks passed
+     - +0.410 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - 0
+     - 712,025
+     - r34_release_3_0.rst
 
 Weaknesses found so far
 -----------------------

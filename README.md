@@ -10,13 +10,14 @@ when a velocity or a displacement was saturated, and release 3.0 is the same fun
 outline for a second processor. The specification is the design plan ([ATI velocity engine: design plan](doc/plan.rst))
 with the interface description ([ATI velocity engine: interface](doc/interface.rst)).
 
-![routed layout of release 3.0, run r33](runs/images/r33_final.png)
+![routed layout of release 3.0, run r34](runs/images/r34_final.png)
 
-**Status: release 2.1 is the signed-off release, at commit 1c85be7 (run r31). Release 3.0 has passed its record run
-and awaits its release run.** The record run r33 (`make signoff SIGNOFF_FLAGS=--record RUN=r33` on a fresh clone of
-6c55840) gave SIGNOFF PASS on `signoff/ati_engine_130_square.toml` with every check of sign-off, and the project's
-own checks and the hand-off folder passed in the same 41.5-minute run. The 3.0 figures below come from r33. Nothing
-is open in [signoff/pending](signoff/pending). Release 2.0 stays signed off at 7454ccc (run r28).
+**Status: release 3.0, signed off.** The release commit is d554df5. `make signoff SIGNOFF_FLAGS=--release RUN=r34`
+from a clean checkout of it gave SIGNOFF PASS on `signoff/ati_engine_130_square.toml` with the release bars (32
+checks, among them `lock`, `rebuilt`, `faults` 16 of 16 and `record` against the record run r33), and the project's
+own checks and the hand-off folder passed in the same 33.5-minute run (run r34). The record run r33 at 6c55840 built
+the same layout, byte for byte, and the figures below come from both. Nothing is open in
+[signoff/pending](signoff/pending). Releases 2.1 and 2.0 stay signed off at 1c85be7 (r31) and 7454ccc (r28).
 
 Release 3.0 ([ATI velocity engine: design plan, section Square derivative of release 3.0](doc/plan.rst)) takes the
 function of release 2.1, the patched copy that `make eco-sources` builds from the frozen RTL, model and bench with the
@@ -31,7 +32,7 @@ r32 settled each finding ([r32](runs/r32_square_trials.rst)).
 The square is the job's outline, so 3.0 does not meet the specification's 2:1 rectangle with its long edge south,
 by intent. Every other target of release 2.1 holds with the same bars.
 
-| target | specification or job | release 3.0 (r33) | release 2.1 (r31) | release 2.0 (r28) |
+| target | specification or job | release 3.0 (r34, r33) | release 2.1 (r31) | release 2.0 (r28) |
 |---|---|---|---|---|
 | core clock | at most 8.51 ns; 7.69 ns for 2.0, 2.1 and 3.0 | 7.69 ns | 7.69 ns | 7.69 ns |
 | setup, slow 1.08 V 125 C, 5% OCV, both modes | 255 ps uncertainty | +0.410 ns | +0.530 ns | +0.529 ns |
@@ -56,7 +57,7 @@ by intent. Every other target of release 2.1 holds with the same bars.
 | four-state check | no control output unknown after reset | pass, RTL and final netlist | pass | pass |
 | antenna margin of the inputs | a diode on every input | 85 of 85 inputs with a diode | same | same |
 | spare cells | every cell within 200 um of a full cluster (the flow's rule) | 60 clusters, 182.4 um | 349.7 um after the ECO | 57 clusters, 180.5 um |
-| CI from a fresh clone | under 20 minutes | 7.4 minutes at 6c55840 | 6.5 minutes | 4.9 minutes |
+| CI from a fresh clone | under 20 minutes | 7.9 minutes at f90e8d0 | 6.5 minutes | 4.9 minutes |
 
 The power, gating, scan, four-state, pin-order, antenna, input-hold, spare-cell and hand-off figures come from the
 project's own scripts on the same final layout, not from the sign-off command, which does not measure them.
@@ -73,7 +74,7 @@ describe the block for the chip team, with sections on what changed in 3.0, 2.1 
 
 | version | commit | run | what changed |
 |---|---|---|---|
-| 3.0 | to come | r33 (record) | the function of 2.1 laid out afresh in a square outline for a second processor: the banks in two rows each with channels, the flag's flops on the scan chains, new west pins, grid stripes, clock tree and spare clusters |
+| 3.0 | d554df5 | r34 (release), r33 (record) | the function of 2.1 laid out afresh in a square outline for a second processor: the banks in two rows each with channels, the flag's flops on the scan chains, new west pins, grid stripes, clock tree and spare clusters |
 | 2.1 | 1c85be7 | r31 (release), r30 (record) | metal-only ECO on the layout of 2.0: status bit 55, `clipped`, from ten spare cells |
 | 2.0 | 7454ccc | r28 (release), r27 (record) | the 130 MHz speed grade: a two-stage phase engine and operand registers in the tail, a new layout at 7.69 ns with the spare clusters placed by the flow and the inputs' hold in the views' setting repaired after routing |
 | 1.2 | 3575007 | r24 (release), r22 (record) | ECO on the layout of 1.1: spare clusters, delay cells on short input paths, power recovery by sizing |
@@ -93,7 +94,7 @@ at each commit; 2.1 and 3.0 change them only through the patches in `eco/`.
 ## Using it
 
 The test command is `make ci`, which CI runs through `.ci/run` as `make -j4 ci` with every tool on two threads, eight
-in all (7.4 minutes from a fresh clone at 6c55840). It holds the sign-off command's lock, design, bench, coverage and
+in all (7.9 minutes from a fresh clone at f90e8d0). It holds the sign-off command's lock, design, bench, coverage and
 mutant checks on the patched copy, and the locked bench once more on the frozen RTL; the project's own script checks;
 synthesis of the patched copy and the square's layout flow through global placement with its checks; the floorplan
 and scan check against the square's outline, macros, channels and pins; the proof of the placed netlist against the
@@ -108,7 +109,7 @@ two of them stay unproved.
 7.69 ns to GDS with the spare clusters and the repair after routing, the committed views that sign-off compares, the
 whole sign-off on [signoff/ati_engine_130_square.toml](signoff/ati_engine_130_square.toml), then the project's own
 checks on the final layout, and it fills `build/handoff/` with the hand-off set and its README. It took 41.5 minutes
-on 15 cores in r33, own checks and hand-off included. `make congestion-image` draws the placed layout's congestion map.
+on 15 cores in r33 and 33.5 in r34, own checks and hand-off included. `make congestion-image` draws the placed layout's congestion map.
 
 The hand-off set holds the GDS, the abstract LEF with antenna areas on every pin, Liberty views at the slow and fast
 corners, the final netlist, SPEF at three corners, an SDC for each mode and corner that reads without any script of
