@@ -5,7 +5,8 @@ The architecture plan was reviewed before any design work, against the block imp
 readers who had no part in it. Each finding below came with a failing case worked through the plan. A second set of
 cases (S1 to S4) was found later by reading the plan and the specification, with nothing run. Every finding that held
 changed the design plan, and each has a bench run that covers it. Run names are those of the testbench
-(``+test=NAME``).
+(``+test=NAME``). The rows of the release 2.1 and 3.0 reviews carry the release in their ids (R21-1, R30-1 and
+onward), so that every id in this file names one row.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +534,7 @@ correct, and raised the findings below.
      - severity
      - fix
      - covered by
-   * - E1
+   * - R21-1
      - The plan relied on a patched testbench and model that did not exist yet, and the renamed saturation run was
        unknown to the locked bench.
      - high
@@ -541,7 +542,7 @@ correct, and raised the findings below.
        run ``saturate,then=clipped`` sets the flag by velocity and by displacement, clears it, resets the core and
        the ring, and clears it while a saturated word waits in the FIFO.
      - bench on the patched RTL; its failure on the 2.0 RTL is a fault entry at gate level
-   * - E2
+   * - R21-2
      - The worst-path claim was wrong: in 2.0 the worst path was the phase engine's ``second_x[21]`` (+0.529 ns), and
        the tail's factor register, then at +0.771 ns, lost 276 ps to the ECO's load on ``_05818_`` and became the
        worst path.
@@ -549,76 +550,76 @@ correct, and raised the findings below.
      - The ``a21oi`` moved to cluster 22, 85 um from the net: the factor register is at +0.614 ns, and the block's
        worst path is again ``second_x[21]`` at +0.530 ns. The plan gives both trials.
      - run r29, second trial; sign-off ``slack``
-   * - E3
+   * - R21-3
      - Three rows of the timing table were mislabelled or did not reproduce (the mux row was the ``ring_shift``
        input's path, the compare row was off by 0.12 ns, and the clear row was the crossing).
      - medium
      - The table was measured again on the final trial, by start and end point, with hold at both corners and the
        ``ring_shift`` path on a row of its own.
      - run r29
-   * - E4
+   * - R21-4
      - The clear bit's crossing from the holding register into the flag was not declared.
      - high
      - The ECO's configuration adds the flag to the holding register's qualified crossing.
      - sign-off ``crossings``
-   * - E5
+   * - R21-5
      - The scan text understated the loss: the synchronizer's unknown output reaches ``ring_high[7]`` and the
        ``ring_high`` gate's enable in capture, and the plan's spare section said that a fix stitches its flop.
      - medium
      - The plan and the integration notes state the loss and require ``ring_shift`` high in the ring chain's capture
        cycles. The flops stay out of the chains, as the release keeps 2.0's chains; the spare section now says so.
      - ``scan-shift`` on the ECO netlist (chains unchanged); no fault simulation was run
-   * - E6
+   * - R21-6
      - ``clknet_leaf_7_clk`` is a branch net one level above the leaves, not a leaf, and the flag's 244 um of wire
        loads it.
      - medium
      - The plan names it so and gives the shift of the 23 sinks below it: 12 to 15 ps later at slow, 3 to 5 ps at
        fast. It also says that each touched net, the two clock nets included, is routed again whole.
      - run r29; sign-off ``clocks``
-   * - E7
+   * - R21-7
      - The interface did not say that the flag marks the rounding and not the delivery, for words waiting in the
        FIFO at a clear and for the rest of a strip on old scales.
      - medium
      - The interface says both and how a host learns whether new scales saturate.
      - the bench's FIFO step of ``saturate,then=clipped``
-   * - E8
+   * - R21-8
      - The spare rules of 2.0 fail on the ECO layout: four clusters are no longer full and their used cells leave the
        tie nets.
      - medium
      - ``spare-check`` reads the ECO's table, holds the used cells to driven nets and the rest to the old rules, and
        reports the reach (349.7 um to a cluster with every cell free, against the flow's 200 um rule).
      - ``spare-check`` and its case of the table on the 2.0 layout in ``spare-check-bad``
-   * - E9
+   * - R21-9
      - Results were cited before any run was recorded, and the register matching of ``equiv`` was not explained.
      - medium
      - Run r29 has a record; the plan says what it ran and that the release run repeats it, and names the output nets
        that carry the RTL's register names.
      - run r29 record
-   * - E10
+   * - R21-10
      - Only functional setup at slow and hold at fast were given, with no shift mode and no recovery or removal.
      - medium
      - The table gives setup and hold at both corners, recovery and removal of the new resets, and a line on the
        shift mode.
      - run r29
-   * - E11
+   * - R21-11
      - The masks were right, but the script ran in no make target and its result was not kept.
      - low
      - ``make eco-masks`` writes the generated table Masks changed by the ECO, a rebuilt view of the ECO's
        configuration.
      - sign-off ``rebuilt``
-   * - E12
+   * - R21-12
      - ``net6949`` was called a buffered copy of ``ring_shift``; it is inverted.
      - low
      - Corrected.
      - the plan
-   * - E13
+   * - R21-13
      - The synchronizer's placement needed its argument, and the flag's 359 um wire to the first stage was longer
        than the 170 um that swapping the stages' clusters would give.
      - low
      - The plan gives the resolution-time argument. The clusters stay as they are, since the crossing has over 6.7 ns
        of slack against its 7.69 ns bound and a swap would move the long wire into the ring domain.
      - run r29
-   * - E14
+   * - R21-14
      - The hand-off views, power reports, README and integration notes of 2.1 were missing.
      - low
      - They are written from the release run of the ECO.
@@ -642,14 +643,14 @@ below. The trials of r32 then ran each case on a layout.
      - severity
      - fix
      - covered by
-   * - Q1
+   * - R30-1
      - The spare script moved the grid row on ``u_look0`` south into the look channel, so the cells in front of
        ``u_look0``'s pins lay up to about 204 um from any cluster, against the rule of 200 um.
      - high
      - A grid point on a macro now moves to the macro's pin edge first. The farthest standard cell lies 182.4 um from
        a full cluster in the trials of r32.
      - ``spare-check`` on every final layout, and its failing case in ``spare-check-bad``
-   * - Q2
+   * - R30-2
      - The paths into ``u_look1``'s pins, about 390 um down a channel closed at one end, and into the upper tile row
        grow by up to 900 um, and the read enable comes from the pixel stream without a register; no slack was
        budgeted for them.
@@ -658,14 +659,14 @@ below. The trials of r32 then ran each case on a layout.
        ``u_fore0`` +3.70 ns, and every bank's capture at least +0.90 ns, so no registered request was needed. The
        router's antenna check found no violation on these nets.
      - r32; sign-off's ``slack`` and ``antenna`` in the record and release runs
-   * - Q3
+   * - R30-3
      - Rows by tile were not weighed against rows by channel, which would keep every aft read, whose address the
        accumulator carry advances, on the near side of the lower row.
      - medium
      - The plan weighs both. The paths into the upper aft bank kept +1.16 ns against +1.33 ns into the lower one, and
        the carry loop is not among the worst paths, so the rows stay by tile.
      - r32 (global route of trial E)
-   * - Q4
+   * - R30-4
      - A 50% cap over the channels lies barely below the placer's target, so unrelated logic could fill them.
      - medium
      - It did: the look channel took the tail's phase engine (-0.61 ns placed). The look channel is now soft-blocked,
@@ -673,7 +674,7 @@ below. The trials of r32 then ran each case on a layout.
        in it at global route.
      - r32; the floorplan check holds the soft blockage and the wrappers' places, with a failing case in
        ``check-floorplan-bad``
-   * - Q5
+   * - R30-5
      - The nets at the channels' mouths were counted low and evenly, and the corners of the macros where they turn
        were not assessed.
      - medium
@@ -681,37 +682,37 @@ below. The trials of r32 then ran each case on a layout.
        placed layout and the global route's overflow (5 gcell edges over the adjusted capacity, all with free tracks)
        were read at the mouths and corners.
      - r32, congestion maps of the first and the chosen placement
-   * - Q6
+   * - R30-6
      - The plan did not say how the tree keeps each bank ahead of its capture flops inside the channels, nor how the
        banks' 0.34 to 0.36 ns of hold at the fast corner is met there.
      - low
      - With the fence kept, the upper row's capture flops were clocked 0.86 ns late (sign-off's skew 1.00 ns). The
        fence now ends after global placement; skew 0.24 ns, worst hold +0.063 ns.
      - r32 (trials F and G); sign-off's ``clocks`` and ``slack``
-   * - Q7
+   * - R30-7
      - The clutter start was said to take three CORDIC steps, and the wire length was expected unchanged.
      - low
      - Corrected: two adder levels and the enable of the engine's clock gate; the wire length is expected about 7%
        longer, and the runs record sets the result beside 2.0's.
      - runs record of the release
-   * - Q8
+   * - R30-8
      - Scan was said to cover the flag in capture, but the flag's crossing into its synchronizer is untimed, so a
        capture that pulses both clocks leaves the first stage unknown.
      - low
      - The plan, the integration notes and the runs index list the crossing among what scan leaves untested.
      - ``scan-shift`` (shift only); the weakness list
-   * - Q9
+   * - R30-9
      - The TopMetal1 straps were called shorter; they are 42% longer, and the drop holds only with sources along them.
      - low
      - Corrected, with the source model named; the integration notes tell the chip to cross the stripes with its own
        straps.
      - sign-off's ``ir`` in every run
-   * - Q10
+   * - R30-10
      - The plan scoped the specification's 2:1 outline away instead of listing it as unmet.
      - low
      - The plan and the README say that 3.0 does not meet the specification's 2:1 outline, by the job's intent.
      - README, table of targets
-   * - Q11
+   * - R30-11
      - Synthesis figures and the macro placer's behaviour named no run, the die area was off by 2 um2, the pin window
        was said to end one halo short, and the 201 cells fewer than 2.0 had no reason.
      - low

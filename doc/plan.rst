@@ -1204,7 +1204,7 @@ of the core gives pitches of 183.4 and 183.3 um and a reach of 183.3 um at the w
 point on a macro moves to the macro's pin edge, 20 um clear of it, where the cells that a fix would join stand, or
 else to its other edge, within half a pitch, and is dropped otherwise. In 2.0 it moved to the nearer edge. Here that
 would have sent the points on ``u_look0`` south into the look channel and left the band in front of ``u_look0``'s
-pins about 204 um from any cluster (design review, Q1). That leaves 60 clusters. They may stand in the channels and
+pins about 204 um from any cluster (design review, R30-1). That leaves 60 clusters. They may stand in the channels and
 bands, which are cut round them, because a cluster adds little to the density there.
 
 Scan

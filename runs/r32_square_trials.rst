@@ -76,7 +76,7 @@ reader below the lower row, and every read ran out of the channel and round the 
 An inclusive fence over the tile channel for the upper row's two wrappers keeps them there. Under the 50% cap the
 detailed placer found no room for the fence (DPL-0036, 78 sites short), so the cap went. Trial 4 then held at global
 route: the upper row's inputs kept +3.70 ns (``u_fore0``) and +1.16 ns (``u_aft0``) against +1.33 ns into the lower
-``u_aft1``, which settled rows by tile against rows by channel (design review, Q3), and every bank's capture kept at
+``u_aft1``, which settled rows by tile against rows by channel (design review, R30-3), and every bank's capture kept at
 least +0.90 ns.
 
 Trials 6 and 7: the channel's clock

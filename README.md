@@ -26,7 +26,7 @@ four tile banks stand in two rows on the north edge, the upper row's pins in an 
 in a stack at the south-east corner with a 100 um channel. The stream pins keep their places on the south edge and
 the DMA's order; the west pins, the grid's stripes, the clock tree, the spare clusters and the scan chains are new,
 and the clipped flag's three flops are now on the chains. A reader who had no part in it reviewed the plan's section
-before the layouts (rows Q1 to Q11 of the [Design review](doc/design_review.rst)), and the seven layout trials of
+before the layouts (rows R30-1 to R30-11 of the [Design review](doc/design_review.rst)), and the seven layout trials of
 r32 settled each finding ([r32](runs/r32_square_trials.rst)).
 
 The square is the job's outline, so 3.0 does not meet the specification's 2:1 rectangle with its long edge south,
