@@ -6,7 +6,7 @@ FLOW_THREADS ?= 8
 FLOW_TOP := ati_engine
 FLOW_PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-FLOW_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+FLOW_SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist
 FLOW_SLOW_LIBS := $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 FLOW_FAST_LIBS := $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -171,7 +171,7 @@ check-floorplan-bad: place
 	  echo "The floorplan check passed a layout that breaks its targets"; exit 1; fi
 
 # the placed netlist against the RTL, with scan held off and the scan outputs left out
-EQCHECK_THREADS ?= 6
+EQUIVALENCE_THREADS ?= 6
 eqcheck: place
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	ODB=$(FLOW_RESULTS)/3_3_place_gp.odb NETLIST=$(EQCHECK_DIR)/in/placed.v DROP_PORTS="scan_out*" \
@@ -180,7 +180,7 @@ eqcheck: place
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(SYNTH_SOURCES)
 	cp $(FLOW_SLOW_LIBS) $(EQCHECK_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
-	sed 's/^threads: .*/threads: $(EQCHECK_THREADS)/' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	sed 's/^threads: .*/threads: $(EQUIVALENCE_THREADS)/' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 
 # detailed placement: slew, load and fanout repaired, then the cells legalized in their rows

@@ -20,7 +20,7 @@ $(STREAM_UNITS_CELLS):
 
 STREAM_IN_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 STREAM_IN_FIXED := $(STREAM_IN_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(STREAM_IN_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v rtl/ati_pkg.sv rtl/clock_gate.sv rtl/tile_bank.sv
+  $(STREAM_IN_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v rtl/ati_pkg.sv rtl/clock_gate.sv $(ECO_SRC)/rtl/tile_bank.sv
 STREAM_IN_COPIED := rtl/stream_in.sv rtl/tile_reader.sv
 STREAM_OUT_FIXED := rtl/ati_pkg.sv rtl/clock_gate.sv
 STREAM_OUT_COPIED := rtl/stream_out.sv
@@ -59,7 +59,7 @@ stream_unit_bad = rm -rf $(2) && mkdir -p $(2) && cp --parents $(STREAM_$(if $(f
 
 .PHONY: stream-in-unit stream-in-size-bad stream-in-drop-bad tile-read-bad stream-out-unit stream-out-reset-bad
 
-stream-in-unit: $(STREAM_UNITS_CELLS)
+stream-in-unit: $(STREAM_UNITS_CELLS) eco-sources
 	@$(call stream_unit_test,stream_in,build/stream_in_unit,^tiles\|^errors\|^reads\|^cases,$@)
 
 stream-out-unit: $(STREAM_UNITS_CELLS)
@@ -68,17 +68,17 @@ stream-out-unit: $(STREAM_UNITS_CELLS)
 # The last complete strip's length follows every strip start, so a strip after a cut first tile of its own length
 # takes a reference from a strip of another length.
 STREAM_IN_SIZE_SAYS := ^Error: hand-off [0-9]* at cycle [0-9]* (strip position 0): reference 1, expected 0
-stream-in-size-bad: $(STREAM_UNITS_CELLS)
+stream-in-size-bad: $(STREAM_UNITS_CELLS) eco-sources
 	@$(call stream_unit_bad,stream_in,build/stream_in_size_bad,tests/cases/stream_in_last_tiles.patch,$(STREAM_IN_SIZE_SAYS),$@)
 
 # the beats of a dropped tile are written into the write pair, which the reader may still hold
 STREAM_IN_DROP_SAYS := ^Error: aft write into pair [01] at cycle [0-9]* while the reader holds it
-stream-in-drop-bad: $(STREAM_UNITS_CELLS)
+stream-in-drop-bad: $(STREAM_UNITS_CELLS) eco-sources
 	@$(call stream_unit_bad,stream_in,build/stream_in_drop_bad,tests/cases/stream_in_dropped_write.patch,$(STREAM_IN_DROP_SAYS),$@)
 
 # every aft read also reads bank aft0
 TILE_READ_SAYS := ^Error: aft reads of both pairs at cycle [0-9]*
-tile-read-bad: $(STREAM_UNITS_CELLS)
+tile-read-bad: $(STREAM_UNITS_CELLS) eco-sources
 	@$(call stream_unit_bad,stream_in,build/tile_read_bad,tests/cases/tile_reader_aft0_always.patch,$(TILE_READ_SAYS),$@)
 
 # the m_axis data register without its reset takes the tail's word bus during a core reset

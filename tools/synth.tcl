@@ -6,10 +6,9 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # libraries, slow corner, macros last
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 read_lef $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 # cells
 # Scan flops come in at the floorplan, and the wrapper instantiates the only clock gate.
