@@ -1,8 +1,8 @@
 # ati_engine: RTL to GDS and sign-off
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
-# release 3.0, the square derivative with the function of release 2.1
-SIGNOFF_CONFIG := signoff/ati_engine_130_square.toml
+# release 4.0: the function of release 2.1 with six banks of one SRAM type, in the 2:1 outline
+SIGNOFF_CONFIG := signoff/ati_engine_130_256x64.toml
 FROZEN_CONFIG := signoff/ati_engine_frozen.toml
 SIGNOFF_FLAGS ?=
 
@@ -12,7 +12,7 @@ DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 input_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 ECO_SRC := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/design.patch $(wildcard eco/model.patch eco/bench.patch)
+ECO_PATCHES := eco/rtl.patch eco/design.patch $(wildcard eco/model.patch eco/bench.patch) eco/tile_bank.patch
 ECO_ORIGINALS := design.json $(RTL_FILES) model/ati_model_pkg.sv tb/ati_engine_tb.sv
 ECO_SRC_HASH := $(call input_hash,$(ECO_PATCHES) $(ECO_ORIGINALS) scripts/eco_design.py,)
 ECO_DESIGN_JSON := $(ECO_SRC)/design.json

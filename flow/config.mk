@@ -5,7 +5,7 @@ export PLATFORM = ihp-sg13g2
 FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 DESIGN_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # design and libraries
 export SDC_FILE = $(DESIGN_ROOT)/constraints/flow.sdc
