@@ -1241,3 +1241,194 @@ runs from the CFAR's line mask through the tail's start multiplexer into the eng
 turn and step 0 in one adder pair, then step 1) and into the enable of the engine's clock gate, whose setup is taken
 at the gate's early clock pin. The CFAR and the tail must therefore meet near the look stack. The runs record of the
 release gives the figures that the layout reached beside these.
+
+One memory type of release 4.0
+------------------------------
+
+The chip's memory list is to carry one SRAM type for this block, so that built-in self-test, characterization and
+repair cover a single macro. Release 4.0 therefore builds the four tile banks from ``RM_IHPSG13_1P_256x64_c2_bm_bist``,
+the look banks' type, and the block keeps six macros, all of one type. The function is release 2.1's, bit for bit and
+cycle for cycle at the ports: the loader's ping-pong and the reader's schedule stay as they are, with one pixel read
+per bank and cycle. The design is synthesized and laid out afresh at 7.69 ns in the specification's 2:1 outline with
+its long edge south. Ports, pin sides and order, clocks, modes, corners and constraints are those of release 2.0.
+
+The change is a patch in ``eco/`` (``tile_bank.patch``) that ``make eco-sources`` applies after release 2.1's, so the
+committed RTL stays release 2.0's and the frozen configuration still judges it. It touches the tile bank wrapper and
+the design description's macro list, nothing else.
+
+Tile bank wrapper
+~~~~~~~~~~~~~~~~~
+
+A bank holds one tile of one channel, 512 pixels of 32 bits, in 256 words of 64 bits. The pixel at address ``a``
+lives in word ``a >> 1``, in half ``a & 1``. The halves are interleaved bit by bit: bit ``i`` of the even pixel is
+word bit ``2i`` and bit ``i`` of the odd pixel is word bit ``2i + 1``.
+
+============  ==================================================================================================
+port          use
+============  ==================================================================================================
+``A_ADDR``    ``write_address[8:1]`` in a write cycle, else ``read_address[8:1]``
+``A_DIN``     the pixel on both halves, bit ``i`` on ``2i`` and ``2i + 1``
+``A_BM``      ones on the half of ``write_address[0]``, zeros on the other, so a write needs no read first
+``A_DOUT``    into a 32-bit two-way mux, bit ``i`` choosing between ``2i`` and ``2i + 1``
+``A_DLY``     tied high
+BIST pins     tied off, as in the look banks
+============  ==================================================================================================
+
+The mux that picks the half sits between the macro and the capture flop, and its select is ``read_address[0]``
+registered in the read cycle (``read_half``), since by the time the data come out the read address has moved on.
+The capture register stays 32 flops behind the clock gate that runs only in the cycle after a read, so the scan
+chains, the gating share and the reader's timing are as before. Two things make the mux before the flop the better
+choice. The interleaved layout puts both inputs of every mux on neighbouring pins, 11.2 um apart, so the mux adds a
+gate and no wire. A capture of all 64 bits would cost 128 more flops in the four banks, and a third more clock
+power in the capture registers, for a slack that the read no longer needs (below).
+
+Tile read budget
+~~~~~~~~~~~~~~~~
+
+At the slow corner the kit's Liberty gives ``A_CLK`` to ``A_DOUT`` as 5.15 to 5.39 ns for the 256 x 64 macro and
+6.38 to 6.60 ns for the 512 x 32, over the tables' slew and load. The read path to the capture flop then stands as
+follows at 7.69 ns, with the largest table value:
+
+======================================  ===========  ===========
+item (ns)                               512 x 32     256 x 64
+======================================  ===========  ===========
+period                                  7.690        7.690
+setup uncertainty                       -0.255       -0.255
+macro read, 5% late derate              -6.930       -5.660
+half select mux, 5% late derate         \-           -0.190
+capture flop setup (``sdfrbp``)         -0.150       -0.150
+left for wire and clock skew            0.355        1.435
+======================================  ===========  ===========
+
+So the read gains 1.27 ns, and 1.08 ns once the mux is paid. We spend the margin in three ways. The mux saves the
+128 flops. The upper row's capture flops no longer need to stand right at their pins: at about 0.5 ns per mm of
+buffered wire they may sit anywhere in the tile channel, so the fence that holds them there (3.0's) only keeps them
+out of the logic below the lower row. And the clock tree no longer needs to clock the banks early against their
+capture flops. The release run measures the slack of every tile read path.
+
+Die
+~~~
+
+The outline script sizes the core from 4.0's own synthesized netlist (34,311 cells with the six macros, 5,695
+registers), each flop counted at the size of its scan twin, for 53% starting utilization at ``CORE_ASPECT`` = 2:
+
+=============================================  ===============  ===============  ===============
+figure                                         release 4.0      release 3.0      release 2.0
+=============================================  ===============  ===============  ===============
+standard cells with scan flops (um2)           638,406          632,494          635,499
+macros (um2)                                   559,083          505,241          505,241
+core (um)                                      2124.48 x        1466.88 x        2071.68 x
+                                               1062.18          1466.64          1035.72
+rows                                           281              388              274
+die (um)                                       2139.84 x        1482.24 x        2087.04 x
+                                               1077.30          1481.76          1050.84
+die area (um2)                                 2,305,270        2,196,324        2,193,145
+width over height                              1.9863           1.0003           1.986
+=============================================  ===============  ===============  ===============
+
+The six macros now take 93,181 um2 each, and the wrapper's masks and muxes add about 500 cells, so the die is 5.1%
+larger than 2.0's and stays under the locked 2,572,300 um2. The height is a whole number of rows and the width a
+whole number of sites, which puts the aspect 0.7% under 2, inside the 1% of the target.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Six strips of 784.48 x 118.78 um no longer fit 2.0's rows: four tile banks side by side would take 3,138 um of a
+2,124 um core. Two strips fit side by side with 555 um to spare, so every row holds two. Macros keep R0 or MX,
+because their supply pins run north to south on Metal4 and the grid crosses them with Metal5, and each keeps a halo
+of 5 um.
+
+=============  ======  ========================  =============================================================
+macro          orient  place (lower left, um)    reason
+=============  ======  ========================  =============================================================
+``u_fore0``    R0      255.44, 950.96            upper tile row on the north core edge, centred, pins into
+``u_aft0``     R0      1099.92, 950.96           the tile channel
+``u_fore1``    R0      255.44, 752.18            lower tile row 80 um below, pins toward the loader, reader
+``u_aft1``     R0      1099.92, 752.18           and resampler
+``u_look0``    MX      553.20, 7.56              look row on the south core edge, flush east, pins north
+``u_look1``    MX      1347.68, 7.56             toward the multilook, as in release 2.0
+=============  ======  ========================  =============================================================
+
+The look row is release 2.0's, since its two banks already stood side by side there. The tile banks stay in the
+north between the stream pins and the resampler, as the loader writes each beat into one pair while the reader walks
+the other. Rows by tile load the tile channel as rows by channel would, because the reader reads one fore and one
+aft bank every cycle (design review, R30-3). The two banks of a tile row stand ``TILE_MOUTH`` (60 um) apart. In the
+lower row that gap is the tile channel's third mouth, halfway along it. Without it the inner pins of the upper row
+would lie about 790 um from the channel's ends, and with it no pin of that row is more than 392 um from a mouth, as
+in release 3.0. The gap in the upper row is closed at the core edge and kept for wires.
+
+Nothing crosses a macro north to south, because the banks block Metal1 to Metal4 and Metal5 runs east to west. The
+upper row's signals leave the tile channel at its two ends and through the mouth.
+
+Channels and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~
+
+A bank wrapper takes its read and write addresses apart and selects between them next to the pins, so about 84 nets
+cross the edge of the tile channel per bank, as in release 3.0: 9 read and 9 write address bits, 32 data in, 32
+captured data out and two enables. The wrapper turns them into 8 address, 64 data, 64 mask and three enable pins.
+
+=================  ==========  ====================================================================================
+region             width (um)  use
+=================  ==========  ====================================================================================
+tile channel       80 between  the upper row's two wrappers with their capture flops, fenced for global placement
+                   the rows    and released after it (release 3.0's ``flow/keepouts.tcl`` and ``flow/unfence.tcl``)
+mouth              60          the upper row's inner signals to the reader, capped at 60% like a band
+upper slot         60          closed at the core edge, soft-blocked
+bands              20          in front of the lower tile row, the look row and the stream pins, 60%
+=================  ==========  ====================================================================================
+
+The mouth carries about 84 nets, the inner halves of both upper banks. With Metal2 and Metal4 running north to south
+at 0.48 um, and the global router's adjustments, its 50 um between the halos give about 150 tracks.
+
+Pins
+~~~~
+
+The stream pins keep release 2.0's places on the south edge, 135 pins five Metal2 tracks apart (2.4 um), input stream
+first, from 10.08 to 331.68 um off the south-west corner. The window ends at 548.20 um, a halo short of the look row.
+The 26 clock, reset, ring and scan pins sit in the middle of the west edge, ten Metal3 tracks apart, and move up by
+half the difference of the die heights, 13.23 um against 2.0. The generated pin table gives every coordinate.
+
+Grid, clock tree and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is release 2.0's, drawn by the same script: Metal1 rails, Metal5 straps every 20 rows, TopMetal1
+straps 75.6 um apart carrying the supply pins, and a Metal5 grid over each bank, which now finds six macros of one
+type. The static drop should stay near 2.0's 0.103% on the same source model.
+
+The clock trees use 2.0's settings: leaves of at most 8 sinks and a skew bound of 0.25 ns. ``clk`` enters in the
+middle of the west edge. The farthest sinks are the upper row's far capture flops, about 2,300 um away in x plus y,
+against about 2,210 um in 3.0, and the upper row's clock pins lie about 390 um into the tile channel from its mouths, so
+their leaves stand in the channel. We expect an insertion delay between 2.0's and 3.0's.
+
+The spare clusters take release 2.0's 11 x 6 grid over the core, pitches of 193.1 and 177.0 um, so a free grid
+reaches 185.1 um at its worst point. A grid point on a macro moves to the macro's pin edge, 20 um clear of it, or to
+its other edge within half a pitch, and is dropped otherwise, as in 3.0.
+
+Scan
+~~~~
+
+Eight chains are stitched by location after global placement, as before: the core's flops in the first seven chains
+and the ring's in the last. The four new ``read_half`` flops join the core chains, so the chains hold 794 or 795 flops
+on ``clk`` and 132 on ``ring_clk``. The chains are ordered in bands of ten rows, so in the bands level with the tile
+rows each chain jumps about 820 um over a bank on Metal5.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+=========================================  ==============  ==============  ==============================================
+figure                                     release 2.0     release 3.0     expected for 4.0
+=========================================  ==============  ==============  ==============================================
+routed wire length                         1.99 m (r28)    2.26 m (r33)    about 2.1 m: 2.0's layout with the upper row's
+                                                                           nets through the channel, 5% more die
+clock insertion, slow / fast (ns)          1.750 / 0.739   1.847 / 0.783   between the two
+worst setup, slow (ns)                     +0.529          +0.410          +0.4 to +0.55, in the phase engine or the
+                                                                           multilook, no longer near a tile read
+tile read slack, slow (ns)                 about +0.3      about +0.3      about +1.1
+worst hold, fast (ns)                      +0.078          +0.063          about the same, set by the repair's margin
+macro power, full load (mW)                \-              17.26 (r33)     about 40% more in the tile banks
+=========================================  ==============  ==============  ==============================================
+
+The macro power follows the kit's typical Liberty, whose ``A_CLK`` energy for a write is 63.4 pJ against 42.3 pJ
+and for a read 49.6 pJ against 36.0 pJ. The tile banks see two writes and two reads a cycle at full load, so their
+share grows by 44%. The standard-cell power should stay near 3.0's 32.89 mW, since the wrapper adds about 500 cells
+and the capture register is unchanged.
