@@ -19,7 +19,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
 export FLOORPLAN_UTILIZATION = 53
-export CORE_ASPECT = 1
+export CORE_ASPECT = 2
 export CORE_MARGIN = 7.5
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
@@ -35,7 +35,7 @@ export MACRO_PLACE_HALO = 5 5
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/keepouts.tcl
 export TILE_CHANNEL = 80
-export LOOK_CHANNEL = 100
+export TILE_MOUTH = 60
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
@@ -44,8 +44,8 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 # standard cell will lie within 200 um (Manhattan) of one
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export SPARE_MIX = $(FLOW_SCRIPTS)/spare_mix.txt
-export SPARE_COLUMNS = 8
-export SPARE_ROWS = 8
+export SPARE_COLUMNS = 11
+export SPARE_ROWS = 6
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

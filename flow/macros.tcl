@@ -1,6 +1,6 @@
-# Macros: the tile banks in rows of one tile pair each, centred on the north core edge with their pins south, and
-# the look banks stacked in the south-east corner with their pins north; a channel opens in front of the pins of the
-# upper tile row and of the lower look bank (flow/keepouts.tcl caps the cells there once the macros are fixed)
+# Macros: the tile banks in two rows of one tile pair each, centred on the north core edge with their pins south, and
+# the look banks in one row on the south core edge, flush east, with their pins north. The tile channel opens in
+# front of the upper row's pins; flow/keepouts.tcl shapes it once the macros are fixed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -34,14 +34,16 @@ proc snap {value} {
 }
 
 # tile rows
-# Each row holds the fore and aft bank of one tile, which the reader reads together.
+# Each row holds the fore and aft bank of one tile, which the reader reads together. The banks of a row stand
+# TILE_MOUTH apart, so that the tile channel also opens south through the lower row, halfway along it.
 set tile_channel $::env(TILE_CHANNEL)
+set mouth [expr {max($::env(TILE_MOUTH), $gap)}]
 set tile_rows {}
 set y $core_y1
 foreach pair {{u_fore0 u_aft0} {u_fore1 u_aft1}} {
   set row [lmap wrapper $pair {bank_macro $block $wrapper}]
   lassign [macro_size [lindex $row 0]] tile_width tile_height
-  set row_width [expr {[llength $row] * $tile_width + ([llength $row] - 1) * $gap}]
+  set row_width [expr {[llength $row] * $tile_width + ([llength $row] - 1) * $mouth}]
   if {$row_width + 2 * $halo_x > $core_x1 - $core_x0} {
     error [format "A tile row (%.1f um) does not fit the core (%.1f um)" $row_width [expr {$core_x1 - $core_x0}]]
   }
@@ -49,24 +51,19 @@ foreach pair {{u_fore0 u_aft0} {u_fore1 u_aft1}} {
   set x [snap [expr {($core_x0 + $core_x1 - $row_width) / 2}]]
   foreach inst $row {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
-    set x [expr {$x + $tile_width + $gap}]
+    set x [snap [expr {$x + $tile_width + $mouth}]]
   }
   lappend tile_rows $row
   set y [expr {$y - $tile_channel}]
 }
 
-# look stack, flush with the east core edge
-# The bank for the sums of intensity and count (u_look1) has the fewer data pins, so it takes the channel.
-set look_channel $::env(LOOK_CHANNEL)
-set looks {}
-set y $core_y0
-foreach wrapper {u_look1 u_look0} {
-  set inst [bank_macro $block $wrapper]
-  lassign [macro_size $inst] look_width look_height
-  place_macro -macro_name [$inst getName] -location [list [snap [expr {$core_x1 - $look_width}]] [snap $y]] \
-    -orientation MX -exact
-  lappend looks $inst
-  set y [expr {$y + $look_height + $look_channel}]
+# look row, flush with the east core edge
+set looks [lmap wrapper {u_look0 u_look1} {bank_macro $block $wrapper}]
+lassign [macro_size [lindex $looks 0]] look_width look_height
+set x [snap [expr {$core_x1 - [llength $looks] * $look_width - ([llength $looks] - 1) * $gap}]]
+foreach inst $looks {
+  place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation MX -exact
+  set x [expr {$x + $look_width + $gap}]
 }
 
 # halos

@@ -1,4 +1,4 @@
-# Pins: the streams on the south edge in the tile DMA's order, west of the look stack; the rest on the west edge
+# Pins: the streams on the south edge in the tile DMA's order, west of the look row; the rest on the west edge
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,15 +23,15 @@ if {[lsort $order] ne $streams} {
   error "The pin order file does not list each stream port exactly once"
 }
 
-# The window ends a halo short of the look stack, which stands against the east core edge.
+# The window ends a halo short of the look row, which stands against the east core edge.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set look_width 0.0
+set look_row [expr {-2 * $halo_x}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
-    set look_width [expr {max($look_width, [[$inst getMaster] getWidth] / double($dbu))}]
+  if {[[$inst getMaster] getType] eq "BLOCK" && [string match "u_look?u_macro" [$inst getName]]} {
+    set look_row [expr {$look_row + [[$inst getMaster] getWidth] / double($dbu) + 2 * $halo_x}]
   }
 }
-set window_end [expr {[$core xMax] / double($dbu) - $look_width - 2 * $halo_x}]
+set window_end [expr {[$core xMax] / double($dbu) - $look_row - $halo_x}]
 
 # Five Metal2 tracks between stream pins, from about 10 um off the south-west corner
 set track [expr {[[$tech findLayer Metal2] getPitchX] / double($dbu)}]
