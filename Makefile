@@ -174,7 +174,7 @@ CI_TARGETS := function-ci-mutants function-ci-coverage function-ci-bench functio
   phase-unit-bad sim-assert tail-clutter-bad assert-workload tail-kept-bad tail-busy-bad tail-spacing-bad \
   phase-zero-bit-bad phase-handover-bad phase-start-bad xcheck-words-bad tail-unit tail-unit-bad stream-in-unit \
   stream-in-size-bad stream-in-drop-bad tile-read-bad stream-out-unit stream-out-reset-bad clip-order \
-  clip-order-bad mutant-proof-bad
+  clip-order-bad tile-bank-unit tile-bank-mask-bad tile-bank-half-bad mutant-proof-bad
 
 ci: check-tables
 	@for table in rtl/ati_tables_pkg.sv doc/tables.rst; do \
@@ -195,6 +195,7 @@ ci: check-tables
 -include tools/tail_unit.mk
 -include tools/stream_units.mk
 -include tools/clip_order.mk
+-include tools/tile_bank_unit.mk
 include formal/formal.mk
 
 .PHONY: eco-sources

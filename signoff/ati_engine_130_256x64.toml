@@ -169,6 +169,20 @@ build = "make eco-sources && patch -s -p1 -d build/eco/src < tests/cases/clip_cl
 command = "make clip-order CLIP_ORDER_THREADS=1"
 says = "expected 1 after a saturation in the cycle of a clear"
 
+# tile bank wrapper in its unit bench on the patched copy: a mask that writes both halves, and a half select taken
+# from the read address of the capture cycle
+[[fault]]
+name = "tile_bank_mask_both"
+build = "make eco-sources && patch -s -p1 -d build/eco/src < tests/cases/tile_bank_mask_both.patch"
+command = "make tile-bank-unit TILE_BANK_UNIT_THREADS=1"
+says = "case 1 (halves of one word, reads apart)"
+
+[[fault]]
+name = "tile_bank_half_late"
+build = "make eco-sources && patch -s -p1 -d build/eco/src < tests/cases/tile_bank_half_late.patch"
+command = "make tile-bank-unit TILE_BANK_UNIT_THREADS=1"
+says = "case 1 (halves of one word, reads back to back)"
+
 # phase engine unit test
 [[fault]]
 patch = "tests/cases/phase_zero_vector.patch"
