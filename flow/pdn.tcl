@@ -23,11 +23,16 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # run through it.
 # Placed in the grid of the rails, the straps make the grid builder count the rails beside them as cut off and
 # refuse the grid, so they form a grid of their own that joins only the TopMetal1 straps.
+# A strap on the core's upper edge would stand half outside it, where its TopVia1 cuts are clipped (Cut Short in
+# the router), so each net's straps stop at least a row below that edge.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set row [expr {[[[ord::get_db] findMaster sg13g2_inv_1] getHeight] / double($dbu)}]
+set rows [expr {round([[[ord::get_db_block] getCoreArea] dy] / double($dbu) / $row)}]
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch [expr {20 * $row}] -offset $row -nets VDD
-add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch [expr {20 * $row}] -offset [expr {10 * $row}] -nets VSS
+add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch [expr {20 * $row}] -offset $row -nets VDD \
+  -number_of_straps [expr {($rows - 2) / 20 + 1}]
+add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch [expr {20 * $row}] -offset [expr {10 * $row}] -nets VSS \
+  -number_of_straps [expr {($rows - 11) / 20 + 1}]
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # SRAM grid

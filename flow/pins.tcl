@@ -27,7 +27,7 @@ if {[lsort $order] ne $streams} {
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set look_row [expr {-2 * $halo_x}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK" && [string match "u_look?u_macro" [$inst getName]]} {
+  if {[[$inst getMaster] getType] eq "BLOCK" && [string match "u_look*u_macro" [$inst getName]]} {
     set look_row [expr {$look_row + [[$inst getMaster] getWidth] / double($dbu) + 2 * $halo_x}]
   }
 }

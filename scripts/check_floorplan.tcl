@@ -18,7 +18,7 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-foreach name {FLOORPLAN_UTILIZATION CORE_ASPECT MACRO_PLACE_HALO TILE_CHANNEL LOOK_CHANNEL SCAN_CHAINS MIN_ROUTING_LAYER
+foreach name {FLOORPLAN_UTILIZATION CORE_ASPECT MACRO_PLACE_HALO TILE_CHANNEL TILE_MOUTH SCAN_CHAINS MIN_ROUTING_LAYER
   MAX_ROUTING_LAYER STREAM_PIN_ORDER} {
   if {![dict exists $settings $name]} {
     miss "setting $name is missing"
@@ -72,8 +72,8 @@ if {abs($utilization - $target) > 1.0} {
 }
 
 # macros: the tile banks R0 in two rows of one tile pair, the upper one on the north core edge and the lower one
-# a channel below it; the look banks MX and flush east, the lower one on the south core edge and the upper one a
-# channel above it; each with its halo
+# a channel below it, the banks of a row a mouth apart; the look banks MX in one row on the south core edge, flush
+# east; each with its halo
 lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
 set tiles {}
 set looks {}
@@ -90,9 +90,6 @@ foreach inst [$block getInsts] {
     if {[$inst getOrient] ne "MX"} {
       miss "look bank $name is not MX"
     }
-    if {[[$inst getBBox] xMax] != [$core xMax]} {
-      miss "look bank $name does not end at the east core edge"
-    }
   } else {
     miss "macro $name is not a tile or look bank"
   }
@@ -104,51 +101,61 @@ foreach inst [$block getInsts] {
 if {[llength $tiles] != 4 || [llength $looks] != 2} {
   miss "[llength $tiles] tile banks and [llength $looks] look banks in place of 4 and 2"
 }
-proc bottom {inst} {
-  [$inst getBBox] yMin
+proc by_place {a b} {
+  set ya [[$a getBBox] yMin]
+  set yb [[$b getBBox] yMin]
+  expr {$ya != $yb ? $ya - $yb : [[$a getBBox] xMin] - [[$b getBBox] xMin]}
 }
-proc by_height {a b} {
-  expr {[bottom $a] - [bottom $b]}
+set tiles [lsort -command by_place $tiles]
+set looks [lsort -command by_place $looks]
+proc wrapper {inst} {
+  lindex [split [$inst getName] .] 0
 }
-set tiles [lsort -command by_height $tiles]
-set looks [lsort -command by_height $looks]
-set channels {}
+set upper {}
+set lower {}
 if {[llength $tiles] == 4} {
-  foreach {first second} {u_fore0 u_aft0 u_fore1 u_aft1} row {upper lower} index {2 0} {
-    set pair [lrange $tiles $index [expr {$index + 1}]]
-    if {[lsort [lmap inst $pair {lindex [split [$inst getName] .] 0}]] ne [lsort [list $first $second]]} {
-      miss "the $row tile row does not hold $first and $second"
+  set lower [lrange $tiles 0 1]
+  set upper [lrange $tiles 2 3]
+  foreach row {upper lower} names {{u_fore0 u_aft0} {u_fore1 u_aft1}} {
+    set pair [set $row]
+    if {[lmap inst $pair {wrapper $inst}] ne $names} {
+      miss "the $row tile row does not hold [join $names { and }], west to east"
     }
-    if {[bottom [lindex $pair 0]] != [bottom [lindex $pair 1]]} {
+    if {[[[lindex $pair 0] getBBox] yMin] != [[[lindex $pair 1] getBBox] yMin]} {
       miss "the $row tile row is not level"
     }
+    set mouth [um [expr {[[[lindex $pair 1] getBBox] xMin] - [[[lindex $pair 0] getBBox] xMax]}]]
+    if {abs($mouth - [dict get $settings TILE_MOUTH]) > 0.01} {
+      miss [format "the banks of the %s tile row stand %.2f um apart, not the planned %s um" $row $mouth \
+        [dict get $settings TILE_MOUTH]]
+    }
   }
-  if {[[[lindex $tiles 2] getBBox] yMax] != [$core yMax]} {
+  if {[[[lindex $upper 0] getBBox] yMax] != [$core yMax]} {
     miss "the upper tile row is not on the north core edge"
   }
-  set tile_channel [um [expr {[bottom [lindex $tiles 2]] - [[[lindex $tiles 0] getBBox] yMax]}]]
+  set tile_channel [um [expr {[[[lindex $upper 0] getBBox] yMin] - [[[lindex $lower 0] getBBox] yMax]}]]
   if {abs($tile_channel - [dict get $settings TILE_CHANNEL]) > 0.01} {
     miss [format "the tile channel is %.2f um, not the planned %s um" $tile_channel [dict get $settings TILE_CHANNEL]]
   }
-  lappend channels {*}[lrange $tiles 2 3]
 }
 if {[llength $looks] == 2} {
-  if {[bottom [lindex $looks 0]] != [$core yMin]} {
-    miss "the lower look bank is not on the south core edge"
+  foreach inst $looks {
+    if {[[$inst getBBox] yMin] != [$core yMin]} {
+      miss "look bank [$inst getName] is not on the south core edge"
+    }
   }
-  set look_channel [um [expr {[bottom [lindex $looks 1]] - [[[lindex $looks 0] getBBox] yMax]}]]
-  if {abs($look_channel - [dict get $settings LOOK_CHANNEL]) > 0.01} {
-    miss [format "the look channel is %.2f um, not the planned %s um" $look_channel [dict get $settings LOOK_CHANNEL]]
+  if {[[[lindex $looks end] getBBox] xMax] != [$core xMax]} {
+    miss "the look row does not end at the east core edge"
   }
-  lappend channels [lindex $looks 0]
 }
 set look_x0 [um [$core xMax]]
 foreach inst $looks {
   set look_x0 [expr {min($look_x0, [um [[$inst getBBox] xMin]])}]
 }
 
-# keep-outs: the look channel soft-blocked, the upper tile row's wrappers inside the tile channel, and a partial
-# band in front of every other pin edge and of the stream pins; a band may be cut round a spare cluster
+# keep-outs: a partial band in front of the lower tile row, of the look row and of the stream pins, and over the
+# lower row's mouth; the upper row's slot soft-blocked; the upper row's wrappers inside the tile channel. A band may
+# be cut round a spare cluster.
 set bands {}
 set soft {}
 set holes {}
@@ -177,8 +184,7 @@ proc covered {boxes holes x y} {
   }
   return 0
 }
-foreach inst [concat $tiles $looks] {
-  if {[lsearch -exact $channels $inst] >= 0} continue
+foreach inst [concat $lower $looks] {
   set box [$inst getBBox]
   set edge [expr {[$inst getOrient] eq "R0" ? [$box yMin] - round(($halo_y + 1) * $dbu)
                                              : [$box yMax] + round(($halo_y + 1) * $dbu)}]
@@ -189,23 +195,22 @@ foreach inst [concat $tiles $looks] {
     }
   }
 }
-if {[llength $looks] == 2} {
-  set box [[lindex $looks 0] getBBox]
-  foreach share {0.1 0.5 0.9} {
-    if {![covered $soft {} [expr {[$box xMin] + round($share * [$box dx])}] [expr {[$box yMax] + round(40 * $dbu)}]]} {
-      miss "the look channel is not soft-blocked"
-      break
-    }
+foreach row {lower upper} boxes [list $bands $soft] kind {"capped" "soft-blocked"} {
+  set pair [set $row]
+  if {[llength $pair] != 2} continue
+  set x [expr {([[[lindex $pair 0] getBBox] xMax] + [[[lindex $pair 1] getBBox] xMin]) / 2}]
+  set y [[[lindex $pair 0] getBBox] yCenter]
+  if {[dict get $settings TILE_MOUTH] > 2 * $halo_x && ![covered $boxes $holes $x $y]} {
+    miss "the gap between the banks of the $row tile row is not $kind"
   }
 }
 if {[llength $tiles] == 4} {
-  set low [[[lindex $tiles 0] getBBox] yMax]
-  set high [[[lindex $tiles 2] getBBox] yMin]
+  set low [[[lindex $lower 0] getBBox] yMax]
+  set high [[[lindex $upper 0] getBBox] yMin]
+  set wrappers [lmap macro $upper {wrapper $macro}]
   set outside 0
   foreach inst [$block getInsts] {
-    set wrapper [lindex [split [$inst getName] .] 0]
-    if {$wrapper ni [lmap macro [lrange $tiles 2 3] {lindex [split [$macro getName] .] 0}]
-        || [[$inst getMaster] getType] eq "BLOCK"} continue
+    if {[wrapper $inst] ni $wrappers || [[$inst getMaster] getType] eq "BLOCK"} continue
     set box [$inst getBBox]
     if {[$box yMin] < $low || [$box yMax] > $high} {
       incr outside
@@ -216,7 +221,7 @@ if {[llength $tiles] == 4} {
   }
 }
 
-# pins: streams on the south edge in the pin order, clear of the look stack; the rest on the west edge
+# pins: streams on the south edge in the pin order, clear of the look row; the rest on the west edge
 set order {}
 set file [open [dict get $settings STREAM_PIN_ORDER]]
 foreach line [split [read $file] "\n"] {
@@ -238,7 +243,7 @@ foreach name $order {
     miss "stream pin $name is not on the south edge"
   }
   if {[um [$box xMax]] > $look_x0 - $halo_x} {
-    miss [format "stream pin %s at %.2f um lies in front of the look stack, which starts at %.2f um" \
+    miss [format "stream pin %s at %.2f um lies in front of the look row, which starts at %.2f um" \
       $name [um [$box xCenter]] $look_x0]
   }
   if {$previous ne "" && [$box xCenter] <= $previous} {

@@ -1,5 +1,5 @@
 # A placed layout that breaks the floorplan targets: a look bank turned to R0, the last stream pin moved in front of
-# the look stack, a cell of the upper tile row's wrapper moved out of the tile channel, the third scan chain cut at
+# the look row, a cell of the upper tile row's wrapper moved out of the tile channel, the third scan chain cut at
 # its first flop and the first spare flop put at the head of the first
 read_db $::env(ODB)
 set block [ord::get_db_block]
