@@ -5,8 +5,8 @@ The architecture plan was reviewed before any design work, against the block imp
 readers who had no part in it. Each finding below came with a failing case worked through the plan. A second set of
 cases (S1 to S4) was found later by reading the plan and the specification, with nothing run. Every finding that held
 changed the design plan, and each has a bench run that covers it. Run names are those of the testbench
-(``+test=NAME``). The rows of the release 2.1 and 3.0 reviews carry the release in their ids (R21-1, R30-1 and
-onward), so that every id in this file names one row.
+(``+test=NAME``). The rows of the release 2.1, 3.0 and 4.0 reviews carry the release in their ids (R21-1, R30-1,
+R40-1 and onward), so that every id in this file names one row.
 
 .. list-table::
    :header-rows: 1
@@ -719,3 +719,77 @@ below. The trials of r32 then ran each case on a layout.
      - Corrected, with r32 named; the plan's table of cells by unit is that of 3.0, with the reason of the
        difference.
      - ``check-unit-sizes`` and its failing case
+
+Review of the one memory type of release 4.0
+--------------------------------------------
+
+A reader who had no part in it read the plan's section One memory type of release 4.0 in its first form (commit
+e9df70c), with the specification and the interface, and recomputed its figures from the kit's LEF, Liberty and
+Verilog views of both macros and the standard cells, without reading the RTL, scripts or runs. It worked a read right
+after a write of the other half, a reset in mid-tile and reads of both halves back to back through the wrapper and
+found the one-port rule and the schedules kept. It found the die, the macro places, the pin window, the west pins'
+shift and the scan counts correct, and raised the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R40-1
+     - The tile read budget took a mid-table read time (5.39 and 6.60 ns, where the tables reach 5.46 and 6.69 ns)
+       and the plain flop's setup (0.15 ns, where ``sdfrbp_1`` needs about 0.33 ns), so it left 1.44 ns for the
+       256 x 64 read instead of 1.18 ns, and 0.36 ns for the 512 x 32 instead of 0.08 ns.
+     - medium
+     - The budget is recomputed, with +0.7 to +1.0 ns expected once wire, skew and the clock's derate are paid, and
+       the capture flops are kept within about 0.8 mm of their pins.
+     - the slack of every tile read path in the runs record of the release
+   * - R40-2
+     - The upper tile row stands on the north core edge. Its grid points move to its pin edge, so the cells beside
+       its outer top corners (for example at 225.8, 1067.9 um) would lie about 208 um from a cluster.
+     - medium
+     - A grid point on a macro that stands on a core edge now moves beside the macro's end first when that end faces
+       free core within half a pitch; the grid's worst reach is 195.6 um.
+     - ``spare-check`` on every final layout, with its failing case in ``spare-check-bad``
+   * - R40-3
+     - With the half taken from the address's lowest bit, all 64 mask pins of a bank toggle on every write, about
+       10.7 pJ a write in the typical Liberty, and the plan's 44% growth of the tile banks' power left out the data
+       and mask pins' energy (about 62% with them).
+     - medium
+     - The half is now the address's top bit, so the mask changes twice a tile; the expected growth is about 50%,
+       the data pins included.
+     - the macro power of the release run beside 3.0's; the wrapper's unit bench on the new layout
+   * - R40-4
+     - One memory type is meant to let built-in self-test and repair cover one macro, but the wrapper ties the BIST
+       pins off and the block has no port for them, and the kit's macro has no repair.
+     - medium
+     - The plan and the integration notes say so: one type serves the memory list and characterization, and BIST
+       access would need new ports, which this release does not add.
+     - none (a scope statement)
+   * - R40-5
+     - The banks' data and mask pins need up to 0.48 ns of hold at the fast corner and up to 1.04 ns at the slow
+       one, on twice as many pins, and the plan budgeted neither.
+     - low
+     - The plan counts about one hold buffer a net for some 180 nets, given by the repair after routing.
+     - sign-off's hold at both corners; the input hold check of the views
+   * - R40-6
+     - The farthest clock sinks stand in the north-east corner, about 2,660 um from ``clk``, not the upper row's
+       capture flops at 2,300 um, so the insertion delay should not fall below 2.0's.
+     - low
+     - The expected insertion delay is at or above 2.0's 1.750 ns.
+     - the clock arrivals of the release run beside 2.0's and 3.0's
+   * - R40-7
+     - In the bands level with the upper row, whose slot is soft-blocked, a scan chain jumps about 1,640 um across
+       the row, not 820 um, on a net that can be buffered only at its ends.
+     - low
+     - The plan gives the length; sign-off's slew and capacitance checks judge those nets.
+     - sign-off's ``electrical`` check in the record and release runs
+   * - R40-8
+     - The die area was given as 2,305,270 um2 (2139.84 x 1077.30 is 2,305,250 um2), and a 64-bit capture as a
+       third more clock power where it doubles the capture register.
+     - low
+     - Both figures are corrected.
+     - none

@@ -1264,51 +1264,56 @@ Tile bank wrapper
 ~~~~~~~~~~~~~~~~~
 
 A bank holds one tile of one channel, 512 pixels of 32 bits, in 256 words of 64 bits. The pixel at address ``a``
-lives in word ``a >> 1``, in half ``a & 1``. The halves are interleaved bit by bit: bit ``i`` of the even pixel is
-word bit ``2i`` and bit ``i`` of the odd pixel is word bit ``2i + 1``.
+lives in word ``a[7:0]``, in half ``a[8]``, so a word holds two pixels 256 addresses apart. The halves are interleaved
+bit by bit: bit ``i`` of a pixel is word bit ``2i + a[8]``.
 
 ============  ==================================================================================================
 port          use
 ============  ==================================================================================================
-``A_ADDR``    ``write_address[8:1]`` in a write cycle, else ``read_address[8:1]``
+``A_ADDR``    ``write_address[7:0]`` in a write cycle, else ``read_address[7:0]``
 ``A_DIN``     the pixel on both halves, bit ``i`` on ``2i`` and ``2i + 1``
-``A_BM``      ones on the half of ``write_address[0]``, zeros on the other, so a write needs no read first
+``A_BM``      ones on the half of ``write_address[8]``, zeros on the other, so a write needs no read first
 ``A_DOUT``    into a 32-bit two-way mux, bit ``i`` choosing between ``2i`` and ``2i + 1``
 ``A_DLY``     tied high
 BIST pins     tied off, as in the look banks
 ============  ==================================================================================================
 
-The mux that picks the half sits between the macro and the capture flop, and its select is ``read_address[0]``
-registered in the read cycle (``read_half``), since by the time the data come out the read address has moved on.
+The loader writes a tile's addresses in order, so the mask changes only twice a tile. The first form of the
+wrapper took the half from ``a[0]``, which toggled all 64 mask pins on every write, about 10.7 pJ a write in the
+kit's typical Liberty (design review, R40-3). The mux that picks the half sits between the macro and the capture
+flop, and its select is ``read_address[8]`` registered in the read cycle (``read_half``), since by the time the data
+come out the read address has moved on.
 The capture register stays 32 flops behind the clock gate that runs only in the cycle after a read, so the scan
 chains, the gating share and the reader's timing are as before. Two things make the mux before the flop the better
 choice. The interleaved layout puts both inputs of every mux on neighbouring pins, 11.2 um apart, so the mux adds a
-gate and no wire. A capture of all 64 bits would cost 128 more flops in the four banks, and a third more clock
-power in the capture registers, for a slack that the read no longer needs (below).
+gate and no wire. A capture of all 64 bits would double the capture register, 128 more flops in the four banks,
+and double its clock power, for a slack that the read no longer needs (below).
 
 Tile read budget
 ~~~~~~~~~~~~~~~~
 
-At the slow corner the kit's Liberty gives ``A_CLK`` to ``A_DOUT`` as 5.15 to 5.39 ns for the 256 x 64 macro and
-6.38 to 6.60 ns for the 512 x 32, over the tables' slew and load. The read path to the capture flop then stands as
-follows at 7.69 ns, with the largest table value:
+At the slow corner the kit's Liberty gives ``A_CLK`` to ``A_DOUT`` as 5.04 to 5.46 ns for the 256 x 64 macro and
+6.27 to 6.69 ns for the 512 x 32, over the tables' slew and load. The read path to the capture flop then stands as
+follows at 7.69 ns, with the largest table value and the scan flop's setup at short slews:
 
 ======================================  ===========  ===========
 item (ns)                               512 x 32     256 x 64
 ======================================  ===========  ===========
 period                                  7.690        7.690
 setup uncertainty                       -0.255       -0.255
-macro read, 5% late derate              -6.930       -5.660
+macro read, 5% late derate              -7.022       -5.733
 half select mux, 5% late derate         \-           -0.190
-capture flop setup (``sdfrbp``)         -0.150       -0.150
-left for wire and clock skew            0.355        1.435
+capture flop setup (``sdfrbp_1``)       -0.330       -0.330
+left for wire and clock skew            0.083        1.182
 ======================================  ===========  ===========
 
-So the read gains 1.27 ns, and 1.08 ns once the mux is paid. We spend the margin in three ways. The mux saves the
-128 flops. The upper row's capture flops no longer need to stand right at their pins: at about 0.5 ns per mm of
-buffered wire they may sit anywhere in the tile channel, so the fence that holds them there (3.0's) only keeps them
-out of the logic below the lower row. And the clock tree no longer needs to clock the banks early against their
-capture flops. The release run measures the slack of every tile read path.
+So the read gains 1.29 ns, and 1.10 ns once the mux is paid. The 512 x 32's figure shows why releases 2.0 and 3.0
+needed every capture flop right at its pin and a macro clock no later than its flops. We spend the margin in two
+ways. The mux saves the 128 flops. And the upper row's capture flops need no longer stand right at their pins: at
+about 0.5 ns per mm of buffered wire they may sit up to about 0.8 mm from them, so the fence that holds them in the
+tile channel (3.0's) only keeps them out of the logic below the lower row. The clock tree treats the macro clocks as
+in 3.0. With wire, skew and the clock's own derate, we expect about +0.7 to +1.0 ns on the tile reads, and the release
+run measures every one of them (design review, R40-1).
 
 Die
 ~~~
@@ -1326,7 +1331,7 @@ core (um)                                      2124.48 x        1466.88 x       
 rows                                           281              388              274
 die (um)                                       2139.84 x        1482.24 x        2087.04 x
                                                1077.30          1481.76          1050.84
-die area (um2)                                 2,305,270        2,196,324        2,193,145
+die area (um2)                                 2,305,250        2,196,324        2,193,145
 width over height                              1.9863           1.0003           1.986
 =============================================  ===============  ===============  ===============
 
@@ -1361,8 +1366,12 @@ lower row that gap is the tile channel's third mouth, halfway along it. Without 
 would lie about 790 um from the channel's ends, and with it no pin of that row is more than 392 um from a mouth, as
 in release 3.0. The gap in the upper row is closed at the core edge and kept for wires.
 
-Nothing crosses a macro north to south, because the banks block Metal1 to Metal4 and Metal5 runs east to west. The
-upper row's signals leave the tile channel at its two ends and through the mouth.
+Nothing crosses a macro north to south, because the banks block Metal1 to Metal4 and Metal5 runs east to west. The upper row's signals leave the tile channel at its two ends and through the mouth.
+
+One type on the memory list serves characterization and the chip's memory records. The wrapper ties the BIST pins
+off, as in releases 2.0 and 3.0, and the block has no port for them, so the chip's built-in self-test cannot reach
+these six macros through this block, and the kit's macro has no repair. BIST access would need new ports and a new
+interface, which this release does not change (design review, R40-4).
 
 Channels and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1400,21 +1409,32 @@ straps 75.6 um apart carrying the supply pins, and a Metal5 grid over each bank,
 type. The static drop should stay near 2.0's 0.103% on the same source model.
 
 The clock trees use 2.0's settings: leaves of at most 8 sinks and a skew bound of 0.25 ns. ``clk`` enters in the
-middle of the west edge. The farthest sinks are the upper row's far capture flops, about 2,300 um away in x plus y,
-against about 2,210 um in 3.0, and the upper row's clock pins lie about 390 um into the tile channel from its mouths, so
-their leaves stand in the channel. We expect an insertion delay between 2.0's and 3.0's.
+middle of the west edge. The farthest sinks stand in the north-east corner beside the tile rows, about 2,660 um away
+in x plus y, against about 2,610 um in 2.0 and 2,210 um in 3.0, and the upper row's clock pins lie about 390 um into
+the tile channel from its mouths, so their leaves stand in the channel. We expect an insertion delay at or above
+2.0's (design review, R40-6).
+
+The banks' data and mask pins need 0.35 to 0.48 ns of hold at the fast corner and up to 1.04 ns at the slow one,
+against 0.32 to 0.34 ns and 0.90 ns for the 512 x 32, and there are twice as many of them. The repair after routing
+gives them buffers in front of the pins, about one a net for some 180 nets (design review, R40-5).
 
 The spare clusters take release 2.0's 11 x 6 grid over the core, pitches of 193.1 and 177.0 um, so a free grid
 reaches 185.1 um at its worst point. A grid point on a macro moves to the macro's pin edge, 20 um clear of it, or to
-its other edge within half a pitch, and is dropped otherwise, as in 3.0.
+its other edge within half a pitch, and is dropped otherwise, as in 3.0. The upper tile row stands on the north core
+edge, and with that rule alone the cells beside its outer top corners would lie about 208 um from a cluster (design
+review, R40-2). A point on a macro that stands on a core edge therefore moves beside the macro's end first, 25 um
+clear of it, when that end faces free core within half a pitch. The worst reach of the grid is then 195.6 um, in
+the tile channel.
 
 Scan
 ~~~~
 
 Eight chains are stitched by location after global placement, as before: the core's flops in the first seven chains
 and the ring's in the last. The four new ``read_half`` flops join the core chains, so the chains hold 794 or 795 flops
-on ``clk`` and 132 on ``ring_clk``. The chains are ordered in bands of ten rows, so in the bands level with the tile
-rows each chain jumps about 820 um over a bank on Metal5.
+on ``clk`` and 132 on ``ring_clk``. The chains are ordered in bands of ten rows. In the bands level with the lower tile
+row each chain jumps about 820 um over a bank on Metal5 to the mouth, and in those level with the upper row, whose
+slot is soft-blocked, about 1,640 um from one side of the row to the other. Such a net can be buffered only at its
+ends, and sign-off's slew and capacitance checks judge it (design review, R40-7).
 
 Expected figures
 ~~~~~~~~~~~~~~~~
@@ -1424,15 +1444,17 @@ figure                                     release 2.0     release 3.0     expec
 =========================================  ==============  ==============  ==============================================
 routed wire length                         1.99 m (r28)    2.26 m (r33)    about 2.1 m: 2.0's layout with the upper row's
                                                                            nets through the channel, 5% more die
-clock insertion, slow / fast (ns)          1.750 / 0.739   1.847 / 0.783   between the two
+clock insertion, slow / fast (ns)          1.750 / 0.739   1.847 / 0.783   at or above 2.0's
 worst setup, slow (ns)                     +0.529          +0.410          +0.4 to +0.55, in the phase engine or the
                                                                            multilook, no longer near a tile read
-tile read slack, slow (ns)                 about +0.3      about +0.3      about +1.1
+tile read slack, slow (ns)                 about +0.1      about +0.1      +0.7 to +1.0
 worst hold, fast (ns)                      +0.078          +0.063          about the same, set by the repair's margin
-macro power, full load (mW)                \-              17.26 (r33)     about 40% more in the tile banks
+macro power, full load (mW)                \-              17.26 (r33)     about 50% more in the tile banks
 =========================================  ==============  ==============  ==============================================
 
 The macro power follows the kit's typical Liberty, whose ``A_CLK`` energy for a write is 63.4 pJ against 42.3 pJ
-and for a read 49.6 pJ against 36.0 pJ. The tile banks see two writes and two reads a cycle at full load, so their
-share grows by 44%. The standard-cell power should stay near 3.0's 32.89 mW, since the wrapper adds about 500 cells
+and for a read 49.6 pJ against 36.0 pJ. A data pin costs 0.235 pJ a rise and 0.099 pJ a fall against 0.113 and
+0.051, and a write now drives two pins a bit, so random data add about 5.3 pJ a write against 1.3 pJ. The tile
+banks see two writes and two reads a cycle at full load, about 237 pJ against 159 pJ, so their share grows by about
+50% (design review, R40-3). The standard-cell power should stay near 3.0's 32.89 mW, since the wrapper adds about 500 cells
 and the capture register is unchanged.

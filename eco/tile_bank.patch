@@ -15,14 +15,14 @@
 -// The loader never writes a bank in a cycle in which the reader reads it, so the two ports share the
 -// macro through a plain address mux. Read data are captured in the cycle after the read by a flop
 -// placed at A_DOUT; its clock runs only in that cycle.
-+// One channel of one tile in half of a 256 x 64 single-port SRAM: each word holds two pixels, and a write goes into
-+// its half through the bit mask, so it never needs a read first. The loader never writes a bank in a cycle in which
++// One channel of one tile in a 256 x 64 single-port SRAM: each word holds two pixels, 256 addresses apart, and a
++// write goes into its half through the bit mask, so it never needs a read first. The loader never writes a bank in a cycle in which
 +// the reader reads it, so the two ports share the macro through a plain address mux. The half is chosen between the
 +// macro and the capture flop, which takes the pixel in the cycle after the read; its clock runs only in that cycle.
  module tile_bank (
    input  logic        clk,
    input  logic        rst_n,
-@@ -17,41 +17,61 @@
+@@ -17,41 +17,62 @@
  );
  
    logic        macro_enable;
@@ -40,18 +40,19 @@
    // port sharing
    assign macro_enable = write_enable | read_enable;
 -  assign macro_address = write_enable ? write_address : read_address;
-+  assign macro_address = write_enable ? write_address[8:1] : read_address[8:1];
++  assign macro_address = write_enable ? write_address[7:0] : read_address[7:0];
  
 -  RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
 +  // word layout
-+  // Bit i of the pixel at an even address is word bit 2i, and that of the odd address is bit 2i + 1, so the two
-+  // bits that the read mux chooses between leave the macro on neighbouring pins.
++  // The lower 256 addresses take the even word bits and the upper 256 the odd ones: bit i of a pixel is word bit
++  // 2i + address[8]. The two bits that the read mux chooses between then leave the macro on neighbouring pins, and
++  // the mask changes only twice a tile, since the loader writes the addresses in order.
 +  always_comb begin
 +    for (int i = 0; i < 32; i++) begin
 +      macro_write_data[2 * i] = write_data[i];
 +      macro_write_data[2 * i + 1] = write_data[i];
-+      macro_mask[2 * i] = !write_address[0];
-+      macro_mask[2 * i + 1] = write_address[0];
++      macro_mask[2 * i] = !write_address[8];
++      macro_mask[2 * i + 1] = write_address[8];
 +      read_pixel[i] = read_half ? macro_data[2 * i + 1] : macro_data[2 * i];
 +    end
 +  end
@@ -89,11 +90,11 @@
 +      read_half <= 1'b0;
      end else begin
        read_pending <= read_enable;
-+      read_half <= read_address[0];
++      read_half <= read_address[8];
        assert (!(write_enable && read_enable))
          else $error("tile bank read and write in one cycle");
      end
-@@ -65,7 +85,7 @@
+@@ -65,7 +86,7 @@
    );
  
    always_ff @(posedge capture_clock) begin

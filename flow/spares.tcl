@@ -21,7 +21,8 @@ set mix [lsort -integer -decreasing -index 1 $mix]
 
 # grid over the core
 # A place on a macro moves to the macro's pin edge, 20 um clear of it, where the cells that a fix would join stand,
-# or else to its other edge, when that is within half a pitch; it is dropped otherwise.
+# or else to its other edge, when that is within half a pitch; it is dropped otherwise. A macro on the core's edge
+# is handled below.
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
@@ -50,6 +51,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A macro on the core's north or south edge leaves a corner there that its pin edge does not reach, so a place on
+# it within half a pitch of an end that faces free core moves beside that end first.
+proc free_end {macros x0 y0 x1 y1 side} {
+  foreach other $macros {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$ox0 == $x0 && $oy0 == $y0} continue
+    if {$oy1 <= $y0 || $oy0 >= $y1} continue
+    if {$side < $x0 ? ($ox1 > $side && $ox0 < $x0) : ($ox0 < $side && $ox1 > $x1)} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set places {}
 set dropped 0
 for {set row 0} {$row < $rows} {incr row} {
@@ -60,17 +75,27 @@ for {set row 0} {$row < $rows} {incr row} {
     foreach macro $macros {
       lassign $macro x0 y0 x1 y1 pins_above
       if {$x < $x0 - $clear_x || $x > $x1 + $clear_x || $y < $y0 - $clear_y || $y > $y1 + $clear_y} continue
+      set moves {}
+      if {abs($y1 - $core_y1) < 1.0 || abs($y0 - $core_y0) < 1.0} {
+        foreach side [list [expr {$x0 - $clear_x}] [expr {$x1 + $clear_x}]] {
+          if {abs($side - $x) <= $pitch_x / 2 && $side > $core_x0 && $side < $core_x1
+              && [free_end $macros $x0 $y0 $x1 $y1 $side]} {
+            lappend moves [list $side $y]
+          }
+        }
+      }
       set sides [list [expr {$y1 + $clear_y}] [expr {$y0 - $clear_y}]]
       if {!$pins_above} {
         set sides [lreverse $sides]
       }
-      set keep 0
       foreach moved $sides {
         if {abs($moved - $y) <= $pitch_y / 2 && $moved > $core_y0 && $moved < $core_y1} {
-          set y $moved
-          set keep 1
-          break
+          lappend moves [list $x $moved]
         }
+      }
+      set keep [llength $moves]
+      if {$keep} {
+        lassign [lindex $moves 0] x y
       }
     }
     if {$keep} {
