@@ -61,19 +61,19 @@ tile_bank_unit_bad = rm -rf $(1) && mkdir -p $(1)/src \
   grep -m1 '$(TILE_BANK_UNIT_ERRORS)' $(1)/run.log; grep '^errors by case' $(1)/run.log; \
   echo "$(4): failed as it must ($$seconds s)"
 
-# Both halves take every write, so the first read of an even address, with the reads apart, returns the odd half.
+# Both halves take every write, so the first read of half 0, with the reads apart, returns what half 1 was given.
 TILE_BANK_MASK_CASE := tests/cases/tile_bank_mask_both.patch
-TILE_BANK_MASK_SAYS := ^Error: case 1 (halves of one word, reads apart), cycle [0-9]*, read of address [0-9]*[02468]:\
-  got [0-9a-f]*, expected [0-9a-f]*, which the other half holds$$
+TILE_BANK_MASK_SAYS := ^Error: case 1 (halves of one word, half 0 written first, reads apart), cycle [0-9]*, read of\
+  address [0-9]* (word [0-9]*, half 0): got [0-9a-f]*, expected [0-9a-f]*, which the other half holds$$
 
 tile-bank-mask-bad: eco-sources $(TILE_BANK_UNIT_CELLS)
 	@$(call tile_bank_unit_bad,build/tile_bank_unit_mask_bad,$(TILE_BANK_MASK_CASE),$(TILE_BANK_MASK_SAYS),$@)
 
-# The reads apart hold read_address through the capture cycle and pass, so the first miss is an even address read
-# just before its odd half.
+# The reads apart hold read_address through the capture cycle and pass, so the first miss is a read of half 0
+# just before the read of half 1 of its word.
 TILE_BANK_HALF_CASE := tests/cases/tile_bank_half_late.patch
-TILE_BANK_HALF_SAYS := ^Error: case 1 (halves of one word, reads back to back), cycle [0-9]*, read of address\
-  [0-9]*[02468]: got [0-9a-f]*, expected [0-9a-f]*, which the other half holds$$
+TILE_BANK_HALF_SAYS := ^Error: case 1 (halves of one word, half 0 written first, reads back to back), cycle [0-9]*,\
+  read of address [0-9]* (word [0-9]*, half 0): got [0-9a-f]*, expected [0-9a-f]*, which the other half holds$$
 
 tile-bank-half-bad: eco-sources $(TILE_BANK_UNIT_CELLS)
 	@$(call tile_bank_unit_bad,build/tile_bank_unit_half_bad,$(TILE_BANK_HALF_CASE),$(TILE_BANK_HALF_SAYS),$@)
