@@ -175,13 +175,13 @@ says = "expected 1 after a saturation in the cycle of a clear"
 name = "tile_bank_mask_both"
 build = "make eco-sources && patch -s -p1 -d build/eco/src < tests/cases/tile_bank_mask_both.patch"
 command = "make tile-bank-unit TILE_BANK_UNIT_THREADS=1"
-says = "case 1 (halves of one word, reads apart)"
+says = "case 1 (halves of one word, half 0 written first, reads apart)"
 
 [[fault]]
 name = "tile_bank_half_late"
 build = "make eco-sources && patch -s -p1 -d build/eco/src < tests/cases/tile_bank_half_late.patch"
 command = "make tile-bank-unit TILE_BANK_UNIT_THREADS=1"
-says = "case 1 (halves of one word, reads back to back)"
+says = "case 1 (halves of one word, half 0 written first, reads back to back)"
 
 # phase engine unit test
 [[fault]]

@@ -4,6 +4,7 @@
 module tile_bank_tb;
 
   localparam int WORDS = 512;
+  localparam int HALF = 256;
   localparam int RANDOM_CYCLES = 100000;
   localparam int RANDOM_RESET_ODDS = 2000;
   localparam int MIN_PAIRS = 100;
@@ -75,13 +76,23 @@ module tile_bank_tb;
   int  reads = 0;
   int  deliveries = 0;
   int  writes = 0;
-  int  even_odd = 0;
-  int  odd_even = 0;
+  int  lower_upper = 0;
+  int  upper_lower = 0;
   int  read_after_write = 0;
   int  resets = 0;
   int  cut_reads = 0;
   int  first_reads = 0;
   int  first_writes = 0;
+
+  // halves
+  // The pixels at a and a + 256 share a word, a[8] picking the half.
+  function automatic int other_half(int address);
+    return address ^ HALF;
+  endfunction
+
+  function automatic string place(int address);
+    return $sformatf("address %0d (word %0d, half %0d)", address, address % HALF, address / HALF);
+  endfunction
 
   // Everything read here comes from registers, so it is stable at the falling edge.
   task automatic check(bit delivered);
@@ -101,10 +112,10 @@ module tile_bank_tb;
     cycles_checked++;
     if (read_data !== held) begin
       if (delivered)
-        source = $sformatf("read of address %0d", held_address);
+        source = $sformatf("read of %s", place(held_address));
       else
-        source = $sformatf("held from the read of address %0d", held_address);
-      other = held_address ^ 1;
+        source = $sformatf("held from the read of %s", place(held_address));
+      other = other_half(held_address);
       hint = known[other] && read_data === bank[other] ? ", which the other half holds" : "";
       fail($sformatf("cycle %0d, %s: got %08h, expected %08h%s", edges, source, read_data, held, hint));
       // after a miss the design's value is followed, so that each wrong step is reported once
@@ -134,11 +145,11 @@ module tile_bank_tb;
     else if (random_fields)
       read_address = 9'($urandom);
 
-    if (op == READ && last_op == READ && address == (last_address ^ 1)) begin
-      if (last_address % 2 == 0)
-        even_odd++;
+    if (op == READ && last_op == READ && address == other_half(last_address)) begin
+      if (last_address < HALF)
+        lower_upper++;
       else
-        odd_even++;
+        upper_lower++;
     end
     if (op == READ && last_op == WRITE && address == last_address)
       read_after_write++;
@@ -229,33 +240,37 @@ module tile_bank_tb;
   endtask
 
   // case 1: both halves of a word written in consecutive cycles, then read apart and back to back
-  task automatic halves_of_word(int word);
-    logic [31:0] even_value;
-    logic [31:0] odd_value;
+  task automatic halves_of_word(int word, bit upper_first);
+    int          first;
+    int          second;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
 
-    even_value = $urandom;
-    odd_value = word % 2 == 0 ? ~even_value : $urandom;
-    if (odd_value == even_value)
-      odd_value = ~even_value;
+    first = upper_first ? word + HALF : word;
+    second = other_half(first);
+    first_value = $urandom;
+    second_value = word % 2 == 0 ? ~first_value : $urandom;
+    if (second_value == first_value)
+      second_value = ~first_value;
 
-    case_name = "case 1 (halves of one word, reads apart)";
-    access(WRITE, 2 * word, even_value);
-    access(WRITE, 2 * word + 1, odd_value);
+    case_name = $sformatf("case 1 (halves of one word, half %0d written first, reads apart)", upper_first);
+    access(WRITE, first, first_value);
+    access(WRITE, second, second_value);
     access(IDLE);
-    access(READ, 2 * word);
+    access(READ, first);
     access(IDLE);
-    access(READ, 2 * word + 1);
+    access(READ, second);
     access(IDLE);
 
-    case_name = "case 1 (halves of one word, reads back to back)";
-    access(READ, 2 * word);
-    access(READ, 2 * word + 1);
-    access(READ, 2 * word);
+    case_name = $sformatf("case 1 (halves of one word, half %0d written first, reads back to back)", upper_first);
+    access(READ, first);
+    access(READ, second);
+    access(READ, first);
     access(IDLE);
     cases[1]++;
   endtask
 
-  // case 2: each half read in the cycle after its write, in several orders
+  // case 2: each half read in the cycle after its write, in several orders (0 is address w, 1 is w + 256)
   string orders[] = '{"W0 R0 W1 R1", "W1 R1 W0 R0", "W0 W1 R1 R0", "W1 W0 R0 R1", "W0 R1 W1 R0", "W1 R0 W0 R1",
                       "W0 R0 R1 R0", "W1 R1 R0 R1"};
 
@@ -265,18 +280,18 @@ module tile_bank_tb;
     int    address;
 
     case_name = "case 2 (both halves written first)";
-    access(WRITE, 2 * word, $urandom);
-    access(WRITE, 2 * word + 1, $urandom);
+    access(WRITE, word, $urandom);
+    access(WRITE, word + HALF, $urandom);
     access(IDLE);
 
     foreach (orders[k]) begin
       order = orders[k];
       name = "";
       for (int i = 0; i < order.len(); i += 3)
-        name = {name, i > 0 ? ", " : "", order[i] == "W" ? "write " : "read ", order[i + 1] == "0" ? "2w" : "2w+1"};
+        name = {name, i > 0 ? ", " : "", order[i] == "W" ? "write " : "read ", order[i + 1] == "0" ? "w" : "w+256"};
       case_name = $sformatf("case 2 (%s)", name);
       for (int i = 0; i < order.len(); i += 3) begin
-        address = 2 * word + (order[i + 1] == "1");
+        address = order[i + 1] == "1" ? word + HALF : word;
         if (order[i] == "W")
           access(WRITE, address, $urandom);
         else
@@ -326,12 +341,12 @@ module tile_bank_tb;
     cases[4]++;
   endtask
 
-  // The kinds of reset in a tile's reads. The delivered read of an odd address leaves the half select different
-  // from its reset value, so that a reload without a read would show.
+  // The kinds of reset in a tile's reads. The delivered read of an address in half 1 leaves the half select
+  // different from its reset value, so that a reload without a read would show.
   typedef enum int {
     AFTER_READ_THEN_READ,
     AFTER_READ_THEN_WRITE,
-    AFTER_ODD_READ_IDLE,
+    AFTER_UPPER_READ_IDLE,
     AFTER_IDLE_THEN_WRITE
   } reset_kind_t;
 
@@ -339,7 +354,7 @@ module tile_bank_tb;
     case (kind)
       AFTER_READ_THEN_READ:  return "reset right after a read, then a read";
       AFTER_READ_THEN_WRITE: return "reset right after a read, then a write";
-      AFTER_ODD_READ_IDLE:   return "reset after the read of an odd address, idle after it";
+      AFTER_UPPER_READ_IDLE: return "reset after the read of an address in half 1, idle after it";
       default:               return "reset after an idle cycle, then a write";
     endcase
   endfunction
@@ -364,8 +379,8 @@ module tile_bank_tb;
         reset_for(cycles);
         access(WRITE, address, $urandom);
       end
-      AFTER_ODD_READ_IDLE: begin
-        access(READ, order[stop - 1] | 1);
+      AFTER_UPPER_READ_IDLE: begin
+        access(READ, order[stop - 1] | HALF);
         access(IDLE);
         reset_for(cycles);
         repeat (3)
@@ -384,7 +399,7 @@ module tile_bank_tb;
     cases[4]++;
   endtask
 
-  // case 5: random writes, reads and idle cycles, often near one word and often on the other half of the last
+  // case 5: random writes, reads and idle cycles, often near one address and often on the other half of the last
   // access's word
   int resets_in_traffic = 0;
 
@@ -407,13 +422,13 @@ module tile_bank_tb;
       dice = $urandom_range(0, 99);
       if (last_op == READ && dice < 35) begin
         op = READ;
-        address = last_address ^ 1;
+        address = other_half(last_address);
       end else if (last_op == WRITE && dice < 30) begin
         op = READ;
         address = last_address;
       end else if (last_op == WRITE && dice < 40) begin
         op = READ;
-        address = last_address ^ 1;
+        address = other_half(last_address);
       end else begin
         dice = $urandom_range(0, 99);
         op = dice < 35 ? WRITE : dice < 75 ? READ : IDLE;
@@ -436,9 +451,10 @@ module tile_bank_tb;
 
     case_number = 1;
     foreach (edge_words[i])
-      halves_of_word(edge_words[i]);
+      for (int upper_first = 0; upper_first <= 1; upper_first++)
+        halves_of_word(edge_words[i], upper_first);
     for (int i = 0; i < 4; i++)
-      halves_of_word($urandom_range(2, 254));
+      halves_of_word($urandom_range(2, 254), i % 2);
 
     case_number = 2;
     for (int i = 0; i < 8; i++)
@@ -464,13 +480,13 @@ module tile_bank_tb;
              cases[1], cases[2], cases[3], tiles, cases[4], cases[5]);
     $display("checks: %0d cycles of read_data, %0d reads (%0d delivered), %0d writes, %0d reads right after a %s",
              cycles_checked, reads, deliveries, writes, read_after_write, "write of the same address");
-    $display("checks: %0d halves of one word read back to back, %0d even then odd, %0d odd then even",
-             even_odd + odd_even, even_odd, odd_even);
+    $display("checks: %0d halves of one word read back to back, %0d w then w+256, %0d w+256 then w",
+             lower_upper + upper_lower, lower_upper, upper_lower);
     $display("resets: %0d (%0d in the random traffic), %0d right after a read, %0d followed by a read, %0d by a write",
              resets, resets_in_traffic, cut_reads, first_reads, first_writes);
     $display("errors by case: 1: %0d, 2: %0d, 3: %0d, 4: %0d, 5: %0d", errors_in[1], errors_in[2], errors_in[3],
              errors_in[4], errors_in[5]);
-    if (errors == 0 && even_odd >= MIN_PAIRS && odd_even >= MIN_PAIRS && read_after_write > 0 && cut_reads > 0
+    if (errors == 0 && lower_upper >= MIN_PAIRS && upper_lower >= MIN_PAIRS && read_after_write > 0 && cut_reads > 0
         && first_reads > 0 && first_writes > 0) begin
       $display("UNIT PASS %0d cycles, %0d checks of read_data", edges, cycles_checked);
       $finish;
