@@ -6,16 +6,19 @@ aft single-look complex tiles from the tile DMA on a 64-bit AXI4-Stream, resampl
 forms the interferogram, masks pixels that are brighter than the clutter, sums 4 x 4 looks and sends one 64-bit word
 per look cell, with its radial velocity and azimuth displacement, on a second AXI4-Stream. Everything except the
 configuration runs on ``clk`` at 130 MHz (7.69 ns). The configuration comes in over a serial ring on ``ring_clk``
-(40 ns), which is asynchronous to ``clk``. Six SRAM macros sit inside. Four ``RM_IHPSG13_1P_512x32_c2_bm_bist`` hold
-one tile of one channel each, fore and aft in ping-pong, and two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` hold the look
-statistics of the previous strip. Their BIST pins are tied off inside the block, and no port reaches them. The
-function, the packet format and the ring's bit map are in ATI velocity engine: design plan and ATI velocity engine:
-interface.
+(40 ns), which is asynchronous to ``clk``. Six SRAM macros sit inside, all of them
+``RM_IHPSG13_1P_256x64_c2_bm_bist``. Four tile banks hold one tile of one channel each, fore and aft in ping-pong,
+with two pixels to a 64-bit word, and two look banks hold the look statistics of the previous strip. Their BIST pins
+are tied off inside the block, and no port reaches them. The function, the packet format and the ring's bit map are
+in ATI velocity engine: design plan and ATI velocity engine: interface.
 
+Release 4.0 is the current block: the function of release 2.1 with all six SRAM banks of one type, laid out afresh in
+the specification's 2:1 outline with its long edge south (section What changed for the chip in release 4.0). Its
+record run r36 and its release run r37 build the same layout from the committed files. The general sections give its
+figures from r36, the hand-off folder comes from r37, and a figure of an older release names its release and run.
 Release 3.0 is the block for a square slot: the function of release 2.1 laid out afresh in a square outline
-(section What changed for the chip in release 3.0). The general sections give its figures from its record run r33,
-and a figure of an older release names its release and run. Release 2.1 is a
-metal-only ECO on the layout of release 2.0 that adds status bit 55, ``clipped`` (section What
+(section What changed for the chip in release 3.0). Its figures come from its record run r33 and its release run
+r34. Release 2.1 is a metal-only ECO on the layout of release 2.0 that adds status bit 55, ``clipped`` (section What
 changed for the chip in release 2.1). Its figures come from its record run r30 and its release run r31, which built
 the same layout, and the hand-off folder comes from r31. Release 2.0 is the block's 130 MHz speed grade. It has the
 function, the testbench and the reference model of release 1.2 on a new layout. Each figure below names the run that produced it. The figures of release 2.0 come from run r26,
@@ -23,6 +26,70 @@ the first full pass of ``make signoff`` from a clean checkout (layout, sign-off,
 run). The record run r27 and the release run r28 rebuilt the same layout, with DEFs equal to r26's byte for byte,
 and gave SIGNOFF PASS with the same figures, and the hand-off folder comes from r28. Those of release 1.2 come from
 its record run r22.
+
+What changed for the chip in release 4.0
+----------------------------------------
+
+Release 4.0 has the function of release 2.1 (status bit 55, ``clipped``, included) with all six SRAM banks of one
+type, synthesized and laid out afresh at 7.69 ns in the specification's 2:1 outline with its long edge south. The
+ports, the word format, the ring's bit map, every port budget, the modes and the pin sides and order are those of 2.1
+and 3.0. A chip that integrates 4.0 needs a new floorplan for the block, new pin routing on the west edge, a new
+entry in its memory list and every new view. Its figures come from the record run r36, and the hand-off folder comes
+from the release run r37, which builds the same layout.
+
+* **Macro type.** The four tile banks are now ``RM_IHPSG13_1P_256x64_c2_bm_bist``, the look banks' type, in place of
+  ``RM_IHPSG13_1P_512x32_c2_bm_bist``. Each holds its tile's 512 pixels in 256 words, two pixels to a word, and a
+  write reaches its pixel's half of the word through the bit mask. The pixel at address ``a`` lies in word
+  ``a[7:0]``, with its bit ``i`` at word bit ``2i + a[8]``. The chip's memory list and its characterization
+  therefore carry one macro type for the block, in six instances. The BIST pins of all six are tied off inside the
+  block as before, and no port reaches them, so the chip's built-in self-test cannot reach these macros through the
+  block. The kit's macro has no repair (design review, R40-4).
+* **Outline.** The block is 2139.84 x 1077.30 um (2.305 mm2), the specification's 2:1 with its long edge south, in
+  place of 3.0's square of 1482.24 x 1481.76 um (2.196 mm2). It is 5.1% larger than 2.1's 2087.04 x 1050.84 um
+  (2.193 mm2), because the tile banks' macros are larger and their wrappers add about 500 cells. The core is
+  2124.48 x 1062.18 um, set in by 7.68 um east and west and 7.56 um south and north, as before.
+* **Pins.** The stream pins keep the coordinates of 2.0 and 3.0, pin for pin: the south edge from x = 10.08 to
+  331.68 um in the DMA's order, 2.4 um apart on Metal2, so the DMA abuts the block's south-west corner as before. The
+  26 west pins stay centred on the west edge, 4.2 um apart on Metal3, and now run from y = 486.36 um (``scan_in[0]``)
+  to 591.36 um (``scan_out[7]``), 202.02 um lower than in 3.0 and 13.44 um higher than in 2.1. The generated pin
+  table gives every pin's centre.
+* **Supply pins.** 28 ``VDD`` and 28 ``VSS`` stripes on TopMetal1, 2.2 um wide and 75.6 um apart per net, run over
+  the full core height (y = 7.34 to 1069.96 um, some stripes 0.41 um more at one end). The westernmost is a ``VSS``
+  stripe at x = 20.18 um, the first ``VDD`` stripe lies at x = 57.98 um and the easternmost is a ``VDD`` stripe at
+  x = 2099.18 um. One more ``VDD`` pin, in two pieces over the tile rows, stands in the gap between the tile banks at
+  x = 1069.68 um. The stripes are 28% shorter than 3.0's, and the chip's TopMetal2 straps must still cross them over
+  the whole block (section Supply pins).
+* **Macros.** The six banks stand in three rows of two. The chip sees them only through the abstract, which obstructs
+  Metal1 to TopMetal1 over the whole outline as before, but their places decide where the block's heat and the SRAMs'
+  supply current sit:
+
+  =============  ======  ==============================  ============================================
+  bank           orient  lower left corner (um, die)     place
+  =============  ======  ==============================  ============================================
+  ``u_fore0``    R0      255.44, 950.96                  north core edge, west
+  ``u_aft0``     R0      1099.92, 950.96                 north core edge, 60 um east of ``u_fore0``
+  ``u_fore1``    R0      255.44, 752.18                  80 um below ``u_fore0``
+  ``u_aft1``     R0      1099.92, 752.18                 80 um below ``u_aft0``
+  ``u_look0``    MX      553.20, 7.56                    south core edge, 10 um west of ``u_look1``
+  ``u_look1``    MX      1347.68, 7.56                   south core edge, flush east
+  =============  ======  ==============================  ============================================
+
+* **Scan.** The chains hold 795 flops on chains 0, 2, 3, 4 and 6, 794 on chains 1 and 5 (all ``clk``) and 132 on
+  chain 7 (``ring_clk``), 5,695 in all. The four flops more than in 3.0 are the tile banks' ``read_half`` registers,
+  which pick the half of the word that a read returns. The flag of status bit 55 and its synchronizer stay on the
+  chains as in 3.0, so the pattern generator must still mask the synchronizer's first stage in a capture that pulses
+  both clocks. The test program needs the new chain lengths and order.
+* **Clock and timing.** The clock tree is new: the mean ``clk`` arrival is 1.873 ns at the slow corner and 0.803 ns
+  at the fast one, against 1.847 and 0.783 ns in 3.0 and 1.750 and 0.739 ns in 2.1, and every port budget counts
+  from it as before. The worst setup slack is +0.493 ns and the worst hold slack +0.078 ns. Every input keeps at
+  least +0.0975 ns of hold in the setting of the timing views.
+* **Power.** Full-load standard-cell power is 32.977 mW against 32.89 mW in 3.0. Quarter load takes 28.0% and idle
+  4.5% of it, against 27.3% and 4.0%. The SRAMs draw 27.08 mW at full load against 17.26 mW in 3.0, because the
+  256 x 64 macro takes more energy for each access and for each data pin that switches. Sign-off counts 38.99 mW in
+  the standard cells and 27.08 mW in the macros, 66.07 mW in all, against 38.90, 17.26 and 56.16 mW for 3.0 (r33).
+* **Hand-off.** Every view is new: the GDS, the abstract with the new outline, pins and supply shapes, the netlist,
+  the parasitics, the Liberty views with the new tree, and the constraints, whose reference pins are new. The GDS
+  holds the kit's layout of ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and of no other macro.
 
 What changed for the chip in release 3.0
 ----------------------------------------
@@ -136,12 +203,13 @@ reset behaviour and the start-up order are those of release 1.2.
 Outline and pins
 ----------------
 
-The block is 1482.24 x 1481.76 um (2.196 mm2, sign-off of r33), a square within 0.04%, in place of the 2:1 rectangle
-of 2087.04 x 1050.84 um of release 2.1. The core is 1466.88 x 1466.64 um. It is set in from the die edge by 7.68 um
-on the east and west and by 7.56 um on the south and north, which is the margin of 7.5 um rounded up to the site width
-and the row height. The four tile banks stand in two rows of two in the north, the upper row on the north
-core edge and the lower one 80 um below it, both centred east to west. The two look banks stand one above the other
-at the east end of the south core edge.
+The block is 2139.84 x 1077.30 um (2.305 mm2, sign-off of r36), the specification's 2:1 outline with its long edge
+south, 1.986 times as wide as it is high. Release 3.0 was a square of 1482.24 x 1481.76 um and release 2.1 was
+2087.04 x 1050.84 um. The core is 2124.48 x 1062.18 um. It is set in from the die edge by 7.68 um on the east and
+west and by 7.56 um on the south and north, which is the margin of 7.5 um rounded up to the site width and the row
+height. The four tile banks stand in two rows of two in the north, the upper row on the north core edge and the lower
+one 80 um below it. The two banks of each row stand 60 um apart, and each row is centred east to west. The two look
+banks stand side by side at the east end of the south core edge.
 
 Every signal pin is a 0.2 x 0.72 um shape on the die edge, placed as follows:
 
@@ -149,7 +217,7 @@ Every signal pin is a 0.2 x 0.72 um shape on the die edge, placed as follows:
 pins                                edge                         layer   pitch   span (um)
 ==================================  ===========================  ======  ======  ===================
 streams (135)                       south, listed west to east   Metal2  2.4 um  x = 10.08 to 331.68
-clocks, resets, ring and test (26)  west, listed south to north  Metal3  4.2 um  y = 688.38 to 793.38
+clocks, resets, ring and test (26)  west, listed south to north  Metal3  4.2 um  y = 486.36 to 591.36
 ==================================  ===========================  ======  ======  ===================
 
 The stream pins follow the tile DMA's pin order from west to east: ``s_axis_tdata[0]`` to ``s_axis_tdata[63]``,
@@ -158,9 +226,9 @@ The stream pins follow the tile DMA's pin order from west to east: ``s_axis_tdat
 the block at the west end of its south edge. The west pins are centred on that edge, from ``scan_in[0]`` to
 ``scan_in[7]``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n``, ``ring_sin``,
 ``ring_shift``, ``ring_load``, ``ring_sout`` and ``scan_out[0]`` to ``scan_out[7]``. The generated pin table (Pins,
-delivered as ``ati_engine_pins.rst``) gives every pin with its side, order, layer and centre. In r33 the stream pins
-keep their coordinates of release 2.1, pin for pin, and the west pins keep their order and pitch but lie 215.46 um
-higher, since they stay centred on the taller west edge.
+delivered as ``ati_engine_pins.rst``) gives every pin with its side, order, layer and centre. In r36 the stream pins
+keep their coordinates of releases 2.0, 2.1 and 3.0, pin for pin. The west pins keep their order and pitch and stay
+centred on the west edge, so they lie 13.44 um higher than in release 2.1 and 202.02 um lower than in release 3.0.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -168,18 +236,21 @@ Routing over the block
 The block's signals are routed on Metal2 to Metal5, and its grid has Metal1 rails, horizontal Metal5 straps and
 vertical TopMetal1 straps. The abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip must therefore
 put nothing of its own on Metal1 to TopMetal1 over the block, and it may route and strap over it on TopMetal2 only. In
-r33 sign-off's routing check found no signal net above Metal5 and no supply net above TopMetal1, and the hand-off
-GDS, read with KLayout, has no shape on the TopMetal2 layer (134), fill included.
+r36 sign-off's routing check found no signal net above Metal5 and no supply net above TopMetal1, and the hand-off
+GDS, read with KLayout, has no shape on the TopMetal2 layer (134) in any of its cells.
 
 Supply pins
 ~~~~~~~~~~~
 
-``VDD`` and ``VSS`` are pins on TopMetal1, 19 vertical stripes of ``VDD`` and 20 of ``VSS``, 2.2 um wide, which run
-over the full height of the core (y = 7.34 um to 1474.42 um, some ``VSS`` stripes 0.41 um more at either end). Each
-net repeats every 75.6 um, and the two nets alternate 37.8 um apart. The westernmost stripe is a ``VSS`` stripe at
-x = 20.18 to 22.38 um, the first ``VDD`` stripe lies at x = 57.98 to 60.18 um, and the easternmost is a ``VSS``
-stripe at x = 1456.58 to 1458.78 um (abstract of r33). Release 2.1 had 27 and 28 stripes, 1,036 um long, at the
-same pitch and from the same west end, so the stripes of 3.0 are 42% longer.
+``VDD`` and ``VSS`` are pins on TopMetal1, 28 vertical stripes of each net, 2.2 um wide, which run over the full
+height of the core (y = 7.34 um to 1069.96 um, six ``VDD`` stripes 0.41 um more at the north end and seven ``VSS``
+stripes 0.41 um more at the south end). Each net repeats every 75.6 um, and the two nets alternate 37.8 um apart.
+The westernmost stripe is a ``VSS`` stripe at x = 20.18 to 22.38 um, the first ``VDD`` stripe lies at x = 57.98 to
+60.18 um, and the easternmost is a ``VDD`` stripe at x = 2099.18 to 2101.38 um. One more ``VDD`` pin lies off that
+pitch, at x = 1069.68 to 1071.88 um in the gap between the tile banks, in two pieces over the tile rows (y = 744.03
+to 881.37 um and 940.59 to 1070.37 um), so ``VDD`` has 30 pin shapes and ``VSS`` 28 (abstract of r36). Release 3.0
+had 19 and 20 stripes, 1,467 um long, and release 2.1 had 27 and 28, 1,036 um long, at the same pitch and from the
+same west end, so the stripes of 4.0 are 28% shorter than 3.0's and 3% longer than 2.1's.
 
 The chip's grid should cross the block with TopMetal2 straps running east to west over the TopMetal1 stripes, with a
 TopVia2 at each crossing of a strap and a stripe of the same net. The straps must cross the stripes over the whole
@@ -209,15 +280,15 @@ abstract of r13, and 508 against 40,308 with the abstract of r14.
 
 The chip's antenna check must therefore read the diffusion area of the block's pins. With the diodes in place, the
 router no longer keeps the inputs below 200 inside the block, and a check that ignored the diodes would flag some
-inputs before any chip wire is added (``scan_in[3]`` has 1,898 on Metal5 in r33, and 42 of the 85 inputs exceed 200
+inputs before any chip wire is added (``scan_in[1]`` has 1,679 on Metal5 in r36, and 36 of the 85 inputs exceed 200
 on their top layer).
 
 The generated table Antenna ratios of the inputs gives every input with its diode, its in-block ratio on the layer
 where the ratio comes nearest to its limit, and the margin left, and also the ratio on the top layer of the net, where
-the whole net is joined and a chip wire adds to it. On the layout of r33 the smallest margin is 5.9% of the limit, on
-``scan_in[1]`` (188 of 200 on a Metal4 piece that joins the pin and the diode only on Metal5). On the top layer every
-input keeps at least 95.3% of its limit (``scan_in[3]``). Release 2.0 left 1.4% on ``s_axis_tdata[47]`` and at least
-96.7% on the top layer (r26).
+the whole net is joined and a chip wire adds to it. On the layout of r36 the smallest margin is 4.0% of the limit, on
+``s_axis_tdata[54]`` (192 of 200 on Metal4, below the Metal5 wire that joins the diode). On the top layer every
+input keeps at least 95.8% of its limit (``scan_in[1]``). Release 3.0 left 5.9% on ``scan_in[1]`` and at least
+95.3% on the top layer (r33), and release 2.0 left 1.4% on ``s_axis_tdata[47]`` (r26).
 
 Clocks
 ------
@@ -235,56 +306,58 @@ clock uncertainty of 0.255 ns for setup and 0.05 ns for hold and a derate of 5% 
 jitter of the chip's clocks.
 
 Each clock pin drives a tree inside the block. Its insertion delay, taken as the mean clock arrival at the registers
-that face the ports, and the skew over those registers are these (sign-off timing of r33, functional mode):
+that face the ports, and the skew over those registers are these (sign-off timing of r36, functional mode):
 
 ==============  ======  =====================  ==========  ===============  =========================
-clock           corner  mean arrival (ns)      skew (ns)   port registers   release 2.0 (r26, ns)
+clock           corner  mean arrival (ns)      skew (ns)   port registers   release 3.0 (r33, ns)
 ==============  ======  =====================  ==========  ===============  =========================
-``clk``         slow    1.847                  0.100       226              1.750
-``clk``         typ     1.169                  0.068       226              1.109
-``clk``         fast    0.783                  0.044       226              0.739
-``ring_clk``    slow    0.640                  0.011       22               0.669
-``ring_clk``    typ     0.403                  0.007       22               0.422
-``ring_clk``    fast    0.269                  0.003       22               0.280
+``clk``         slow    1.873                  0.094       227              1.847
+``clk``         typ     1.193                  0.070       227              1.169
+``clk``         fast    0.803                  0.060       227              0.783
+``ring_clk``    slow    0.679                  0.018       22               0.640
+``ring_clk``    typ     0.434                  0.013       22               0.403
+``ring_clk``    fast    0.292                  0.010       22               0.269
 ==============  ======  =====================  ==========  ===============  =========================
 
-Release 2.1 kept the tree of 2.0, with the same mean ``clk`` arrival at the slow and the fast corner (r30).
+Release 2.0 had 1.750 and 0.739 ns for ``clk`` at the slow and the fast corner (r26), and release 2.1 kept that tree
+with the same mean arrival (r30).
 
 Every port budget of the block counts from this mean arrival, not from the clock pin. This applies to the 3.4 ns on
 each side of the streams, the 20 ns of the ring and the 16 ns of ``scan_en`` in the shift mode. The chip must
 therefore deliver ``clk`` to the block's ``clk`` pin earlier than to the DMA's registers by the block's insertion
 delay, which in a balanced chip tree means treating the pin as a sink with the delay of the table. Otherwise the chip
 must account for the difference in its own timing. The same holds for ``ring_clk`` and the register that drives the
-ring. A chip tree balanced for release 2.1 must be balanced again with the figures above, since 3.0 has a new tree.
+ring. A chip tree balanced for release 2.1 or 3.0 must be balanced again with the figures above, since 4.0 has a new
+tree.
 
-Setup is checked at the slow corner, where 1.847 ns is the figure that matters. Hold is checked at the fast
-corner, where the figure is 0.783 ns. As an example, a chip that delivers ``clk`` to the block and to the DMA at
-the same moment makes the block's registers see the edge 1.847 ns late at the slow corner. That comes out of the
+Setup is checked at the slow corner, where 1.873 ns is the figure that matters. Hold is checked at the fast
+corner, where the figure is 0.803 ns. As an example, a chip that delivers ``clk`` to the block and to the DMA at
+the same moment makes the block's registers see the edge 1.873 ns late at the slow corner. That comes out of the
 3.4 ns that the DMA has for the path from ``m_axis_tdata`` into its registers. At the fast corner the block's input
-registers then sample 0.783 ns after the DMA's edge, and the DMA's clock-to-output and wire delay must make up
-those 0.783 ns for hold.
+registers then sample 0.803 ns after the DMA's edge, and the DMA's clock-to-output and wire delay must make up
+those 0.803 ns for hold.
 
 The Liberty views carry the insertion delay in their arcs, so a chip-level timing run with them sees it without
-further constraints. For example, the slow view of r33 gives about 2.29 ns from ``clk`` to ``m_axis_tdata[0]`` at the
-smallest load and slew, of which 1.847 ns is the tree. The views also carry minimum and maximum clock tree path arcs
+further constraints. For example, the slow view of r36 gives about 2.37 ns from ``clk`` to ``m_axis_tdata[0]`` at the
+smallest load and slew, of which 1.873 ns is the tree. The views also carry minimum and maximum clock tree path arcs
 on both clock pins.
 
-The worst slacks of the layout of r33 are these, in the functional mode unless stated otherwise. The first four
+The worst slacks of the layout of r36 are these, in the functional mode unless stated otherwise. The first four
 rows are sign-off's timing. Sign-off names only the worst path of each check, so the two ``scan_en`` rows come from
 the flow's own timing of the same layout, which gives the first four rows to within 0.1 ps.
 
 ==========================================  ======  ==========  ===============================================
 check                                       corner  slack (ns)  end point
 ==========================================  ======  ==========  ===============================================
-setup                                       slow    0.410       a register of the multilook's strip sums
-hold                                        fast    0.063       a data pin of a tile bank (``u_fore1``)
-output setup                                slow    2.169       ``scan_out[3]``
-output hold                                 fast    0.136       ``m_axis_tdata[40]``
-``scan_en`` setup, shift mode               slow    20.391      a clock gate's SCE
-``scan_en`` hold, shift mode                fast    0.214       a scan flop's SCE
+setup                                       slow    0.493       a register of the phase engine's second stage
+hold                                        fast    0.078       a data pin of a look bank (``u_look0``)
+output setup                                slow    2.189       ``scan_out[0]``
+output hold                                 fast    0.173       ``m_axis_tdata[61]``
+``scan_en`` setup, shift mode               slow    20.436      a scan flop's SCE in the ring
+``scan_en`` hold, shift mode                fast    0.198       a scan flop's SCE
 ==========================================  ======  ==========  ===============================================
 
-Release 2.1 kept +0.530 ns of setup and +0.078 ns of hold (r30).
+Release 3.0 kept +0.410 ns of setup and +0.063 ns of hold (r33), and release 2.1 +0.530 and +0.078 ns (r30).
 
 Resets
 ------
@@ -332,27 +405,27 @@ The DMA's side keeps the 3.4 ns of release 1.2 on the input and on the output pa
 the period, more than the DMA's share of 40% (3.08 ns), so the block was closed against a budget 0.32 ns tighter than
 the abutment needs. The 0 ns minimum lets the DMA change its outputs right at the clock edge, and the block covers the
 hold of its inputs. On the output side the DMA's registers have their wire delay and the block's output hold slack,
-0.136 ns at the fast corner (r33), to cover their own hold.
+0.173 ns at the fast corner (r36), to cover their own hold.
 
 The block covers the hold of its inputs even when the DMA drives them through a strong driver with the short end of
 its budget. In the setting of the timing views, with no driving cell, every timed input keeps at least 0.03 ns of hold
-at the fast corner. In r33 the stream inputs keep at least +0.1263 ns (``s_axis_tdata[55]``) and the other inputs at
-least +0.0950 ns (``scan_in[7]``). Release 2.0 kept +0.1157 and +0.0953 ns (r26), and release 2.1 at least
-+0.0877 ns on every input (r30). The generated table Hold of the stream inputs gives each stream input's figure on
-the layout and from the fast timing view. Read the view's hold requirement in the row of the chip's clock
-transition: its largest value lies at the table's slowest transition (2.47 ns) and is about 0.28 ns above the value
-at a sharp edge.
+at the fast corner. In r36 the stream inputs keep at least +0.1269 ns (``s_axis_tdata[31]``) and the other inputs at
+least +0.0975 ns (``scan_in[7]``). Release 3.0 kept +0.1263 and +0.0950 ns (r33), release 2.0 +0.1157 and
++0.0953 ns (r26), and release 2.1 at least +0.0877 ns on every input (r30). The generated table Hold of the stream
+inputs gives each stream input's figure on the layout and from the fast timing view. Read the view's hold requirement
+in the row of the chip's clock transition: its largest value lies at the table's slowest transition (2.455 ns) and is
+about 0.26 ns above the value at a sharp edge.
 
 The sign-off timing assumes that an ``sg13g2_buf_4`` drives each data input, an ``sg13g2_buf_8`` of the chip's tree
 drives each clock pin, and each output sees 10 fF, which is a ``buf_4`` input and about 40 um of wire. A weaker driver
 or a longer wire at the chip level is outside what the block was closed with, and the chip must time it.
 
-With ``s_axis_tvalid`` and ``m_axis_tready`` held high at zero drift, the engine accepts 998 pixel pairs in
-1000 cycles, as before. A look cell's word is pushed into the output FIFO exactly 26 cycles after the fore read
-request of the look cell's last pixel, which an RTL assertion checks and which held in all 12 testbench runs of r33.
-So with the FIFO empty, the word is valid on ``m_axis`` 27 cycles after that read. It comes later only when words
-ahead of it wait in the FIFO for ``m_axis_tready``. The testbench measured 998 pairs and 27 cycles for every look cell
-(r33), as in release 2.0 (r26). Release 1.2 gave 998 pairs and 28 cycles (r22), with 25 to 28 cycles by look cell,
+With ``s_axis_tvalid`` and ``m_axis_tready`` held high at zero drift, the engine accepts 998 pixel pairs in 1000
+cycles, as before. A look cell's word is pushed into the output FIFO exactly 26 cycles after the fore read request of
+the look cell's last pixel, which an RTL assertion checks and which held in all 12 testbench runs of r36. So with the
+FIFO empty, the word is valid on ``m_axis`` 27 cycles after that read. It comes later only when words ahead of it wait
+in the FIFO for ``m_axis_tready``. The testbench measured 998 pairs and 27 cycles for every look cell (r36), as in
+releases 2.0 and 3.0 (r26, r33). Release 1.2 gave 998 pairs and 28 cycles (r22), with 25 to 28 cycles by look cell,
 and the limit is 34 cycles.
 
 Configuration ring
@@ -373,26 +446,27 @@ Scan
 ----
 
 The block has full scan in eight chains, stitched in the layout. No chain crosses between the clocks, so no lockup
-latch is needed as long as each chain is shifted on its own clock. The chains of r33 are these:
+latch is needed as long as each chain is shifted on its own clock. The chains of r36 are these:
 
 ==============  ==============  ===============  ============  ========================
 chain           input           output           clock         flops
 ==============  ==============  ===============  ============  ========================
-0 to 2, 4 to 6  ``scan_in[i]``  ``scan_out[i]``  ``clk``       794 each
-3               ``scan_in[3]``  ``scan_out[3]``  ``clk``       795
+0, 2, 3, 4, 6   ``scan_in[i]``  ``scan_out[i]``  ``clk``       795 each
+1, 5            ``scan_in[i]``  ``scan_out[i]``  ``clk``       794 each
 7               ``scan_in[7]``  ``scan_out[7]``  ``ring_clk``  132
 ==============  ==============  ===============  ============  ========================
 
-The 5,691 flops on the chains include the register of the ``clipped`` flag (status bit 55) on a ``clk`` chain and its
-two synchronizer stages on chain 7. In release 2.1 these three were spare flops outside the chains, which held 794 x 7
-and 130 flops (r30). The 60 spare flops of 3.0 are on no chain. In the shift mode both clocks run at 40 ns (25 MHz)
-from their own pins, with ``test_mode`` high and ``scan_en`` high while the chains shift. ``test_mode`` bypasses both
-reset synchronizers, so each reset pin then reaches the registers of both clocks directly, and the test program must
-hold ``rst_n`` and ``ring_rst_n`` steady while it shifts and captures. The scan ports keep their functional budgets in
-both modes, 3.4 ns on ``clk`` for chains 0 to 6 and 20 ns on ``ring_clk`` for chain 7. In functional use ``scan_en``
-and ``test_mode`` must be held low, and ``scan_out`` then carries no function. Shifting leaves every register with
-arbitrary contents, so the test program must return to functional use through a core reset (``rst_n``, and
-``ring_rst_n`` for the ring).
+The 5,695 flops on the chains include the register of the ``clipped`` flag (status bit 55) on a ``clk`` chain and its
+two synchronizer stages on chain 7, as in release 3.0, and the ``read_half`` register of each tile bank. Release 3.0
+had 5,691 flops on the chains (r33). In release 2.1 the flag's three flops were spare flops outside the chains, which
+held 794 x 7 and 130 flops (r30). The 66 spare flops of 4.0 are on no chain. In the shift mode both clocks run at
+40 ns (25 MHz) from their own pins, with ``test_mode`` high and ``scan_en`` high while the chains shift. ``test_mode``
+bypasses both reset synchronizers, so each reset pin then reaches the registers of both clocks directly, and the test
+program must hold ``rst_n`` and ``ring_rst_n`` steady while it shifts and captures. The scan ports keep their
+functional budgets in both modes, 3.4 ns on ``clk`` for chains 0 to 6 and 20 ns on ``ring_clk`` for chain 7. In
+functional use ``scan_en`` and ``test_mode`` must be held low, and ``scan_out`` then carries no function. Shifting
+leaves every register with arbitrary contents, so the test program must return to functional use through a core reset
+(``rst_n``, and ``ring_rst_n`` for the ring).
 
 ``scan_en`` comes from the chip's test controller, not from the DMA. Inside, a buffer tree takes it to about 5,700
 scan flops and to the test enable of every clock gate. It is timed in the shift mode on each clock into every SE and
@@ -400,7 +474,7 @@ SCE pin, with 16 ns at most (40% of the shift period) for the controller's regis
 counted from the mean clock arrival. The 0 ns minimum allows a controller register on the same clock to change
 ``scan_en`` right at the edge, because the block's own tree covers the hold.
 
-The project's scan check shifts patterns through all eight chains, and it passed in r33 with no mismatch. Capture has
+The project's scan check shifts patterns through all eight chains, and it passed in r36 with no mismatch. Capture has
 not been simulated (see Open points).
 
 Power and IR drop
@@ -413,36 +487,39 @@ pins count with the registers. These are the figures of the project's own power 
 set:
 
 ====================  =================  =========  =============  ========  ==========
-load (r33)            clock network      registers  combinational  SRAMs     total (mW)
+load (r36)            clock network      registers  combinational  SRAMs     total (mW)
 ====================  =================  =========  =============  ========  ==========
-full                  8.006              14.250     10.635         17.259    50.150
-quarter               2.868              3.632      2.490          1.485     10.476
-idle                  1.042              0.256      0.004          0.001     1.304
+full                  8.403              14.000     10.574         27.080    60.057
+quarter               3.146              3.594      2.486          2.560     11.786
+idle                  1.211              0.268      0.004          0.001     1.484
 ====================  =================  =========  =============  ========  ==========
 
-The standard cells take 32.891 mW at full load. They take 27.3% of that at quarter load and 4.0% at idle, against
-limits of 40% and 15% (ATI velocity engine: design plan, section Power), and 97.10% of the flops are behind a clock
-gate (r33). Release 2.1 took 31.07 mW at the same clock, with 27.1%, 3.5% and 97.20% (r30), so 3.0 takes 5.9% more.
-Against the split of release 2.0 (r26), the clock network grew by 11%, the combinational logic by 5% and the
-registers by 4%, while the SRAMs draw the same. The routed wire grew by 14%, from 1.99 m in 2.1 (r30) to 2.26 m
-(r33). The spare cells draw leakage only. The activity comes from a zero-delay simulation, and glitch power is
-not counted (see Open points).
+The standard cells take 32.977 mW at full load. They take 28.0% of that at quarter load and 4.5% at idle, against
+limits of 40% and 15% (ATI velocity engine: design plan, section Power), and 96.93% of the flops are behind a clock
+gate (r36). Release 3.0 took 32.891 mW at the same clock, with 27.3%, 4.0% and 97.10% (r33), so 4.0 takes 0.3% more.
+Against the split of 3.0, the clock network grew by 5%, while the registers fell by 2% and the combinational logic by
+1%. The SRAMs draw 57% more at full load (27.080 against 17.259 mW), because the tile banks' 256 x 64 macros take more
+energy for each write and read and for each data pin that switches (ATI velocity engine: design plan, section One
+memory type of release 4.0). The routed wire fell by 3%, from 2.26 m in 3.0 (r33) to 2.19 m (r36), and stays 10% above
+the 1.99 m of 2.1 (r30). The spare cells draw leakage only. The activity comes from a zero-delay simulation, and
+glitch power is not counted (see Open points).
 
 The static drop limit is 3% per rail at the typical corner, which is 36 mV of 1.2 V. Sign-off takes its activity from
-the full-load testbench run and counts 56.16 mW in all (r33). That is 6.01 mW more than the full-load total above, all
+the full-load testbench run and counts 66.07 mW in all (r36). That is 6.01 mW more than the full-load total above, all
 of it internal power of the standard cells, because sign-off's timer weights the Liberty's default internal power
 tables otherwise. Liberty applies a cell's default table only to the states that no condition covers, and sign-off
-adds it in every state (design review, finding G1). With that activity sign-off found this drop in r33:
+adds it in every state (design review, finding G1). With that activity sign-off found this drop in r36:
 
 ===========  =================  ===============
 rail         drop               worst point
 ===========  =================  ===============
-``VDD``      0.113% (1.36 mV)   (659, 972) um
-``VSS``      0.115% (1.38 mV)   (672, 968) um
+``VDD``      0.102% (1.23 mV)   (680, 722) um
+``VSS``      0.085% (1.02 mV)   (360, 710) um
 ===========  =================  ===============
 
-Release 2.1 had 0.103% (r30). Sign-off takes each rail's TopMetal1 pin shapes as ideal supplies along their whole
-length, so these figures hold only where the chip feeds the stripes along their length (section Supply pins).
+Release 3.0 had 0.115% (r33) and release 2.1 0.103% (r30). Sign-off takes each rail's TopMetal1 pin shapes as ideal
+supplies along their whole length, so these figures hold only where the chip feeds the stripes along their length
+(section Supply pins).
 
 Static drop grows with the current that the grid carries, so sign-off's higher count gives the larger drop. Quarter
 load and idle draw less than full load in every part of the power table, and their drop stays below the full-load
@@ -451,31 +528,33 @@ figure, which bounds them.
 Spare cells
 -----------
 
-The block holds 60 clusters of 14 spare cells for metal-only fixes after hand-off, so that a fix of one gate, a
-register or a select needs no new placement and no new integration. The flow places them on an 8 x 8 grid of the core
+The block holds 66 clusters of 14 spare cells for metal-only fixes after hand-off, so that a fix of one gate, a
+register or a select needs no new placement and no new integration. The flow places them on an 11 x 6 grid of the core
 before any logic. A grid point that falls on a macro moves to the macro's pin edge, 20 um clear of it, or else to its
-other edge, and is dropped if neither lies within half a pitch, which leaves 60 of the 64 points. Every standard cell
-lies within 200 um, counted in x plus y, of a full cluster (182.4 um at most, ``u_tail.displacement[12]`` from
-cluster 08, r33). A cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of
+other edge, and is dropped if neither lies within half a pitch. A macro on the north or south core edge leaves corners
+there that its pin edge does not reach, so a point on such a macro first moves beside the macro's end, 25 um clear of
+it, where that end faces free core within half a pitch. In r36 no point is dropped, so all 66 points hold a cluster.
+Every standard cell lies within 200 um, counted in x plus y, of a full cluster (195.5 um at most, a capture flop of
+``u_aft0`` in the tile channel from cluster 53, r36). Release 3.0 had 60 clusters on an 8 x 8 grid, with 182.4 um at
+most (r33). A cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of
 ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_sdfrbpq_1`` and
 ``sg13g2_buf_4``, a ``sg13g2_tiehi`` kept free as a constant, and a ``sg13g2_tielo`` that holds every other input of
-the cluster low. The spare outputs are open, so the spares never
-switch and draw leakage only. The generated table Spare cells gives every cluster's centre and every cell's place and
-master.
+the cluster low. The spare outputs are open, so the spares never switch and draw leakage only. The generated table
+Spare cells gives every cluster's centre and every cell's place and master.
 
 A fix disconnects the inputs it needs from the cluster's tie net (``spare_CC_low``) and wires them and the output on
 Metal2 to Metal5. The spare flop is on no scan chain, and its clock and reset pins are on the tie net. A fix that uses
 it must give it a clock from the nearest leaf of the tree and a reset, stitch it into a chain and time the result.
 
 A fix with a spare gate 200 um from its path adds 0.3 to 0.4 ns at the slow corner, because its wire runs to the
-cluster and back (design review, finding P2). Every path of r33 keeps at least +0.410 ns of setup, so by that estimate
-a one-gate fix from any cluster within reach still fits on any path, though with only 10 ps to spare at the top of
-the estimate. Release 2.1 kept +0.530 ns (r30).
+cluster and back (design review, finding P2). Every path of r36 keeps at least +0.493 ns of setup, so by that
+estimate a one-gate fix from any cluster within reach still fits on any path, with about 90 ps to spare at the top of
+the estimate. Release 3.0 kept +0.410 ns (r33).
 
 Hand-off views
 --------------
 
-The hand-off folder holds these files, all from the layout of release 3.0 in its release run r34:
+The hand-off folder holds these files, all from the layout of release 4.0 in its release run r37:
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +599,7 @@ Caveats:
   the chip's driver counts in the chip's timing. They cover the functional mode only.
 * Each constraint file names the register clock pin whose arrival equals that corner's mean arrival, so the files
   differ from corner to corner. The pins are those that sign-off's timing picks, and a plain OpenSTA session with the
-  hand-off files gives sign-off's slacks to within 3.4 ps (r33). The netlist leaves out the antenna diodes that the
+  hand-off files gives sign-off's slacks to within 3.4 ps (r36). The netlist leaves out the antenna diodes that the
   SPEF names, which accounts for that difference on input paths.
 * The abstract gives each pin the gate area and the diffusion area of the cells that its net reaches inside the block,
   and the block's metal areas on the net, checked against the final database. These areas let the chip's router and
@@ -529,8 +608,8 @@ Caveats:
 Open points
 -----------
 
-These weaknesses of the block concern integration. All but three, the flag's crossing, the feed of the supply
-stripes and the last, are listed with the others in Runs, section Weaknesses found so far.
+These weaknesses of the block concern integration. All but three, the feed of the supply stripes, the macros'
+self-test and the last, are listed with the others in Runs, section Weaknesses found so far.
 
 * The slow and fast parasitics, and so the Liberty views and the corner figures of these notes, rest on the scaled
   nominal extraction.
@@ -548,6 +627,9 @@ stripes and the last, are listed with the others in Runs, section Weaknesses fou
   over the whole height of the block (section Supply pins). No check of the block sees how the chip feeds them.
 * The input diodes protect a chip wire only where the chip's antenna check reads the diffusion area of the block's
   pins, as described under Antenna diodes on the inputs.
-* Full-load standard-cell power (32.891 mW, r33) is taken at 7.69 ns, so it cannot be set against release 1.0's
-  27.253 mW at 8.51 ns directly. Per clock cycle it is 252.9 pJ, 9.1% above release 1.0's 231.9 pJ, 7.6% above
-  release 1.2's 235.1 pJ and 5.9% above release 2.1's 238.9 pJ (r30).
+* The six SRAM macros have their BIST pins tied off and no port reaches them, so the chip's built-in self-test cannot
+  test them through this block, and the kit's macro has no repair (design review, R40-4). BIST access would need new
+  ports and a new interface.
+* Full-load standard-cell power (32.977 mW, r36) is taken at 7.69 ns, so it cannot be set against release 1.0's
+  27.253 mW at 8.51 ns directly. Per clock cycle it is 253.6 pJ, 9.4% above release 1.0's 231.9 pJ, 7.9% above
+  release 1.2's 235.1 pJ, 6.2% above release 2.1's 238.9 pJ (r30) and 0.3% above release 3.0's 252.9 pJ (r33).

@@ -1400,7 +1400,8 @@ Pins
 The stream pins keep release 2.0's places on the south edge, 135 pins five Metal2 tracks apart (2.4 um), input stream
 first, from 10.08 to 331.68 um off the south-west corner. The window ends at 548.20 um, a halo short of the look row.
 The 26 clock, reset, ring and scan pins sit in the middle of the west edge, ten Metal3 tracks apart, and move up by
-half the difference of the die heights, 13.23 um against 2.0. The generated pin table gives every coordinate.
+13.44 um against 2.0, half the difference of the die heights (13.23 um) taken to the next Metal3 track. The
+generated pin table gives every coordinate.
 
 Grid, clock tree and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -140,11 +140,11 @@ def main():
              f"(7.69 ns) and ring_clk at 25 MHz (40 ns). This folder holds its views for the chip. Every file comes "
              f"from run {args.run} at commit {args.commit}."),
         "",
-        para("Release 3.0 is the block for a square slot, 1482.24 x 1481.76 um, with the function of release 2.1 "
-             "(status bit 55, clipped, included), synthesized and laid out afresh at 7.69 ns. The stream pins keep "
-             "their places on the south edge, and the west pins, the supply stripes, the clock tree and the scan "
-             "chains are new (ATI velocity engine: integration notes, section What changed for the chip in release "
-             "3.0)."),
+        para("Release 4.0 has the function of release 2.1 (status bit 55, clipped, included) with all six SRAM "
+             "banks of one type, RM_IHPSG13_1P_256x64_c2_bm_bist, in the 2:1 outline, 2139.84 x 1077.30 um, "
+             "synthesized and laid out afresh at 7.69 ns. The stream pins keep their places on the south edge, and "
+             "the west pins, the macros' places, the supply stripes, the clock tree and the scan chains are new (ATI "
+             "velocity engine: integration notes, section What changed for the chip in release 4.0)."),
         "",
         "Files",
         "-----",
