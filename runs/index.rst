@@ -349,25 +349,48 @@ is r03, and now says so.
      - 0
      - 712,025
      - r34_release_3_0.rst
+   * - r35
+     - 082ee54 to 8695a12
+     - one memory type of 4.0: two trials at global route, three layouts to GDS, sign-off on the last
+     - +0.493 (sign-off, trial40)
+     - 0
+     - +0.078 (sign-off, trial40)
+     - 0 (trial A and the last layout); 54 tracks on 20 gcell edges without the mouth (trial B)
+     - 14 (router, first layout), then 0
+     - 723,310 (sign-off, trial40)
+     - r35_memory_type_trials.rst
 
 Weaknesses found so far
 -----------------------
 
-* Release 3.0 synthesizes to 33,804 standard cells (sign-off's ``synth_cells``, r33) and release 2.0 to 34,005, 9%
-  and 10% above the planned 31,000. Releases 1.1 and 1.2 had 33,833 and release 1.0 46,082 (r01, r13); the table of
-  cells by unit in ATI velocity engine: design plan, section Synthesized size, is that of 3.0.
-* Release 3.0 does not meet the specification's 2:1 outline with its long edge south, because its job asks for a
-  square. Its routed wire is 2.26 m against 1.99 m for 2.0 (r33, r28), 14% more, and full-load standard-cell power
-  rises with it. The macros stand in two rows each, and the logic wraps round the tile block and the look stack;
-  nets on registers' outputs, on the ports and in the logic grew most, and nets on the banks' pins shrank (r32).
-* The upper tile row's capture flops stand in the tile channel only because a fence held them there through global
-  placement (r32); the floorplan check holds them there on the placed layout, but nothing but the legalizer's small
-  moves keeps them there afterwards. The look channel holds the tie cells and wires of ``u_look1`` and, through the
-  legalizer, most of its wrapper; its capture flops that stand at the mouth keep over 1.2 ns of slack.
-* In 3.0 the flag's register and its synchronizer are on the scan chains, but the flag's path into the first stage
-  crosses from ``clk`` to ``ring_clk`` untimed. A capture that pulses both clocks leaves the first stage unknown, so
-  the pattern generator must mask it, and scan tests that crossing in shift only. The chains are ordered in bands of
-  ten rows, so in the bands level with the tile rows each chain jumps about 850 um over the banks.
+* Release 4.0 synthesizes to 34,314 standard cells (sign-off's ``synth_cells``, r36), release 3.0 to 33,804 and
+  release 2.0 to 34,005, 11%, 9% and 10% above the planned 31,000. Releases 1.1 and 1.2 had 33,833 and release 1.0
+  46,082 (r01, r13); the table of cells by unit in ATI velocity engine: design plan, section Synthesized size, is
+  that of 4.0.
+* Release 3.0 does not meet the specification's 2:1 outline with its long edge south, because its job asked for a
+  square; its routed wire was 14% longer than 2.0's (r33, r28). Release 4.0 is again 2:1, with 2.19 m of wire
+  (r36).
+* In 4.0, as in 3.0, the upper tile row's capture flops stand in the tile channel only because a fence held them
+  there through global placement (r32, r35); the floorplan check holds them there on the placed layout, but nothing
+  but the legalizer's small moves keeps them there afterwards. The tile reads keep at least +1.73 ns in 4.0 (r36),
+  so a flop that strayed would cost slack, not fail.
+* The chip's built-in self-test cannot reach any of the six macros: their BIST pins are tied off inside the block,
+  and no port reaches them (design review, R40-4). One memory type serves the chip's memory list and
+  characterization only.
+* The spare grid of 4.0 reaches its farthest cell at 195.5 um, 4.5 um inside the flow's rule of 200 um, on a capture
+  flop of ``u_aft0`` in the tile channel (r35). A layout that put a cell a little farther into that corner of the
+  channel would fail ``spare-check``.
+* The macros of 4.0 draw 27.08 mW at full load against 17.26 mW in 3.0 (sign-off, r36, r33), 57% more, where the
+  plan expected about 50% for the tile banks alone. The tile banks take 26.75 mW of it (own instance power). The
+  rest of the gap to the plan's estimate was not traced.
+* The grid of 4.0 has one ``VDD`` pin shape on TopMetal1 off the stripes' pitch, in two pieces over the tile rows at
+  x = 1069.68 um, in the gap between the banks. Sign-off's grid, DRC and LVS checks pass with it; which part of the
+  grid script draws it was not traced.
+* In 3.0 and 4.0 the flag's register and its synchronizer are on the scan chains, but the flag's path into the first
+  stage crosses from ``clk`` to ``ring_clk`` untimed. A capture that pulses both clocks leaves the first stage unknown,
+  so the pattern generator must mask it, and scan tests that crossing in shift only. The chains are ordered in bands
+  of ten rows, so in 4.0 they jump about 820 um over a lower tile bank and about 1,640 um across the upper tile row,
+  on nets that can be buffered only at their ends; sign-off's electrical checks passed on them (r36).
 * The slow and fast SPEFs are the nominal extraction with its capacitance scaled by 1.12 and 0.88, as sign-off's are,
   because the kit has no corner rules for the extractor. The corner figures of the flow, of sign-off and of the
   hand-off views rest on that scaling. The flow now extracts and times the final layout as sign-off does, and its
@@ -686,3 +709,17 @@ there is no survivor to kill or argue. Three mutants lie outside the score:
        cycle instead of only after a read. The reader takes ``read_data`` only in the cycle after its read, when
        both designs hold the word just read, so only the capture flops' power changes. No test of the project
        fails on it, and no proof was run; it rests on this argument
+
+Sign-off's mutant run on release 4.0
+------------------------------------
+
+The record run r36 drew its mutants from the patched RTL that 4.0 lays out, the tile bank patch included, with the
+seeds of the configuration. Every mutant that the score counts was caught, 30 of 30 in the whole design and 20 of 20
+in the control logic. Mutant 25 (``m_axis_tvalid`` stuck at 1 in the FIFO's pop branch) and mutant 102
+(``seq_bubble`` without reset) were proved equivalent by sign-off, as in 3.0, and no mutant was set aside. One
+mutant of the draw lies in the new wrapper, ``u_fore1.read_pixel[7]`` stuck at 0 after the half select, and the
+workload run caught it. The wrapper's unit bench (``tile-bank-unit``) carries two more as failing cases, a mask that
+writes both halves and a half select taken from the capture cycle, which the top-level bench cannot see when the
+loader writes a tile in order. Three more were tried by hand on the bench while it was written and are not kept: the
+capture gate enabled by the read itself and a flipped data bit on one half were caught in its first case, and
+``read_pending`` without reset was caught only by the odd-half reads after a reset (11 errors).

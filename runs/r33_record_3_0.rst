@@ -106,4 +106,7 @@ times 1.12 and 0.88
 ``set_max_delay`` alone                                     written reasons
 ==========================================================  ========================================================
 
+The 584 compare points of the ``rtl`` note move from run to run with the check's random draw: a later clean-checkout
+release run of 46c1217 gave 467 of 18,329 with the same verdict (r34's record gives the range).
+
 Not done in this run: capture in scan, a dynamic drop analysis and the density rules of the kit's deck.

@@ -52,3 +52,7 @@ by rule (number 12, ``u_aft0.read_pending`` stuck at 1), the comparisons with sc
 crossing search skips, the structure-only crossings, the router checker's skipped enclosure rules, zero-delay
 activity, the static drop with ideal supplies, the banks as black boxes in DRC and LVS, the scaled corner
 parasitics and the resets timed by ``set_max_delay`` alone.
+
+The ``rtl`` check's count of compare points on random cycles is not a fixed figure: it moves from run to run with the
+check's random draw. A clean-checkout release run of 46c1217, made later as a new user would, gave 467 of 18,329 with
+the same verdict, so the range seen on this layout is 467 to 584.

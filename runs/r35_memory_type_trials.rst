@@ -102,3 +102,20 @@ the next, with no tile read among the worst, as the plan's budget gave.
 
 Not run in these trials: the congestion and placement pictures of A1 and A2 (A's placement is A1's), and
 ``mutants``, ``coverage`` and ``gatesim`` outside the sign-off run below.
+
+Sign-off on A3
+--------------
+
+Sign-off ran in full on A3 with ``signoff/ati_engine_130_256x64.toml`` (folder ``build/signoff/trial40``, 27.5
+minutes at ``-j 8``), and the project's own checks ran on the same layout. Every check passed but ``record``, which
+had no row of this configuration yet:
+
+.. code-block:: text
+
+   PASS  faults       18 of 18 items passed, 214 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ati_engine_130_256x64: run once with --record, and commit it
+   SIGNOFF FAIL ati_engine_130_256x64 (not signed off): 31 passed; failed: record; not applicable: frozen, levels
+
+Its figures are those of the record run r36, which built the same final DEF byte for byte.
+
