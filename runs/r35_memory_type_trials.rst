@@ -106,8 +106,8 @@ Not run in these trials: the congestion and placement pictures of A1 and A2 (A's
 Sign-off on A3
 --------------
 
-Sign-off ran in full on A3 with ``signoff/ati_engine_130_256x64.toml`` (folder ``build/signoff/trial40``, 27.5
-minutes at ``-j 8``), and the project's own checks ran on the same layout. Every check passed but ``record``, which
+Sign-off ran in full on A3 with ``signoff/ati_engine_130_256x64.toml`` (folder ``build/signoff/trial40``, its longest
+check, drc, ending 24 minutes in at ``-j 8``), and the project's own checks ran on the same layout. Every check passed but ``record``, which
 had no row of this configuration yet:
 
 .. code-block:: text
