@@ -359,6 +359,16 @@ is r03, and now says so.
      - 14 (router, first layout), then 0
      - 723,310 (sign-off, trial40)
      - r35_memory_type_trials.rst
+   * - r36
+     - 64ed90c
+     - record run of 4.0, SIGNOFF PASS (``lock`` not applicable in its folder), own checks passed
+     - +0.493 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0
+     - 723,309
+     - r36_record_4_0.rst
 
 Weaknesses found so far
 -----------------------

@@ -44,6 +44,30 @@ ati_engine_130,stdcell_power_mw,37.0672
 ati_engine_130,synth_cells,34005
 ati_engine_130,timed_endpoints,30234
 ati_engine_130,wire_length_um,1.98718e+06
+ati_engine_130_256x64,aspect,1.9863
+ati_engine_130_256x64,bench_cfg_window_first_new_offset,3
+ati_engine_130_256x64,bench_cfg_window_last_old_offset,2
+ati_engine_130_256x64,bench_cfg_window_strips,34
+ati_engine_130_256x64,bench_cycles,8768
+ati_engine_130_256x64,bench_drift_pairs_per_kcycle,998
+ati_engine_130_256x64,bench_latency_cycles,27
+ati_engine_130_256x64,bench_pairs_per_kcycle,998
+ati_engine_130_256x64,bench_window_end_ns,58809
+ati_engine_130_256x64,bench_window_start_ns,11470
+ati_engine_130_256x64,cell_area_um2,723309
+ati_engine_130_256x64,core_area_um2,2.25658e+06
+ati_engine_130_256x64,die_area_um2,2.30525e+06
+ati_engine_130_256x64,excepted_endpoints,24336
+ati_engine_130_256x64,exceptions,19
+ati_engine_130_256x64,hold_slack_ns,0.078086
+ati_engine_130_256x64,max_delays_ns,47.69
+ati_engine_130_256x64,period_ns,7.69
+ati_engine_130_256x64,power_mw,66.0709
+ati_engine_130_256x64,setup_slack_ns,0.49288
+ati_engine_130_256x64,stdcell_power_mw,38.9926
+ati_engine_130_256x64,synth_cells,34314
+ati_engine_130_256x64,timed_endpoints,31043
+ati_engine_130_256x64,wire_length_um,2.19091e+06
 ati_engine_130_eco,bench_cfg_window_first_new_offset,3
 ati_engine_130_eco,bench_cfg_window_last_old_offset,2
 ati_engine_130_eco,bench_cfg_window_strips,34

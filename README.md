@@ -9,7 +9,7 @@ specification's 117.5 MHz. The specification is the design plan ([ATI velocity e
 the interface description ([ATI velocity engine: interface](doc/interface.rst)), and the chip team's view is in [ATI
 velocity engine: integration notes](doc/integration.rst).
 
-![routed layout of release 4.0, trial run of r35](runs/images/r35_final.png)
+![routed layout of release 4.0, run r36](runs/images/r36_final.png)
 
 ## Status
 
@@ -18,12 +18,11 @@ release bars, and the project's own checks and the hand-off folder passed in the
 
 **Release 4.0 is in progress** ([design plan, section One memory type of release 4.0](doc/plan.rst)). It has the
 function of releases 2.1 and 3.0 with all six banks of one SRAM type, `RM_IHPSG13_1P_256x64_c2_bm_bist`, in the
-specification's 2:1 outline, 2139.84 x 1077.30 um. Its layout at fc26a99 passed every sign-off check in a trial run
-but `record`, which needs the record run, and every own check ([r35](runs/r35_memory_type_trials.rst)). The record
-run r36 is under way. The 4.0 figures below come from that trial run; [signoff/pending](signoff/pending) holds no
-row.
+specification's 2:1 outline, 2139.84 x 1077.30 um. Its record run r36 at 64ed90c gave SIGNOFF PASS with every own
+check passing ([r36](runs/r36_record_4_0.rst)); the release run from a clean checkout is next. The 4.0 figures below
+come from r36, and [signoff/pending](signoff/pending) holds no row.
 
-| target | specification or job | release 4.0 (r35, trial) | release 3.0 (r34, r33) |
+| target | specification or job | release 4.0 (r36) | release 3.0 (r34, r33) |
 |---|---|---|---|
 | core clock | at most 8.51 ns; 7.69 ns for the speed grade | 7.69 ns | 7.69 ns |
 | setup, slow 1.08 V 125 C, 5% OCV, both modes | 255 ps uncertainty | +0.493 ns | +0.410 ns |
@@ -45,7 +44,7 @@ row.
 | DRC, LVS, four-state check | clean, clean, pass | clean, clean, pass | clean, clean, pass |
 | scan | eight chains, 0 mismatches | 795/794 x 7, 132; 0 | 794/795 x 7, 132; 0 |
 | spare cells | every cell within 200 um of a cluster | 66 clusters, 195.5 um | 60 clusters, 182.4 um |
-| CI from a fresh clone | under 20 minutes | see below | 7.9 minutes |
+| CI from a fresh clone | under 20 minutes | 8.5 minutes at cca28cd | 7.9 minutes |
 
 Power, gating, scan, four-state, pin-order, antenna, input-hold and spare figures come from the project's own scripts
 on the same final layout; sign-off does not measure them. Each release's record sets its figures beside the ones
