@@ -458,6 +458,9 @@ the specification's 8.51 ns), for the wire to the capture flop with ideal clocks
 comes after that flop, and the clock tree reaches the capture flops later than the macros. The wrappers tie
 the BIST pins off, tie ``A_DLY`` high and hold ``A_MEN`` low while a bank is idle.
 
+Release 4.0 builds each tile bank from one ``RM_IHPSG13_1P_256x64_c2_bm_bist``, two pixels to a word, with the same
+ports and schedule, and its read leaves about 1.2 ns (section One memory type of release 4.0).
+
 Each look bank is read at the first pixel of a look cell (lines 0, 4, 8 and 12 of the block's first column) and
 written after its last (lines 3, 7, 11 and 15 of the block's last column), so reads come at least four cycles apart,
 and so do writes. With no bubble in the stream the writes of a block fall between the next block's reads. A gap of
