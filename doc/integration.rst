@@ -14,7 +14,7 @@ in ATI velocity engine: design plan and ATI velocity engine: interface.
 
 Release 4.0 is the current block: the function of release 2.1 with all six SRAM banks of one type, laid out afresh in
 the specification's 2:1 outline with its long edge south (section What changed for the chip in release 4.0). Its
-record run r36 and its release run r37 build the same layout from the committed files. The general sections give its
+record run r36 and its release run r37 at 10cd87d built the same layout, byte for byte. The general sections give its
 figures from r36, the hand-off folder comes from r37, and a figure of an older release names its release and run.
 Release 3.0 is the block for a square slot: the function of release 2.1 laid out afresh in a square outline
 (section What changed for the chip in release 3.0). Its figures come from its record run r33 and its release run
@@ -35,7 +35,7 @@ type, synthesized and laid out afresh at 7.69 ns in the specification's 2:1 outl
 ports, the word format, the ring's bit map, every port budget, the modes and the pin sides and order are those of 2.1
 and 3.0. A chip that integrates 4.0 needs a new floorplan for the block, new pin routing on the west edge, a new
 entry in its memory list and every new view. Its figures come from the record run r36, and the hand-off folder comes
-from the release run r37, which builds the same layout.
+from the release run r37 at 10cd87d, which built the same layout byte for byte.
 
 * **Macro type.** The four tile banks are now ``RM_IHPSG13_1P_256x64_c2_bm_bist``, the look banks' type, in place of
   ``RM_IHPSG13_1P_512x32_c2_bm_bist``. Each holds its tile's 512 pixels in 256 words, two pixels to a word, and a

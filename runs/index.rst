@@ -369,6 +369,16 @@ is r03, and now says so.
      - 0
      - 723,309
      - r36_record_4_0.rst
+   * - r37
+     - 10cd87d
+     - release 4.0, SIGNOFF PASS with the release bars, own checks passed
+     - +0.493 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0
+     - 723,309
+     - r37_release_4_0.rst
 
 Weaknesses found so far
 -----------------------

@@ -9,20 +9,22 @@ specification's 117.5 MHz. The specification is the design plan ([ATI velocity e
 the interface description ([ATI velocity engine: interface](doc/interface.rst)), and the chip team's view is in [ATI
 velocity engine: integration notes](doc/integration.rst).
 
-![routed layout of release 4.0, run r36](runs/images/r36_final.png)
+![routed layout of release 4.0, run r37](runs/images/r37_final.png)
 
 ## Status
 
-**Release 3.0 is the signed-off release**, at commit d554df5 (release run r34, record run r33): SIGNOFF PASS with the
-release bars, and the project's own checks and the hand-off folder passed in the same run.
+**Release 4.0 is signed off.** It has the function of releases 2.1 and 3.0 with all six banks of one SRAM type,
+`RM_IHPSG13_1P_256x64_c2_bm_bist`, in the specification's 2:1 outline, 2139.84 x 1077.30 um ([design plan, section
+One memory type of release 4.0](doc/plan.rst)). The release commit is 10cd87d. `make signoff SIGNOFF_FLAGS=--release
+RUN=r37` from a clean checkout of it gave SIGNOFF PASS on
+[signoff/ati_engine_130_256x64.toml](signoff/ati_engine_130_256x64.toml) with the release bars (32 checks, among them
+`lock`, `rebuilt`, `faults` 18 of 18 and `record` against the record run r36), and the project's own checks and the
+hand-off folder passed in the same 35.5-minute run ([r37](runs/r37_release_4_0.rst)). The record run r36 at 64ed90c
+built the same layout byte for byte, and the 4.0 figures below come from both ([r36](runs/r36_record_4_0.rst)).
+Nothing is open in [signoff/pending](signoff/pending). Releases 3.0, 2.1 and 2.0 stay signed off at d554df5 (r34),
+1c85be7 (r31) and 7454ccc (r28).
 
-**Release 4.0 is in progress** ([design plan, section One memory type of release 4.0](doc/plan.rst)). It has the
-function of releases 2.1 and 3.0 with all six banks of one SRAM type, `RM_IHPSG13_1P_256x64_c2_bm_bist`, in the
-specification's 2:1 outline, 2139.84 x 1077.30 um. Its record run r36 at 64ed90c gave SIGNOFF PASS with every own
-check passing ([r36](runs/r36_record_4_0.rst)); the release run from a clean checkout is next. The 4.0 figures below
-come from r36, and [signoff/pending](signoff/pending) holds no row.
-
-| target | specification or job | release 4.0 (r36) | release 3.0 (r34, r33) |
+| target | specification or job | release 4.0 (r37, r36) | release 3.0 (r34, r33) |
 |---|---|---|---|
 | core clock | at most 8.51 ns; 7.69 ns for the speed grade | 7.69 ns | 7.69 ns |
 | setup, slow 1.08 V 125 C, 5% OCV, both modes | 255 ps uncertainty | +0.493 ns | +0.410 ns |
@@ -44,7 +46,7 @@ come from r36, and [signoff/pending](signoff/pending) holds no row.
 | DRC, LVS, four-state check | clean, clean, pass | clean, clean, pass | clean, clean, pass |
 | scan | eight chains, 0 mismatches | 795/794 x 7, 132; 0 | 794/795 x 7, 132; 0 |
 | spare cells | every cell within 200 um of a cluster | 66 clusters, 195.5 um | 60 clusters, 182.4 um |
-| CI from a fresh clone | under 20 minutes | 8.5 minutes at cca28cd | 7.9 minutes |
+| CI from a fresh clone | under 20 minutes | 7.9 minutes at 4346adf | 7.9 minutes |
 
 Power, gating, scan, four-state, pin-order, antenna, input-hold and spare figures come from the project's own scripts
 on the same final layout; sign-off does not measure them. Each release's record sets its figures beside the ones
@@ -54,6 +56,7 @@ before it with their reasons, and quotes what sign-off left out or estimated.
 
 | version | commit | run | what changed |
 |---|---|---|---|
+| 4.0 | 10cd87d | r37 (release), r36 (record) | one SRAM type: each tile bank one 256 x 64 macro, two pixels to a word through the bit mask; the 2:1 outline again, with the tile banks two to a row |
 | 3.0 | d554df5 | r34 (release), r33 (record) | the function of 2.1 laid out afresh in a square outline for a second processor |
 | 2.1 | 1c85be7 | r31 (release), r30 (record) | metal-only ECO on the layout of 2.0: status bit 55, `clipped`, from ten spare cells |
 | 2.0 | 7454ccc | r28 (release), r27 (record) | the 130 MHz speed grade: a two-stage phase engine, a new layout at 7.69 ns |
