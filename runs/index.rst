@@ -401,8 +401,9 @@ Weaknesses found so far
   flop of ``u_aft0`` in the tile channel (r35). A layout that put a cell a little farther into that corner of the
   channel would fail ``spare-check``.
 * The macros of 4.0 draw 27.08 mW at full load against 17.26 mW in 3.0 (sign-off, r36, r33), 57% more, where the
-  plan expected about 50% for the tile banks alone. The tile banks take 26.75 mW of it (own instance power). The
-  rest of the gap to the plan's estimate was not traced.
+  plan expected about 50% for the tile banks. The tile banks take 26.75 mW against 16.93 mW on 3.0's layout built
+  again (own instance power), 58% more; the kit's access energies and the doubled data pins explain about 48 points,
+  and the other 10 were not traced.
 * The grid of 4.0 has one ``VDD`` pin shape on TopMetal1 off the stripes' pitch, in two pieces over the tile rows at
   x = 1069.68 um, in the gap between the banks. Sign-off's grid, DRC and LVS checks pass with it; which part of the
   grid script draws it was not traced.

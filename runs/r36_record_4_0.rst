@@ -68,9 +68,11 @@ The reasons for the differences:
 * **Insertion delay, 0.12 ns more than 2.0's at the slow corner.** The farthest sinks stand in the north-east corner
   beside the tile rows, about 2,660 um from ``clk`` in x plus y against 2,610 um in 2.0, and the tree has one level
   more than 3.0's and two more than 2.0's, with leaves fed into the tile channel.
-* **Power.** Standard-cell power is within 0.1 mW of 3.0's. The macros draw 57% more, almost all in the tile banks
-  (26.75 mW of 27.08 mW by the project's instance power), because each access and each data pin of the 256 x 64 macro
-  takes more energy. The plan expected about 50% for the tile banks alone; the rest was not traced.
+* **Power.** Standard-cell power is within 0.1 mW of 3.0's. The macros draw 57% more. By the project's instance
+  power on the same workload, the four tile banks take 26.75 mW (6.63 to 6.73 mW each) against 16.93 mW (4.19 to
+  4.26 mW) on 3.0's layout built again from d554df5, 58% more, and the look banks 0.33 mW in both. The kit's ``A_CLK``
+  energies account for 44% and the doubled data pins for about 4 points, as the plan reckoned; the other 10 points
+  were not traced to a pin or a state of the macro's model.
 * **Drop.** The TopMetal1 stripes are 28% shorter than 3.0's, and there are 56 of them against 39.
 
 .. image:: images/r36_final.png
