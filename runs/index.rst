@@ -407,9 +407,10 @@ Weaknesses found so far
 * The grid of 4.0 has one ``VDD`` pin shape on TopMetal1 off the stripes' pitch, in two pieces over the tile rows at
   x = 1069.68 um, in the gap between the banks. Nearby, the ``VDD`` stripe at x = 1040.78 um runs along the east edge
   of the fore banks' macro grids, and the grid builder could not put three Metal5-to-TopMetal1 vias there (PDN-0110
-  at y = 767, 843 and 994 um); each of those Metal5 straps still reaches TopMetal1 at its other crossings. Neither
-  happened in 3.0 or 2.0. Sign-off's grid, DRC, LVS and drop checks pass (0.102%), and the release was not laid out
-  again for it; which part of the grid script draws the extra shape was not traced. Moving the fore banks or the
+  at y = 767, 843 and 994 um). The extra shape lies in the same gap, over the same rows, so we read it as the grid
+  builder's own strap that joins the Metal5 straps of the gap to TopMetal1 there; its log does not say so, and this
+  was not traced further. Neither happened in 3.0 or 2.0. Sign-off's grid, DRC, LVS and drop checks pass (0.102%),
+  and the release was not laid out again for it. Moving the fore banks or the
   stripes' offset by a few microns would clear both and needs a new layout.
 * In 3.0 and 4.0 the flag's register and its synchronizer are on the scan chains, but the flag's path into the first
   stage crosses from ``clk`` to ``ring_clk`` untimed. A capture that pulses both clocks leaves the first stage unknown,
