@@ -1463,3 +1463,222 @@ and for a read 49.6 pJ against 36.0 pJ. A data pin costs 0.235 pJ a rise and 0.0
 banks see two writes and two reads a cycle at full load, about 237 pJ against 159 pJ, so their share grows by about
 50% (design review, R40-3). The standard-cell power should stay near 3.0's 32.89 mW, since the wrapper adds about 500 cells
 and the capture register is unchanged.
+
+Memory test of release 5.0
+--------------------------
+
+Release 5.0 gives the six banks a memory built-in self-test that runs at the core clock. The chip starts it from one
+pin, and about 57 us later it reads a pass or fail bit for each bank. The test reaches every macro through the
+macro's own BIST port, so the function's paths to the macros gain no mux and no gate, and with ``mbist_start`` low
+the block is release 4.0 bit for bit and cycle for cycle at its ports. The design is synthesized and laid out afresh
+from 4.0's floorplan at 7.69 ns, in the 2:1 outline with its long edge south.
+
+The change is a patch in ``eco/`` (``mbist.patch``) that ``make eco-sources`` applies after 4.0's. It adds two new
+units in ``rtl/``, ``mbist`` (the controller) and ``mbist_bank`` (the port and compare at one bank), to the design
+description, and wires them into ``ati_engine``, ``tile_bank`` and ``look_bank``. The committed RTL of release 2.0
+stays as it is, and the frozen configuration still judges it.
+
+Pins
+~~~~
+
+Eight pins join the west edge. All are synchronous to ``clk``.
+
+===================  =========  =======================================================================================
+pin                  direction  function
+===================  =========  =======================================================================================
+``mbist_start``      in         a rising level starts a run; the block samples it in a register at the pin
+``mbist_done``       out        high from the end of a run until the next run starts or the core is reset
+``mbist_fail[5:0]``  out        one bit for each bank, valid while ``mbist_done`` is high, low otherwise
+===================  =========  =======================================================================================
+
+The bits of ``mbist_fail`` are in this order:
+
+=====  ==============  =========================
+bit    bank            macro
+=====  ==============  =========================
+0      fore, tile 0    ``u_fore0.u_macro``
+1      fore, tile 1    ``u_fore1.u_macro``
+2      aft, tile 0     ``u_aft0.u_macro``
+3      aft, tile 1     ``u_aft1.u_macro``
+4      look bank 0     ``u_look0.u_macro``
+5      look bank 1     ``u_look1.u_macro``
+=====  ==============  =========================
+
+Each pin has a register beside it: ``mbist_start`` is sampled at the pin, and ``mbist_done`` and ``mbist_fail`` come
+straight from flops. The chip drives and reads them from registers on ``clk``, in its test controller or a host
+register block, so they get the stream ports' budget: 3.4 ns outside the block at each end, counted from the mean
+clock arrival, with a 0 ns minimum. The sign-off configuration lists them with that reason.
+
+Algorithm
+~~~~~~~~~
+
+A run tests all six banks side by side, one operation a cycle on every bank, with the same addresses and data on
+each. A word of 64 bits is seen as even bits (bit ``2i``, the lower pixel of a tile bank word) and odd bits
+(``2i + 1``, the upper pixel). Every operation writes or expects one pattern bit for the even bits and one for the
+odd bits, so the whole word is described by two bits.
+
+A run has three phases, in this order. ``⇑`` walks the addresses from 0 to 255, ``⇓`` from 255 to 0. ``w0`` writes
+the phase's background, ``w1`` its inverse, and ``r0`` and ``r1`` read and compare them.
+
+=====================  ==========================================================================  ==============
+phase                  elements                                                                    operations
+=====================  ==========================================================================  ==============
+solid                  March C-: ⇑(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇑(r0)                   10 x 256
+checkerboard           the same, with the checkerboard background                                  10 x 256
+mask                   ⇑(w0) ⇑(wE1,r) ⇑(wO1,r) ⇑(wE0,r) ⇑(wO0,r)                                    9 x 256
+=====================  ==========================================================================  ==============
+
+The solid background is 0 on every bit. The checkerboard background at address ``a`` has even bits equal to
+``a[0]`` and odd bits equal to the inverse, so neighbouring bits in a word and the same bit in neighbouring words
+always differ. In the mask phase, ``wE`` writes through a bit mask with ones on the even bits only and ``wO`` on the
+odd bits only, and the read that follows compares both halves. Every other write uses a full mask.
+
+=============  ===========  ==========  =====================
+element        write mask   written     read expects
+                                        (even, odd)
+=============  ===========  ==========  =====================
+⇑(w0)          all bits     0           none
+⇑(wE1, r)      even bits    1           1, 0
+⇑(wO1, r)      odd bits     1           1, 1
+⇑(wE0, r)      even bits    0           0, 1
+⇑(wO0, r)      odd bits     0           0, 0
+=============  ===========  ==========  =====================
+
+Each masked write is seen by the read right after it, with the other half at 0 and at 1, so a mask bit that leaks
+into the other half, or one that never lets its own half be written, fails at the next read. This is how the tile
+banks use the mask, one pixel a write. March C- finds stuck-at, transition and address decoder faults and
+idempotent and inversion coupling faults between any two cells, and the checkerboard background adds faults between
+neighbouring bits that a solid background cannot show.
+
+A run is 29 operations a word, 7,424 cycles of operations. The banks hold 0 on every bit at its end.
+
+Run length
+~~~~~~~~~~
+
+The operations pass through a short pipeline, each stage one register on ``clk``:
+
+=====  ===========================================================================================================
+edge   what happens to the first operation
+=====  ===========================================================================================================
+E0     the pin register samples ``mbist_start`` high (it was low at the edge before)
+E1     the controller sees the rising level and loads the first operation into its broadcast register;
+       ``mbist_done`` and ``mbist_fail`` fall at this edge
+E2     each bank's port register takes the operation and drives the macro's BIST pins
+E3     the macro performs it; for a read, the bank registers the expected bits and a compare flag
+E4     the bank's mismatch register takes the compare of ``A_DOUT`` with the expected bits
+E5     the bank's sticky fail flop takes the OR of the mismatch register
+=====  ===========================================================================================================
+
+Operation ``k`` is one edge behind operation ``k - 1`` at every stage, so the last one (``k`` = 7,423) reaches the
+sticky fail flops at edge E7428, and the controller sets ``mbist_done`` and takes the six sticky bits into
+``mbist_fail`` at E7429. A run therefore takes 7,429 cycles from the edge that samples the start, 57.13 us at
+7.69 ns. The testbench checks this count exactly.
+
+Mode rules
+~~~~~~~~~~
+
+========================================  ==================================================================================
+situation                                 behaviour
+========================================  ==================================================================================
+start while idle                          a run starts (E1 above)
+start while a tile streams or words       a run starts all the same. From E2 the banks listen to their BIST ports only, so
+wait in the output FIFO                   the function's reads and writes no longer reach them. The function keeps running
+                                          on whatever the macros return: the tile being loaded, the look statistics and
+                                          the words in flight are lost, and the output stream is undefined until the host
+                                          resets the core. The run's result is not affected by the traffic.
+second start during a run                 ignored; ``mbist_start`` must fall and rise again after ``mbist_done``
+start held high through a reset           ignored; the pin register's previous sample resets to 1, so only a rising level
+                                          after the reset starts a run
+core reset (``rst_n``) during a run       the run stops at once. ``mbist_done`` and ``mbist_fail`` go low, every bank's
+                                          port returns to its function (``A_BIST_EN`` low), and the banks keep a partial
+                                          pattern. The function starts from its reset as usual.
+after a run                               the banks hold 0, and the look statistics of the previous strip are gone. The
+                                          host resets the core (``rst_n``) before it streams again; the first strip after
+                                          that reset has no reference, as after any reset. The design clears nothing
+                                          by itself.
+``shift`` mode (``scan_en`` high)         ``A_BIST_EN`` is forced high and ``A_BIST_MEN`` low at every macro, so neither
+                                          port reaches the array while the chains shift, and the banks keep their
+                                          contents. In the capture cycle the macros see what the captured flops drive,
+                                          on both ports, as in release 4.0.
+``test_mode`` high                        no effect on the memory test. A run started with ``test_mode`` high behaves as
+                                          in function mode. While the chains shift, ``mbist_done`` and ``mbist_fail`` show
+                                          the contents of their flops, which are scan flops like the others.
+========================================  ==================================================================================
+
+``A_BIST_EN`` selects the macro's clock as well: the kit's model takes ``A_BIST_CLK`` while it is high and
+``A_CLK`` otherwise. Both pins are tied to the same leaf net of ``clk`` (they stand 1.5 um apart on the macro's
+edge), so the select may change at any edge without a glitch. The kit's Liberty times ``A_DOUT`` from ``A_CLK``
+only, which holds in both modes for the same reason.
+
+Controller and banks
+~~~~~~~~~~~~~~~~~~~~
+
+``mbist`` sits beside the west pins. It holds the pin registers, the phase, element and address counters, and a
+broadcast register of 16 bits that goes to all six banks: ``active``, ``access``, ``write``, the address (8 bits),
+the even and odd pattern bits, and the even and odd mask bits. A read is an access without ``write``, and every read
+is compared, against the same pattern bits. Each bank returns one sticky fail bit, which the controller takes into
+``mbist_fail`` at the end of the run.
+
+``mbist_bank`` stands inside each bank wrapper, next to the macro. Its port register (16 flops) drives the BIST pins
+directly: the 64 data pins from the two pattern bits, the 64 mask pins from the two mask bits, and ``A_BIST_REN`` as
+``access`` and not ``write``. ``A_BIST_CLK`` is the wrapper's ``clk``. For the compare, a read's pattern bits and
+flag are registered once more at the macro's edge. Each of eight mismatch flops then takes the XOR of eight
+neighbouring ``A_DOUT`` bits with their expected values, ORed together, and the sticky fail flop takes the OR of the
+eight. The ``A_DOUT`` bits lie 11.24 um apart in bit order along the macro's pin edge, so a group of eight spans
+about 80 um and its compare stands beside it. The function's capture flops keep their own path from the same pins.
+
+The port register, compare registers and sticky flop are gated by a clock gate whose enable is ``active`` or the
+port register's own ``active``, so they stop one cycle after a run. The controller's counters are gated by its run
+flag. All of the test's flops are scan flops on the eight chains, like every other flop of the core.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Every path of the test is a single-cycle path on ``clk`` at 7.69 ns with the function's uncertainty and derates,
+and none has an exception.
+
+=============================================  ==================================================================
+path                                           budget at the slow corner
+=============================================  ==================================================================
+controller to a bank's port register           up to about 2.3 mm of buffered wire (about 1.2 ns) in a full cycle
+port register to the BIST pins                 local, with a buffer tree of 32 loads for each pattern and mask
+                                               bit; hold at the macro's data and mask pins (0.35 to 1.04 ns, as
+                                               on the function's pins) is repaired on about 14 nets a bank
+``A_DOUT`` to a mismatch flop                  7.690 - 0.255 uncertainty - 5.733 read with 5% derate - 0.19 XOR
+                                               - 0.25 OR of eight - 0.33 setup = 0.93 ns for wire and skew,
+                                               against 1.18 ns on the tile read through its half mux
+mismatch to sticky fail flop                   local
+sticky fail flop to ``mbist_fail``'s flop      across the die in a full cycle
+pins                                           3.4 ns outside at each end
+=============================================  ==================================================================
+
+The XOR inputs add one load to each ``A_DOUT`` pin. The tile reads keep about 1.7 ns in 4.0's layout, so we expect
+them to lose a few tens of picoseconds.
+
+Size and power
+~~~~~~~~~~~~~~
+
+We expect about 65 flops and 300 cells in the controller, and 28 flops and about 170 cells in each bank (64 XOR
+gates, the OR trees, buffers for the pattern and mask bits), about 1,300 cells and 230 flops in all, or 4% more
+cells. The outline script sizes the core from 5.0's own netlist at 53% starting utilization, which should give a
+die of about 2.35 mm2, 2% above 4.0's and under the locked 2,572,300 um2.
+
+In a run every macro is accessed in every cycle. The kit's typical Liberty gives 63.4 pJ for a write and 49.6 pJ
+for a read on ``A_BIST_CLK``, as on ``A_CLK``. A run has 15 writes and 14 reads a word in 29 operations, 56.7 pJ an
+operation, so each macro draws about 7.4 mW and the six about 44 mW, against 27.1 mW at full load in 4.0. With the
+test's logic and an idle function that is about 48 mW for the block. The static drop should then rise from 0.10%
+to about 0.16%, well under the 3% limit. The record measures both on a run of the test.
+
+Verification
+~~~~~~~~~~~~
+
+The top-level testbench gets the new pins. With ``mbist_start`` low every existing run must pass unchanged. A new run
+starts the test, checks ``mbist_done``, a clean ``mbist_fail`` and the cycle count of 7,429, and goes through the mode
+rules above. A separate bench runs the test with a faulty macro model in place of one bank's, one fault class a
+test (stuck-at bit, transition, coupling between neighbouring addresses, address decoder, mask leak into the other
+half), and checks that only that bank's bit is set. Failing cases, in CI and as sign-off fault entries: a controller
+that skips the read after a masked write, and a mask phase that never writes a half.
+
+Scan capture is shown on the final netlist with ``test_mode`` high and ``scan_en`` low, by the equivalence tool where
+it decides the proof and by a capture simulation otherwise, and the hand-off gets the scan chain description for the
+chip's ATPG.
