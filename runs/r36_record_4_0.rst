@@ -39,7 +39,8 @@ worst setup endpoint                      ``u_tail.u_engine``          ``u_multi
 tile bank reads, slow (A_CLK to capture)  +1.726 to +1.877 ns          +0.860 to +0.876 ns       +0.735 to +0.898 ns
 hold, fast                                +0.078 ns                    +0.063 ns                 +0.078 ns
 ``clk`` mean arrival, slow / typ / fast   1.873 / 1.193 / 0.803 ns     1.847 / 1.169 / 0.783 ns  1.750 / 1.109 / 0.739 ns
-clock skew (sign-off, slow)               0.094 ns                     0.242 ns                  0.178 ns
+clock skew, sign-off's ``clock_skew_ns``  0.273 ns                     0.242 ns                  0.178 ns
+skew over the 227 port registers, slow    0.094 ns                     \-                        \-
 levels of the ``clk`` tree                12                           11                        10
 least input hold, views' setting          +0.0975 ns (``scan_in[7]``)  +0.0950 ns                +0.0953 ns
 static drop, sign-off, ``VDD`` / ``VSS``  0.102% / 0.085%              0.113% / 0.115%           0.097% / 0.103%
@@ -53,6 +54,11 @@ spare clusters, farthest cell             66, 195.5 um                 60, 182.4
 mutants, control mutants                  100%, 100%                   100%, 100%                100%, 100%
 lines, branches                           100%, 99.26%                 100%, 99.26%              100%, 99.25%
 ========================================  ===========================  ========================  ========================
+
+The skew rows were corrected after the release. The record first gave 0.094 ns as sign-off's clock skew of 4.0, but
+that is the skew over the 227 registers that face the ports, the measure of the integration notes. Sign-off's own
+``clock_skew_ns`` on the same layout is 0.273 ns (r36's report), and 3.0's 0.242 ns and 2.0's 0.178 ns in that row
+are sign-off's figure too. The two measures now stand in rows of their own.
 
 The reasons for the differences:
 
