@@ -1470,7 +1470,8 @@ Memory test of release 5.0
 Release 5.0 gives the six banks a memory built-in self-test that runs at the core clock. The chip starts it from one
 pin, and about 57 us later it reads a pass or fail bit for each bank. The test reaches every macro through the
 macro's own BIST port, so the function's paths to the macros gain no mux and no gate, and with ``mbist_start`` low
-the block is release 4.0 bit for bit and cycle for cycle at its ports. The design is synthesized and laid out afresh
+the block is release 4.0 bit for bit and cycle for cycle at its functional ports. Scan differs, since the chains now
+hold the test's flops too. The design is synthesized and laid out afresh
 from 4.0's floorplan at 7.69 ns, in the 2:1 outline with its long edge south.
 
 The change is a patch in ``eco/`` (``mbist.patch``) that ``make eco-sources`` applies after 4.0's. It adds two new
@@ -1486,7 +1487,7 @@ Eight pins join the west edge. All are synchronous to ``clk``.
 ===================  =========  =======================================================================================
 pin                  direction  function
 ===================  =========  =======================================================================================
-``mbist_start``      in         a rising level starts a run; the block samples it in a register at the pin
+``mbist_start``      in         a rising level starts a run (see Mode rules); sampled in a register at the pin
 ``mbist_done``       out        high from the end of a run until the next run starts or the core is reset
 ``mbist_fail[5:0]``  out        one bit for each bank, valid while ``mbist_done`` is high, low otherwise
 ===================  =========  =======================================================================================
@@ -1529,26 +1530,34 @@ mask                   ⇑(w0) ⇑(wE1,r) ⇑(wO1,r) ⇑(wE0,r) ⇑(wO0,r)      
 =====================  ==========================================================================  ==============
 
 The solid background is 0 on every bit. The checkerboard background at address ``a`` has even bits equal to
-``a[0]`` and odd bits equal to the inverse, so neighbouring bits in a word and the same bit in neighbouring words
+``a[0]`` and odd bits equal to the inverse, so the two halves of a word and the same bit in consecutive addresses
 always differ. In the mask phase, ``wE`` writes through a bit mask with ones on the even bits only and ``wO`` on the
-odd bits only, and the read that follows compares both halves. Every other write uses a full mask.
+odd bits only, and the read that follows compares both halves. Every other write uses a full mask. A masked write
+drives the half that its mask shuts with the inverse of what that half holds, so a mask bit that leaks into the
+other half changes a bit that the read then finds wrong (design review, R50-2):
 
-=============  ===========  ==========  =====================
-element        write mask   written     read expects
-                                        (even, odd)
-=============  ===========  ==========  =====================
-⇑(w0)          all bits     0           none
-⇑(wE1, r)      even bits    1           1, 0
-⇑(wO1, r)      odd bits     1           1, 1
-⇑(wE0, r)      even bits    0           0, 1
-⇑(wO0, r)      odd bits     0           0, 0
-=============  ===========  ==========  =====================
+=============  ===========  ======================  =====================
+element        write mask   data driven             read expects
+                            (even, odd)             (even, odd)
+=============  ===========  ======================  =====================
+⇑(w0)          all bits     0, 0                    none
+⇑(wE1, r)      even bits    1, 1                    1, 0
+⇑(wO1, r)      odd bits     0, 1                    1, 1
+⇑(wE0, r)      even bits    0, 0                    0, 1
+⇑(wO0, r)      odd bits     1, 0                    0, 0
+=============  ===========  ======================  =====================
 
-Each masked write is seen by the read right after it, with the other half at 0 and at 1, so a mask bit that leaks
-into the other half, or one that never lets its own half be written, fails at the next read. This is how the tile
-banks use the mask, one pixel a write. March C- finds stuck-at, transition and address decoder faults and
-idempotent and inversion coupling faults between any two cells, and the checkerboard background adds faults between
-neighbouring bits that a solid background cannot show.
+Each masked write is seen by the read right after it, with the shut half at 0 and at 1 and driven the other way, so
+a leak from either half into the other, or a mask bit that never lets its own half be written, fails at that read.
+This is how the tile banks use the mask, one pixel a write.
+
+What the two backgrounds cover is narrower than a physical test. March C- finds stuck-at, transition and address
+decoder faults, and idempotent and inversion coupling faults between cells of different words. Inside a word the
+checkerboard sets the even and odd bits against each other, but two bits of the same parity are always written
+alike, so a coupling between them is not found; covering every pair of a 64-bit word would take seven backgrounds.
+The checkerboard is logical, not physical: the macro puts two words side by side in a row (column mux 2), so cells
+that stand next to each other belong to different words, and the solid background's March order already covers
+them (design review, R50-6).
 
 A run is 29 operations a word, 7,424 cycles of operations. The banks hold 0 on every bit at its end.
 
@@ -1557,22 +1566,29 @@ Run length
 
 The operations pass through a short pipeline, each stage one register on ``clk``:
 
+The macro's datasheet allows no access on either port in the cycle before and the cycle after ``A_BIST_EN``
+changes, so a run opens and closes with an idle cycle (design review, R50-1):
+
 =====  ===========================================================================================================
-edge   what happens to the first operation
+edge   what happens
 =====  ===========================================================================================================
 E0     the pin register samples ``mbist_start`` high (it was low at the edge before)
-E1     the controller sees the rising level and loads the first operation into its broadcast register;
+E1     the controller sees the rising level and sets ``active`` in its broadcast register, with no access;
        ``mbist_done`` and ``mbist_fail`` fall at this edge
-E2     each bank's port register takes the operation and drives the macro's BIST pins
-E3     the macro performs it; for a read, the bank registers the expected bits and a compare flag
-E4     the bank's mismatch register takes the compare of ``A_DOUT`` with the expected bits
-E5     the bank's sticky fail flop takes the OR of the mismatch register
+E2     each bank's port register takes ``active``, which raises ``A_BIST_EN``, and clears the bank's sticky fail
+       flop; the controller loads the first operation
+E3     each port register takes the first operation and drives the macro's BIST pins
+E4     the macro performs it; for a read, the bank registers the expected bits and a compare flag
+E5     each of the bank's mismatch flops takes the compare of eight ``A_DOUT`` bits with the expected bits
+E6     the sticky fail flop takes the OR of the mismatch flops where the compare flag is set
 =====  ===========================================================================================================
 
-Operation ``k`` is one edge behind operation ``k - 1`` at every stage, so the last one (``k`` = 7,423) reaches the
-sticky fail flops at edge E7428, and the controller sets ``mbist_done`` and takes the six sticky bits into
-``mbist_fail`` at E7429. A run therefore takes 7,429 cycles from the edge that samples the start, 57.13 us at
-7.69 ns. The testbench checks this count exactly.
+Operation ``k`` is one edge behind operation ``k - 1`` at every stage, so the last one (``k`` = 7,423) is loaded at
+E7425 and performed at E7427. The controller then sends one idle cycle (E7426) and clears ``active`` (E7427), so
+``A_BIST_EN`` falls at E7428, with no access at E7428 or E7429. The last compare reaches the sticky fail flops at
+E7429, and the controller sets ``mbist_done`` and takes the six sticky bits into ``mbist_fail`` at E7430. A run
+therefore takes 7,430 cycles from the edge that samples the start, 57.14 us at 7.69 ns. The testbench checks this
+count exactly.
 
 Mode rules
 ~~~~~~~~~~
@@ -1580,56 +1596,99 @@ Mode rules
 ========================================  ==================================================================================
 situation                                 behaviour
 ========================================  ==================================================================================
-start while idle                          a run starts (E1 above)
-start while a tile streams or words       a run starts all the same. From E2 the banks listen to their BIST ports only, so
-wait in the output FIFO                   the function's reads and writes no longer reach them. The function keeps running
-                                          on whatever the macros return: the tile being loaded, the look statistics and
-                                          the words in flight are lost, and the output stream is undefined until the host
-                                          resets the core. The run's result is not affected by the traffic.
-second start during a run                 ignored; ``mbist_start`` must fall and rise again after ``mbist_done``
-start held high through a reset           ignored; the pin register's previous sample resets to 1, so only a rising level
-                                          after the reset starts a run
+start while idle                          a run starts (E1 above). The function is idle when no tile has been accepted
+                                          since the core reset, or when the last tile's words have all left the block and
+                                          ``s_axis_tvalid`` is low. The host starts runs only then.
+start while a tile streams or words       a run starts all the same and ends at E7430 as usual, but its ``mbist_fail`` is
+wait in the output FIFO                   not defined: a function access in the cycles around the ``A_BIST_EN`` change
+                                          breaks the datasheet's rule. From E3 the function's reads and writes no longer
+                                          reach the banks; the function keeps running on whatever the macros return, so
+                                          the tile being loaded, the look statistics and the words in flight are lost, and
+                                          the output stream is undefined until the host resets the core.
+second start during a run                 ignored. A rise seen at any edge from E1 to E7430 is ignored, and
+                                          ``mbist_start`` must be seen low after E7430 and then high to start the next run
+start around a core reset                 the pin register and its previous sample both reset to 1, so a start held high
+                                          through a reset starts nothing. After ``rst_n`` rises the host holds
+                                          ``mbist_start`` low until the third rising edge of ``clk`` (the reset
+                                          synchronizer's two stages; one edge with ``test_mode`` high, which bypasses it),
+                                          then raises it
 core reset (``rst_n``) during a run       the run stops at once. ``mbist_done`` and ``mbist_fail`` go low, every bank's
-                                          port returns to its function (``A_BIST_EN`` low), and the banks keep a partial
-                                          pattern. The function starts from its reset as usual.
+                                          port returns to its function (``A_BIST_EN`` low) and the banks keep a partial
+                                          pattern; the word being written when the reset came may be corrupt, since the
+                                          reset drops ``A_BIST_EN`` with an access in flight. The function starts from its
+                                          reset as usual.
 after a run                               the banks hold 0, and the look statistics of the previous strip are gone. The
                                           host resets the core (``rst_n``) before it streams again; the first strip after
                                           that reset has no reference, as after any reset. The design clears nothing
                                           by itself.
-``shift`` mode (``scan_en`` high)         ``A_BIST_EN`` is forced high and ``A_BIST_MEN`` low at every macro, so neither
-                                          port reaches the array while the chains shift, and the banks keep their
-                                          contents. In the capture cycle the macros see what the captured flops drive,
-                                          on both ports, as in release 4.0.
-``test_mode`` high                        no effect on the memory test. A run started with ``test_mode`` high behaves as
-                                          in function mode. While the chains shift, ``mbist_done`` and ``mbist_fail`` show
-                                          the contents of their flops, which are scan flops like the others.
+scan test (``test_mode`` high)            ``test_mode`` holds ``A_BIST_EN`` high at every macro, so the select never
+                                          changes while the chains shift or capture. ``scan_en`` holds ``A_BIST_MEN``
+                                          low, so no access reaches the array while the chains shift and the banks keep
+                                          their contents. In a capture cycle the BIST port performs whatever the captured
+                                          port register drives. ``test_mode`` changes only while ``rst_n`` is low, when
+                                          no access is under way.
+``test_mode`` high, ``scan_en`` low       a run behaves as in function mode, on the same BIST port. The function cannot
+                                          reach the banks while ``test_mode`` is high.
+mbist pins while the chains shift         ``mbist_done`` and ``mbist_fail`` show the contents of their flops, which are
+                                          scan flops like the others, and change with every shift
 ========================================  ==================================================================================
 
 ``A_BIST_EN`` selects the macro's clock as well: the kit's model takes ``A_BIST_CLK`` while it is high and
 ``A_CLK`` otherwise. Both pins are tied to the same leaf net of ``clk`` (they stand 1.5 um apart on the macro's
-edge), so the select may change at any edge without a glitch. The kit's Liberty times ``A_DOUT`` from ``A_CLK``
-only, which holds in both modes for the same reason.
+edge), so the two clocks do not differ, and the idle cycles around each change keep the datasheet's rule. The kit's
+Liberty times ``A_DOUT`` from ``A_CLK`` only, which holds in both modes for the same reason. It gives ``A_BIST_EN``
+no timing check at all, so the constraints hold the path into it to one clock period with a ``set_max_delay``,
+although the idle cycle gives it two.
 
 Controller and banks
 ~~~~~~~~~~~~~~~~~~~~
 
 ``mbist`` sits beside the west pins. It holds the pin registers, the phase, element and address counters, and a
-broadcast register of 16 bits that goes to all six banks: ``active``, ``access``, ``write``, the address (8 bits),
-the even and odd pattern bits, and the even and odd mask bits. A read is an access without ``write``, and every read
-is compared, against the same pattern bits. Each bank returns one sticky fail bit, which the controller takes into
-``mbist_fail`` at the end of the run.
+broadcast register of 15 bits that goes to all six banks:
 
-``mbist_bank`` stands inside each bank wrapper, next to the macro. Its port register (16 flops) drives the BIST pins
-directly: the 64 data pins from the two pattern bits, the 64 mask pins from the two mask bits, and ``A_BIST_REN`` as
-``access`` and not ``write``. ``A_BIST_CLK`` is the wrapper's ``clk``. For the compare, a read's pattern bits and
-flag are registered once more at the macro's edge. Each of eight mismatch flops then takes the XOR of eight
-neighbouring ``A_DOUT`` bits with their expected values, ORed together, and the sticky fail flop takes the OR of the
-eight. The ``A_DOUT`` bits lie 11.24 um apart in bit order along the macro's pin edge, so a group of eight spans
-about 80 um and its compare stands beside it. The function's capture flops keep their own path from the same pins.
+=================  ====  ==========================================================================================
+field              bits  meaning
+=================  ====  ==========================================================================================
+``active``         1     set from E1 to E7426, the run with its idle cycles
+``access``         1     an operation in this cycle
+``write``          1     the operation is a write; an access without it is a read, and every read is compared
+``address``        8     the word
+``data_even``      1     a write's data on the even bits, or a read's expected even bits
+``data_odd``       1     the same for the odd bits
+``mask_even``      1     a write's mask on the even bits
+``mask_odd``       1     a write's mask on the odd bits
+=================  ====  ==========================================================================================
 
-The port register, compare registers and sticky flop are gated by a clock gate whose enable is ``active`` or the
-port register's own ``active``, so they stop one cycle after a run. The controller's counters are gated by its run
-flag. All of the test's flops are scan flops on the eight chains, like every other flop of the core.
+Each bank returns one sticky fail bit, which the controller takes into ``mbist_fail`` at the end of the run.
+
+``mbist_bank`` stands inside each bank wrapper, next to the macro. Its port register holds the 15 fields and
+drives the BIST pins directly:
+
+==================  ============================================================================================
+pin                 driven by
+==================  ============================================================================================
+``A_BIST_EN``       ``active`` or ``test_mode``
+``A_BIST_MEN``      ``access`` and not ``scan_en``
+``A_BIST_WEN``      ``write``
+``A_BIST_REN``      ``access`` and not ``write``
+``A_BIST_ADDR``     ``address``
+``A_BIST_DIN``      ``{32{data_odd, data_even}}``
+``A_BIST_BM``       ``{32{mask_odd, mask_even}}``
+``A_BIST_CLK``      the wrapper's ``clk``
+==================  ============================================================================================
+
+For the compare, a read's data bits and a compare flag (``access`` and not ``write``) are registered once more at
+the macro's edge. Each of eight mismatch flops takes the OR of the XOR of eight neighbouring ``A_DOUT`` bits with
+their expected values, and the sticky fail flop takes the OR of the eight where the compare flag, delayed by one
+more register, is set. The ``A_DOUT`` bits lie 11.24 um apart in bit order along the macro's pin edge, so a group of
+eight spans about 80 um and its compare stands beside it. The function's capture flops keep their own path from the
+same pins. The sticky flop is cleared at the edge at which the port register's ``active`` rises, and every flop of
+the test resets to 0 on the core reset but the pin register and its previous sample, which reset to 1.
+
+The port register, the compare registers and the sticky flop are gated by a clock gate whose enable is the
+broadcast's ``active``, the port register's ``active``, or a compare flag in flight, so they stop two cycles after a
+run. The controller's counters are gated by its run flag. The test's flops are on ``clk``, so they join the seven
+core chains, which grow from 794 or 795 flops to about 827 or 828; the ring's chain keeps its 132.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -1641,13 +1700,14 @@ and none has an exception.
 path                                           budget at the slow corner
 =============================================  ==================================================================
 controller to a bank's port register           up to about 2.3 mm of buffered wire (about 1.2 ns) in a full cycle
-port register to the BIST pins                 local, with a buffer tree of 32 loads for each pattern and mask
-                                               bit; hold at the macro's data and mask pins (0.35 to 1.04 ns, as
-                                               on the function's pins) is repaired on about 14 nets a bank
-``A_DOUT`` to a mismatch flop                  7.690 - 0.255 uncertainty - 5.733 read with 5% derate - 0.19 XOR
-                                               - 0.25 OR of eight - 0.33 setup = 0.93 ns for wire and skew,
-                                               against 1.18 ns on the tile read through its half mux
-mismatch to sticky fail flop                   local
+port register to the BIST pins                 a buffer tree of 32 loads over 776 um for each data and mask bit;
+                                               hold at the macro's data and mask pins (0.35 to 1.04 ns, as on the
+                                               function's pins) is repaired on about 14 nets a bank
+``A_DOUT`` to a mismatch flop                  7.690 - 0.255 uncertainty - 5.733 read with 5% derate - 0.25 XOR
+                                               - 0.50 OR of eight in two levels - 0.33 setup = 0.62 ns for wire
+                                               and skew, against 1.18 ns on the tile read through its half mux
+mismatch to sticky fail flop                   within a bank, across up to 780 um of its pin edge
+``A_BIST_EN``                                  no check in the Liberty; held to one period by ``set_max_delay``
 sticky fail flop to ``mbist_fail``'s flop      across the die in a full cycle
 pins                                           3.4 ns outside at each end
 =============================================  ==================================================================
@@ -1665,20 +1725,32 @@ die of about 2.35 mm2, 2% above 4.0's and under the locked 2,572,300 um2.
 
 In a run every macro is accessed in every cycle. The kit's typical Liberty gives 63.4 pJ for a write and 49.6 pJ
 for a read on ``A_BIST_CLK``, as on ``A_CLK``. A run has 15 writes and 14 reads a word in 29 operations, 56.7 pJ an
-operation, so each macro draws about 7.4 mW and the six about 44 mW, against 27.1 mW at full load in 4.0. With the
-test's logic and an idle function that is about 48 mW for the block. The static drop should then rise from 0.10%
-to about 0.16%, well under the 3% limit. The record measures both on a run of the test.
+operation. The data pins toggle on most operations, all 64 of them in every cycle of the (r, w) elements, which adds
+about 5.2 pJ (0.235 pJ a rise, 0.099 pJ a fall). So each macro draws about 8.0 mW and the six about 48 mW, against
+27.1 mW at full load in 4.0 (design review, R50-9). With the test's logic and an idle function that is about 52 mW for
+the block. The static drop should then rise from 0.10% to about 0.17%, well under the 3% limit. The record measures
+both on a run of the test with the function idle, since a power tool books ``A_CLK``'s energy from the function's
+enables as well.
 
 Verification
 ~~~~~~~~~~~~
 
 The top-level testbench gets the new pins. With ``mbist_start`` low every existing run must pass unchanged. A new run
-starts the test, checks ``mbist_done``, a clean ``mbist_fail`` and the cycle count of 7,429, and goes through the mode
+starts the test, checks ``mbist_done``, a clean ``mbist_fail`` and the cycle count of 7,430, and goes through the mode
 rules above. A separate bench runs the test with a faulty macro model in place of one bank's, one fault class a
-test (stuck-at bit, transition, coupling between neighbouring addresses, address decoder, mask leak into the other
-half), and checks that only that bank's bit is set. Failing cases, in CI and as sign-off fault entries: a controller
+test (stuck-at bit, transition, coupling between neighbouring addresses, address decoder, mask leak from either
+half into the other), and checks that only that bank's bit is set. Failing cases, in CI and as sign-off fault entries: a controller
 that skips the read after a masked write, and a mask phase that never writes a half.
 
 Scan capture is shown on the final netlist with ``test_mode`` high and ``scan_en`` low, by the equivalence tool where
 it decides the proof and by a capture simulation otherwise, and the hand-off gets the scan chain description for the
 chip's ATPG.
+
+What neither test reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory test uses the BIST legs of each macro's input mux, and the chip's ATPG sees the macro as a black box. So
+the function's side of every macro (``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``, ``A_WEN``, ``A_REN``, their legs of
+the mux, and the wrappers' nets and buffers into them) is observed by neither; a mask pin of a tile bank stuck at 0
+would pass both. Covering it needs memory-aware patterns in the chip's ATPG (a RAM-sequential or macro test), which
+this block does not provide (design review, R50-7).
