@@ -1,8 +1,8 @@
 ATI velocity engine: interface
 ==============================
 
-The engine has two AXI4-Stream ports on the core clock, a serial configuration ring on its own clock, and scan
-ports. This page gives what can be seen at those ports and in the ring's registers, fully enough to verify the
+The engine has two AXI4-Stream ports on the core clock, a serial configuration ring on its own clock, scan
+ports and, from release 5.0, the pins of a memory test. This page gives what can be seen at those ports and in the ring's registers, fully enough to verify the
 engine from. The computation itself is in the design plan (ATI velocity engine: design plan).
 
 Ports
@@ -32,6 +32,9 @@ port                dir  bits   clock     function
 ``scan_en``         in   1      static    1 while scan shifts
 ``scan_in``         in   8      clk       scan chain inputs (chain 7 is the ring's, on ``ring_clk``)
 ``scan_out``        out  8      clk       scan chain outputs
+``mbist_start``     in   1      clk       a rising level starts the memory test (from release 5.0)
+``mbist_done``      out  1      clk       the memory test has ended
+``mbist_fail``      out  6      clk       one bit for each bank that failed the memory test
 ==================  ===  =====  ========  =========================================================
 
 Both streams follow the AXI4-Stream rules: a beat moves in a cycle in which ``tvalid`` and ``tready`` are both high,
@@ -255,3 +258,39 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the 
 chain 7 holds the ring's flops and shifts on ``ring_clk``. In the ``shift`` mode both clocks run at 40 ns with
 ``scan_en`` and ``test_mode`` high. In functional use ``scan_en`` and ``test_mode`` are held low, and ``scan_out`` then
 carries no function.
+
+Memory test
+-----------
+
+From release 5.0 a rising level on ``mbist_start``, sampled at a rising edge of ``clk`` after a low one, starts a
+test of the six SRAM banks. ``mbist_done`` and ``mbist_fail`` fall at the next edge. ``mbist_done`` rises exactly
+7,430 edges after the edge that sampled ``mbist_start`` high, together with ``mbist_fail``, and both hold until the
+next run starts or the core is reset. A bit of ``mbist_fail`` is set for each bank that read a wrong value:
+
+=====  =====================================
+bit    bank
+=====  =====================================
+0      fore bank of tile 0 (``u_fore0``)
+1      fore bank of tile 1 (``u_fore1``)
+2      aft bank of tile 0 (``u_aft0``)
+3      aft bank of tile 1 (``u_aft1``)
+4      look bank 0 (``u_look0``)
+5      look bank 1 (``u_look1``)
+=====  =====================================
+
+The rules around a run are these:
+
+* The host starts a run only while the engine is idle: no tile accepted since the core reset, or all words of the
+  last tile delivered and ``s_axis_tvalid`` low. A run started during traffic still ends after 7,430 edges, but its
+  ``mbist_fail`` is not defined, and the stream is lost until the next core reset.
+* A rising level seen during a run, up to and including the edge that raises ``mbist_done``, is ignored.
+* Both the pin register and its previous sample reset to 1, so a level held high through a core reset starts
+  nothing. After ``rst_n`` rises the host holds ``mbist_start`` low until the third rising edge of ``clk`` (the
+  first with ``test_mode`` high), and then raises it.
+* A core reset during a run stops it: ``mbist_done`` and ``mbist_fail`` go low, and the banks keep a partial pattern.
+* After a run the banks hold zeros, and the look statistics of the previous strip are gone. The host resets the core
+  before it streams again, so that the first strip has no reference, as after any reset.
+* With ``test_mode`` high the banks stay on their test port, so the function cannot reach them, and a run behaves as
+  with ``test_mode`` low. While the chains shift (``scan_en`` high) no access reaches the banks, which keep their
+  contents. ``test_mode`` changes only while ``rst_n`` is low.
+* With ``mbist_start`` held low the engine behaves at its functional ports exactly as release 4.0.

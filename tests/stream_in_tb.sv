@@ -77,12 +77,15 @@ module stream_in_tb;
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (1'b0),
+      .test_mode     (1'b0),
       .write_enable  (b < 2 ? fore_write[b % 2] : aft_write[b % 2]),
       .write_address (b < 2 ? fore_write_address : aft_write_address),
       .write_data    (b < 2 ? fore_write_data : aft_write_data),
       .read_enable   (b < 2 ? fore_read[b % 2] : aft_read[b % 2]),
       .read_address  (b < 2 ? fore_read_address : aft_read_address),
-      .read_data     (read_data[b])
+      .read_data     (read_data[b]),
+      .mbist_operation ('0),
+      .mbist_fail    ()
     );
   end
 

@@ -25,12 +25,15 @@ module tile_bank_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
+    .test_mode     (1'b0),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),
     .read_enable   (read_enable),
     .read_address  (read_address),
-    .read_data     (read_data)
+    .read_data     (read_data),
+    .mbist_operation ('0),
+    .mbist_fail    ()
   );
 
   // behavioural bank
