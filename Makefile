@@ -12,16 +12,21 @@ DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 input_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 ECO_SRC := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/design.patch $(wildcard eco/model.patch eco/bench.patch) eco/tile_bank.patch
+ECO_PATCHES := eco/rtl.patch eco/design.patch $(wildcard eco/model.patch eco/bench.patch) eco/tile_bank.patch \
+  $(wildcard eco/mbist.patch eco/mbist_bench.patch)
+# units that only the patched copy uses; the design description names them once a patch adds them
+ECO_NEW_FILES := $(wildcard rtl/mbist.sv rtl/mbist_bank.sv)
+# the patched copy's RTL, in the order of its design description, relative to the copy
+ECO_RTL_FILES := $(filter-out rtl/ati_engine.sv,$(RTL_FILES)) $(ECO_NEW_FILES) rtl/ati_engine.sv
 ECO_ORIGINALS := design.json $(RTL_FILES) model/ati_model_pkg.sv tb/ati_engine_tb.sv
-ECO_SRC_HASH := $(call input_hash,$(ECO_PATCHES) $(ECO_ORIGINALS) scripts/eco_design.py,)
+ECO_SRC_HASH := $(call input_hash,$(ECO_PATCHES) $(ECO_ORIGINALS) $(ECO_NEW_FILES) scripts/eco_design.py,)
 ECO_DESIGN_JSON := $(ECO_SRC)/design.json
 
 eco-sources: $(ECO_SRC)/stamp.$(ECO_SRC_HASH)
 
 $(ECO_SRC)/stamp.$(ECO_SRC_HASH):
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_ORIGINALS) $(ECO_SRC)/
+	cp --parents $(ECO_ORIGINALS) $(ECO_NEW_FILES) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 scripts/eco_design.py $(ECO_DESIGN_JSON) $(ECO_SRC) > $(ECO_SRC)/design.tmp
 	mv $(ECO_SRC)/design.tmp $(ECO_DESIGN_JSON)
@@ -196,6 +201,9 @@ ci: check-tables
 -include tools/stream_units.mk
 -include tools/clip_order.mk
 -include tools/tile_bank_unit.mk
+-include tools/scan_capture.mk
+-include scripts/scan_chains.mk
 include formal/formal.mk
+-include tools/mbist.mk
 
 .PHONY: eco-sources
