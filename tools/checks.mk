@@ -52,9 +52,9 @@ XCHECK_BAD_DIR := $(CHECKS_DIR)/xcheck_bad
 xcheck_run = $(CHECK_SIM) $(2) tb/xcheck_tb.sv --top xcheck_tb > $(1)/xcheck.log 2>&1; status=$$?; \
   grep '^FIGURE' $(1)/xcheck.log; [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(1)/xcheck.log
 
-xcheck:
+xcheck: eco-sources
 	@mkdir -p $(XCHECK_DIR)
-	@if $(call xcheck_run,$(XCHECK_DIR),$(RTL_FILES)); then echo "xcheck: pass"; \
+	@if $(call xcheck_run,$(XCHECK_DIR),$(addprefix $(ECO_SRC)/,$(ECO_RTL_FILES))); then echo "xcheck: pass"; \
 	else grep -m3 'XCHECK FAIL\|^ERROR' $(XCHECK_DIR)/xcheck.log; \
 	  echo "xcheck: FAIL, see $(XCHECK_DIR)/xcheck.log"; exit 1; fi
 
@@ -78,11 +78,11 @@ xcheck-netlist-bad: $(CHECK_INPUTS)
 	@echo "xcheck-netlist-bad: failed as it must"
 
 # the same on a copy of the RTL whose m_axis_tvalid flop has lost its reset
-xcheck-bad:
+xcheck-bad: eco-sources
 	@rm -rf $(XCHECK_BAD_DIR) && mkdir -p $(XCHECK_BAD_DIR)
-	@cp --parents $(RTL_FILES) $(XCHECK_BAD_DIR)/
+	@cd $(ECO_SRC) && cp --parents $(ECO_RTL_FILES) $(CURDIR)/$(XCHECK_BAD_DIR)/
 	@patch -s -p1 -d $(XCHECK_BAD_DIR) < tests/cases/xcheck_tvalid_no_reset.patch
-	@if $(call xcheck_run,$(XCHECK_BAD_DIR),$(addprefix $(XCHECK_BAD_DIR)/,$(RTL_FILES))); then \
+	@if $(call xcheck_run,$(XCHECK_BAD_DIR),$(addprefix $(XCHECK_BAD_DIR)/,$(ECO_RTL_FILES))); then \
 	  echo "xcheck-bad: the four-state check passed a design with an unreset m_axis_tvalid"; exit 1; fi
 	@grep -q 'XCHECK FAIL: [0-9]* of [0-9]* cycles had an unknown control output' $(XCHECK_BAD_DIR)/xcheck.log \
 	  || { echo "xcheck-bad: the run failed for another reason, see $(XCHECK_BAD_DIR)/xcheck.log"; exit 1; }
@@ -90,11 +90,11 @@ xcheck-bad:
 
 # the same on a copy whose tail word count has lost its reset, which leaves out_room unknown, so no word leaves
 XCHECK_WORDS_BAD_DIR := $(CHECKS_DIR)/xcheck_words_bad
-xcheck-words-bad:
+xcheck-words-bad: eco-sources
 	@rm -rf $(XCHECK_WORDS_BAD_DIR) && mkdir -p $(XCHECK_WORDS_BAD_DIR)
-	@cp --parents $(RTL_FILES) $(XCHECK_WORDS_BAD_DIR)/
+	@cd $(ECO_SRC) && cp --parents $(ECO_RTL_FILES) $(CURDIR)/$(XCHECK_WORDS_BAD_DIR)/
 	@patch -s -p1 -d $(XCHECK_WORDS_BAD_DIR) < tests/cases/tail_words_no_reset.patch
-	@if $(call xcheck_run,$(XCHECK_WORDS_BAD_DIR),$(addprefix $(XCHECK_WORDS_BAD_DIR)/,$(RTL_FILES))); then \
+	@if $(call xcheck_run,$(XCHECK_WORDS_BAD_DIR),$(addprefix $(XCHECK_WORDS_BAD_DIR)/,$(ECO_RTL_FILES))); then \
 	  echo "xcheck-words-bad: the four-state check passed a design with an unreset tail word count"; exit 1; fi
 	@grep -q 'XCHECK FAIL: 0 words with 0 strip ends, expected 96 and 2' $(XCHECK_WORDS_BAD_DIR)/xcheck.log \
 	  || { echo "xcheck-words-bad: the run failed for another reason, see $(XCHECK_WORDS_BAD_DIR)/xcheck.log"; exit 1; }

@@ -57,7 +57,7 @@ SYNTH_INPUTS = tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(RTL_FILES)
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/tracks.tcl flow/layers.tcl flow/scan_swap.tcl \
   flow/pins.tcl flow/dma_pin_order.txt flow/macros.tcl flow/keepouts.tcl flow/rows.tcl flow/pdn.tcl flow/spares.tcl flow/spare_mix.txt \
   flow/write_def.tcl constraints/flow.sdc
-PLACE_INPUTS = flow/scan_stitch.tcl flow/unfence.tcl flow/check_placed.tcl constraints/func.sdc constraints/shift.sdc
+PLACE_INPUTS = flow/scan_stitch.tcl flow/scan_order.tcl flow/scan_reorder.tcl flow/unfence.tcl flow/check_placed.tcl constraints/func.sdc constraints/shift.sdc
 DETAIL_PLACE_INPUTS = flow/write_def.tcl
 CTS_INPUTS = flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl flow/input_diodes.tcl constraints/flow.sdc
 GLOBAL_ROUTE_INPUTS = flow/routing.mk flow/layers.tcl
@@ -92,11 +92,11 @@ views: $(FLOW_STAMPS)/views.$(VIEWS_HASH)
 flow-ci: place check-floorplan eqcheck
 
 # synthesis of release 2.1's patched RTL, from a copy of the sources that the equivalence check reads too
-SYNTH_SOURCES = $(addprefix $(SYNTH_DIR)/sources/,$(RTL_FILES))
+SYNTH_SOURCES = $(addprefix $(SYNTH_DIR)/sources/,$(ECO_RTL_FILES))
 $(FLOW_STAMPS)/synth.$(SYNTH_HASH): $(ECO_SRC)/stamp.$(ECO_SRC_HASH)
 	rm -rf $(SYNTH_DIR) $(FLOW_STAMPS)/synth.* $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/place.* $(LATER_STAMPS)
 	mkdir -p $(SYNTH_DIR)/sources $(FLOW_STAMPS)
-	cd $(ECO_SRC) && cp --parents $(RTL_FILES) $(SYNTH_DIR)/sources/
+	cd $(ECO_SRC) && cp --parents $(ECO_RTL_FILES) $(SYNTH_DIR)/sources/
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(FLOW_TOP) SYNTH_FILES="$(SYNTH_SOURCES)" SYNTH_SDC=constraints/func.sdc \
 	  SYNTH_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) SRAM_DIR=$(FLOW_SRAM_DIR) \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
@@ -163,10 +163,12 @@ congestion-image: place
 # floorplan and scan targets on the placed design, and once on a layout that must fail them
 check-floorplan: place
 	DEF=$(FLOW_RESULTS)/3_3_place_gp.def FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def CONFIG=flow/config.mk \
+	  PDN_LOG=$(FLOW_LOGS)/2_4_floorplan_pdn.log \
 	  LEFS="$(FLOW_LEFS)" $(LAYPNR) -exit scripts/check_floorplan.tcl
 check-floorplan-bad: place
 	ODB=$(FLOW_RESULTS)/3_3_place_gp.odb DEF=$(FLOW_WORK)/floorplan_bad.def $(LAYPNR) -exit tests/cases/floorplan_bad.tcl
 	if DEF=$(FLOW_WORK)/floorplan_bad.def FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def CONFIG=flow/config.mk \
+	  PDN_LOG=$(FLOW_LOGS)/2_4_floorplan_pdn.log \
 	  LEFS="$(FLOW_LEFS)" $(LAYPNR) -exit scripts/check_floorplan.tcl; then \
 	  echo "The floorplan check passed a layout that breaks its targets"; exit 1; fi
 

@@ -20,7 +20,7 @@ $(STREAM_UNITS_CELLS):
 
 STREAM_IN_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 STREAM_IN_FIXED := $(STREAM_IN_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(STREAM_IN_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v rtl/ati_pkg.sv rtl/clock_gate.sv $(ECO_SRC)/rtl/tile_bank.sv
+  $(STREAM_IN_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v rtl/ati_pkg.sv rtl/clock_gate.sv $(ECO_SRC)/rtl/mbist_bank.sv $(ECO_SRC)/rtl/tile_bank.sv
 STREAM_IN_COPIED := rtl/stream_in.sv rtl/tile_reader.sv
 STREAM_OUT_FIXED := rtl/ati_pkg.sv rtl/clock_gate.sv
 STREAM_OUT_COPIED := rtl/stream_out.sv

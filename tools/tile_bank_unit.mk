@@ -7,7 +7,7 @@ TILE_BANK_UNIT_VERILATOR = verilator --binary --timing --assert -Wno-fatal -Wno-
 TILE_BANK_UNIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TILE_BANK_UNIT_MACRO := $(TILE_BANK_UNIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(TILE_BANK_UNIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-TILE_BANK_UNIT_SOURCES := rtl/ati_pkg.sv rtl/clock_gate.sv rtl/tile_bank.sv
+TILE_BANK_UNIT_SOURCES := rtl/ati_pkg.sv rtl/clock_gate.sv rtl/mbist_bank.sv rtl/tile_bank.sv
 TILE_BANK_UNIT_ERRORS := %Error\|%Fatal\|^Error
 
 # behavioural clock gate, as in tools/sim.mk
