@@ -35,6 +35,16 @@ set_input_delay {*}$core_outside -min 0.0 $stream_inputs
 set_output_delay {*}$core_outside -max 3.4 $stream_outputs
 set_output_delay {*}$core_outside -min 0.0 $stream_outputs
 
+# clk: memory test
+# The chip's test controller or a host register block drives the start and reads the results from registers on clk,
+# so these pins get the streams' budget.
+set test_inputs [get_ports mbist_start]
+set test_outputs [get_ports {mbist_done mbist_fail[*]}]
+set_input_delay {*}$core_outside -max 3.4 $test_inputs
+set_input_delay {*}$core_outside -min 0.0 $test_inputs
+set_output_delay {*}$core_outside -max 3.4 $test_outputs
+set_output_delay {*}$core_outside -min 0.0 $test_outputs
+
 # clk: scan ports of the core chains, 0 to 6 (the stitching puts the ring's chain last)
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]

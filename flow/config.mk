@@ -40,17 +40,20 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # spare cells
-# Clusters of the mix on an 8 x 8 grid of the core, fixed on free sites once the grid is in, so that every
-# standard cell will lie within 200 um (Manhattan) of one
+# Clusters of the mix on a grid of the core, fixed on free sites once the grid is in, so that every standard cell
+# will lie within 200 um (Manhattan) of one. 4.0's 11 x 6 reached 195.5 um; 12 x 7 keeps a margin of more than 10 um.
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export SPARE_MIX = $(FLOW_SCRIPTS)/spare_mix.txt
-export SPARE_COLUMNS = 11
-export SPARE_ROWS = 6
+export SPARE_COLUMNS = 12
+export SPARE_ROWS = 7
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/unfence.tcl
 export SCAN_CHAINS = 8
+# Longest hop between two flops of a chain that the floorplan check allows. Columns of flops cross a bank or an
+# empty stretch of core of up to about 400 um; 4.0's rows jumped up to 1,846 um across the upper tile row.
+export SCAN_MAX_HOP = 500
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1

@@ -21,7 +21,8 @@ proc driver_of {net} {
 # SRAM clocks
 # Each SRAM takes its clock from the net that clocks its wrapper's capture gate. The macro's clock then comes
 # ahead of the capture flops by the gate and its branch, which the read path needs. Where that net already drives
-# eight pins, the macro and the gate get a buffer of their own.
+# eight pins, the macro and the gate get a buffer of their own. The BIST clock pin joins the same net, since the
+# macro switches between its two clocks with A_BIST_EN and the two must not differ.
 foreach name $::sram_clock_macros {
   set macro [$block findInst $name]
   set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
@@ -31,9 +32,10 @@ foreach name $::sram_clock_macros {
   }
   set net [[$gate findITerm CLK] getNet]
   [$macro findITerm A_CLK] connect $net
+  [$macro findITerm A_BIST_CLK] connect $net
   if {[llength [sinks_of $net]] > 8} {
     insert_buffer -buffer_cell [[[driver_of $net] getMaster] getName] \
-      -load_pins [get_pins [list $name/A_CLK $wrapper.u_capture_gate.u_cell/CLK]] \
+      -load_pins [get_pins [list $name/A_CLK $name/A_BIST_CLK $wrapper.u_capture_gate.u_cell/CLK]] \
       -buffer_name ${wrapper}_clock_buffer -net_name ${wrapper}_clock
   }
   puts "Clock tree: $name on [[[$macro findITerm A_CLK] getNet] getName]"

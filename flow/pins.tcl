@@ -50,7 +50,8 @@ foreach port $order {
 # West edge, centred, ten Metal3 tracks apart
 set west {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_en
   test_mode rst_n clk ring_clk ring_rst_n ring_sin ring_shift ring_load ring_sout
-  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+  mbist_start mbist_done mbist_fail[0] mbist_fail[1] mbist_fail[2] mbist_fail[3] mbist_fail[4] mbist_fail[5]}
 set pitch [expr {10 * [[$tech findLayer Metal3] getPitchY] / double($dbu)}]
 set y [expr {($die_y0 + $die_y1 - ([llength $west] - 1) * $pitch) / 2}]
 foreach port $west {

@@ -4,117 +4,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 
-# The spare flops stay off the chains. Their clock is a tie net, and a fix that uses one stitches it in.
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-    lappend flops $inst
-  }
-}
-
-# With the pins fixed at the floorplan the flow skips its first placement, so it is made here.
-if {![[lindex $flops 0] isPlaced]} {
-  global_placement -density [place_density_with_lb_addon]
-}
-
-# the clock port behind a net, through buffers and clock gates
-proc clock_source {net} {
-  global clock_of_net
-  if {![info exists clock_of_net($net)]} {
-    set clock_of_net($net) ""
-    foreach bterm [$net getBTerms] {
-      set clock_of_net($net) [$bterm getName]
-    }
-    set driver [driver_of $net]
-    if {$driver ne "NULL"} {
-      set input [$driver findITerm CLK]
-      if {$input eq "NULL"} {
-        set input [$driver findITerm A]
-      }
-      if {$input ne "NULL"} {
-        set clock_of_net($net) [clock_source [$input getNet]]
-      }
-    }
-  }
-  return $clock_of_net($net)
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-foreach inst $flops {
-  set domain($inst) [clock_source [[$inst findITerm CLK] getNet]]
-}
-
-# A synchronizer's first stage goes right before the stage that it feeds, so that no chain ends on it and its
-# output reaches no other register. It is found as a flop that takes its data from the other clock or from a
-# constant (a reset synchronizer) and feeds only the data pin of one flop of its own clock.
-set follows {}
-foreach inst $flops {
-  set q [[$inst findITerm Q] getNet]
-  set source [driver_of [[$inst findITerm D] getNet]]
-  if {$q eq "NULL" || [llength [$q getITerms]] != 2 || $source eq "NULL"} continue
-  set crossing [expr {[info exists domain($source)] && $domain($source) ne $domain($inst)}]
-  set tied [string match sg13g2_tie* [[$source getMaster] getName]]
-  foreach iterm [$q getITerms] {
-    set next [$iterm getInst]
-    if {($crossing || $tied) && [[$iterm getMTerm] getName] eq "D" && [info exists domain($next)]
-        && $domain($next) eq $domain($inst)} {
-      dict set follows $next $inst
-    }
-  }
-}
-set first_stages [dict values $follows]
-
-# serpentine order over bands of ten rows
-proc serpentine {x y band} {
-  set row [expr {$y / $band}]
-  list $row [expr {$row % 2 ? -$x : $x}]
-}
-set band [expr {10 * [[$db findMaster sg13g2_inv_1] getHeight]}]
-set units {}
-foreach inst $flops {
-  if {$inst in $first_stages} continue
-  lassign [$inst getLocation] x y
-  set members [expr {[dict exists $follows $inst] ? [list [dict get $follows $inst] $inst] : [list $inst]}]
-  lappend units [list $domain($inst) {*}[serpentine $x $y $band] $members]
-}
-set units [lsort -integer -index 1 [lsort -integer -index 2 $units]]
-
-# balanced cuts of the core's order, the ring's flops last
-set core {}
-set ring {}
-foreach unit $units {
-  switch [lindex $unit 0] {
-    clk {lappend core [lindex $unit 3]}
-    ring_clk {lappend ring {*}[lindex $unit 3]}
-    default {error "Scan: [lindex $unit 3] is clocked by neither clk nor ring_clk"}
-  }
-}
-set total [llength [join $core]]
-set order {}
-set chain {}
-set taken 0
-foreach members $core {
-  lappend chain {*}$members
-  if {$taken + [llength $chain] >= round(([llength $order] + 1) * $total / ($chains - 1.0))} {
-    incr taken [llength $chain]
-    lappend order $chain
-    set chain {}
-  }
-}
-lappend order $ring
-if {[llength $order] != $chains} {
-  error "Scan: [llength $order] chains made in place of $chains"
-}
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # stitching, scan_in[i] to scan_out[i]
+set buffers {}
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report "[llength $first_stages] synchronizer first stages, each right before its second stage"
 set index 0
@@ -142,7 +35,19 @@ foreach chain $order {
   [$last findITerm X] connect $out
   $last setLocation {*}[[lindex $chain end] getLocation]
   $last setPlacementStatus PLACED
-  puts $report "chain $index: [llength $chain] flops on $domain([lindex $chain 0])"
+  lappend buffers $last
+  set longest 0
+  set previous ""
+  foreach inst $chain {
+    lassign [$inst getLocation] x y
+    if {$previous ne ""} {
+      set hop [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+      set longest [expr {max($longest, $hop)}]
+    }
+    set previous [list $x $y]
+  }
+  puts $report [format "chain %d: %d flops on %s, longest hop %.1f um" $index [llength $chain] \
+    $domain([lindex $chain 0]) [expr {$longest / double([$block getDbUnitsPerMicron])}]]
   incr index
 }
 close $report
@@ -154,7 +59,6 @@ set sinks [lmap iterm [$enable getITerms] {
   list {*}[serpentine $x $y $band] $x $y $iterm
 }]
 set level 0
-set buffers {}
 while {[llength $sinks] > 8} {
   set sinks [lsort -integer -index 0 [lsort -integer -index 1 $sinks]]
   set parents {}
@@ -187,7 +91,8 @@ foreach sink $sinks {
 
 global_connect
 
-# Timing-driven placement takes out buffers to place them anew, so the tree is kept as built.
+# Timing-driven placement takes out buffers to place them anew, so the tree and the chains' output buffers are
+# kept as built.
 foreach tree $buffers {
   $tree setDoNotTouch 1
 }

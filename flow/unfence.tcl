@@ -11,3 +11,6 @@ foreach region [$block getRegions] {
   incr removed
 }
 puts "Fences: $removed taken out after global placement"
+
+# scan order of the last placement
+source [file join [file dirname [info script]] scan_reorder.tcl]

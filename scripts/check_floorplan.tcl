@@ -18,8 +18,8 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-foreach name {FLOORPLAN_UTILIZATION CORE_ASPECT MACRO_PLACE_HALO TILE_CHANNEL TILE_MOUTH SCAN_CHAINS MIN_ROUTING_LAYER
-  MAX_ROUTING_LAYER STREAM_PIN_ORDER} {
+foreach name {FLOORPLAN_UTILIZATION CORE_ASPECT MACRO_PLACE_HALO TILE_CHANNEL TILE_MOUTH SCAN_CHAINS SCAN_MAX_HOP
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER STREAM_PIN_ORDER} {
   if {![dict exists $settings $name]} {
     miss "setting $name is missing"
     dict set settings $name 0
@@ -290,6 +290,54 @@ foreach net [$block getNets] {
   }
 }
 
+# grid: TopMetal1 straps half a pitch apart with the nets alternating, each the core's height, so every shape there
+# comes from the grid script; and every via that the grid builder was asked for is in place
+set straps {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    miss "supply net $name is missing"
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+      lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] $name]
+    }
+  }
+}
+set straps [lsort -integer -index 0 $straps]
+set previous ""
+foreach strap $straps {
+  lassign $strap x0 x1 y0 y1 name
+  if {$y0 > [$core yMin] || $y1 < [$core yMax]} {
+    miss [format "TopMetal1 shape of %s at x %.2f um spans %.2f to %.2f um, not the core's height" $name [um $x0] \
+      [um $y0] [um $y1]]
+  }
+  if {$previous ne ""} {
+    lassign $previous px0 px1 py0 py1 pname
+    if {abs([um [expr {$x0 - $px0}]] - 37.8) > 0.01 || $name eq $pname} {
+      miss [format "TopMetal1 shape of %s at x %.2f um is off the straps' pitch after %s at %.2f um" $name [um $x0] \
+        $pname [um $px0]]
+    }
+  }
+  set previous $strap
+}
+if {![info exists ::env(PDN_LOG)] || ![file readable $::env(PDN_LOG)]} {
+  miss "the grid builder's log is missing"
+} else {
+  set file [open $::env(PDN_LOG)]
+  set text [read $file]
+  close $file
+  if {![string match "*pdngen*" $text] && ![string match "*PDN-*" $text]} {
+    miss "the grid builder's log has no grid builder messages"
+  }
+  set skipped [regexp -all {PDN-0110} $text]
+  if {$skipped} {
+    miss "the grid builder could not place $skipped vias (PDN-0110)"
+  }
+}
+
 # scan: each chain from scan_in[i] to scan_out[i], every scan flop on a chain but the spare flops, which are on none
 # The next stop on a chain lies behind at most a few buffers or inverters: a scan flop, the chain's output port,
 # or nothing.
@@ -324,16 +372,34 @@ proc next_stop {net index} {
 
 set chained 0
 set lengths {}
+set hops {}
 for {set index 0} {$index < [dict get $settings SCAN_CHAINS]} {incr index} {
   set stop [next_stop [[$block findBTerm "scan_in\[$index\]"] getNet] $index]
   set length 0
+  set previous ""
+  set longest 0.0
   while {$stop ni {end NULL} && $length <= $chained + [llength [$block getInsts]]} {
     if {[string match spare_* [$stop getName]]} {
       miss "spare flop [$stop getName] is on scan chain $index"
     }
+    lassign [$stop getLocation] x y
+    if {$previous ne ""} {
+      set hop [um [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]]
+      if {$hop > $longest} {
+        set longest $hop
+        set ends [format "%s (%.0f, %.0f) to %s (%.0f, %.0f)" [lindex $previous 2] [um [lindex $previous 0]] \
+          [um [lindex $previous 1]] [$stop getName] [um $x] [um $y]]
+      }
+    }
+    set previous [list $x $y [$stop getName]]
     incr length
     set stop [next_stop [[$stop findITerm Q] getNet] $index]
   }
+  if {$longest > [dict get $settings SCAN_MAX_HOP]} {
+    miss [format "scan chain %d has a hop of %.1f um, over %s um, from %s" $index $longest \
+      [dict get $settings SCAN_MAX_HOP] $ends]
+  }
+  lappend hops [format %.1f $longest]
   if {$stop ne "end"} {
     miss "scan chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
   }
@@ -357,8 +423,8 @@ if {$chained != $flops} {
   miss "the chains hold $chained of $flops scan flops"
 }
 
-puts [format "Floorplan check: core %.1f x %.1f um, utilization %.1f%%, chains %s, %d spare flops apart" $width \
-  $height $utilization $lengths $spares]
+puts [format "Floorplan check: core %.1f x %.1f um, utilization %.1f%%, chains %s, longest hops %s um, %d spare flops apart" \
+  $width $height $utilization $lengths $hops $spares]
 if {[llength $misses]} {
   foreach text $misses {
     puts "MISS $text"
