@@ -28,6 +28,7 @@ def expected():
         f"{TOP}_pins.rst": ("pin order and positions", "", ""),
         f"{TOP}_spare_cells.rst": ("spare-cell clusters for metal-only fixes", "", ""),
         f"{TOP}_input_hold.rst": ("hold of the stream inputs, layout and view", "fast", "functional"),
+        f"{TOP}_scan_chains.txt": ("scan chains in shift order, with the shift and capture settings", "", "shift"),
     }
     for corner in ("slow", "fast"):
         files[f"{TOP}_{corner}.lib"] = ("timing model", corner, "functional")
