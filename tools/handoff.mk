@@ -113,8 +113,9 @@ $(error make handoff needs a run name, as in make handoff RUN=r09)
 endif
 endif
 
-handoff: views handoff-sdc-read handoff-power power pin-order lef-antenna spare-check input-hold
+handoff: views handoff-sdc-read handoff-power power pin-order lef-antenna spare-check input-hold scan-chains
 	cp $(FINAL_GDS) $(HANDOFF)/$(FLOW_TOP).gds
+	cp $(SCAN_CHAINS_FILE) $(HANDOFF)/$(FLOW_TOP)_scan_chains.txt
 	cp $(PINS_TABLE) $(HANDOFF)/$(FLOW_TOP)_pins.rst
 	cp $(SPARE_DIR)/spare_cells.rst $(HANDOFF)/$(FLOW_TOP)_spare_cells.rst
 	cp $(INPUT_HOLD_TABLE) $(HANDOFF)/$(FLOW_TOP)_input_hold.rst
