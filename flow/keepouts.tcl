@@ -80,6 +80,79 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Synthesis names only the registers after their module, so the gates between a bank and its wrapper's registers
+# are found by their nets: forward from A_DOUT (the half select and the compare) and back from the BIST pins (the
+# data and mask fan-out), each up to the first register. Left free, the placer drew the half select of u_fore0
+# below the lower row, 240 um from its capture flop.
+proc register_or_block {inst} {
+  expr {[[$inst getMaster] getType] eq "BLOCK" || [[$inst getMaster] findMTerm CLK] ne "NULL"}
+}
+set cone {}
+foreach macro $upper {
+  set front {}
+  set back {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$iterm isOutputSignal]} {
+      lappend front $net
+    } elseif {[string match A_BIST_* [[$iterm getMTerm] getName]] && [[$iterm getMTerm] getName] ne "A_BIST_CLK"} {
+      lappend back $net
+    }
+  }
+  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [register_or_block $inst] || [dict exists $cone $inst]} continue
+        dict set cone $inst 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  for {set depth 0} {$depth < 8 && [llength $back]} {incr depth} {
+    set next {}
+    foreach net $back {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [register_or_block $inst] || [dict exists $cone $inst]} continue
+        # A gate that also drives logic elsewhere, such as a shared inverter of scan_en, stays free.
+        set inside 1
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          foreach load [[$output getNet] getITerms] {
+            set other [$load getInst]
+            if {$other ne $inst && $other ni $upper && ![dict exists $cone $other]
+                && [lindex [split [$other getName] .] 0] ni $wrappers} {
+              set inside 0
+            }
+          }
+        }
+        if {!$inside} continue
+        dict set cone $inst 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ni {POWER GROUND}} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set back $next
+  }
+}
+foreach inst [dict keys $cone] {
+  if {[$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+    incr fenced
+  }
+}
+
 # look row and stream pins
 set looks [macros_of $block *u_look*]
 set look_x0 [expr {[edge [lindex $looks 0] xMin] - $halo_x}]
