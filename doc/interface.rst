@@ -283,7 +283,8 @@ The rules around a run are these:
 * The host starts a run only while the engine is idle: no tile accepted since the core reset, or all words of the
   last tile delivered and ``s_axis_tvalid`` low. A run started during traffic still ends after 7,430 edges, but its
   ``mbist_fail`` is not defined, and the stream is lost until the next core reset.
-* A rising level seen during a run, up to and including the edge that raises ``mbist_done``, is ignored.
+* A rise is seen one edge after the pin register samples it. A rise seen during a run, up to and including the edge
+  that raises ``mbist_done``, is ignored; one sampled at that edge is seen at the next and starts a run at once.
 * Both the pin register and its previous sample reset to 1, so a level held high through a core reset starts
   nothing. After ``rst_n`` rises the host holds ``mbist_start`` low until the third rising edge of ``clk`` (the
   first with ``test_mode`` high), and then raises it.

@@ -1615,8 +1615,11 @@ wait in the output FIFO                   not defined: a function access in the 
                                           reach the banks; the function keeps running on whatever the macros return, so
                                           the tile being loaded, the look statistics and the words in flight are lost, and
                                           the output stream is undefined until the host resets the core.
-second start during a run                 ignored. A rise seen at any edge from E1 to E7430 is ignored, and
-                                          ``mbist_start`` must be seen low after E7430 and then high to start the next run
+second start during a run                 ignored. At each edge the controller compares the pin register with its
+                                          previous sample, as at E1, and takes a rise only while no run is going: a rise
+                                          that it sees at any edge from E1 to E7430 is ignored, and one that it sees from
+                                          E7431 on starts the next run. A rise sampled at E7430 is seen at E7431 and
+                                          starts a run at once.
 start around a core reset                 the pin register and its previous sample both reset to 1, so a start held high
                                           through a reset starts nothing. After ``rst_n`` rises the host holds
                                           ``mbist_start`` low until the third rising edge of ``clk`` (the reset
