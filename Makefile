@@ -1,8 +1,8 @@
 # ati_engine: RTL to GDS and sign-off
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
-# release 4.0: the function of release 2.1 with six banks of one SRAM type, in the 2:1 outline
-SIGNOFF_CONFIG := signoff/ati_engine_130_256x64.toml
+# release 5.0: release 4.0 with a memory built-in self-test of its six banks, laid out afresh
+SIGNOFF_CONFIG := signoff/ati_engine_130_mbist.toml
 FROZEN_CONFIG := signoff/ati_engine_frozen.toml
 SIGNOFF_FLAGS ?=
 
@@ -110,6 +110,16 @@ spare-check: final
 	@mkdir -p $(SPARE_DIR)
 	$(call spare_check,$(FINAL_DEF)) --table $(SPARE_DIR)/spare_cells.rst
 
+# slacks of the memory test's paths and the function's reads, bank by bank, at the slow corner
+BIST_SLACK := build/checks/bist_slack.txt
+bist-slack: final
+	@mkdir -p $(dir $(BIST_SLACK))
+	LIBS="$(FLOW_SLOW_LIBS)" LEFS="$(FLOW_LEFS)" DEF=$(FINAL_DEF) SPEF=$(FINAL_RESULTS)/6_final_slow.spef \
+	  SDC=constraints/func.sdc $(SIGNOFF_TIMER) -exit scripts/bist_slack.tcl > $(BIST_SLACK).log 2>&1 \
+	  || { tail -5 $(BIST_SLACK).log; echo "bist-slack: no report, see $(BIST_SLACK).log"; exit 1; }
+	grep '^BIST' $(BIST_SLACK).log | tee $(BIST_SLACK)
+	@[ $$(grep -c '^BIST u_' $(BIST_SLACK)) -eq 6 ] || { echo "bist-slack: not every bank was reported"; exit 1; }
+
 spare-doc: spare-check
 	cp $(SPARE_DIR)/spare_cells.rst doc/spare_cells.rst
 
@@ -160,7 +170,8 @@ $(error make signoff needs a run name, as in make signoff RUN=r10)
 endif
 endif
 OWN_CHECKS := checks gating sim-verilator sim-assert handoff handoff-sdc-read-bad lef-antenna-bad input-antenna \
-  input-antenna-bad input-hold input-hold-bad spare-check spare-check-bad spare-map spare-map-bad
+  input-antenna-bad input-hold input-hold-bad spare-check spare-check-bad spare-map spare-map-bad scan-capture \
+  scan-capture-bad scan-chains scan-chains-bad bist-slack
 
 # The views' own checks write their tables before judging, so -k leaves every table that can be written for the
 # rebuilt check, and a failing check still fails the target.
@@ -179,7 +190,8 @@ CI_TARGETS := function-ci-mutants function-ci-coverage function-ci-bench functio
   phase-unit-bad sim-assert tail-clutter-bad assert-workload tail-kept-bad tail-busy-bad tail-spacing-bad \
   phase-zero-bit-bad phase-handover-bad phase-start-bad xcheck-words-bad tail-unit tail-unit-bad stream-in-unit \
   stream-in-size-bad stream-in-drop-bad tile-read-bad stream-out-unit stream-out-reset-bad clip-order \
-  clip-order-bad tile-bank-unit tile-bank-mask-bad tile-bank-half-bad mutant-proof-bad
+  clip-order-bad tile-bank-unit tile-bank-mask-bad tile-bank-half-bad mutant-proof-bad mbist-unit mbist-skip-read-bad \
+  mbist-mask-never-bad
 
 ci: check-tables
 	@for table in rtl/ati_tables_pkg.sv doc/tables.rst; do \
@@ -188,7 +200,8 @@ ci: check-tables
 
 .PHONY: help tables built-tables check-tables built-views bench function-ci function-ci-bench function-ci-bench-frozen \
   function-ci-coverage \
-  function-ci-mutants check-scripts early gating spare-check spare-doc spare-check-bad spare-map spare-map-bad signoff ci
+  function-ci-mutants check-scripts early gating spare-check spare-doc spare-check-bad spare-map spare-map-bad signoff ci \
+  bist-slack
 
 -include tools/flow.mk
 -include tools/units.mk
