@@ -20,15 +20,12 @@ module scan_shift_tb;
   logic test_mode = 1'b1;
   logic scan_en = 1'b1;
   logic [7:0] scan_in = '0;
-  logic mbist_start = 1'b0;
   wire s_axis_tready;
   wire [63:0] m_axis_tdata;
   wire m_axis_tvalid;
   wire m_axis_tlast;
   wire ring_sout;
   wire [7:0] scan_out;
-  wire mbist_done;
-  wire [5:0] mbist_fail;
 
   int length [CHAINS];
   int longest = 0;
