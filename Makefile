@@ -13,12 +13,12 @@ RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
 input_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 ECO_SRC := build/eco/src
 ECO_PATCHES := eco/rtl.patch eco/design.patch $(wildcard eco/model.patch eco/bench.patch) eco/tile_bank.patch \
-  $(wildcard eco/mbist.patch eco/mbist_bench.patch)
+  $(wildcard eco/mbist.patch eco/mbist_bench.patch eco/checks_bench.patch)
 # units that only the patched copy uses; the design description names them once a patch adds them
 ECO_NEW_FILES := $(wildcard rtl/mbist.sv rtl/mbist_bank.sv)
 # the patched copy's RTL, in the order of its design description, relative to the copy
 ECO_RTL_FILES := $(filter-out rtl/ati_engine.sv,$(RTL_FILES)) $(ECO_NEW_FILES) rtl/ati_engine.sv
-ECO_ORIGINALS := design.json $(RTL_FILES) model/ati_model_pkg.sv tb/ati_engine_tb.sv
+ECO_ORIGINALS := design.json $(RTL_FILES) model/ati_model_pkg.sv tb/ati_engine_tb.sv tb/xcheck_tb.sv tb/scan_shift_tb.sv
 ECO_SRC_HASH := $(call input_hash,$(ECO_PATCHES) $(ECO_ORIGINALS) $(ECO_NEW_FILES) scripts/eco_design.py,)
 ECO_DESIGN_JSON := $(ECO_SRC)/design.json
 
