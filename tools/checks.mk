@@ -12,7 +12,7 @@ ifeq ($(CHECK_STAGE),place)
 CHECK_NETLIST := $(CHECKS_DIR)/placed/$(FLOW_TOP).v
 CHECK_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 CHECK_SPEF :=
-CHECK_INPUTS := place $(CHECK_NETLIST)
+CHECK_INPUTS := place eco-sources $(CHECK_NETLIST)
 else
 CHECK_NETLIST := $(FINAL_RESULTS)/6_final.v
 CHECK_DEF := $(FINAL_DEF)
@@ -49,7 +49,7 @@ checks-bad: xcheck-bad xcheck-words-bad xcheck-netlist-bad scan-shift-bad power-
 # four-state reset check on the RTL: a run passes on exit 0 with the harness's PASS line
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
 XCHECK_BAD_DIR := $(CHECKS_DIR)/xcheck_bad
-xcheck_run = $(CHECK_SIM) $(2) tb/xcheck_tb.sv --top xcheck_tb > $(1)/xcheck.log 2>&1; status=$$?; \
+xcheck_run = $(CHECK_SIM) $(2) $(ECO_SRC)/tb/xcheck_tb.sv --top xcheck_tb > $(1)/xcheck.log 2>&1; status=$$?; \
   grep '^FIGURE' $(1)/xcheck.log; [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(1)/xcheck.log
 
 xcheck: eco-sources
@@ -105,7 +105,7 @@ SCAN_REPORT := $(FLOW_REPORTS)/scan_chains.rpt
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_BAD_DIR := $(CHECKS_DIR)/scan_bad
 scan_run = python3 scripts/scan_lengths.py $(SCAN_REPORT) $(2) $(1)/lengths.args \
-  && $(CHECK_SIM) $(2) tb/scan_shift_tb.sv --top scan_shift_tb $$(cat $(1)/lengths.args) > $(1)/scan.log 2>&1; \
+  && $(CHECK_SIM) $(2) $(ECO_SRC)/tb/scan_shift_tb.sv --top scan_shift_tb $$(cat $(1)/lengths.args) > $(1)/scan.log 2>&1; \
   status=$$?; grep '^FIGURE' $(1)/scan.log; [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(1)/scan.log
 
 scan-shift: $(CHECK_INPUTS)
