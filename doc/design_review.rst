@@ -5,8 +5,8 @@ The architecture plan was reviewed before any design work, against the block imp
 readers who had no part in it. Each finding below came with a failing case worked through the plan. A second set of
 cases (S1 to S4) was found later by reading the plan and the specification, with nothing run. Every finding that held
 changed the design plan, and each has a bench run that covers it. Run names are those of the testbench
-(``+test=NAME``). The rows of the release 2.1, 3.0 and 4.0 reviews carry the release in their ids (R21-1, R30-1,
-R40-1 and onward), so that every id in this file names one row.
+(``+test=NAME``). The rows of the release 2.1, 3.0, 4.0 and 5.0 reviews carry the release in their ids (R21-1, R30-1,
+R40-1, R50-1 and onward), so that every id in this file names one row.
 
 .. list-table::
    :header-rows: 1
@@ -793,3 +793,98 @@ shift and the scan counts correct, and raised the findings below.
      - low
      - Both figures are corrected.
      - none
+
+Review of the memory test of release 5.0
+----------------------------------------
+
+A reader who had no part in it read the plan's section Memory test of release 5.0 in its first form (commit
+2f817ab), with the specification and the interface, and recomputed its figures from the kit's datasheet, Liberty,
+LEF and Verilog views of the macro and from the standard cells' Liberty, without reading the RTL, scripts or runs. It
+found the operation counts (29 a word, 7,424 in all, 15 writes and 14 reads a word), the pipeline's arithmetic, the
+mask table's expected values, the read energies, the pin spacings, the size estimate and the broadcast's longest
+path (about 2.15 mm) correct, and raised the findings below. The plan was revised at 35b8af2 before the RTL and the
+benches were finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R50-1
+     - The macro's datasheet allows no access in the cycle before and after ``A_BIST_EN`` changes. The first write
+       came at the edge after the select rose, scan would switch the select around every capture, the last read
+       and a reset could fall beside the change, and the Liberty gives ``A_BIST_EN`` no check at all.
+     - high
+     - An idle cycle on each side of the change (7,430 cycles a run), ``test_mode`` holds ``A_BIST_EN`` instead of
+       ``scan_en``, a start is the host's only while the function is idle, and ``A_BIST_EN``'s latest arrival is
+       reported, since a ``set_max_delay`` would be an exception on a path of the test.
+     - fault bench: every operation and every change of ``A_BIST_EN`` at each macro against the plan, in every
+       test; ``+test=target +then=mbist_traffic``; ``bist-slack``
+   * - R50-2
+     - A masked write drove the shut half with the value it held, so a mask bit leaking into the other half changed
+       nothing that a read could see; a macro whose odd mask bit also writes the even bit passed the whole run.
+     - high
+     - A masked write drives the shut half with the inverse of what it holds; the plan tables the data on both
+       halves.
+     - fault bench ``leak_odd`` and ``leak_even``; failing cases ``mbist-skip-read-bad``, ``mbist-mask-never-bad``
+   * - R50-3
+     - With the bank's clock gate on ``active`` alone the last read's compare never reached the sticky flop, and
+       nothing cleared the sticky flops, so a second run could report an old fail.
+     - medium
+     - The gate also runs while a compare is in flight; the sticky flop clears as the port register's ``active``
+       rises; every reset value is stated.
+     - fault bench: a faulty run, the fault taken out, then a clean run without a reset
+   * - R50-4
+     - The start's edge detector had a reset value for one of its two flops only, so a start held high through a
+       reset could start a run, or a start right after a reset could be lost for good.
+     - medium
+     - Both flops reset to 1, and the interface gives the earliest start after ``rst_n`` rises (third edge, first
+       with ``test_mode`` high).
+     - ``+test=idle +then=mbist`` (start held through a reset, earliest start after a reset, with and without
+       ``test_mode``)
+   * - R50-5
+     - A start seen at the edge that raises ``mbist_done`` had no stated outcome.
+     - low
+     - A rise seen from E1 to E7430 is ignored; one sampled at E7430 is seen at E7431 and starts a run.
+     - ``+test=idle +then=mbist`` (rises at E7430 and after it)
+   * - R50-6
+     - "Coupling between any two cells" is false for two bits of one word with the same parity, and on a column
+       mux 2 macro the checkerboard is not physical.
+     - medium
+     - The plan states what the two backgrounds cover and what they do not.
+     - none (a scope statement)
+   * - R50-7
+     - The function's side of every macro (address, data, mask and enables, their legs of the macro's mux and the
+       wrappers' nets into them) is observed by neither the memory test nor ATPG; a tile bank's mask pin stuck at 0
+       passes both.
+     - medium
+     - The plan and the integration notes name the gap; memory-aware patterns of the chip's ATPG can cover it.
+     - none (a scope statement)
+   * - R50-8
+     - The compare's XOR and OR of eight take about 0.7 ns at the slow corner, not 0.44 ns, leaving about 0.6 ns for
+       wire and skew, and the data and mask nets span 776 um of the macro's edge.
+     - low
+     - The budget is restated and the compare flag moved to the sticky stage.
+     - ``bist-slack`` and sign-off's slack in the record and release runs
+   * - R50-9
+     - The power of a run left out the BIST data and mask pins, which toggle on most operations: about 48 mW for
+       the macros, not 44 mW.
+     - low
+     - Restated, and measured with the function idle.
+     - the record's power of a run
+   * - R50-10
+     - The broadcast fields add up to 15 bits, not 16, and the logic of each BIST pin was not given.
+     - low
+     - The plan tables the fields and the pin equations.
+     - fault bench: the pins of every operation against the plan
+   * - R50-11
+     - The interface lacked the new pins and their rules; the test's flops cannot join the ring's chain, so the
+       core chains grow to about 827 flops; and "release 4.0 bit for bit at its ports" does not hold for scan.
+     - low
+     - The interface has the pins and rules, the plan gives the chain lengths and limits the claim to the
+       functional ports.
+     - the floorplan check's chain lengths; the twelve bench runs with ``mbist_start`` low
