@@ -1,7 +1,6 @@
-diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -56,12 +56,12 @@
+@@ -58,12 +58,12 @@
      "plusargs": [
        "+test=workload",
        "+test=quarter",
@@ -16,7 +15,6 @@ diff -ruN a/design.json b/design.json
        "+test=malformed",
        "+test=saturate +then=clipped",
        "+test=random +seed=1",
-diff -ruN a/tb/ati_engine_tb.sv b/tb/ati_engine_tb.sv
 --- a/tb/ati_engine_tb.sv
 +++ b/tb/ati_engine_tb.sv
 @@ -110,6 +110,9 @@
@@ -212,7 +210,7 @@ diff -ruN a/tb/ati_engine_tb.sv b/tb/ati_engine_tb.sv
      core_in_reset = 1;
      repeat (2) @(negedge clk);
      judging = 1;
-@@ -1965,6 +2077,241 @@
+@@ -1965,6 +2077,246 @@
      check_clipped("still clear after the saturated word left", 0);
    endtask
  
@@ -311,9 +309,14 @@ diff -ruN a/tb/ati_engine_tb.sv b/tb/ati_engine_tb.sv
 +    cfg_t cfg;
 +    longint rise;
 +    int runs;
++    realtime window_start;
 +    cfg = make_cfg(16'h1800, 16'h0a00, 12'h02a, 2);
++    // the clean run's window, for the power of a run
++    window_start = $realtime;
 +    mbist_run("clean run", 1);
 +    $display("FIGURE mbist_cycles %0d", mbist_length);
++    $display("FIGURE mbist_window_start_ns %0d", longint'(window_start));
++    $display("FIGURE mbist_window_end_ns %0d", longint'($realtime));
 +
 +    // Two rises inside the run, the second sampled at E7,429 so that the controller sees it at E7,430. It stays
 +    // high, and no run follows until it falls and rises again.
@@ -454,7 +457,7 @@ diff -ruN a/tb/ati_engine_tb.sv b/tb/ati_engine_tb.sv
    // constrained-random traffic
    function automatic cfg_t random_cfg();
      cfg_t cfg;
-@@ -2228,6 +2575,10 @@
+@@ -2228,6 +2580,10 @@
          test_cfg_window(0);
        else if (next_test == "clipped")
          test_clipped();
@@ -465,7 +468,7 @@ diff -ruN a/tb/ati_engine_tb.sv b/tb/ati_engine_tb.sv
        else
          fail($sformatf("unknown test %s", next_test));
      end
-@@ -2241,6 +2592,7 @@
+@@ -2241,6 +2597,7 @@
               model.strips, status_checks);
      $display("%0d status reads held bit 55 to the model (%0d of them set), %0d saturated words left", clipped_checks,
               clipped_set_checks, clipped_words);

@@ -1,7 +1,11 @@
 # Sign-off of ati_engine, release 5.0: release 4.0 with a memory built-in self-test of the six banks, laid out afresh
-include = ["signoff/ati_engine.limits.toml"]
+include = ["signoff/ati_engine.limits.toml", "signoff/power_$load.toml"]
 design = "build/eco/src/design.json"
 patience = 3
+
+# the activity for power: the sustained workload, or with -D load=mbist a run of the memory test
+[vars]
+load = "workload"
 
 [files]
 synth = "build/synth/ati_engine.v"
@@ -53,11 +57,6 @@ load_ff = 10
 [decks]
 extra_rules = true
 
-# activity for power: the steady part of the sustained workload
-[power]
-workload = "test=workload"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
 
 # resets in the shift mode, where test_mode bypasses both reset synchronizers
 [[crossing]]
