@@ -379,7 +379,7 @@ def read_report(path):
     except OSError:
         raise Unreadable(f"can't read {path}")
     found = {int(index): (int(length), clock) for index, length, clock in
-             re.findall(r"^chain (\d+): (\d+) flops on (\S+)", text, re.M)}
+             re.findall(r"^chain (\d+): (\d+) flops on ([A-Za-z_]\w*)", text, re.M)}
     if not found:
         raise Unreadable(f"{path} lists no chain")
     return found
