@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Copy of a netlist with the D inputs of two neighbouring flops of one scan chain exchanged, which the capture proof
 must fail. It takes the first pair, in the netlist's order, where the first flop's Q drives the second's SCD directly
-and their D nets differ.
+and their D nets differ; with a name given, only flops whose names hold it count, and any two of them serve.
 
-Usage: capture_swap.py NETLIST OUT
+Usage: capture_swap.py NETLIST OUT [NAME]
 """
 import re
 import sys
@@ -21,8 +21,12 @@ def main():
         flops.append((match[2].strip(), pins, match.start(3), match.end(3)))
     driven_by = {pins.get("Q"): name for name, pins, _, _ in flops if pins.get("Q")}
     by_name = {name: (pins, start, end) for name, pins, start, end in flops}
+    named = [name for name, _, _, _ in flops if len(sys.argv) > 3 and sys.argv[3] in name]
     for name, pins, _, _ in flops:
-        previous = driven_by.get(pins.get("SCD"))
+        if len(sys.argv) > 3:
+            previous = named[0] if named and name in named[1:] else None
+        else:
+            previous = driven_by.get(pins.get("SCD"))
         if not previous:
             continue
         first, second = by_name[previous][0].get("D"), pins.get("D")
