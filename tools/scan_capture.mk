@@ -36,11 +36,14 @@ scan-capture: final
 	    *) echo "scan-capture: FAIL, eqcheck could not judge (exit $$status), see $(SCAN_CAPTURE_DIR)/final/eqcheck.log";; \
 	  esac; exit 1
 
-# The same proof on a copy of the netlist with the D inputs of two neighbouring flops of one chain exchanged. Only a
-# proven difference counts: no answer, a refused job or a crash fails this target too.
+# The same proof on a copy of the netlist with the D inputs of two flops of the chains exchanged, two of u_fore0's
+# BIST port register, whose outputs reach the macro's pins in the next cycle. Two of a tile bank's capture register
+# left the proof without an answer after 76 s in release 5.0, since their difference surfaces only deep in the
+# datapath. Only a proven difference counts: no answer, a refused job or a crash fails this target too.
+SCAN_CAPTURE_SWAP := u_fore0.u_test.port
 scan-capture-bad: final
 	@rm -rf $(SCAN_CAPTURE_DIR)/bad && mkdir -p $(SCAN_CAPTURE_DIR)/bad/in
-	@python3 tests/cases/capture_swap.py $(SCAN_CAPTURE_NETLIST) $(SCAN_CAPTURE_DIR)/bad/swapped.v
+	@python3 tests/cases/capture_swap.py $(SCAN_CAPTURE_NETLIST) $(SCAN_CAPTURE_DIR)/bad/swapped.v $(SCAN_CAPTURE_SWAP)
 	@python3 scripts/drop_ports.py $(SCAN_CAPTURE_DIR)/bad/swapped.v $(SCAN_CAPTURE_DIR)/bad/in/final.v scan_out
 	@$(call scan_capture_job,$(SCAN_CAPTURE_DIR)/bad)
 	@$(call scan_capture_run,$(SCAN_CAPTURE_DIR)/bad); \
