@@ -5,7 +5,7 @@ FORMAL_DIR := build/formal
 FORMAL_SECONDS ?= 600
 FORMAL_THREADS ?= 4
 FORMAL_PROOFS := ifg_product_valid_no_reset ifg_valid_no_reset reader_seq_bubble_no_reset \
-  reader_aft_pair_every_cycle out_entry9_gate multilook_strip_start
+  reader_aft_pair_every_cycle out_entry9_gate multilook_strip_start mbist_bank_gate_open
 # run beside them and shown, but not judged
 FORMAL_EXTRA := reader_aft_pair_every_cycle_reads
 
@@ -66,6 +66,14 @@ FORMAL_multilook_strip_start_PATCH := tests/mutants/multilook_strip_start.patch
 FORMAL_multilook_strip_start_ENV := multilook_env
 FORMAL_multilook_strip_start_ENV_PARAMETERS := .COMPLETE_STRIPS(0)
 FORMAL_multilook_strip_start_EDGES := 2
+
+# release 5.0's survivor: with the gate open, the compare registers take the read data when no read is compared,
+# which the sticky flop ignores, given the controller's rule that an idle broadcast is all zeros
+FORMAL_mbist_bank_gate_open_TOP := mbist_bank
+FORMAL_mbist_bank_gate_open_FILES := rtl/clock_gate.sv rtl/mbist_bank.sv
+FORMAL_mbist_bank_gate_open_PATCH := tests/mutants/mbist_bank_gate_open.patch
+FORMAL_mbist_bank_gate_open_ENV := mbist_bank_env
+FORMAL_mbist_bank_gate_open_EDGES := 2
 
 # the same with every strip complete, which packet errors do not keep
 FORMAL_multilook_strip_start_complete_TOP := multilook

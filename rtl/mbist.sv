@@ -171,6 +171,10 @@ module mbist (
   operation_in_run: assert property (@(posedge clk) disable iff (!rst_n) !operation[14] || running)
     else $error("mbist: operation broadcast outside a run");
 
+  // mbist_bank's clock gate relies on this: an idle broadcast holds every bank's port register still
+  idle_broadcast_zero: assert property (@(posedge clk) disable iff (!rst_n) operation[14] || operation == '0)
+    else $error("mbist: broadcast not all zeros while inactive");
+
   done_after_run: assert property (@(posedge clk) disable iff (!rst_n) !(mbist_done && running))
     else $error("mbist: done raised while a run is going");
 
