@@ -265,7 +265,7 @@ needs = ["build/flow/final.def", "build/flow/results/ihp-sg13g2/ati_engine/base/
 name = "input_diode_removed"
 build = "make input-antenna-bad-db && cp build/pins/input_antenna_bad.odb build/flow/results/ihp-sg13g2/ati_engine/base/6_final.odb"
 command = "make input-antenna"
-says = "Input antenna check: FAIL, 1 of 85 inputs without a diode, first: ring_load"
+says = "Input antenna check: FAIL, 1 of 86 inputs without a diode, first: ring_load"
 needs = ["build/flow/results/ihp-sg13g2/ati_engine/base/6_final.odb"]
 
 # views written again by make built-views
