@@ -91,6 +91,33 @@ ati_engine_130_eco,stdcell_power_mw,37.0809
 ati_engine_130_eco,synth_cells,33804
 ati_engine_130_eco,timed_endpoints,30246
 ati_engine_130_eco,wire_length_um,1.98947e+06
+ati_engine_130_mbist,aspect,1.98633
+ati_engine_130_mbist,bench_cfg_window_first_new_offset,3
+ati_engine_130_mbist,bench_cfg_window_last_old_offset,2
+ati_engine_130_mbist,bench_cfg_window_strips,34
+ati_engine_130_mbist,bench_cycles,8768
+ati_engine_130_mbist,bench_drift_pairs_per_kcycle,998
+ati_engine_130_mbist,bench_latency_cycles,27
+ati_engine_130_mbist,bench_mbist_cycles,7430
+ati_engine_130_mbist,bench_mbist_window_end_ns,135609
+ati_engine_130_mbist,bench_mbist_window_start_ns,78453
+ati_engine_130_mbist,bench_pairs_per_kcycle,998
+ati_engine_130_mbist,bench_window_end_ns,58809
+ati_engine_130_mbist,bench_window_start_ns,11470
+ati_engine_130_mbist,cell_area_um2,748709
+ati_engine_130_mbist,core_area_um2,2.30489e+06
+ati_engine_130_mbist,die_area_um2,2.35408e+06
+ati_engine_130_mbist,excepted_endpoints,25644
+ati_engine_130_mbist,exceptions,19
+ati_engine_130_mbist,hold_slack_ns,0.047345
+ati_engine_130_mbist,max_delays_ns,47.69
+ati_engine_130_mbist,period_ns,7.69
+ati_engine_130_mbist,power_mw,65.8159
+ati_engine_130_mbist,setup_slack_ns,0.308666
+ati_engine_130_mbist,stdcell_power_mw,38.6739
+ati_engine_130_mbist,synth_cells,35300
+ati_engine_130_mbist,timed_endpoints,34195
+ati_engine_130_mbist,wire_length_um,2.33748e+06
 ati_engine_130_square,aspect,1.00032
 ati_engine_130_square,bench_cfg_window_first_new_offset,3
 ati_engine_130_square,bench_cfg_window_last_old_offset,2

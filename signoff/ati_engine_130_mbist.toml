@@ -209,6 +209,7 @@ says = "clean: run 1: mbist_fail 111111 when mbist_done rose, expected 000000"
 
 # the same mask phase in the sign-off bench's own run of the memory test
 [[fault]]
+name = "mbist_mask_never_bench"
 patch = "tests/cases/mbist_mask_never.patch"
 build = "make eco-sources"
 fails = "bench:run/test=idle,then=mbist"
