@@ -379,51 +379,88 @@ is r03, and now says so.
      - 0
      - 723,309
      - r37_release_4_0.rst
+   * - r38
+     - a6bd465 to 37166c4
+     - memory test of 5.0: three layouts to GDS, sign-off in part on the first and in full on the second
+     - +0.309 (sign-off, trial50b)
+     - 0
+     - +0.047 (sign-off, trial50b)
+     - 0
+     - 0
+     - 748,709 (third layout, r39)
+     - r38_mbist_trials.rst
+   * - r39
+     - 615371a
+     - record run of 5.0, SIGNOFF FAIL on ``faults`` alone (a configuration error), which passed 21 of 21 at a3372c1;
+       own checks passed
+     - +0.309 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     - 0
+     - 0
+     - 748,709
+     - r39_record_5_0.rst
 
 Weaknesses found so far
 -----------------------
 
-* Release 4.0 synthesizes to 34,314 standard cells (sign-off's ``synth_cells``, r36), release 3.0 to 33,804 and
-  release 2.0 to 34,005, 11%, 9% and 10% above the planned 31,000. Releases 1.1 and 1.2 had 33,833 and release 1.0
-  46,082 (r01, r13); the table of cells by unit in ATI velocity engine: design plan, section Synthesized size, is
-  that of 4.0.
+* Release 5.0 synthesizes to 35,300 standard cells (sign-off's ``synth_cells``, r39), 4.0 to 34,314 (r36), 3.0 to
+  33,804 and 2.0 to 34,005, 14%, 11%, 9% and 10% above the planned 31,000. Releases 1.1 and 1.2 had 33,833 and
+  release 1.0 46,082 (r01, r13); the table of cells by unit in ATI velocity engine: design plan, section Synthesized
+  size, is that of 5.0.
 * Release 3.0 does not meet the specification's 2:1 outline with its long edge south, because its job asked for a
   square; its routed wire was 14% longer than 2.0's (r33, r28). Release 4.0 is again 2:1, with 2.19 m of wire
   (r36).
-* In 4.0, as in 3.0, the upper tile row's capture flops stand in the tile channel only because a fence held them
-  there through global placement (r32, r35); the floorplan check holds them there on the placed layout, but nothing
-  but the legalizer's small moves keeps them there afterwards. The tile reads keep at least +1.73 ns in 4.0 (r36),
-  so a flop that strayed would cost slack, not fail.
-* The chip's built-in self-test cannot reach any of the six macros: their BIST pins are tied off inside the block,
-  and no port reaches them (design review, R40-4). One memory type serves the chip's memory list and
-  characterization only.
-* The spare grid of 4.0 reaches its farthest cell at 195.5 um, 4.5 um inside the flow's rule of 200 um, on a capture
-  flop of ``u_aft0`` in the tile channel (r35). A layout that put a cell a little farther into that corner of the
-  channel would fail ``spare-check``.
-* The macros of 4.0 draw 27.08 mW at full load against 17.26 mW in 3.0 (sign-off, r36, r33), 57% more, where the
-  plan expected about 50% for the tile banks. The tile banks take 26.75 mW against 16.93 mW on 3.0's layout built
-  again (own instance power), 58% more; the kit's access energies and the doubled data pins explain about 48 points,
-  and the other 10 were not traced.
-* The grid of 4.0 has one ``VDD`` pin shape on TopMetal1 off the stripes' pitch, in two pieces over the tile rows at
-  x = 1069.68 um, in the gap between the banks. Nearby, the ``VDD`` stripe at x = 1040.78 um runs along the east edge
-  of the fore banks' macro grids, and the grid builder could not put three Metal5-to-TopMetal1 vias there (PDN-0110
-  at y = 767, 843 and 994 um). The extra shape lies in the same gap, over the same rows, so we read it as the grid
-  builder's own strap that joins the Metal5 straps of the gap to TopMetal1 there; its log does not say so, and this
-  was not traced further. Neither happened in 3.0 or 2.0. Sign-off's grid, DRC, LVS and drop checks pass (0.102%),
-  and the release was not laid out again for it. Moving the fore banks or the
-  stripes' offset by a few microns would clear both and needs a new layout.
-* In 3.0 and 4.0 the flag's register and its synchronizer are on the scan chains, but the flag's path into the first
-  stage crosses from ``clk`` to ``ring_clk`` untimed. A capture that pulses both clocks leaves the first stage unknown,
-  so the pattern generator must mask it, and scan tests that crossing in shift only. The chains are ordered in bands
-  of ten rows, so in 4.0 they jump about 820 um over a lower tile bank and about 1,640 um across the upper tile row,
-  on nets that can be buffered only at their ends; sign-off's electrical checks passed on them (r36).
+* In 5.0, as in 3.0 and 4.0, the upper tile row's wrappers stand in the tile channel only because a fence held them
+  there through global placement (r32, r35, r38); nothing but the legalizer's small moves keeps them there afterwards.
+  The fence finds the wrappers' gates by their nets, since synthesis names only registers after their module, and a
+  gate that it misses is placed freely: in r38's first layout a half select stood 240 um away and cost 0.77 ns. The
+  look banks' test logic is not fenced, and the worst path of 5.0 is a look bank's compare at +0.309 ns (r39).
+* The memory test of 5.0 covers what March C- on a solid and a checkerboard background and the mask pass find. Two
+  bits of the same parity in one word are always written alike, so a coupling between them is not found, and the
+  checkerboard is logical, not physical (design review, R50-6). The function's side of every macro, its address,
+  data, mask and enable pins and the wrappers' nets into them, is observed by neither the memory test nor scan
+  (R50-7). The kit's macro has no repair.
+* ``A_BIST_EN`` has no timing check in the kit's Liberty, so the path into it is not judged by any timer; the idle
+  cycles around each change give it two periods, and its latest arrival, 2.537 ns at the slow corner, is reported by
+  ``make bist-slack`` (r39). The datasheet's rule of no access beside a change of ``A_BIST_EN`` is checked at every
+  macro in the project's fault bench only, and a core reset during a run breaks it by design (the interface says so).
+* Sign-off's bench sees only the kit's clean macros, so its coverage and mutant runs never see a fail bit set. The
+  fault classes are judged in the project's fault bench, one fault at a time, in one place for each class, in one
+  bank each, with an own macro model; sign-off's score does not read it. One mutant of r39's draw survived in the
+  test and is proved equivalent under the controller's broadcast rule (``mutant-proofs``), which the controller asserts
+  in every bench run (r38).
+* The fault bench checks shift mode in RTL, where no chains exist: ``scan_en`` high with the function and controller
+  running. The capture cycle, and what the macros do with the contents of shifted flops, are covered only by the
+  capture proof, which compares outputs and macro pins and not the macros' contents.
+* A run started during traffic ends on time, but its ``mbist_fail`` is not defined, and the block does not refuse it:
+  the host must start runs only with the block idle.
+* The timer that gives sign-off's and the project's macro power weights the macros' ``when`` states as if ``A_MEN``,
+  ``A_WEN`` and ``A_REN`` were independent, so it gives a quarter of a tile bank's clock edges to a write with a read,
+  which the wrapper never does. With the wrapper's real states the same energies and activity give 32.1 mW for 4.0's
+  four tile banks against the listed 26.75 mW (r38, ``scripts/macro_power_trace.py``). So 4.0's and 5.0's macro
+  power, and the drop that follows from it, are about 5 mW low. The 10 points of 4.0's rise that r36 left untraced
+  are traced in r38: about 8 to the data inputs, which toggle in every cycle since both banks of a channel share the
+  loader's write data, and the rest to that weighting and to the mask and output pins.
+* The flow's own drop report, with default activity, reads 3.84% on ``VDD`` for 5.0 against 1.77% for 4.0 (r38); the
+  limit's figure is sign-off's on the workload, 0.126% (r39). The rise of the default-activity figure was not traced.
+* In 3.0, 4.0 and 5.0 the flag's register and its synchronizer are on the scan chains, but the flag's path into the
+  first stage crosses from ``clk`` to ``ring_clk`` untimed. A capture that pulses both clocks leaves the first stage
+  unknown, so the pattern generator must mask it (the chain description lists 59 such flops), and scan tests that
+  crossing in shift only. In 5.0 the chains run in columns and the longest hop between two flops is 416 um (r39);
+  through the repair's buffers one hop of chain 3 runs 1,701 um, and the port nets reach 2,559 um, since a chain
+  covers a slab of columns and the ports sit on the west edge (r38).
 * The slow and fast SPEFs are the nominal extraction with its capacitance scaled by 1.12 and 0.88, as sign-off's are,
   because the kit has no corner rules for the extractor. The corner figures of the flow, of sign-off and of the
   hand-off views rest on that scaling. The flow now extracts and times the final layout as sign-off does, and its
   figures equal sign-off's (r09).
 * Power is taken from zero-delay simulation, so glitch power is not counted, and data flops without reset that are
   never written stay unknown and count no toggles (most of the idle window).
-* The scan check shifts only; capture is not simulated.
+* The scan check shifts only. Capture is proved on the final netlist with ``test_mode`` high and ``scan_en`` low
+  (``scan-capture``), at the outputs and the macros' pins, with registers free; a capture fault seen only through
+  scan-out is not caught there, and patterns and fault coverage are the chip's ATPG's.
+* The GDS has no metal fill, and the kit's density rules were not run on the block (integration notes, section
+  Hand-off views).
 * The four-state reset check runs on the RTL and on the netlists (r08); in the RTL an unknown condition takes the
   else branch, so the netlist run is the stricter one.
 * The bench cannot place reader holds exactly at interior look-cell group boundaries from the ports (R1); it reaches
@@ -749,3 +786,18 @@ writes both halves and a half select taken from the capture cycle, which the top
 loader writes a tile in order. Three more were tried by hand on the bench while it was written and are not kept: the
 capture gate enabled by the read itself and a flipped data bit on one half were caught in its first case, and
 ``read_pending`` without reset was caught only by the odd-half reads after a reset (11 errors).
+
+Sign-off's mutant run on release 5.0
+------------------------------------
+
+The record run r39 drew its mutants from the patched RTL that 5.0 lays out, the memory test included, with the seeds
+of the configuration. 29 of 30 were caught in the whole design and 19 of 20 in the control logic. Seven mutants lie
+in the memory test: five were caught (by ``workload``, ``idle,then=mbist`` and ``target,then=mbist_traffic``), one
+(the reset term of the controller's gate, stuck at 1) was proved equivalent by sign-off, and one survived,
+``mbist_bank``'s clock gate held open by ``port_active`` stuck at 1. With the gate open the compare registers load
+every cycle, which changes no output as long as an idle broadcast is all zeros. The project's formal flow proves that
+in 1 s under that rule and finds a difference on ``bist_address`` without it (``mutant-proofs``,
+``mbist_bank_gate_open``), and the controller now asserts the rule (``idle_broadcast_zero``). The control draw's
+survivor is ``seq_bubble`` without reset, proved equivalent in 3.0 and 4.0 and argued since 2.0 (section Mutant
+survivors of release 2.0). ``m_axis_tvalid`` stuck at 1 in the FIFO's pop branch was proved equivalent, as before, and
+a scan enable stuck at 0 in ``A_BIST_MEN``'s logic was set aside by sign-off's rule, since it changes only scan mode.
