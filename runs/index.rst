@@ -792,8 +792,8 @@ Sign-off's mutant run on release 5.0
 
 The record run r39 drew its mutants from the patched RTL that 5.0 lays out, the memory test included, with the seeds
 of the configuration. 29 of 30 were caught in the whole design and 19 of 20 in the control logic. Seven mutants lie
-in the memory test: five were caught (by ``workload``, ``idle,then=mbist`` and ``target,then=mbist_traffic``), one
-(the reset term of the controller's gate, stuck at 1) was proved equivalent by sign-off, and one survived,
+in the memory test: four were caught (by ``workload`` and ``target,then=mbist_traffic``), one (the reset term of the
+controller's gate, stuck at 1) was proved equivalent by sign-off, one was set aside (below), and one survived,
 ``mbist_bank``'s clock gate held open by ``port_active`` stuck at 1. With the gate open the compare registers load
 every cycle, which changes no output as long as an idle broadcast is all zeros. The project's formal flow proves that
 in 1 s under that rule and finds a difference on ``bist_address`` without it (``mutant-proofs``,
