@@ -8,14 +8,17 @@ per look cell, with its radial velocity and azimuth displacement, on a second AX
 configuration runs on ``clk`` at 130 MHz (7.69 ns). The configuration comes in over a serial ring on ``ring_clk``
 (40 ns), which is asynchronous to ``clk``. Six SRAM macros sit inside, all of them
 ``RM_IHPSG13_1P_256x64_c2_bm_bist``. Four tile banks hold one tile of one channel each, fore and aft in ping-pong,
-with two pixels to a 64-bit word, and two look banks hold the look statistics of the previous strip. Their BIST pins
-are tied off inside the block, and no port reaches them. The function, the packet format and the ring's bit map are
-in ATI velocity engine: design plan and ATI velocity engine: interface.
+with two pixels to a 64-bit word, and two look banks hold the look statistics of the previous strip. From release
+5.0 a memory test inside the block runs on all six through their BIST ports, started from ``mbist_start``. The
+function, the packet format and the ring's bit map are in ATI velocity engine: design plan and ATI velocity engine:
+interface.
 
-Release 4.0 is the current block: the function of release 2.1 with all six SRAM banks of one type, laid out afresh in
-the specification's 2:1 outline with its long edge south (section What changed for the chip in release 4.0). Its
-record run r36 and its release run r37 at 10cd87d built the same layout, byte for byte. The general sections give its
-figures from r36, the hand-off folder comes from r37, and a figure of an older release names its release and run.
+Release 5.0 is the current block: release 4.0 with a memory built-in self-test of its six banks, laid out afresh in
+the same 2:1 outline (section What changed for the chip in release 5.0). The general sections give its figures from
+its record run r39, the hand-off folder comes from its release run, and a figure of an older release names its
+release and run. Release 4.0 has the function of release 2.1 with all six SRAM banks of one type, in the
+specification's 2:1 outline with its long edge south (section What changed for the chip in release 4.0). Its record
+run r36 and its release run r37 at 10cd87d built the same layout, byte for byte.
 Release 3.0 is the block for a square slot: the function of release 2.1 laid out afresh in a square outline
 (section What changed for the chip in release 3.0). Its figures come from its record run r33 and its release run
 r34. Release 2.1 is a metal-only ECO on the layout of release 2.0 that adds status bit 55, ``clipped`` (section What
@@ -26,6 +29,75 @@ the first full pass of ``make signoff`` from a clean checkout (layout, sign-off,
 run). The record run r27 and the release run r28 rebuilt the same layout, with DEFs equal to r26's byte for byte,
 and gave SIGNOFF PASS with the same figures, and the hand-off folder comes from r28. Those of release 1.2 come from
 its record run r22.
+
+What changed for the chip in release 5.0
+----------------------------------------
+
+Release 5.0 is release 4.0 with a memory built-in self-test of its six banks, synthesized and laid out afresh at
+7.69 ns in the same 2:1 outline. The function, the word format, the ring's bit map, every port budget of 4.0, the modes
+and the stream pins' coordinates are unchanged. With ``mbist_start`` held low the block behaves at its functional
+ports exactly as release 4.0. A chip that integrates 5.0 needs three more signals from its test controller or host,
+new pin routing on the west edge, and every new view. Its figures come from the record run r39.
+
+* **New pins.** Eight pins join the west edge, all synchronous to ``clk`` and with the streams' budget of 3.4 ns
+  outside the block at each end, counted from the mean clock arrival (0 ns at least):
+
+  ===================  =========  ==================================================================================
+  pin                  direction  use
+  ===================  =========  ==================================================================================
+  ``mbist_start``      in         a rising level, seen one edge after the pin register samples it, starts a run
+  ``mbist_done``       out        high from the end of a run until the next run or a core reset
+  ``mbist_fail[5:0]``  out        valid with ``mbist_done``: bit 0 ``u_fore0``, 1 ``u_fore1``, 2 ``u_aft0``,
+                                  3 ``u_aft1``, 4 ``u_look0``, 5 ``u_look1``
+  ===================  =========  ==================================================================================
+
+* **Test procedure.** With the block idle (no tile accepted since the core reset, or the last tile's words all
+  delivered and ``s_axis_tvalid`` low), the host raises ``mbist_start``. The run is March C- on a solid and on a
+  checkerboard background and a pass on the bit mask, 7,424 operations on all six banks at once, and ``mbist_done``
+  rises exactly 7,430 ``clk`` cycles after the edge that sampled the start, 57.14 us at 7.69 ns. The host then reads
+  ``mbist_fail``. The banks hold zeros after a run, so the host resets the core (``rst_n``) before it streams again.
+  After a core reset it keeps ``mbist_start`` low until the third rising edge of ``clk`` (the first with
+  ``test_mode`` high). A run started during traffic still ends on time, but its ``mbist_fail`` is not defined. The
+  full rules are in ATI velocity engine: interface, section Memory test.
+* **What the test covers.** Stuck-at, transition and address decoder faults, coupling faults between cells of
+  different words, the even and odd halves of a word against each other, and a mask bit that leaks into the other
+  half or never writes its own. It does not cover couplings between two bits of the same parity in one word, and
+  neither it nor the chip's ATPG observes the function's side of the macros (address, data, mask and enable pins and
+  the nets into them), which needs memory-aware patterns in the chip's ATPG (design review, R50-6 and R50-7).
+* **Power of a run.** A run draws 47.30 mW at the typical corner, 41.62 mW of it in the six macros, with the
+  function idle (sign-off's power on the bench's clean run of the test), against 65.57 mW for the full-load workload.
+  The static drop of a run is 0.077% on ``VDD`` against the workload's 0.102%.
+* **Outline.** The block is 2162.40 x 1088.64 um (2.354 mm2), 2.1% larger than 4.0's 2139.84 x 1077.30 um, since the
+  test adds 986 cells and 207 flops. The core is 2147.04 x 1073.52 um, set in as before.
+* **Pins.** The stream pins keep their coordinates, pin for pin. The 34 west pins stay centred, 4.2 um apart on
+  Metal3, with the eight new pins after ``scan_out[7]``, and run from y = 475.02 um (``scan_in[0]``) to 613.62 um
+  (``mbist_fail[5]``). The 26 pins of 4.0 lie 11.34 um lower than in 4.0.
+* **Supply pins.** 28 ``VDD`` and 29 ``VSS`` stripes on TopMetal1, at the same pitch, now from a ``VSS`` stripe at
+  x = 34.88 um (centre) to one at 2151.68 um; the offset is chosen so that no stripe straddles the edge of a bank's
+  grid. Every supply shape on TopMetal1 is a stripe of the full core height; 4.0's extra ``VDD`` piece in the gap
+  between the tile banks is gone.
+* **Macros.** The six banks keep 4.0's arrangement, each moved with the larger core:
+
+  =============  ======  ==============================
+  bank           orient  lower left corner (um, die)
+  =============  ======  ==============================
+  ``u_fore0``    R0      266.72, 962.30
+  ``u_aft0``     R0      1111.20, 962.30
+  ``u_fore1``    R0      266.72, 763.52
+  ``u_aft1``     R0      1111.20, 763.52
+  ``u_look0``    MX      575.76, 7.56
+  ``u_look1``    MX      1370.24, 7.56
+  =============  ======  ==============================
+
+* **Scan.** The test's 207 flops join the seven core chains, which now hold 824 flops (chains 0, 2, 3, 4 and 6) or
+  825 (chains 1 and 5); the ring's chain keeps 132. The chains run in columns, stitched again after the last
+  placement, so the longest hop between two flops of a chain is 416 um against 1,846 um in 4.0. In test mode the
+  banks stay on their BIST port and, while the chains shift, receive no access and keep their contents. The hand-off
+  set now has the chain description for the chip's ATPG (section Scan).
+* **Clock and timing.** A new tree: see section Clocks for the mean arrivals. The worst setup slack is +0.309 ns, on
+  a look bank's compare of the test, and the worst hold slack +0.047 ns. The test's paths have no exception.
+* **Hand-off.** Every view is new, and the set gains ``ati_engine_scan_chains.txt``. The GDS has no metal fill (section
+  Hand-off views).
 
 What changed for the chip in release 4.0
 ----------------------------------------
@@ -203,9 +275,9 @@ reset behaviour and the start-up order are those of release 1.2.
 Outline and pins
 ----------------
 
-The block is 2139.84 x 1077.30 um (2.305 mm2, sign-off of r36), the specification's 2:1 outline with its long edge
-south, 1.986 times as wide as it is high. Release 3.0 was a square of 1482.24 x 1481.76 um and release 2.1 was
-2087.04 x 1050.84 um. The core is 2124.48 x 1062.18 um. It is set in from the die edge by 7.68 um on the east and
+The block is 2162.40 x 1088.64 um (2.354 mm2, sign-off of r39), the specification's 2:1 outline with its long edge
+south, 1.986 times as wide as it is high. Release 4.0 was 2139.84 x 1077.30 um, release 3.0 a square of
+1482.24 x 1481.76 um and release 2.1 2087.04 x 1050.84 um. The core is 2147.04 x 1073.52 um. It is set in from the die edge by 7.68 um on the east and
 west and by 7.56 um on the south and north, which is the margin of 7.5 um rounded up to the site width and the row
 height. The four tile banks stand in two rows of two in the north, the upper row on the north core edge and the lower
 one 80 um below it. The two banks of each row stand 60 um apart, and each row is centred east to west. The two look
@@ -217,7 +289,7 @@ Every signal pin is a 0.2 x 0.72 um shape on the die edge, placed as follows:
 pins                                edge                         layer   pitch   span (um)
 ==================================  ===========================  ======  ======  ===================
 streams (135)                       south, listed west to east   Metal2  2.4 um  x = 10.08 to 331.68
-clocks, resets, ring and test (26)  west, listed south to north  Metal3  4.2 um  y = 486.36 to 591.36
+clocks, resets, ring and test (34)  west, listed south to north  Metal3  4.2 um  y = 475.02 to 613.62
 ==================================  ===========================  ======  ======  ===================
 
 The stream pins follow the tile DMA's pin order from west to east: ``s_axis_tdata[0]`` to ``s_axis_tdata[63]``,
@@ -225,10 +297,11 @@ The stream pins follow the tile DMA's pin order from west to east: ``s_axis_tdat
 ``m_axis_tlast`` and ``m_axis_tdata[0]`` to ``m_axis_tdata[63]``. They lie west of the look banks, and the DMA meets
 the block at the west end of its south edge. The west pins are centred on that edge, from ``scan_in[0]`` to
 ``scan_in[7]``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n``, ``ring_sin``,
-``ring_shift``, ``ring_load``, ``ring_sout`` and ``scan_out[0]`` to ``scan_out[7]``. The generated pin table (Pins,
-delivered as ``ati_engine_pins.rst``) gives every pin with its side, order, layer and centre. In r36 the stream pins
-keep their coordinates of releases 2.0, 2.1 and 3.0, pin for pin. The west pins keep their order and pitch and stay
-centred on the west edge, so they lie 13.44 um higher than in release 2.1 and 202.02 um lower than in release 3.0.
+``ring_shift``, ``ring_load``, ``ring_sout``, ``scan_out[0]`` to ``scan_out[7]``, ``mbist_start``, ``mbist_done``
+and ``mbist_fail[0]`` to ``mbist_fail[5]``. The generated pin table (Pins, delivered as ``ati_engine_pins.rst``)
+gives every pin with its side, order, layer and centre. In r39 the stream pins keep their coordinates of releases 2.0
+to 4.0, pin for pin. The west pins keep their order and pitch and stay centred on the west edge with the eight new
+pins after ``scan_out[7]``, so the 26 pins of 4.0 lie 11.34 um lower than in 4.0.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -236,21 +309,20 @@ Routing over the block
 The block's signals are routed on Metal2 to Metal5, and its grid has Metal1 rails, horizontal Metal5 straps and
 vertical TopMetal1 straps. The abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip must therefore
 put nothing of its own on Metal1 to TopMetal1 over the block, and it may route and strap over it on TopMetal2 only. In
-r36 sign-off's routing check found no signal net above Metal5 and no supply net above TopMetal1, and the hand-off
+r39 sign-off's routing check found no signal net above Metal5 and no supply net above TopMetal1, and the hand-off
 GDS, read with KLayout, has no shape on the TopMetal2 layer (134) in any of its cells.
 
 Supply pins
 ~~~~~~~~~~~
 
-``VDD`` and ``VSS`` are pins on TopMetal1, 28 vertical stripes of each net, 2.2 um wide, which run over the full
-height of the core (y = 7.34 um to 1069.96 um, six ``VDD`` stripes 0.41 um more at the north end and seven ``VSS``
-stripes 0.41 um more at the south end). Each net repeats every 75.6 um, and the two nets alternate 37.8 um apart.
-The westernmost stripe is a ``VSS`` stripe at x = 20.18 to 22.38 um, the first ``VDD`` stripe lies at x = 57.98 to
-60.18 um, and the easternmost is a ``VDD`` stripe at x = 2099.18 to 2101.38 um. One more ``VDD`` pin lies off that
-pitch, at x = 1069.68 to 1071.88 um in the gap between the tile banks, in two pieces over the tile rows (y = 744.03
-to 881.37 um and 940.59 to 1070.37 um), so ``VDD`` has 30 pin shapes and ``VSS`` 28 (abstract of r36). Release 3.0
-had 19 and 20 stripes, 1,467 um long, and release 2.1 had 27 and 28, 1,036 um long, at the same pitch and from the
-same west end, so the stripes of 4.0 are 28% shorter than 3.0's and 3% longer than 2.1's.
+``VDD`` and ``VSS`` are pins on TopMetal1, 28 vertical stripes of ``VDD`` and 29 of ``VSS``, 2.2 um wide, which run
+over the full height of the core (y = 7.34 um to 1081.30 um, a few stripes 0.41 um more at one end). Each net repeats
+every 75.6 um, and the two nets alternate 37.8 um apart. The westernmost stripe is a ``VSS`` stripe at
+x = 33.78 to 35.98 um, the first ``VDD`` stripe lies at x = 71.58 to 73.78 um, and the easternmost is a ``VSS``
+stripe at x = 2150.58 to 2152.78 um (abstract of r39). The offset is chosen by the grid script so that no stripe
+straddles the edge of a bank's grid and each tile row's gap holds a stripe of each net; every TopMetal1 shape of the
+supplies is such a stripe. Release 4.0 had 28 stripes of each net from x = 20.18 um and one more ``VDD`` shape in the
+gap between the tile banks, release 3.0 19 and 20 stripes, 1,467 um long, and release 2.1 27 and 28, 1,036 um long.
 
 The chip's grid should cross the block with TopMetal2 straps running east to west over the TopMetal1 stripes, with a
 TopVia2 at each crossing of a strap and a stripe of the same net. The straps must cross the stripes over the whole
@@ -280,15 +352,15 @@ abstract of r13, and 508 against 40,308 with the abstract of r14.
 
 The chip's antenna check must therefore read the diffusion area of the block's pins. With the diodes in place, the
 router no longer keeps the inputs below 200 inside the block, and a check that ignored the diodes would flag some
-inputs before any chip wire is added (``scan_in[1]`` has 1,679 on Metal5 in r36, and 36 of the 85 inputs exceed 200
+inputs before any chip wire is added (``scan_in[6]`` has 1,100 on Metal5 in r39, and 38 of the 86 inputs exceed 200
 on their top layer).
 
 The generated table Antenna ratios of the inputs gives every input with its diode, its in-block ratio on the layer
 where the ratio comes nearest to its limit, and the margin left, and also the ratio on the top layer of the net, where
-the whole net is joined and a chip wire adds to it. On the layout of r36 the smallest margin is 4.0% of the limit, on
-``s_axis_tdata[54]`` (192 of 200 on Metal4, below the Metal5 wire that joins the diode). On the top layer every
-input keeps at least 95.8% of its limit (``scan_in[1]``). Release 3.0 left 5.9% on ``scan_in[1]`` and at least
-95.3% on the top layer (r33), and release 2.0 left 1.4% on ``s_axis_tdata[47]`` (r26).
+the whole net is joined and a chip wire adds to it. On the layout of r39 the smallest margin is 6.5% of the limit, on
+``s_axis_tdata[53]`` (187 of 200 on Metal4, below the Metal5 wire that joins the diode). On the top layer every input
+keeps at least 97.3% of its limit (``scan_in[6]``). Release 4.0 left 4.0% on ``s_axis_tdata[54]`` and at least
+95.8% on the top layer (r36), release 3.0 5.9% (r33), and release 2.0 1.4% (r26).
 
 Clocks
 ------
@@ -306,58 +378,60 @@ clock uncertainty of 0.255 ns for setup and 0.05 ns for hold and a derate of 5% 
 jitter of the chip's clocks.
 
 Each clock pin drives a tree inside the block. Its insertion delay, taken as the mean clock arrival at the registers
-that face the ports, and the skew over those registers are these (sign-off timing of r36, functional mode):
+that face the ports, and the skew over those registers are these (sign-off timing of r39, functional mode):
 
 ==============  ======  =====================  ==========  ===============  =========================
-clock           corner  mean arrival (ns)      skew (ns)   port registers   release 3.0 (r33, ns)
+clock           corner  mean arrival (ns)      skew (ns)   port registers   release 4.0 (r36, ns)
 ==============  ======  =====================  ==========  ===============  =========================
-``clk``         slow    1.873                  0.094       227              1.847
-``clk``         typ     1.193                  0.070       227              1.169
-``clk``         fast    0.803                  0.060       227              0.783
-``ring_clk``    slow    0.679                  0.018       22               0.640
-``ring_clk``    typ     0.434                  0.013       22               0.403
-``ring_clk``    fast    0.292                  0.010       22               0.269
+``clk``         slow    1.689                  0.045       235              1.873
+``clk``         typ     1.083                  0.025       235              1.193
+``clk``         fast    0.735                  0.026       235              0.803
+``ring_clk``    slow    0.733                  0.014       22               0.679
+``ring_clk``    typ     0.470                  0.008       22               0.434
+``ring_clk``    fast    0.320                  0.007       22               0.292
 ==============  ======  =====================  ==========  ===============  =========================
 
-Release 2.0 had 1.750 and 0.739 ns for ``clk`` at the slow and the fast corner (r26), and release 2.1 kept that tree
-with the same mean arrival (r30).
+The eight more port registers of ``clk`` are those of the memory test's pins. Release 3.0 had 1.847 and 0.783 ns for
+``clk`` at the slow and the fast corner (r33), and release 2.0 1.750 and 0.739 ns (r26), which 2.1 kept (r30).
+Sign-off's ``clock_skew_ns`` over all registers is 0.203 ns (r39) against 0.273 ns in 4.0 (r36).
 
 Every port budget of the block counts from this mean arrival, not from the clock pin. This applies to the 3.4 ns on
 each side of the streams, the 20 ns of the ring and the 16 ns of ``scan_en`` in the shift mode. The chip must
 therefore deliver ``clk`` to the block's ``clk`` pin earlier than to the DMA's registers by the block's insertion
 delay, which in a balanced chip tree means treating the pin as a sink with the delay of the table. Otherwise the chip
 must account for the difference in its own timing. The same holds for ``ring_clk`` and the register that drives the
-ring. A chip tree balanced for release 2.1 or 3.0 must be balanced again with the figures above, since 4.0 has a new
-tree.
+ring, and for the test controller's registers on the memory test pins. A chip tree balanced for an earlier release
+must be balanced again with the figures above, since 5.0 has a new tree.
 
-Setup is checked at the slow corner, where 1.873 ns is the figure that matters. Hold is checked at the fast
-corner, where the figure is 0.803 ns. As an example, a chip that delivers ``clk`` to the block and to the DMA at
-the same moment makes the block's registers see the edge 1.873 ns late at the slow corner. That comes out of the
+Setup is checked at the slow corner, where 1.689 ns is the figure that matters. Hold is checked at the fast
+corner, where the figure is 0.735 ns. As an example, a chip that delivers ``clk`` to the block and to the DMA at
+the same moment makes the block's registers see the edge 1.689 ns late at the slow corner. That comes out of the
 3.4 ns that the DMA has for the path from ``m_axis_tdata`` into its registers. At the fast corner the block's input
-registers then sample 0.803 ns after the DMA's edge, and the DMA's clock-to-output and wire delay must make up
-those 0.803 ns for hold.
+registers then sample 0.735 ns after the DMA's edge, and the DMA's clock-to-output and wire delay must make up
+those 0.735 ns for hold.
 
 The Liberty views carry the insertion delay in their arcs, so a chip-level timing run with them sees it without
-further constraints. For example, the slow view of r36 gives about 2.37 ns from ``clk`` to ``m_axis_tdata[0]`` at the
-smallest load and slew, of which 1.873 ns is the tree. The views also carry minimum and maximum clock tree path arcs
+further constraints. For example, the slow view of r39 gives about 2.11 ns from ``clk`` to ``m_axis_tdata[0]`` at the
+smallest load and slew, of which 1.689 ns is the tree. The views also carry minimum and maximum clock tree path arcs
 on both clock pins.
 
-The worst slacks of the layout of r36 are these, in the functional mode unless stated otherwise. The first four
+The worst slacks of the layout of r39 are these, in the functional mode unless stated otherwise. The first four
 rows are sign-off's timing. Sign-off names only the worst path of each check, so the two ``scan_en`` rows come from
 the flow's own timing of the same layout, which gives the first four rows to within 0.1 ps.
 
 ==========================================  ======  ==========  ===============================================
 check                                       corner  slack (ns)  end point
 ==========================================  ======  ==========  ===============================================
-setup                                       slow    0.493       a register of the phase engine's second stage
-hold                                        fast    0.078       a data pin of a look bank (``u_look0``)
-output setup                                slow    2.189       ``scan_out[0]``
-output hold                                 fast    0.173       ``m_axis_tdata[61]``
-``scan_en`` setup, shift mode               slow    20.436      a scan flop's SCE in the ring
-``scan_en`` hold, shift mode                fast    0.198       a scan flop's SCE
+setup                                       slow    0.309       a mismatch flop of ``u_look0``'s memory test compare
+hold                                        fast    0.047       a data pin of a look bank (``u_look0``)
+output setup                                slow    2.413       ``scan_out[6]``
+output hold                                 fast    0.162       ``m_axis_tdata[51]``
+``scan_en`` setup, shift mode               slow    20.560      a scan flop's SCE in the ring's reset synchronizer
+``scan_en`` hold, shift mode                fast    0.205       a scan flop's SCE in the ring's staged set
 ==========================================  ======  ==========  ===============================================
 
-Release 3.0 kept +0.410 ns of setup and +0.063 ns of hold (r33), and release 2.1 +0.530 and +0.078 ns (r30).
+The function's worst setup endpoint is the multilook's strip sum at +0.346 ns. Release 4.0 kept +0.493 ns of setup
+and +0.078 ns of hold (r36), release 3.0 +0.410 and +0.063 ns (r33), and release 2.1 +0.530 and +0.078 ns (r30).
 
 Resets
 ------
@@ -405,13 +479,13 @@ The DMA's side keeps the 3.4 ns of release 1.2 on the input and on the output pa
 the period, more than the DMA's share of 40% (3.08 ns), so the block was closed against a budget 0.32 ns tighter than
 the abutment needs. The 0 ns minimum lets the DMA change its outputs right at the clock edge, and the block covers the
 hold of its inputs. On the output side the DMA's registers have their wire delay and the block's output hold slack,
-0.173 ns at the fast corner (r36), to cover their own hold.
+0.162 ns at the fast corner (r39), to cover their own hold.
 
 The block covers the hold of its inputs even when the DMA drives them through a strong driver with the short end of
 its budget. In the setting of the timing views, with no driving cell, every timed input keeps at least 0.03 ns of hold
-at the fast corner. In r36 the stream inputs keep at least +0.1269 ns (``s_axis_tdata[31]``) and the other inputs at
-least +0.0975 ns (``scan_in[7]``). Release 3.0 kept +0.1263 and +0.0950 ns (r33), release 2.0 +0.1157 and
-+0.0953 ns (r26), and release 2.1 at least +0.0877 ns on every input (r30). The generated table Hold of the stream
+at the fast corner. In r39 the stream inputs keep at least +0.1184 ns (``s_axis_tdata[10]``) and the other inputs at
+least +0.0892 ns (``scan_in[7]``). Release 4.0 kept +0.1269 and +0.0975 ns (r36), release 3.0 +0.1263 and
++0.0950 ns (r33), release 2.0 +0.1157 and +0.0953 ns (r26), and release 2.1 at least +0.0877 ns on every input (r30). The generated table Hold of the stream
 inputs gives each stream input's figure on the layout and from the fast timing view. Read the view's hold requirement
 in the row of the chip's clock transition: its largest value lies at the table's slowest transition (2.455 ns) and is
 about 0.26 ns above the value at a sharp edge.
@@ -422,10 +496,10 @@ or a longer wire at the chip level is outside what the block was closed with, an
 
 With ``s_axis_tvalid`` and ``m_axis_tready`` held high at zero drift, the engine accepts 998 pixel pairs in 1000
 cycles, as before. A look cell's word is pushed into the output FIFO exactly 26 cycles after the fore read request of
-the look cell's last pixel, which an RTL assertion checks and which held in all 12 testbench runs of r36. So with the
+the look cell's last pixel, which an RTL assertion checks and which held in all 12 testbench runs of r39. So with the
 FIFO empty, the word is valid on ``m_axis`` 27 cycles after that read. It comes later only when words ahead of it wait
-in the FIFO for ``m_axis_tready``. The testbench measured 998 pairs and 27 cycles for every look cell (r36), as in
-releases 2.0 and 3.0 (r26, r33). Release 1.2 gave 998 pairs and 28 cycles (r22), with 25 to 28 cycles by look cell,
+in the FIFO for ``m_axis_tready``. The testbench measured 998 pairs and 27 cycles for every look cell (r39), as in
+releases 2.0 to 4.0 (r26, r33, r36). Release 1.2 gave 998 pairs and 28 cycles (r22), with 25 to 28 cycles by look cell,
 and the limit is 34 cycles.
 
 Configuration ring
@@ -446,20 +520,25 @@ Scan
 ----
 
 The block has full scan in eight chains, stitched in the layout. No chain crosses between the clocks, so no lockup
-latch is needed as long as each chain is shifted on its own clock. The chains of r36 are these:
+latch is needed as long as each chain is shifted on its own clock. The chains of r39 are these:
 
 ==============  ==============  ===============  ============  ========================
 chain           input           output           clock         flops
 ==============  ==============  ===============  ============  ========================
-0, 2, 3, 4, 6   ``scan_in[i]``  ``scan_out[i]``  ``clk``       795 each
-1, 5            ``scan_in[i]``  ``scan_out[i]``  ``clk``       794 each
+0, 2, 3, 4, 6   ``scan_in[i]``  ``scan_out[i]``  ``clk``       824 each
+1, 5            ``scan_in[i]``  ``scan_out[i]``  ``clk``       825 each
 7               ``scan_in[7]``  ``scan_out[7]``  ``ring_clk``  132
 ==============  ==============  ===============  ============  ========================
 
-The 5,695 flops on the chains include the register of the ``clipped`` flag (status bit 55) on a ``clk`` chain and its
-two synchronizer stages on chain 7, as in release 3.0, and the ``read_half`` register of each tile bank. Release 3.0
-had 5,691 flops on the chains (r33). In release 2.1 the flag's three flops were spare flops outside the chains, which
-held 794 x 7 and 130 flops (r30). The 66 spare flops of 4.0 are on no chain. In the shift mode both clocks run at
+The 5,902 flops on the chains include the memory test's 207 flops, the register of the ``clipped`` flag (status bit
+55) on a ``clk`` chain and its two synchronizer stages on chain 7, and the ``read_half`` register of each tile bank.
+Release 4.0 had 5,695 flops on the chains (r36) and release 3.0 5,691 (r33). The 84 spare flops of 5.0 are on no
+chain. The chains run in columns of the core, so a chain covers a slab of columns and the longest hop between two of
+its flops is 416 um (r39); its ports are on the west edge, so a port net runs up to 2.56 mm into the block. The
+hand-off file ``ati_engine_scan_chains.txt`` gives each chain's flops in shift order with their scan data input and
+the pin that feeds the next link, the chains' ports and clocks, the settings that hold during shift and capture, and
+the 59 flops that capture from the other clock, which the pattern generator must mask in a capture that pulses both
+clocks (or pulse one clock in each capture). In the shift mode both clocks run at
 40 ns (25 MHz) from their own pins, with ``test_mode`` high and ``scan_en`` high while the chains shift. ``test_mode``
 bypasses both reset synchronizers, so each reset pin then reaches the registers of both clocks directly, and the test
 program must hold ``rst_n`` and ``ring_rst_n`` steady while it shifts and captures. The scan ports keep their
@@ -474,8 +553,14 @@ SCE pin, with 16 ns at most (40% of the shift period) for the controller's regis
 counted from the mean clock arrival. The 0 ns minimum allows a controller register on the same clock to change
 ``scan_en`` right at the edge, because the block's own tree covers the hold.
 
-The project's scan check shifts patterns through all eight chains, and it passed in r36 with no mismatch. Capture has
-not been simulated (see Open points).
+With ``test_mode`` high the six banks stay on their BIST port, and while ``scan_en`` is high no access reaches them, so
+their contents survive the shift. In a capture cycle the BIST port performs whatever the captured port registers
+drive. ``test_mode`` must change only while ``rst_n`` is low.
+
+The project's scan check shifts patterns through all eight chains, and it passed in r39 with no mismatch. Capture is
+proved on the final netlist: with ``test_mode`` high and ``scan_en`` low the netlist equals the RTL at its outputs and
+the macros' pins (the project's ``scan-capture``, with its failing case, r39). Patterns and fault coverage are the
+chip's ATPG's; this project has no ATPG program, and the chip's ATPG sees each macro as a black box.
 
 Power and IR drop
 -----------------
@@ -487,37 +572,43 @@ pins count with the registers. These are the figures of the project's own power 
 set:
 
 ====================  =================  =========  =============  ========  ==========
-load (r36)            clock network      registers  combinational  SRAMs     total (mW)
+load (r39)            clock network      registers  combinational  SRAMs     total (mW)
 ====================  =================  =========  =============  ========  ==========
-full                  8.403              14.000     10.574         27.080    60.057
-quarter               3.146              3.594      2.486          2.560     11.786
-idle                  1.211              0.268      0.004          0.001     1.484
+full                  8.013              13.978     10.648         27.144    59.783
+quarter               2.980              3.589      2.495          2.576     11.639
+idle                  1.162              0.274      0.004          0.001     1.442
 ====================  =================  =========  =============  ========  ==========
 
-The standard cells take 32.977 mW at full load. They take 28.0% of that at quarter load and 4.5% at idle, against
-limits of 40% and 15% (ATI velocity engine: design plan, section Power), and 96.93% of the flops are behind a clock
-gate (r36). Release 3.0 took 32.891 mW at the same clock, with 27.3%, 4.0% and 97.10% (r33), so 4.0 takes 0.3% more.
-Against the split of 3.0, the clock network grew by 5%, while the registers fell by 2% and the combinational logic by
-1%. The SRAMs draw 57% more at full load (27.080 against 17.259 mW), because the tile banks' 256 x 64 macros take more
-energy for each write and read and for each data pin that switches (ATI velocity engine: design plan, section One
-memory type of release 4.0). The routed wire fell by 3%, from 2.26 m in 3.0 (r33) to 2.19 m (r36), and stays 10% above
-the 1.99 m of 2.1 (r30). The spare cells draw leakage only. The activity comes from a zero-delay simulation, and
+The standard cells take 32.639 mW at full load. They take 27.8% of that at quarter load and 4.4% at idle, against
+limits of 40% and 15% (ATI velocity engine: design plan, section Power), and 96.71% of the flops are behind a clock
+gate (r39). Release 4.0 took 32.977 mW, with 28.0%, 4.5% and 96.93% (r36), and release 3.0 32.891 mW (r33). The
+memory test's logic is gated off outside a run, and the new tree's clock network takes 0.39 mW less than 4.0's. The
+SRAMs draw 27.14 mW at full load, as in 4.0 (27.08 mW), since the test leaves their function's pins as they were. The
+routed wire is 2.34 m, 7% above 4.0's 2.19 m (r36). The spare cells draw leakage only.
+
+A run of the memory test draws 47.30 mW, 41.62 mW of it in the six macros, with the function idle (sign-off's power
+on the bench's clean run of the test, r39's layout), for 57.14 us, 2.70 uJ a run.
+
+The timer that gives these figures weights a macro's ``when`` states as if its enables were independent, so it books
+a quarter of a tile bank's clock edges as a write with a read, which the wrapper never does. With the wrapper's real
+states the same energies give about 5 mW more for the four tile banks at full load (Runs, r38). The activity comes from a zero-delay simulation, and
 glitch power is not counted (see Open points).
 
 The static drop limit is 3% per rail at the typical corner, which is 36 mV of 1.2 V. Sign-off takes its activity from
-the full-load testbench run and counts 66.07 mW in all (r36). That is 6.01 mW more than the full-load total above, all
+the full-load testbench run and counts 65.82 mW in all (r39). That is 6.03 mW more than the full-load total above, all
 of it internal power of the standard cells, because sign-off's timer weights the Liberty's default internal power
 tables otherwise. Liberty applies a cell's default table only to the states that no condition covers, and sign-off
-adds it in every state (design review, finding G1). With that activity sign-off found this drop in r36:
+adds it in every state (design review, finding G1). With that activity sign-off found this drop in r39:
 
 ===========  =================  ===============
 rail         drop               worst point
 ===========  =================  ===============
-``VDD``      0.102% (1.23 mV)   (680, 722) um
-``VSS``      0.085% (1.02 mV)   (360, 710) um
+``VDD``      0.099% (1.18 mV)   (366, 737) um
+``VSS``      0.126% (1.51 mV)   (374, 734) um
 ===========  =================  ===============
 
-Release 3.0 had 0.115% (r33) and release 2.1 0.103% (r30). Sign-off takes each rail's TopMetal1 pin shapes as ideal
+A memory test run drops 0.062% on ``VDD`` and 0.077% on ``VSS``. Release 4.0 had 0.102% (r36), release 3.0 0.115%
+(r33) and release 2.1 0.103% (r30). Sign-off takes each rail's TopMetal1 pin shapes as ideal
 supplies along their whole length, so these figures hold only where the chip feeds the stripes along their length
 (section Supply pins).
 
@@ -528,15 +619,15 @@ figure, which bounds them.
 Spare cells
 -----------
 
-The block holds 66 clusters of 14 spare cells for metal-only fixes after hand-off, so that a fix of one gate, a
-register or a select needs no new placement and no new integration. The flow places them on an 11 x 6 grid of the core
+The block holds 84 clusters of 14 spare cells for metal-only fixes after hand-off, so that a fix of one gate, a
+register or a select needs no new placement and no new integration. The flow places them on a 12 x 7 grid of the core
 before any logic. A grid point that falls on a macro moves to the macro's pin edge, 20 um clear of it, or else to its
 other edge, and is dropped if neither lies within half a pitch. A macro on the north or south core edge leaves corners
 there that its pin edge does not reach, so a point on such a macro first moves beside the macro's end, 25 um clear of
-it, where that end faces free core within half a pitch. In r36 no point is dropped, so all 66 points hold a cluster.
-Every standard cell lies within 200 um, counted in x plus y, of a full cluster (195.5 um at most, a capture flop of
-``u_aft0`` in the tile channel from cluster 53, r36). Release 3.0 had 60 clusters on an 8 x 8 grid, with 182.4 um at
-most (r33). A cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of
+it, where that end faces free core within half a pitch. In r39 no point is dropped, so all 84 points hold a cluster.
+Every standard cell lies within 200 um, counted in x plus y, of a full cluster (167.1 um at most, from cluster 71,
+r39). Release 4.0 had 66 clusters on an 11 x 6 grid, with 195.5 um at most (r36), and release 3.0 60 on an 8 x 8
+grid, with 182.4 um (r33). A cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of
 ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_sdfrbpq_1`` and
 ``sg13g2_buf_4``, a ``sg13g2_tiehi`` kept free as a constant, and a ``sg13g2_tielo`` that holds every other input of
 the cluster low. The spare outputs are open, so the spares never switch and draw leakage only. The generated table
@@ -547,14 +638,15 @@ Metal2 to Metal5. The spare flop is on no scan chain, and its clock and reset pi
 it must give it a clock from the nearest leaf of the tree and a reset, stitch it into a chain and time the result.
 
 A fix with a spare gate 200 um from its path adds 0.3 to 0.4 ns at the slow corner, because its wire runs to the
-cluster and back (design review, finding P2). Every path of r36 keeps at least +0.493 ns of setup, so by that
-estimate a one-gate fix from any cluster within reach still fits on any path, with about 90 ps to spare at the top of
-the estimate. Release 3.0 kept +0.410 ns (r33).
+cluster and back (design review, finding P2). Every path of r39 keeps at least +0.309 ns of setup, and every cell is
+within 167 um of a cluster, so by that estimate a one-gate fix from the nearest cluster fits on most paths. On the few
+paths within 0.4 ns of the clock, the test's compares and the multilook's strip sums, it may not at the top of the
+estimate. Release 4.0 kept +0.493 ns (r36) and 3.0 +0.410 ns (r33).
 
 Hand-off views
 --------------
 
-The hand-off folder holds these files, all from the layout of release 4.0 in its release run r37:
+The hand-off folder holds these files, all from the layout of release 5.0 in its release run:
 
 .. list-table::
    :header-rows: 1
@@ -585,6 +677,9 @@ The hand-off folder holds these files, all from the layout of release 4.0 in its
    * - ``ati_engine_input_hold.rst``
      - hold of each stream input at the fast corner, on the layout and from the fast view (Hold of the stream
        inputs)
+   * - ``ati_engine_scan_chains.txt``
+     - scan chains for the chip's ATPG: each chain's flops in shift order with their scan pins, its ports and clock,
+       the settings of shift and capture, and the flops that capture from the other clock
    * - ``ati_engine_power_full.rpt``, ``ati_engine_power_quarter.rpt``, ``ati_engine_power_idle.rpt``
      - power reports of the three loads at the typical corner, each with its window, simulation logs and inputs
    * - ``README.rst``
@@ -599,8 +694,13 @@ Caveats:
   the chip's driver counts in the chip's timing. They cover the functional mode only.
 * Each constraint file names the register clock pin whose arrival equals that corner's mean arrival, so the files
   differ from corner to corner. The pins are those that sign-off's timing picks, and a plain OpenSTA session with the
-  hand-off files gives sign-off's slacks to within 3.4 ps (r36). The netlist leaves out the antenna diodes that the
+  hand-off files gives sign-off's slacks to within a few picoseconds (r39's hand-off check). The netlist leaves out the antenna diodes that the
   SPEF names, which accounts for that difference on input paths.
+* The GDS carries no metal fill, and the kit's density rules were not run on the block. The chip's fill must cover
+  the block's area on Metal1 to TopMetal1 where the chip's density rules need it, and the chip's density check must
+  take the block's own shapes in; fill must keep out of the macros, whose layouts are the kit's, and must not touch
+  the block's supply stripes or pins. DRC of the block with the kit's main and extra rules is clean without fill
+  (r39).
 * The abstract gives each pin the gate area and the diffusion area of the cells that its net reaches inside the block,
   and the block's metal areas on the net, checked against the final database. These areas let the chip's router and
   antenna check judge the nets that end on the block (see Antenna diodes on the inputs).
@@ -608,8 +708,8 @@ Caveats:
 Open points
 -----------
 
-These weaknesses of the block concern integration. All but three, the feed of the supply stripes, the macros'
-self-test and the last, are listed with the others in Runs, section Weaknesses found so far.
+These weaknesses of the block concern integration. All but two, the feed of the supply stripes and the last, are
+listed with the others in Runs, section Weaknesses found so far.
 
 * The slow and fast parasitics, and so the Liberty views and the corner figures of these notes, rest on the scaled
   nominal extraction.
@@ -618,7 +718,9 @@ self-test and the last, are listed with the others in Runs, section Weaknesses f
 * The project's power figures rest on the router's timer applying Liberty's rule to the default internal power tables.
   Sign-off's timer weights them otherwise (design review, finding G1), and no check fails if a timer changes its
   weighting.
-* The scan check shifts only, and capture is not simulated.
+* The scan check shifts only. Capture is proved on the final netlist at the outputs and the macros' pins, with
+  registers free, so a capture fault seen only through scan-out is not caught by it. Patterns and fault coverage are
+  the chip's ATPG's.
 * The RTL assertions, the phase engine's schedule and the 26-cycle word delay among them, run in the project's own
   simulator runs and in sign-off's bench and coverage runs, but not in its gate-level and mutant runs.
 * The flag of status bit 55 crosses from ``clk`` into its synchronizer on ``ring_clk`` untimed. A capture that pulses
@@ -627,9 +729,12 @@ self-test and the last, are listed with the others in Runs, section Weaknesses f
   over the whole height of the block (section Supply pins). No check of the block sees how the chip feeds them.
 * The input diodes protect a chip wire only where the chip's antenna check reads the diffusion area of the block's
   pins, as described under Antenna diodes on the inputs.
-* The six SRAM macros have their BIST pins tied off and no port reaches them, so the chip's built-in self-test cannot
-  test them through this block, and the kit's macro has no repair (design review, R40-4). BIST access would need new
-  ports and a new interface.
-* Full-load standard-cell power (32.977 mW, r36) is taken at 7.69 ns, so it cannot be set against release 1.0's
-  27.253 mW at 8.51 ns directly. Per clock cycle it is 253.6 pJ, 9.4% above release 1.0's 231.9 pJ, 7.9% above
-  release 1.2's 235.1 pJ, 6.2% above release 2.1's 238.9 pJ (r30) and 0.3% above release 3.0's 252.9 pJ (r33).
+* The memory test finds the faults of March C- on two backgrounds and a mask pass, but not a coupling between two
+  bits of the same parity in one word, and neither it nor scan observes the function's side of the macros (design
+  review, R50-6, R50-7). The kit's macro has no repair. A run started during traffic has an undefined result, and the
+  block does not refuse it.
+* The macro power figures weight the macros' states as if their enables were independent, which leaves the tile
+  banks about 5 mW low at full load (Runs, r38).
+* Full-load standard-cell power (32.639 mW, r39) is taken at 7.69 ns, so it cannot be set against release 1.0's
+  27.253 mW at 8.51 ns directly. Per clock cycle it is 251.0 pJ, 8.2% above release 1.0's 231.9 pJ, 6.8% above
+  release 1.2's 235.1 pJ, 5.1% above release 2.1's 238.9 pJ (r30) and 1.0% below release 4.0's 253.6 pJ (r36).
