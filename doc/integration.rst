@@ -15,7 +15,8 @@ interface.
 
 Release 5.0 is the current block: release 4.0 with a memory built-in self-test of its six banks, laid out afresh in
 the same 2:1 outline (section What changed for the chip in release 5.0). The general sections give its figures from
-its record run r39, the hand-off folder comes from its release run, and a figure of an older release names its
+its record run r39, the hand-off folder comes from its release run r40 at a3372c1, which built the same layout byte
+for byte, and a figure of an older release names its
 release and run. Release 4.0 has the function of release 2.1 with all six SRAM banks of one type, in the
 specification's 2:1 outline with its long edge south (section What changed for the chip in release 4.0). Its record
 run r36 and its release run r37 at 10cd87d built the same layout, byte for byte.
@@ -37,7 +38,8 @@ Release 5.0 is release 4.0 with a memory built-in self-test of its six banks, sy
 7.69 ns in the same 2:1 outline. The function, the word format, the ring's bit map, every port budget of 4.0, the modes
 and the stream pins' coordinates are unchanged. With ``mbist_start`` held low the block behaves at its functional
 ports exactly as release 4.0. A chip that integrates 5.0 needs three more signals from its test controller or host,
-new pin routing on the west edge, and every new view. Its figures come from the record run r39.
+new pin routing on the west edge, and every new view. Its figures come from the record run r39, and the hand-off
+folder from the release run r40 at a3372c1, which built the same layout byte for byte.
 
 * **New pins.** Eight pins join the west edge, all synchronous to ``clk`` and with the streams' budget of 3.4 ns
   outside the block at each end, counted from the mean clock arrival (0 ns at least):
@@ -646,7 +648,7 @@ estimate. Release 4.0 kept +0.493 ns (r36) and 3.0 +0.410 ns (r33).
 Hand-off views
 --------------
 
-The hand-off folder holds these files, all from the layout of release 5.0 in its release run:
+The hand-off folder holds these files, all from the layout of release 5.0 in its release run r40:
 
 .. list-table::
    :header-rows: 1

@@ -400,6 +400,17 @@ is r03, and now says so.
      - 0
      - 748,709
      - r39_record_5_0.rst
+   * - r40
+     - a3372c1
+     - release 5.0, SIGNOFF PASS with the release bars, own checks passed; the kit's extra DRC rules, which the
+       release leaves out, clean in a drc run of its own on the same build
+     - +0.309 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     - 0
+     - 0
+     - 748,709
+     - r40_release_5_0.rst
 
 Weaknesses found so far
 -----------------------

@@ -4,58 +4,70 @@ The along-track interferometry velocity engine of a dual-channel spaceborne mari
 IHP SG13G2. It takes fore and aft SLC tiles from the tile DMA on a 64-bit AXI4-Stream, resamples the aft channel onto
 the fore grid, forms the interferogram, masks pixels brighter than the clutter, sums 4 x 4 looks and sends one 64-bit
 word per look cell with the radial velocity and the azimuth displacement. Six SRAM macros hold the tiles (ping-pong)
-and the previous strip's look statistics. It runs at 130 MHz (7.69 ns), the block's speed grade against the
-specification's 117.5 MHz. The specification is the design plan ([ATI velocity engine: design plan](doc/plan.rst)) with
-the interface description ([ATI velocity engine: interface](doc/interface.rst)), and the chip team's view is in [ATI
-velocity engine: integration notes](doc/integration.rst).
+and the previous strip's look statistics, and a memory test inside the block checks all six at speed. It runs at
+130 MHz (7.69 ns), the block's speed grade against the specification's 117.5 MHz. The specification is the design plan
+([ATI velocity engine: design plan](doc/plan.rst)) with the interface description ([ATI velocity engine:
+interface](doc/interface.rst)), and the chip team's view is in [ATI velocity engine: integration
+notes](doc/integration.rst).
 
-![routed layout of release 4.0, run r37](runs/images/r37_final.png)
+![routed layout of release 5.0, run r40](runs/images/r40_final.png)
 
 ## Status
 
-**Release 4.0 is signed off.** It has the function of releases 2.1 and 3.0 with all six banks of one SRAM type,
-`RM_IHPSG13_1P_256x64_c2_bm_bist`, in the specification's 2:1 outline, 2139.84 x 1077.30 um ([design plan, section
-One memory type of release 4.0](doc/plan.rst)). The release commit is 10cd87d. `make signoff SIGNOFF_FLAGS=--release
-RUN=r37` from a clean checkout of it gave SIGNOFF PASS on
-[signoff/ati_engine_130_256x64.toml](signoff/ati_engine_130_256x64.toml) with the release bars (32 checks, among them
-`lock`, `rebuilt`, `faults` 18 of 18 and `record` against the record run r36), and the project's own checks and the
-hand-off folder passed in the same 35.5-minute run ([r37](runs/r37_release_4_0.rst)). The record run r36 at 64ed90c
-built the same layout byte for byte, and the 4.0 figures below come from both ([r36](runs/r36_record_4_0.rst)).
-Nothing is open in [signoff/pending](signoff/pending). Releases 3.0, 2.1 and 2.0 stay signed off at d554df5 (r34),
-1c85be7 (r31) and 7454ccc (r28).
+**Release 5.0 is signed off.** It is release 4.0 with a memory built-in self-test of its six banks: March C- on a
+solid and a checkerboard background and a pass on the bit mask, at 7.69 ns on all six banks through their BIST ports,
+started from `mbist_start` with a fail bit for each bank ([design plan, section Memory test of release
+5.0](doc/plan.rst)), laid out afresh in the 2:1 outline, 2162.40 x 1088.64 um. The release commit is a3372c1.
+`make signoff SIGNOFF_FLAGS=--release RUN=r40` from a clean checkout of it gave SIGNOFF PASS on
+[signoff/ati_engine_130_mbist.toml](signoff/ati_engine_130_mbist.toml) with the release bars (32 checks, among them
+`lock`, `rebuilt`, `faults` 21 of 21 and `record` 29 of 29 against the record run r39), and the project's own checks
+and the hand-off folder passed in the same 46.6-minute run ([r40](runs/r40_release_5_0.rst)). The record run r39 at
+615371a built the same layout byte for byte, and the 5.0 figures below come from it ([r39](runs/r39_record_5_0.rst));
+its `faults` check first stopped on a configuration error and passed 21 of 21 after the fix. One item is open in
+[signoff/pending](signoff/pending), with a `tool:` reason: at `--release` sign-off leaves out the kit's extra DRC
+rules for a design of this size whatever the configuration says, so sign-off's `drc` without `--release` stands in,
+and it ran them clean (862 rules) on the release build of r40 and on r39's. Release 4.0 stays signed off at 10cd87d
+(r37), and 3.0, 2.1 and 2.0 at d554df5 (r34), 1c85be7 (r31) and 7454ccc (r28).
 
-| target | specification or job | release 4.0 (r37, r36) | release 3.0 (r34, r33) |
+| target | specification or job | release 5.0 (r40, r39) | release 4.0 (r37, r36) |
 |---|---|---|---|
 | core clock | at most 8.51 ns; 7.69 ns for the speed grade | 7.69 ns | 7.69 ns |
-| setup, slow 1.08 V 125 C, 5% OCV, both modes | 255 ps uncertainty | +0.493 ns | +0.410 ns |
-| hold, slow and fast, both modes | 50 ps uncertainty; repair margin 0.03 ns | +0.078 ns (fast) | +0.063 ns (fast) |
-| hold of every input, views' setting | at least 0.03 ns | +0.0975 ns | +0.0950 ns |
+| setup, slow 1.08 V 125 C, 5% OCV, both modes | 255 ps uncertainty, no exception on the test's paths | +0.309 ns | +0.493 ns |
+| hold, slow and fast, both modes | 50 ps uncertainty; repair margin 0.03 ns | +0.047 ns (fast) | +0.078 ns (fast) |
+| hold of every input, views' setting | at least 0.03 ns | +0.0892 ns | +0.0975 ns |
 | flow's last timing against sign-off's | within about 10 ps | equal to 0.1 ps | equal to 0.1 ps |
 | throughput, latency | 998 pairs per 1000 cycles; at most 34 cycles | 998, 27 | 998, 27 |
-| outline | 2:1, long edge south (3.0: a square by its job) | 2:1, width over height 1.9863 | square, 1.0003 |
-| die area | at most 2,572,300 um2 at 53% | 2,305,250 um2 | 2,196,324 um2 |
-| memory types | one (4.0's job) | one, six `256x64` | two |
-| tile bank read slack, slow | reported | +1.73 to +1.88 ns | +0.86 to +0.88 ns |
-| clock insertion, `clk`, slow / fast | reported | 1.873 / 0.803 ns | 1.847 / 0.783 ns |
-| routed wire length | reported | 2.19 m | 2.26 m |
-| standard-cell power, full load | reported | 32.98 mW | 32.89 mW |
-| standard-cell power, quarter / idle | at most 40% / 15% of full load | 28.0% / 4.5% | 27.3% / 4.0% |
-| macro power, full load (sign-off) | reported | 27.08 mW | 17.26 mW |
-| flops behind clock gates | at least 92% | 96.93% | 97.10% |
-| static IR drop | 3% per rail | 0.102% | 0.115% |
-| DRC, LVS, four-state check | clean, clean, pass | clean, clean, pass | clean, clean, pass |
-| scan | eight chains, 0 mismatches | 795/794 x 7, 132; 0 | 794/795 x 7, 132; 0 |
-| spare cells | every cell within 200 um of a cluster | 66 clusters, 195.5 um | 60 clusters, 182.4 um |
-| CI from a fresh clone | under 20 minutes | 7.9 minutes at 4346adf | 7.9 minutes |
+| outline | 2:1, long edge south | width over height 1.9863 | 1.9863 |
+| die area | at most 2,572,300 um2 at 53% | 2,354,075 um2 | 2,305,250 um2 |
+| memory test | March C- on two backgrounds and a mask pass, all six banks (5.0's job) | 7,430 cycles (57.14 us), clean; each fault class flags its bank | none |
+| memory test run, power and drop | reported | 47.30 mW, 0.077% | - |
+| test's worst path, slow | reported | +0.309 ns (a look bank's compare) | - |
+| tile bank read slack, slow | reported | +1.33 to +1.63 ns | +1.73 to +1.88 ns |
+| clock insertion, `clk`, slow / fast | reported | 1.689 / 0.735 ns | 1.873 / 0.803 ns |
+| routed wire length | reported | 2.34 m | 2.19 m |
+| standard-cell power, full load | reported | 32.64 mW | 32.98 mW |
+| standard-cell power, quarter / idle | at most 40% / 15% of full load | 27.8% / 4.4% | 28.0% / 4.5% |
+| macro power, full load (sign-off) | reported | 27.14 mW | 27.08 mW |
+| flops behind clock gates | at least 92% | 96.71% | 96.93% |
+| static IR drop | 3% per rail | 0.126% | 0.102% |
+| DRC (with the kit's extra rules in 5.0), LVS, four-state check | clean, clean, pass | clean, clean, pass | clean, clean, pass |
+| scan | eight chains with the test's flops, 0 mismatches | 824/825 x 7, 132; 0; capture proved | 795/794 x 7, 132; 0 |
+| longest scan hop between flops | reported | 416 um | 1,846 um |
+| spare cells | every cell within 200 um of a cluster, 10 um of margin | 84 clusters, 167.1 um | 66 clusters, 195.5 um |
+| CI from a fresh clone | under 20 minutes | 7.9 minutes at 5c40ac8 | 7.9 minutes |
 
-Power, gating, scan, four-state, pin-order, antenna, input-hold and spare figures come from the project's own scripts
-on the same final layout; sign-off does not measure them. Each release's record sets its figures beside the ones
-before it with their reasons, and quotes what sign-off left out or estimated.
+Power, gating, scan, capture, four-state, pin-order, antenna, input-hold, spare and BIST-path figures come from the
+project's own scripts on the same final layout; sign-off does not measure them. The power and drop of a memory test
+run are sign-off's `power` and `ir` on the bench's run of the test (`-D load=mbist`). Each release's record sets its
+figures beside the ones before it with their reasons ([r39](runs/r39_record_5_0.rst)), and quotes what sign-off left
+out or estimated. The GDS carries no metal fill, so the kit's density rules were not run; the integration notes say
+what the chip's fill must do over the block.
 
 ## Releases
 
 | version | commit | run | what changed |
 |---|---|---|---|
+| 5.0 | a3372c1 | r40 (release), r39 (record) | a memory built-in self-test of the six banks through their BIST ports, pins `mbist_start`, `mbist_done`, `mbist_fail[5:0]`; a new layout of 4.0's floorplan |
 | 4.0 | 10cd87d | r37 (release), r36 (record) | one SRAM type: each tile bank one 256 x 64 macro, two pixels to a word through the bit mask; the 2:1 outline again, with the tile banks two to a row |
 | 3.0 | d554df5 | r34 (release), r33 (record) | the function of 2.1 laid out afresh in a square outline for a second processor |
 | 2.1 | 1c85be7 | r31 (release), r30 (record) | metal-only ECO on the layout of 2.0: status bit 55, `clipped`, from ten spare cells |
@@ -64,23 +76,22 @@ before it with their reasons, and quotes what sign-off left out or estimated.
 | 1.1 | 1f1868d | r18 (release), r16 (record) | one phase engine in the tail, a smaller outline, a diode on every input |
 | 1.0 | 9953c97 | r13 (release), r11 (record) | first release |
 
-`make` on main builds release 4.0: it applies the patches of `eco/` to a copy of the frozen RTL, model and bench
-(release 2.1's function and 4.0's tile bank wrapper), synthesizes that copy and lays it out, and `make signoff` signs
-it off on [signoff/ati_engine_130_256x64.toml](signoff/ati_engine_130_256x64.toml). An earlier release is rebuilt
-from its own commit, with its own configuration and record: `git checkout d554df5 && make signoff
-SIGNOFF_FLAGS=--release RUN=name` rebuilds 3.0, and the same with the other commits of the table rebuilds their
-releases. Layouts of 3.0 and 2.0 built again from d554df5 and 7454ccc gave the setup of r33 and r28 (+0.410 and
-+0.529 ns, r36).
+`make` on main builds release 5.0: it applies the patches of `eco/` to a copy of the frozen RTL, model and benches
+(release 2.1's function, 4.0's tile bank wrapper and 5.0's memory test, whose units `rtl/mbist.sv` and
+`rtl/mbist_bank.sv` only the copy uses), synthesizes that copy and lays it out, and `make signoff` signs it off on
+[signoff/ati_engine_130_mbist.toml](signoff/ati_engine_130_mbist.toml). An earlier release is rebuilt from its own
+commit, with its own configuration and record: `git checkout 10cd87d && make signoff SIGNOFF_FLAGS=--release
+RUN=name` rebuilds 4.0, and the same with the other commits of the table rebuilds their releases.
 
 ## Using it
 
 The test command is `make ci`, which CI runs through `.ci/run` as `make -j4 ci` with every tool on two threads. It
 holds sign-off's lock, design, bench, coverage and mutant checks on the patched copy and the locked bench on the frozen
 RTL, the layout flow through global placement with its checks, the floorplan and scan check, the proof of the placed
-netlist against the patched RTL, sign-off's early check, and the unit testbenches with their failing cases.
-`make signoff RUN=name` rebuilds everything from a clean checkout to GDS, runs the whole sign-off and the project's own
-checks, and fills `build/handoff/` with the hand-off set (GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, pin
-order and power reports) and its README.
+netlist against the patched RTL, sign-off's early check, and the unit testbenches with their failing cases, the
+memory test's fault bench among them. `make signoff RUN=name` rebuilds everything from a clean checkout to GDS, runs
+the whole sign-off and the project's own checks, and fills `build/handoff/` with the hand-off set (GDS, LEF, Liberty
+at slow and fast, netlist, SPEF, SDC, pin order, power reports, scan chain description) and its README.
 
 The project needs the installed `signoff` command (its verdict is the sign-off), OpenROAD-flow-scripts with the
 `ihp-sg13g2` platform, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Yosys, OpenROAD, OpenSTA, KLayout, SymbiYosys with
