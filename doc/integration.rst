@@ -448,8 +448,9 @@ After a core reset, ``s_axis_tready`` and ``m_axis_tvalid`` stay low for at leas
 after ``rst_n`` rises. Everything in flight is dropped, and the staged configuration returns to its reset values
 (``vs`` = ``ds`` = 1.0, ``m`` = 4.0, ``N`` = 8). The ring refuses loads until the core is ready again, 16 ``clk``
 cycles after the core's reset has been released inside, and shows this as ``core_reset`` in its status word. After a
-ring reset the ring ignores ``ring_shift`` and ``ring_load`` for the first two ``ring_clk`` rising edges, and the core
-keeps its set and its traffic.
+ring reset the ring ignores ``ring_shift`` and ``ring_load`` for the first two ``ring_clk`` rising edges and captures
+no status on them, so the status word is first captured on a later edge with ``ring_shift`` low, and the core keeps
+its set and its traffic.
 
 We suggest this order at start-up and after every core reset:
 

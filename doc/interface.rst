@@ -8,9 +8,9 @@ engine from. The computation itself is in the design plan (ATI velocity engine: 
 Ports
 -----
 
-==================  ===  =====  ========  =========================================================
+==================  ===  =====  ========  =================================================================
 port                dir  bits   clock     function
-==================  ===  =====  ========  =========================================================
+==================  ===  =====  ========  =================================================================
 ``clk``             in   1                core clock, 7.69 ns (the specification allows up to 8.51 ns)
 ``rst_n``           in   1      async     core reset, active low
 ``s_axis_tdata``    in   64     clk       tile beats from the DMA
@@ -22,7 +22,7 @@ port                dir  bits   clock     function
 ``m_axis_tvalid``   out  1      clk
 ``m_axis_tready``   in   1      clk
 ``m_axis_tlast``    out  1      clk       last look cell of a strip
-``ring_clk``        in   1                ring clock, 40 ns, asynchronous to ``clk``
+``ring_clk``        in   1                ring clock, 40 ns or slower, asynchronous to ``clk``; it may stop
 ``ring_rst_n``      in   1      async     ring reset, active low
 ``ring_sin``        in   1      ring_clk  serial data in
 ``ring_shift``      in   1      ring_clk  shift the ring register by one bit
@@ -35,7 +35,7 @@ port                dir  bits   clock     function
 ``mbist_start``     in   1      clk       a rising level starts the memory test (from release 5.0)
 ``mbist_done``      out  1      clk       the memory test has ended
 ``mbist_fail``      out  6      clk       one bit for each bank that failed the memory test
-==================  ===  =====  ========  =========================================================
+==================  ===  =====  ========  =================================================================
 
 Both streams follow the AXI4-Stream rules: a beat moves in a cycle in which ``tvalid`` and ``tready`` are both high,
 and a source holds ``tvalid`` and its data until the beat moves.
@@ -85,7 +85,8 @@ header while a tile is open (fewer than 512 pixels)   ``err_header``  the open t
                                                                       new one
 ``tlast`` on a pixel beat before the 512th            ``err_length``  the open tile is dropped
 no ``tlast`` on the 512th pixel beat                  ``err_length``  the tile is complete and kept
-``tlast`` on a header beat                            ``err_length``  the header is dropped, no tile opens
+``tlast`` on a header beat                            ``err_length``  the header is dropped, no tile opens, and
+                                                                      an open tile is dropped (``err_header``)
 strip start set on a tile other than the expected     ``err_strip``   the current strip ends short (no
 first                                                                 ``m_axis_tlast``), a new strip starts here
                                                                       and has no reference
@@ -97,7 +98,8 @@ The strip rules act when a header is accepted, and a strip begins only with a co
 start. A header with strip start set ends an open strip that is not complete (``err_strip``) and makes the engine
 expect a first tile. Its own tile is that first tile, unless it is dropped for a packet error, and the engine then
 still expects a first tile. A header with strip start clear where a first tile is expected sets ``err_strip``, and
-tiles are then dropped until one with strip start set, whatever becomes of this header's own tile. A header with
+tiles are then dropped until one with strip start set, whatever becomes of this header's own tile. The headers of the
+tiles dropped meanwhile set no further ``err_strip``. A header with
 ``tlast`` is dropped before the strip rules act.
 
 After a core reset the engine drops tiles until one with strip start set, without an error. Pixel beats left over from
@@ -220,7 +222,8 @@ Ring reset (``ring_rst_n`` low):
 
 * the ring register, ``overrun``, ``busy`` and the request toggle clear, ``ring_sout`` is 0, and the ring ignores
   ``ring_shift`` and ``ring_load`` during the reset and for the first two ``ring_clk`` rising edges after
-  ``ring_rst_n`` rises; the holding register keeps its contents;
+  ``ring_rst_n`` rises, and captures no status on them, so the status word is first captured on a later edge with
+  ``ring_shift`` low; the holding register keeps its contents;
 * the core keeps its staged set, its flags and its traffic; it ignores the request toggle while the ring is in reset,
   so the ring's reset makes no update. A load accepted less than 4 ``clk`` cycles before ``ring_rst_n`` falls may be
   lost, because the core has not yet seen its request; ``cfg_loaded`` then keeps its old value.

@@ -303,8 +303,8 @@ engine accepts 512 pixels every ``max(513, 512 + D)`` cycles, where ``D`` is the
 most. At zero drift this is 998 pairs in 1000 cycles.
 
 Schedule that the testbench relies on: when the reader waits for a tile, it reads the fore sample of the tile's first
-pixel exactly ``TAPS + 3`` cycles after the tile's last beat was accepted, and the next ones one a cycle, less the
-bubbles. At zero drift with continuous input the reader always waits for the next tile, so the fore read of beat
+pixel exactly ``TAPS + 3`` cycles after the tile's last beat was accepted, and the next ones one a cycle, each
+double advance adding one cycle just before the fore read of its own line (the line whose carry is 2). At zero drift with continuous input the reader always waits for the next tile, so the fore read of beat
 ``k`` of a tile comes ``TAPS + 3 + k`` cycles after the acceptance of that tile's last beat.
 
 The latency from the fore read of a look cell's last pixel to the first cycle in which its word is valid on
