@@ -1,8 +1,8 @@
 # ati_engine: RTL to GDS and sign-off
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
-# release 5.0: release 4.0 with a memory built-in self-test of its six banks, laid out afresh
-SIGNOFF_CONFIG := signoff/ati_engine_130_mbist.toml
+# release 5.1: release 5.0 with each reset kept out of the other domain's logic, laid out afresh
+SIGNOFF_CONFIG := signoff/ati_engine_130_reset.toml
 FROZEN_CONFIG := signoff/ati_engine_frozen.toml
 SIGNOFF_FLAGS ?=
 
@@ -13,9 +13,10 @@ RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
 input_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 ECO_SRC := build/eco/src
 ECO_PATCHES := eco/rtl.patch eco/design.patch $(wildcard eco/model.patch eco/bench.patch) eco/tile_bank.patch \
-  $(wildcard eco/mbist.patch eco/mbist_bench.patch eco/checks_bench.patch)
+  $(wildcard eco/mbist.patch eco/mbist_bench.patch eco/checks_bench.patch) \
+  $(wildcard eco/ring_reset.patch eco/ring_reset_bench.patch)
 # units that only the patched copy uses; the design description names them once a patch adds them
-ECO_NEW_FILES := $(wildcard rtl/mbist.sv rtl/mbist_bank.sv)
+ECO_NEW_FILES := $(wildcard rtl/mbist.sv rtl/mbist_bank.sv rtl/sync_cleared.sv)
 # the patched copy's RTL, in the order of its design description, relative to the copy
 ECO_RTL_FILES := $(filter-out rtl/ati_engine.sv,$(RTL_FILES)) $(ECO_NEW_FILES) rtl/ati_engine.sv
 ECO_ORIGINALS := design.json $(RTL_FILES) model/ati_model_pkg.sv tb/ati_engine_tb.sv tb/xcheck_tb.sv tb/scan_shift_tb.sv

@@ -1,4 +1,4 @@
-# Sign-off of ati_engine, release 5.0: release 4.0 with a memory built-in self-test of the six banks, laid out afresh
+# Sign-off of ati_engine, release 5.1: release 5.0 with each reset kept out of the other domain's logic, laid out afresh
 include = ["signoff/ati_engine.limits.toml", "signoff/power_$load.toml"]
 design = "build/eco/src/design.json"
 patience = 3
@@ -68,8 +68,21 @@ reason = "with test_mode high each reset pin reaches the registers of both clock
 # crossings between clk and ring_clk, all inside the configuration ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_ring.acknowledge", "u_config_ring.cfg_loaded", "u_config_ring.core_ready", "u_config_ring.request", "u_config_ring.sticky"]
-reason = "toggles (request, acknowledge) and levels (core ready, configuration loaded, sticky errors) that cross bit by bit through two-flop synchronizers"
+from = ["u_config_ring.acknowledge", "u_config_ring.cfg_loaded", "u_config_ring.core_ready", "u_config_ring.sticky"]
+reason = "the acknowledge toggle and levels (core ready, configuration loaded, sticky errors) that cross bit by bit through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.request"]
+stages = 4
+reason = "the request toggle crosses through four stages, two more than the ring's reset level, so that a toggle made by the ring's reset reaches the core only after it ignores the toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_ring_reset.stage[1]"]
+to = ["u_config_ring.u_ring_up_sync.meta"]
+reason = "the ring's internal reset, a level, crosses into the core through a two-flop synchronizer (ring_up), which blocks the core's take on clk edges only"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -99,10 +112,11 @@ reason = "the ring reset pin, asserted asynchronously and released through the r
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_core_reset.stage[1]", "u_ring_reset.stage[1]"]
-reason = "each domain's reset clears the other side's synchronizers of its signals and the ring's acknowledge copy at once, so neither side sees a stale toggle or flag; their inputs hold their reset value when the reset is released"
+from = ["u_core_reset.stage[1]"]
+to = ["u_config_ring.u_core_ready_sync.meta", "u_config_ring.u_acknowledge_sync.meta", "u_config_ring.u_status_sync.meta", "u_config_ring.u_clipped_sync.meta"]
+reason = "the core reset clears only the first stage of the ring's synchronizers of core signals, so its assertion reaches the ring's logic through their second stage on ring_clk, and at its release their inputs hold their reset value"
 
-# targets of release 5.0, those of release 4.0
+# targets of release 5.1, those of release 5.0
 [[goal]]
 figure = "period_clk_ns"
 max = 7.69                          # the 130 MHz speed grade
