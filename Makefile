@@ -192,7 +192,7 @@ CI_TARGETS := function-ci-mutants function-ci-coverage function-ci-bench functio
   phase-zero-bit-bad phase-handover-bad phase-start-bad xcheck-words-bad tail-unit tail-unit-bad stream-in-unit \
   stream-in-size-bad stream-in-drop-bad tile-read-bad stream-out-unit stream-out-reset-bad clip-order \
   clip-order-bad tile-bank-unit tile-bank-mask-bad tile-bank-half-bad mutant-proof-bad mbist-unit mbist-skip-read-bad \
-  mbist-mask-never-bad
+  mbist-mask-never-bad ring-reset-partial-bad ring-reset-status-bad
 
 ci: check-tables
 	@for table in rtl/ati_tables_pkg.sv doc/tables.rst; do \

@@ -230,6 +230,16 @@ fails = "bench:run/test=idle,then=mbist"
 
 # phase engine unit test
 [[fault]]
+name = "ring_reset_partial"
+build = "make eco-sources && patch -s -p1 -d build/eco/src < tests/cases/ring_reset_partial.patch"
+fails = "bench:run/test=resets,then=ring_reset"
+
+[[fault]]
+name = "ring_reset_status"
+build = "make eco-sources && patch -s -p1 -d build/eco/src < tests/cases/ring_reset_status.patch"
+fails = "bench:run/test=resets,then=ring_reset"
+
+[[fault]]
 patch = "tests/cases/phase_zero_vector.patch"
 command = "make phase-unit PHASE_UNIT_THREADS=1"
 says = "phase mismatch at x = 0, y = 0"
