@@ -173,3 +173,25 @@ tail-kept-bad:
 	  grep -m1 '%Error\|^Error' $(TAIL_KEPT_BAD_DIR)/make.log | grep -q '$(TAIL_KEPT_BAD_SAYS)' \
 	    || { echo "tail-kept-bad: the copy failed for another reason, see $(TAIL_KEPT_BAD_DIR)/make.log"; exit 1; }; \
 	  echo "tail-kept-bad: failed as it must"
+
+# Failing cases of the patched copy: its RTL with one more patch, under its own bench, in the ring reset run
+ECO_BAD_RUN := +test=resets +then=ring_reset
+RING_RESET_PARTIAL_SAYS := the strip matches neither set whole
+RING_RESET_STATUS_SAYS := the strip used the old set, the status shows the new one
+
+.PHONY: ring-reset-partial-bad ring-reset-status-bad eco-bad-case
+
+ring-reset-partial-bad: eco-sources
+	@$(MAKE) --no-print-directory eco-bad-case SIM_JSON=$(ECO_DESIGN_JSON) ECO_BAD_NAME=$@ \
+	  ECO_BAD_CASE=tests/cases/ring_reset_partial.patch ECO_BAD_SAYS='$(RING_RESET_PARTIAL_SAYS)'
+
+ring-reset-status-bad: eco-sources
+	@$(MAKE) --no-print-directory eco-bad-case SIM_JSON=$(ECO_DESIGN_JSON) ECO_BAD_NAME=$@ \
+	  ECO_BAD_CASE=tests/cases/ring_reset_status.patch ECO_BAD_SAYS='$(RING_RESET_STATUS_SAYS)'
+
+eco-bad-case: $(SIM_CELLS)
+	@dir=build/tb_bad/$(ECO_BAD_NAME); rm -rf $$dir && mkdir -p $$dir && cp --parents $(SIM_RTL) $$dir/ \
+	  && patch -s -p1 -d $$dir/$(ECO_SRC) < $(ECO_BAD_CASE) \
+	  && $(SIM_VERILATOR) -Mdir $$dir/obj $(SIM_CELLS) $(SIM_MACROS) $(addprefix $$dir/,$(SIM_RTL)) $(SIM_BENCH) \
+	  > $$dir/build.log 2>&1 || { echo "$(ECO_BAD_NAME): no build, see $$dir/build.log"; exit 1; }
+	@$(call sim_bad_run,build/tb_bad/$(ECO_BAD_NAME),$(ECO_BAD_RUN),$(ECO_BAD_NAME),$(ECO_BAD_SAYS))
