@@ -374,7 +374,8 @@ clock           functional      scan shift      use
 ``ring_clk``    40 ns           40 ns           ring register, holding register and status capture
 ==============  ==============  ==============  =====================================================
 
-The two clocks are asynchronous to each other, and every path between them ends on a two-flop synchronizer or on the
+The two clocks are asynchronous to each other, and every path between them ends on a synchronizer (two flops, four
+for the request toggle) or on the
 core's copy of the ring's holding register, each bounded to one core cycle (7.69 ns). The block was closed with a
 clock uncertainty of 0.255 ns for setup and 0.05 ns for hold and a derate of 5% either way, which must cover the
 jitter of the chip's clocks.
@@ -446,8 +447,9 @@ order.
 
 After a core reset, ``s_axis_tready`` and ``m_axis_tvalid`` stay low for at least the first two ``clk`` rising edges
 after ``rst_n`` rises. Everything in flight is dropped, and the staged configuration returns to its reset values
-(``vs`` = ``ds`` = 1.0, ``m`` = 4.0, ``N`` = 8). The ring refuses loads until the core is ready again, 16 ``clk``
-cycles after the core's reset has been released inside, and shows this as ``core_reset`` in its status word. After a
+(``vs`` = ``ds`` = 1.0, ``m`` = 4.0, ``N`` = 8). From the first or second ``ring_clk`` rising edge after ``rst_n``
+falls, the ring refuses loads until the core is ready again, 16 ``clk`` cycles after the core's reset has been
+released inside, and shows this as ``core_reset`` in its status word. After a
 ring reset the ring ignores ``ring_shift`` and ``ring_load`` for the first two ``ring_clk`` rising edges and captures
 no status on them, so the status word is first captured on a later edge with ``ring_shift`` low, and the core keeps
 its set and its traffic.

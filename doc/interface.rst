@@ -193,8 +193,10 @@ A ``ring_load`` is accepted when the ring is neither ``busy`` nor sees ``core_re
 the holding register, ``busy`` is set, and the request toggle flips. When ``clear`` is set, ``overrun`` is cleared on
 acceptance. The core sees the toggle through a synchronizer, copies the holding register into its staged set a fixed
 number of cycles later, while the ring keeps the holding register still, sets ``cfg_loaded``, clears its sticky
-flags (the packet errors and, from release 2.1, ``clipped``) if ``clear`` is set, and flips its acknowledge toggle. ``busy`` clears when the ring sees the acknowledge. A
-``ring_load`` that comes while ``busy`` or ``core_reset`` is set is refused: nothing is offered, and ``overrun`` is set.
+flags (the packet errors and, from release 2.1, ``clipped``) if ``clear`` is set, and flips its acknowledge toggle.
+These steps all happen on one ``clk`` edge, so a set is taken whole or not at all, whatever either reset does
+(section Resets). ``busy`` clears when the ring sees the acknowledge. A ``ring_load`` that comes while ``busy`` or
+``core_reset`` is set is refused: nothing is offered, and ``overrun`` is set.
 
 ``busy`` clears within 4 ``ring_clk`` cycles of the ``ring_clk`` edge that accepted the load. A strip whose first
 header is accepted before that edge uses the previous set, and one whose first header is accepted more than 10 ``clk``
@@ -214,9 +216,12 @@ Core reset (``rst_n`` low):
 * every tile held or open, every pixel and look cell in flight and every word in the FIFO is dropped;
 * the staged set returns to its reset values, ``cfg_loaded`` and the core's sticky flags clear, and the next strip has
   no reference; tiles are dropped until one with strip start set;
-* the ring sets ``core_reset`` at once, drops any load that it was waiting on (``busy`` clears without an
-  acknowledge), and refuses loads until the core is ready again, 16 ``clk`` cycles after its reset has been released
-  inside. A load that was in flight when the core reset began is lost, and ``cfg_loaded`` then reads 0.
+* the ring sets ``core_reset`` on the first or second ``ring_clk`` rising edge after ``rst_n`` falls, drops any load
+  that it was waiting on (``busy`` clears without an acknowledge), and refuses loads until the core is ready again, 16
+  ``clk`` cycles after its reset has been released inside. A load that was in flight when the core reset began is
+  lost, and ``cfg_loaded`` then reads 0. So is a load accepted after ``rst_n`` falls but before the ring shows
+  ``core_reset``, as long as ``ring_clk`` is faster than 92 ns; with a slower ring clock such a load can instead be
+  taken whole once the core is ready.
 
 Ring reset (``ring_rst_n`` low):
 
@@ -224,9 +229,12 @@ Ring reset (``ring_rst_n`` low):
   ``ring_shift`` and ``ring_load`` during the reset and for the first two ``ring_clk`` rising edges after
   ``ring_rst_n`` rises, and captures no status on them, so the status word is first captured on a later edge with
   ``ring_shift`` low; the holding register keeps its contents;
-* the core keeps its staged set, its flags and its traffic; it ignores the request toggle while the ring is in reset,
-  so the ring's reset makes no update. A load accepted less than 4 ``clk`` cycles before ``ring_rst_n`` falls may be
-  lost, because the core has not yet seen its request; ``cfg_loaded`` then keeps its old value.
+* the core keeps its staged set, its flags and its traffic. It sees the ring's reset through a synchronizer and
+  ignores the request toggle from the second or third ``clk`` rising edge after ``ring_rst_n`` falls until the second
+  or third after the ring's reset is released inside, so the ring's reset makes no update. A load accepted more than
+  4 ``clk`` cycles before ``ring_rst_n`` falls is taken. One accepted later is either taken or lost, but whole: the
+  staged set is then the old set or the new one, never a mix, and ``cfg_loaded`` and the ``clear`` of the sticky
+  flags follow the same choice.
 
 After either reset, each side's last-seen copy of the other's toggle follows its synchronizer without acting on it,
 so no toggle is ever compared with a reset value.
@@ -242,7 +250,7 @@ look bank read and held write in one cycle      the read takes the macro, the wr
 tile bank read and write                        never in one cycle: the loader waits for the reader (the reader has
                                                 priority)
 ``ring_load`` while an update is outstanding    refused, ``overrun`` set; the outstanding update completes unchanged
-``ring_load`` during or just after core reset   refused, ``overrun`` set
+``ring_load`` while the ring shows core reset    refused, ``overrun`` set
 update against a strip start                    the strip takes the old or the new set whole, by the bound in Loading a
                                                 set
 ``m_axis_tready`` low                           words wait in order; the reader and then ``s_axis_tready`` hold off

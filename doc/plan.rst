@@ -368,6 +368,7 @@ module             function
                    status word and sticky flags
 ``clock_gate``     wrapper of ``sg13g2_slgcp_1``, test enable on ``scan_en``
 ``sync_2ff``       two-flop synchronizer
+``sync_cleared``   two-flop synchronizer whose first stage the sending domain's reset clears
 ``reset_sync``     asynchronous assert, synchronous release, bypassed by ``test_mode``
 =================  =========================================================================================
 
@@ -474,8 +475,10 @@ Clocks, resets and test
 -----------------------
 
 ``clk`` (7.69 ns) clocks everything but the ring. ``ring_clk`` (40 ns, asynchronous) clocks only the ring shift
-register, the holding register, the request toggle and the status capture. Crossings go through ``sync_2ff``, and
-the staged set is copied from the holding register while the ring holds it still (a qualified crossing). The
+register, the holding register, the request toggle and the status capture. Crossings go through ``sync_2ff`` into
+the core and ``sync_cleared`` into the ring, the request toggle through four stages, and the staged set is copied
+from the holding register while the ring holds it still (a qualified crossing). Neither reset reaches a register of
+the other domain beyond a synchronizer's first stage (section Reset crossings of release 5.1). The
 handshake and the reset behaviour are given in the interface description (ATI velocity engine: interface, sections Resets and Collisions and ordering).
 
 Both resets are asserted asynchronously and released through ``reset_sync`` in their own domain. ``test_mode``
@@ -1769,3 +1772,53 @@ the function's side of every macro (``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``, 
 the mux, and the wrappers' nets and buffers into them) is observed by neither; a mask pin of a tile bank stuck at 0
 would pass both. Covering it needs memory-aware patterns in the chip's ATPG (a RAM-sequential or macro test), which
 this block does not provide (design review, R50-7).
+
+Reset crossings of release 5.1
+------------------------------
+
+Release 5.1 is release 5.0 with the two resets kept out of each other's logic. Each reset may be asserted at any
+time against the other domain's clock, so its assertion must reach the other domain only through a flop on that
+domain's clock, where a change in a setup window can only make the synchronizer one cycle late. In 5.0 the ring's
+reset cleared ``ring_up`` in the core at once, and ``ring_up`` gated ``take``, which drives the staged set's clock
+gate and the flags' inputs. A ring reset falling in the setup window of the take edge could then leave a staged set
+that mixes the old and the new one. The core reset in the same way cleared both stages of the ring's synchronizers,
+whose outputs reach ``accept`` and through it the holding register's gate, ``request``, ``busy`` and ``overrun``.
+
+The change is a patch in ``eco/`` (``ring_reset.patch``) to ``config_ring`` and one new unit, ``sync_cleared``. In
+the core:
+
+* ``ring_up`` is a ``sync_2ff`` on ``clk`` whose input is the ring's internal reset, reset by the core reset. It
+  falls on the second or third ``clk`` edge after the ring's reset falls and rises likewise after its release.
+* The request toggle crosses through four stages, two more than ``ring_up``. The ring's reset clears ``request``,
+  which flips the toggle if it was set. That change reaches the last stage on the fourth or fifth edge, when
+  ``ring_up`` has fallen, so the core never takes it. One cycle of the margin is left for skew between the reset's
+  two paths, and the ring's reset is held low inside for at least one ``ring_clk`` period (40 ns, over five core
+  cycles), so ``ring_up`` is still low when the toggle arrives.
+
+In the ring, the four synchronizers of core signals (``core_ready``, the acknowledge, the status bits and
+``clipped``) are ``sync_cleared``. The core reset clears their first stage only, and it holds that stage low until a
+``ring_clk`` edge has sampled it, so even a short core reset reaches the ring. The second stage has no reset and
+changes only on ``ring_clk``. The inputs are cleared by the same reset, so its release changes nothing. The ring's
+copy of the acknowledge has no reset either, so it never differs from its synchronizer through a reset alone.
+
+What this costs and gives, from the register counts (``T`` = 7.69 ns, ``P`` the ring period):
+
+* A load is taken on the fifth or sixth ``clk`` edge after the accepting ``ring_clk`` edge, two cycles later than in
+  5.0, so at most 6 ``T`` = 46 ns after it. ``busy`` still clears within 4 ``ring_clk`` cycles, and a strip start
+  more than 10 cycles after the load edge still takes the new set.
+* A load accepted more than 4 ``T`` before the ring's reset falls is taken, as in 5.0, since ``ring_up`` now falls two
+  cycles later too. One accepted later is taken or lost, and in either case whole.
+* The ring shows ``core_reset`` from the first or second ``ring_clk`` edge after the core reset falls, no longer at
+  once. A load accepted on an edge before that has its toggle in the core by ``P + 5 T``, while the core ignores
+  toggles until at least ``17 T`` after the reset falls (one cycle of reset inside, 16 of the ready count). So with
+  ``P`` under ``12 T`` (92 ns) it is always lost, and with a slower ring clock it can be taken once the core is
+  ready, whole. Two accepts are at least two ring periods apart, longer than the 46 ns that a take needs, so the
+  holding register never changes while the core copies it.
+
+The sign-off configuration lists the ring's reset as a synchronized level into ``ring_up``, the request with four
+stages, and the core reset's crossing into the ring with the four first stages as its only targets, so the crossing
+check now fails on any other register that a reset of one domain reaches in the other. The top-level testbench gets a
+run that drops ``ring_rst_n`` at each quarter of a ``clk`` period around the take of a load that changes every field,
+and checks each strip against the old or the new set whole. A simulation without delays cannot show a runt clock or a
+flop caught in its setup window, so the structure is the crossing check's to judge and the bench checks the
+documented outcome.
