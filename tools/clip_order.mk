@@ -4,7 +4,7 @@ CLIP_ORDER_THREADS ?= 4
 CLIP_ORDER_SECONDS ?= 120
 CLIP_ORDER_VERILATOR = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   -j $(CLIP_ORDER_THREADS) --top-module clip_order_tb
-CLIP_ORDER_SOURCES := rtl/ati_tables_pkg.sv rtl/ati_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/phase_engine.sv \
+CLIP_ORDER_SOURCES := rtl/ati_tables_pkg.sv rtl/ati_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/sync_cleared.sv rtl/phase_engine.sv \
   rtl/tail.sv rtl/config_ring.sv model/ati_model_pkg.sv
 CLIP_ORDER_ERRORS := %Error\|%Fatal\|^Error
 
