@@ -10,6 +10,16 @@ proc area_sum {entries} {
   return $sum
 }
 
+# An abstract gives a pin's areas layer by layer, each counting all that the pin reaches up to that layer, so the
+# largest is the whole net's.
+proc area_max {entries} {
+  set largest 0.0
+  foreach entry $entries {
+    set largest [expr {max($largest, [lindex $entry 0])}]
+  }
+  return $largest
+}
+
 # areas on each pin's net
 set report [open $::env(REPORT) w]
 puts $report [format "%-18s %-9s %10s %10s  %s" Pin Direction "Gate um2" "Diff um2" "Cell pins on the net"]
@@ -167,8 +177,8 @@ foreach mterm [$master getMTerms] {
   }
   lassign [dict get $expected $name] direction gate diff
   set model [$mterm getDefaultAntennaModel]
-  set lef_gate [expr {$model eq "NULL" ? 0.0 : [area_sum [$model getGateArea]]}]
-  set lef_diff [area_sum [$mterm getDiffArea]]
+  set lef_gate [expr {$model eq "NULL" ? 0.0 : [area_max [$model getGateArea]]}]
+  set lef_diff [area_max [$mterm getDiffArea]]
   if {$lef_gate == 0.0 && $lef_diff == 0.0} {
     lappend misses "pin $name has neither ANTENNAGATEAREA nor ANTENNADIFFAREA"
   } elseif {$direction eq "INPUT" && $lef_gate == 0.0} {
