@@ -54,20 +54,22 @@ lef-antenna: views
 	  grep -E "^(Antenna|Macro)" $(PINS_DIR)/lef_antenna.log; \
 	  if grep -E "^\[(WARNING|ERROR)" $(PINS_DIR)/lef_antenna.log; then exit 1; fi
 
-# the check on a copy of the hand-off abstract without the areas of scan_in[1], then the same copy filled again
+# the check on a copy of the hand-off abstract without the areas of one input, then the same copy filled again
 lef-antenna-bad: lef-antenna
-	@python3 tests/cases/lef_antenna_bad.py $(HANDOFF)/$(FLOW_TOP).lef $(PINS_DIR)/lef_antenna_bad.lef
-	@ODB=$(FINAL_RESULTS)/6_final.odb LEF=$(PINS_DIR)/lef_antenna_bad.lef REPORT=$(PINS_DIR)/lef_antenna_bad.rpt \
+	@python3 tests/cases/lef_antenna_bad.py $(HANDOFF)/$(FLOW_TOP).lef $(PINS_DIR)/lef_antenna_bad.lef \
+	  > $(PINS_DIR)/lef_antenna_bad.pin || exit 1; pin=$$(cat $(PINS_DIR)/lef_antenna_bad.pin); \
+	  echo "lef-antenna-bad: areas of $$pin taken out"; \
+	  ODB=$(FINAL_RESULTS)/6_final.odb LEF=$(PINS_DIR)/lef_antenna_bad.lef REPORT=$(PINS_DIR)/lef_antenna_bad.rpt \
 	  $(LAYPNR) -exit flow/lef_antenna.tcl > $(PINS_DIR)/lef_antenna_bad.log 2>&1; status=$$?; \
 	  grep -E "^(Antenna|  )" $(PINS_DIR)/lef_antenna_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "lef-antenna-bad: the check passed a pin without antenna areas"; exit 1; fi; \
-	  grep -q "first: pin scan_in\[1\] has neither ANTENNAGATEAREA nor ANTENNADIFFAREA$$" \
+	  grep -qF "first: pin $$pin has neither ANTENNAGATEAREA nor ANTENNADIFFAREA" \
 	    $(PINS_DIR)/lef_antenna_bad.log || { echo "lef-antenna-bad: the check failed for another reason"; exit 1; }
 	@ODB=$(FINAL_RESULTS)/6_final.odb LEF=$(PINS_DIR)/lef_antenna_bad.lef OUT=$(PINS_DIR)/lef_antenna_filled.lef \
 	  REPORT=$(PINS_DIR)/lef_antenna_filled.rpt $(LAYPNR) -exit flow/lef_antenna.tcl \
 	  > $(PINS_DIR)/lef_antenna_filled.log 2>&1 || { cat $(PINS_DIR)/lef_antenna_filled.log; exit 1; }
 	@cmp -s <(tail -n +2 $(PINS_DIR)/lef_antenna_filled.lef) <(tail -n +2 $(HANDOFF)/$(FLOW_TOP).lef) || { \
-	  echo "lef-antenna-bad: the areas filled in for scan_in[1] differ from the hand-off abstract"; exit 1; }
+	  echo "lef-antenna-bad: the areas filled in for $$(cat $(PINS_DIR)/lef_antenna_bad.pin) differ from the hand-off abstract"; exit 1; }
 	@echo "lef-antenna-bad: failed as it must, and the filled copy equals the hand-off abstract"
 
 # In-block antenna ratio of every input with its diode and margin, from the router's check of the final database.
