@@ -6,8 +6,9 @@ UNITS_THREADS ?= 4
 UNITS_TABLE := $(UNITS_DIR)/unit_sizes.rst
 
 # last commit of the RTL or its patch, marked when the working tree differs from it
-UNITS_RTL_COMMIT = $(shell git log -1 --format=%h -- $(RTL_FILES) eco/rtl.patch eco/tile_bank.patch eco/mbist.patch rtl/mbist.sv rtl/mbist_bank.sv)$(shell git diff --quiet HEAD -- \
-  $(RTL_FILES) eco/rtl.patch eco/tile_bank.patch eco/mbist.patch rtl/mbist.sv rtl/mbist_bank.sv || echo -modified)
+UNITS_RTL_COMMIT = $(shell git log -1 --format=%h -- $(RTL_FILES) eco/rtl.patch eco/tile_bank.patch eco/mbist.patch rtl/mbist.sv rtl/mbist_bank.sv eco/ring_reset.patch rtl/sync_cleared.sv)$(shell git diff --quiet HEAD -- \
+  $(RTL_FILES) eco/rtl.patch eco/tile_bank.patch eco/mbist.patch rtl/mbist.sv rtl/mbist_bank.sv eco/ring_reset.patch \
+  rtl/sync_cleared.sv || echo -modified)
 
 .PHONY: unit-sizes check-unit-sizes check-unit-sizes-bad
 
