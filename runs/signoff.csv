@@ -118,6 +118,33 @@ ati_engine_130_mbist,stdcell_power_mw,38.6739
 ati_engine_130_mbist,synth_cells,35300
 ati_engine_130_mbist,timed_endpoints,34195
 ati_engine_130_mbist,wire_length_um,2.33748e+06
+ati_engine_130_reset,aspect,1.98633
+ati_engine_130_reset,bench_cfg_window_first_new_offset,5
+ati_engine_130_reset,bench_cfg_window_last_old_offset,4
+ati_engine_130_reset,bench_cfg_window_strips,34
+ati_engine_130_reset,bench_cycles,8768
+ati_engine_130_reset,bench_drift_pairs_per_kcycle,998
+ati_engine_130_reset,bench_latency_cycles,27
+ati_engine_130_reset,bench_mbist_cycles,7430
+ati_engine_130_reset,bench_mbist_window_end_ns,135609
+ati_engine_130_reset,bench_mbist_window_start_ns,78453
+ati_engine_130_reset,bench_pairs_per_kcycle,998
+ati_engine_130_reset,bench_window_end_ns,58809
+ati_engine_130_reset,bench_window_start_ns,11470
+ati_engine_130_reset,cell_area_um2,743902
+ati_engine_130_reset,core_area_um2,2.30489e+06
+ati_engine_130_reset,die_area_um2,2.35408e+06
+ati_engine_130_reset,excepted_endpoints,25606
+ati_engine_130_reset,exceptions,19
+ati_engine_130_reset,hold_slack_ns,0.062497
+ati_engine_130_reset,max_delays_ns,47.69
+ati_engine_130_reset,period_ns,7.69
+ati_engine_130_reset,power_mw,65.0576
+ati_engine_130_reset,setup_slack_ns,0.389817
+ati_engine_130_reset,stdcell_power_mw,37.9073
+ati_engine_130_reset,synth_cells,35316
+ati_engine_130_reset,timed_endpoints,34195
+ati_engine_130_reset,wire_length_um,2.30978e+06
 ati_engine_130_square,aspect,1.00032
 ati_engine_130_square,bench_cfg_window_first_new_offset,3
 ati_engine_130_square,bench_cfg_window_last_old_offset,2
