@@ -13,11 +13,12 @@ with two pixels to a 64-bit word, and two look banks hold the look statistics of
 function, the packet format and the ring's bit map are in ATI velocity engine: design plan and ATI velocity engine:
 interface.
 
-Release 5.0 is the current block: release 4.0 with a memory built-in self-test of its six banks, laid out afresh in
-the same 2:1 outline (section What changed for the chip in release 5.0). The general sections give its figures from
-its record run r39, the hand-off folder comes from its release run r40 at a3372c1, which built the same layout byte
-for byte, and a figure of an older release names its
-release and run. Release 4.0 has the function of release 2.1 with all six SRAM banks of one type, in the
+Release 5.1 is the current block: release 5.0 with each reset kept out of the other clock domain's logic, laid out
+afresh from the same floorplan (section What changed for the chip in release 5.1). The general sections give its
+figures from its record run r41, the hand-off folder comes from its release run r42, and a figure of an older
+release names its release and run. Release 5.0 is release 4.0 with a memory built-in self-test of its six banks,
+laid out afresh in the same 2:1 outline (section What changed for the chip in release 5.0). Its figures come from
+its record run r39 and its release run r40 at a3372c1, which built the same layout byte for byte. Release 4.0 has the function of release 2.1 with all six SRAM banks of one type, in the
 specification's 2:1 outline with its long edge south (section What changed for the chip in release 4.0). Its record
 run r36 and its release run r37 at 10cd87d built the same layout, byte for byte.
 Release 3.0 is the block for a square slot: the function of release 2.1 laid out afresh in a square outline
@@ -30,6 +31,30 @@ the first full pass of ``make signoff`` from a clean checkout (layout, sign-off,
 run). The record run r27 and the release run r28 rebuilt the same layout, with DEFs equal to r26's byte for byte,
 and gave SIGNOFF PASS with the same figures, and the hand-off folder comes from r28. Those of release 1.2 come from
 its record run r22.
+
+What changed for the chip in release 5.1
+----------------------------------------
+
+Release 5.1 is release 5.0 with the crossings of its two resets mended (ATI velocity engine: design plan, section
+Reset crossings of release 5.1), synthesized and laid out afresh from 5.0's floorplan at 7.69 ns. The ports, the pin
+coordinates, the outline, the macros' places, the supply stripes, the modes and every port budget are those of 5.0,
+and the abstract's pins are unchanged. The function, the memory test and the ring's bit map are unchanged too. What
+changes for the chip:
+
+* **Resets.** Neither reset reaches a register of the other domain beyond a synchronizer's first stage, so a reset
+  asserted at any moment against the other clock can no longer leave a staged set that mixes two loads. The ring now
+  shows ``core_reset`` from the first or second ``ring_clk`` edge after ``rst_n`` falls instead of at once. A load
+  accepted in that gap is lost with a ring clock faster than 92 ns, and may be taken whole with a slower one. A chip
+  that keeps to the start-up order of section Resets never loads in that gap. A load cut by a ring reset is taken
+  or lost whole. The core takes a set two ``clk`` cycles later than in 5.0, at most 46 ns after the load edge, which
+  stays inside the documented bounds (``busy`` within 4 ``ring_clk`` cycles, the new set for a strip that starts more
+  than 10 ``clk`` cycles after the load edge).
+* **Scan.** The request's two extra synchronizer stages join the core chains, which now hold 825 flops (chains 0, 2,
+  4 and 6) or 824 (chains 1, 3 and 5); the ring's chain keeps 132. The chain description in the hand-off set is new.
+* **Clock and timing.** A new tree with a longer insertion delay (section Clocks): 2.035 ns at the slow corner
+  against 1.689 ns in 5.0, and 0.841 ns against 0.735 ns at the fast corner. A chip tree balanced for 5.0 must be
+  balanced again. The worst setup slack is +0.390 ns and the worst hold slack +0.062 ns.
+* **Hand-off.** Every view is new. The GDS still has no metal fill.
 
 What changed for the chip in release 5.0
 ----------------------------------------
@@ -277,8 +302,8 @@ reset behaviour and the start-up order are those of release 1.2.
 Outline and pins
 ----------------
 
-The block is 2162.40 x 1088.64 um (2.354 mm2, sign-off of r39), the specification's 2:1 outline with its long edge
-south, 1.986 times as wide as it is high. Release 4.0 was 2139.84 x 1077.30 um, release 3.0 a square of
+The block is 2162.40 x 1088.64 um (2.354 mm2, sign-off of r41), the specification's 2:1 outline with its long edge
+south, 1.986 times as wide as it is high. Release 5.0 had the same outline, release 4.0 was 2139.84 x 1077.30 um, release 3.0 a square of
 1482.24 x 1481.76 um and release 2.1 2087.04 x 1050.84 um. The core is 2147.04 x 1073.52 um. It is set in from the die edge by 7.68 um on the east and
 west and by 7.56 um on the south and north, which is the margin of 7.5 um rounded up to the site width and the row
 height. The four tile banks stand in two rows of two in the north, the upper row on the north core edge and the lower
@@ -301,9 +326,9 @@ the block at the west end of its south edge. The west pins are centred on that e
 ``scan_in[7]``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n``, ``ring_sin``,
 ``ring_shift``, ``ring_load``, ``ring_sout``, ``scan_out[0]`` to ``scan_out[7]``, ``mbist_start``, ``mbist_done``
 and ``mbist_fail[0]`` to ``mbist_fail[5]``. The generated pin table (Pins, delivered as ``ati_engine_pins.rst``)
-gives every pin with its side, order, layer and centre. In r39 the stream pins keep their coordinates of releases 2.0
-to 4.0, pin for pin. The west pins keep their order and pitch and stay centred on the west edge with the eight new
-pins after ``scan_out[7]``, so the 26 pins of 4.0 lie 11.34 um lower than in 4.0.
+gives every pin with its side, order, layer and centre. In r41 the stream pins keep their coordinates of releases 2.0
+to 5.0, pin for pin, and every pin is where 5.0 has it. Against 4.0 the west pins keep their order and pitch and stay
+centred on the west edge with the eight pins of 5.0 after ``scan_out[7]``, so the 26 pins of 4.0 lie 11.34 um lower.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -311,7 +336,7 @@ Routing over the block
 The block's signals are routed on Metal2 to Metal5, and its grid has Metal1 rails, horizontal Metal5 straps and
 vertical TopMetal1 straps. The abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip must therefore
 put nothing of its own on Metal1 to TopMetal1 over the block, and it may route and strap over it on TopMetal2 only. In
-r39 sign-off's routing check found no signal net above Metal5 and no supply net above TopMetal1, and the hand-off
+r41 sign-off's routing check found no signal net above Metal5 and no supply net above TopMetal1, and the hand-off
 GDS, read with KLayout, has no shape on the TopMetal2 layer (134) in any of its cells.
 
 Supply pins
@@ -321,7 +346,7 @@ Supply pins
 over the full height of the core (y = 7.34 um to 1081.30 um, a few stripes 0.41 um more at one end). Each net repeats
 every 75.6 um, and the two nets alternate 37.8 um apart. The westernmost stripe is a ``VSS`` stripe at
 x = 33.78 to 35.98 um, the first ``VDD`` stripe lies at x = 71.58 to 73.78 um, and the easternmost is a ``VSS``
-stripe at x = 2150.58 to 2152.78 um (abstract of r39). The offset is chosen by the grid script so that no stripe
+stripe at x = 2150.58 to 2152.78 um (r41, the same stripes as in 5.0). The offset is chosen by the grid script so that no stripe
 straddles the edge of a bank's grid and each tile row's gap holds a stripe of each net; every TopMetal1 shape of the
 supplies is such a stripe. Release 4.0 had 28 stripes of each net from x = 20.18 um and one more ``VDD`` shape in the
 gap between the tile banks, release 3.0 19 and 20 stripes, 1,467 um long, and release 2.1 27 and 28, 1,036 um long.
@@ -354,15 +379,15 @@ abstract of r13, and 508 against 40,308 with the abstract of r14.
 
 The chip's antenna check must therefore read the diffusion area of the block's pins. With the diodes in place, the
 router no longer keeps the inputs below 200 inside the block, and a check that ignored the diodes would flag some
-inputs before any chip wire is added (``scan_in[6]`` has 1,100 on Metal5 in r39, and 38 of the 86 inputs exceed 200
+inputs before any chip wire is added (``scan_in[6]`` has 1,025 on Metal5 in r41, and 42 of the 86 inputs exceed 200
 on their top layer).
 
 The generated table Antenna ratios of the inputs gives every input with its diode, its in-block ratio on the layer
 where the ratio comes nearest to its limit, and the margin left, and also the ratio on the top layer of the net, where
-the whole net is joined and a chip wire adds to it. On the layout of r39 the smallest margin is 6.5% of the limit, on
-``s_axis_tdata[53]`` (187 of 200 on Metal4, below the Metal5 wire that joins the diode). On the top layer every input
-keeps at least 97.3% of its limit (``scan_in[6]``). Release 4.0 left 4.0% on ``s_axis_tdata[54]`` and at least
-95.8% on the top layer (r36), release 3.0 5.9% (r33), and release 2.0 1.4% (r26).
+the whole net is joined and a chip wire adds to it. On the layout of r41 the smallest margin is 4.1% of the limit, on
+``s_axis_tdata[62]`` (192 of 200 on Metal4, below the Metal5 wire that joins the diode). On the top layer every input
+keeps at least 97.5% of its limit (``scan_in[6]``). Release 5.0 left 6.5% on ``s_axis_tdata[53]`` and at least 97.3%
+on the top layer (r39), release 4.0 4.0% and 95.8% (r36), release 3.0 5.9% (r33), and release 2.0 1.4% (r26).
 
 Clocks
 ------
@@ -381,22 +406,22 @@ clock uncertainty of 0.255 ns for setup and 0.05 ns for hold and a derate of 5% 
 jitter of the chip's clocks.
 
 Each clock pin drives a tree inside the block. Its insertion delay, taken as the mean clock arrival at the registers
-that face the ports, and the skew over those registers are these (sign-off timing of r39, functional mode):
+that face the ports, and the skew over those registers are these (sign-off timing of r41, functional mode):
 
 ==============  ======  =====================  ==========  ===============  =========================
-clock           corner  mean arrival (ns)      skew (ns)   port registers   release 4.0 (r36, ns)
+clock           corner  mean arrival (ns)      skew (ns)   port registers   release 5.0 (r39, ns)
 ==============  ======  =====================  ==========  ===============  =========================
-``clk``         slow    1.689                  0.045       235              1.873
-``clk``         typ     1.083                  0.025       235              1.193
-``clk``         fast    0.735                  0.026       235              0.803
-``ring_clk``    slow    0.733                  0.014       22               0.679
-``ring_clk``    typ     0.470                  0.008       22               0.434
-``ring_clk``    fast    0.320                  0.007       22               0.292
+``clk``         slow    2.035                  0.127       235              1.689
+``clk``         typ     1.279                  0.093       235              1.083
+``clk``         fast    0.841                  0.073       235              0.735
+``ring_clk``    slow    0.696                  0.037       22               0.733
+``ring_clk``    typ     0.442                  0.017       22               0.470
+``ring_clk``    fast    0.295                  0.009       22               0.320
 ==============  ======  =====================  ==========  ===============  =========================
 
-The eight more port registers of ``clk`` are those of the memory test's pins. Release 3.0 had 1.847 and 0.783 ns for
-``clk`` at the slow and the fast corner (r33), and release 2.0 1.750 and 0.739 ns (r26), which 2.1 kept (r30).
-Sign-off's ``clock_skew_ns`` over all registers is 0.203 ns (r39) against 0.273 ns in 4.0 (r36).
+Release 4.0 had 1.873 and 0.803 ns for ``clk`` at the slow and the fast corner (r36), release 3.0 1.847 and 0.783 ns
+(r33), and release 2.0 1.750 and 0.739 ns (r26), which 2.1 kept (r30). Sign-off's ``clock_skew_ns`` over all
+registers is 0.346 ns (r41) against 0.203 ns in 5.0 (r39).
 
 Every port budget of the block counts from this mean arrival, not from the clock pin. This applies to the 3.4 ns on
 each side of the streams, the 20 ns of the ring and the 16 ns of ``scan_en`` in the shift mode. The chip must
@@ -404,37 +429,37 @@ therefore deliver ``clk`` to the block's ``clk`` pin earlier than to the DMA's r
 delay, which in a balanced chip tree means treating the pin as a sink with the delay of the table. Otherwise the chip
 must account for the difference in its own timing. The same holds for ``ring_clk`` and the register that drives the
 ring, and for the test controller's registers on the memory test pins. A chip tree balanced for an earlier release
-must be balanced again with the figures above, since 5.0 has a new tree.
+must be balanced again with the figures above, since 5.1 has a new tree.
 
-Setup is checked at the slow corner, where 1.689 ns is the figure that matters. Hold is checked at the fast
-corner, where the figure is 0.735 ns. As an example, a chip that delivers ``clk`` to the block and to the DMA at
-the same moment makes the block's registers see the edge 1.689 ns late at the slow corner. That comes out of the
+Setup is checked at the slow corner, where 2.035 ns is the figure that matters. Hold is checked at the fast
+corner, where the figure is 0.841 ns. As an example, a chip that delivers ``clk`` to the block and to the DMA at
+the same moment makes the block's registers see the edge 2.035 ns late at the slow corner. That comes out of the
 3.4 ns that the DMA has for the path from ``m_axis_tdata`` into its registers. At the fast corner the block's input
-registers then sample 0.735 ns after the DMA's edge, and the DMA's clock-to-output and wire delay must make up
-those 0.735 ns for hold.
+registers then sample 0.841 ns after the DMA's edge, and the DMA's clock-to-output and wire delay must make up
+those 0.841 ns for hold.
 
 The Liberty views carry the insertion delay in their arcs, so a chip-level timing run with them sees it without
-further constraints. For example, the slow view of r39 gives about 2.11 ns from ``clk`` to ``m_axis_tdata[0]`` at the
-smallest load and slew, of which 1.689 ns is the tree. The views also carry minimum and maximum clock tree path arcs
+further constraints. For example, the slow view of r41 gives about 2.45 ns from ``clk`` to ``m_axis_tdata[0]`` at the
+smallest load and slew, of which 2.035 ns is the tree. The views also carry minimum and maximum clock tree path arcs
 on both clock pins.
 
-The worst slacks of the layout of r39 are these, in the functional mode unless stated otherwise. The first four
+The worst slacks of the layout of r41 are these, in the functional mode unless stated otherwise. The first four
 rows are sign-off's timing. Sign-off names only the worst path of each check, so the two ``scan_en`` rows come from
 the flow's own timing of the same layout, which gives the first four rows to within 0.1 ps.
 
 ==========================================  ======  ==========  ===============================================
 check                                       corner  slack (ns)  end point
 ==========================================  ======  ==========  ===============================================
-setup                                       slow    0.309       a mismatch flop of ``u_look0``'s memory test compare
-hold                                        fast    0.047       a data pin of a look bank (``u_look0``)
-output setup                                slow    2.413       ``scan_out[6]``
-output hold                                 fast    0.162       ``m_axis_tdata[51]``
-``scan_en`` setup, shift mode               slow    20.560      a scan flop's SCE in the ring's reset synchronizer
-``scan_en`` hold, shift mode                fast    0.205       a scan flop's SCE in the ring's staged set
+setup                                       slow    0.390       the tail's phase engine (``second_x[23]``)
+hold                                        fast    0.062       an address pin of a tile bank's BIST port (``u_fore0``)
+output setup                                slow    2.672       ``scan_out[5]``
+output hold                                 fast    0.131       ``m_axis_tdata[46]``
+``scan_en`` setup, shift mode               slow    20.243      a scan flop's SCE in the ring's holding register
+``scan_en`` hold, shift mode                fast    0.221       a scan flop's SCE in the input's skid register
 ==========================================  ======  ==========  ===============================================
 
-The function's worst setup endpoint is the multilook's strip sum at +0.346 ns. Release 4.0 kept +0.493 ns of setup
-and +0.078 ns of hold (r36), release 3.0 +0.410 and +0.063 ns (r33), and release 2.1 +0.530 and +0.078 ns (r30).
+The memory test's worst path is a look bank's compare at +0.617 ns (``u_look0``). Release 5.0 kept +0.309 ns of
+setup, on that compare, and +0.047 ns of hold (r39), release 4.0 +0.493 and +0.078 ns (r36), release 3.0 +0.410 and +0.063 ns (r33), and release 2.1 +0.530 and +0.078 ns (r30).
 
 Resets
 ------
@@ -484,12 +509,12 @@ The DMA's side keeps the 3.4 ns of release 1.2 on the input and on the output pa
 the period, more than the DMA's share of 40% (3.08 ns), so the block was closed against a budget 0.32 ns tighter than
 the abutment needs. The 0 ns minimum lets the DMA change its outputs right at the clock edge, and the block covers the
 hold of its inputs. On the output side the DMA's registers have their wire delay and the block's output hold slack,
-0.162 ns at the fast corner (r39), to cover their own hold.
+0.131 ns at the fast corner (r41), to cover their own hold.
 
 The block covers the hold of its inputs even when the DMA drives them through a strong driver with the short end of
 its budget. In the setting of the timing views, with no driving cell, every timed input keeps at least 0.03 ns of hold
-at the fast corner. In r39 the stream inputs keep at least +0.1184 ns (``s_axis_tdata[10]``) and the other inputs at
-least +0.0892 ns (``scan_in[7]``). Release 4.0 kept +0.1269 and +0.0975 ns (r36), release 3.0 +0.1263 and
+at the fast corner. In r41 the stream inputs keep at least +0.0623 ns (``s_axis_tdata[4]``) and the other inputs at
+least +0.0898 ns (``scan_in[7]``). Release 5.0 kept +0.1184 and +0.0892 ns (r39), release 4.0 kept +0.1269 and +0.0975 ns (r36), release 3.0 +0.1263 and
 +0.0950 ns (r33), release 2.0 +0.1157 and +0.0953 ns (r26), and release 2.1 at least +0.0877 ns on every input (r30). The generated table Hold of the stream
 inputs gives each stream input's figure on the layout and from the fast timing view. Read the view's hold requirement
 in the row of the chip's clock transition: its largest value lies at the table's slowest transition (2.455 ns) and is
@@ -501,10 +526,10 @@ or a longer wire at the chip level is outside what the block was closed with, an
 
 With ``s_axis_tvalid`` and ``m_axis_tready`` held high at zero drift, the engine accepts 998 pixel pairs in 1000
 cycles, as before. A look cell's word is pushed into the output FIFO exactly 26 cycles after the fore read request of
-the look cell's last pixel, which an RTL assertion checks and which held in all 12 testbench runs of r39. So with the
+the look cell's last pixel, which an RTL assertion checks and which held in all 12 testbench runs of r41. So with the
 FIFO empty, the word is valid on ``m_axis`` 27 cycles after that read. It comes later only when words ahead of it wait
-in the FIFO for ``m_axis_tready``. The testbench measured 998 pairs and 27 cycles for every look cell (r39), as in
-releases 2.0 to 4.0 (r26, r33, r36). Release 1.2 gave 998 pairs and 28 cycles (r22), with 25 to 28 cycles by look cell,
+in the FIFO for ``m_axis_tready``. The testbench measured 998 pairs and 27 cycles for every look cell (r41), as in
+releases 2.0 to 5.0 (r26, r33, r36, r39). Release 1.2 gave 998 pairs and 28 cycles (r22), with 25 to 28 cycles by look cell,
 and the limit is 34 cycles.
 
 Configuration ring
@@ -525,24 +550,25 @@ Scan
 ----
 
 The block has full scan in eight chains, stitched in the layout. No chain crosses between the clocks, so no lockup
-latch is needed as long as each chain is shifted on its own clock. The chains of r39 are these:
+latch is needed as long as each chain is shifted on its own clock. The chains of r41 are these:
 
 ==============  ==============  ===============  ============  ========================
 chain           input           output           clock         flops
 ==============  ==============  ===============  ============  ========================
-0, 2, 3, 4, 6   ``scan_in[i]``  ``scan_out[i]``  ``clk``       824 each
-1, 5            ``scan_in[i]``  ``scan_out[i]``  ``clk``       825 each
+0, 2, 4, 6      ``scan_in[i]``  ``scan_out[i]``  ``clk``       825 each
+1, 3, 5         ``scan_in[i]``  ``scan_out[i]``  ``clk``       824 each
 7               ``scan_in[7]``  ``scan_out[7]``  ``ring_clk``  132
 ==============  ==============  ===============  ============  ========================
 
-The 5,902 flops on the chains include the memory test's 207 flops, the register of the ``clipped`` flag (status bit
-55) on a ``clk`` chain and its two synchronizer stages on chain 7, and the ``read_half`` register of each tile bank.
-Release 4.0 had 5,695 flops on the chains (r36) and release 3.0 5,691 (r33). The 84 spare flops of 5.0 are on no
-chain. The chains run in columns of the core, so a chain covers a slab of columns and the longest hop between two of
-its flops is 416 um (r39); its ports are on the west edge, so a port net runs up to 2.56 mm into the block. The
+The 5,904 flops on the chains include the memory test's 207 flops, the register of the ``clipped`` flag (status bit
+55) on a ``clk`` chain and its two synchronizer stages on chain 7, the ``read_half`` register of each tile bank and
+the request's four synchronizer stages. Release 5.0 had 5,902 flops on the chains (r39), release 4.0 5,695 (r36) and
+release 3.0 5,691 (r33). The 84 spare flops are on no chain. The chains run in columns of the core, so a chain covers
+a slab of columns and the longest straight hop between two of its flops is 326 um (r41, 416 um in r39); its ports
+are on the west edge, so a port net runs up to 2.54 mm into the block. The
 hand-off file ``ati_engine_scan_chains.txt`` gives each chain's flops in shift order with their scan data input and
 the pin that feeds the next link, the chains' ports and clocks, the settings that hold during shift and capture, and
-the 59 flops that capture from the other clock, which the pattern generator must mask in a capture that pulses both
+the 60 flops that capture from the other clock, which the pattern generator must mask in a capture that pulses both
 clocks (or pulse one clock in each capture). In the shift mode both clocks run at
 40 ns (25 MHz) from their own pins, with ``test_mode`` high and ``scan_en`` high while the chains shift. ``test_mode``
 bypasses both reset synchronizers, so each reset pin then reaches the registers of both clocks directly, and the test
@@ -562,9 +588,9 @@ With ``test_mode`` high the six banks stay on their BIST port, and while ``scan_
 their contents survive the shift. In a capture cycle the BIST port performs whatever the captured port registers
 drive. ``test_mode`` must change only while ``rst_n`` is low.
 
-The project's scan check shifts patterns through all eight chains, and it passed in r39 with no mismatch. Capture is
+The project's scan check shifts patterns through all eight chains, and it passed in r41 with no mismatch. Capture is
 proved on the final netlist: with ``test_mode`` high and ``scan_en`` low the netlist equals the RTL at its outputs and
-the macros' pins (the project's ``scan-capture``, with its failing case, r39). Patterns and fault coverage are the
+the macros' pins (the project's ``scan-capture``, with its failing case, r41). Patterns and fault coverage are the
 chip's ATPG's; this project has no ATPG program, and the chip's ATPG sees each macro as a black box.
 
 Power and IR drop
@@ -577,22 +603,23 @@ pins count with the registers. These are the figures of the project's own power 
 set:
 
 ====================  =================  =========  =============  ========  ==========
-load (r39)            clock network      registers  combinational  SRAMs     total (mW)
+load (r41)            clock network      registers  combinational  SRAMs     total (mW)
 ====================  =================  =========  =============  ========  ==========
-full                  8.013              13.978     10.648         27.144    59.783
-quarter               2.980              3.589      2.495          2.576     11.639
-idle                  1.162              0.274      0.004          0.001     1.442
+full                  7.335              13.944     10.597         27.152    59.029
+quarter               2.741              3.585      2.485          2.578     11.389
+idle                  1.073              0.279      0.004          0.001     1.358
 ====================  =================  =========  =============  ========  ==========
 
-The standard cells take 32.639 mW at full load. They take 27.8% of that at quarter load and 4.4% at idle, against
-limits of 40% and 15% (ATI velocity engine: design plan, section Power), and 96.71% of the flops are behind a clock
-gate (r39). Release 4.0 took 32.977 mW, with 28.0%, 4.5% and 96.93% (r36), and release 3.0 32.891 mW (r33). The
-memory test's logic is gated off outside a run, and the new tree's clock network takes 0.39 mW less than 4.0's. The
-SRAMs draw 27.14 mW at full load, as in 4.0 (27.08 mW), since the test leaves their function's pins as they were. The
-routed wire is 2.34 m, 7% above 4.0's 2.19 m (r36). The spare cells draw leakage only.
+The standard cells take 31.877 mW at full load. They take 27.6% of that at quarter load and 4.3% at idle, against
+limits of 40% and 15% (ATI velocity engine: design plan, section Power), and 96.68% of the flops are behind a clock
+gate (r41). Release 5.0 took 32.639 mW, with 27.8%, 4.4% and 96.71% (r39), release 4.0 32.977 mW (r36), and release
+3.0 32.891 mW (r33). The new tree's clock network takes 0.68 mW less than 5.0's, with 1,207 buffers and inverters and
+127 clock gates. The SRAMs draw 27.15 mW at full load, as in 5.0 (27.14 mW). The routed wire is 2.31 m against 5.0's
+2.34 m (r39) and 4.0's 2.19 m (r36). The spare cells draw leakage only.
 
-A run of the memory test draws 47.30 mW, 41.62 mW of it in the six macros, with the function idle (sign-off's power
-on the bench's clean run of the test, r39's layout), for 57.14 us, 2.70 uJ a run.
+A run of the memory test draws 47.08 mW, 41.62 mW of it in the six macros, with the function idle (sign-off's power
+on the bench's clean run of the test, r41's layout), for 57.14 us, 2.69 uJ a run. On 5.0's layout it drew 47.30 mW
+(r39).
 
 The timer that gives these figures weights a macro's ``when`` states as if its enables were independent, so it books
 a quarter of a tile bank's clock edges as a write with a read, which the wrapper never does. With the wrapper's real
@@ -600,20 +627,20 @@ states the same energies give about 5 mW more for the four tile banks at full lo
 glitch power is not counted (see Open points).
 
 The static drop limit is 3% per rail at the typical corner, which is 36 mV of 1.2 V. Sign-off takes its activity from
-the full-load testbench run and counts 65.82 mW in all (r39). That is 6.03 mW more than the full-load total above, all
+the full-load testbench run and counts 65.06 mW in all (r41). That is 6.03 mW more than the full-load total above, all
 of it internal power of the standard cells, because sign-off's timer weights the Liberty's default internal power
 tables otherwise. Liberty applies a cell's default table only to the states that no condition covers, and sign-off
-adds it in every state (design review, finding G1). With that activity sign-off found this drop in r39:
+adds it in every state (design review, finding G1). With that activity sign-off found this drop in r41:
 
 ===========  =================  ===============
 rail         drop               worst point
 ===========  =================  ===============
-``VDD``      0.099% (1.18 mV)   (366, 737) um
-``VSS``      0.126% (1.51 mV)   (374, 734) um
+``VDD``      0.078% (0.94 mV)   (395, 737) um
+``VSS``      0.128% (1.53 mV)   (395, 734) um
 ===========  =================  ===============
 
-A memory test run drops 0.062% on ``VDD`` and 0.077% on ``VSS``. Release 4.0 had 0.102% (r36), release 3.0 0.115%
-(r33) and release 2.1 0.103% (r30). Sign-off takes each rail's TopMetal1 pin shapes as ideal
+A memory test run drops 0.057% on ``VDD`` and 0.100% on ``VSS`` (r41). Release 5.0 had 0.126% (r39), release 4.0
+0.102% (r36), release 3.0 0.115% (r33) and release 2.1 0.103% (r30). Sign-off takes each rail's TopMetal1 pin shapes as ideal
 supplies along their whole length, so these figures hold only where the chip feeds the stripes along their length
 (section Supply pins).
 
@@ -629,9 +656,9 @@ register or a select needs no new placement and no new integration. The flow pla
 before any logic. A grid point that falls on a macro moves to the macro's pin edge, 20 um clear of it, or else to its
 other edge, and is dropped if neither lies within half a pitch. A macro on the north or south core edge leaves corners
 there that its pin edge does not reach, so a point on such a macro first moves beside the macro's end, 25 um clear of
-it, where that end faces free core within half a pitch. In r39 no point is dropped, so all 84 points hold a cluster.
-Every standard cell lies within 200 um, counted in x plus y, of a full cluster (167.1 um at most, from cluster 71,
-r39). Release 4.0 had 66 clusters on an 11 x 6 grid, with 195.5 um at most (r36), and release 3.0 60 on an 8 x 8
+it, where that end faces free core within half a pitch. In r41 no point is dropped, so all 84 points hold a cluster.
+Every standard cell lies within 200 um, counted in x plus y, of a full cluster (166.8 um at most, from cluster 58,
+r41). Release 5.0 had the same grid, with 167.1 um at most (r39), release 4.0 had 66 clusters on an 11 x 6 grid, with 195.5 um at most (r36), and release 3.0 60 on an 8 x 8
 grid, with 182.4 um (r33). A cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of
 ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_sdfrbpq_1`` and
 ``sg13g2_buf_4``, a ``sg13g2_tiehi`` kept free as a constant, and a ``sg13g2_tielo`` that holds every other input of
@@ -643,15 +670,15 @@ Metal2 to Metal5. The spare flop is on no scan chain, and its clock and reset pi
 it must give it a clock from the nearest leaf of the tree and a reset, stitch it into a chain and time the result.
 
 A fix with a spare gate 200 um from its path adds 0.3 to 0.4 ns at the slow corner, because its wire runs to the
-cluster and back (design review, finding P2). Every path of r39 keeps at least +0.309 ns of setup, and every cell is
-within 167 um of a cluster, so by that estimate a one-gate fix from the nearest cluster fits on most paths. On the few
-paths within 0.4 ns of the clock, the test's compares and the multilook's strip sums, it may not at the top of the
-estimate. Release 4.0 kept +0.493 ns (r36) and 3.0 +0.410 ns (r33).
+cluster and back (design review, finding P2). Every path of r41 keeps at least +0.390 ns of setup, and every cell is
+within 167 um of a cluster, so by that estimate a one-gate fix from the nearest cluster fits on most paths. On the
+one endpoint within 0.4 ns of the clock, in the tail's phase engine, it may not at the top of the estimate. Release
+5.0 kept +0.309 ns (r39), 4.0 +0.493 ns (r36) and 3.0 +0.410 ns (r33).
 
 Hand-off views
 --------------
 
-The hand-off folder holds these files, all from the layout of release 5.0 in its release run r40:
+The hand-off folder holds these files, all from the layout of release 5.1 in its release run r42:
 
 .. list-table::
    :header-rows: 1
@@ -699,13 +726,13 @@ Caveats:
   the chip's driver counts in the chip's timing. They cover the functional mode only.
 * Each constraint file names the register clock pin whose arrival equals that corner's mean arrival, so the files
   differ from corner to corner. The pins are those that sign-off's timing picks, and a plain OpenSTA session with the
-  hand-off files gives sign-off's slacks to within a few picoseconds (r39's hand-off check). The netlist leaves out the antenna diodes that the
+  hand-off files gives sign-off's slacks to within a few picoseconds (r41's hand-off check). The netlist leaves out the antenna diodes that the
   SPEF names, which accounts for that difference on input paths.
 * The GDS carries no metal fill, and the kit's density rules were not run on the block. The chip's fill must cover
   the block's area on Metal1 to TopMetal1 where the chip's density rules need it, and the chip's density check must
   take the block's own shapes in; fill must keep out of the macros, whose layouts are the kit's, and must not touch
   the block's supply stripes or pins. DRC of the block with the kit's main and extra rules is clean without fill
-  (r39).
+  (r41).
 * The abstract gives each pin the gate area and the diffusion area of the cells that its net reaches inside the block,
   and the block's metal areas on the net, checked against the final database. These areas let the chip's router and
   antenna check judge the nets that end on the block (see Antenna diodes on the inputs).
@@ -740,6 +767,7 @@ listed with the others in Runs, section Weaknesses found so far.
   block does not refuse it.
 * The macro power figures weight the macros' states as if their enables were independent, which leaves the tile
   banks about 5 mW low at full load (Runs, r38).
-* Full-load standard-cell power (32.639 mW, r39) is taken at 7.69 ns, so it cannot be set against release 1.0's
-  27.253 mW at 8.51 ns directly. Per clock cycle it is 251.0 pJ, 8.2% above release 1.0's 231.9 pJ, 6.8% above
-  release 1.2's 235.1 pJ, 5.1% above release 2.1's 238.9 pJ (r30) and 1.0% below release 4.0's 253.6 pJ (r36).
+* Full-load standard-cell power (31.877 mW, r41) is taken at 7.69 ns, so it cannot be set against release 1.0's
+  27.253 mW at 8.51 ns directly. Per clock cycle it is 245.1 pJ, 5.7% above release 1.0's 231.9 pJ, 4.3% above
+  release 1.2's 235.1 pJ, 2.6% above release 2.1's 238.9 pJ (r30), and 3.3% and 2.3% below releases 4.0's 253.6 pJ
+  (r36) and 5.0's 251.0 pJ (r39).

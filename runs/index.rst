@@ -411,14 +411,25 @@ is r03, and now says so.
      - 0
      - 748,709
      - r40_release_5_0.rst
+   * - r41
+     - 79996ac
+     - record run of 5.1 (reset crossings mended), SIGNOFF PASS, own checks passed; a trial at 2e683ce before it
+       stopped on uncommitted views, a unit bench's file list and the abstract antenna check's sum
+     - +0.390 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0
+     - 743,902
+     - r41_record_5_1.rst
 
 Weaknesses found so far
 -----------------------
 
-* Release 5.0 synthesizes to 35,300 standard cells (sign-off's ``synth_cells``, r39), 4.0 to 34,314 (r36), 3.0 to
-  33,804 and 2.0 to 34,005, 14%, 11%, 9% and 10% above the planned 31,000. Releases 1.1 and 1.2 had 33,833 and
-  release 1.0 46,082 (r01, r13); the table of cells by unit in ATI velocity engine: design plan, section Synthesized
-  size, is that of 5.0.
+* Release 5.1 synthesizes to 35,316 standard cells (sign-off's ``synth_cells``, r41), 5.0 to 35,300 (r39), 4.0 to
+  34,314 (r36), 3.0 to 33,804 and 2.0 to 34,005, 14%, 14%, 11%, 9% and 10% above the planned 31,000. Releases 1.1 and
+  1.2 had 33,833 and release 1.0 46,082 (r01, r13); the table of cells by unit in ATI velocity engine: design plan,
+  section Synthesized size, is that of 5.1.
 * Release 3.0 does not meet the specification's 2:1 outline with its long edge south, because its job asked for a
   square; its routed wire was 14% longer than 2.0's (r33, r28). Release 4.0 is again 2:1, with 2.19 m of wire
   (r36).
@@ -426,15 +437,16 @@ Weaknesses found so far
   there through global placement (r32, r35, r38); nothing but the legalizer's small moves keeps them there afterwards.
   The fence finds the wrappers' gates by their nets, since synthesis names only registers after their module, and a
   gate that it misses is placed freely: in r38's first layout a half select stood 240 um away and cost 0.77 ns. The
-  look banks' test logic is not fenced, and the worst path of 5.0 is a look bank's compare at +0.309 ns (r39).
+  look banks' test logic is not fenced; the worst path of 5.0 was a look bank's compare at +0.309 ns (r39), and in
+  5.1 that compare keeps +0.617 ns (r41).
 * The memory test of 5.0 covers what March C- on a solid and a checkerboard background and the mask pass find. Two
   bits of the same parity in one word are always written alike, so a coupling between them is not found, and the
   checkerboard is logical, not physical (design review, R50-6). The function's side of every macro, its address,
   data, mask and enable pins and the wrappers' nets into them, is observed by neither the memory test nor scan
   (R50-7). The kit's macro has no repair.
 * ``A_BIST_EN`` has no timing check in the kit's Liberty, so the path into it is not judged by any timer; the idle
-  cycles around each change give it two periods, and its latest arrival, 2.537 ns at the slow corner, is reported by
-  ``make bist-slack`` (r39). The datasheet's rule of no access beside a change of ``A_BIST_EN`` is checked at every
+  cycles around each change give it two periods, and its latest arrival, 2.985 ns at the slow corner in 5.1 (r41,
+  2.537 ns in r39), is reported by ``make bist-slack``. The datasheet's rule of no access beside a change of ``A_BIST_EN`` is checked at every
   macro in the project's fault bench only, and a core reset during a run breaks it by design (the interface says so).
 * Sign-off's bench sees only the kit's clean macros, so its coverage and mutant runs never see a fail bit set. The
   fault classes are judged in the project's fault bench, one fault at a time, in one place for each class, in one
@@ -457,10 +469,27 @@ Weaknesses found so far
   limit's figure is sign-off's on the workload, 0.126% (r39). The rise of the default-activity figure was not traced.
 * In 3.0, 4.0 and 5.0 the flag's register and its synchronizer are on the scan chains, but the flag's path into the
   first stage crosses from ``clk`` to ``ring_clk`` untimed. A capture that pulses both clocks leaves the first stage
-  unknown, so the pattern generator must mask it (the chain description lists 59 such flops), and scan tests that
-  crossing in shift only. In 5.0 the chains run in columns and the longest hop between two flops is 416 um (r39);
-  through the repair's buffers one hop of chain 3 runs 1,701 um, and the port nets reach 2,559 um, since a chain
-  covers a slab of columns and the ports sit on the west edge (r38).
+  unknown, so the pattern generator must mask it (the chain description lists 60 such flops in 5.1, with the first
+  stage of ``ring_up``), and scan tests that crossing in shift only. In 5.1 the chains run in columns and the longest
+  straight hop between two flops is 326 um (r41); through the repair's buffers one hop of chain 3 runs 1,812 um, and
+  the port nets reach 2,542 um, since a chain covers a slab of columns and the ports sit on the west edge.
+* No simulation of the project has delays, so no bench puts a reset inside a setup window. The ring reset run
+  (``test=resets,then=ring_reset``) checks the documented outcome at 33 points around the take, and passes on 5.0's
+  RTL as on 5.1's with the same boundary; that 5.1 takes a set whole whatever the reset's phase rests on the crossing
+  check's structure, which fails on 5.0's netlist and passes on 5.1's (r41), and on the margins that the plan derives
+  from the register counts (section Reset crossings of release 5.1). The run's load edge always falls 1/8 to 3/8 of a
+  clock after a ``clk`` rise, so only the fall's phase is swept.
+* With a ring clock slower than 92 ns a load accepted after ``rst_n`` falls but before the ring shows ``core_reset``
+  can be taken once the core is ready, whole, and its acknowledge can then clear ``busy`` of the next load early. The
+  plan derives that the holding register still stands still during every take, since two accepts are at least two
+  ring periods apart; no bench runs a ring clock other than 40 ns.
+* 5.1's clock tree came out 0.35 ns longer at the slow corner than 5.0's (2.035 against 1.689 ns, r41), from the same
+  settings and floorplan with four more flops; the cause was not traced. The block's checks count from the mean
+  arrival and pass, but the chip's tree must be balanced to it, and the least input hold fell from +0.0892 to
+  +0.0623 ns.
+* The project's check of the abstract's antenna areas summed a pin's per-layer gate areas, which the abstract gives
+  cumulatively, and failed a correct abstract on 5.1's ``scan_in[1]`` (trial before r41). It now compares the largest
+  entry; its failing case removes a pin's areas and does not plant a wrong sum.
 * The slow and fast SPEFs are the nominal extraction with its capacitance scaled by 1.12 and 0.88, as sign-off's are,
   because the kit has no corner rules for the extractor. The corner figures of the flow, of sign-off and of the
   hand-off views rest on that scaling. The flow now extracts and times the final layout as sign-off does, and its
@@ -812,3 +841,15 @@ in 1 s under that rule and finds a difference on ``bist_address`` without it (``
 survivor is ``seq_bubble`` without reset, proved equivalent in 3.0 and 4.0 and argued since 2.0 (section Mutant
 survivors of release 2.0). ``m_axis_tvalid`` stuck at 1 in the FIFO's pop branch was proved equivalent, as before, and
 a scan enable stuck at 0 in ``A_BIST_MEN``'s logic was set aside by sign-off's rule, since it changes only scan mode.
+
+Sign-off's mutant run on release 5.1
+------------------------------------
+
+The record run r41 drew its mutants from the patched RTL that 5.1 lays out, with the seeds of the configuration. 29
+of 30 were caught in the whole design and 20 of 20 in the control logic. Three mutants lie in the mended logic, a
+sticky flag of ``config_ring``, ``u_core_ready_sync.q`` and ``u_ring_up_sync.meta``, each inverted, and the workload
+run caught all three. The survivor is again ``mbist_bank``'s clock gate held open by ``port_active`` stuck at 1,
+which ``mutant-proofs`` proves equivalent under the controller's broadcast rule (section Sign-off's mutant run on
+release 5.0). ``m_axis_tvalid`` stuck at 1 in the FIFO's pop branch, the reset term of the controller's gate and
+``seq_bubble`` without reset were proved equivalent by sign-off, and a scan enable stuck at 0 in ``A_BIST_MEN``'s
+logic was set aside, as in 5.0.
