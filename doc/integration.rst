@@ -639,8 +639,8 @@ rail         drop               worst point
 ``VSS``      0.128% (1.53 mV)   (395, 734) um
 ===========  =================  ===============
 
-A memory test run drops 0.057% on ``VDD`` and 0.100% on ``VSS`` (r41). Release 5.0 had 0.126% (r39), release 4.0
-0.102% (r36), release 3.0 0.115% (r33) and release 2.1 0.103% (r30). Sign-off takes each rail's TopMetal1 pin shapes as ideal
+A memory test run drops 0.057% on ``VDD`` and 0.100% on ``VSS`` (r41). The workload's drop was 0.126% in release 5.0
+(r39), 0.102% in 4.0 (r36), 0.115% in 3.0 (r33) and 0.103% in 2.1 (r30). Sign-off takes each rail's TopMetal1 pin shapes as ideal
 supplies along their whole length, so these figures hold only where the chip feeds the stripes along their length
 (section Supply pins).
 
