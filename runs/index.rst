@@ -422,6 +422,17 @@ is r03, and now says so.
      - 0
      - 743,902
      - r41_record_5_1.rst
+   * - r42
+     - b644ac7
+     - release 5.1, SIGNOFF PASS with the release bars, own checks passed; the kit's extra DRC rules, which the
+       release leaves out, clean in a drc run of their own on the same build
+     - +0.390 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0
+     - 743,902
+     - r42_release_5_1.rst
 
 Weaknesses found so far
 -----------------------

@@ -10,63 +10,69 @@ and the previous strip's look statistics, and a memory test inside the block che
 interface](doc/interface.rst)), and the chip team's view is in [ATI velocity engine: integration
 notes](doc/integration.rst).
 
-![routed layout of release 5.0, run r40](runs/images/r40_final.png)
+![routed layout of release 5.1, run r41](runs/images/r41_final.png)
 
 ## Status
 
-**Release 5.0 is signed off.** It is release 4.0 with a memory built-in self-test of its six banks: March C- on a
-solid and a checkerboard background and a pass on the bit mask, at 7.69 ns on all six banks through their BIST ports,
-started from `mbist_start` with a fail bit for each bank ([design plan, section Memory test of release
-5.0](doc/plan.rst)), laid out afresh in the 2:1 outline, 2162.40 x 1088.64 um. The release commit is a3372c1.
-`make signoff SIGNOFF_FLAGS=--release RUN=r40` from a clean checkout of it gave SIGNOFF PASS on
-[signoff/ati_engine_130_mbist.toml](signoff/ati_engine_130_mbist.toml) with the release bars (32 checks, among them
-`lock`, `rebuilt`, `faults` 21 of 21 and `record` 29 of 29 against the record run r39), and the project's own checks
-and the hand-off folder passed in the same 46.6-minute run ([r40](runs/r40_release_5_0.rst)). The record run r39 at
-615371a built the same layout byte for byte, and the 5.0 figures below come from it ([r39](runs/r39_record_5_0.rst));
-its `faults` check first stopped on a configuration error and passed 21 of 21 after the fix. One item is open in
-[signoff/pending](signoff/pending), with a `tool:` reason: at `--release` sign-off leaves out the kit's extra DRC
-rules for a design of this size whatever the configuration says, so sign-off's `drc` without `--release` stands in,
-and it ran them clean (862 rules) on the release build of r40 and on r39's. Release 4.0 stays signed off at 10cd87d
-(r37), and 3.0, 2.1 and 2.0 at d554df5 (r34), 1c85be7 (r31) and 7454ccc (r28).
+**Release 5.1 is signed off.** It is release 5.0 with the crossings of its two resets mended: neither reset reaches
+a register of the other clock domain beyond a synchronizer's first stage, so a reset asserted at any moment against
+the other clock can no longer leave a staged configuration that mixes two loads ([design plan, section Reset
+crossings of release 5.1](doc/plan.rst)). It is laid out afresh from 5.0's floorplan in the same 2:1 outline,
+2162.40 x 1088.64 um, with every pin where 5.0 has it. The release commit is b644ac7. `make signoff
+SIGNOFF_FLAGS=--release RUN=r42` from a clean checkout of it gave SIGNOFF PASS on
+[signoff/ati_engine_130_reset.toml](signoff/ati_engine_130_reset.toml) with the release bars (32 checks, among them
+`lock`, `crossings`, `rebuilt`, `faults` 23 of 23 and `record` 29 of 29 against r41), and
+the project's own checks and the hand-off folder passed in the same run ([r42](runs/r42_release_5_1.rst)). The record
+run r41 at 79996ac built the same layout byte for byte, and the 5.1 figures below come from it
+([r41](runs/r41_record_5_1.rst)). The crossing check with the narrowed reset entry fails on 5.0's netlist and passes
+on 5.1's. One item is open in [signoff/pending](signoff/pending), with a `tool:` reason, tried again in r42: at
+`--release` sign-off leaves out the kit's extra DRC rules for a design of this size whatever the configuration says,
+so sign-off's `drc` without `--release` stands in, and it ran them clean (862 rules) on r42's release build and in
+r41. Release 5.0 stays signed off at a3372c1 (r40), 4.0 at 10cd87d (r37), and 3.0, 2.1 and 2.0 at
+d554df5 (r34), 1c85be7 (r31) and 7454ccc (r28).
 
-| target | specification or job | release 5.0 (r40, r39) | release 4.0 (r37, r36) |
+| target | specification or job | release 5.1 (r42, r41) | release 5.0 (r40, r39) |
 |---|---|---|---|
 | core clock | at most 8.51 ns; 7.69 ns for the speed grade | 7.69 ns | 7.69 ns |
-| setup, slow 1.08 V 125 C, 5% OCV, both modes | 255 ps uncertainty, no exception on the test's paths | +0.309 ns | +0.493 ns |
-| hold, slow and fast, both modes | 50 ps uncertainty; repair margin 0.03 ns | +0.047 ns (fast) | +0.078 ns (fast) |
-| hold of every input, views' setting | at least 0.03 ns | +0.0892 ns | +0.0975 ns |
+| reset crossings | each reset reaches the other domain only through a flop on that domain's clock (5.1's job) | crossing check passes with the reset entry narrowed to four first stages; a load cut by a ring reset is taken or lost whole at all 33 points of the bench's sweep | crossing check with that entry fails (10 crossings) |
+| setup, slow 1.08 V 125 C, 5% OCV, both modes | 255 ps uncertainty, no exception on the test's paths | +0.390 ns | +0.309 ns |
+| hold, slow and fast, both modes | 50 ps uncertainty; repair margin 0.03 ns | +0.062 ns (fast) | +0.047 ns (fast) |
+| hold of every input, views' setting | at least 0.03 ns | +0.0623 ns | +0.0892 ns |
 | flow's last timing against sign-off's | within about 10 ps | equal to 0.1 ps | equal to 0.1 ps |
 | throughput, latency | 998 pairs per 1000 cycles; at most 34 cycles | 998, 27 | 998, 27 |
 | outline | 2:1, long edge south | width over height 1.9863 | 1.9863 |
-| die area | at most 2,572,300 um2 at 53% | 2,354,075 um2 | 2,305,250 um2 |
-| memory test | March C- on two backgrounds and a mask pass, all six banks (5.0's job) | 7,430 cycles (57.14 us), clean; each fault class flags its bank | none |
-| memory test run, power and drop | reported | 47.30 mW, 0.077% | - |
-| test's worst path, slow | reported | +0.309 ns (a look bank's compare) | - |
-| tile bank read slack, slow | reported | +1.33 to +1.63 ns | +1.73 to +1.88 ns |
-| clock insertion, `clk`, slow / fast | reported | 1.689 / 0.735 ns | 1.873 / 0.803 ns |
-| routed wire length | reported | 2.34 m | 2.19 m |
-| standard-cell power, full load | reported | 32.64 mW | 32.98 mW |
-| standard-cell power, quarter / idle | at most 40% / 15% of full load | 27.8% / 4.4% | 28.0% / 4.5% |
-| macro power, full load (sign-off) | reported | 27.14 mW | 27.08 mW |
-| flops behind clock gates | at least 92% | 96.71% | 96.93% |
-| static IR drop | 3% per rail | 0.126% | 0.102% |
-| DRC (with the kit's extra rules in 5.0), LVS, four-state check | clean, clean, pass | clean, clean, pass | clean, clean, pass |
-| scan | eight chains with the test's flops, 0 mismatches | 824/825 x 7, 132; 0; capture proved | 795/794 x 7, 132; 0 |
-| longest scan hop between flops | reported | 416 um | 1,846 um |
-| spare cells | every cell within 200 um of a cluster, 10 um of margin | 84 clusters, 167.1 um | 66 clusters, 195.5 um |
-| CI from a fresh clone | under 20 minutes | 7.9 minutes at 5c40ac8 | 7.9 minutes |
+| die area | at most 2,572,300 um2 at 53% | 2,354,075 um2 | 2,354,075 um2 |
+| memory test | March C- on two backgrounds and a mask pass, all six banks (5.0's job) | 7,430 cycles (57.14 us), clean; each fault class flags its bank | same |
+| memory test run, power and drop | reported | 47.08 mW, 0.100% | 47.30 mW, 0.077% |
+| test's worst path, slow | reported | +0.617 ns (a look bank's compare) | +0.309 ns |
+| tile bank read slack, slow | reported | +1.17 to +1.55 ns | +1.33 to +1.63 ns |
+| clock insertion, `clk`, slow / fast | reported | 2.035 / 0.841 ns | 1.689 / 0.735 ns |
+| routed wire length | reported | 2.31 m | 2.34 m |
+| standard-cell power, full load | reported | 31.88 mW | 32.64 mW |
+| standard-cell power, quarter / idle | at most 40% / 15% of full load | 27.6% / 4.3% | 27.8% / 4.4% |
+| macro power, full load (sign-off) | reported | 27.15 mW | 27.14 mW |
+| flops behind clock gates | at least 92% | 96.68% | 96.71% |
+| static IR drop | 3% per rail | 0.128% | 0.126% |
+| DRC (with the kit's extra rules), LVS, four-state check | clean, clean, pass | clean, clean, pass | clean, clean, pass |
+| scan | eight chains with the test's flops, 0 mismatches | 825/824 x 7, 132; 0; capture proved | 824/825 x 7, 132; 0; capture proved |
+| longest scan hop between flops | reported | 326 um | 416 um |
+| spare cells | every cell within 200 um of a cluster, 10 um of margin | 84 clusters, 166.8 um | 84 clusters, 167.1 um |
+| CI from a fresh clone | under 20 minutes | 10.8 minutes at d12602a | 7.9 minutes |
 
 Power, gating, scan, capture, four-state, pin-order, antenna, input-hold, spare and BIST-path figures come from the
 project's own scripts on the same final layout; sign-off does not measure them. The power and drop of a memory test
 run are sign-off's `power` and `ir` on the bench's run of the test (`-D load=mbist`). Each release's record sets its
-figures beside the ones before it with their reasons ([r39](runs/r39_record_5_0.rst)), and quotes what sign-off left
+figures beside the ones before it with their reasons ([r41](runs/r41_record_5_1.rst)), and quotes what sign-off left
 out or estimated. The GDS carries no metal fill, so the kit's density rules were not run; the integration notes say
-what the chip's fill must do over the block.
+what the chip's fill must do over the block. No simulation of the project has delays, so that a set is taken whole
+whatever the reset's phase rests on the crossing check's structure and on the margins derived in the plan; the
+bench checks the documented outcome.
 
 ## Releases
 
 | version | commit | run | what changed |
 |---|---|---|---|
+| 5.1 | b644ac7 | r42 (release), r41 (record) | each reset kept out of the other clock domain's logic: `ring_up` and a four-stage request on `clk`, the ring's synchronizers of core signals cleared in their first stage only; a new layout of 5.0's floorplan |
 | 5.0 | a3372c1 | r40 (release), r39 (record) | a memory built-in self-test of the six banks through their BIST ports, pins `mbist_start`, `mbist_done`, `mbist_fail[5:0]`; a new layout of 4.0's floorplan |
 | 4.0 | 10cd87d | r37 (release), r36 (record) | one SRAM type: each tile bank one 256 x 64 macro, two pixels to a word through the bit mask; the 2:1 outline again, with the tile banks two to a row |
 | 3.0 | d554df5 | r34 (release), r33 (record) | the function of 2.1 laid out afresh in a square outline for a second processor |
@@ -76,12 +82,13 @@ what the chip's fill must do over the block.
 | 1.1 | 1f1868d | r18 (release), r16 (record) | one phase engine in the tail, a smaller outline, a diode on every input |
 | 1.0 | 9953c97 | r13 (release), r11 (record) | first release |
 
-`make` on main builds release 5.0: it applies the patches of `eco/` to a copy of the frozen RTL, model and benches
-(release 2.1's function, 4.0's tile bank wrapper and 5.0's memory test, whose units `rtl/mbist.sv` and
-`rtl/mbist_bank.sv` only the copy uses), synthesizes that copy and lays it out, and `make signoff` signs it off on
-[signoff/ati_engine_130_mbist.toml](signoff/ati_engine_130_mbist.toml). An earlier release is rebuilt from its own
-commit, with its own configuration and record: `git checkout 10cd87d && make signoff SIGNOFF_FLAGS=--release
-RUN=name` rebuilds 4.0, and the same with the other commits of the table rebuilds their releases.
+`make` on main builds release 5.1: it applies the patches of `eco/` to a copy of the frozen RTL, model and benches
+(release 2.1's function, 4.0's tile bank wrapper, 5.0's memory test and 5.1's reset crossings, whose units
+`rtl/mbist.sv`, `rtl/mbist_bank.sv` and `rtl/sync_cleared.sv` only the copy uses), synthesizes that copy and lays it
+out, and `make signoff` signs it off on [signoff/ati_engine_130_reset.toml](signoff/ati_engine_130_reset.toml). An
+earlier release is rebuilt from its own commit, with its own configuration and record: `git checkout a3372c1 && make
+signoff SIGNOFF_FLAGS=--release RUN=name` rebuilds 5.0, and the same with the other commits of the table rebuilds
+their releases.
 
 ## Using it
 
