@@ -44,7 +44,7 @@ changes for the chip:
 * **Resets.** Neither reset reaches a register of the other domain beyond a synchronizer's first stage, so a reset
   asserted at any moment against the other clock can no longer leave a staged set that mixes two loads. The ring now
   shows ``core_reset`` from the first or second ``ring_clk`` edge after ``rst_n`` falls instead of at once. A load
-  accepted in that gap is lost with a ring clock faster than 92 ns, and may be taken whole with a slower one. A chip
+  accepted in that gap is lost while the ring clock's period is under 92 ns, and may be taken whole with a longer one. A chip
   that keeps to the start-up order of section Resets never loads in that gap. A load cut by a ring reset is taken
   or lost whole. The core takes a set two ``clk`` cycles later than in 5.0, at most 46 ns after the load edge, which
   stays inside the documented bounds (``busy`` within 4 ``ring_clk`` cycles, the new set for a strip that starts more

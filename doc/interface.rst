@@ -220,7 +220,7 @@ Core reset (``rst_n`` low):
   that it was waiting on (``busy`` clears without an acknowledge), and refuses loads until the core is ready again, 16
   ``clk`` cycles after its reset has been released inside. A load that was in flight when the core reset began is
   lost, and ``cfg_loaded`` then reads 0. So is a load accepted after ``rst_n`` falls but before the ring shows
-  ``core_reset``, as long as ``ring_clk`` is faster than 92 ns; with a slower ring clock such a load can instead be
+  ``core_reset``, as long as the ring clock's period is under 92 ns; with a longer period such a load can instead be
   taken whole once the core is ready.
 
 Ring reset (``ring_rst_n`` low):
